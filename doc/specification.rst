@@ -1,0 +1,745 @@
+Mariner-SCG specification
+=========================
+
+Mariner-SCG is a seed cluster gatherer for the stage-1 crate of an endcap
+calorimeter trigger. It takes one time slice of 4,096 compressed cell energies
+(four sectors of 1,024 bins) every 4,096 core cycles, finds every cell above
+its threshold that is a local maximum of its 3x3 neighborhood, and sends one
+32-bit record for each such cluster. The chip is a pad ring around four
+identical hardened partitions (``scg_sector``), stacked north to south, with
+top logic in strips along the west and east die edges. Data flows west to
+east. The process is IHP SG13G2 with the kit's SRAMs and I/O cells.
+
+The upstream digitizers are those of the sampling ADC described in *A sampling
+ADC as a universal tool for data processing and trigger application* (section
+2) and *A Real-Time Digital Signal Processing Readout System for the PANDA
+Straw Tube Tracker* (section 3). Their 240 MHz and 160 MHz generations set the
+two rate modes.
+
+This document fixes every number that the RTL, the reference model and the
+testbenches need. Port-level behaviour is listed in :doc:`interface`.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - chip level, top module, sign-off configuration
+     - ``mariner_scg``
+   * - partition, instances ``u_sector0`` to ``u_sector3``
+     - ``scg_sector``
+   * - modes
+     - ``func_a`` (120 MHz core), ``func_b`` (80 MHz core), ``shift`` (25 MHz scan shift)
+   * - chip clocks (SDC name equals the source port)
+     - ``clk_a``, ``clk_b``, ``rx_clk``, ``spi_sclk``, and ``tx_clk`` generated on its output port
+   * - partition clock
+     - ``core_clk``
+   * - sizing parameter
+     - ``ENGINES`` of ``scg_sector``, 3 to 6
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode A
+     - mode B
+     - shift
+     - source
+   * - core
+     - 8.333 ns
+     - 12.5 ns
+     - 40 ns
+     - glitch-free mux of ``clk_a`` and ``clk_b``
+   * - ``rx_clk``
+     - 16.667 ns
+     - 25 ns
+     - not used
+     - west pad, frequency-locked to the core, phase unknown
+   * - ``tx_clk``
+     - 16.667 ns
+     - 25 ns
+     - not used
+     - core divided by two on the falling core edge
+   * - ``spi_sclk``
+     - 50 ns at least
+     - 50 ns at least
+     - not used
+     - north pad, asynchronous
+
+In test mode every register of the chip is clocked from ``clk_b``.
+
+Data formats
+------------
+
+Cell code
+~~~~~~~~~
+
+A cell is an 8-bit code with a 4-bit exponent ``e = code[7:4]`` and a 4-bit
+mantissa ``m = code[3:0]``. Its linear value is ``m`` when ``e`` is 0, else
+``(16 + m) << (e - 1)``. The largest value is 507,904. The mapping is
+monotonic, so codes are compared as unsigned numbers. Thresholds use the same
+code.
+
+Sum code
+~~~~~~~~
+
+The cluster sum is the linear sum of the nine cells of the 3x3 neighborhood
+(at most 4,571,136, 23 bits). It is encoded to 12 bits, a 4-bit exponent and an
+8-bit mantissa, by truncation:
+
+- ``S < 256``: exponent 0, mantissa ``S``.
+- otherwise, with ``p`` the index of the most significant set bit of ``S``
+  (8 to 22): exponent ``p - 7``, mantissa ``S[p-1:p-8]``.
+
+The code decodes to ``m`` for exponent 0, else ``(256 + m) << (e - 1)``.
+
+Slice
+~~~~~
+
+A slice is 2,048 receive words of two cells. Word ``k`` (0 to 2,047) carries
+sector ``k mod 4``, bins ``2j`` and ``2j + 1`` with ``j = k div 4``, the even
+bin in the low byte. A sector is a grid of 32 rows by 32 columns with
+``row = bin[9:5]`` and ``column = bin[4:0]``. Each partition therefore sees
+word ``j`` (0 to 511) of its own sector every 8 core cycles.
+
+Candidates and maxima
+~~~~~~~~~~~~~~~~~~~~~
+
+A cell is a candidate when its code is greater than the threshold of its bin.
+A zero cell is therefore never a candidate. A candidate is a local maximum
+when its code is greater than each of the four neighbors that arrive before it
+and greater than or equal to each of the four that arrive after it. Neighbors
+outside the 32 x 32 grid read as zero, and clusters never span sectors. Two
+adjacent cells can never both be maxima, so a 2 x 2 block holds at most one
+and a sector at most 256.
+
+Neighbor mask
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - neighbor (row, column)
+     - (r-1, c-1)
+     - (r-1, c)
+     - (r-1, c+1)
+     - (r, c-1)
+     - (r, c+1)
+     - (r+1, c-1)
+     - (r+1, c)
+     - (r+1, c+1)
+
+Bits 0 to 3 are the neighbors that arrive earlier. A bit is set when that
+neighbor's code is nonzero.
+
+Record
+~~~~~~
+
+A record is 32 bits: ``{address[11:0], sum[11:0], mask[7:0]}`` with
+``address = {sector[1:0], row[4:0], column[4:0]}``. It leaves the chip as two
+16-bit words, ``record[31:16]`` (the address word) first and ``record[15:0]``
+second.
+
+Thresholds
+~~~~~~~~~~
+
+Each partition holds 1,024 thresholds in its threshold RAM, one 16-bit word for
+each bin pair: word ``j`` holds the threshold of bin ``2j`` in bits 7:0 and of
+bin ``2j + 1`` in bits 15:8. The RAM content is undefined at power-up and is
+kept through every reset.
+
+Partition ``scg_sector``
+------------------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``scg_threshold``
+     - registers each arriving word, reads the thresholds of that word's own
+       index, registers them, compares, and hands the word and its pass mask
+       to the bank writer and the candidate queue in the same cycle
+   * - ``scg_threshold_ram``
+     - wrapper of RM_IHPSG13_1P_512x16_c2_bm_bist; the stream read has
+       priority over configuration reads, writes and the fill
+   * - ``scg_candidate_queue``
+     - main queue for rows 0 to 30 and last-row queue for row 31, each entry a
+       bin address and slice half
+   * - ``scg_bank_writer``
+     - writes each word into two banks, one byte each by bit mask, on port A
+   * - ``scg_bank`` x4
+     - wrapper of RM_IHPSG13_2P_256x16_c2_bm_bist
+   * - ``scg_scheduler``
+     - loads up to two free engines per cycle from the queue heads, oldest
+       first, once the writer has passed each candidate's last neighbor
+   * - ``scg_bank_arbiter``, ``scg_crossbar``
+     - one round-robin arbiter per bank port (eight ports), all engines
+       resolved in one cycle; engines asking for the same word share one read
+   * - ``scg_gather_engine`` x ``ENGINES``
+     - reads the 3x3 neighborhood, tests the maximum, sums and forms the record
+   * - ``scg_record_out``
+     - puts at most one record per cycle on the ``rec_`` port
+
+Bank mapping
+~~~~~~~~~~~~
+
+The partition holds two slices, selected by a slice half bit that toggles at
+every ``cell_first``. The first ``cell_first`` after reset selects half 0.
+
+- bank = ``{row[0], column[0]}``
+- address = ``{half, row[4:1], column[4:2]}``
+- byte = ``column[1]`` (0 selects bits 7:0)
+
+Word ``j`` carries columns ``c`` and ``c + 1`` with ``c`` even, so it is
+written to banks ``{row[0], 0}`` and ``{row[0], 1}`` at the same address and
+byte. A slice half is rewritten two slices later.
+
+Write timing
+~~~~~~~~~~~~
+
+Let E be the core edge at which the partition samples ``cell_valid`` high. The
+threshold RAM is read for that word at edge E+1 and its output registered at
+E+2. The word is written into the banks, compared, and its candidates entered
+into the queue at edge E+3. No other path follows a macro output without a
+register, because the bank's clock-to-output is 5.14 ns and the threshold
+RAM's 6.31 ns at the slow corner.
+
+Words must arrive at least 8 core cycles apart.
+
+Last neighbor
+~~~~~~~~~~~~~
+
+The last neighbor of candidate (r, c) is (r+1, min(c+1, 31)) for r < 31 and
+(31, min(c+1, 31)) in row 31. The candidate is released when the word holding
+its last neighbor has been written. Candidate (31, 0) is released by word 496,
+which holds both (31, 0) and (31, 1).
+
+Cluster path
+~~~~~~~~~~~~
+
+The cluster path is counted in core edges from the edge that writes the last
+neighbor (E+3 of its word) to the edge that loads the record into the ``rec_``
+output register.
+
+- A candidate released alone, without bank contention, takes exactly 10 edges.
+- The k-th of several candidates released by one write takes at most
+  ``9 + ceil(k/2)`` edges without bank contention. One write releases at most
+  two candidates in a row's interior, three at a row's end (columns 29 to 31)
+  and six at the end of row 31, so the bound is 12.
+
+The planned schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - last neighbor written, writer progress register updated
+   * - 1
+     - scheduler loads up to two free engines
+   * - 2
+     - engine requests, arbiter grants, first read batch sampled by the banks
+   * - 3
+     - first batch in the bank read registers, second batch sampled
+   * - 4
+     - first batch in the engine, second batch in the bank read registers
+   * - 5
+     - second batch in the engine
+   * - 6
+     - maximum test and decode registered
+   * - 7, 8
+     - adder tree, encode, record registered
+   * - 9
+     - record in ``scg_record_out``
+   * - 10
+     - record in the ``rec_`` output register
+
+Hazards
+~~~~~~~
+
+- The two-port macro has no conflict logic. A read is not granted on port B in
+  a cycle when port A writes the same address, and the writer always wins port A.
+- A short slice (``cell_first`` before word 511) releases every queued
+  candidate of the old slice at once. Bins that were not written read as zero,
+  because each slice half keeps its written length and reads beyond it return
+  zero.
+- Words after word 511 are not written and not compared.
+- A candidate of slice n still queued when slice n+2 starts is dropped and
+  flagged on ``stat_drop``. With the rates above this cannot happen, so the
+  flag shows a fault.
+- Every record of slice n, and its ``rec_slice_end``, leave before any record
+  of slice n+1.
+
+Status outputs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - pulse, one cycle
+   * - ``stat_short``
+     - a ``cell_first`` arrived before word 511 of the current slice
+   * - ``stat_long``
+     - the first word after word 511 of a slice arrived
+   * - ``stat_drop``
+     - one candidate was dropped
+   * - ``rec_slice_end``
+     - every record of the slice half on ``rec_slice`` has been sent
+
+Words that arrive after reset and before the first ``cell_first`` are ignored
+and not flagged.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+``cfg_req`` is held high, with the other ``cfg_`` inputs stable, until
+``cfg_ack`` pulses for one cycle, and then falls for at least one cycle. A read
+returns ``cfg_rdata`` in the ``cfg_ack`` cycle. A write writes word
+``cfg_addr``. A fill (``cfg_fill`` high) writes ``cfg_wdata`` into all 512
+words and acknowledges after the last one. The stream takes the RAM once every
+8 cycles, so a fill takes about 585 cycles and a single access at most 10.
+While ``core_rst_n`` is low the partition ignores ``cfg_req``.
+
+An access and the stream meet only in the RAM. A stream read that the RAM
+samples at a later edge than a configuration write sees the new value.
+
+Reset
+~~~~~
+
+``core_rst_n`` is asserted asynchronously and released synchronously to
+``core_clk`` by the chip. It clears the queues, engines, writer, status and
+slice state. Bank and threshold RAM contents are kept. In the first cycle
+after ``core_rst_n`` rises the partition accepts ``cell_valid`` and
+``cfg_req``.
+
+Chip ``mariner_scg``
+--------------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - function
+   * - ``scg_rx_capture``
+     - receive
+     - captures ``rx_data``, ``rx_valid`` and ``rx_slice_start`` on the rising
+       ``rx_clk`` edge
+   * - ``scg_rx_fifo``
+     - receive, core
+     - 8 entries, Gray pointers, written every ``rx_clk`` cycle, read on every
+       transmit tick once filled to 4 entries
+   * - ``scg_demux``
+     - core
+     - counts words from the slice start and drives the four ``cell_`` ports
+   * - ``scg_merge``
+     - core
+     - one record FIFO of 32 entries per sector, each record tagged with a
+       2-bit slice number
+   * - ``scg_framer``
+     - core
+     - opens the output windows, sends records round-robin, drops late ones
+   * - ``scg_tx_divider``
+     - core
+     - transmit phase and ``tx_clk``
+   * - ``scg_spi``
+     - SPI
+     - SPI mode 0 frames, the SPI-domain registers and the core handshake
+   * - ``scg_regs``
+     - core
+     - core-domain registers, counters and the threshold access sequencer
+   * - ``scg_clock_mux``
+     - ``clk_a``, ``clk_b``
+     - glitch-free selection of the core clock
+   * - ``scg_reset_sync``
+     - each
+     - asynchronous assertion, synchronous release
+
+Transmit phase
+~~~~~~~~~~~~~~
+
+The transmit phase register toggles on every core edge. A transmit tick is a
+core edge at which the phase register leaves its high state, so ticks come
+every two core cycles. The receive FIFO is read and the transmit output
+registers are loaded only on ticks. ``tx_clk`` is divided on the falling core
+edge and rises 1.5 core cycles after the tick that launched the data.
+
+Receive path
+~~~~~~~~~~~~
+
+Every ``rx_clk`` cycle writes one FIFO entry ``{valid, start, data}``.
+
+The read side starts when the chip is enabled, or when the core reset ends
+while the chip is enabled. It then discards the FIFO content, waits until the
+synchronized fill level reaches 4, and from then on reads one entry on every
+tick without testing the fill level. Because ``rx_clk`` is frequency-locked to
+the tick rate, the level stays at 4 and the FIFO delay is the same for every
+slice until the next start. A synchronized level below 1 or above 7 at a tick
+restarts the read side and counts one RX slip.
+
+A read entry with ``valid`` low is discarded. An entry with ``start`` high
+starts a slice. Let R be the tick at which the start word is loaded into the
+FIFO output register (the start word leaves the FIFO). Word ``k`` of a slice
+without gaps leaves at R + 2k.
+
+The demux counts the words of the slice from the start word and drives word
+``k`` to sector ``k mod 4`` at the next edge, with ``cell_first`` for
+``k < 4``. The partition samples it one edge later (E = R + 2k + 2). Words
+after word 2,047 are still forwarded, and the partitions flag the long slice.
+After enable, words before the first start word are discarded.
+
+Merge and framer
+~~~~~~~~~~~~~~~~
+
+Slices are numbered from 0 at every enable, and a partition's slice half is
+bit 0 of the slice number, because the enable pulse resets the partitions.
+
+The merge registers each ``rec_`` transfer one edge after the partition's
+output register and writes it into its sector FIFO at the next edge. It tags
+the record with the 2-bit number of the most recent slice whose slice half
+equals ``rec_slice``. A record that finds its FIFO full is dropped and counted
+as an overflow.
+
+Window n opens L core cycles after slice n's start word leaves the FIFO: the
+first transmit word of the window is loaded into the transmit output registers
+at edge R + L, where L is the ``LATENCY`` register. L is even, so every window
+opens on a tick. A window is 1,024 record slots of 4 core cycles (two transmit
+words each). It closes after its last slot, or when the next window opens,
+whichever comes first.
+
+- ``tx_slice_start`` is high on the first transmit word of every window,
+  whether that word carries a record or not.
+- At each slot the framer takes the head record of the next sector, in
+  round-robin order after the last one served, whose tag equals the window's
+  slice number. A record can go out in a slot whose first word is loaded at
+  least 2 edges after the merge wrote it into its FIFO.
+- When the window closes, the records of its slice still queued are dropped
+  and counted as late. A head record with the tag of an earlier slice is
+  dropped and counted as late at once.
+- The address word is sent first, with ``tx_valid`` high for both words.
+
+A record released alone by word ``k`` leaves its partition at R + 2k + 15, is
+written into its FIFO at R + 2k + 17 and can be sent in a slot that starts at
+R + 2k + 19 or later.
+
+Latency
+~~~~~~~
+
+A full slice has 1,024 records for 1,024 slots, so no slot may go empty. The
+worst case has one maximum in every 2 x 2 block at (odd row, odd column) of
+every sector. The first record of each block row then waits for word
+``32a + 33`` of sector 0 (a is the block row), which leaves at R + 256a + 264,
+and reaches a slot at R + 256a + 283 at the earliest. Slot 64a starts at
+R + L + 256a. The smallest safe latency is therefore 284. It assumes that no
+write releases more than two candidates ahead of the first record of a block
+row and that the banks are not contended, so the reset value leaves 16 cycles
+of margin.
+
+The largest safe latency is set by the record FIFOs. Records arrive at one per
+8 cycles per sector during half of every 256 cycles, and leave at one per
+16 cycles. With slices back to back, a sector FIFO peaks at 17 records at
+L = 284 and reaches its 32 entries at L = 530, counting a record from the edge
+at which it is written until the edge before its slot. The largest safe
+latency is 530, for every placement of the maxima in their blocks. These
+figures come from the reference model's window schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - value (core cycles)
+   * - smallest safe
+     - 284
+   * - reset value
+     - 300
+   * - largest safe
+     - 530
+   * - field
+     - ``LATENCY[9:1]``, bit 0 reads 0
+
+The latency from the ``rx_slice_start`` pin to the ``tx_slice_start`` pin, in
+core cycles, is L plus the capture, the FIFO delay and the output register. It
+is equal for every slice between two starts of the receive read side, and
+equal in modes A and B.
+
+SPI and registers
+~~~~~~~~~~~~~~~~~
+
+The SPI port runs in mode 0, most significant bit first. ``spi_mosi`` is
+sampled on the rising ``spi_sclk`` edge. ``spi_miso`` is launched on the
+rising edge on which the master samples the previous bit, and is 0 outside a
+read response. The frame logic is reset asynchronously while ``spi_cs_n`` is
+high or ``rst_n`` is low, so a frame cut short leaves nothing behind and the
+first frame after reset is read correctly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - bits
+   * - write
+     - command byte ``{1, address[6:0]}``, then 16 data bits; the write takes
+       effect at the 24th rising edge
+   * - read
+     - command byte ``{0, address[6:0]}``, a turnaround byte, a flag byte
+       ``{6'b0, busy, valid}``, then 16 data bits
+
+A read of a core register is requested at the 8th rising edge and completes
+within the turnaround byte. ``valid`` is 1 when the data is the register's
+value. A request made while an earlier core request or fill is still pending is
+refused: a refused read returns ``valid`` 0 and ``busy`` 1, and every refusal
+sets ``STATUS.refused``.
+
+Requests cross to the core with a four-phase handshake (request and
+acknowledge, each through a two-stage synchronizer). The SPI side completes
+the return to zero on the ``spi_sclk`` edges of later frames, so a write at the
+end of a frame is finished early in the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - content
+     - reset value
+     - core reset
+   * - 0x00
+     - ``ID``
+     - read
+     - SPI
+     - 0x5C61
+     - 0x5C61
+     - kept
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - SPI
+     - bit 0 enable, bit 1 clock select (0 ``clk_a``, 1 ``clk_b``), bit 2 core reset
+     - 0
+     - kept
+   * - 0x02
+     - ``STATUS``
+     - read
+     - SPI
+     - bit 0 ``clk_a`` selected, bit 1 ``clk_b`` selected, bit 2 core in
+       reset, bit 3 busy, bit 4 refused (cleared by this read)
+     - 0
+     - bit 2 set
+   * - 0x03
+     - ``LATENCY``
+     - read, write
+     - core
+     - bits 9:1 latency
+     - 300
+     - kept
+   * - 0x04
+     - ``THR_ADDR``
+     - read, write
+     - core
+     - bits 10:9 sector, bits 8:0 word; increments after each ``THR_DATA`` access
+     - 0
+     - kept
+   * - 0x05
+     - ``THR_DATA``
+     - read, write
+     - core
+     - threshold word at ``THR_ADDR``
+     - RAM
+     - kept
+   * - 0x06
+     - ``THR_FILL``
+     - write
+     - core
+     - writes the value into all 512 words of all four sectors; reads 0
+     - 0
+     - kept
+   * - 0x08
+     - ``SLICES``
+     - read
+     - core
+     - slice starts accepted
+     - 0
+     - cleared
+   * - 0x09
+     - ``RECORDS``
+     - read
+     - core
+     - records sent
+     - 0
+     - cleared
+   * - 0x0A
+     - ``LATE``
+     - read
+     - core
+     - records dropped at or after their window's close
+     - 0
+     - cleared
+   * - 0x0B
+     - ``OVERFLOW``
+     - read
+     - core
+     - records dropped at a full sector FIFO
+     - 0
+     - cleared
+   * - 0x0C
+     - ``LENGTH_ERRORS``
+     - read
+     - core
+     - short or long sector slices (``stat_short`` or ``stat_long``, each sector)
+     - 0
+     - cleared
+   * - 0x0D
+     - ``DROPS``
+     - read
+     - core
+     - candidates dropped (``stat_drop``)
+     - 0
+     - cleared
+   * - 0x0E
+     - ``RX_SLIPS``
+     - read
+     - core
+     - restarts of the receive read side
+     - 0
+     - cleared
+   * - 0x0F
+     - ``PROCESSED``
+     - read
+     - core
+     - slices for which all four sectors gave ``rec_slice_end``
+     - 0
+     - cleared
+
+Counters are 16 bits and stop at 0xFFFF. Writes to read-only and unmapped
+addresses are ignored, and unmapped addresses read 0 with ``valid`` 1. While
+the core is in reset, threshold reads, writes and fills are refused, and the
+other core registers can be accessed.
+
+Clock switch
+~~~~~~~~~~~~
+
+``CONTROL.clock_select`` and the ``STATUS`` clock bits live in the SPI domain,
+so a switch to a stopped clock can be undone over SPI. The select is
+synchronized into each source clock, each source's enable is synchronized into
+the other, and the selected-clock status back into the SPI domain. The
+shortest core clock pulse is the shorter half period of the two sources
+(4.167 ns).
+
+The procedure is: clear ``CONTROL.enable``, write the clock select, read
+``STATUS`` until the new clock's bit is set, set ``CONTROL.enable``. The first
+whole slice after enable is processed.
+
+Enable
+~~~~~~
+
+While ``CONTROL.enable`` is low, the receive read side is stopped, no word
+reaches the partitions and ``tx_valid`` and ``tx_slice_start`` are low. When
+enable rises in the core domain, the chip pulses the partitions'
+``core_rst_n`` low for 4 cycles, empties the record FIFOs, closes any window
+and restarts the receive read side. Records of a slice that was interrupted
+therefore never reach a later window.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n`` pin
+     - every domain, asynchronously; each domain is released by its own
+       synchronizer (core, receive, each side of the clock mux); the SPI frame
+       logic is released directly
+     - thresholds
+   * - ``CONTROL.core_reset``
+     - core and receive domains, partitions, counters
+     - ``scg_regs`` registers other than counters, the SPI domain, thresholds
+   * - enable rising
+     - partitions, record FIFOs, framer, receive read side
+     - everything else
+
+While a domain is in reset its ports accept nothing: the receive side drops
+words, threshold requests are refused with ``STATUS.refused``, and
+``tx_valid`` is low.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high, every register is clocked from ``clk_b``, the
+asynchronous resets come straight from ``rst_n``, the SRAMs' ``MEN`` pins are
+held low while ``scan_en`` is high, and the clock gates are opened by their
+test enable. The 16 scan chains (three per partition and four at the top) take
+``rx_data[15:0]`` as scan inputs and drive ``tx_data[15:0]`` as scan outputs.
+
+Interface timing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - rule
+   * - receive
+     - data valid 0.6 to 7.5 ns after the ``rx_clk`` edge at the pads, captured on the rising edge
+   * - transmit
+     - into 10 pF; the receiver needs 7.0 ns setup and 1.0 ns hold at its pins,
+       against the rising ``tx_clk`` edge
+   * - SPI
+     - 20 ns input delay, 22 ns output delay, ``spi_sclk`` 20 MHz at most
+   * - scan shift
+     - tester budget of the ``shift`` mode, ``clk_b`` at 25 MHz
+
+Clock tree budget
+-----------------
+
+One core tree is rooted at the clock mux. The insertion limit is 6.0 ns from
+either pad and the skew limit 0.7 ns across every top register, every
+partition register and the 36 SRAM clock pins (``A_CLK`` and ``B_CLK`` of the
+16 banks, ``CLK`` of the 4 threshold RAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - insertion
+     - skew
+   * - input pad and mux
+     - 1.5 ns
+     - shared
+   * - top tree
+     - 2.0 ns
+     - 0.15 ns
+   * - partition tree
+     - 2.0 ns
+     - 0.15 ns
+   * - 5% OCV on about 4 ns of unshared tree
+     -
+     - 0.40 ns
