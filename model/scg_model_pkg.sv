@@ -1,0 +1,376 @@
+package scg_model_pkg;
+
+  // SIZES
+  localparam int SECTOR_BINS  = 1024;
+  localparam int SECTOR_WORDS = 512;
+  localparam int GRID         = 32;
+  localparam int SLICE_WORDS  = 2048;
+  localparam longint WINDOW_SLOTS = 1024;
+  localparam longint SLOT_CYCLES = 4;
+  localparam int FIFO_DEPTH   = 32;
+
+  typedef logic [7:0]  cell_code_t;
+  typedef logic [31:0] record_t;
+  typedef cell_code_t  sector_cells_t [SECTOR_BINS];
+  typedef record_t     record_queue_t [$];
+
+  // CELL AND SUM CODES
+  function automatic int unsigned cell_value(input cell_code_t code);
+    int unsigned exponent = 32'(code[7:4]);
+    int unsigned mantissa = 32'(code[3:0]);
+    if (exponent == 0)
+      return mantissa;
+    return (16 + mantissa) << (exponent - 1);
+  endfunction
+
+  function automatic logic [11:0] sum_encode(input int unsigned sum);
+    int msb;
+    if (sum < 256)
+      return {4'd0, sum[7:0]};
+    msb = 8;
+    for (int bit_index = 8; bit_index < 32; bit_index++)
+      if (sum[bit_index])
+        msb = bit_index;
+    return {4'(msb - 7), 8'((sum >> (msb - 8)) & 'hff)};
+  endfunction
+
+  function automatic int unsigned sum_decode(input logic [11:0] code);
+    int unsigned exponent = 32'(code[11:8]);
+    int unsigned mantissa = 32'(code[7:0]);
+    if (exponent == 0)
+      return mantissa;
+    return (256 + mantissa) << (exponent - 1);
+  endfunction
+
+  // CANDIDATES AND MAXIMA
+  function automatic bit passes_threshold(input cell_code_t code, input cell_code_t threshold);
+    return code > threshold;
+  endfunction
+
+  function automatic int bin_of(input int row, input int column);
+    return row * GRID + column;
+  endfunction
+
+  // Neighbor order is the mask bit order, so entries 0 to 3 arrived earlier.
+  function automatic bit is_local_maximum(input cell_code_t centre, input cell_code_t neighbors [8]);
+    for (int index = 0; index < 4; index++)
+      if (!(centre > neighbors[index]))
+        return 0;
+    for (int index = 4; index < 8; index++)
+      if (!(centre >= neighbors[index]))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [7:0] neighbor_mask(input cell_code_t neighbors [8]);
+    logic [7:0] mask;
+    for (int index = 0; index < 8; index++)
+      mask[index] = neighbors[index] != 0;
+    return mask;
+  endfunction
+
+  function automatic logic [11:0] neighborhood_sum(input cell_code_t centre, input cell_code_t neighbors [8]);
+    int unsigned sum = cell_value(centre);
+    for (int index = 0; index < 8; index++)
+      sum += cell_value(neighbors[index]);
+    return sum_encode(sum);
+  endfunction
+
+  function automatic record_t pack_record(input logic [1:0] sector, input int row, input int column,
+                                          input logic [11:0] sum, input logic [7:0] mask);
+    return {sector, 5'(row), 5'(column), sum, mask};
+  endfunction
+
+  function automatic int record_bin(input record_t record);
+    return int'(record[29:20]);
+  endfunction
+
+  // RELEASE
+  function automatic int word_of_bin(input int bin);
+    return bin / 2;
+  endfunction
+
+  function automatic int last_neighbor_bin(input int bin);
+    int row    = bin / GRID;
+    int column = bin % GRID;
+    int next_column = (column < GRID - 1) ? column + 1 : GRID - 1;
+    int next_row    = (row < GRID - 1) ? row + 1 : GRID - 1;
+    return bin_of(next_row, next_column);
+  endfunction
+
+  function automatic int last_neighbor_word(input int bin);
+    return word_of_bin(last_neighbor_bin(bin));
+  endfunction
+
+  // Bound in core edges for the k-th candidate (from 1) released by one write.
+  function automatic int cluster_path_bound(input int position);
+    return 9 + (position + 1) / 2;
+  endfunction
+
+  localparam int CLUSTER_PATH_LONE = 10;
+  localparam int CLUSTER_PATH_MAX  = 12;
+
+  // SECTOR REFERENCE
+  // Bins at or beyond twice the written word count read as zero and are never candidates.
+  function automatic cell_code_t visible_cell(input sector_cells_t cells, input int words_written,
+                                              input int row, input int column);
+    int bin;
+    if (row < 0 || row >= GRID || column < 0 || column >= GRID)
+      return 8'd0;
+    bin = bin_of(row, column);
+    if (bin >= 2 * words_written)
+      return 8'd0;
+    return cells[bin];
+  endfunction
+
+  function automatic bit is_candidate(input sector_cells_t cells, input sector_cells_t thresholds,
+                                      input int words_written, input int bin);
+    if (bin >= 2 * words_written)
+      return 0;
+    return passes_threshold(cells[bin], thresholds[bin]);
+  endfunction
+
+  function automatic record_queue_t sector_records(input sector_cells_t cells, input sector_cells_t thresholds,
+                                                   input logic [1:0] sector,
+                                                   input int words_written = SECTOR_WORDS);
+    record_queue_t records;
+    int written = (words_written > SECTOR_WORDS) ? SECTOR_WORDS : words_written;
+    for (int bin = 0; bin < SECTOR_BINS; bin++) begin
+      int row    = bin / GRID;
+      int column = bin % GRID;
+      cell_code_t centre;
+      cell_code_t neighbors [8];
+      if (!is_candidate(cells, thresholds, written, bin))
+        continue;
+      centre       = cells[bin];
+      neighbors[0] = visible_cell(cells, written, row - 1, column - 1);
+      neighbors[1] = visible_cell(cells, written, row - 1, column);
+      neighbors[2] = visible_cell(cells, written, row - 1, column + 1);
+      neighbors[3] = visible_cell(cells, written, row, column - 1);
+      neighbors[4] = visible_cell(cells, written, row, column + 1);
+      neighbors[5] = visible_cell(cells, written, row + 1, column - 1);
+      neighbors[6] = visible_cell(cells, written, row + 1, column);
+      neighbors[7] = visible_cell(cells, written, row + 1, column + 1);
+      if (!is_local_maximum(centre, neighbors))
+        continue;
+      records.push_back(pack_record(sector, row, column, neighborhood_sum(centre, neighbors),
+                                    neighbor_mask(neighbors)));
+    end
+    return records;
+  endfunction
+
+  // Position (from 1, in bin order) of a candidate among those released by the same write.
+  // Returns 0 when the bin is no candidate or its last neighbor was never written.
+  function automatic int release_position(input sector_cells_t cells, input sector_cells_t thresholds,
+                                          input int words_written, input int bin);
+    int word     = last_neighbor_word(bin);
+    int position = 0;
+    if (!is_candidate(cells, thresholds, words_written, bin) || word >= words_written)
+      return 0;
+    for (int other = 0; other <= bin; other++)
+      if (is_candidate(cells, thresholds, words_written, other) && last_neighbor_word(other) == word)
+        position++;
+    return position;
+  endfunction
+
+  function automatic int release_count(input sector_cells_t cells, input sector_cells_t thresholds,
+                                       input int words_written, input int word);
+    int count = 0;
+    for (int bin = 0; bin < SECTOR_BINS; bin++)
+      if (is_candidate(cells, thresholds, words_written, bin) && last_neighbor_word(bin) == word)
+        count++;
+    return count;
+  endfunction
+
+  // THRESHOLD WORDS
+  function automatic logic [15:0] threshold_word(input sector_cells_t thresholds, input int word);
+    return {thresholds[2 * word + 1], thresholds[2 * word]};
+  endfunction
+
+  function automatic logic [15:0] cell_word(input sector_cells_t cells, input int word);
+    return {cells[2 * word + 1], cells[2 * word]};
+  endfunction
+
+  // CHIP SCHEDULE
+  // Edges are counted from R, the tick at which the slice's start word leaves the receive FIFO.
+  // Word k is the chip word index (0 to 2,047) and goes to sector k mod 4.
+  function automatic longint word_leave_edge(input longint start_edge, input int word);
+    return start_edge + 2 * word;
+  endfunction
+
+  function automatic longint partition_sample_edge(input longint start_edge, input int word);
+    return start_edge + 2 * word + 2;
+  endfunction
+
+  function automatic int chip_word(input int sector, input int sector_word);
+    return 4 * sector_word + sector;
+  endfunction
+
+  // Leave edge of the record at the partition port, for the given release position.
+  // Position 1 of a lone release gives R + 2k + 15, the upper bound otherwise.
+  function automatic longint record_leave_edge(input longint start_edge, input int release_word,
+                                               input int position = 1);
+    return partition_sample_edge(start_edge, release_word) + 3 + longint'(cluster_path_bound(position));
+  endfunction
+
+  function automatic longint record_fifo_write_edge(input longint leave_edge);
+    return leave_edge + 2;
+  endfunction
+
+  function automatic longint record_eligible_edge(input longint leave_edge);
+    return record_fifo_write_edge(leave_edge) + 2;
+  endfunction
+
+  function automatic longint slot_edge(input longint start_edge, input longint latency, input int slot);
+    return start_edge + latency + longint'(SLOT_CYCLES) * slot;
+  endfunction
+
+  // First slot of its window that a record eligible at the given edge can take, or WINDOW_SLOTS when none.
+  function automatic int first_slot(input longint start_edge, input longint latency, input longint eligible_edge);
+    longint offset = eligible_edge - (start_edge + latency);
+    if (offset <= 0)
+      return 0;
+    if (offset > SLOT_CYCLES * (WINDOW_SLOTS - 1))
+      return int'(WINDOW_SLOTS);
+    return int'((offset + SLOT_CYCLES - 1) / SLOT_CYCLES);
+  endfunction
+
+  // WINDOW SCHEDULE
+  // Replays the merge FIFOs and the framer edge by edge for records whose FIFO write edges are known.
+  class scg_window_schedule;
+
+    typedef struct {
+      int     slice;
+      longint write_edge;
+      record_t record;
+    } entry_t;
+
+    longint latency;
+    int     fifo_depth;
+    longint slice_start [$];
+    entry_t arrivals [4][$];
+    entry_t fifo [4][$];
+    record_t sent_records [$];
+    int     sent_slices [$];
+    longint sent_edges [$];
+    int     sent;
+    int     late;
+    int     overflow;
+    int     peak [4];
+    int     last_sector;
+
+    function new(input longint latency, input int fifo_depth = FIFO_DEPTH);
+      this.latency    = latency;
+      this.fifo_depth = fifo_depth;
+      // The pointer starts behind sector 0 and carries over from window to window.
+      last_sector     = 3;
+    endfunction
+
+    function void add_slice(input longint start_edge);
+      slice_start.push_back(start_edge);
+    endfunction
+
+    // Records of one sector must be added in the order of their write edges.
+    function void add_record(input int slice, input int sector, input longint write_edge,
+                             input record_t record = '0);
+      entry_t entry;
+      entry.slice      = slice;
+      entry.write_edge = write_edge;
+      entry.record     = record;
+      arrivals[sector].push_back(entry);
+    endfunction
+
+    function int window_at(input longint clock_edge, output int slot);
+      for (int slice = 0; slice < slice_start.size(); slice++) begin
+        longint open_edge  = slice_start[slice] + latency;
+        longint close_edge = open_edge + SLOT_CYCLES * WINDOW_SLOTS;
+        if (slice + 1 < slice_start.size() && slice_start[slice + 1] + latency < close_edge)
+          close_edge = slice_start[slice + 1] + latency;
+        if (clock_edge >= open_edge && clock_edge < close_edge && (clock_edge - open_edge) % SLOT_CYCLES == 0) begin
+          slot = int'((clock_edge - open_edge) / SLOT_CYCLES);
+          return slice;
+        end
+      end
+      slot = -1;
+      return -1;
+    endfunction
+
+    function bit window_closes_at(input longint clock_edge, output int slice_closed);
+      for (int slice = 0; slice < slice_start.size(); slice++) begin
+        longint close_edge = slice_start[slice] + latency + SLOT_CYCLES * WINDOW_SLOTS;
+        if (slice + 1 < slice_start.size() && slice_start[slice + 1] + latency < close_edge)
+          close_edge = slice_start[slice + 1] + latency;
+        if (clock_edge == close_edge) begin
+          slice_closed = slice;
+          return 1;
+        end
+      end
+      slice_closed = -1;
+      return 0;
+    endfunction
+
+    function void run();
+      longint last_edge = 0;
+      foreach (slice_start[slice])
+        if (slice_start[slice] + latency + SLOT_CYCLES * WINDOW_SLOTS > last_edge)
+          last_edge = slice_start[slice] + latency + SLOT_CYCLES * WINDOW_SLOTS;
+      for (int sector = 0; sector < 4; sector++)
+        for (int index = 0; index < arrivals[sector].size(); index++)
+          if (arrivals[sector][index].write_edge > last_edge)
+            last_edge = arrivals[sector][index].write_edge;
+      last_edge += SLOT_CYCLES * WINDOW_SLOTS;
+
+      for (longint clock_edge = 0; clock_edge <= last_edge; clock_edge++) begin
+        int slot;
+        int window;
+        int closed;
+
+        // window close
+        if (window_closes_at(clock_edge, closed))
+          for (int sector = 0; sector < 4; sector++)
+            while (fifo[sector].size() > 0 && fifo[sector][0].slice <= closed) begin
+              void'(fifo[sector].pop_front());
+              late++;
+            end
+
+        // slot
+        window = window_at(clock_edge, slot);
+        if (window >= 0) begin
+          for (int sector = 0; sector < 4; sector++)
+            while (fifo[sector].size() > 0 && fifo[sector][0].slice < window) begin
+              void'(fifo[sector].pop_front());
+              late++;
+            end
+          for (int step = 1; step <= 4; step++) begin
+            int sector = (last_sector + step) % 4;
+            if (fifo[sector].size() > 0 && fifo[sector][0].slice == window
+                && fifo[sector][0].write_edge + 2 <= clock_edge) begin
+              entry_t entry = fifo[sector].pop_front();
+              sent_records.push_back(entry.record);
+              sent_slices.push_back(entry.slice);
+              sent_edges.push_back(clock_edge);
+              sent++;
+              last_sector = sector;
+              break;
+            end
+          end
+        end
+
+        // fifo writes
+        for (int sector = 0; sector < 4; sector++) begin
+          while (arrivals[sector].size() > 0 && arrivals[sector][0].write_edge <= clock_edge) begin
+            entry_t entry = arrivals[sector].pop_front();
+            if (fifo[sector].size() >= fifo_depth)
+              overflow++;
+            else
+              fifo[sector].push_back(entry);
+          end
+          if (fifo[sector].size() > peak[sector])
+            peak[sector] = fifo[sector].size();
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage
