@@ -1,0 +1,84 @@
+# PLATFORM
+set platform_lef_dir $::env(PLATFORM_DIR)/lef
+set tech_lef $platform_lef_dir/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_lef_dir/sg13g2_stdcell.lef \
+  $platform_lef_dir/sg13g2_io.lef \
+  $platform_lef_dir/bondpad_70x70.lef]
+set cell_libs [list \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set core_site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# RING
+# From the die edge inward: seal ring zone, bond pad, pad cell, core ring.
+set seal_ring_zone 70.0
+set bond_pad_size 70.0
+set pad_depth 180.0
+set pad_width 80.0
+set core_ring_zone 70.0
+
+# CORE
+set partition_master scg_sector
+set partition_count 4
+set west_strip 150.0
+set east_strip 250.0
+set north_margin 100.0
+set south_margin 20.0
+set channel 40.0
+set partition_orientation R0
+set partition_edge_keepout 4.0   ;# placement blockage along each partition's pin edges
+
+# ROUTING
+set signal_layers Metal1-Metal5
+set supply_top_layer TopMetal2
+
+# PAD PLAN
+# Order along each row, south to north on the west and east, west to east on
+# the north and south. A supply entry makes a pad named u_pad_<net>_<side><n>.
+set pad_plan(west) {
+  VDD VSS rx_data[0] rx_data[1] rx_data[2] rx_data[3] IOVDD IOVSS
+  rx_data[4] rx_data[5] rx_data[6] rx_data[7] VDD VSS
+  rx_valid rx_slice_start rx_clk
+  rx_data[8] rx_data[9] rx_data[10] rx_data[11] IOVDD IOVSS
+  rx_data[12] rx_data[13] rx_data[14] rx_data[15] VDD VSS
+}
+set pad_plan(east) {
+  VDD VSS IOVDD IOVSS tx_data[0] tx_data[1] tx_data[2] tx_data[3] IOVDD IOVSS
+  tx_data[4] tx_data[5] tx_data[6] tx_data[7] VDD VSS
+  tx_valid tx_clk tx_slice_start
+  tx_data[8] tx_data[9] tx_data[10] tx_data[11] IOVDD IOVSS
+  tx_data[12] tx_data[13] tx_data[14] tx_data[15] IOVDD IOVSS VDD VSS
+}
+set pad_plan(north) {
+  VDD VSS rst_n test_mode scan_en IOVDD clk_a clk_b IOVSS
+  spi_sclk spi_cs_n spi_mosi spi_miso VDD VSS
+}
+set pad_plan(south) {
+  VDD VSS IOVDD IOVSS VDD VSS
+}
+set supply_pad_master(VDD) sg13g2_IOPadVdd
+set supply_pad_master(VSS) sg13g2_IOPadVss
+set supply_pad_master(IOVDD) sg13g2_IOPadIOVdd
+set supply_pad_master(IOVSS) sg13g2_IOPadIOVss
+set input_pad_master sg13g2_IOPadIn
+set output_pad_master sg13g2_IOPadOut30mA
+set corner_master sg13g2_Corner
+set bond_pad_master bondpad_70x70
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set supply_pad_gap 5.0   ;# least filler width on each side of a supply pad
+
+# POWER GRID
+set ring_width 25.0
+set ring_spacing 5.0
+set ring_core_offset 5.0
+set rail_width 0.44
+set strip_strap_width 10.0       ;# TopMetal1, in the strips and margins
+set strip_strap_pitch 100.0
+set top_strap_width 10.0         ;# TopMetal2, over the whole core
+set top_strap_pitch 50.0
+
+# PLACEMENT
+set place_density 0.55
