@@ -1,0 +1,10 @@
+LAYOUT_BLOCKS += scg_sector
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+
+scg_sector_FILES ?= $(call json_list,designs/scg_sector.json,files)
+scg_sector_INCLUDES ?= $(call json_list,designs/scg_sector.json,inc)
+scg_sector_SDC ?= $(firstword $(wildcard constraints/scg_sector_func_a.sdc constraints/scg_sector.sdc))
+scg_sector_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+scg_sector_CLOCK = core_clk
+scg_sector_SCAN_CONSTANTS = scan_en: 0

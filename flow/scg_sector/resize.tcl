@@ -1,0 +1,20 @@
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/report.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+load_stage 3_1_place
+load_constraints
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_block_figures $::env(OUT)/reports/place_unrepaired.rpt
+
+# REPAIR
+# Slew, capacitance and fanout are repaired before any timing is read, so that the high-fanout
+# scan enable and reset nets get their buffer trees.
+repair_design
+estimate_parasitics -placement
+report_block_figures $::env(OUT)/reports/place.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(OUT)/reports/place_paths.rpt
+
+save_stage 3_2_resize
+write_verilog $::env(OUT)/3_2_resize.v
