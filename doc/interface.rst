@@ -1,0 +1,682 @@
+Mariner-SCG interface
+=====================
+
+Mariner-SCG takes one slice of 4,096 cell codes on its west pins every 4,096
+core cycles and sends one record per cluster on its east pins, as two 16-bit
+words. It is configured and monitored over SPI on its north pins. Inside the
+chip, each of the four ``scg_sector`` partitions takes the words of its own
+sector from the top logic on its west edge and returns records on its east
+edge.
+
+Data formats, rates, the latency bounds and the register map are in the
+specification, and we refer to its sections by title.
+
+We count time in rising core edges unless a clock is named. An output "at edge
+X" comes from a register loaded at X, so its receiver samples it at X + 1. R is
+the tick at which a slice's start word leaves the receive FIFO, as in the
+specification's Receive path section, and L is the ``LATENCY`` register.
+
+Chip pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - side
+     - direction
+     - timed against
+     - function
+   * - ``rx_data[15:0]``
+     - west
+     - in
+     - rising ``rx_clk``
+     - two cell codes, even bin in bits 7:0; scan inputs in test mode
+   * - ``rx_valid``
+     - west
+     - in
+     - rising ``rx_clk``
+     - the word on ``rx_data`` is valid
+   * - ``rx_slice_start``
+     - west
+     - in
+     - rising ``rx_clk``
+     - the word is word 0 of a slice
+   * - ``rx_clk``
+     - west
+     - in
+     -
+     - forwarded receive clock, half the core rate, phase unknown
+   * - ``tx_data[15:0]``
+     - east
+     - out
+     - rising ``tx_clk``
+     - record words; scan outputs in test mode
+   * - ``tx_valid``
+     - east
+     - out
+     - rising ``tx_clk``
+     - the word carries half of a record
+   * - ``tx_slice_start``
+     - east
+     - out
+     - rising ``tx_clk``
+     - first word of an output window
+   * - ``tx_clk``
+     - east
+     - out
+     -
+     - core clock divided by two on the falling core edge
+   * - ``clk_a``
+     - north
+     - in
+     -
+     - core clock in mode A
+   * - ``clk_b``
+     - north
+     - in
+     -
+     - core clock in mode B, and the clock of every register in test mode
+   * - ``spi_sclk``
+     - north
+     - in
+     -
+     - SPI clock, idle low
+   * - ``spi_cs_n``
+     - north
+     - in
+     - rising ``spi_sclk``
+     - frame select, active low
+   * - ``spi_mosi``
+     - north
+     - in
+     - rising ``spi_sclk``
+     - command and write data
+   * - ``spi_miso``
+     - north
+     - out
+     - rising ``spi_sclk``
+     - read response, 0 at every other time
+   * - ``rst_n``
+     - north
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``test_mode``
+     - north
+     - in
+     - static
+     - scan test
+   * - ``scan_en``
+     - north
+     - in
+     - rising ``clk_b``
+     - scan shift enable, test mode only
+
+Core and I/O supply pads are placed on all four sides.
+
+The clock periods of each mode are in the specification's Clocks and rates
+section, and the setup and hold budgets at the pins, with the 10 pF load on each
+output, are in its Interface timing section. The output delays of ``tx_`` are
+counted against ``tx_clk`` at the receiver's pins. ``tx_clk`` rises 1.5 core
+cycles after the tick that loads a word into the transmit output registers.
+
+In ``shift`` mode the input delays are 5 to 15 ns and the output delays 0 to
+10 ns on every pin, against ``clk_b`` at 40 ns. The specification names this
+tester budget without figures, so these are the chip's sign-off limits.
+
+Slice stream
+------------
+
+Receive
+~~~~~~~
+
+Every ``rx_clk`` cycle carries one entry ``{rx_valid, rx_slice_start,
+rx_data}``. An entry with ``rx_valid`` low is discarded, and one with
+``rx_slice_start`` high starts a slice. Gaps (entries with ``rx_valid`` low)
+may appear inside a slice. The mapping of word k to sector, row and column is
+in the specification's Slice section.
+
+After enable, words before the first start word are discarded. Words after word 2,047 are still forwarded,
+and every partition flags its long slice. Each accepted start word counts in
+``SLICES``.
+
+Transmit
+~~~~~~~~
+
+Window n belongs to slice n. It opens at R + L, holds 1,024 slots of 4 core
+cycles, and closes after its last slot or when window n + 1 opens, whichever
+comes first. A slot carries either one record or nothing.
+
+- A record goes out as its address word ``record[31:16]`` followed by
+  ``record[15:0]``, with ``tx_valid`` high on both.
+- An empty slot has ``tx_valid`` low on both words.
+- ``tx_slice_start`` is high on the first word of every window, whether or not
+  that slot carries a record.
+- While ``CONTROL.enable`` is low, or the core is in reset, ``tx_valid`` and
+  ``tx_slice_start`` are low.
+
+Each slot takes the head record of the next sector FIFO, in round-robin order
+after the sector served last, whose slice tag equals the window's slice. Sectors
+whose head record has another tag, or whose FIFO is empty, are passed over for
+that slot. The specification does not say where the round robin starts. The
+reference model starts with sector 0 and carries the pointer from window to
+window.
+
+Cycle timing
+~~~~~~~~~~~~
+
+For a slice without gaps, word k (0 to 2,047) and the records it releases
+follow this schedule. E is the edge at which its partition samples the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - word k leaves the receive FIFO
+     - R + 2k
+   * - word k on the ``cell_`` ports of sector k mod 4
+     - R + 2k + 1
+   * - word k sampled by the partition
+     - E = R + 2k + 2
+   * - word k written into the banks and compared
+     - E + 3
+   * - record released alone by word k in the ``rec_`` output register
+     - E + 13 = R + 2k + 15
+   * - that record written into its sector FIFO
+     - R + 2k + 17
+   * - earliest slot start for that record
+     - R + 2k + 19
+   * - window n opens (first word in the transmit output registers)
+     - R + L
+   * - slot s of window n, address word and data word
+     - R + L + 4s and R + L + 4s + 2
+
+A record can take a slot whose first word is loaded at least 2 edges after the
+record was written into its FIFO. The pin-to-pin latency from
+``rx_slice_start`` to ``tx_slice_start`` is L plus the capture, the receive FIFO
+delay and the output register. It is the same for every slice between two
+starts of the receive read side, and the same in modes A and B. The safe range
+of L is in the specification's Latency section.
+
+Partition ports
+---------------
+
+Every port is on ``core_clk``. Inputs are registered at the partition edge and
+outputs come straight from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - core clock from the chip's clock mux
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west
+     - reset, asserted asynchronously and released on ``core_clk``
+   * - ``sector_id``
+     - in
+     - 2
+     - west
+     - sector number, tied at the chip (``u_sector0`` is 0); bits 31:30 of every
+       record
+   * - ``cell_valid``
+     - in
+     - 1
+     - west
+     - one word is transferred at each edge that samples it high
+   * - ``cell_first``
+     - in
+     - 1
+     - west
+     - with ``cell_valid``, the word is word 0 of a new slice
+   * - ``cell_data``
+     - in
+     - 16
+     - west
+     - bins 2j (bits 7:0) and 2j + 1 (bits 15:8) of word j
+   * - ``cfg_req``
+     - in
+     - 1
+     - west
+     - threshold access request, held until ``cfg_ack``
+   * - ``cfg_write``
+     - in
+     - 1
+     - west
+     - the access is a write (low for a read)
+   * - ``cfg_fill``
+     - in
+     - 1
+     - west
+     - the access is a fill of all 512 words
+   * - ``cfg_addr``
+     - in
+     - 9
+     - west
+     - threshold word j
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - west
+     - write or fill data, threshold of bin 2j in bits 7:0
+   * - ``cfg_ack``
+     - out
+     - 1
+     - west
+     - one-cycle pulse, the access is complete
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - west
+     - read data, valid in the ``cfg_ack`` cycle
+   * - ``rec_valid``
+     - out
+     - 1
+     - east
+     - one record on ``rec_data``
+   * - ``rec_data``
+     - out
+     - 32
+     - east
+     - record, laid out as in the specification's Record section
+   * - ``rec_slice``
+     - out
+     - 1
+     - east
+     - slice half of the record, or of the slice that ends
+   * - ``rec_slice_end``
+     - out
+     - 1
+     - east
+     - one-cycle pulse, every record of the half on ``rec_slice`` has been sent
+   * - ``stat_short``
+     - out
+     - 1
+     - east
+     - one-cycle pulse, ``cell_first`` arrived before word 511 of the current slice
+   * - ``stat_long``
+     - out
+     - 1
+     - east
+     - one-cycle pulse, the first word after word 511 of a slice arrived
+   * - ``stat_drop``
+     - out
+     - 1
+     - east
+     - one-cycle pulse for each candidate dropped
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - opens the clock gates through their test enable
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift, holds the SRAM ``MEN`` pins low
+   * - ``scan_in``
+     - in
+     - 3
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 3
+     - east
+     - scan chain outputs
+
+Cell words
+~~~~~~~~~~
+
+Each sector receives word j (0 to 511) of its slice, with ``cell_first`` on
+word 0. Words must arrive at least 8 core cycles apart. The partition reads the
+thresholds of the word's own index and writes, compares and queues the word at
+E + 3. The slice half toggles at every ``cell_first``, and the first
+``cell_first`` after reset selects half 0.
+
+- Words that arrive after reset and before the first ``cell_first`` are ignored
+  and not flagged.
+- A ``cell_first`` before word 511 pulses ``stat_short`` and releases every
+  queued candidate of the old slice at once. Bins of that slice that were not
+  written read as zero.
+- The first word after word 511 pulses ``stat_long``. It and every later word of
+  the slice are neither written nor compared.
+- A candidate of slice n still queued when slice n + 2 starts is dropped and
+  pulses ``stat_drop``. At the specified rates this cannot happen, so a pulse
+  shows a fault.
+
+Threshold access
+~~~~~~~~~~~~~~~~
+
+The top's threshold sequencer raises ``cfg_req`` with ``cfg_write``,
+``cfg_fill``, ``cfg_addr`` and ``cfg_wdata`` stable and holds them until it
+samples ``cfg_ack`` high. ``cfg_ack`` is high for exactly one cycle. ``cfg_req``
+is then low for at least one cycle before the next request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``cfg_fill``, ``cfg_write``
+     - result
+     - ``cfg_ack``
+   * - read
+     - 0, 0
+     - ``cfg_rdata`` holds word ``cfg_addr`` in the ack cycle
+     - within 10 cycles
+   * - write
+     - 0, 1
+     - word ``cfg_addr`` takes ``cfg_wdata``
+     - within 10 cycles
+   * - fill
+     - 1, either
+     - all 512 words take ``cfg_wdata``
+     - after the last word, about 585 cycles with the stream running
+
+While ``core_rst_n`` is low the partition ignores ``cfg_req``. A request still
+held when reset ends is taken in the first cycle after ``core_rst_n`` rises.
+
+Records and slice ends
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_valid`` is high for one cycle per record, and at most one record leaves
+per cycle. There is no backpressure. The cluster path is counted from the write
+of the candidate's last neighbor (E + 3 of the word that holds it) to the load
+of the ``rec_`` output register.
+
+- A candidate released alone takes exactly 10 edges without bank contention.
+- The k-th of several candidates released by one write takes at most
+  9 + ceil(k/2) edges without bank contention, so never more than 12.
+- Every record of slice n, and its ``rec_slice_end``, leave before any record of
+  slice n + 1.
+
+The last neighbor of each bin, and the largest number of candidates one write
+can release, are in the specification's Last neighbor and Cluster path
+sections.
+
+The specification gives no edge for ``rec_slice_end`` or the ``stat_`` pulses
+relative to the word that causes them. A testbench checks their count, and that
+``rec_slice_end`` of slice n comes after its last record and before the first
+record of slice n + 1.
+
+SPI frames
+----------
+
+The port runs in SPI mode 0, most significant bit first. ``spi_sclk`` idles
+low, and ``spi_cs_n`` changes only while it is low. We number the rising
+``spi_sclk`` edges of a frame from 1, counted from the fall of ``spi_cs_n``.
+``spi_mosi`` is sampled on each rising edge. The chip launches the ``spi_miso``
+bit that the master samples at edge n on edge n - 1. The frame logic is reset asynchronously
+while ``spi_cs_n`` is high or ``rst_n`` is low.
+
+Write frame
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 1
+     - 1 (write)
+     - 0
+   * - 2 to 8
+     - ``address[6:0]``
+     - 0
+   * - 9 to 24
+     - ``data[15:0]``
+     - 0
+
+The write takes effect at edge 24. For a core register, edge 24 raises the
+request to the core, and the write lands a few core cycles later.
+
+Read frame
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 1
+     - 0 (read)
+     - 0
+   * - 2 to 8
+     - ``address[6:0]``
+     - 0
+   * - 9 to 16
+     - not used
+     - 0 (turnaround)
+   * - 17 to 22
+     - not used
+     - 0
+   * - 23
+     - not used
+     - ``busy``
+   * - 24
+     - not used
+     - ``valid``
+   * - 25 to 40
+     - not used
+     - ``data[15:0]``
+
+A read of a core register is requested at edge 8 and completes within the
+turnaround byte. ``valid`` is 1 when ``data`` is the register's value. A refused
+read returns ``valid`` 0 and ``busy`` 1.
+
+Handshake with the core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Core requests cross to the core domain with a four-phase handshake, with a
+two-stage synchronizer on the request and on the acknowledge. The SPI side needs
+``spi_sclk`` edges to see the acknowledge and to finish the return to zero, and
+it uses the edges of later frames for this. A write at the end of one frame is
+therefore finished early in the next one.
+
+Registers
+---------
+
+The register map, the reset values and the effect of a core reset on each
+register are in the specification's SPI and registers section. Its domain column
+decides how a register is reached.
+
+- ``ID``, ``CONTROL`` and ``STATUS`` are in the SPI domain. They are read and
+  written inside the frame, make no core request and are never refused.
+- Every access to a core-domain register is a core request through the
+  handshake, and is refused while an earlier core request or fill is pending.
+- ``THR_ADDR`` increments after each ``THR_DATA`` access, so a block of
+  thresholds is written with one address write and a run of data writes.
+- A ``THR_FILL`` write fills all four sectors, and ``STATUS.busy`` stays high
+  until the fill has finished.
+
+Resets and enable
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - at the pins
+     - at the partition ports
+   * - ``rst_n`` low
+     - every domain in reset, SPI frame logic held, ``tx_valid`` low
+     - ``core_rst_n`` low
+   * - ``CONTROL.core_reset`` set
+     - receive words dropped, ``tx_valid`` low, threshold accesses refused,
+       ``STATUS`` bit 2 set, counters cleared, other registers reachable
+     - ``core_rst_n`` low
+   * - ``CONTROL.enable`` low
+     - no words forwarded, ``tx_valid`` and ``tx_slice_start`` low
+     - no ``cell_valid``
+   * - ``CONTROL.enable`` rising
+     - record FIFOs emptied, open window closed, receive read side restarted,
+       slice numbering from 0
+     - ``core_rst_n`` low for 4 cycles
+
+After each reset, the first access is taken at once.
+
+- The first SPI frame after ``rst_n`` rises is read correctly, because the frame
+  logic has no synchronizer and ``spi_sclk`` is idle at the release.
+- A partition takes ``cell_valid`` and ``cfg_req`` in the first cycle after
+  ``core_rst_n`` rises.
+- The receive read side starts when enable rises, or when the core reset ends
+  with enable high. The first whole slice after enable is processed.
+
+Where requests meet
+-------------------
+
+Where a case below is marked open, the specification does not fix the outcome,
+and a testbench must not depend on it.
+
+Bank ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - writer and an engine on port A in one cycle
+     - the writer wins; the engine waits for a later grant
+   * - several engines on one port in one cycle
+     - one round-robin grant per port per cycle, all engines resolved in that
+       cycle; engines asking for the same word share one read
+   * - engine read on port B of the address that port A writes in that cycle
+     - not granted in that cycle; the later read returns the written byte and
+       the unchanged other byte of the word
+   * - engine read of a bin that the slice did not write (short slice)
+     - reads zero
+   * - order of records within one slice at ``rec_``
+     - free, since only the order between slices is fixed; bank contention can
+       also delay a record past the cluster path bounds
+
+Threshold RAM
+~~~~~~~~~~~~~
+
+The stream reads the RAM once per word, at E + 1, and has priority over every
+configuration access. A configuration access never shares an edge with a stream
+read, so each stream read sees a whole word, old or new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - stream read and configuration access in the same cycle
+     - the stream read goes first; the access waits, and its ack still comes
+       within 10 cycles
+   * - stream read of a word that a configuration write changes
+     - a stream read sampled at a later edge than the write sees the new
+       value, an earlier one the old value
+   * - stream read and configuration read of the same word
+     - both return the stored word; order free
+   * - stream during a fill
+     - each stream read sees the old or the new word by the rule above; the
+       order in which the fill visits the words is open, so only slices that
+       start after the fill's ack have known thresholds
+   * - partition reset during a read, write or fill
+     - open
+
+Record FIFOs and windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each record is tagged in the merge with the 2-bit number of the most recent
+slice whose half equals ``rec_slice``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - record reaches a full sector FIFO
+     - dropped and counted in ``OVERFLOW``
+   * - record written into a full FIFO at the edge that a slot takes its head
+     - open (the reference model takes the slot first and keeps the record)
+   * - record reaches its FIFO at or after its window's close
+     - never sent; it is dropped and counted once in ``LATE``, at the close or,
+       arriving later, when it reaches the head while a later window is open
+   * - records of slice n queued when window n closes
+     - dropped and counted in ``LATE``
+   * - head record with the tag of an earlier slice
+     - dropped and counted in ``LATE`` at once
+   * - head record with the tag of the next slice
+     - waits; the round robin passes over its sector
+   * - no eligible record for a slot
+     - the slot is empty
+   * - window n + 1 opens before window n has used its 1,024 slots (short
+       slice)
+     - window n closes and its queued records count as late
+   * - records of a slice interrupted by clearing ``CONTROL.enable``
+     - removed when enable rises again and never reach a later window; whether
+       they count in ``LATE`` is open
+
+Configuration and SPI
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - core request while an earlier core request or fill is pending
+     - refused; a read returns ``valid`` 0 and ``busy`` 1, a write is dropped,
+       and ``STATUS.refused`` is set until ``STATUS`` is read
+   * - SPI access during a threshold fill
+     - ``STATUS.busy`` is high; ``ID``, ``CONTROL`` and ``STATUS`` work as
+       usual, and every core request is refused as above
+   * - SPI access during a core reset
+     - ``THR_DATA`` and ``THR_FILL`` accesses are refused with
+       ``STATUS.refused``; ``LATENCY``, ``THR_ADDR`` and the counters can be
+       accessed, and the counters read 0
+   * - SPI access while the core clock is stopped
+     - ``ID``, ``CONTROL`` and ``STATUS`` work, so the clock select can be
+       written back; a core read returns ``valid`` 0, its request stays pending
+       until the core clock runs, and later core requests are refused meanwhile
+   * - ``spi_cs_n`` rises before edge 24 of a write frame
+     - nothing is written, and the next frame starts clean
+   * - ``spi_cs_n`` rises in a read frame after edge 8
+     - the next frame starts clean; whether the core request made at edge 8
+       still completes (and a ``THR_DATA`` read still advances ``THR_ADDR``) is
+       open
+   * - ``rst_n`` falls during a frame
+     - the frame is lost
+   * - ``STATUS`` read and a refusal
+     - cannot meet, since a ``STATUS`` read makes no core request; the read
+       returns ``refused`` and clears it
+   * - counter read at the edge of an increment
+     - order free; the read returns the value before or after it
+
+Clock switch
+~~~~~~~~~~~~
+
+The switch procedure is in the specification's Clock switch section. With it,
+the core clock never has a pulse shorter than 4.167 ns, and the first whole
+slice after enable is processed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - select a source that is not running
+     - the core clock stops; both ``STATUS`` clock bits stay 0; writing the
+       other select brings the core clock back
+   * - select written while ``CONTROL.enable`` is high
+     - the mux still gives no pulse shorter than 4.167 ns; a receive FIFO level
+       below 1 or above 7 at a tick restarts the read side and counts in
+       ``RX_SLIPS``; which slices are then processed whole is open
+   * - ``LATENCY`` written while enabled
+     - open
