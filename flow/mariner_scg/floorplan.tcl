@@ -81,5 +81,5 @@ puts [format "strips west %.2f east %.2f, margins north %.2f south %.2f um" \
   [expr {$partition_x - $core_x0}] [expr {$core_x1 - $partition_x1}] \
   [expr {$core_y1 - $stack_y1}] [expr {$stack_y0 - $core_y0}]]
 
-write_db $::env(CHIP_RESULTS)/1_floorplan.odb
-write_def $::env(CHIP_RESULTS)/1_floorplan.def
+write_db $::env(CHIP_RESULTS)/2_1_floorplan.odb
+write_def $::env(CHIP_RESULTS)/2_1_floorplan.def

@@ -8,7 +8,7 @@ read_lef $::env(PARTITION_LEF)
 foreach lib $cell_libs {
   read_liberty $lib
 }
-read_db $::env(CHIP_RESULTS)/1_floorplan.odb
+read_db $::env(CHIP_RESULTS)/2_1_floorplan.odb
 source $::env(CHIP_FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
 
@@ -95,5 +95,5 @@ connect_by_abutment
 place_bondpad -bond $bond_pad_master -offset [list [expr {($pad_width - $bond_pad_size) / 2}] [expr {-$bond_pad_size}]] $pad_insts
 remove_io_rows
 
-write_db $::env(CHIP_RESULTS)/2_pad_ring.odb
-write_def $::env(CHIP_RESULTS)/2_pad_ring.def
+write_db $::env(CHIP_RESULTS)/2_2_pad_ring.odb
+write_def $::env(CHIP_RESULTS)/2_2_pad_ring.def

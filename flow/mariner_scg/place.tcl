@@ -8,7 +8,7 @@ read_lef $::env(PARTITION_LEF)
 foreach lib $cell_libs {
   read_liberty $lib
 }
-read_db $::env(CHIP_RESULTS)/3_power_grid.odb
+read_db $::env(CHIP_RESULTS)/2_3_power_grid.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_*}
 
@@ -22,5 +22,5 @@ source $::env(CHIP_FLOW_DIR)/supply_nets.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $::env(CHIP_RESULTS)/4_place.odb
-write_def $::env(CHIP_RESULTS)/4_place.def
+write_db $::env(CHIP_RESULTS)/3_1_place.odb
+write_def $::env(CHIP_RESULTS)/3_1_place.def

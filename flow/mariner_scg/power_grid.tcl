@@ -8,7 +8,7 @@ read_lef $::env(PARTITION_LEF)
 foreach lib $cell_libs {
   read_liberty $lib
 }
-read_db $::env(CHIP_RESULTS)/2_pad_ring.odb
+read_db $::env(CHIP_RESULTS)/2_2_pad_ring.odb
 source $::env(CHIP_FLOW_DIR)/supply_nets.tcl
 
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -37,5 +37,5 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-write_db $::env(CHIP_RESULTS)/3_power_grid.odb
-write_def $::env(CHIP_RESULTS)/3_power_grid.def
+write_db $::env(CHIP_RESULTS)/2_3_power_grid.odb
+write_def $::env(CHIP_RESULTS)/2_3_power_grid.def
