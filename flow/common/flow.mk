@@ -92,7 +92,7 @@ $(addprefix picture-,$(LAYOUT_BLOCKS)): picture-%: $(BUILD)/%/layout.png
 $(addprefix ci-,$(LAYOUT_BLOCKS)): ci-%: checks-% eqcheck-placed-%
 
 $(addprefix eqcheck-,$(LAYOUT_BLOCKS)): eqcheck-%: $(BUILD)/%/1_synth.v
-	$(call run_eqcheck,$*,$(realpath $(BUILD))/$*/eqcheck_synth,$($*_FILES),$(BUILD)/$*/1_synth.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK))
+	$(call run_eqcheck,$*,$(realpath $(BUILD))/$*/eqcheck_synth,$(addprefix -I ,$($*_INCLUDES)) $($*_FILES),$(BUILD)/$*/1_synth.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK))
 
 $(addprefix eqcheck-placed-,$(LAYOUT_BLOCKS)): eqcheck-placed-%: $(BUILD)/%/3_2_resize.odb
-	$(call run_eqcheck,$*,$(realpath $(BUILD))/$*/eqcheck_placed,$($*_FILES),$(BUILD)/$*/3_2_resize.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK),$($*_SCAN_CONSTANTS))
+	$(call run_eqcheck,$*,$(realpath $(BUILD))/$*/eqcheck_placed,$(addprefix -I ,$($*_INCLUDES)) $($*_FILES),$(BUILD)/$*/3_2_resize.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK),$($*_SCAN_CONSTANTS))

@@ -11,6 +11,7 @@ report_block_figures $::env(OUT)/reports/place_unrepaired.rpt
 # REPAIR
 # Slew, capacitance and fanout are repaired before any timing is read, so that the high-fanout
 # scan enable and reset nets get their buffer trees.
+buffer_ports -inputs -outputs
 repair_design
 estimate_parasitics -placement
 report_block_figures $::env(OUT)/reports/place.rpt
