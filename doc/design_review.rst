@@ -1,0 +1,152 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed by engineers who had no part
+in it, working from the requirements and the plan alone. They worked each
+finding as a concrete case through the plan, recomputed its budgets, and
+reported only faults they could show. The plan was changed for every finding
+(DR-1 to DR-8).
+
+A second review of the plan found four more cases (SR-1 to SR-4). It worked
+them by reading the plan, and ran nothing. Their fixes are in the
+specification, so the fix column gives the design as the specification now
+states it, which for DR-1 and DR-8 differs from the first fix.
+
+The partition testbench (``tb/scg_sector_tb.sv``) and the chip testbench
+(``tb/mariner_scg_tb.sv``) are being written. Until they land, the test column
+gives the run we intend for each row, marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Candidate (31, 0) has its last neighbor in its own word (496), but it
+       was queued only when its 16-cell block was complete (word 503) and the
+       queue served only its head, so its record left about 130 cycles after
+       the write. The six candidates that the last write of row 31 releases,
+       loaded one per cycle, also missed edge 12.
+     - serious
+     - Each word is compared and queued as it arrives, with a running prefix
+       count over the block. Row 31 has its own queue, the scheduler loads up
+       to two engines per cycle, engines free up once their reads are issued,
+       and engines asking for one word share the read. The k-th candidate of
+       one write reaches the port by edge 9 + ceil(k/2). The threshold read one
+       word ahead was later replaced (SR-2).
+     - planned: partition ``+test=cluster_path`` ((31, 0) alone, three at a
+       row's end, six at the end of row 31, each held to its bound)
+   * - DR-2
+     - With 16 maxima in every odd row of every sector, the first record
+       waits for row 2, so a latency of about 160 cycles left 96 cycles
+       of empty slots and dropped 24 records at the window's close. An odd
+       latency opened the window off the transmit phase, with 4.2 ns of setup
+       against the 7.0 ns needed.
+     - serious
+     - The latency register holds even values only, and its smallest and
+       largest safe values are derived in the specification's Latency section.
+       The record FIFOs stay 32 deep.
+     - planned: chip ``+test=latency_min`` (nothing dropped),
+       ``+test=latency_below`` (drops counted), ``+test=latency_modes``
+   * - DR-3
+     - ``spi_sclk`` idles low, so a reset synchronizer in the SPI domain
+       released only on the first two edges of the first frame after
+       ``rst_n``, and the frame was read two bits off. A frame cut short left
+       the bit counter misaligned.
+     - serious
+     - The SPI frame logic is reset asynchronously while ``spi_cs_n`` is high
+       or ``rst_n`` is low, with no synchronizer.
+     - planned: chip ``+test=spi_first_frame``, ``+test=spi_abort``
+   * - DR-4
+     - The pad ring had no bond pads. The pad cell's own pad pin is a thin
+       strip on its outer edge and its TopMetal2 carries the I/O supply bus, so
+       a 70 x 70 um bond pad cell must sit outside each pad. That makes the
+       ring 320 um deep, and the planned die was about 140 um short on each
+       axis.
+     - serious
+     - Bond pad cells are part of the ring, and the die is derived from the
+       synthesized partition.
+     - chip floorplan and its check script (``scripts/check_floorplan.*``):
+       pad sides, bond pads, strip widths, channels
+   * - DR-5
+     - Selecting ``clk_b`` while it is absent stopped the core clock. With the
+       select in the core-domain register block, the read-back and the switch
+       back to ``clk_a`` hung on a handshake that never completed, until
+       ``rst_n``.
+     - moderate
+     - The clock select and its status live in the SPI domain. The select is
+       synchronized into each source clock and the status back into the SPI
+       domain.
+     - planned: chip ``+test=clock_switch_stopped``
+   * - DR-6
+     - A threshold fill takes about 585 core cycles, longer than an SPI frame.
+       A read during the fill could not complete in the turnaround byte, MISO
+       shifted out stale data with no flag, and the next request had nowhere
+       to go.
+     - moderate
+     - ``STATUS.busy``, a valid flag in every read frame, and requests made
+       while busy are refused and flagged in ``STATUS.refused``.
+     - planned: chip ``+test=spi_during_fill``
+   * - DR-7
+     - The skew budget left out OCV and counted 20 SRAM clock pins, where the
+       two-port banks bring it to 36. Registers in a partition and in the east
+       strip split at the mux with about 4 ns of unshared tree each, so 5% OCV
+       alone takes 0.40 ns of the 0.7 ns.
+     - moderate
+     - The skew check lists all 36 pins, and the budget is split into OCV,
+       partition tree and top tree as in the specification's Clock tree
+       budget section. One trunk runs down the west strip and branches late.
+     - planned: flat skew and insertion script, in both modes
+   * - DR-8
+     - The threshold RAM's clock-to-output is 6.31 ns, not the bank's
+       5.14 ns. In mode A that leaves about 1.1 ns for the compare and mask
+       logic behind it.
+     - moderate
+     - The RAM output is registered before the compare. With SR-2 the read
+       is for the word's own index and the word waits for it (written at
+       E + 3).
+     - placed timing of ``scg_sector`` at the slow corner
+   * - SR-1
+     - The receive FIFO fill level was not controlled. A late pointer update
+       skips one read, and since the stream has no gaps the extra word never
+       drains, so end-to-end latency differs between slices. A switch from A
+       to B with ``rx_clk`` still fast fills all 8 words.
+     - serious
+     - Every ``rx_clk`` cycle writes an entry with a stored valid bit. At
+       each start, the read side empties the FIFO, waits for a fill of 4 and
+       then reads on every tick without testing for empty. A level outside 1
+       to 7 restarts it and counts in ``RX_SLIPS``.
+     - planned: chip ``+test=latency_equal`` (every slice, both modes),
+       ``+test=rx_slip``
+   * - SR-2
+     - Thresholds read one word ahead are wrong for the first word of a slice
+       that follows an early slice end, a reconfiguration between slices, or
+       a reset.
+     - serious
+     - Thresholds are read by the arriving word's own index, and the word is
+       delayed by the RAM read latency ahead of both the compare and the bank
+       write (written at E + 3).
+     - planned: partition ``+test=cfg`` (thresholds changed between slices,
+       after a short slice, and for the first word after reset)
+   * - SR-3
+     - Records left from an interrupted slice block a sector FIFO and go out
+       in a later slice, because a one-bit ``rec_slice`` cannot tell slice n
+       from slice n + 2.
+     - serious
+     - A rising enable resets the partitions and empties the record FIFOs and
+       the framer. The merge tags records with a 2-bit slice number, and
+       records of a closed window are dropped as late.
+     - planned: chip ``+test=interrupted_slice``
+   * - SR-4
+     - The core reset cleared the register block that holds its own control
+       bit, so the bit cleared itself as soon as it was set, and a written
+       ``LATENCY`` returned to its reset value.
+     - serious
+     - The core reset bit is in the SPI domain, ``scg_regs`` is reset by
+       ``rst_n`` only, and the specification states the effect of a core
+       reset on every register.
+     - planned: chip ``+test=core_reset``
