@@ -1,0 +1,7 @@
+set core_period 8.333
+set core_setup_uncertainty 0.25
+set test_pins {test_mode 0 scan_en 0}
+
+set here [file dirname [info script]]
+source [file join $here scg_sector partition.sdc]
+source [file join $here scg_sector drivers.sdc]
