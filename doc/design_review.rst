@@ -70,7 +70,7 @@ gives the run we intend for each row, marked planned.
      - serious
      - Bond pad cells are part of the ring, and the die is derived from the
        synthesized partition.
-     - chip floorplan and its check script (``scripts/check_floorplan.*``):
+     - chip floorplan and its check script (``scripts/check_floorplan.py``):
        pad sides, bond pads, strip widths, channels
    * - DR-5
      - Selecting ``clk_b`` while it is absent stopped the core clock. With the
