@@ -406,9 +406,9 @@ can release, are in the specification's Last neighbor and Cluster path
 sections.
 
 The specification gives no edge for ``rec_slice_end`` or the ``stat_`` pulses
-relative to the word that causes them. A testbench checks their count, and that
-``rec_slice_end`` of slice n comes after its last record and before the first
-record of slice n + 1.
+relative to the word that causes them, so a testbench can check only their
+count, and that ``rec_slice_end`` of slice n comes after its last record and
+before the first record of slice n + 1.
 
 SPI frames
 ----------
@@ -416,9 +416,9 @@ SPI frames
 The port runs in SPI mode 0, most significant bit first. ``spi_sclk`` idles
 low, and ``spi_cs_n`` changes only while it is low. We number the rising
 ``spi_sclk`` edges of a frame from 1, counted from the fall of ``spi_cs_n``.
-``spi_mosi`` is sampled on each rising edge. The chip launches the ``spi_miso``
-bit that the master samples at edge n on edge n - 1. The frame logic is reset asynchronously
-while ``spi_cs_n`` is high or ``rst_n`` is low.
+``spi_mosi`` is sampled on each rising edge. The chip launches the
+``spi_miso`` bit that the master samples at edge n on edge n - 1. The frame
+logic is reset asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low.
 
 Write frame
 ~~~~~~~~~~~
