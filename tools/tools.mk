@@ -22,10 +22,12 @@ define run_synthesis
 endef
 
 # LAYOUT
+ROUTER_RUN = $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit
+
 # $(1) environment, $(2) stage script, $(3) log file
 define run_layout
 	@mkdir -p $(dir $(3))
-	env $(1) $(ROUTER) -threads $(THREADS) -no_init -no_splash -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	env $(1) $(ROUTER_RUN) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
 # EQUIVALENCE
