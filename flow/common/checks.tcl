@@ -1,11 +1,13 @@
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 load_stage $::env(STAGE)
 load_constraints
 
 set block [ord::get_db_block]
 set report_dir $::env(OUT)/reports
+set name $::env(CHECK_NAME)
 set failures {}
-set lines {}
+set lines [list "constraints: $::env(SDC_FILE)"]
 
 # CONSTRAINTS
 set unmatched [llength $::unmatched_constraints]
@@ -18,8 +20,8 @@ if {$unmatched > 0} {
 }
 
 # ENDPOINTS
-check_setup -verbose -unconstrained_endpoints > $report_dir/unconstrained.rpt
-set channel [open $report_dir/unconstrained.rpt]
+check_setup -verbose -unconstrained_endpoints > $report_dir/unconstrained_$name.rpt
+set channel [open $report_dir/unconstrained_$name.rpt]
 set endpoints {}
 foreach line [split [read $channel] \n] {
   if {[string match "  *" $line]} {
@@ -43,7 +45,7 @@ set core [$block getCoreArea]
 set macros [block_instances]
 set macro_faults 0
 foreach inst $macros {
-  set name [$inst getName]
+  set macro_name [$inst getName]
   set master [$inst getMaster]
   set box [$inst getBBox]
   set orient [$inst getOrient]
@@ -78,9 +80,9 @@ foreach inst $macros {
   set where [format "(%.2f, %.2f) %s" [microns [$box xMin]] [microns [$box yMin]] $orient]
   if {[llength $faults] > 0} {
     incr macro_faults
-    lappend lines "macro $name [$master getName] $where: [join $faults {, }]"
+    lappend lines "macro $macro_name [$master getName] $where: [join $faults {, }]"
   } else {
-    lappend lines "macro $name [$master getName] $where: legal"
+    lappend lines "macro $macro_name [$master getName] $where: legal"
   }
 }
 if {[llength $macros] == 0} {
@@ -115,19 +117,25 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  set name [$net getName]
+  set net_name [$net getName]
   if {[llength [$net getBTerms]] == 0} {
-    lappend failures "supply net $name has no block pin"
+    lappend failures "supply net $net_name has no block pin"
   }
   # Cells are not yet on rows after global placement, so only the grid itself and the fixed
   # macros are traced to the block pins here.
-  if {[catch {check_power_grid -net $name -floorplanning -error_file $report_dir/grid_$name.rpt} message]} {
-    lappend lines "power grid $name: $message"
-    lappend failures "supply net $name is not connected to its pins"
+  if {[catch {check_power_grid -net $net_name -floorplanning -error_file $report_dir/grid_$net_name.rpt} message]} {
+    lappend lines "power grid $net_name: $message"
+    lappend failures "supply net $net_name is not connected to its pins"
   } else {
-    lappend lines "power grid $name: connected"
+    lappend lines "power grid $net_name: connected"
   }
 }
+
+# TIMING
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+lappend lines [format "setup WNS %.3f ns, TNS %.3f ns (slow corner, placement parasitics)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 5 > $report_dir/paths_$name.rpt
 
 # VERDICT
 if {[llength $failures] == 0} {
@@ -135,7 +143,7 @@ if {[llength $failures] == 0} {
 } else {
   lappend lines "CHECKS FAIL: [join $failures {; }]"
 }
-set channel [open $report_dir/checks.rpt w]
+set channel [open $report_dir/checks_$name.rpt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]

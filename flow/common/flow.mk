@@ -68,11 +68,21 @@ endef
 $(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_stage_rule,$(block))))
 
 # CHECKS
+# The placed block is checked once under the flow's constraints and once under each mode's, and
+# fails if any of them fails.
 $(call block_files,reports/checks.pass): $(BUILD)/%/reports/checks.pass: $(BUILD)/%/3_2_resize.odb flow/common/checks.tcl \
-    flow/common/sdc_check.tcl $$($$*_SDC)
+    flow/common/sdc_check.tcl $$($$*_SDC) $$($$*_MODE_SDCS)
 	@rm -f $@
-	$(call run_layout,$(call layout_env,$*) STAGE=3_2_resize,flow/common/checks.tcl,$(BUILD)/$*/logs/checks.log)
-	@cat $(BUILD)/$*/reports/checks.rpt
+	@mkdir -p $(BUILD)/$*/logs
+	@status=0; \
+	for sdc in $($*_SDC) $($*_MODE_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  env $(call layout_env,$*) SDC_FILE=$$sdc CHECK_NAME=$$name STAGE=3_2_resize \
+	    $(ROUTER_RUN) flow/common/checks.tcl > $(BUILD)/$*/logs/checks_$$name.log 2>&1 || status=1; \
+	  echo "== $$sdc"; \
+	  cat $(BUILD)/$*/reports/checks_$$name.rpt 2>/dev/null || { tail -20 $(BUILD)/$*/logs/checks_$$name.log; status=1; }; \
+	done; \
+	test $$status = 0
 	@touch $@
 
 # PICTURE
