@@ -142,7 +142,7 @@ foreach term [$block getBTerms] {
   }
 }
 
-set clock_y [expr {[snap [expr {($band_bottom + $band_top) / 2}] 0.42] + 0.21}]
+set clock_y [snap [expr {($band_bottom + $band_top) / 2}] 0.42]
 place_pin -pin_name $clock_port -layer $pin_layer_horizontal -location [list 0 $clock_y] -pin_size {0.8 0.2} -force_to_die_boundary
 set_io_pin_constraint -pin_names $west_pins -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east_pins -region right:$band_bottom-$band_top
