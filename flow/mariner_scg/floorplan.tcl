@@ -76,7 +76,7 @@ add_blockage $partition_x1 $stack_y0 [expr {$partition_x1 + $partition_edge_keep
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x0 $core_y0]
 puts [format "partition %.2f x %.2f um at x %.2f, y %s" \
-  $partition_width $partition_height $partition_x $partition_y]
+  $partition_width $partition_height $partition_x [lmap y $partition_y {format %.2f $y}]]
 puts [format "strips west %.2f east %.2f, margins north %.2f south %.2f um" \
   [expr {$partition_x - $core_x0}] [expr {$core_x1 - $partition_x1}] \
   [expr {$core_y1 - $stack_y1}] [expr {$stack_y0 - $core_y0}]]

@@ -14,9 +14,10 @@ source $::env(CHIP_FLOW_DIR)/supply_nets.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The ring sits between the pad cells and the core and takes the core supply
-# pads' own pins. Metal1 rails reach TopMetal1 straps in the strips and
-# margins, and TopMetal2 straps cross the whole core, partitions included.
+# The ring sits between the pad cells and the core and is strapped on TopMetal2
+# to the supply rails that run through the pad ring. Metal1 rails reach
+# TopMetal1 straps in the strips and margins, and TopMetal2 straps cross the
+# whole core, partitions included.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset \
