@@ -1,0 +1,70 @@
+{
+  "top": "scg_sector",
+  "files": [
+    "rtl/lib/scg_clock_gate.sv",
+    "rtl/sector/scg_threshold_ram.sv",
+    "rtl/sector/scg_bank.sv",
+    "rtl/sector/scg_threshold.sv",
+    "rtl/sector/scg_bank_writer.sv",
+    "rtl/sector/scg_candidate_queue.sv",
+    "rtl/sector/scg_scheduler.sv",
+    "rtl/sector/scg_bank_arbiter.sv",
+    "rtl/sector/scg_crossbar.sv",
+    "rtl/sector/scg_gather_engine.sv",
+    "rtl/sector/scg_record_out.sv",
+    "rtl/sector/scg_sector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "scg_sector_tb",
+    "files": [
+      "model/scg_model_pkg.sv",
+      "tb/scg_sector_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=cluster_path",
+      "+test=contention",
+      "+test=short_long",
+      "+test=cfg",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/scg_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/scg_sector/config.mk",
+    "sdc": [
+      "constraints/scg_sector_func_a.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cluster_path_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
