@@ -14,7 +14,8 @@ states it, which for DR-1 and DR-8 differs from the first fix.
 
 The partition testbench (``tb/scg_sector_tb.sv``) and the chip testbench
 (``tb/mariner_scg_tb.sv``) are being written. Until they land, the test column
-gives the run we intend for each row, marked planned.
+names the run of each bench (``+test=NAME``) that is meant to cover the row,
+marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,8 @@ gives the run we intend for each row, marked planned.
        one write reaches the port by edge 9 + ceil(k/2). The threshold read one
        word ahead was later replaced (SR-2).
      - planned: partition ``+test=cluster_path`` ((31, 0) alone, three at a
-       row's end, six at the end of row 31, each held to its bound)
+       row's end, six at the end of row 31, each held to its bound) and
+       ``+test=contention``
    * - DR-2
      - With 16 maxima in every odd row of every sector, the first record
        waits for row 2, so a latency of about 160 cycles left 96 cycles
@@ -50,8 +52,10 @@ gives the run we intend for each row, marked planned.
      - The latency register holds even values only, and its smallest and
        largest safe values are derived in the specification's Latency section.
        The record FIFOs stay 32 deep.
-     - planned: chip ``+test=latency_min`` (nothing dropped),
-       ``+test=latency_below`` (drops counted), ``+test=latency_modes``
+     - planned: chip ``+test=latency_bounds`` (odd-row pattern at the
+       smallest safe value with nothing late, and two cycles below it with
+       late records counted) and ``+test=mode_b`` (equal latency in both
+       modes)
    * - DR-3
      - ``spi_sclk`` idles low, so a reset synchronizer in the SPI domain
        released only on the first two edges of the first frame after
@@ -60,7 +64,8 @@ gives the run we intend for each row, marked planned.
      - serious
      - The SPI frame logic is reset asynchronously while ``spi_cs_n`` is high
        or ``rst_n`` is low, with no synchronizer.
-     - planned: chip ``+test=spi_first_frame``, ``+test=spi_abort``
+     - planned: chip ``+test=spi_frames`` (first frame after ``rst_n``,
+       frames cut after 5, 12, 23 and 30 edges)
    * - DR-4
      - The pad ring had no bond pads. The pad cell's own pad pin is a thin
        strip on its outer edge and its TopMetal2 carries the I/O supply bus, so
@@ -81,7 +86,7 @@ gives the run we intend for each row, marked planned.
      - The clock select and its status live in the SPI domain. The select is
        synchronized into each source clock and the status back into the SPI
        domain.
-     - planned: chip ``+test=clock_switch_stopped``
+     - planned: chip ``+test=stopped_clock``
    * - DR-6
      - A threshold fill takes about 585 core cycles, longer than an SPI frame.
        A read during the fill could not complete in the turnaround byte, MISO
@@ -90,7 +95,8 @@ gives the run we intend for each row, marked planned.
      - moderate
      - ``STATUS.busy``, a valid flag in every read frame, and requests made
        while busy are refused and flagged in ``STATUS.refused``.
-     - planned: chip ``+test=spi_during_fill``
+     - planned: chip ``+test=spi_frames`` (read and write during a fill,
+       then a read after it) and ``+test=registers``
    * - DR-7
      - The skew budget left out OCV and counted 20 SRAM clock pins, where the
        two-port banks bring it to 36. Registers in a partition and in the east
@@ -120,8 +126,8 @@ gives the run we intend for each row, marked planned.
        each start, the read side empties the FIFO, waits for a fill of 4 and
        then reads on every tick without testing for empty. A level outside 1
        to 7 restarts it and counts in ``RX_SLIPS``.
-     - planned: chip ``+test=latency_equal`` (every slice, both modes),
-       ``+test=rx_slip``
+     - planned: chip ``+test=rx_phase`` (``rx_clk`` edges wandering across
+       the sampling edge), ``+test=mode_b`` and ``+test=clock_switch``
    * - SR-2
      - Thresholds read one word ahead are wrong for the first word of a slice
        that follows an early slice end, a reconfiguration between slices, or
@@ -131,7 +137,8 @@ gives the run we intend for each row, marked planned.
        delayed by the RAM read latency ahead of both the compare and the bank
        write (written at E + 3).
      - planned: partition ``+test=cfg`` (thresholds changed between slices,
-       after a short slice, and for the first word after reset)
+       after a short slice, and for the first word after reset) and chip
+       ``+test=slice_control``
    * - SR-3
      - Records left from an interrupted slice block a sector FIFO and go out
        in a later slice, because a one-bit ``rec_slice`` cannot tell slice n
@@ -140,7 +147,8 @@ gives the run we intend for each row, marked planned.
      - A rising enable resets the partitions and empties the record FIFOs and
        the framer. The merge tags records with a 2-bit slice number, and
        records of a closed window are dropped as late.
-     - planned: chip ``+test=interrupted_slice``
+     - planned: chip ``+test=slice_control`` (disabled in mid-slice for two
+       slice times) and ``+test=resets`` (enable toggled in mid-traffic)
    * - SR-4
      - The core reset cleared the register block that holds its own control
        bit, so the bit cleared itself as soon as it was set, and a written
@@ -149,4 +157,5 @@ gives the run we intend for each row, marked planned.
      - The core reset bit is in the SPI domain, ``scg_regs`` is reset by
        ``rst_n`` only, and the specification states the effect of a core
        reset on every register.
-     - planned: chip ``+test=core_reset``
+     - planned: chip ``+test=resets`` (core reset held in mid-traffic, with
+       ``LATENCY`` and ``CONTROL`` read back) and ``+test=registers``
