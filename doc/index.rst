@@ -19,3 +19,6 @@ how it is checked.
   with the outcome wherever requests meet.
 - The design review keeps the findings of the plan's reviews, their fixes and
   the tests that cover them.
+
+The chip floorplan notes (*Chip floorplan of mariner_scg*) are kept with the
+floorplan scripts in ``flow/mariner_scg/``.
