@@ -85,6 +85,13 @@ $(call block_files,reports/checks.pass): $(BUILD)/%/reports/checks.pass: $(BUILD
 	test $$status = 0
 	@touch $@
 
+# ABSTRACT
+define abstract_rule
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/3_2_resize.odb flow/common/abstract.tcl
+	$$(call run_layout,$$(call layout_env,$(1)) STAGE=3_2_resize,flow/common/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
+endef
+$(foreach block,$(LAYOUT_BLOCKS),$(eval $(call abstract_rule,$(block))))
+
 # PICTURE
 $(call block_files,layout.png): $(BUILD)/%/layout.png: $(BUILD)/%/3_2_resize.odb flow/common/picture.tcl
 	env $(call layout_env,$*) DEF_FILE=$(BUILD)/$*/3_2_resize.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -92,13 +99,14 @@ $(call block_files,layout.png): $(BUILD)/%/layout.png: $(BUILD)/%/3_2_resize.odb
 	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # TARGETS
-.PHONY: $(foreach step,synth floorplan place checks picture ci eqcheck,$(addprefix $(step)-,$(LAYOUT_BLOCKS)))
+.PHONY: $(foreach step,synth floorplan place checks picture abstract ci eqcheck,$(addprefix $(step)-,$(LAYOUT_BLOCKS)))
 $(addprefix synth-,$(LAYOUT_BLOCKS)): synth-%: $(BUILD)/%/1_synth.v
 $(addprefix floorplan-,$(LAYOUT_BLOCKS)): floorplan-%: $(BUILD)/%/2_3_pdn.odb
 $(addprefix place-,$(LAYOUT_BLOCKS)): place-%: $(BUILD)/%/3_2_resize.odb
 	@cat $(BUILD)/$*/reports/place.rpt
 $(addprefix checks-,$(LAYOUT_BLOCKS)): checks-%: $(BUILD)/%/reports/checks.pass
 $(addprefix picture-,$(LAYOUT_BLOCKS)): picture-%: $(BUILD)/%/layout.png
+$(addprefix abstract-,$(LAYOUT_BLOCKS)): abstract-%: $(BUILD)/%/$$*.lef
 $(addprefix ci-,$(LAYOUT_BLOCKS)): ci-%: checks-% eqcheck-placed-%
 
 $(addprefix eqcheck-,$(LAYOUT_BLOCKS)): eqcheck-%: $(BUILD)/%/1_synth.v
