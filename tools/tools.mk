@@ -35,7 +35,7 @@ endef
 # job runs in the real build folder with its inputs one level below.
 # $(1) top, $(2) job folder, $(3) RTL files, $(4) netlist, $(5) synthesis stages, $(6) Liberty,
 # $(7) clock ports, $(8) inputs held constant, as name: value pairs
-define run_eqcheck
+define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/in
 	cp $(4) $(2)/in/net.v
 	cp -r $(5) $(2)/in/stages
