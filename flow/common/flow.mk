@@ -99,7 +99,7 @@ $(call block_files,layout.png): $(BUILD)/%/layout.png: $(BUILD)/%/3_2_resize.odb
 	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # TARGETS
-.PHONY: $(foreach step,synth floorplan place checks picture abstract ci eqcheck,$(addprefix $(step)-,$(LAYOUT_BLOCKS)))
+.PHONY: $(foreach step,synth floorplan place checks picture abstract ci equivalence,$(addprefix $(step)-,$(LAYOUT_BLOCKS)))
 $(addprefix synth-,$(LAYOUT_BLOCKS)): synth-%: $(BUILD)/%/1_synth.v
 $(addprefix floorplan-,$(LAYOUT_BLOCKS)): floorplan-%: $(BUILD)/%/2_3_pdn.odb
 $(addprefix place-,$(LAYOUT_BLOCKS)): place-%: $(BUILD)/%/3_2_resize.odb
@@ -107,10 +107,10 @@ $(addprefix place-,$(LAYOUT_BLOCKS)): place-%: $(BUILD)/%/3_2_resize.odb
 $(addprefix checks-,$(LAYOUT_BLOCKS)): checks-%: $(BUILD)/%/reports/checks.pass
 $(addprefix picture-,$(LAYOUT_BLOCKS)): picture-%: $(BUILD)/%/layout.png
 $(addprefix abstract-,$(LAYOUT_BLOCKS)): abstract-%: $(BUILD)/%/$$*.lef
-$(addprefix ci-,$(LAYOUT_BLOCKS)): ci-%: checks-% eqcheck-placed-%
+$(addprefix ci-,$(LAYOUT_BLOCKS)): ci-%: checks-% equivalence-placed-%
 
-$(addprefix eqcheck-,$(LAYOUT_BLOCKS)): eqcheck-%: $(BUILD)/%/1_synth.v
-	$(call run_eqcheck,$*,$(realpath $(BUILD))/$*/eqcheck_synth,$(addprefix -I ,$($*_INCLUDES)) $($*_FILES),$(BUILD)/$*/1_synth.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK))
+$(addprefix equivalence-,$(LAYOUT_BLOCKS)): equivalence-%: $(BUILD)/%/1_synth.v
+	$(call run_equivalence,$*,$(realpath $(BUILD))/$*/equivalence_synth,$(addprefix -I ,$($*_INCLUDES)) $($*_FILES),$(BUILD)/$*/1_synth.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK))
 
-$(addprefix eqcheck-placed-,$(LAYOUT_BLOCKS)): eqcheck-placed-%: $(BUILD)/%/3_2_resize.odb
-	$(call run_eqcheck,$*,$(realpath $(BUILD))/$*/eqcheck_placed,$(addprefix -I ,$($*_INCLUDES)) $($*_FILES),$(BUILD)/$*/3_2_resize.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK),$($*_SCAN_CONSTANTS))
+$(addprefix equivalence-placed-,$(LAYOUT_BLOCKS)): equivalence-placed-%: $(BUILD)/%/3_2_resize.odb
+	$(call run_equivalence,$*,$(realpath $(BUILD))/$*/equivalence_placed,$(addprefix -I ,$($*_INCLUDES)) $($*_FILES),$(BUILD)/$*/3_2_resize.v,$(BUILD)/$*/synth/stages,$(call slow_libs,$*),$($*_CLOCK),$($*_SCAN_CONSTANTS))
