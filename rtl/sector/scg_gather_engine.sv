@@ -161,8 +161,10 @@ module scg_gather_engine (
     end
   end
 
+  // Candidate fields follow the offered slot while the stage is empty, so only
+  // the valid and pending bits wait for the late load decision.
   always_ff @(posedge gated_clock) begin
-    if (load) begin
+    if (!first_valid) begin
       first_bin <= load_bin;
       first_tag <= load_tag;
       first_address <= first_load.address;
@@ -184,7 +186,7 @@ module scg_gather_engine (
   end
 
   always_ff @(posedge gated_clock) begin
-    if (first_done) begin
+    if (!second_valid) begin
       second_bin <= first_bin;
       second_tag <= first_tag;
       second_address <= second_load.address;

@@ -21,7 +21,7 @@ module scg_scheduler #(
   input  logic [ENGINES-1:0]       engine_plain,
   input  logic                     record_pop,
   output logic [ENGINES-1:0]       load,
-  output logic [ENGINES-1:0]       load_second_slot,
+  output logic [ENGINES-1:0]       offer_second_slot,
   output logic [1:0][9:0]          slot_bin,
   output logic [1:0][1:0]          slot_tag,
   output logic                     slice_end,
@@ -132,7 +132,8 @@ module scg_scheduler #(
   assign load_first = slot_valid[0] && engine_free != '0 && outstanding < CREDIT_WIDTH'(RECORD_DEPTH);
   assign load_second = load_first && slot_valid[1] && free_rest != '0 && outstanding < CREDIT_WIDTH'(RECORD_DEPTH - 1);
   assign load = ({ENGINES{load_first}} & free_first) | ({ENGINES{load_second}} & free_second);
-  assign load_second_slot = {ENGINES{load_second}} & free_second;
+  // Each free engine is offered its slot ahead of the load decision.
+  assign offer_second_slot = free_second;
 
   // QUEUE POPS
   always_comb begin

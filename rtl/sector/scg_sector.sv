@@ -170,7 +170,7 @@ module scg_sector #(
   logic [ENGINES-1:0] engine_free;
   logic [ENGINES-1:0] engine_plain;
   logic [ENGINES-1:0] load;
-  logic [ENGINES-1:0] load_second_slot;
+  logic [ENGINES-1:0] offer_second_slot;
   logic [1:0][9:0]    slot_bin;
   logic [1:0][1:0]    slot_tag;
   logic               record_pop;
@@ -181,30 +181,30 @@ module scg_sector #(
     .ENGINES      (ENGINES),
     .RECORD_DEPTH (RECORD_DEPTH)
   ) u_scheduler (
-    .clock            (core_clk),
-    .reset_n          (core_rst_n),
-    .main_valid       (main_valid),
-    .main_bin         (main_bin),
-    .main_tag         (main_tag),
-    .main_pop         (main_pop),
-    .last_valid       (last_valid),
-    .last_bin         (last_bin),
-    .last_tag         (last_tag),
-    .last_pop         (last_pop),
-    .main_overflow    (main_overflow),
-    .last_overflow    (last_overflow),
-    .write_slice      (write_slice),
-    .progress         (progress),
-    .engine_free      (engine_free),
-    .engine_plain     (engine_plain),
-    .record_pop       (record_pop),
-    .load             (load),
-    .load_second_slot (load_second_slot),
-    .slot_bin         (slot_bin),
-    .slot_tag         (slot_tag),
-    .slice_end        (slice_end),
-    .slice_end_half   (slice_end_half),
-    .stat_drop        (stat_drop)
+    .clock             (core_clk),
+    .reset_n           (core_rst_n),
+    .main_valid        (main_valid),
+    .main_bin          (main_bin),
+    .main_tag          (main_tag),
+    .main_pop          (main_pop),
+    .last_valid        (last_valid),
+    .last_bin          (last_bin),
+    .last_tag          (last_tag),
+    .last_pop          (last_pop),
+    .main_overflow     (main_overflow),
+    .last_overflow     (last_overflow),
+    .write_slice       (write_slice),
+    .progress          (progress),
+    .engine_free       (engine_free),
+    .engine_plain      (engine_plain),
+    .record_pop        (record_pop),
+    .load              (load),
+    .offer_second_slot (offer_second_slot),
+    .slot_bin          (slot_bin),
+    .slot_tag          (slot_tag),
+    .slice_end         (slice_end),
+    .slice_end_half    (slice_end_half),
+    .stat_drop         (stat_drop)
   );
 
   // GATHER ENGINES
@@ -223,8 +223,8 @@ module scg_sector #(
       .test_mode       (test_mode),
       .sector_id       (sector_id_q),
       .load            (load[engine]),
-      .load_bin        (slot_bin[load_second_slot[engine]]),
-      .load_tag        (slot_tag[load_second_slot[engine]]),
+      .load_bin        (slot_bin[offer_second_slot[engine]]),
+      .load_tag        (slot_tag[offer_second_slot[engine]]),
       .written_length  (written_length),
       .free            (engine_free[engine]),
       .request_valid   (request_valid[engine]),
