@@ -17,7 +17,8 @@ Straw Tube Tracker* (section 3). Their 240 MHz and 160 MHz generations set the
 two rate modes.
 
 This document fixes every number that the RTL, the reference model and the
-testbenches need. Port-level behaviour is listed in :doc:`interface`.
+testbenches need. The pin and port tables, and the outcome wherever requests
+meet, are in :doc:`interface`.
 
 Names
 -----
@@ -223,7 +224,10 @@ into the queue at edge E+3. No other path follows a macro output without a
 register, because the bank's clock-to-output is 5.14 ns and the threshold
 RAM's 6.31 ns at the slow corner.
 
-Words must arrive at least 8 core cycles apart.
+Words of one slice arrive at least 8 core cycles apart. A ``cell_first`` word
+that ends a short slice can follow the previous word by 2 cycles, because the
+chip restarts its word count at every start word. Each word takes the
+threshold RAM for one cycle (E+1), so two close words need no extra rule.
 
 Last neighbor
 ~~~~~~~~~~~~~
@@ -305,7 +309,12 @@ Status outputs
    * - ``stat_drop``
      - one candidate was dropped
    * - ``rec_slice_end``
-     - every record of the slice half on ``rec_slice`` has been sent
+          - every record of the slice half on ``rec_slice`` has been sent
+
+``stat_short`` and ``stat_long`` pulse at E+3 of the word that caused them.
+``rec_slice_end`` can share its cycle with the slice's last record, and comes
+at most 12 edges after the slice's last write when no candidate waits for
+contention. Each dropped candidate gives ``stat_drop`` one cycle of its own.
 
 Words that arrive after reset and before the first ``cell_first`` are ignored
 and not flagged.
@@ -314,12 +323,21 @@ Configuration port
 ~~~~~~~~~~~~~~~~~~
 
 ``cfg_req`` is held high, with the other ``cfg_`` inputs stable, until
-``cfg_ack`` pulses for one cycle, and then falls for at least one cycle. A read
-returns ``cfg_rdata`` in the ``cfg_ack`` cycle. A write writes word
-``cfg_addr``. A fill (``cfg_fill`` high) writes ``cfg_wdata`` into all 512
-words and acknowledges after the last one. The stream takes the RAM once every
-8 cycles, so a fill takes about 585 cycles and a single access at most 10.
-While ``core_rst_n`` is low the partition ignores ``cfg_req``.
+``cfg_ack`` pulses for one cycle, and then falls for at least one cycle. The
+partition takes no new request in the cycle after its acknowledge. A fill
+(``cfg_fill`` high) writes ``cfg_wdata`` into all 512 words in ascending order
+and acknowledges after the last one. Otherwise ``cfg_write`` high writes word
+``cfg_addr`` and low reads it, with ``cfg_rdata`` valid in the ``cfg_ack``
+cycle and 0 in every other cycle.
+
+Counted from the first edge that samples ``cfg_req`` high to the edge that
+loads ``cfg_ack``, a single access takes at most 10 edges and a fill at most
+600, while words arrive 8 cycles apart. The stream takes the RAM once every
+8 cycles, so a fill takes about 585.
+
+While ``core_rst_n`` is low the partition ignores ``cfg_req``. A reset during
+an access or a fill abandons it without an acknowledge, and the words already
+filled keep their new value.
 
 An access and the stream meet only in the RAM. A stream read that the RAM
 samples at a later edge than a configuration write sees the new value.
@@ -392,6 +410,7 @@ Receive path
 ~~~~~~~~~~~~
 
 Every ``rx_clk`` cycle writes one FIFO entry ``{valid, start, data}``.
+An entry with ``start`` high and ``valid`` low is treated as invalid.
 
 The read side starts when the chip is enabled, or when the core reset ends
 while the chip is enabled. It then discards the FIFO content, waits until the
@@ -410,7 +429,8 @@ The demux counts the words of the slice from the start word and drives word
 ``k`` to sector ``k mod 4`` at the next edge, with ``cell_first`` for
 ``k < 4``. The partition samples it one edge later (E = R + 2k + 2). Words
 after word 2,047 are still forwarded, and the partitions flag the long slice.
-After enable, words before the first start word are discarded.
+After enable, and after every restart of the read side, words before the
+next start word are discarded.
 
 Merge and framer
 ~~~~~~~~~~~~~~~~
@@ -441,6 +461,15 @@ whichever comes first.
   and counted as late. A head record with the tag of an earlier slice is
   dropped and counted as late at once.
 - The address word is sent first, with ``tx_valid`` high for both words.
+- The round-robin pointer starts after sector 3 at reset and carries over from
+  window to window.
+- A record's tag is earlier than the window's slice number w when
+  ``(w - tag) mod 4`` is 1 or 2, and later when it is 3. Late drops are made at
+  slot edges while a window is open, and the counters add every record dropped
+  in a cycle.
+- A record written into a full FIFO at the edge at which the framer takes that
+  FIFO's head is accepted.
+- ``tx_data`` is 0 on words that carry no record.
 
 A record released alone by word ``k`` leaves its partition at R + 2k + 15, is
 written into its FIFO at R + 2k + 17 and can be sent in a slot that starts at
@@ -482,9 +511,14 @@ figures come from the reference model's window schedule.
      - ``LATENCY[9:1]``, bit 0 reads 0
 
 The latency from the ``rx_slice_start`` pin to the ``tx_slice_start`` pin, in
-core cycles, is L plus the capture, the FIFO delay and the output register. It
-is equal for every slice between two starts of the receive read side, and
-equal in modes A and B.
+core cycles, is L + C. C holds the capture, the synchronizers, the FIFO delay
+and the output register. It is fixed at each start of the receive read side,
+within one tick depending on the phase of ``rx_clk``, so it is equal for every
+slice until the next start. For the same phase relation it is equal in modes A
+and B.
+
+The framer takes L at each slice start. Software should write ``LATENCY`` only
+while the chip is disabled.
 
 SPI and registers
 ~~~~~~~~~~~~~~~~~
@@ -509,15 +543,43 @@ first frame after reset is read correctly.
        ``{6'b0, busy, valid}``, then 16 data bits
 
 A read of a core register is requested at the 8th rising edge and completes
-within the turnaround byte. ``valid`` is 1 when the data is the register's
-value. A request made while an earlier core request or fill is still pending is
-refused: a refused read returns ``valid`` 0 and ``busy`` 1, and every refusal
-sets ``STATUS.refused``.
+within the turnaround byte. The flags and data are taken at the 16th rising
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read outcome
+     - ``valid``
+     - ``busy``
+   * - completed
+     - 1
+     - 0
+   * - refused, an earlier core request or fill still pending
+     - 0
+     - 1
+   * - refused, core in reset (threshold registers only)
+     - 0
+     - 0
+   * - accepted but not answered by the 16th edge (core clock stopped)
+     - 0
+     - 1
+
+Every refusal sets ``STATUS.refused``. An accepted request always completes
+once the core clock runs, even when its frame was cut short, and then its data
+is dropped. Only completed ``THR_DATA`` accesses advance ``THR_ADDR``, which
+wraps at 0x7FF into the sector bits. A reset of the partitions during a
+threshold access ends it with ``valid`` 0 and sets ``STATUS.refused``.
+
+Addresses 0x00 to 0x02 and 0x10 to 0x7F are answered in the SPI domain and
+never refused. Addresses 0x03 to 0x0F make core requests.
 
 Requests cross to the core with a four-phase handshake (request and
 acknowledge, each through a two-stage synchronizer). The SPI side completes
 the return to zero on the ``spi_sclk`` edges of later frames, so a write at the
-end of a frame is finished early in the next one.
+end of a frame is finished by the 7th edge of the next one while the core
+clock runs. ``spi_cs_n`` falls at least 25 ns before the first rising edge,
+rises at least 25 ns after the last one and stays high for at least 50 ns.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +610,8 @@ end of a frame is finished early in the next one.
      - read
      - SPI
      - bit 0 ``clk_a`` selected, bit 1 ``clk_b`` selected, bit 2 core in
-       reset, bit 3 busy, bit 4 refused (cleared by this read)
+       reset, bit 3 busy, bit 4 refused (cleared by this read); bit 0 sets
+       once the mux has selected ``clk_a`` after ``rst_n``
      - 0
      - bit 2 set
    * - 0x03
@@ -576,7 +639,8 @@ end of a frame is finished early in the next one.
      - ``THR_FILL``
      - write
      - core
-     - writes the value into all 512 words of all four sectors; reads 0
+     - writes the value into all 512 words of all four sectors, filled
+       together, busy for at most 600 cycles; reads 0
      - 0
      - kept
    * - 0x08
@@ -644,6 +708,8 @@ other core registers can be accessed.
 Clock switch
 ~~~~~~~~~~~~
 
+A request pending while the core clock is stopped completes when it returns.
+
 ``CONTROL.clock_select`` and the ``STATUS`` clock bits live in the SPI domain,
 so a switch to a stopped clock can be undone over SPI. The select is
 synchronized into each source clock, each source's enable is synchronized into
@@ -652,8 +718,9 @@ shortest core clock pulse is the shorter half period of the two sources
 (4.167 ns).
 
 The procedure is: clear ``CONTROL.enable``, write the clock select, read
-``STATUS`` until the new clock's bit is set, set ``CONTROL.enable``. The first
-whole slice after enable is processed.
+``STATUS`` until the new clock's bit is set, set ``CONTROL.enable``. The first whole slice after enable is processed. A switch made while enabled
+keeps only the shortest-pulse guarantee, and the receive slips it causes are
+counted.
 
 Enable
 ~~~~~~
@@ -663,7 +730,9 @@ reaches the partitions and ``tx_valid`` and ``tx_slice_start`` are low. When
 enable rises in the core domain, the chip pulses the partitions'
 ``core_rst_n`` low for 4 cycles, empties the record FIFOs, closes any window
 and restarts the receive read side. Records of a slice that was interrupted
-therefore never reach a later window.
+therefore never reach a later window. Records emptied at enable are not
+counted as late. When enable falls, the framer finishes the slot in flight and
+then stops.
 
 Resets
 ~~~~~~
@@ -688,7 +757,8 @@ Resets
 
 While a domain is in reset its ports accept nothing: the receive side drops
 words, threshold requests are refused with ``STATUS.refused``, and
-``tx_valid`` is low.
+``tx_valid`` is low. ``tx_clk`` runs whenever the core clock runs and the core
+is out of reset. Outputs that carry no transfer are 0.
 
 Test mode
 ~~~~~~~~~
@@ -714,8 +784,10 @@ Interface timing
        against the rising ``tx_clk`` edge
    * - SPI
      - 20 ns input delay, 22 ns output delay, ``spi_sclk`` 20 MHz at most
+      * - SPI reference
+     - both delays count from the rising ``spi_sclk`` edge
    * - scan shift
-     - tester budget of the ``shift`` mode, ``clk_b`` at 25 MHz
+     - inputs 5 to 15 ns and outputs 0 to 10 ns against ``clk_b`` at 25 MHz
 
 Clock tree budget
 -----------------
