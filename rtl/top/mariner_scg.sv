@@ -104,7 +104,10 @@ module mariner_scg (
   logic [3:0]       head_valid;
   logic [3:0][31:0] head_data;
   logic [3:0][1:0]  head_tag;
-  logic [3:0]       pop;
+  logic [3:0]       send;
+  logic [1:0]       window_slice;
+  logic             window_open;
+  logic             window_seen;
   logic             record_sent;
   logic [2:0]       late_count;
   logic [2:0]       overflow_count;
@@ -469,10 +472,14 @@ module mariner_scg (
     .stat_short         (stat_short),
     .stat_long          (stat_long),
     .stat_drop          (stat_drop),
-    .pop                (pop),
+    .send               (send),
+    .window_slice       (window_slice),
+    .window_open        (window_open),
+    .window_seen        (window_seen),
     .head_valid         (head_valid),
     .head_data          (head_data),
     .head_tag           (head_tag),
+    .late_count         (late_count),
     .overflow_count     (overflow_count),
     .length_error_count (length_error_count),
     .drop_count         (drop_count),
@@ -496,9 +503,11 @@ module mariner_scg (
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_tag       (head_tag),
-    .pop            (pop),
+    .send           (send),
+    .window_slice   (window_slice),
+    .window_open    (window_open),
+    .window_seen    (window_seen),
     .record_sent    (record_sent),
-    .late_count     (late_count),
     .tx_data        (tx_data_q),
     .tx_valid       (tx_valid_q),
     .tx_slice_start (tx_slice_start_q)

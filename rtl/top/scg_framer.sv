@@ -1,4 +1,4 @@
-// Output windows with round-robin record slots, late drops and the transmit registers.
+// Output windows with round-robin record slots and the transmit registers.
 module scg_framer (
   input  logic             clock,
   input  logic             reset_n,
@@ -9,9 +9,11 @@ module scg_framer (
   input  logic [3:0]       head_valid,
   input  logic [3:0][31:0] head_data,
   input  logic [3:0][1:0]  head_tag,
-  output logic [3:0]       pop,
+  output logic [3:0]       send,
+  output logic [1:0]       window_slice,
+  output logic             window_open,
+  output logic             window_seen,
   output logic             record_sent,
-  output logic [2:0]       late_count,
   output logic [15:0]      tx_data,
   output logic             tx_valid,
   output logic             tx_slice_start
@@ -46,21 +48,19 @@ module scg_framer (
   logic [1:0]  upcoming_slice;
   logic [1:0]  choice_q;
   logic        found_q;
+  logic        upcoming_first_word;
+  logic [3:0]  send_next_q;
   logic        first_word;
   logic [3:0]  eligible;
   logic [3:0]  rotated;
   logic [1:0]  rotated_choice;
   logic [1:0]  choice;
   logic        found;
-  logic [3:0]  send;
-  logic [3:0]  late;
-  logic [3:0][1:0] age;
 
   logic [15:0] tx_data_q;
   logic        tx_valid_q;
   logic        tx_slice_start_q;
   logic        record_sent_q;
-  logic [2:0]  late_count_q;
 
   // TICK COUNT
   always_ff @(posedge clock or negedge reset_n) begin
@@ -138,41 +138,27 @@ module scg_framer (
 
   assign choice = rotated_choice + last_served_q + 2'd1;
 
+  assign upcoming_first_word = upcoming_due || (window_open_q && !second_word_q);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       window_due_q <= 1'b0;
       due_slice_q  <= '0;
       choice_q     <= '0;
       found_q      <= 1'b0;
+      send_next_q  <= '0;
     end else begin
       window_due_q <= upcoming_due;
       due_slice_q  <= upcoming_slice;
       choice_q     <= choice;
       found_q      <= found;
+      for (int sector = 0; sector < 4; sector++) begin
+        send_next_q[sector] <= upcoming_first_word && found && choice == 2'(sector);
+      end
     end
   end
 
   assign first_word = open_window || (window_open_q && !second_word_q);
-
-  always_comb begin
-    for (int sector = 0; sector < 4; sector++) begin
-      send[sector] = tick && first_word && found_q && choice_q == 2'(sector);
-    end
-  end
-
-  // LATE RECORDS
-  // Tags are 2-bit slice numbers. A head one or two slices behind the window
-  // is late, one slice ahead waits, and a head of the window's own slice is
-  // late once that window has closed.
-  always_comb begin
-    for (int sector = 0; sector < 4; sector++) begin
-      age[sector] = window_slice_q - head_tag[sector];
-      late[sector] = window_seen_q && head_valid[sector] && !send[sector]
-                     && (age[sector] == 2'd1 || age[sector] == 2'd2 || (age[sector] == 2'd0 && !window_open_q));
-    end
-  end
-
-  assign pop = send | late;
 
   // WINDOW AND TRANSMIT REGISTERS
   always_ff @(posedge clock or negedge reset_n) begin
@@ -238,17 +224,18 @@ module scg_framer (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       record_sent_q <= 1'b0;
-      late_count_q  <= '0;
     end else begin
-      record_sent_q <= |send;
-      late_count_q  <= 3'($countones(late));
+      record_sent_q <= tick && |send_next_q;
     end
   end
 
   assign tx_data = tx_data_q;
   assign tx_valid = tx_valid_q;
   assign tx_slice_start = tx_slice_start_q;
+  assign send = tick ? send_next_q : 4'd0;
+  assign window_slice = window_slice_q;
+  assign window_open = window_open_q;
+  assign window_seen = window_seen_q;
   assign record_sent = record_sent_q;
-  assign late_count = late_count_q;
 
 endmodule

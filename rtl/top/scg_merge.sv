@@ -1,4 +1,4 @@
-// Record FIFOs of the four partitions with slice tags, and the partition status.
+// Record FIFOs of the four partitions with slice tags, late drops and the partition status.
 module scg_merge (
   input  logic             clock,
   input  logic             reset_n,
@@ -12,10 +12,14 @@ module scg_merge (
   input  logic [3:0]       stat_short,
   input  logic [3:0]       stat_long,
   input  logic [3:0]       stat_drop,
-  input  logic [3:0]       pop,
+  input  logic [3:0]       send,
+  input  logic [1:0]       window_slice,
+  input  logic             window_open,
+  input  logic             window_seen,
   output logic [3:0]       head_valid,
   output logic [3:0][31:0] head_data,
   output logic [3:0][1:0]  head_tag,
+  output logic [2:0]       late_count,
   output logic [2:0]       overflow_count,
   output logic [3:0]       length_error_count,
   output logic [2:0]       drop_count,
@@ -31,10 +35,14 @@ module scg_merge (
   logic [3:0]       drop_q;
   logic [3:0][1:0]  tag;
   logic [3:0]       overflow;
+  logic [3:0][1:0]  age;
+  logic [3:0]       late;
+  logic [3:0]       pop;
   logic [3:0][33:0] fifo_head;
   logic [1:0][3:0]  end_mask_q;
   logic [1:0][3:0]  end_mask_next;
   logic [1:0]       slice_complete;
+  logic [2:0]       late_count_q;
   logic [2:0]       overflow_count_q;
   logic [3:0]       length_error_count_q;
   logic [2:0]       drop_count_q;
@@ -82,6 +90,15 @@ module scg_merge (
 
     assign head_tag[sector] = fifo_head[sector][33:32];
     assign head_data[sector] = fifo_head[sector][31:0];
+
+    // Late heads are dropped next to each FIFO, so that a pop never waits for
+    // a round trip to the framer. Tags are 2-bit slice numbers: a head one or
+    // two slices behind the window is late, one slice ahead waits, and a head
+    // of the window's own slice is late once that window has closed.
+    assign age[sector] = window_slice - head_tag[sector];
+    assign late[sector] = window_seen && head_valid[sector] && !send[sector]
+                          && (age[sector] == 2'd1 || age[sector] == 2'd2 || (age[sector] == 2'd0 && !window_open));
+    assign pop[sector] = send[sector] || late[sector];
   end
 
   // SLICES COMPLETE IN ALL FOUR SECTORS
@@ -101,6 +118,7 @@ module scg_merge (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       end_mask_q           <= '0;
+      late_count_q         <= '0;
       overflow_count_q     <= '0;
       length_error_count_q <= '0;
       drop_count_q         <= '0;
@@ -114,12 +132,14 @@ module scg_merge (
         end
       end
       processed_q          <= enabled && |slice_complete;
+      late_count_q         <= 3'($countones(late));
       overflow_count_q     <= 3'($countones(overflow));
       length_error_count_q <= 4'($countones({short_q, long_q}));
       drop_count_q         <= 3'($countones(drop_q));
     end
   end
 
+  assign late_count = late_count_q;
   assign overflow_count = overflow_count_q;
   assign length_error_count = length_error_count_q;
   assign drop_count = drop_count_q;

@@ -68,6 +68,7 @@ module scg_regs (
   logic [7:0][15:0] counter_q;
   logic [7:0][15:0] counter_next;
   logic [7:0][3:0]  increment;
+  logic [7:0][3:0]  increment_q;
   logic [7:0][16:0] counter_sum;
 
   // REQUEST CROSSING
@@ -222,9 +223,18 @@ module scg_regs (
   assign increment[6] = {3'd0, slip_event};
   assign increment[7] = {3'd0, processed_event};
 
+  // The events come from both die edges, so they are registered here before the adders.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      increment_q <= '0;
+    end else begin
+      increment_q <= increment;
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      counter_sum[index] = {1'b0, counter_q[index]} + {13'd0, increment[index]};
+      counter_sum[index] = {1'b0, counter_q[index]} + {13'd0, increment_q[index]};
       counter_next[index] = counter_sum[index][16] ? 16'hFFFF : counter_sum[index][15:0];
     end
   end

@@ -42,7 +42,7 @@ module scg_spi (
   logic [15:0] request_data_q;
 
   logic [5:0]  bit_count_q;
-  logic [15:0] shift_q;
+  logic [14:0] shift_q;
   logic [7:0]  command_q;
   logic        issued_q;
   logic        completed_q;
@@ -98,7 +98,7 @@ module scg_spi (
   // FRAME DECODE
   // Edges are counted from 1. The command is complete at edge 8, the flag
   // byte's busy bit is launched at edge 22 and write data is complete at edge 24.
-  assign shift_in = {shift_q[14:0], mosi};
+  assign shift_in = {shift_q, mosi};
   assign command_edge = bit_count_q == 6'd7;
   assign flag_edge = bit_count_q == 6'd21 && !command_q[7];
   assign data_edge = bit_count_q == 6'd23 && command_q[7];
@@ -194,7 +194,7 @@ module scg_spi (
       if (bit_count_q != 6'd63) begin
         bit_count_q <= bit_count_q + 6'd1;
       end
-      shift_q <= shift_in;
+      shift_q <= shift_in[14:0];
       if (command_edge) begin
         command_q <= shift_in[7:0];
         issued_q  <= read_core && !pending;
