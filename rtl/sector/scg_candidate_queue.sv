@@ -1,6 +1,6 @@
-// Candidate queue in stream order with two pushes and up to two pops per cycle.
+// Candidate queue in stream order, one entry for each word with a passing cell.
 module scg_candidate_queue #(
-  parameter int DEPTH = 64
+  parameter int DEPTH = 32
 ) (
   input  logic            clock,
   input  logic            reset_n,
@@ -16,42 +16,61 @@ module scg_candidate_queue #(
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  // Entries are {tag, bin} and shift toward the head, so the two head entries
-  // come straight from registers into the scheduler.
-  logic [DEPTH-1:0][11:0]      entry;
-  logic [COUNT_WIDTH-1:0]      count;
+  // Entries are {tag, word index, pass mask} and shift toward the head, so the
+  // two head words come straight from registers into the scheduler.
+  logic [DEPTH-1:0][12:0] entry;
+  logic [COUNT_WIDTH-1:0] count;
+  logic                   push;
+  logic                   accepted;
 
-  // PUSH
-  logic [1:0]             push_count;
-  logic [1:0]             accepted;
-  logic [11:0]            new_first;
-  logic [11:0]            new_second;
-  logic [COUNT_WIDTH-1:0] space;
+  assign push = push_pass != 2'b00;
+  assign accepted = push && count != COUNT_WIDTH'(DEPTH);
+  assign overflow = accepted ? 2'd0 : {1'b0, push_pass[0]} + {1'b0, push_pass[1]};
 
-  assign push_count = {1'b0, push_pass[0]} + {1'b0, push_pass[1]};
-  assign new_first = {push_tag, push_index, !push_pass[0]};
-  assign new_second = {push_tag, push_index, 1'b1};
-  assign space = COUNT_WIDTH'(DEPTH) - count;
-  assign accepted = (space >= COUNT_WIDTH'(push_count)) ? push_count : 2'(space);
-  assign overflow = push_count - accepted;
+  // CANDIDATE VIEW
+  // The two oldest candidates are the passing cells of the first two words.
+  logic both_first;
+  logic both_second;
 
-  // NEXT STATE FOR EACH POP COUNT
-  // The pop count arrives late from the scheduler, so the three outcomes are
-  // prepared from registered state and selected at the end.
-  logic [2:0][DEPTH-1:0][11:0] next_entry;
+  assign both_first = entry[0][1:0] == 2'b11;
+  assign both_second = entry[1][1:0] == 2'b11;
+  assign head_valid[0] = count != '0;
+  assign head_valid[1] = both_first ? 1'b1 : count > COUNT_WIDTH'(1);
+  assign head_bin[0] = {entry[0][10:2], !entry[0][0]};
+  assign head_bin[1] = both_first ? {entry[0][10:2], 1'b1} : {entry[1][10:2], !entry[1][0]};
+  assign head_tag[0] = entry[0][12:11];
+  assign head_tag[1] = both_first ? entry[0][12:11] : entry[1][12:11];
+
+  // POP OUTCOMES
+  // A pop either removes a word or clears the even cell of a word that keeps
+  // its odd one. The pop count arrives late from the scheduler, so the three
+  // outcomes are prepared from registered state and selected at the end.
+  logic [2:0][1:0]              shift;
+  logic [2:0]                   clear_even;
+  logic [2:0][DEPTH-1:0][12:0]  next_entry;
+  logic [2:0][COUNT_WIDTH-1:0]  next_count;
 
   always_comb begin
+    shift[0] = 2'd0;
+    clear_even[0] = 1'b0;
+    shift[1] = both_first ? 2'd0 : 2'd1;
+    clear_even[1] = both_first;
+    shift[2] = (both_first || both_second) ? 2'd1 : 2'd2;
+    clear_even[2] = !both_first && both_second;
+
     for (int pop = 0; pop < 3; pop++) begin
+      next_count[pop] = count - COUNT_WIDTH'(shift[pop]);
       for (int position = 0; position < DEPTH; position++) begin
-        if (COUNT_WIDTH'(position) == count - COUNT_WIDTH'(pop) && accepted != 2'd0) begin
-          next_entry[pop][position] = new_first;
-        end else if (COUNT_WIDTH'(position) == count - COUNT_WIDTH'(pop) + COUNT_WIDTH'(1) && accepted == 2'd2) begin
-          next_entry[pop][position] = new_second;
-        end else if (position + pop < DEPTH) begin
-          next_entry[pop][position] = entry[position + pop];
+        if (accepted && COUNT_WIDTH'(position) == next_count[pop]) begin
+          next_entry[pop][position] = {push_tag, push_index, push_pass};
+        end else if (position + int'(shift[pop]) < DEPTH) begin
+          next_entry[pop][position] = entry[position + int'(shift[pop])];
         end else begin
           next_entry[pop][position] = '0;
         end
+      end
+      if (clear_even[pop]) begin
+        next_entry[pop][0][0] = 1'b0;
       end
     end
   end
@@ -64,16 +83,8 @@ module scg_candidate_queue #(
     if (!reset_n) begin
       count <= '0;
     end else begin
-      count <= count - COUNT_WIDTH'(pop_count) + COUNT_WIDTH'(accepted);
+      count <= next_count[pop_count] + COUNT_WIDTH'(accepted);
     end
   end
-
-  // HEADS
-  assign head_valid[0] = count != '0;
-  assign head_valid[1] = count > COUNT_WIDTH'(1);
-  assign head_bin[0] = entry[0][9:0];
-  assign head_bin[1] = entry[1][9:0];
-  assign head_tag[0] = entry[0][11:10];
-  assign head_tag[1] = entry[1][11:10];
 
 endmodule

@@ -28,8 +28,8 @@ module scg_sector #(
   output logic [2:0]  scan_out
 );
 
-  localparam int MAIN_DEPTH   = 64;
-  localparam int LAST_DEPTH   = 8;
+  localparam int MAIN_DEPTH   = 32;
+  localparam int LAST_DEPTH   = 4;
   localparam int RECORD_DEPTH = 8;
 
   // Scan chains are stitched in the layout.
