@@ -9,7 +9,9 @@ sector from the top logic on its west edge and returns records on its east
 edge.
 
 Data formats, rates, the latency bounds and the register map are in the
-specification, and we refer to its sections by title.
+specification, and we refer to its sections by title. Where an outcome is
+marked open, the specification does not fix it, and a testbench must not depend
+on it.
 
 We count time in rising core edges unless a clock is named. An output "at edge
 X" comes from a register loaded at X, so its receiver samples it at X + 1. R is
@@ -51,7 +53,8 @@ Chip pins
      - east
      - out
      - rising ``tx_clk``
-     - record words; scan outputs in test mode
+     - record words, 0 on words that carry no record; scan outputs in test
+       mode
    * - ``tx_valid``
      - east
      - out
@@ -116,14 +119,13 @@ Chip pins
 Core and I/O supply pads are placed on all four sides.
 
 The clock periods of each mode are in the specification's Clocks and rates
-section, and the setup and hold budgets at the pins, with the 10 pF load on each
-output, are in its Interface timing section. The output delays of ``tx_`` are
-counted against ``tx_clk`` at the receiver's pins. ``tx_clk`` rises 1.5 core
-cycles after the tick that loads a word into the transmit output registers.
-
-In ``shift`` mode the input delays are 5 to 15 ns and the output delays 0 to
-10 ns on every pin, against ``clk_b`` at 40 ns. The specification names this
-tester budget without figures, so these are the chip's sign-off limits.
+section. The setup and hold budgets at the pins, the load on each output, the
+SPI delays and the tester budget of the ``shift`` mode are in its Interface
+timing section. The output delays of ``tx_`` are counted against ``tx_clk`` at
+the receiver's pins, and both SPI delays against the rising ``spi_sclk`` edge.
+``tx_clk`` rises 1.5 core cycles after the tick that loads a word into the
+transmit output registers, and it runs whenever the core clock runs and the
+core is out of reset.
 
 Slice stream
 ------------
@@ -132,14 +134,18 @@ Receive
 ~~~~~~~
 
 Every ``rx_clk`` cycle carries one entry ``{rx_valid, rx_slice_start,
-rx_data}``. An entry with ``rx_valid`` low is discarded, and one with
-``rx_slice_start`` high starts a slice. Gaps (entries with ``rx_valid`` low)
-may appear inside a slice. The mapping of word k to sector, row and column is
-in the specification's Slice section.
+rx_data}``. An entry with ``rx_valid`` low is discarded, even with
+``rx_slice_start`` high. A valid entry with ``rx_slice_start`` high starts a
+slice. Gaps (entries with ``rx_valid`` low) may appear inside a slice. The
+mapping of word k to sector, row and column is in the specification's Slice
+section.
 
-After enable, words before the first start word are discarded. Words after word 2,047 are still forwarded,
-and every partition flags its long slice. Each accepted start word counts in
-``SLICES``.
+After enable, and after every restart of the receive read side, words before
+the next start word are discarded. The read side restarts when its
+synchronized fill level leaves the range given in the specification's Receive
+path section, and each restart counts in ``RX_SLIPS``. Words after word 2,047
+are still forwarded, and every partition flags its long slice. Each accepted
+start word counts in ``SLICES``.
 
 Transmit
 ~~~~~~~~
@@ -150,18 +156,20 @@ comes first. A slot carries either one record or nothing.
 
 - A record goes out as its address word ``record[31:16]`` followed by
   ``record[15:0]``, with ``tx_valid`` high on both.
-- An empty slot has ``tx_valid`` low on both words.
+- An empty slot has ``tx_valid`` low and ``tx_data`` 0 on both words.
 - ``tx_slice_start`` is high on the first word of every window, whether or not
   that slot carries a record.
 - While ``CONTROL.enable`` is low, or the core is in reset, ``tx_valid`` and
-  ``tx_slice_start`` are low.
+  ``tx_slice_start`` are low. When enable falls, the framer finishes the slot
+  in flight and then stops.
 
 Each slot takes the head record of the next sector FIFO, in round-robin order
 after the sector served last, whose slice tag equals the window's slice. Sectors
 whose head record has another tag, or whose FIFO is empty, are passed over for
-that slot. The specification does not say where the round robin starts. The
-reference model starts with sector 0 and carries the pointer from window to
-window.
+that slot. The round-robin pointer starts after sector 3 at reset, so sector 0
+is offered first, and it carries over from window to window. A rising enable
+clears the framer, as the specification's Resets section lists, so the pointer
+starts after sector 3 again.
 
 Cycle timing
 ~~~~~~~~~~~~
@@ -194,11 +202,16 @@ follow this schedule. E is the edge at which its partition samples the word.
      - R + L + 4s and R + L + 4s + 2
 
 A record can take a slot whose first word is loaded at least 2 edges after the
-record was written into its FIFO. The pin-to-pin latency from
-``rx_slice_start`` to ``tx_slice_start`` is L plus the capture, the receive FIFO
-delay and the output register. It is the same for every slice between two
-starts of the receive read side, and the same in modes A and B. The safe range
-of L is in the specification's Latency section.
+record was written into its FIFO.
+
+The pin-to-pin latency from ``rx_slice_start`` to ``tx_slice_start`` is L + C
+core cycles. C holds the capture, the synchronizers, the receive FIFO delay and
+the output register. It is fixed at each start of the receive read side, within
+one tick depending on the phase of ``rx_clk``, so it is the same for every
+slice until the next start, and the same in modes A and B for the same phase
+relation. The safe range of L is in the specification's Latency section. The
+framer takes L at each slice start, and software should write ``LATENCY`` only
+while the chip is disabled.
 
 Partition ports
 ---------------
@@ -279,7 +292,7 @@ outputs come straight from registers.
      - out
      - 16
      - west
-     - read data, valid in the ``cfg_ack`` cycle
+     - read data, valid in the ``cfg_ack`` cycle and 0 in every other cycle
    * - ``rec_valid``
      - out
      - 1
@@ -340,21 +353,24 @@ Cell words
 ~~~~~~~~~~
 
 Each sector receives word j (0 to 511) of its slice, with ``cell_first`` on
-word 0. Words must arrive at least 8 core cycles apart. The partition reads the
-thresholds of the word's own index and writes, compares and queues the word at
-E + 3. The slice half toggles at every ``cell_first``, and the first
-``cell_first`` after reset selects half 0.
+word 0. Words of one slice arrive at least 8 core cycles apart. A ``cell_first``
+word that ends a short slice may follow the previous word more closely, down to
+the spacing in the specification's Write timing section. The partition reads
+the thresholds of the word's own index at E + 1, and writes, compares and
+queues the word at E + 3. The slice half toggles at every ``cell_first``, and
+the first ``cell_first`` after reset selects half 0.
 
 - Words that arrive after reset and before the first ``cell_first`` are ignored
   and not flagged.
-- A ``cell_first`` before word 511 pulses ``stat_short`` and releases every
-  queued candidate of the old slice at once. Bins of that slice that were not
-  written read as zero.
-- The first word after word 511 pulses ``stat_long``. It and every later word of
-  the slice are neither written nor compared.
-- A candidate of slice n still queued when slice n + 2 starts is dropped and
-  pulses ``stat_drop``. At the specified rates this cannot happen, so a pulse
-  shows a fault.
+- A ``cell_first`` before word 511 pulses ``stat_short`` at its E + 3 and
+  releases every queued candidate of the old slice at once. Bins of that slice
+  that were not written read as zero.
+- The first word after word 511 pulses ``stat_long`` at its E + 3. It and every
+  later word of the slice are neither written nor compared.
+- A candidate of slice n still queued when slice n + 2 starts is dropped, and
+  each dropped candidate gives ``stat_drop`` one cycle of its own. At the
+  specified rates this cannot happen, so a pulse shows a fault. The edge of the
+  pulse is open.
 
 Threshold access
 ~~~~~~~~~~~~~~~~
@@ -362,7 +378,8 @@ Threshold access
 The top's threshold sequencer raises ``cfg_req`` with ``cfg_write``,
 ``cfg_fill``, ``cfg_addr`` and ``cfg_wdata`` stable and holds them until it
 samples ``cfg_ack`` high. ``cfg_ack`` is high for exactly one cycle. ``cfg_req``
-is then low for at least one cycle before the next request.
+is then low for at least one cycle before the next request, and the partition
+takes no new request in the cycle after its acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -374,18 +391,24 @@ is then low for at least one cycle before the next request.
    * - read
      - 0, 0
      - ``cfg_rdata`` holds word ``cfg_addr`` in the ack cycle
-     - within 10 cycles
+     - within the single-access bound
    * - write
      - 0, 1
      - word ``cfg_addr`` takes ``cfg_wdata``
-     - within 10 cycles
+     - within the single-access bound
    * - fill
      - 1, either
-     - all 512 words take ``cfg_wdata``
-     - after the last word, about 585 cycles with the stream running
+     - all 512 words take ``cfg_wdata``, in ascending order
+     - after the last word, within the fill bound
 
-While ``core_rst_n`` is low the partition ignores ``cfg_req``. A request still
-held when reset ends is taken in the first cycle after ``core_rst_n`` rises.
+Both bounds are counted from the first edge that samples ``cfg_req`` high to
+the edge that loads ``cfg_ack``, and hold while words arrive 8 cycles apart.
+Their values are in the specification's Configuration port section.
+
+While ``core_rst_n`` is low the partition ignores ``cfg_req``. A reset during an
+access or a fill abandons it without ``cfg_ack``, and the words already filled
+keep their new value. A request held high when reset ends is taken as a new
+request in the first cycle after ``core_rst_n`` rises.
 
 Records and slice ends
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -405,19 +428,26 @@ The last neighbor of each bin, and the largest number of candidates one write
 can release, are in the specification's Last neighbor and Cluster path
 sections.
 
-The specification gives no edge for ``rec_slice_end`` or the ``stat_`` pulses
-relative to the word that causes them, so a testbench can check only their
-count, and that ``rec_slice_end`` of slice n comes after its last record and
-before the first record of slice n + 1.
+``rec_slice_end`` of slice n comes in the cycle of its last record or later,
+and before the first record of slice n + 1. When no candidate waits for
+contention, it comes within the bound that the specification's Status outputs
+section gives, counted from the slice's last write. A short slice releases its
+queued candidates when the ``cell_first`` that ends it arrives, which can be
+long after its last write, and may release more at once than the cluster path
+bounds cover. How that bound applies to a short slice is therefore open.
+
+Whether ``rec_data`` and ``rec_slice`` are 0 in cycles that carry neither a
+record nor a slice end is open.
 
 SPI frames
 ----------
 
 The port runs in SPI mode 0, most significant bit first. ``spi_sclk`` idles
-low, and ``spi_cs_n`` changes only while it is low. We number the rising
-``spi_sclk`` edges of a frame from 1, counted from the fall of ``spi_cs_n``.
-``spi_mosi`` is sampled on each rising edge. The chip launches the
-``spi_miso`` bit that the master samples at edge n on edge n - 1. The frame
+low, and ``spi_cs_n`` changes only while it is low, with the setup, hold and
+high times given in the specification's SPI and registers section. We number
+the rising ``spi_sclk`` edges of a frame from 1, counted from the fall of
+``spi_cs_n``. ``spi_mosi`` is sampled on each rising edge. The chip launches
+the ``spi_miso`` bit that the master samples at edge n on edge n - 1. The frame
 logic is reset asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low.
 
 Write frame
@@ -474,8 +504,32 @@ Read frame
      - ``data[15:0]``
 
 A read of a core register is requested at edge 8 and completes within the
-turnaround byte. ``valid`` is 1 when ``data`` is the register's value. A refused
-read returns ``valid`` 0 and ``busy`` 1.
+turnaround byte. The flags and data are taken at edge 16. Reads answered in the
+SPI domain always complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read outcome
+     - ``valid``
+     - ``busy``
+   * - completed
+     - 1
+     - 0
+   * - refused, an earlier core request or fill still pending
+     - 0
+     - 1
+   * - refused, core in reset (``THR_DATA`` and ``THR_FILL``)
+     - 0
+     - 0
+   * - accepted but not answered by edge 16, core clock stopped
+     - 0
+     - 1
+   * - threshold read ended by a reset of the partitions
+     - 0
+     - open
+
+Only a read with ``valid`` 1 returns the register's value.
 
 Handshake with the core
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,7 +538,11 @@ Core requests cross to the core domain with a four-phase handshake, with a
 two-stage synchronizer on the request and on the acknowledge. The SPI side needs
 ``spi_sclk`` edges to see the acknowledge and to finish the return to zero, and
 it uses the edges of later frames for this. A write at the end of one frame is
-therefore finished early in the next one.
+therefore finished early in the next one, by the edge that the specification's
+SPI and registers section gives, while the core clock runs.
+
+An accepted request always completes once the core clock runs, even when its
+frame was cut short, and its read data is then dropped.
 
 Registers
 ---------
@@ -493,14 +551,19 @@ The register map, the reset values and the effect of a core reset on each
 register are in the specification's SPI and registers section. Its domain column
 decides how a register is reached.
 
-- ``ID``, ``CONTROL`` and ``STATUS`` are in the SPI domain. They are read and
+- Addresses 0x00 to 0x02 (``ID``, ``CONTROL`` and ``STATUS``) and the
+  unmapped 0x10 to 0x7F are answered in the SPI domain. They are read and
   written inside the frame, make no core request and are never refused.
-- Every access to a core-domain register is a core request through the
-  handshake, and is refused while an earlier core request or fill is pending.
-- ``THR_ADDR`` increments after each ``THR_DATA`` access, so a block of
-  thresholds is written with one address write and a run of data writes.
-- A ``THR_FILL`` write fills all four sectors, and ``STATUS.busy`` stays high
-  until the fill has finished.
+- Addresses 0x03 to 0x0F, the unmapped 0x07 among them, make a core request
+  through the handshake, and are refused while an earlier core request or fill
+  is pending.
+- Only completed ``THR_DATA`` accesses advance ``THR_ADDR``. It carries from
+  the word bits into the sector bits and wraps at 0x7FF, so a block of
+  thresholds, across sectors if need be, is written with one address write and
+  a run of data writes.
+- A ``THR_FILL`` write fills all four sectors together, and ``STATUS.busy``
+  stays high until the fill has finished, within the time that the register
+  map gives.
 
 Resets and enable
 -----------------
@@ -515,21 +578,28 @@ Resets and enable
      - every domain in reset, SPI frame logic held, ``tx_valid`` low
      - ``core_rst_n`` low
    * - ``CONTROL.core_reset`` set
-     - receive words dropped, ``tx_valid`` low, threshold accesses refused,
-       ``STATUS`` bit 2 set, counters cleared, other registers reachable
+     - receive words dropped, ``tx_valid`` low, ``tx_clk`` stopped, threshold
+       accesses refused, ``STATUS`` bit 2 set, counters cleared, other
+       registers reachable
      - ``core_rst_n`` low
    * - ``CONTROL.enable`` low
      - no words forwarded, ``tx_valid`` and ``tx_slice_start`` low
      - no ``cell_valid``
+   * - ``CONTROL.enable`` falling
+     - the slot in flight is finished, then the framer stops
+     - no further ``cell_valid``
    * - ``CONTROL.enable`` rising
-     - record FIFOs emptied, open window closed, receive read side restarted,
-       slice numbering from 0
+     - record FIFOs emptied without counting in ``LATE``, open window closed,
+       receive read side restarted, slice numbering from 0, round-robin
+       pointer after sector 3
      - ``core_rst_n`` low for 4 cycles
 
 After each reset, the first access is taken at once.
 
 - The first SPI frame after ``rst_n`` rises is read correctly, because the frame
   logic has no synchronizer and ``spi_sclk`` is idle at the release.
+- ``STATUS`` bit 0 sets once the clock mux has selected ``clk_a`` after
+  ``rst_n`` rises.
 - A partition takes ``cell_valid`` and ``cfg_req`` in the first cycle after
   ``core_rst_n`` rises.
 - The receive read side starts when enable rises, or when the core reset ends
@@ -538,8 +608,8 @@ After each reset, the first access is taken at once.
 Where requests meet
 -------------------
 
-Where a case below is marked open, the specification does not fix the outcome,
-and a testbench must not depend on it.
+The tables below give the outcome wherever two requests or events meet, as the
+specification fixes it. The few cases it leaves are marked open.
 
 Bank ports
 ~~~~~~~~~~
@@ -550,25 +620,26 @@ Bank ports
    * - case
      - outcome
    * - writer and an engine on port A in one cycle
-     - the writer wins; the engine waits for a later grant
+     - the writer wins, and the engine waits for a later grant
    * - several engines on one port in one cycle
      - one round-robin grant per port per cycle, all engines resolved in that
-       cycle; engines asking for the same word share one read
+       cycle. Engines asking for the same word share one read
    * - engine read on port B of the address that port A writes in that cycle
-     - not granted in that cycle; the later read returns the written byte and
+     - not granted in that cycle. The later read returns the written byte and
        the unchanged other byte of the word
    * - engine read of a bin that the slice did not write (short slice)
      - reads zero
    * - order of records within one slice at ``rec_``
-     - free, since only the order between slices is fixed; bank contention can
+     - free, since only the order between slices is fixed. Bank contention can
        also delay a record past the cluster path bounds
 
 Threshold RAM
 ~~~~~~~~~~~~~
 
 The stream reads the RAM once per word, at E + 1, and has priority over every
-configuration access. A configuration access never shares an edge with a stream
-read, so each stream read sees a whole word, old or new.
+configuration access. Two close words, as at the end of a short slice, each
+take the RAM in their own cycle. A configuration access never shares an edge
+with a stream read, so each stream read sees a whole word, old or new.
 
 .. list-table::
    :header-rows: 1
@@ -576,25 +647,34 @@ read, so each stream read sees a whole word, old or new.
    * - case
      - outcome
    * - stream read and configuration access in the same cycle
-     - the stream read goes first; the access waits, and its ack still comes
-       within 10 cycles
+     - the stream read goes first and the access waits. Its ack still comes
+       within the single-access bound while words arrive 8 cycles apart. The
+       bound when the close ``cell_first`` word of a short slice falls inside
+       the access is open
    * - stream read of a word that a configuration write changes
      - a stream read sampled at a later edge than the write sees the new
        value, an earlier one the old value
    * - stream read and configuration read of the same word
-     - both return the stored word; order free
+     - both return the stored word, in either order
    * - stream during a fill
-     - each stream read sees the old or the new word by the rule above; the
-       order in which the fill visits the words is open, so only slices that
-       start after the fill's ack have known thresholds
-   * - partition reset during a read, write or fill
-     - open
+     - the fill writes the words in ascending order, and each stream read sees
+       the old or the new word by the rule above. The fill's pace is bounded
+       only by its total time, so only slices that start after the fill's ack
+       have known thresholds
+   * - partition reset during a read, write or fill, including the pulse at a
+       rising enable
+     - the access is abandoned without ``cfg_ack``, and words already filled
+       keep their new value. Whether an abandoned single write has changed its
+       word is open. At the chip the threshold access ends as the
+       Configuration and SPI table below gives
 
 Record FIFOs and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each record is tagged in the merge with the 2-bit number of the most recent
-slice whose half equals ``rec_slice``.
+slice whose half equals ``rec_slice``. Against the slice number w of the open
+window, a tag is earlier when (w - tag) mod 4 is 1 or 2, and later when it is 3.
+Late drops are made at slot edges while a window is open.
 
 .. list-table::
    :header-rows: 1
@@ -603,25 +683,28 @@ slice whose half equals ``rec_slice``.
      - outcome
    * - record reaches a full sector FIFO
      - dropped and counted in ``OVERFLOW``
-   * - record written into a full FIFO at the edge that a slot takes its head
-     - open (the reference model takes the slot first and keeps the record)
-   * - record reaches its FIFO at or after its window's close
-     - never sent; it is dropped and counted once in ``LATE``, at the close or,
-       arriving later, when it reaches the head while a later window is open
+   * - record written into a full FIFO at the edge at which the framer takes
+       that FIFO's head
+     - accepted
    * - records of slice n queued when window n closes
      - dropped and counted in ``LATE``
-   * - head record with the tag of an earlier slice
+   * - record of slice n that reaches its FIFO after window n has closed
+     - never sent. It is dropped and counted once in ``LATE`` when it is at
+       the head at a slot edge of window n + 1 or n + 2
+   * - head record with an earlier tag
      - dropped and counted in ``LATE`` at once
-   * - head record with the tag of the next slice
-     - waits; the round robin passes over its sector
+   * - head record with a later tag
+     - waits, and the round robin passes over its sector
+   * - several records dropped in one cycle
+     - the counters add every one of them
    * - no eligible record for a slot
      - the slot is empty
    * - window n + 1 opens before window n has used its 1,024 slots (short
        slice)
      - window n closes and its queued records count as late
    * - records of a slice interrupted by clearing ``CONTROL.enable``
-     - removed when enable rises again and never reach a later window; whether
-       they count in ``LATE`` is open
+     - removed when enable rises again, never reach a later window and are not
+       counted in ``LATE``
 
 Configuration and SPI
 ~~~~~~~~~~~~~~~~~~~~~
@@ -632,39 +715,44 @@ Configuration and SPI
    * - case
      - outcome
    * - core request while an earlier core request or fill is pending
-     - refused; a read returns ``valid`` 0 and ``busy`` 1, a write is dropped,
+     - refused. A read returns ``valid`` 0 and ``busy`` 1, a write is dropped,
        and ``STATUS.refused`` is set until ``STATUS`` is read
    * - SPI access during a threshold fill
-     - ``STATUS.busy`` is high; ``ID``, ``CONTROL`` and ``STATUS`` work as
+     - ``STATUS.busy`` is high. ``ID``, ``CONTROL`` and ``STATUS`` work as
        usual, and every core request is refused as above
    * - SPI access during a core reset
      - ``THR_DATA`` and ``THR_FILL`` accesses are refused with
-       ``STATUS.refused``; ``LATENCY``, ``THR_ADDR`` and the counters can be
-       accessed, and the counters read 0
+       ``STATUS.refused``, and such a read returns ``valid`` 0 and ``busy`` 0.
+       ``LATENCY``, ``THR_ADDR`` and the counters can be accessed, and the
+       counters read 0
+   * - reset of the partitions during a ``THR_DATA`` or ``THR_FILL`` access
+     - the access ends with ``valid`` 0, sets ``STATUS.refused`` and does not
+       advance ``THR_ADDR``
    * - SPI access while the core clock is stopped
      - ``ID``, ``CONTROL`` and ``STATUS`` work, so the clock select can be
-       written back; a core read returns ``valid`` 0, its request stays pending
-       until the core clock runs, and later core requests are refused meanwhile
+       written back. A core read returns ``valid`` 0 and ``busy`` 1, its
+       request stays pending and completes when the core clock returns, and
+       later core requests are refused meanwhile
    * - ``spi_cs_n`` rises before edge 24 of a write frame
      - nothing is written, and the next frame starts clean
    * - ``spi_cs_n`` rises in a read frame after edge 8
-     - the next frame starts clean; whether the core request made at edge 8
-       still completes (and a ``THR_DATA`` read still advances ``THR_ADDR``) is
-       open
+     - the next frame starts clean. The core request made at edge 8 still
+       completes once the core clock runs and its data is dropped, so a
+       ``THR_DATA`` read still advances ``THR_ADDR``
    * - ``rst_n`` falls during a frame
      - the frame is lost
    * - ``STATUS`` read and a refusal
-     - cannot meet, since a ``STATUS`` read makes no core request; the read
+     - cannot meet, since a ``STATUS`` read makes no core request. The read
        returns ``refused`` and clears it
    * - counter read at the edge of an increment
-     - order free; the read returns the value before or after it
+     - the read returns the value before or after it
 
 Clock switch
 ~~~~~~~~~~~~
 
 The switch procedure is in the specification's Clock switch section. With it,
-the core clock never has a pulse shorter than 4.167 ns, and the first whole
-slice after enable is processed.
+the core clock never has a pulse shorter than the shorter half period of the
+two sources, and the first whole slice after enable is processed.
 
 .. list-table::
    :header-rows: 1
@@ -672,11 +760,15 @@ slice after enable is processed.
    * - case
      - outcome
    * - select a source that is not running
-     - the core clock stops; both ``STATUS`` clock bits stay 0; writing the
-       other select brings the core clock back
+     - the core clock stops and both ``STATUS`` clock bits read 0. Writing the
+       other select brings the core clock back, and a core request left pending
+       then completes
    * - select written while ``CONTROL.enable`` is high
-     - the mux still gives no pulse shorter than 4.167 ns; a receive FIFO level
-       below 1 or above 7 at a tick restarts the read side and counts in
-       ``RX_SLIPS``; which slices are then processed whole is open
+     - only the shortest-pulse guarantee holds, and the receive slips the
+       switch causes count in ``RX_SLIPS``. No slice in flight is promised to
+       be processed whole
    * - ``LATENCY`` written while enabled
-     - open
+     - the framer takes L at each slice start, so the new value applies from a
+       later slice, and the window rules above decide what is late. Software
+       should write ``LATENCY`` only while the chip is disabled. Which slice
+       first uses a value written close to a slice start is open
