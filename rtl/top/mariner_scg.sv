@@ -105,9 +105,8 @@ module mariner_scg (
   logic [3:0][31:0] head_data;
   logic [3:0][1:0]  head_tag;
   logic [3:0]       send;
-  logic [1:0]       window_slice;
-  logic             window_open;
-  logic             window_seen;
+  logic             slot_edge;
+  logic [1:0]       slot_slice;
   logic             record_sent;
   logic [2:0]       late_count;
   logic [2:0]       overflow_count;
@@ -326,6 +325,7 @@ module mariner_scg (
     .clock        (core_clock),
     .reset_n      (core_reset_n),
     .enabled      (enabled_q),
+    .restart      (slip),
     .word_strobe  (fifo_strobe),
     .word         (fifo_word),
     .slice_start  (slice_start),
@@ -473,9 +473,8 @@ module mariner_scg (
     .stat_long          (stat_long),
     .stat_drop          (stat_drop),
     .send               (send),
-    .window_slice       (window_slice),
-    .window_open        (window_open),
-    .window_seen        (window_seen),
+    .slot_edge          (slot_edge),
+    .slot_slice         (slot_slice),
     .head_valid         (head_valid),
     .head_data          (head_data),
     .head_tag           (head_tag),
@@ -504,9 +503,8 @@ module mariner_scg (
     .head_data      (head_data),
     .head_tag       (head_tag),
     .send           (send),
-    .window_slice   (window_slice),
-    .window_open    (window_open),
-    .window_seen    (window_seen),
+    .slot_edge      (slot_edge),
+    .slot_slice     (slot_slice),
     .record_sent    (record_sent),
     .tx_data        (tx_data_q),
     .tx_valid       (tx_valid_q),

@@ -3,6 +3,7 @@ module scg_demux (
   input  logic            clock,
   input  logic            reset_n,
   input  logic            enabled,
+  input  logic            restart,
   input  logic            word_strobe,
   input  logic [17:0]     word,           // {valid, start, data}
   output logic            slice_start,
@@ -18,7 +19,7 @@ module scg_demux (
   logic [1:0]      sector;
   logic            first;
 
-  logic            in_slice_q;
+  logic            in_slice_q;       // cleared at every restart of the read side
   logic            started_q;
   logic [1:0]      sector_q;
   logic [2:0]      count_q;          // words of the slice, up to 4
@@ -47,6 +48,8 @@ module scg_demux (
       sector_q       <= '0;
       count_q        <= '0;
       slice_number_q <= '0;
+    end else if (restart) begin
+      in_slice_q <= 1'b0;
     end else if (accept) begin
       in_slice_q <= 1'b1;
       sector_q   <= sector + 2'd1;

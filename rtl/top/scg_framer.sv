@@ -10,9 +10,8 @@ module scg_framer (
   input  logic [3:0][31:0] head_data,
   input  logic [3:0][1:0]  head_tag,
   output logic [3:0]       send,
-  output logic [1:0]       window_slice,
-  output logic             window_open,
-  output logic             window_seen,
+  output logic             slot_edge,
+  output logic [1:0]       slot_slice,
   output logic             record_sent,
   output logic [15:0]      tx_data,
   output logic             tx_valid,
@@ -32,11 +31,11 @@ module scg_framer (
   logic [8:0]  delay_ticks;
   logic        push_window;
   logic        window_due_q;
-  logic [1:0]  due_slice_q;
+  logic [1:0]  slot_slice_q;
+  logic        slot_next_q;
   logic        open_window;
 
   logic        window_open_q;
-  logic        window_seen_q;
   logic [1:0]  window_slice_q;
   logic [9:0]  slot_q;
   logic        second_word_q;
@@ -78,7 +77,7 @@ module scg_framer (
   // which needs L of at least 4, so LATENCY values of 0 and 2 act as 4.
   assign delay_ticks = latency_half < 9'd2 ? 9'd1 : latency_half - 9'd1;
   assign push_window = slice_start && pending_count_q != 3'(PENDING);
-  assign open_window = tick && window_due_q;
+  assign open_window = tick && enabled && window_due_q;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -143,13 +142,15 @@ module scg_framer (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       window_due_q <= 1'b0;
-      due_slice_q  <= '0;
+      slot_slice_q <= '0;
+      slot_next_q  <= 1'b0;
       choice_q     <= '0;
       found_q      <= 1'b0;
       send_next_q  <= '0;
     end else begin
       window_due_q <= upcoming_due;
-      due_slice_q  <= upcoming_slice;
+      slot_slice_q <= upcoming_slice;
+      slot_next_q  <= upcoming_first_word;
       choice_q     <= choice;
       found_q      <= found;
       for (int sector = 0; sector < 4; sector++) begin
@@ -158,13 +159,12 @@ module scg_framer (
     end
   end
 
-  assign first_word = open_window || (window_open_q && !second_word_q);
+  assign first_word = tick && enabled && slot_next_q;
 
   // WINDOW AND TRANSMIT REGISTERS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       window_open_q    <= 1'b0;
-      window_seen_q    <= 1'b0;
       window_slice_q   <= '0;
       slot_q           <= '0;
       second_word_q    <= 1'b0;
@@ -174,48 +174,43 @@ module scg_framer (
       tx_data_q        <= '0;
       tx_valid_q       <= 1'b0;
       tx_slice_start_q <= 1'b0;
-    end else if (!enabled) begin
-      window_open_q    <= 1'b0;
-      window_seen_q    <= 1'b0;
-      window_slice_q   <= '0;
-      slot_q           <= '0;
-      second_word_q    <= 1'b0;
-      held_valid_q     <= 1'b0;
-      last_served_q    <= 2'd3;
-      tx_data_q        <= '0;
-      tx_valid_q       <= 1'b0;
-      tx_slice_start_q <= 1'b0;
-    end else if (tick) begin
-      tx_slice_start_q <= open_window;
-      if (first_word) begin
-        second_word_q <= 1'b1;
-        held_valid_q  <= found_q;
-        tx_valid_q    <= found_q;
-        if (found_q) begin
-          tx_data_q     <= head_data[choice_q][31:16];
-          held_word_q   <= head_data[choice_q][15:0];
-          last_served_q <= choice_q;
+    end else begin
+      if (tick) begin
+        tx_slice_start_q <= open_window;
+        if (first_word) begin
+          second_word_q <= 1'b1;
+          held_valid_q  <= found_q;
+          tx_valid_q    <= found_q;
+          if (found_q) begin
+            tx_data_q     <= head_data[choice_q][31:16];
+            held_word_q   <= head_data[choice_q][15:0];
+            last_served_q <= choice_q;
+          end else begin
+            tx_data_q <= '0;
+          end
+          if (open_window) begin
+            window_open_q  <= 1'b1;
+            window_slice_q <= slot_slice_q;
+            slot_q         <= '0;
+          end else begin
+            slot_q <= slot_q + 10'd1;
+          end
+        end else if (second_word_q) begin
+          second_word_q <= 1'b0;
+          tx_valid_q    <= held_valid_q;
+          tx_data_q     <= held_valid_q ? held_word_q : 16'd0;
+          if (slot_q == 10'd1023) begin
+            window_open_q <= 1'b0;
+          end
         end else begin
-          tx_data_q <= '0;
+          tx_valid_q <= 1'b0;
+          tx_data_q  <= '0;
         end
-        if (open_window) begin
-          window_open_q  <= 1'b1;
-          window_seen_q  <= 1'b1;
-          window_slice_q <= due_slice_q;
-          slot_q         <= '0;
-        end else begin
-          slot_q <= slot_q + 10'd1;
-        end
-      end else if (window_open_q) begin
-        second_word_q <= 1'b0;
-        tx_valid_q    <= held_valid_q;
-        tx_data_q     <= held_valid_q ? held_word_q : 16'd0;
-        if (slot_q == 10'd1023) begin
-          window_open_q <= 1'b0;
-        end
-      end else begin
-        tx_valid_q <= 1'b0;
-        tx_data_q  <= '0;
+      end
+      // With enable low no slot starts and the window closes, but a slot in
+      // flight still sends its second word.
+      if (!enabled) begin
+        window_open_q <= 1'b0;
       end
     end
   end
@@ -225,17 +220,16 @@ module scg_framer (
     if (!reset_n) begin
       record_sent_q <= 1'b0;
     end else begin
-      record_sent_q <= tick && |send_next_q;
+      record_sent_q <= first_word && found_q;
     end
   end
 
   assign tx_data = tx_data_q;
   assign tx_valid = tx_valid_q;
   assign tx_slice_start = tx_slice_start_q;
-  assign send = tick ? send_next_q : 4'd0;
-  assign window_slice = window_slice_q;
-  assign window_open = window_open_q;
-  assign window_seen = window_seen_q;
+  assign send = first_word ? send_next_q : 4'd0;
+  assign slot_edge = first_word;
+  assign slot_slice = slot_slice_q;
   assign record_sent = record_sent_q;
 
 endmodule

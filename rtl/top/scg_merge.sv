@@ -13,9 +13,8 @@ module scg_merge (
   input  logic [3:0]       stat_long,
   input  logic [3:0]       stat_drop,
   input  logic [3:0]       send,
-  input  logic [1:0]       window_slice,
-  input  logic             window_open,
-  input  logic             window_seen,
+  input  logic             slot_edge,
+  input  logic [1:0]       slot_slice,
   output logic [3:0]       head_valid,
   output logic [3:0][31:0] head_data,
   output logic [3:0][1:0]  head_tag,
@@ -91,13 +90,12 @@ module scg_merge (
     assign head_tag[sector] = fifo_head[sector][33:32];
     assign head_data[sector] = fifo_head[sector][31:0];
 
-    // Late heads are dropped next to each FIFO, so that a pop never waits for
-    // a round trip to the framer. Tags are 2-bit slice numbers: a head one or
-    // two slices behind the window is late, one slice ahead waits, and a head
-    // of the window's own slice is late once that window has closed.
-    assign age[sector] = window_slice - head_tag[sector];
-    assign late[sector] = window_seen && head_valid[sector] && !send[sector]
-                          && (age[sector] == 2'd1 || age[sector] == 2'd2 || (age[sector] == 2'd0 && !window_open));
+    // Late heads are dropped at slot edges, next to each FIFO, so that a pop
+    // never waits for a round trip to the framer. Tags are 2-bit slice
+    // numbers: a head one or two slices behind the slot's window is late, and
+    // one slice ahead waits.
+    assign age[sector] = slot_slice - head_tag[sector];
+    assign late[sector] = slot_edge && head_valid[sector] && (age[sector] == 2'd1 || age[sector] == 2'd2);
     assign pop[sector] = send[sector] || late[sector];
   end
 

@@ -21,16 +21,19 @@ module scg_record_fifo (
   logic        head_valid_q;
   logic [33:0] head_q;
   logic        full;
+  logic        accept;
   logic        push;
   logic        bypass;
   logic        load_head;
   logic        take;
 
   // Capacity counts the head register, so the FIFO holds exactly 32 records.
+  // A record that meets a full FIFO is kept when the head leaves at the same edge.
   assign full = stored_q + {5'd0, head_valid_q} == 6'(DEPTH);
+  assign accept = write && (!full || pop);
   assign load_head = !head_valid_q || pop;
-  assign bypass = write && !full && load_head && stored_q == 6'd0;
-  assign push = write && !full && !bypass;
+  assign bypass = accept && load_head && stored_q == 6'd0;
+  assign push = accept && !bypass;
   assign take = load_head && stored_q != 6'd0;
 
   // STORAGE
@@ -88,7 +91,7 @@ module scg_record_fifo (
     end
   end
 
-  assign overflow = write && full;
+  assign overflow = write && !accept;
   assign head_valid = head_valid_q;
   assign head_data = head_q;
 

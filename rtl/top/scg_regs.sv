@@ -53,7 +53,6 @@ module scg_regs (
   logic [8:0]       latency_half_q;
   logic [10:0]      threshold_address_q;
   logic [3:0]       waiting_q;
-  logic             issued_q;
   logic [3:0]       cfg_req_q;
   logic             cfg_write_q;
   logic             cfg_fill_q;
@@ -108,7 +107,6 @@ module scg_regs (
       latency_half_q      <= 9'd150;
       threshold_address_q <= '0;
       waiting_q           <= '0;
-      issued_q            <= 1'b0;
       cfg_req_q           <= '0;
       cfg_write_q         <= 1'b0;
       cfg_fill_q          <= 1'b0;
@@ -147,14 +145,17 @@ module scg_regs (
               response_data_q <= {5'd0, threshold_address_q};
             end
             THR_DATA, THR_FILL: begin
-              // Thresholds live in the partitions, which ignore cfg_req while in reset.
-              if (!running_q) begin
+              // Thresholds live in the partitions, which take no request while
+              // in reset, the enable pulse included. A fill address read gives 0.
+              if (address_q == THR_FILL && !write_q) begin
+                response_data_q <= '0;
+              end else if (!sector_reset_n) begin
                 response_refused_q <= 1'b1;
               end else begin
                 state_q       <= ACCESS;
                 acknowledge_q <= 1'b0;
                 waiting_q     <= target;
-                issued_q      <= 1'b0;
+                cfg_req_q     <= target;
                 cfg_write_q   <= write_q;
                 cfg_fill_q    <= address_q == THR_FILL;
                 cfg_addr_q    <= threshold_address_q[8:0];
@@ -170,25 +171,20 @@ module scg_regs (
         end
 
         ACCESS: begin
-          if (!running_q) begin
+          // A partition reset abandons the access without an acknowledge, so
+          // the sequencer ends it as refused.
+          if (!sector_reset_n) begin
             cfg_req_q          <= '0;
             state_q            <= DONE;
             acknowledge_q      <= 1'b1;
             response_refused_q <= 1'b1;
           end else begin
-            // A request raised before an enable pulse stays high through it, and
-            // the partition takes it in its first cycle after reset.
-            if (!issued_q && sector_reset_n) begin
-              cfg_req_q <= waiting_q;
-              issued_q  <= 1'b1;
-            end else begin
-              cfg_req_q <= cfg_req_q & ~acknowledged;
-            end
+            cfg_req_q <= cfg_req_q & ~acknowledged;
             waiting_q <= waiting_q & ~acknowledged;
             if (!cfg_write_q && |acknowledged) begin
               response_data_q <= cfg_rdata[threshold_address_q[10:9]];
             end
-            if (issued_q && (waiting_q & ~acknowledged) == 4'd0) begin
+            if ((waiting_q & ~acknowledged) == 4'd0) begin
               state_q       <= DONE;
               acknowledge_q <= 1'b1;
               if (!cfg_fill_q) begin

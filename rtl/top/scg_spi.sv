@@ -48,7 +48,7 @@ module scg_spi (
   logic        completed_q;
   logic [15:0] completed_data_q;
   logic        completed_refused_q;
-  logic [16:0] response_q;            // {valid, data} after the busy bit
+  logic [22:0] response_q;            // flag byte bits 6:0, then data
   logic        miso_q;
 
   logic [15:0] shift_in;
@@ -61,6 +61,9 @@ module scg_spi (
   logic        write_core;
   logic [6:0]  address;
   logic        core_address;
+  logic        answered;
+  logic        answer_refused;
+  logic [15:0] answer_data;
   logic [15:0] local_data;
   logic        flag_busy;
   logic        flag_valid;
@@ -96,23 +99,23 @@ module scg_spi (
   );
 
   // FRAME DECODE
-  // Edges are counted from 1. The command is complete at edge 8, the flag
-  // byte's busy bit is launched at edge 22 and write data is complete at edge 24.
+  // Edges are counted from 1. The command is complete at edge 8, the read
+  // flags and data are taken at edge 16 and write data is complete at edge 24.
   assign shift_in = {shift_q, mosi};
   assign command_edge = bit_count_q == 6'd7;
-  assign flag_edge = bit_count_q == 6'd21 && !command_q[7];
+  assign flag_edge = bit_count_q == 6'd15 && !command_q[7];
   assign data_edge = bit_count_q == 6'd23 && command_q[7];
 
   assign pending = request_q || acknowledge_sync;
   assign completing = request_q && acknowledge_sync;
 
-  assign read_core = !shift_in[7] && (shift_in[6:0] inside {7'h03, 7'h04, 7'h05} || shift_in[6:3] == 4'd1);
-  assign write_core = command_q[6:0] inside {7'h03, 7'h04, 7'h05, 7'h06};
+  // Addresses 0x03 to 0x0F are core registers, every other one is answered here.
+  assign read_core = !shift_in[7] && shift_in[6:4] == 3'd0 && shift_in[3:0] >= 4'd3;
+  assign address = command_q[6:0];
+  assign core_address = address[6:4] == 3'd0 && address[3:0] >= 4'd3;
+  assign write_core = core_address;
 
   // READ RESPONSE
-  assign address = command_q[6:0];
-  assign core_address = address inside {7'h03, 7'h04, 7'h05} || address[6:3] == 4'd1;
-
   always_comb begin
     case (address)
       ID:      local_data = ID_VALUE;
@@ -122,11 +125,16 @@ module scg_spi (
     endcase
   end
 
+  // An acknowledge seen at edge 16 itself still counts for this frame.
+  assign answered = completed_q || (completing && issued_q);
+  assign answer_refused = completed_q ? completed_refused_q : response_refused;
+  assign answer_data = completed_q ? completed_data_q : response_data;
+
   always_comb begin
     if (core_address) begin
-      flag_busy  = !completed_q;
-      flag_valid = completed_q && !completed_refused_q;
-      flag_data  = flag_valid ? completed_data_q : 16'd0;
+      flag_busy  = !answered;
+      flag_valid = answered && !answer_refused;
+      flag_data  = flag_valid ? answer_data : 16'd0;
     end else begin
       flag_busy  = pending;
       flag_valid = 1'b1;
@@ -205,11 +213,11 @@ module scg_spi (
         completed_refused_q <= response_refused;
       end
       if (flag_edge) begin
-        miso_q     <= flag_busy;
-        response_q <= {flag_valid, flag_data};
+        miso_q     <= 1'b0;
+        response_q <= {5'd0, flag_busy, flag_valid, flag_data};
       end else begin
-        miso_q     <= response_q[16];
-        response_q <= {response_q[15:0], 1'b0};
+        miso_q     <= response_q[22];
+        response_q <= {response_q[21:0], 1'b0};
       end
     end
   end
