@@ -211,6 +211,7 @@ module scg_framer (
       // flight still sends its second word.
       if (!enabled) begin
         window_open_q <= 1'b0;
+        last_served_q <= 2'd3;
       end
     end
   end
