@@ -79,7 +79,7 @@ module scg_merge (
       .reset_n    (reset_n),
       .clear      (!enabled),
       .test_mode  (test_mode),
-      .write      (valid_q[sector] && enabled),
+      .write      (valid_q[sector]),
       .write_data ({tag[sector], data_q[sector]}),
       .pop        (pop[sector]),
       .overflow   (overflow[sector]),
