@@ -118,7 +118,6 @@ module scg_framer (
     end
   end
 
-  // Round robin starts after the sector served last.
   assign rotated = 4'({eligible, eligible} >> (last_served_q + 2'd1));
 
   always_comb begin

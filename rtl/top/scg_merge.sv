@@ -70,8 +70,8 @@ module scg_merge (
 
   // SECTOR FIFOS
   for (genvar sector = 0; sector < 4; sector++) begin : g_sector
-    // A record belongs to the latest slice of its half: the current slice when
-    // the halves match, else the one before it.
+    // A record belongs to the latest slice of its half, which is the current
+    // slice when the halves match and the one before it otherwise.
     assign tag[sector] = slice_number[0] == half_q[sector] ? slice_number : slice_number - 2'd1;
 
     scg_record_fifo u_fifo (
@@ -90,10 +90,9 @@ module scg_merge (
     assign head_tag[sector] = fifo_head[sector][33:32];
     assign head_data[sector] = fifo_head[sector][31:0];
 
-    // Late heads are dropped at slot edges, next to each FIFO, so that a pop
-    // never waits for a round trip to the framer. Tags are 2-bit slice
-    // numbers: a head one or two slices behind the slot's window is late, and
-    // one slice ahead waits.
+    // Late heads are dropped at slot edges next to each FIFO, so that a pop
+    // never waits for a round trip to the framer. A head one or two slices
+    // behind the slot's window is late, and one slice ahead waits.
     assign age[sector] = slot_slice - head_tag[sector];
     assign late[sector] = slot_edge && head_valid[sector] && (age[sector] == 2'd1 || age[sector] == 2'd2);
     assign pop[sector] = send[sector] || late[sector];
