@@ -44,7 +44,7 @@ module scg_spi (
   logic [5:0]  bit_count_q;
   logic [14:0] shift_q;
   logic [7:0]  command_q;
-  logic        issued_q;
+  logic        requested_q;
   logic        completed_q;
   logic [15:0] completed_data_q;
   logic        completed_refused_q;
@@ -126,7 +126,7 @@ module scg_spi (
   end
 
   // An acknowledge seen at edge 16 itself still counts for this frame.
-  assign answered = completed_q || (completing && issued_q);
+  assign answered = completed_q || (completing && requested_q);
   assign answer_refused = completed_q ? completed_refused_q : response_refused;
   assign answer_data = completed_q ? completed_data_q : response_data;
 
@@ -192,7 +192,7 @@ module scg_spi (
       bit_count_q         <= '0;
       shift_q             <= '0;
       command_q           <= '0;
-      issued_q            <= 1'b0;
+      requested_q         <= 1'b0;
       completed_q         <= 1'b0;
       completed_data_q    <= '0;
       completed_refused_q <= 1'b0;
@@ -205,9 +205,9 @@ module scg_spi (
       shift_q <= shift_in[14:0];
       if (command_edge) begin
         command_q <= shift_in[7:0];
-        issued_q  <= read_core && !pending;
+        requested_q  <= read_core && !pending;
       end
-      if (completing && issued_q) begin
+      if (completing && requested_q) begin
         completed_q         <= 1'b1;
         completed_data_q    <= response_data;
         completed_refused_q <= response_refused;
