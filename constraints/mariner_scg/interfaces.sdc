@@ -7,10 +7,11 @@ set transmit_outputs [get_ports {tx_data[*] tx_valid tx_slice_start}]
 set_output_delay -clock tx_clk -max 7.0 $transmit_outputs
 set_output_delay -clock tx_clk -min -1.0 $transmit_outputs
 
-# The transmit output registers load only on ticks, every second core edge,
-# and tx_clk rises 1.5 core cycles after the tick that launched the word. Setup
-# is taken from that tick, one core cycle before the edge that the timer would
-# pick, and hold stays on the next tick, half a cycle after the capture edge.
+# The transmit output registers load only on ticks, every second core edge.
+# tx_clk is the phase register that marks the ticks, sampled on the falling
+# edge, so it rises 1.5 core cycles after the tick that launched the word.
+# Setup is taken from that tick, one core cycle before the edge that the timer
+# would pick, and hold stays on the next tick, half a cycle after the capture.
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to $transmit_outputs
 set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to $transmit_outputs
 
