@@ -32,7 +32,8 @@ FORCE:
 block_files = $(foreach block,$(LAYOUT_BLOCKS),$(BUILD)/$(block)/$(1))
 
 # SYNTHESIS
-$(call block_files,1_synth.md5): $(BUILD)/%/1_synth.md5: $$($$*_FILES) $$($$*_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(call block_files,1_synth.md5): $(BUILD)/%/1_synth.md5: $$($$*_FILES) $$($$*_SDC) $$($$*_SDC_SOURCES) $(SYNTH_SCRIPT) \
+    tools/tools.mk FORCE
 	@test -n "$($*_FILES)" || { echo "no RTL file list for $*"; exit 1; }
 	@test -n "$($*_SDC)" || { echo "no constraints for $*"; exit 1; }
 	$(call stamp,$(call slow_libs,$*),$($*_INCLUDES))
@@ -54,7 +55,7 @@ $(call block_files,2_3_pdn.md5): $(BUILD)/%/2_3_pdn.md5: $(BUILD)/%/2_2_scan.odb
 
 # PLACEMENT
 $(call block_files,3_1_place.md5): $(BUILD)/%/3_1_place.md5: $(BUILD)/%/2_3_pdn.odb flow/common/sdc_check.tcl \
-    flow/$$*/place.tcl $$($$*_SDC) FORCE
+    flow/$$*/place.tcl $$($$*_SDC) $$($$*_SDC_SOURCES) FORCE
 	$(call stamp)
 
 $(call block_files,3_2_resize.md5): $(BUILD)/%/3_2_resize.md5: $(BUILD)/%/3_1_place.odb flow/$$*/resize.tcl FORCE
@@ -71,7 +72,7 @@ $(foreach block,$(LAYOUT_BLOCKS),$(eval $(call layout_stage_rule,$(block))))
 # The placed block is checked once under the flow's constraints and once under each mode's, and
 # fails if any of them fails.
 $(call block_files,reports/checks.pass): $(BUILD)/%/reports/checks.pass: $(BUILD)/%/3_2_resize.odb flow/common/checks.tcl \
-    flow/common/sdc_check.tcl $$($$*_SDC) $$($$*_MODE_SDCS)
+    flow/common/sdc_check.tcl $$($$*_SDC) $$($$*_MODE_SDCS) $$($$*_SDC_SOURCES)
 	@rm -f $@
 	@mkdir -p $(BUILD)/$*/logs
 	@status=0; \
