@@ -217,6 +217,11 @@ byte. A slice half is rewritten two slices later.
 Write timing
 ~~~~~~~~~~~~
 
+Every data and configuration port is registered inside the partition.
+``scan_en`` and ``test_mode`` are static in each mode and go straight to the
+clock gates' test enables and the SRAMs' ``MEN`` hold.
+
+
 Let E be the core edge at which the partition samples ``cell_valid`` high. The
 threshold RAM is read for that word at edge E+1 and its output registered at
 E+2. The word is written into the banks, compared, and its candidates entered
@@ -245,10 +250,15 @@ neighbor (E+3 of its word) to the edge that loads the record into the ``rec_``
 output register.
 
 - A candidate released alone, without bank contention, takes exactly 10 edges.
-- The k-th of several candidates released by one write takes at most
-  ``9 + ceil(k/2)`` edges without bank contention. One write releases at most
-  two candidates in a row's interior, three at a row's end (columns 29 to 31)
-  and six at the end of row 31, so the bound is 12.
+- The k-th of several candidates released by one write is loaded into an
+  engine at edge ``ceil(k/2)`` and its record is ready at edge
+  ``9 + ceil(k/2)``. The record port sends one record per cycle, so two
+  maxima ready in the same cycle leave one edge apart.
+- One write releases at most two candidates in a row's interior, three at a
+  row's end (columns 29 to 31), four inside row 31 (rows 30 and 31 complete
+  together) and six at the end of row 31. At most two of any release are
+  maxima, so every record reaches the port within 12 edges without bank
+  contention.
 
 The planned schedule:
 
@@ -312,9 +322,10 @@ Status outputs
           - every record of the slice half on ``rec_slice`` has been sent
 
 ``stat_short`` and ``stat_long`` pulse at E+3 of the word that caused them.
-``rec_slice_end`` can share its cycle with the slice's last record, and comes
-at most 12 edges after the slice's last write when no candidate waits for
-contention. Each dropped candidate gives ``stat_drop`` one cycle of its own.
+``rec_slice_end`` has a cycle of its own after the slice's last record, also
+for a slice without records, and comes at most 13 edges after the slice's
+last write when no candidate waits for contention. A slice cut off by a reset
+gets none. Records of the next slice wait until it has gone out. Each dropped candidate gives ``stat_drop`` one cycle of its own.
 
 Words that arrive after reset and before the first ``cell_first`` are ignored
 and not flagged.
@@ -328,7 +339,7 @@ partition takes no new request in the cycle after its acknowledge. A fill
 (``cfg_fill`` high) writes ``cfg_wdata`` into all 512 words in ascending order
 and acknowledges after the last one. Otherwise ``cfg_write`` high writes word
 ``cfg_addr`` and low reads it, with ``cfg_rdata`` valid in the ``cfg_ack``
-cycle and 0 in every other cycle.
+cycle. It holds its value in other cycles, which carry no meaning.
 
 Counted from the first edge that samples ``cfg_req`` high to the edge that
 loads ``cfg_ack``, a single access takes at most 10 edges and a fill at most
