@@ -319,7 +319,7 @@ Status outputs
    * - ``stat_drop``
      - one candidate was dropped
    * - ``rec_slice_end``
-          - every record of the slice half on ``rec_slice`` has been sent
+     - every record of the slice half on ``rec_slice`` has been sent
 
 ``stat_short`` and ``stat_long`` pulse at E+3 of the word that caused them.
 ``rec_slice_end`` has a cycle of its own after the slice's last record, also
@@ -472,8 +472,8 @@ whichever comes first.
   and counted as late. A head record with the tag of an earlier slice is
   dropped and counted as late at once.
 - The address word is sent first, with ``tx_valid`` high for both words.
-- The round-robin pointer starts after sector 3 at reset and carries over from
-  window to window.
+- The round-robin pointer starts after sector 3 at reset and at every rising
+  enable, and carries over from window to window in between.
 - A record's tag is earlier than the window's slice number w when
   ``(w - tag) mod 4`` is 1 or 2, and later when it is 3. Late drops are made at
   slot edges while a window is open, and the counters add every record dropped
@@ -769,7 +769,8 @@ Resets
 While a domain is in reset its ports accept nothing: the receive side drops
 words, threshold requests are refused with ``STATUS.refused``, and
 ``tx_valid`` is low. ``tx_clk`` runs whenever the core clock runs and the core
-is out of reset. Outputs that carry no transfer are 0.
+is out of reset. Chip outputs that carry no transfer are 0. Inside the chip, ``rec_data``
+and ``rec_slice`` carry no meaning while ``rec_valid`` is low.
 
 Test mode
 ~~~~~~~~~
@@ -795,7 +796,7 @@ Interface timing
        against the rising ``tx_clk`` edge
    * - SPI
      - 20 ns input delay, 22 ns output delay, ``spi_sclk`` 20 MHz at most
-      * - SPI reference
+   * - SPI reference
      - both delays count from the rising ``spi_sclk`` edge
    * - scan shift
      - inputs 5 to 15 ns and outputs 0 to 10 ns against ``clk_b`` at 25 MHz
