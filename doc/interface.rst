@@ -292,7 +292,7 @@ outputs come straight from registers.
      - out
      - 16
      - west
-     - read data, valid in the ``cfg_ack`` cycle and 0 in every other cycle
+     - read data, valid in the ``cfg_ack`` cycle only
    * - ``rec_valid``
      - out
      - 1
@@ -419,8 +419,8 @@ of the candidate's last neighbor (E + 3 of the word that holds it) to the load
 of the ``rec_`` output register.
 
 - A candidate released alone takes exactly 10 edges without bank contention.
-- The k-th of several candidates released by one write takes at most
-  9 + ceil(k/2) edges without bank contention, so never more than 12.
+- Every record reaches the port within 12 edges without bank contention.
+  Two maxima ready in the same cycle leave one edge apart.
 - Every record of slice n, and its ``rec_slice_end``, leave before any record of
   slice n + 1.
 
@@ -428,7 +428,7 @@ The last neighbor of each bin, and the largest number of candidates one write
 can release, are in the specification's Last neighbor and Cluster path
 sections.
 
-``rec_slice_end`` of slice n comes in the cycle of its last record or later,
+``rec_slice_end`` of slice n comes in a cycle of its own after its last record,
 and before the first record of slice n + 1. When no candidate waits for
 contention, it comes within the bound that the specification's Status outputs
 section gives, counted from the slice's last write. A short slice releases its
@@ -436,8 +436,8 @@ queued candidates when the ``cell_first`` that ends it arrives, which can be
 long after its last write, and may release more at once than the cluster path
 bounds cover. How that bound applies to a short slice is therefore open.
 
-Whether ``rec_data`` and ``rec_slice`` are 0 in cycles that carry neither a
-record nor a slice end is open.
+``rec_data`` and ``rec_slice`` carry no meaning in cycles that carry neither a
+record nor a slice end.
 
 SPI frames
 ----------
