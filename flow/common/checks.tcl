@@ -23,12 +23,20 @@ if {$unmatched > 0} {
 check_setup -verbose -unconstrained_endpoints > $report_dir/unconstrained_$name.rpt
 set channel [open $report_dir/unconstrained_$name.rpt]
 set endpoints {}
+set other_lines 0
 foreach line [split [read $channel] \n] {
   if {[string match "  *" $line]} {
     lappend endpoints [string trim $line]
+  } elseif {[string trim $line] ne ""} {
+    incr other_lines
   }
 }
 close $channel
+
+# A report with a heading but no endpoint listed below it is not understood, and fails.
+if {$other_lines > 0 && [llength $endpoints] == 0} {
+  lappend failures "unconstrained endpoint report not understood"
+}
 lappend lines "unconstrained endpoints: [llength $endpoints]"
 foreach endpoint [lrange $endpoints 0 19] {
   lappend lines "  $endpoint"
