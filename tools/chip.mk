@@ -1,3 +1,54 @@
 # Chip floorplan stages run in the place-and-route tool, which takes OpenROAD's
 # command line and Tcl.
-CHIP_ROUTER ?= laypnr -threads 8 -no_init -no_splash -exit
+CHIP_THREADS ?= 6
+CHIP_ROUTER ?= laypnr -threads $(CHIP_THREADS) -no_init -no_splash -exit
+CHIP_SYNTHESIS ?= gatesyn
+CHIP_EQUIVALENCE ?= eqcheck
+CHIP_SYNTH_SCRIPT = tools/gatesyn/chip_synth.tcl
+
+# CHIP SYNTHESIS
+# $(1) output folder, $(2) RTL files, $(3) SDC, $(4) Liberty with the stdcells
+# first, $(5) netlist, $(6) modules kept as black boxes
+define chip_synthesis
+	@rm -rf $(1) && mkdir -p $(1)
+	SYNTH_TOP=mariner_scg SYNTH_OUT=$(1) SYNTH_NETLIST=$(5) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) \
+	SYNTH_LIBS="$(4)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_THREADS=$(CHIP_THREADS) \
+	SYNTH_BLACKBOXES="$(6)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
+	$(CHIP_SYNTHESIS) $(CHIP_SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+
+# CHIP EQUIVALENCE
+# The partitions are black boxes on both sides and are compared at their pins.
+# Several clocks drive the chip, so the pulse rule is off and crossings are not
+# judged here. The scan outputs are left out where the chains are stitched.
+# $(1) job folder (real path), $(2) RTL files, $(3) netlist, $(4) synthesis
+# stages, $(5) Liberty, $(6) clock ports, $(7) black boxes, $(8) inputs held
+# constant, $(9) outputs left out
+define chip_equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	cp $(3) $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
+	$(CHIP_SYNTHESIS) ref --top mariner_scg $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	  $(foreach port,$(9),--remove-port $(port)) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(2) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: mariner_scg"; \
+	   echo "verilog_design2_top: mariner_scg"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
+	   echo "control_rule: off"; \
+	   echo "hints: ['in/stages']"; \
+	   $(if $(8),echo "constants: {$(8)}";) \
+	   echo "threads: $(CHIP_THREADS)"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+	cd $(1) && $(CHIP_EQUIVALENCE) --config job.yaml > verdict.txt 2>&1; status=$$?; \
+	  grep -h "Verdict" verdict.txt; exit $$status
+endef
