@@ -1,0 +1,183 @@
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+include tools/checks.mk
+
+BUILD ?= build
+CHECKS_DIR ?= build/checks
+CHECK_OUT ?= $(CHECKS_DIR)
+NETSIM_DIR = scripts/netsim
+
+# KIT MODELS
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# NETLISTS
+# The chip netlist holds the partitions as instances. They are simulated as the partition netlist,
+# or as RTL with CHIP_SECTOR_MODEL=rtl.
+SECTOR_NETLIST ?= $(BUILD)/scg_sector/1_synth.v
+SECTOR_RTL_FILES = $(shell cat rtl/sector/files.f)
+CHIP_SECTOR_MODEL ?= netlist
+CHIP_SECTOR_FILES ?= $(if $(filter rtl,$(CHIP_SECTOR_MODEL)),$(SECTOR_RTL_FILES),$(SECTOR_NETLIST))
+
+CHIP_FLOW_NETLIST = $(BUILD)/mariner_scg/1_synth.v
+CHIP_STANDIN = $(CHECKS_DIR)/mariner_scg/1_synth.v
+CHECK_CHIP_NETLIST ?= $(if $(wildcard $(CHIP_FLOW_NETLIST)),$(CHIP_FLOW_NETLIST),$(CHIP_STANDIN))
+
+# Until the chip flow has written its netlist, the chip top is synthesized into the checks' own
+# folder by the flow's chip synthesis.
+$(CHIP_STANDIN): $(shell cat rtl/top/files.f) constraints/mariner_scg_func_a.sdc
+	@echo "no chip netlist in $(CHIP_FLOW_NETLIST): synthesizing the chip top into $(@D)"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) chip-synth CHIP_RESULTS=$(abspath $(@D)) CHIP_THREADS=4
+
+# RESULT
+# A check passes only on its own pass line. Exit status alone is not enough, because a testbench
+# that stops early can end without an error.
+# $(1) log, $(2) check name
+define check_result
+	@grep -E "^(output|tx_clk|STATUS|PHASE|RECORDS|PULSES|CHAIN|FAIL|CHECK) " $(1) || true
+	@grep -q "^CHECK PASS $(2):" $(1) && ! grep -q -E "^(CHECK FAIL|FAIL) " $(1) \
+	  || { echo "$(2): no pass line in $(1)"; exit 1; }
+endef
+
+define need_file
+	@test -f $(2) || { echo "no $(1): $(2)"; exit 1; }
+endef
+
+.PHONY: checks check-reset check-reset-sector check-reset-chip check-clock-switch check-scan check-scan-sector \
+  check-scan-chip check-chip-netlist checks-test
+
+checks: check-reset check-clock-switch check-scan
+check-reset: check-reset-sector check-reset-chip
+check-scan: check-scan-sector check-scan-chip
+check-chip-netlist: $(CHECK_CHIP_NETLIST)
+
+# FOUR-STATE RESET
+check-reset-sector:
+	$(call need_file,partition netlist,$(SECTOR_NETLIST))
+	$(call run_netsim,sector_reset_tb,$(CHECK_OUT)/reset_sector/sim.log,$(NETSIM_DIR),\
+	  $(NETSIM_DIR)/sector_reset_tb.sv $(SECTOR_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+	$(call check_result,$(CHECK_OUT)/reset_sector/sim.log,reset_sector)
+
+check-reset-chip: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
+	$(call need_file,chip netlist,$(CHECK_CHIP_NETLIST))
+	@for file in $(CHIP_SECTOR_FILES); do test -f $$file || { echo "no partition model: $$file"; exit 1; }; done
+	@echo "chip netlist $(CHECK_CHIP_NETLIST), partitions from $(CHIP_SECTOR_MODEL)"
+	$(call run_netsim,chip_reset_tb,$(CHECK_OUT)/reset_chip/sim.log,$(NETSIM_DIR),\
+	  $(NETSIM_DIR)/chip_reset_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) $(CELL_MODELS) $(SRAM_MODELS))
+	$(call check_result,$(CHECK_OUT)/reset_chip/sim.log,reset_chip)
+
+# CLOCK SWITCH
+# The core clock is measured on the net that the glitch-free multiplexer's root gate drives, and on
+# the start of the core tree after the test clock multiplexer.
+CLOCK_ROOT_INSTANCE ?= (^|[./])u_clock_mux[./]u_root$$
+CLOCK_TREE_INSTANCE ?= (^|[./])u_test_clock_mux_core[./]u_cell$$
+
+check-clock-switch: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
+	$(call need_file,chip netlist,$(CHECK_CHIP_NETLIST))
+	@for file in $(CHIP_SECTOR_FILES); do test -f $$file || { echo "no partition model: $$file"; exit 1; }; done
+	@echo "chip netlist $(CHECK_CHIP_NETLIST), partitions from $(CHIP_SECTOR_MODEL)"
+	@mkdir -p $(CHECK_OUT)/clock_switch
+	python3 $(NETSIM_DIR)/netlist_pin.py probe --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg \
+	  --scope clock_switch_tb.dut --label ROOT --instance '$(CLOCK_ROOT_INSTANCE)' --pin X \
+	  --second-label TREE --second-instance '$(CLOCK_TREE_INSTANCE)' --second-pin X \
+	  -o $(CHECK_OUT)/clock_switch/clock_probe.svh
+	$(call run_netsim,clock_switch_tb,$(CHECK_OUT)/clock_switch/sim.log,$(CHECK_OUT)/clock_switch,\
+	  model/scg_model_pkg.sv $(NETSIM_DIR)/clock_switch_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) \
+	  $(CELL_MODELS) $(SRAM_MODELS))
+	$(call check_result,$(CHECK_OUT)/clock_switch/sim.log,clock_switch)
+
+# SCAN SHIFT
+# The layout writes one line per chain beside the stitched netlist: name, scan input, scan output
+# and the number of scan flops.
+SECTOR_SCAN_NETLIST ?= $(BUILD)/scg_sector/3_2_resize.v
+SECTOR_SCAN_CHAINS ?= $(dir $(SECTOR_SCAN_NETLIST))scan_chains.txt
+CHIP_SCAN_NETLIST ?= $(BUILD)/mariner_scg/3_1_place.v
+CHIP_SCAN_CHAINS ?= $(dir $(CHIP_SCAN_NETLIST))scan_chains.txt
+CHIP_SCAN_TOP ?= mariner_scg
+CHIP_SCAN_SECTOR ?= $(SECTOR_SCAN_NETLIST)
+CHIP_SCAN_COUNT ?= 16
+SHIFT_PERIOD_NS ?= 40
+
+# $(1) name, $(2) netlist, $(3) top, $(4) chain description, $(5) other netlists, $(6) shift clock,
+# $(7) inputs held during shift, $(8) number of chains
+define scan_check
+	$(call need_file,chain description,$(4))
+	$(call need_file,stitched netlist,$(2))
+	@mkdir -p $(CHECK_OUT)/$(1)
+	python3 $(NETSIM_DIR)/scan_chains.py --chains $(4) --netlist $(2) --top $(3) --clock $(6) \
+	  --period-ns $(SHIFT_PERIOD_NS) $(foreach setting,$(7),--set $(setting)) --expect $(8) \
+	  -o $(CHECK_OUT)/$(1)/scan_chains.svh
+	$(call run_netsim,scan_shift_tb,$(CHECK_OUT)/$(1)/sim.log,$(CHECK_OUT)/$(1),\
+	  $(NETSIM_DIR)/scan_shift_tb.sv $(2) $(5) $(CELL_MODELS) $(SRAM_MODELS))
+	$(call check_result,$(CHECK_OUT)/$(1)/sim.log,scan_shift)
+endef
+
+check-scan-sector:
+	$(call scan_check,scan_sector,$(SECTOR_SCAN_NETLIST),scg_sector,$(SECTOR_SCAN_CHAINS),,core_clk,\
+	  test_mode=1 scan_en=1 core_rst_n=1,3)
+
+check-scan-chip:
+	$(call scan_check,scan_chip,$(CHIP_SCAN_NETLIST),$(CHIP_SCAN_TOP),$(CHIP_SCAN_CHAINS),$(CHIP_SCAN_SECTOR),clk_b,\
+	  test_mode=1 scan_en=1 rst_n=1,$(CHIP_SCAN_COUNT))
+
+# BAD INPUTS
+# Every check is run once on an input that it must reject, and must fail with the expected line:
+# a partition register and the transmit divider left without reset, the clk_b gate of the clock
+# multiplexer held open, tx_data[5] stuck at 0, the clock root gate renamed, a missing chain
+# description, a line of it that cannot be read, and a chain listed one flop longer than it is.
+TEST_OUT = $(CHECKS_DIR)/test
+TIE = python3 $(NETSIM_DIR)/netlist_pin.py tie
+
+# $(1) case, $(2) target and variables, $(3) text that the log must hold
+define expect_failure
+	@echo "== $(1)"
+	@mkdir -p $(TEST_OUT)/$(1)
+	@if $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(2) CHECK_OUT=$(TEST_OUT)/$(1) \
+	    > $(TEST_OUT)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -q "$(strip $(3))" $(TEST_OUT)/$(1).log || { tail -20 $(TEST_OUT)/$(1).log; \
+	  echo "$(1): failed without '$(strip $(3))'"; exit 1; }
+	@grep -h "$(strip $(3))" $(TEST_OUT)/$(1).log | head -3
+endef
+
+checks-test: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
+	@mkdir -p $(TEST_OUT)
+	$(TIE) --netlist $(SECTOR_NETLIST) --module scg_sector --instance 'u_record_out[./]rec_slice(\W|$$)' \
+	  --pin RESET_B --value 1 -o $(TEST_OUT)/sector_unreset.v
+	$(call expect_failure,reset_sector_unreset,check-reset-sector SECTOR_NETLIST=$(TEST_OUT)/sector_unreset.v,\
+	  CHECK FAIL reset_sector)
+
+	$(TIE) --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg --instance '(^|[./])u_tx_divider[./]phase_q' \
+	  --pin RESET_B --value 1 -o $(TEST_OUT)/chip_unreset.v
+	$(call expect_failure,reset_chip_unreset,check-reset-chip CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_unreset.v,\
+	  CHECK FAIL reset_chip)
+
+	$(TIE) --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg --instance '(^|[./])u_clock_mux[./]u_gate_b[./]u_cell$$' \
+	  --pin GATE --value 1 -o $(TEST_OUT)/chip_gate_open.v
+	$(call expect_failure,clock_switch_gate_open,check-clock-switch CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_gate_open.v,\
+	  clock pulse of)
+
+	$(TIE) --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg \
+	  --instance '(^|[./])g_scan_output\[5\][./]u_test_mux[./]u_cell$$' --pin A0 --value 0 -o $(TEST_OUT)/chip_stuck.v
+	$(call expect_failure,clock_switch_stuck_bit,check-clock-switch CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_stuck.v,\
+	  records differ from the reference model)
+
+	sed 's/u_clock_mux\([./]\)u_root/u_clock_mux\1u_renamed/' $(CHECK_CHIP_NETLIST) > $(TEST_OUT)/chip_renamed.v
+	$(call expect_failure,clock_switch_no_root,check-clock-switch CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_renamed.v,\
+	  no instance of mariner_scg matches)
+
+	$(call expect_failure,scan_no_description,check-scan-sector SECTOR_SCAN_CHAINS=$(TEST_OUT)/missing.txt,\
+	  no chain description)
+
+	$(call need_file,chain description,$(CHIP_SCAN_CHAINS))
+	{ cat $(CHIP_SCAN_CHAINS); echo "chain_extra rx_valid"; } > $(TEST_OUT)/chains_unread.txt
+	$(call expect_failure,scan_unread_line,check-scan-chip CHIP_SCAN_CHAINS=$(TEST_OUT)/chains_unread.txt,\
+	  expected 'name scan_in scan_out length')
+
+	awk '!done && NF == 4 && $$1 !~ /^#/ { $$4 = $$4 + 1; done = 1 } { print }' $(CHIP_SCAN_CHAINS) > $(TEST_OUT)/chains_long.txt
+	$(call expect_failure,scan_wrong_length,check-scan-chip CHIP_SCAN_CHAINS=$(TEST_OUT)/chains_long.txt,\
+	  CHECK FAIL scan_shift)
+	@echo "every check failed on its bad input"
