@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/scg_sync.sv",
     "rtl/lib/scg_test_mux.sv",
+    "rtl/lib/scg_test_clock_mux.sv",
     "rtl/lib/scg_reset_sync.sv",
     "rtl/lib/scg_clock_gate.sv",
     "rtl/sector/scg_threshold_ram.sv",
