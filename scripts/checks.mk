@@ -172,12 +172,12 @@ checks-test: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
 	$(call expect_failure,scan_no_description,check-scan-sector SECTOR_SCAN_CHAINS=$(TEST_OUT)/missing.txt,\
 	  no chain description)
 
-	$(call need_file,chain description,$(CHIP_SCAN_CHAINS))
-	{ cat $(CHIP_SCAN_CHAINS); echo "chain_extra rx_valid"; } > $(TEST_OUT)/chains_unread.txt
-	$(call expect_failure,scan_unread_line,check-scan-chip CHIP_SCAN_CHAINS=$(TEST_OUT)/chains_unread.txt,\
+	$(call need_file,chain description,$(SECTOR_SCAN_CHAINS))
+	{ cat $(SECTOR_SCAN_CHAINS); echo "chain_extra scan_in[0]"; } > $(TEST_OUT)/chains_unread.txt
+	$(call expect_failure,scan_unread_line,check-scan-sector SECTOR_SCAN_CHAINS=$(TEST_OUT)/chains_unread.txt,\
 	  expected 'name scan_in scan_out length')
 
-	awk '!done && NF == 4 && $$1 !~ /^#/ { $$4 = $$4 + 1; done = 1 } { print }' $(CHIP_SCAN_CHAINS) > $(TEST_OUT)/chains_long.txt
-	$(call expect_failure,scan_wrong_length,check-scan-chip CHIP_SCAN_CHAINS=$(TEST_OUT)/chains_long.txt,\
+	awk '!done && NF == 4 && $$1 !~ /^#/ { $$4 = $$4 + 1; done = 1 } { print }' $(SECTOR_SCAN_CHAINS) > $(TEST_OUT)/chains_long.txt
+	$(call expect_failure,scan_wrong_length,check-scan-sector SECTOR_SCAN_CHAINS=$(TEST_OUT)/chains_long.txt,\
 	  CHECK FAIL scan_shift)
 	@echo "every check failed on its bad input"

@@ -49,16 +49,18 @@ module scan_shift_tb;
     #(HALF_PERIOD_NS);
 
     // SHIFT
-    // Each cycle samples the scan outputs while the shift clock is low, drives the next scan
-    // inputs and then gives one rising edge, so bit n of a chain of length L appears at cycle n + L.
+    // Each cycle samples the scan outputs and drives the next scan inputs in the middle of the low
+    // phase, away from both edges, because a lockup latch at a chain's end opens on the falling
+    // edge. Bit n of a chain of length L then appears at cycle n + L.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      #(HALF_PERIOD_NS / 2);
       scan_out_bits = sample_scan_out();
       foreach (observed[chain])
         observed[chain][cycle] = scan_out_bits[chain];
       foreach (scan_in_bits[chain])
         scan_in_bits[chain] = (cycle < PATTERN_BITS) ? logic'(pattern[chain][cycle]) : 1'b0;
       drive_scan_in(scan_in_bits);
-      #(HALF_PERIOD_NS) shift_clock = 1'b1;
+      #(HALF_PERIOD_NS / 2) shift_clock = 1'b1;
       #(HALF_PERIOD_NS) shift_clock = 1'b0;
     end
 
