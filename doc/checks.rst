@@ -1,0 +1,235 @@
+Netlist checks
+==============
+
+Sign-off runs the testbenches on the netlists from random and all-ones starts,
+but never from an unknown state, never across a clock switch and never through
+the scan chains. We cover those three cases with our own simulations of the
+netlists. Each one runs the kit's cell and SRAM models in four states with zero
+delay, starts with every net and register unknown, and passes only when its
+testbench prints its own pass line. A missing netlist, a missing chain
+description, a line that cannot be read, a crash or a time-out fails the check.
+
+The scripts are in ``scripts/netsim/`` and the targets in ``scripts/checks.mk``.
+The simulator's own command is in ``tools/checks.mk``.
+
+Four-state reset
+----------------
+
+The partition netlist is clocked at 8.333 ns with every input held at a known
+value. ``core_rst_n`` falls after four cycles, is held low for eight and rises.
+For the next 200 cycles we sample ``rec_valid``, ``rec_slice``,
+``rec_slice_end``, ``stat_short``, ``stat_long``, ``stat_drop`` and ``cfg_ack``
+a quarter period after each rising edge. Any unknown sample fails the check.
+
+The chip netlist runs with ``clk_a``, ``clk_b`` and ``rx_clk`` at their mode A
+periods and the SPI port idle. ``rst_n`` falls after four ``clk_a`` cycles and
+is held low for sixteen. For 400 cycles after it rises we sample ``tx_valid``,
+``tx_slice_start``, ``tx_clk``, ``spi_miso`` and all of ``tx_data``. The check
+also needs 100 rising edges of ``tx_clk`` in that time, because a core clock
+that never starts would leave every output known and prove nothing.
+
+Note that both resets fall from 1 rather than starting at 0. The cell models
+clear a register only on an edge of its reset, so a reset held at 0 from time
+zero leaves registers unknown that the hardware would clear (the SPI registers
+among them).
+
+Clock switch
+------------
+
+This is the zero-delay simulation of the chip netlist that the requirements ask
+for, run on the synthesized netlist until the routed one exists. The testbench
+follows the specification's Clock switch section:
+
+- After ``rst_n`` it reads ``ID``, waits for ``STATUS`` to show ``clk_a``,
+  writes ``LATENCY`` (300) and fills every threshold with 0x40 through
+  ``THR_FILL``, polls ``STATUS.busy`` until the fill ends and reads back
+  ``LATENCY`` and one threshold word.
+- It then runs three phases, in modes A, B and A. Between phases it clears
+  ``CONTROL.enable``, writes the new clock select, polls ``STATUS`` until the
+  new clock's bit is set and the old one's clear, and sets the enable again.
+- In each phase it sends two slices back to back, with ``rx_clk`` at half the
+  selected source's rate, and waits until both windows have closed.
+
+Two nets are measured on every edge from the release of ``rst_n`` to the end:
+the output of the glitch-free multiplexer's root gate (``u_clock_mux/u_root``,
+pin X) and the start of the core tree (``u_test_clock_mux_core/u_cell``,
+pin X). ``scripts/netsim/netlist_pin.py`` finds each instance by a regular
+expression on its name, so that both ``.`` and ``/`` separators match, and
+writes the hierarchical name of the net on its X pin for the testbench. The
+check fails if either instance is missing or matches more than once. It also
+fails on any high or low phase shorter than 4.1 ns, on an unknown value of
+either net, or if the clock ran fewer than 1,000 cycles.
+
+Records are taken at each rising ``tx_clk`` edge. Windows are counted from
+``tx_slice_start``, and the address and data words of each slot are joined into
+one record. For each slice we compare the sorted records of its window with the
+sorted records that the reference model (``model/scg_model_pkg.sv``) gives for
+its four sectors, because the order of records within a slice is free. Every
+record must match, with none missing and none extra. The check also requires
+``tx_data`` to be 0 on words without a record, and ``LATE`` and ``OVERFLOW`` to
+read 0 at the end.
+
+Scan shift
+----------
+
+The layout writes a chain description beside the stitched netlist, named
+``scan_chains.txt``. It has one line per chain, with four fields separated by
+spaces, and ``#`` starts a comment.
+
+.. code-block:: text
+
+   chain0 scan_in[0] scan_out[0] 1175
+
+The fields are the chain name, the scan input port, the scan output port and
+the number of scan flops. ``scripts/netsim/scan_chains.py`` reads the
+description and the top module's ports from the netlist, and writes the part of
+the testbench that names the ports. It refuses a line without exactly four
+fields, a length below 1, a name or port listed twice, a port that is not an
+input or output of the top, and a chain count other than 3 for the partition or
+16 for the chip.
+
+The testbench holds ``test_mode`` and ``scan_en`` high and the reset inactive,
+and shifts at 25 MHz (40 ns) on ``clk_b`` for the chip and ``core_clk`` for the
+partition. Each chain gets 128 random bits, and every chain is checked for that
+pattern at its scan output exactly its listed length later. We sample and drive
+in the middle of the low phase, because a lockup latch at a chain's end opens on
+the falling edge. A failing chain reports after how many cycles the pattern did
+appear, which gives its real length.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``check-reset-sector``, ``check-reset-chip``, ``check-reset``
+     - the four-state reset checks
+   * - ``check-clock-switch``
+     - the clock switch simulation
+   * - ``check-scan-sector``, ``check-scan-chip``, ``check-scan``
+     - the scan shift simulations
+   * - ``checks``
+     - all of the above
+   * - ``checks-test``
+     - every check on a bad input, which each must reject
+   * - ``check-chip-netlist``
+     - the chip netlist that the chip checks use
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``SECTOR_NETLIST``
+     - ``build/scg_sector/1_synth.v``
+     - partition netlist
+   * - ``CHECK_CHIP_NETLIST``
+     - ``build/mariner_scg/1_synth.v``
+     - chip netlist; the routed one goes here
+   * - ``CHIP_SECTOR_MODEL``
+     - ``netlist``
+     - ``rtl`` simulates the partitions inside the chip as RTL
+   * - ``SECTOR_SCAN_NETLIST``
+     - ``build/scg_sector/3_2_resize.v``
+     - stitched partition netlist
+   * - ``CHIP_SCAN_NETLIST``
+     - ``build/mariner_scg/3_1_place.v``
+     - stitched chip netlist
+   * - ``SECTOR_SCAN_CHAINS``, ``CHIP_SCAN_CHAINS``
+     - ``scan_chains.txt`` beside the netlist
+     - chain descriptions
+
+When the chip flow has not written its netlist yet, the chip checks synthesize
+the chip top into ``build/checks/mariner_scg/`` with the flow's own chip
+synthesis. Logs go to ``build/checks/<check>/sim.log``. The reset checks take
+about a second, the clock switch about 15 seconds with the partition netlists,
+and a scan check a few seconds.
+
+Bad inputs
+----------
+
+``checks-test`` runs each check once on an input that it must reject, and
+passes only when each run fails with the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - seen
+   * - reset, partition
+     - reset pin of the ``u_record_out.rec_slice`` register tied to 1
+     - ``rec_slice`` unknown in 200 of 200 cycles
+   * - reset, chip
+     - reset pin of the ``u_tx_divider.phase_q`` register tied to 1
+     - ``tx_clk`` unknown in 395 of 400 cycles, and it never runs
+   * - clock switch, pulses
+     - enable of the ``clk_b`` clock gate in the multiplexer tied to 1
+     - low phases of 0.0005 ns at both nets, and 191 of 298 records wrong, all
+       in mode A
+   * - clock switch, records
+     - functional input of the ``tx_data[5]`` output multiplexer tied to 0
+     - 15 of 298 records match, and every window fails
+   * - clock switch, net search
+     - ``u_clock_mux.u_root`` renamed in the netlist
+     - no instance matches, and no simulation runs
+   * - scan
+     - chain description missing
+     - ``no chain description``
+   * - scan
+     - a line with two fields added to the description
+     - the line is named as unreadable
+   * - scan
+     - first chain listed one flop longer
+     - that chain fails, and the pattern is seen one cycle earlier
+
+The scan harness was first built on a hand-made stitched netlist of 16 chains
+(1 to 100 flops, with lockup latches inside one chain and at the end of
+another), which is not kept in the repository. An earlier version of the
+harness sampled at the falling edge and read the stitched partition's three
+chains as 1,176 flops each. The lockup latch at the end of each chain caused
+it, and the hand-made netlist now has such a latch too.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+   * - reset, partition
+     - synthesized (26,158 cells), and placed with its chains
+     - 7 control outputs known in 200 of 200 cycles
+   * - reset, chip
+     - chip synthesis (13,604 cells) with four partition netlists
+     - 5 outputs known in 400 of 400 cycles, 197 ``tx_clk`` edges
+   * - clock switch
+     - the same
+     - shortest high and low phase 4.1665 ns at both nets, 43,274 cycles;
+       298 of 298 records in six slices (51, 47, 48, 53, 50 and 49)
+   * - scan, partition
+     - placed with its chains
+     - 3 chains of 1,175 flops each
+   * - scan, chip
+     - none yet
+     - fails with ``no chain description``
+
+What is not covered
+-------------------
+
+- Every run has zero delay. The shortest pulse is the shorter half period of
+  the two sources, and clock tree and cell delays are not part of it.
+- The reset checks use idle inputs and only ``rst_n`` and ``core_rst_n``.
+  ``CONTROL.core_reset``, the reset pulse at a rising enable and data outputs
+  such as ``rec_data`` and ``cfg_rdata`` are left to the testbenches.
+- The clock switch follows the specified procedure with both clocks running,
+  one ``rx_clk`` phase and one seed. A switch while enabled and a switch to a
+  stopped clock are left to the chip testbench. So is the order of records
+  across sectors, which we compare as a set per window.
+- The scan check shifts only. Capture is not simulated, and the chip's chains
+  are not stitched yet.
