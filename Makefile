@@ -4,9 +4,14 @@ include flow/scg_sector/config.mk
 include flow/common/flow.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth place ci picture
+.PHONY: synth place ci picture cts route final views timing
 
 synth: synth-scg_sector
 place: place-scg_sector
 ci: ci-scg_sector
 picture: picture-scg_sector
+cts: cts-scg_sector
+route: route-scg_sector
+final: final-scg_sector
+views: views-scg_sector
+timing: timing-scg_sector

@@ -13,5 +13,8 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Pin Markers" visible true
+foreach layer {Metal1 Metal2 Metal3 Via1 Via2} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Misc/Instances/names" visible true
-save_image -width 1600 $::env(IMAGE)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)

@@ -27,7 +27,9 @@ proc report_block_figures {file} {
   puts $channel [format "macro area            %10.0f um2" $macro_area]
   puts $channel [format "core                  %.2f x %.2f um" $core_width $core_height]
   puts $channel [format "utilization           %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-  puts $channel [format "setup WNS             %10.3f ns" [sta::worst_slack -max]]
-  puts $channel [format "setup TNS             %10.3f ns" [sta::total_negative_slack -max]]
+  if {[llength [all_clocks]] > 0} {
+    puts $channel [format "setup WNS             %10.3f ns" [sta::worst_slack -max]]
+    puts $channel [format "setup TNS             %10.3f ns" [sta::total_negative_slack -max]]
+  }
   close $channel
 }

@@ -21,6 +21,19 @@ proc load_stage {name} {
   read_liberty_files
 }
 
+# Setup is repaired at the slow corner and hold at the fast one, so both stay loaded from the clock
+# tree on. Results are reported one corner at a time.
+proc load_stage_corners {name} {
+  read_db $::env(OUT)/$name.odb
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
 # CONSTRAINTS
 proc load_constraints {} {
   source $::env(FLOW_COMMON)/sdc_check.tcl

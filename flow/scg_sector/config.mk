@@ -10,3 +10,5 @@ scg_sector_MODE_SDCS ?= $(wildcard $(foreach mode,func_a func_b shift,constraint
 scg_sector_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 scg_sector_CLOCK = core_clk
 scg_sector_SCAN_CONSTANTS = scan_en: 0
+scg_sector_VIEW_SDC ?= $(wildcard constraints/scg_sector_view.sdc)
+scg_sector_SCAN_OUTPUTS = scan_out

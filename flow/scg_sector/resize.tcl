@@ -1,7 +1,14 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/scan_stitch.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 load_stage 3_1_place
+
+# SCAN CHAINS
+set chains [stitch_scan_chains sg13g2_sdf* $scan_chain_count $scan_column_width $scan_lockup $scan_tie \
+  $::env(OUT)/scan_chains.txt]
+puts [join $chains \n]
+
 load_constraints
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells

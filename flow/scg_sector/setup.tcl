@@ -22,6 +22,10 @@ set scan_flops {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+set scan_chain_count 3
+set scan_column_width 40.0       ;# um, columns of the walk along each chain's band
+set scan_lockup sg13g2_dllrq_1
+set scan_tie {sg13g2_tiehi L_HI}
 
 # POWER GRID
 set rail_width 0.44
@@ -32,3 +36,17 @@ set sram_strap {Metal5 2.0 18.0 6.0}
 set place_density 0.55
 set signal_layers Metal2-Metal5
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_fanout_limit 8         ;# the cells' own limit
+set clock_cluster_size 7         ;# leaves one pin free on every leaf for the SRAM clock pins
+set clock_max_skew 0.10          ;# ns, inside the partition's 0.15 ns
+set sram_clock_pins {A_CLK B_CLK}
+set hold_margin 0.10             ;# ns, at the fast corner
+
+# ROUTING
+# Metal2 is the crowded layer at the cell pins, so it keeps the most room back.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set input_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
