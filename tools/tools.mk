@@ -34,12 +34,14 @@ endef
 # The checker refuses inputs reached through a symbolic link or lying in its working folder, so the
 # job runs in the real build folder with its inputs one level below.
 # $(1) top, $(2) job folder, $(3) RTL files, $(4) netlist, $(5) synthesis stages, $(6) Liberty,
-# $(7) clock ports, $(8) inputs held constant, as name: value pairs
+# $(7) clock ports, $(8) inputs held constant, as name: value pairs, $(9) outputs left out of the
+# comparison (the scan outputs, which the RTL ties low)
 define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/in
-	cp $(4) $(2)/in/net.v
+	$(if $(9),python3 flow/common/remove_ports.py --top $(1) $(foreach port,$(9),--port $(port)) $(4) $(2)/in/net.v,cp $(4) $(2)/in/net.v)
 	cp -r $(5) $(2)/in/stages
-	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach port,$(9),--remove-port $(port)) \
+	  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
