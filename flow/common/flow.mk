@@ -150,6 +150,10 @@ $(call block_files,layout.png): $(BUILD)/%/layout.png: $(BUILD)/%/6_final.odb fl
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
+doc/images/%.png: $(BUILD)/%/layout.png flow/common/shrink_png.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/common/shrink_png.py -rd source=$< -rd target=$@
+
 # TARGETS
 block_steps = synth floorplan place checks cts route final views timing picture abstract ci equivalence \
   equivalence-placed equivalence-final
@@ -168,7 +172,7 @@ $(addprefix views-,$(LAYOUT_BLOCKS)): views-%: $(BUILD)/%/6_final.gds $(BUILD)/%
     $(foreach corner,slow typ fast,$(BUILD)/%/$$*_$(corner).lib)
 $(addprefix timing-,$(LAYOUT_BLOCKS)): timing-%: $(foreach stage,4_1_cts 5_1_grt 6_final,$(BUILD)/%/reports/timing_$(stage)_slow.rpt)
 	@cat $(foreach stage,4_1_cts 5_1_grt 6_final,$(BUILD)/$*/reports/timing_$(stage)_*.rpt)
-$(addprefix picture-,$(LAYOUT_BLOCKS)): picture-%: $(BUILD)/%/layout.png
+$(addprefix picture-,$(LAYOUT_BLOCKS)): picture-%: doc/images/%.png
 $(addprefix abstract-,$(LAYOUT_BLOCKS)): abstract-%: $(BUILD)/%/$$*.lef
 $(addprefix ci-,$(LAYOUT_BLOCKS)): ci-%: checks-% equivalence-placed-%
 

@@ -34,6 +34,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+global_connect
 
 estimate_parasitics -placement
 report_block_figures $::env(OUT)/reports/cts.rpt

@@ -23,6 +23,7 @@ repair_design
 estimate_parasitics -placement
 report_block_figures $::env(OUT)/reports/place.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::env(OUT)/reports/place_paths.rpt
+global_connect
 
 save_stage 3_2_resize
 write_verilog $::env(OUT)/3_2_resize.v
