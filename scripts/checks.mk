@@ -8,12 +8,22 @@ NETSIM_DIR = scripts/netsim
 
 # KIT MODELS
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The kit has no model of its cover cells (bond pads), which the layout's chip netlist holds, so
+# empty ones are made from their LEF.
+COVER_LEFS ?= $(CHECK_PLATFORM_DIR)/lef/bondpad_70x70.lef
+COVER_MODELS = $(CHECKS_DIR)/models/cover_cells.v
+
+$(COVER_MODELS): $(NETSIM_DIR)/cover_models.py $(COVER_LEFS)
+	@mkdir -p $(@D)
+	python3 $< $(foreach lef,$(COVER_LEFS),--lef $(lef)) -o $@
 
 # NETLISTS
 # The chip netlist holds the partitions as instances. They are simulated as the partition netlist,
@@ -32,6 +42,22 @@ CHECK_CHIP_NETLIST ?= $(if $(wildcard $(CHIP_FLOW_NETLIST)),$(CHIP_FLOW_NETLIST)
 $(CHIP_STANDIN): $(shell cat rtl/top/files.f) constraints/mariner_scg_func_a.sdc
 	@echo "no chip netlist in $(CHIP_FLOW_NETLIST): synthesizing the chip top into $(@D)"
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) chip-synth CHIP_RESULTS=$(abspath $(@D)) CHIP_THREADS=4
+
+# LAYOUT NETLISTS
+# The chip layout is kept as DEF, so a netlist under build/checks/layout/ is read back from the DEF of
+# the same name (build/checks/layout/6_final.v from build/mariner_scg/6_final.def). It is made only
+# when that DEF exists, so that a check without its inputs still fails with its own message.
+CHECK_LAYOUT_LEFS ?= $(CHECK_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(CHECK_PLATFORM_DIR)/lef/sg13g2_io.lef $(COVER_LEFS) $(BUILD)/scg_sector/scg_sector.lef
+LAYOUT_NETLISTS = $(CHECKS_DIR)/layout
+
+$(LAYOUT_NETLISTS)/%.v: $(BUILD)/mariner_scg/%.def scripts/def_to_verilog.tcl
+	@mkdir -p $(@D)
+	LEF_FILES="$(CHECK_LAYOUT_LEFS)" DEF_FILE=$< VERILOG_FILE=$@ \
+	  openroad -threads 4 -no_init -no_splash -exit scripts/def_to_verilog.tcl > $(@:.v=.log) 2>&1 \
+	  || { tail -20 $(@:.v=.log); exit 1; }
+
+layout_netlist = $(if $(wildcard $(patsubst $(LAYOUT_NETLISTS)/%.v,$(BUILD)/mariner_scg/%.def,$(filter $(LAYOUT_NETLISTS)/%.v,$(1)))),$(1))
 
 # RESULT
 # A check passes only on its own pass line. Exit status alone is not enough, because a testbench
@@ -62,12 +88,14 @@ check-reset-sector:
 	  $(NETSIM_DIR)/sector_reset_tb.sv $(SECTOR_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
 	$(call check_result,$(CHECK_OUT)/reset_sector/sim.log,reset_sector)
 
-check-reset-chip: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
+check-reset-chip: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_netlist,$(CHECK_CHIP_NETLIST)) \
+    $(COVER_MODELS)
 	$(call need_file,chip netlist,$(CHECK_CHIP_NETLIST))
 	@for file in $(CHIP_SECTOR_FILES); do test -f $$file || { echo "no partition model: $$file"; exit 1; }; done
 	@echo "chip netlist $(CHECK_CHIP_NETLIST), partitions from $(CHIP_SECTOR_MODEL)"
 	$(call run_netsim,chip_reset_tb,$(CHECK_OUT)/reset_chip/sim.log,$(NETSIM_DIR),\
-	  $(NETSIM_DIR)/chip_reset_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) $(CELL_MODELS) $(SRAM_MODELS))
+	  $(NETSIM_DIR)/chip_reset_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) $(CELL_MODELS) $(COVER_MODELS) \
+	  $(SRAM_MODELS))
 	$(call check_result,$(CHECK_OUT)/reset_chip/sim.log,reset_chip)
 
 # CLOCK SWITCH
@@ -76,7 +104,8 @@ check-reset-chip: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
 CLOCK_ROOT_INSTANCE ?= (^|[./])u_clock_mux[./]u_root$$
 CLOCK_TREE_INSTANCE ?= (^|[./])u_test_clock_mux_core[./]u_cell$$
 
-check-clock-switch: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
+check-clock-switch: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_netlist,$(CHECK_CHIP_NETLIST)) \
+    $(COVER_MODELS)
 	$(call need_file,chip netlist,$(CHECK_CHIP_NETLIST))
 	@for file in $(CHIP_SECTOR_FILES); do test -f $$file || { echo "no partition model: $$file"; exit 1; }; done
 	@echo "chip netlist $(CHECK_CHIP_NETLIST), partitions from $(CHIP_SECTOR_MODEL)"
@@ -87,7 +116,7 @@ check-clock-switch: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
 	  -o $(CHECK_OUT)/clock_switch/clock_probe.svh
 	$(call run_netsim,clock_switch_tb,$(CHECK_OUT)/clock_switch/sim.log,$(CHECK_OUT)/clock_switch,\
 	  model/scg_model_pkg.sv $(NETSIM_DIR)/clock_switch_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) \
-	  $(CELL_MODELS) $(SRAM_MODELS))
+	  $(CELL_MODELS) $(COVER_MODELS) $(SRAM_MODELS))
 	$(call check_result,$(CHECK_OUT)/clock_switch/sim.log,clock_switch)
 
 # SCAN SHIFT
@@ -95,8 +124,8 @@ check-clock-switch: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
 # and the number of scan flops.
 SECTOR_SCAN_NETLIST ?= $(BUILD)/scg_sector/3_2_resize.v
 SECTOR_SCAN_CHAINS ?= $(dir $(SECTOR_SCAN_NETLIST))scan_chains.txt
-CHIP_SCAN_NETLIST ?= $(BUILD)/mariner_scg/3_1_place.v
-CHIP_SCAN_CHAINS ?= $(dir $(CHIP_SCAN_NETLIST))scan_chains.txt
+CHIP_SCAN_NETLIST ?= $(LAYOUT_NETLISTS)/3_2_scan.v
+CHIP_SCAN_CHAINS ?= $(BUILD)/mariner_scg/scan_chains.txt
 CHIP_SCAN_TOP ?= mariner_scg
 CHIP_SCAN_SECTOR ?= $(SECTOR_SCAN_NETLIST)
 CHIP_SCAN_COUNT ?= 16
@@ -112,15 +141,15 @@ define scan_check
 	  --period-ns $(SHIFT_PERIOD_NS) $(foreach setting,$(7),--set $(setting)) --expect $(8) \
 	  -o $(CHECK_OUT)/$(1)/scan_chains.svh
 	$(call run_netsim,scan_shift_tb,$(CHECK_OUT)/$(1)/sim.log,$(CHECK_OUT)/$(1),\
-	  $(NETSIM_DIR)/scan_shift_tb.sv $(2) $(5) $(CELL_MODELS) $(SRAM_MODELS))
+	  $(NETSIM_DIR)/scan_shift_tb.sv $(2) $(5) $(CELL_MODELS) $(COVER_MODELS) $(SRAM_MODELS))
 	$(call check_result,$(CHECK_OUT)/$(1)/sim.log,scan_shift)
 endef
 
-check-scan-sector:
+check-scan-sector: $(COVER_MODELS)
 	$(call scan_check,scan_sector,$(SECTOR_SCAN_NETLIST),scg_sector,$(SECTOR_SCAN_CHAINS),,core_clk,\
 	  test_mode=1 scan_en=1 core_rst_n=1,3)
 
-check-scan-chip:
+check-scan-chip: $(call layout_netlist,$(CHIP_SCAN_NETLIST)) $(COVER_MODELS)
 	$(call scan_check,scan_chip,$(CHIP_SCAN_NETLIST),$(CHIP_SCAN_TOP),$(CHIP_SCAN_CHAINS),$(CHIP_SCAN_SECTOR),clk_b,\
 	  test_mode=1 scan_en=1 rst_n=1,$(CHIP_SCAN_COUNT))
 
@@ -128,7 +157,8 @@ check-scan-chip:
 # Every check is run once on an input that it must reject, and must fail with the expected line:
 # a partition register and the transmit divider left without reset, the clk_b gate of the clock
 # multiplexer held open, tx_data[5] stuck at 0, the clock root gate renamed, a missing chain
-# description, a line of it that cannot be read, and a chain listed one flop longer than it is.
+# description, a line of it that cannot be read, a chain listed one flop longer than it is, and a
+# LEF without cover cells.
 TEST_OUT = $(CHECKS_DIR)/test
 TIE = python3 $(NETSIM_DIR)/netlist_pin.py tie
 
@@ -180,4 +210,8 @@ checks-test: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
 	awk '!done && NF == 4 && $$1 !~ /^#/ { $$4 = $$4 + 1; done = 1 } { print }' $(SECTOR_SCAN_CHAINS) > $(TEST_OUT)/chains_long.txt
 	$(call expect_failure,scan_wrong_length,check-scan-sector SECTOR_SCAN_CHAINS=$(TEST_OUT)/chains_long.txt,\
 	  CHECK FAIL scan_shift)
+	@echo "== cover_models_none"
+	@! python3 $(NETSIM_DIR)/cover_models.py --lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  -o $(TEST_OUT)/cover_cells.v 2> $(TEST_OUT)/cover_models_none.log
+	@grep "no cover cell" $(TEST_OUT)/cover_models_none.log
 	@echo "every check failed on its bad input"
