@@ -37,8 +37,8 @@ Clock switch
 ------------
 
 This is the zero-delay simulation of the chip netlist that the requirements ask
-for, run on the synthesized netlist until the routed one exists. The testbench
-follows the specification's Clock switch section:
+for, run on the synthesized and the placed netlists until the routed one exists.
+The testbench follows the specification's Clock switch section:
 
 - After ``rst_n`` it reads ``ID``, waits for ``STATUS`` to show ``clk_a``,
   writes ``LATENCY`` (300) and fills every threshold with 0x40 through
@@ -72,9 +72,9 @@ read 0 at the end.
 Scan shift
 ----------
 
-The layout writes a chain description beside the stitched netlist, named
-``scan_chains.txt``. It has one line per chain, with four fields separated by
-spaces, and ``#`` starts a comment.
+The layout writes a chain description named ``scan_chains.txt`` into the
+block's build folder when it stitches the chains. It has one line per chain,
+with four fields separated by spaces, and ``#`` starts a comment.
 
 .. code-block:: text
 
@@ -95,6 +95,12 @@ pattern at its scan output exactly its listed length later. We sample and drive
 in the middle of the low phase, because a lockup latch at a chain's end opens on
 the falling edge. A failing chain reports after how many cycles the pattern did
 appear, which gives its real length.
+
+The chip layout is kept as DEF, so its netlist is read back from the DEF into
+``build/checks/layout/`` (``3_2_scan.v`` from ``3_2_scan.def``), with the
+partitions as their stitched netlist. The kit has no simulation model of the
+bond pad cell, so ``scripts/netsim/cover_models.py`` writes an empty model for
+every cover cell of the LEFs it is given, with each pin an inout.
 
 Running the checks
 ------------------
@@ -128,7 +134,8 @@ Running the checks
      - partition netlist
    * - ``CHECK_CHIP_NETLIST``
      - ``build/mariner_scg/1_synth.v``
-     - chip netlist; the routed one goes here
+     - chip netlist; ``build/checks/layout/6_final.v`` reads the routed chip
+       back from its DEF
    * - ``CHIP_SECTOR_MODEL``
      - ``netlist``
      - ``rtl`` simulates the partitions inside the chip as RTL
@@ -136,10 +143,10 @@ Running the checks
      - ``build/scg_sector/3_2_resize.v``
      - stitched partition netlist
    * - ``CHIP_SCAN_NETLIST``
-     - ``build/mariner_scg/3_1_place.v``
+     - ``build/checks/layout/3_2_scan.v``
      - stitched chip netlist
    * - ``SECTOR_SCAN_CHAINS``, ``CHIP_SCAN_CHAINS``
-     - ``scan_chains.txt`` beside the netlist
+     - ``scan_chains.txt`` in ``build/scg_sector/`` and ``build/mariner_scg/``
      - chain descriptions
 
 When the chip flow has not written its netlist yet, the chip checks synthesize
@@ -185,6 +192,9 @@ passes only when each run fails with the expected line.
    * - scan
      - first chain listed one flop longer
      - that chain fails, and the pattern is seen one cycle earlier
+   * - cover cell models
+     - the standard cell LEF, which has no cover cell
+     - ``no cover cell``
 
 The scan harness was first built on a hand-made stitched netlist of 16 chains
 (1 to 100 flops, with lockup latches inside one chain and at the end of
@@ -206,7 +216,8 @@ Results
      - synthesized (26,158 cells), and placed with its chains
      - 7 control outputs known in 200 of 200 cycles
    * - reset, chip
-     - chip synthesis (13,604 cells) with four partition netlists
+     - chip synthesis (13,604 cells), and the chip layout with its chains, each
+       with four partition netlists
      - 5 outputs known in 400 of 400 cycles, 197 ``tx_clk`` edges
    * - clock switch
      - the same
@@ -216,8 +227,8 @@ Results
      - placed with its chains
      - 3 chains of 1,175 flops each
    * - scan, chip
-     - none yet
-     - fails with ``no chain description``
+     - chip layout with its chains, partitions placed with theirs
+     - 12 partition chains of 1,175 flops and 4 top chains of 1,385
 
 What is not covered
 -------------------
@@ -231,5 +242,6 @@ What is not covered
   one ``rx_clk`` phase and one seed. A switch while enabled and a switch to a
   stopped clock are left to the chip testbench. So is the order of records
   across sectors, which we compare as a set per window.
-- The scan check shifts only. Capture is not simulated, and the chip's chains
-  are not stitched yet.
+- The scan check shifts only. Capture is not simulated.
+- No routed netlist has been simulated yet. The chip runs so far used the
+  synthesized netlist and the layout after scan stitching.
