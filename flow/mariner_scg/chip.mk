@@ -19,7 +19,7 @@ PARTITION_WIDTH ?= 1920
 PARTITION_HEIGHT ?= 660
 PARTITION_BUILD ?= $(abspath build/scg_sector)
 PARTITION_LEF ?= $(wildcard $(PARTITION_BUILD)/scg_sector.lef)
-PARTITION_DEF ?= $(wildcard $(PARTITION_BUILD)/3_2_resize.def)
+PARTITION_DEF ?= $(firstword $(wildcard $(PARTITION_BUILD)/6_final.def $(PARTITION_BUILD)/3_2_resize.def))
 PARTITION_VERILOG ?= $(wildcard $(PARTITION_BUILD)/1_synth.v)
 PARTITION_MACRO_LEFS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
@@ -29,14 +29,29 @@ CHIP_PLACEHOLDER := 1
 $(warning chip floorplan uses a placeholder scg_sector of $(PARTITION_WIDTH) x $(PARTITION_HEIGHT) um)
 endif
 
+# The partition's timing views once its flow has written them, else views of
+# the placed partition written here, one corner a session.
+PARTITION_DB ?= $(PARTITION_BUILD)/3_2_resize.odb
+PARTITION_SDC ?= constraints/scg_sector_view.sdc
+SRAM_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PARTITION_SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+partition_view = $(or $(wildcard $(PARTITION_BUILD)/scg_sector_$(1).lib),$(CHIP_RESULTS)/views/scg_sector_$(1).lib)
+CHIP_PARTITION_SLOW_LIB := $(call partition_view,slow)
+CHIP_PARTITION_FAST_LIB := $(call partition_view,fast)
+PARTITION_VIEW_LIBS_slow = $(CHIP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(PARTITION_SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+PARTITION_VIEW_LIBS_fast = $(CHIP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(PARTITION_SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
+
 CHIP_ENV = CHIP_FLOW_DIR=$(CHIP_FLOW_DIR) CHIP_RESULTS=$(CHIP_RESULTS) \
   CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
-  PLATFORM_DIR=$(CHIP_PLATFORM_DIR)
+  PLATFORM_DIR=$(CHIP_PLATFORM_DIR) PARTITION_BUILD=$(PARTITION_BUILD) CHIP_SDC=$(abspath $(CHIP_SDC)) \
+  CHIP_PARTITION_LIB=$(CHIP_PARTITION_SLOW_LIB) CHIP_PARTITION_FAST_LIB=$(CHIP_PARTITION_FAST_LIB)
 CHIP_LEFS = $(CHIP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHIP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(CHIP_PLATFORM_DIR)/lef/sg13g2_io.lef $(CHIP_PLATFORM_DIR)/lef/bondpad_70x70.lef $(PARTITION_LEF)
 CHIP_COMMON = $(CHIP_FLOW_DIR)/settings.tcl $(CHIP_FLOW_DIR)/geometry.tcl $(PARTITION_LEF)
 
-.PHONY: chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-image chip-check chip-clean
+.PHONY: chip-synth chip-equivalence chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-image chip-check chip-clean
 
 ifdef CHIP_PLACEHOLDER
 $(PARTITION_LEF): $(CHIP_FLOW_DIR)/partition_abstract.py
@@ -45,6 +60,35 @@ $(PARTITION_LEF): $(CHIP_FLOW_DIR)/partition_abstract.py
 	  $(if $(wildcard $(PARTITION_VERILOG)),--verilog $(PARTITION_VERILOG)) -o $@
 endif
 chip-abstract: $(PARTITION_LEF)
+
+$(CHIP_RESULTS)/views/scg_sector_%.lib: $(CHIP_FLOW_DIR)/partition_view.tcl $(PARTITION_DB) $(PARTITION_SDC)
+	mkdir -p $(dir $@)
+	PARTITION_DB=$(PARTITION_DB) PARTITION_VIEW_LIBS="$(PARTITION_VIEW_LIBS_$*)" PARTITION_VIEW_SDC=$(PARTITION_SDC) \
+	  PLATFORM_DIR=$(CHIP_PLATFORM_DIR) PARTITION_VIEW_CORNER=$* PARTITION_VIEW=$@ \
+	  $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/views/$*.log 2>&1 || { tail -20 $(CHIP_RESULTS)/views/$*.log; exit 1; }
+
+chip-views: $(CHIP_PARTITION_SLOW_LIB) $(CHIP_PARTITION_FAST_LIB)
+
+# SYNTHESIS
+# The top alone, with the partitions as black boxes. The constraints team
+# gives no flow SDC for the chip yet, so mode A's stands in.
+CHIP_RTL_FILES := $(shell cat rtl/top/files.f)
+CHIP_SDC ?= $(firstword $(wildcard constraints/mariner_scg.sdc) constraints/mariner_scg_func_a.sdc)
+CHIP_SDC_SOURCES = $(wildcard constraints/mariner_scg/*.sdc)
+CHIP_CLOCKS = clk_a clk_b rx_clk spi_sclk
+CHIP_BLACKBOXES = scg_sector
+CHIP_LIBS = $(CHIP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHIP_PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+CHIP_PARTITION_LIB ?= $(wildcard $(PARTITION_BUILD)/scg_sector_slow.lib)
+
+$(CHIP_RESULTS)/1_synth.v: $(CHIP_RTL_FILES) $(CHIP_SDC) $(CHIP_SDC_SOURCES) $(CHIP_SYNTH_SCRIPT) \
+    tools/chip.mk $(CHIP_PARTITION_LIB)
+	$(call chip_synthesis,$(CHIP_RESULTS)/synth,$(CHIP_RTL_FILES),$(CHIP_SDC),$(CHIP_LIBS) $(CHIP_PARTITION_LIB),$@,$(CHIP_BLACKBOXES))
+
+chip-synth: $(CHIP_RESULTS)/1_synth.v
+
+chip-equivalence: $(CHIP_RESULTS)/1_synth.v
+	$(call chip_equivalence,$(realpath $(CHIP_RESULTS))/equivalence_synth,$(abspath $(CHIP_RTL_FILES)),$<,$(CHIP_RESULTS)/synth/stages,$(CHIP_LIBS),$(CHIP_CLOCKS),$(CHIP_BLACKBOXES))
 
 # STAGES
 $(CHIP_RESULTS)/2_1_floorplan.odb: $(CHIP_FLOW_DIR)/floorplan.tcl $(CHIP_COMMON) $(CHIP_NETLIST)
@@ -62,14 +106,23 @@ $(CHIP_RESULTS)/2_3_power_grid.odb: $(CHIP_FLOW_DIR)/power_grid.tcl $(CHIP_FLOW_
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/2_3_power_grid.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/2_3_power_grid.log; exit 1; }
 
-$(CHIP_RESULTS)/3_1_place.odb: $(CHIP_FLOW_DIR)/place.tcl $(CHIP_RESULTS)/2_3_power_grid.odb
+CHIP_STAGE_COMMON = $(CHIP_FLOW_DIR)/load.tcl $(CHIP_FLOW_DIR)/settings.tcl $(CHIP_SDC) $(CHIP_SDC_SOURCES) \
+  $(CHIP_PARTITION_SLOW_LIB) $(CHIP_PARTITION_FAST_LIB)
+
+$(CHIP_RESULTS)/3_1_place.odb: $(CHIP_FLOW_DIR)/place.tcl $(CHIP_FLOW_DIR)/scan_chains.tcl $(CHIP_STAGE_COMMON) \
+    $(CHIP_RESULTS)/2_3_power_grid.odb
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/3_1_place.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/3_1_place.log; exit 1; }
+
+$(CHIP_RESULTS)/3_2_scan.odb: $(CHIP_FLOW_DIR)/scan.tcl $(CHIP_FLOW_DIR)/scan_chains.tcl $(CHIP_STAGE_COMMON) \
+    $(CHIP_RESULTS)/3_1_place.odb
+	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/3_2_scan.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/3_2_scan.log; exit 1; }
 
 chip-floorplan: $(CHIP_RESULTS)/2_1_floorplan.odb
 chip-pads: $(CHIP_RESULTS)/2_2_pad_ring.odb
 chip-grid: $(CHIP_RESULTS)/2_3_power_grid.odb
-chip-place: $(CHIP_RESULTS)/3_1_place.odb
+chip-place: $(CHIP_RESULTS)/3_2_scan.odb
 
 # PICTURE AND CHECK
 $(CHIP_RESULTS)/mariner_scg.png: $(CHIP_FLOW_DIR)/image.tcl $(CHIP_RESULTS)/3_1_place.odb
@@ -81,8 +134,8 @@ $(CHIP_RESULTS)/mariner_scg.png: $(CHIP_FLOW_DIR)/image.tcl $(CHIP_RESULTS)/3_1_
 
 chip-image: $(CHIP_RESULTS)/mariner_scg.png
 
-chip-check: $(CHIP_RESULTS)/3_1_place.odb
-	python3 scripts/check_floorplan.py --def $(CHIP_RESULTS)/3_1_place.def \
+chip-check: $(CHIP_RESULTS)/3_2_scan.odb
+	python3 scripts/check_floorplan.py --def $(CHIP_RESULTS)/3_2_scan.def \
 	  $(foreach lef,$(CHIP_LEFS),--lef $(lef)) $(foreach lef,$(PARTITION_MACRO_LEFS),--lef $(lef)) \
 	  --settings $(CHIP_FLOW_DIR)/settings.tcl \
 	  $(if $(PARTITION_DEF),--partition-def $(PARTITION_DEF)) -v

@@ -1,26 +1,20 @@
-source $::env(CHIP_FLOW_DIR)/settings.tcl
-
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $::env(PARTITION_LEF)
-foreach lib $cell_libs {
-  read_liberty $lib
-}
-read_db $::env(CHIP_RESULTS)/2_3_power_grid.odb
+source $::env(CHIP_FLOW_DIR)/load.tcl
+source $::env(CHIP_FLOW_DIR)/scan_chains.tcl
+source $::env(CHIP_FLOW_DIR)/../common/scan_swap.tcl
+load_stage 2_3_power_grid
+source $::env(CHIP_FLOW_DIR)/geometry.tcl
+load_constraints
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_*}
+set_dont_use $dont_use_cells
+
+# SCAN FLOPS
+# Swapped in place before placement, so that the placer sees their real size.
+set scan_enable [[[port_pad scan_en] findITerm p2c] getNet]
+puts "flops swapped for scan flops: [swap_scan_flops $scan_flops [$scan_enable getName]]"
 
 # TOP LOGIC
 # The partitions are fixed and the channels blocked, so the top's cells can
 # only go to the west and east strips and the north margin.
-global_placement -density $place_density -routability_driven
-detailed_placement
-check_placement -verbose
-source $::env(CHIP_FLOW_DIR)/supply_nets.tcl
-check_power_grid -net VDD
-check_power_grid -net VSS
+global_placement -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-write_db $::env(CHIP_RESULTS)/3_1_place.odb
-write_def $::env(CHIP_RESULTS)/3_1_place.def
+save_stage 3_1_place

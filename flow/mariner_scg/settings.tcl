@@ -8,6 +8,9 @@ set cell_lefs [list \
 set cell_libs [list \
   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_cell_libs [list \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 set core_site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -24,7 +27,7 @@ set core_ring_zone 70.0
 set partition_master scg_sector
 set partition_count 4
 set west_strip 150.0
-set east_strip 250.0
+set east_strip 330.0
 set north_margin 100.0
 set south_margin 20.0
 set channel 40.0
@@ -79,6 +82,36 @@ set strip_strap_width 10.0       ;# TopMetal1, in the strips and margins
 set strip_strap_pitch 100.0
 set top_strap_width 10.0         ;# TopMetal2, over the whole core
 set top_strap_pitch 50.0
+set pad_feed_margin 7.5          ;# strap inset from each side of a supply pad
+set pad_feed_clearance 3.0
+set pad_feed_via_pitch 2.4
+
+# SCAN
+set scan_flops {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains {
+  {chain12 rx_data[12] tx_data[12]}
+  {chain13 rx_data[13] tx_data[13]}
+  {chain14 rx_data[14] tx_data[14]}
+  {chain15 rx_data[15] tx_data[15]}
+}
+set scan_clock_roots {
+  u_test_clock_mux_core.u_cell core
+  u_test_clock_mux_rx.u_cell receive
+  u_test_clock_mux_sclk.u_cell spi
+  u_test_clock_mux_a.u_cell clock_a
+  u_pad_clk_b.u_cell clock_b
+}
+set scan_column_width 40.0
+set scan_lockup sg13g2_dllrq_1
+set scan_tie {sg13g2_tiehi L_HI}
 
 # PLACEMENT
 set place_density 0.55
+set reset_sync_cells u_reset_sync_core.*
+set reset_anchor {u_tx_divider.tx_clock_q$_DFF_NN0_}
+set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
