@@ -51,7 +51,7 @@ CHIP_LEFS = $(CHIP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHIP_PLATFORM_DIR)/lef/sg
   $(CHIP_PLATFORM_DIR)/lef/sg13g2_io.lef $(CHIP_PLATFORM_DIR)/lef/bondpad_70x70.lef $(PARTITION_LEF)
 CHIP_COMMON = $(CHIP_FLOW_DIR)/settings.tcl $(CHIP_FLOW_DIR)/geometry.tcl $(PARTITION_LEF)
 
-.PHONY: chip-synth chip-equivalence chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-image chip-check chip-clean
+.PHONY: chip-synth chip-equivalence chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-cts chip-image chip-check chip-clean
 
 ifdef CHIP_PLACEHOLDER
 $(PARTITION_LEF): $(CHIP_FLOW_DIR)/partition_abstract.py
@@ -119,10 +119,15 @@ $(CHIP_RESULTS)/3_2_scan.odb: $(CHIP_FLOW_DIR)/scan.tcl $(CHIP_FLOW_DIR)/scan_ch
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/3_2_scan.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/3_2_scan.log; exit 1; }
 
+$(CHIP_RESULTS)/4_1_cts.odb: $(CHIP_FLOW_DIR)/cts.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/3_2_scan.odb
+	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/4_1_cts.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/4_1_cts.log; exit 1; }
+
 chip-floorplan: $(CHIP_RESULTS)/2_1_floorplan.odb
 chip-pads: $(CHIP_RESULTS)/2_2_pad_ring.odb
 chip-grid: $(CHIP_RESULTS)/2_3_power_grid.odb
 chip-place: $(CHIP_RESULTS)/3_2_scan.odb
+chip-cts: $(CHIP_RESULTS)/4_1_cts.odb
 
 # PICTURE AND CHECK
 $(CHIP_RESULTS)/mariner_scg.png: $(CHIP_FLOW_DIR)/image.tcl $(CHIP_RESULTS)/3_1_place.odb

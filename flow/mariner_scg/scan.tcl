@@ -33,21 +33,39 @@ set channel [open $::env(CHIP_RESULTS)/scan_chains.txt w]
 puts $channel [join [concat $lines $top_chains] \n]
 close $channel
 
-# CORE RESET SYNCHRONIZER
-# Placed beside the transmit divider in the east strip. The divider's
-# falling-edge flop has half a cycle for reset recovery, and the record FIFOs
-# there are most of the reset's loads. The west strip's loads have a whole
-# cycle for the crossing.
+# CLOCK AND RESET CELLS
+# The clock muxes and the source-side reset synchronizers go under the clock
+# pads in the north margin, which keeps the pad-to-root part of the core
+# clock short. The core reset synchronizer goes beside the transmit divider in
+# the east strip. The divider's falling-edge flop has half a cycle for reset
+# recovery, and the record FIFOs there are most of the reset's loads. The west
+# strip's loads have a whole cycle for the crossing.
 set block [ord::get_db_block]
-set anchor [$block findInst $reset_anchor]
-if {$anchor eq "NULL"} {
-  error "no instance $reset_anchor"
-}
-lassign [$anchor getLocation] anchor_x anchor_y
-foreach inst [$block getInsts] {
-  if {[string match $reset_sync_cells [$inst getName]]} {
-    $inst setLocation $anchor_x $anchor_y
+set core [$block getCoreArea]
+set margin [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+foreach {patterns kind anchor} $placed_beside {
+  if {$kind eq "port"} {
+    set box [[port_pad $anchor] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$core yMax] - $margin}]
+  } else {
+    set inst [$block findInst $anchor]
+    if {$inst eq "NULL"} {
+      error "no instance $anchor"
+    }
+    lassign [$inst getLocation] x y
   }
+  set moved 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation $x $y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "placed beside $anchor: $moved cells"
 }
 
 # REPAIR

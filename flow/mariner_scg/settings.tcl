@@ -110,8 +110,22 @@ set scan_column_width 40.0
 set scan_lockup sg13g2_dllrq_1
 set scan_tie {sg13g2_tiehi L_HI}
 
+# CLOCK TREE
+set cts_cluster_size 8          ;# the kit's fanout limit of 8 holds on clock nets too
+set cts_max_skew 0.15
+set cts_roots {
+  u_test_clock_mux_core.u_cell X
+  u_test_clock_mux_rx.u_cell X
+  u_test_clock_mux_sclk.u_cell X
+  u_test_clock_mux_a.u_cell X
+  u_pad_clk_b.u_cell p2c
+}
+set hold_margin 0.1
+
 # PLACEMENT
 set place_density 0.55
-set reset_sync_cells u_reset_sync_core.*
-set reset_anchor {u_tx_divider.tx_clock_q$_DFF_NN0_}
+set placed_beside {
+  {u_clock_mux.* u_test_clock_mux_* u_reset_sync_clock_a.* u_reset_sync_clock_b.*} port clk_a
+  {u_reset_sync_core.*} instance {u_tx_divider.tx_clock_q$_DFF_NN0_}
+}
 set dont_use_cells {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner bondpad_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}

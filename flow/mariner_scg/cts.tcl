@@ -1,0 +1,47 @@
+source $::env(CHIP_FLOW_DIR)/load.tcl
+load_stage 3_2_scan
+load_constraints
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# CLOCK TREES
+# One tree for the core clock from the test clock mux, which the
+# partitions' core_clk pins join with the latency of their own trees from
+# their timing views, and small trees for the receive, SPI and source
+# clocks. The transmit clock leaves its divider flop straight for its pad.
+# Each tree starts at its own root net, so that the glitch-free mux's
+# source-side flops are not balanced against the core registers behind it.
+set block [ord::get_db_block]
+set root_nets {}
+foreach {inst_name pin_name} $cts_roots {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no clock root $inst_name"
+  }
+  lappend root_nets [[[$inst findITerm $pin_name] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+report_clock_latency -digits 3
+detailed_placement
+
+# TIMING AFTER THE TREE
+# The constraints are read again with the tree built, so that port budgets
+# count from the propagated clocks.
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_skew -setup -digits 3
+report_design_area
+
+save_stage 4_1_cts
