@@ -51,7 +51,7 @@ CHIP_LEFS = $(CHIP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHIP_PLATFORM_DIR)/lef/sg
   $(CHIP_PLATFORM_DIR)/lef/sg13g2_io.lef $(CHIP_PLATFORM_DIR)/lef/bondpad_70x70.lef $(PARTITION_LEF)
 CHIP_COMMON = $(CHIP_FLOW_DIR)/settings.tcl $(CHIP_FLOW_DIR)/geometry.tcl $(PARTITION_LEF)
 
-.PHONY: chip-synth chip-equivalence chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-cts chip-image chip-check chip-clean
+.PHONY: chip-synth chip-equivalence chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-cts chip-grt chip-route chip-final chip-gds chip-timing chip-image chip-check chip-clean
 
 ifdef CHIP_PLACEHOLDER
 $(PARTITION_LEF): $(CHIP_FLOW_DIR)/partition_abstract.py
@@ -123,11 +123,68 @@ $(CHIP_RESULTS)/4_1_cts.odb: $(CHIP_FLOW_DIR)/cts.tcl $(CHIP_STAGE_COMMON) $(CHI
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/4_1_cts.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/4_1_cts.log; exit 1; }
 
+$(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_FLOW_DIR)/grt.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/4_1_cts.odb
+	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/5_1_grt.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/5_1_grt.log; exit 1; }
+
+$(CHIP_RESULTS)/5_2_route.odb: $(CHIP_FLOW_DIR)/route.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/5_1_grt.odb
+	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/5_2_route.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/5_2_route.log; exit 1; }
+
+$(CHIP_RESULTS)/6_final.odb: $(CHIP_FLOW_DIR)/final.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/5_2_route.odb
+	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/6_final.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/6_final.log; exit 1; }
+
+# GDS
+# The routed chip with the kit's cells, pads and bond pads and the
+# partitions' own GDS (which holds their SRAMs), then the seal ring in the
+# 70 um zone at the die edge, then metal fill inside the seal ring. The
+# kit's seal ring takes its width along y and its height along x.
+PARTITION_GDS ?= $(PARTITION_BUILD)/6_final.gds
+CHIP_KLAYOUT_TECH = $(CHIP_PLATFORM_DIR)/sg13g2.lyt
+CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+CHIP_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+CHIP_CELL_GDS = $(CHIP_PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(CHIP_PLATFORM_DIR)/gds/bondpad_70x70.gds $(PARTITION_GDS)
+chip_die_size = $$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(1))
+
+$(CHIP_RESULTS)/6_1_merged.gds: $(CHIP_FLOW_DIR)/stream_gds.py $(CHIP_RESULTS)/6_final.odb $(PARTITION_GDS)
+	klayout -zz -rd def_file=$(CHIP_RESULTS)/6_final.def -rd gds_file=$@ -rd top=mariner_scg \
+	  -rd tech_file=$(CHIP_KLAYOUT_TECH) -rd lef_files="$(CHIP_LEFS) $(PARTITION_MACRO_LEFS)" \
+	  -rd cell_gds="$(CHIP_CELL_GDS)" -r $< > $(CHIP_RESULTS)/gds.log 2>&1 || { tail -20 $(CHIP_RESULTS)/gds.log; exit 1; }
+
+$(CHIP_RESULTS)/6_2_sealed.gds: $(CHIP_FLOW_DIR)/flatten_cells.py $(CHIP_RESULTS)/6_1_merged.gds
+	size="$(call chip_die_size,$(CHIP_RESULTS)/6_final.def)"; \
+	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/sealring.py -rd width=$${size#* } -rd height=$${size% *} \
+	  -rd input=$(CHIP_RESULTS)/6_1_merged.gds -rd output=$(CHIP_RESULTS)/6_2_ring.gds > $(CHIP_RESULTS)/sealring.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/sealring.log; exit 1; }
+	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_2_ring.gds -rd output_file=$@ -rd top=mariner_scg \
+	  -rd pattern='sealring.*' -r $< >> $(CHIP_RESULTS)/sealring.log 2>&1 || { tail -20 $(CHIP_RESULTS)/sealring.log; exit 1; }
+
+$(CHIP_RESULTS)/6_final.gds: $(CHIP_FLOW_DIR)/flatten_cells.py $(CHIP_RESULTS)/6_2_sealed.gds
+	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_RESULTS)/6_3_filled.gds -rd no_activ \
+	  $(CHIP_RESULTS)/6_2_sealed.gds > $(CHIP_RESULTS)/fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/fill.log; exit 1; }
+	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_3_filled.gds -rd output_file=$@ -rd top=mariner_scg \
+	  -rd pattern='.*[Ff]ill.*' -r $< >> $(CHIP_RESULTS)/fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/fill.log; exit 1; }
+
+chip-gds: $(CHIP_RESULTS)/6_final.gds
+
+# ROUTED TIMING
+$(CHIP_RESULTS)/timing_%.rpt: $(CHIP_FLOW_DIR)/timing.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/6_final.odb
+	$(CHIP_ENV) TIMING_CORNER=$* $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/timing_$*.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/timing_$*.log; exit 1; }
+	head -3 $@
+
+chip-timing: $(CHIP_RESULTS)/timing_slow.rpt $(CHIP_RESULTS)/timing_fast.rpt
+
 chip-floorplan: $(CHIP_RESULTS)/2_1_floorplan.odb
 chip-pads: $(CHIP_RESULTS)/2_2_pad_ring.odb
 chip-grid: $(CHIP_RESULTS)/2_3_power_grid.odb
 chip-place: $(CHIP_RESULTS)/3_2_scan.odb
 chip-cts: $(CHIP_RESULTS)/4_1_cts.odb
+chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
+chip-route: $(CHIP_RESULTS)/5_2_route.odb
+chip-final: $(CHIP_RESULTS)/6_final.odb
 
 # PICTURE AND CHECK
 $(CHIP_RESULTS)/mariner_scg.png: $(CHIP_FLOW_DIR)/image.tcl $(CHIP_RESULTS)/3_1_place.odb

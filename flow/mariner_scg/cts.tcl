@@ -21,6 +21,17 @@ foreach {inst_name pin_name} $cts_roots {
   }
   lappend root_nets [[[$inst findITerm $pin_name] getNet] getName]
 }
+# The clock gates of the record FIFO rows drive 34 flops each. The builder
+# leaves the nets behind a gate alone when it is given root nets, so those
+# trees are built first, and the root trees then take their latency into
+# account at the gates.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match $cts_gate_cells [$inst getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 3

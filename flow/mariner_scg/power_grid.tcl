@@ -72,7 +72,12 @@ proc net_shapes {net layer_name {inst ""}} {
   set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+      if {[$box isVia]} {
+        set layers [via_layers $box]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      if {$layer_name in $layers} {
         lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -97,6 +102,14 @@ proc net_shapes {net layer_name {inst ""}} {
     }
   }
   return $shapes
+}
+
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
 }
 
 proc overlap {a b} {
@@ -145,18 +158,66 @@ proc free_spans {strap layer_name net along_x} {
       set spans [lmap span $cut {expr {[lindex $span 1] - [lindex $span 0] > 0 ? $span : [continue]}}]
     }
   }
-  return $spans
+
+  # A strap also keeps the clearance from a shape of its own net that it
+  # does not overlap, since a narrow gap breaks the spacing rule all the same.
+  set merged {}
+  foreach span $spans {
+    lassign $span from to
+    foreach shape [net_shapes $net $layer_name] {
+      lassign $shape sx0 sy0 sx1 sy1
+      set across [expr {$along_x ? ($sy0 < $y1 && $sy1 > $y0) : ($sx0 < $x1 && $sx1 > $x0)}]
+      if {!$across} {
+        continue
+      }
+      set low [expr {$along_x ? $sx0 : $sy0}]
+      set high [expr {$along_x ? $sx1 : $sy1}]
+      if {$high <= $from && $high > $from - $clearance} {
+        set from [expr {$high + $clearance}]
+      }
+      if {$low >= $to && $low < $to + $clearance} {
+        set to [expr {$low - $clearance}]
+      }
+    }
+    if {$to > $from} {
+      lappend merged [list $from $to]
+    }
+  }
+  return $merged
 }
 
-proc add_via_array {swire area} {
-  upvar feed_via via via_pitch pitch
+# Cuts keep clear of the vias that the grid already has there.
+proc add_via_array {swire area existing} {
+  upvar feed_via via via_pitch pitch feed_clearance clearance
   lassign $area x0 y0 x1 y1
   set enclosure 1200
   for {set x [expr {$x0 + $enclosure}]} {$x <= $x1 - $enclosure} {incr x $pitch} {
     for {set y [expr {$y0 + $enclosure}]} {$y <= $y1 - $enclosure} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+      set free 1
+      foreach box $existing {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - $clearance && $x < $bx1 + $clearance && $y > $by0 - $clearance && $y < $by1 + $clearance} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
     }
   }
+}
+
+proc net_vias {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && "TopMetal2" in [via_layers $box]} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
 }
 
 set feed_count 0
@@ -214,7 +275,14 @@ foreach inst [$block getInsts] {
     error "supply pad [$inst getName] has no ring or rail to join"
   }
 
-  # From the outer edge of the rail to the far edge of the ring.
+  # From the outer edge of the rail to the far edge of the ring. A rail on
+  # the strap's own layer sets the start, since the pad's obstruction covers
+  # the rest of that layer.
+  set own_layer_rails [net_shapes $net $strap_layer $inst]
+  set own_layer_rails [lmap rail $own_layer_rails {expr {$rail in $rails ? $rail : [continue]}}]
+  if {[llength $own_layer_rails] > 0} {
+    set rails $own_layer_rails
+  }
   set start {}
   foreach rail $rails {
     lassign $rail rx0 ry0 rx1 ry1
@@ -231,6 +299,7 @@ foreach inst [$block getInsts] {
     north {set strap [list [expr {[$box xMin] + $feed_margin}] $qy0 [expr {[$box xMax] - $feed_margin}] $start]}
   }
 
+  set existing [net_vias $net]
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $strap_layer]
   lassign $strap x0 y0 x1 y1
@@ -248,7 +317,7 @@ foreach inst [$block getInsts] {
     foreach shape [net_shapes $net $via_layer $inst] {
       set area [overlap $piece $shape]
       if {$area ne ""} {
-        add_via_array $swire $area
+        add_via_array $swire $area $existing
       }
     }
     incr feed_count

@@ -120,7 +120,15 @@ set cts_roots {
   u_test_clock_mux_a.u_cell X
   u_pad_clk_b.u_cell p2c
 }
+set cts_gate_cells u_merge.*.u_clock_gate.u_cell
 set hold_margin 0.1
+
+# ROUTING
+# Metal1 carries the rails and the cell pins only.
+set route_signal_layers Metal2-Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set partition_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.55
