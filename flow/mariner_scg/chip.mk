@@ -9,7 +9,7 @@ CHIP_RESULTS ?= $(abspath build/mariner_scg)
 CHIP_NETLIST ?= $(CHIP_RESULTS)/1_synth.v
 CHIP_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_VIEWER ?= openroad -no_init -exit
-CHIP_IMAGE_WIDTH ?= 1000
+CHIP_IMAGE_WIDTH ?= 800
 
 # PARTITION VIEWS
 # The partition's own abstract is used once its flow has written one. Until
@@ -127,7 +127,13 @@ $(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_FLOW_DIR)/grt.tcl $(CHIP_STAGE_COMMON) $(CHI
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/5_1_grt.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/5_1_grt.log; exit 1; }
 
-$(CHIP_RESULTS)/5_2_route.odb: $(CHIP_FLOW_DIR)/route.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/5_1_grt.odb
+CHIP_SHIFT_SDC ?= constraints/mariner_scg_shift.sdc
+
+$(CHIP_RESULTS)/5_1_hold.odb: $(CHIP_FLOW_DIR)/hold_shift.tcl $(CHIP_STAGE_COMMON) $(CHIP_SHIFT_SDC) $(CHIP_RESULTS)/5_1_grt.odb
+	$(CHIP_ENV) CHIP_SHIFT_SDC=$(abspath $(CHIP_SHIFT_SDC)) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/5_1_hold.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/5_1_hold.log; exit 1; }
+
+$(CHIP_RESULTS)/5_2_route.odb: $(CHIP_FLOW_DIR)/route.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/5_1_hold.odb
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/5_2_route.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/5_2_route.log; exit 1; }
 
@@ -187,8 +193,8 @@ chip-route: $(CHIP_RESULTS)/5_2_route.odb
 chip-final: $(CHIP_RESULTS)/6_final.odb
 
 # PICTURE AND CHECK
-$(CHIP_RESULTS)/mariner_scg.png: $(CHIP_FLOW_DIR)/image.tcl $(CHIP_RESULTS)/3_1_place.odb
-	$(CHIP_ENV) CHIP_IMAGE_DEF=$(CHIP_RESULTS)/3_1_place.def CHIP_IMAGE=$@ \
+$(CHIP_RESULTS)/mariner_scg.png: $(CHIP_FLOW_DIR)/image.tcl $(CHIP_RESULTS)/6_final.odb
+	$(CHIP_ENV) CHIP_IMAGE_DEF=$(CHIP_RESULTS)/6_final.def CHIP_IMAGE=$@ \
 	  CHIP_IMAGE_WIDTH=$(CHIP_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(CHIP_VIEWER) $< > $(CHIP_RESULTS)/image.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/image.log; exit 1; }
@@ -203,5 +209,6 @@ chip-check: $(CHIP_RESULTS)/3_2_scan.odb
 	  $(if $(PARTITION_DEF),--partition-def $(PARTITION_DEF)) -v
 
 chip-clean:
-	rm -f $(CHIP_RESULTS)/[23]_*.odb $(CHIP_RESULTS)/[23]_*.def $(CHIP_RESULTS)/[23]_*.log \
+	rm -f $(CHIP_RESULTS)/[2-6]_*.odb $(CHIP_RESULTS)/[2-6]_*.def $(CHIP_RESULTS)/[2-6]_*.log \
+	  $(CHIP_RESULTS)/6_*.gds $(CHIP_RESULTS)/6_final.v $(CHIP_RESULTS)/*.spef $(CHIP_RESULTS)/timing_*.rpt \
 	  $(CHIP_RESULTS)/mariner_scg.png $(CHIP_RESULTS)/image.log

@@ -58,7 +58,7 @@ report_worst_slack -min
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CHIP_RESULTS)/congestion_grt_repaired.rpt

@@ -1,5 +1,5 @@
 source $::env(CHIP_FLOW_DIR)/load.tcl
-load_stage 5_1_grt
+load_stage 5_1_hold
 set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
 
 # GUIDES

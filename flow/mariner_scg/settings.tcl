@@ -122,6 +122,7 @@ set cts_roots {
 }
 set cts_gate_cells u_merge.*.u_clock_gate.u_cell
 set hold_margin 0.1
+set setup_margin 0.2             ;# sign-off's extraction read recovery 0.1 ns worse than the router's
 
 # ROUTING
 # Metal1 carries the rails and the cell pins only.
