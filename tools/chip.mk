@@ -5,6 +5,7 @@ CHIP_ROUTER ?= laypnr -threads $(CHIP_THREADS) -no_init -no_splash -exit
 CHIP_SYNTHESIS ?= gatesyn
 CHIP_EQUIVALENCE ?= eqcheck
 CHIP_SYNTH_SCRIPT = tools/gatesyn/chip_synth.tcl
+CHIP_PAD_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
 # CHIP SYNTHESIS
 # $(1) output folder, $(2) RTL files, $(3) SDC, $(4) Liberty with the stdcells
@@ -20,6 +21,12 @@ endef
 
 # CHIP EQUIVALENCE
 # The partitions are black boxes on both sides and are compared at their pins.
+# The synthesis stages that guide the search declare no black box, so the
+# reference's box declarations are added to the copies. The pad cells are read
+# from a run-time copy of the kit's models without their timing blocks, with
+# the pad pin as a plain input or output, because the checker would take them
+# for boxes by their Liberty, and the scan and test mode inputs held at the
+# ports would not reach the logic.
 # Several clocks drive the chip, so the pulse rule is off and crossings are not
 # judged here. The scan outputs are left out where the chains are stitched.
 # $(1) job folder (real path), $(2) RTL files, $(3) netlist, $(4) synthesis
@@ -32,12 +39,16 @@ define chip_equivalence
 	$(CHIP_SYNTHESIS) ref --top mariner_scg $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
 	  $(foreach port,$(9),--remove-port $(port)) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(2) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes >> $$stage; done
+	awk '/^module sg13g2_IOPadIn /{keep=1; dir="input"} /^module sg13g2_IOPadOut30mA /{keep=1; dir="output"} \
+	  /^[ \t]*specify/{skip=1} keep && !skip {sub(/inout pad;/, dir " pad;"); print} \
+	  /endspecify/{skip=0} /^endmodule/{keep=0}' $(CHIP_PAD_MODELS) > $(1)/in/pads.v
 	@{ echo "input_paths:"; \
-	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes', 'in/pads.v']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes', 'in/pads.v']"; \
 	   echo "verilog_design1_top: mariner_scg"; \
 	   echo "verilog_design2_top: mariner_scg"; \
-	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(5),$(if $(findstring _io_,$(lib)),,'$(lib)'))))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
