@@ -51,7 +51,7 @@ CHIP_LEFS = $(CHIP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHIP_PLATFORM_DIR)/lef/sg
   $(CHIP_PLATFORM_DIR)/lef/sg13g2_io.lef $(CHIP_PLATFORM_DIR)/lef/bondpad_70x70.lef $(PARTITION_LEF)
 CHIP_COMMON = $(CHIP_FLOW_DIR)/settings.tcl $(CHIP_FLOW_DIR)/geometry.tcl $(PARTITION_LEF)
 
-.PHONY: chip-synth chip-equivalence chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-cts chip-grt chip-route chip-final chip-gds chip-timing chip-image chip-check chip-clean
+.PHONY: chip-synth chip-equivalence chip-equivalence-final chip-views chip-abstract chip-floorplan chip-pads chip-grid chip-place chip-cts chip-grt chip-route chip-final chip-gds chip-timing chip-image chip-check chip-clean
 
 ifdef CHIP_PLACEHOLDER
 $(PARTITION_LEF): $(CHIP_FLOW_DIR)/partition_abstract.py
@@ -89,6 +89,11 @@ chip-synth: $(CHIP_RESULTS)/1_synth.v
 
 chip-equivalence: $(CHIP_RESULTS)/1_synth.v
 	$(call chip_equivalence,$(realpath $(CHIP_RESULTS))/equivalence_synth,$(abspath $(CHIP_RTL_FILES)),$<,$(CHIP_RESULTS)/synth/stages,$(CHIP_LIBS),$(CHIP_CLOCKS),$(CHIP_BLACKBOXES))
+
+# The routed netlist holds the stitched chains, so scan and test mode are held
+# off.
+chip-equivalence-final: $(CHIP_RESULTS)/6_final.v
+	$(call chip_equivalence,$(realpath $(CHIP_RESULTS))/equivalence_final,$(abspath $(CHIP_RTL_FILES)),$(CHIP_RESULTS)/6_final.v,$(CHIP_RESULTS)/synth/stages,$(CHIP_LIBS),$(CHIP_CLOCKS),$(CHIP_BLACKBOXES),scan_en: 0$(comma) test_mode: 0)
 
 # STAGES
 $(CHIP_RESULTS)/2_1_floorplan.odb: $(CHIP_FLOW_DIR)/floorplan.tcl $(CHIP_COMMON) $(CHIP_NETLIST)
@@ -140,6 +145,10 @@ $(CHIP_RESULTS)/5_2_route.odb: $(CHIP_FLOW_DIR)/route.tcl $(CHIP_STAGE_COMMON) $
 $(CHIP_RESULTS)/6_final.odb: $(CHIP_FLOW_DIR)/final.tcl $(CHIP_STAGE_COMMON) $(CHIP_RESULTS)/5_2_route.odb
 	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/6_final.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/6_final.log; exit 1; }
+
+$(CHIP_RESULTS)/6_final.v: $(CHIP_FLOW_DIR)/netlist.tcl $(CHIP_RESULTS)/6_final.odb
+	$(CHIP_ENV) $(CHIP_ROUTER) $< > $(CHIP_RESULTS)/6_final_netlist.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/6_final_netlist.log; exit 1; }
 
 # GDS
 # The routed chip with the kit's cells, pads and bond pads and the

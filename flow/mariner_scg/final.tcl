@@ -10,4 +10,3 @@ check_placement
 
 report_design_area
 save_stage 6_final
-write_verilog $::env(CHIP_RESULTS)/6_final.v

@@ -130,6 +130,7 @@ set route_signal_layers Metal2-Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set partition_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set physical_only_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_*}
 
 # PLACEMENT
 set place_density 0.55
