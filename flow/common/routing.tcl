@@ -6,8 +6,8 @@ proc route_globally {report} {
   global_route -congestion_report_file $report -allow_congestion
 }
 
-# The chip sees only the abstract of this block, which has no antenna figures, so the top's wires
-# into the input pins are protected here by a diode beside each input's first cell.
+# The chip's wires into the input pins are protected here by a diode beside each input's first
+# cell, since the chip cannot place cells inside the block. The abstract states the diode's area.
 proc protect_input_ports {diode_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode_master]
@@ -30,7 +30,9 @@ proc protect_input_ports {diode_master} {
     if {$first eq "NULL"} {
       continue
     }
-    set diode [odb::dbInst_create $block $master "[$term getName]_diode"]
+    # Brackets in an instance name read as a bus index in SPEF, which leaves the pin unannotated.
+    set name [string map {[ _ ] {}} [$term getName]]
+    set diode [odb::dbInst_create $block $master "${name}_diode"]
     $diode setLocation {*}[$first getLocation]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
