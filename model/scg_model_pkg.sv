@@ -111,75 +111,86 @@ package scg_model_pkg;
   localparam int CLUSTER_PATH_MAX  = 12;
 
   // SECTOR REFERENCE
-  // Bins at or beyond twice the written word count read as zero and are never candidates.
-  function automatic cell_code_t visible_cell(input sector_cells_t cells, input int words_written,
-                                              input int row, input int column);
-    int bin;
-    if (row < 0 || row >= GRID || column < 0 || column >= GRID)
-      return 8'd0;
-    bin = bin_of(row, column);
-    if (bin >= 2 * words_written)
-      return 8'd0;
-    return cells[bin];
-  endfunction
+  // Static methods keep the simulators from expanding these loops at every call.
+  class scg_sector_reference;
 
-  function automatic bit is_candidate(input sector_cells_t cells, input sector_cells_t thresholds,
-                                      input int words_written, input int bin);
-    if (bin >= 2 * words_written)
-      return 0;
-    return passes_threshold(cells[bin], thresholds[bin]);
-  endfunction
+    static function bit is_candidate(input sector_cells_t cells, input sector_cells_t thresholds,
+                                     input int words_written, input int bin);
+      return bin < 2 * words_written && passes_threshold(cells[bin], thresholds[bin]);
+    endfunction
+
+    static function cell_code_t visible_cell(input sector_cells_t cells, input int words_written,
+                                             input int row, input int column);
+      int bin = bin_of(row, column);
+      if (row < 0 || row >= GRID || column < 0 || column >= GRID || bin >= 2 * words_written)
+        return 8'd0;
+      return cells[bin];
+    endfunction
+
+    // Bins at or beyond twice the written word count read as zero and are never candidates.
+    static function record_queue_t records(input sector_cells_t cells, input sector_cells_t thresholds,
+                                           input logic [1:0] sector, input int words_written);
+      record_queue_t found;
+      int            written = (words_written > SECTOR_WORDS) ? SECTOR_WORDS : words_written;
+      for (int bin = 0; bin < 2 * written; bin++) begin
+        int         row    = bin / GRID;
+        int         column = bin % GRID;
+        cell_code_t centre = cells[bin];
+        cell_code_t neighbors [8];
+        int         index  = 0;
+        if (!passes_threshold(centre, thresholds[bin]))
+          continue;
+        for (int row_step = -1; row_step <= 1; row_step++)
+          for (int column_step = -1; column_step <= 1; column_step++)
+            if (row_step != 0 || column_step != 0)
+              neighbors[index++] = visible_cell(cells, written, row + row_step, column + column_step);
+        if (!is_local_maximum(centre, neighbors))
+          continue;
+        found.push_back(pack_record(sector, row, column, neighborhood_sum(centre, neighbors),
+                                    neighbor_mask(neighbors)));
+      end
+      return found;
+    endfunction
+
+    static function int release_position(input sector_cells_t cells, input sector_cells_t thresholds,
+                                         input int words_written, input int bin);
+      int word     = last_neighbor_word(bin);
+      int position = 0;
+      if (word >= words_written || !is_candidate(cells, thresholds, words_written, bin))
+        return 0;
+      for (int other = 0; other <= bin; other++)
+        if (passes_threshold(cells[other], thresholds[other]) && last_neighbor_word(other) == word)
+          position++;
+      return position;
+    endfunction
+
+    static function int release_count(input sector_cells_t cells, input sector_cells_t thresholds,
+                                      input int words_written, input int word);
+      int count = 0;
+      for (int bin = 0; bin < 2 * words_written && bin < SECTOR_BINS; bin++)
+        if (passes_threshold(cells[bin], thresholds[bin]) && last_neighbor_word(bin) == word)
+          count++;
+      return count;
+    endfunction
+
+  endclass
 
   function automatic record_queue_t sector_records(input sector_cells_t cells, input sector_cells_t thresholds,
                                                    input logic [1:0] sector,
                                                    input int words_written = SECTOR_WORDS);
-    record_queue_t records;
-    int written = (words_written > SECTOR_WORDS) ? SECTOR_WORDS : words_written;
-    for (int bin = 0; bin < SECTOR_BINS; bin++) begin
-      int row    = bin / GRID;
-      int column = bin % GRID;
-      cell_code_t centre;
-      cell_code_t neighbors [8];
-      if (!is_candidate(cells, thresholds, written, bin))
-        continue;
-      centre       = cells[bin];
-      neighbors[0] = visible_cell(cells, written, row - 1, column - 1);
-      neighbors[1] = visible_cell(cells, written, row - 1, column);
-      neighbors[2] = visible_cell(cells, written, row - 1, column + 1);
-      neighbors[3] = visible_cell(cells, written, row, column - 1);
-      neighbors[4] = visible_cell(cells, written, row, column + 1);
-      neighbors[5] = visible_cell(cells, written, row + 1, column - 1);
-      neighbors[6] = visible_cell(cells, written, row + 1, column);
-      neighbors[7] = visible_cell(cells, written, row + 1, column + 1);
-      if (!is_local_maximum(centre, neighbors))
-        continue;
-      records.push_back(pack_record(sector, row, column, neighborhood_sum(centre, neighbors),
-                                    neighbor_mask(neighbors)));
-    end
-    return records;
+    return scg_sector_reference::records(cells, thresholds, sector, words_written);
   endfunction
 
   // Position (from 1, in bin order) of a candidate among those released by the same write.
   // Returns 0 when the bin is no candidate or its last neighbor was never written.
   function automatic int release_position(input sector_cells_t cells, input sector_cells_t thresholds,
                                           input int words_written, input int bin);
-    int word     = last_neighbor_word(bin);
-    int position = 0;
-    if (!is_candidate(cells, thresholds, words_written, bin) || word >= words_written)
-      return 0;
-    for (int other = 0; other <= bin; other++)
-      if (is_candidate(cells, thresholds, words_written, other) && last_neighbor_word(other) == word)
-        position++;
-    return position;
+    return scg_sector_reference::release_position(cells, thresholds, words_written, bin);
   endfunction
 
   function automatic int release_count(input sector_cells_t cells, input sector_cells_t thresholds,
                                        input int words_written, input int word);
-    int count = 0;
-    for (int bin = 0; bin < SECTOR_BINS; bin++)
-      if (is_candidate(cells, thresholds, words_written, bin) && last_neighbor_word(bin) == word)
-        count++;
-    return count;
+    return scg_sector_reference::release_count(cells, thresholds, words_written, word);
   endfunction
 
   // THRESHOLD WORDS
