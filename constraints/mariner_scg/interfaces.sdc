@@ -27,3 +27,10 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # idle. Its delay is bounded to the shortest period and removal is not timed.
 set_max_delay -from [get_ports rst_n] $shortest_period
 set_false_path -hold -from [get_ports rst_n]
+
+# PARTITION SCAN INPUTS
+# The functional modes hold scan_en low, so the partitions never sample their
+# scan inputs. Their views still carry the scan flops' checks, and a disabled
+# check still leaves the crossing bound from rx_data, so the pins are held
+# static instead.
+set_case_analysis 0 [get_pins $partition_scan_inputs]
