@@ -153,8 +153,8 @@ $(CHIP_RESULTS)/6_final.v: $(CHIP_FLOW_DIR)/netlist.tcl $(CHIP_RESULTS)/6_final.
 # GDS
 # The routed chip with the kit's cells, pads and bond pads and the
 # partitions' own GDS (which holds their SRAMs), then the seal ring in the
-# 70 um zone at the die edge, then metal fill inside the seal ring. The
-# kit's seal ring takes its width along y and its height along x.
+# 70 um zone at the die edge, then fill inside the seal ring. The kit's seal
+# ring takes its width along y and its height along x.
 PARTITION_GDS ?= $(PARTITION_BUILD)/6_final.gds
 CHIP_KLAYOUT_TECH = $(CHIP_PLATFORM_DIR)/sg13g2.lyt
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -176,11 +176,27 @@ $(CHIP_RESULTS)/6_2_sealed.gds: $(CHIP_FLOW_DIR)/flatten_cells.py $(CHIP_RESULTS
 	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_2_ring.gds -rd output_file=$@ -rd top=mariner_scg \
 	  -rd pattern='sealring.*' -r $< >> $(CHIP_RESULTS)/sealring.log 2>&1 || { tail -20 $(CHIP_RESULTS)/sealring.log; exit 1; }
 
-$(CHIP_RESULTS)/6_final.gds: $(CHIP_FLOW_DIR)/flatten_cells.py $(CHIP_RESULTS)/6_2_sealed.gds
-	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_RESULTS)/6_3_filled.gds -rd no_activ \
-	  $(CHIP_RESULTS)/6_2_sealed.gds > $(CHIP_RESULTS)/fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/fill.log; exit 1; }
-	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_3_filled.gds -rd output_file=$@ -rd top=mariner_scg \
-	  -rd pattern='.*[Ff]ill.*' -r $< >> $(CHIP_RESULTS)/fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/fill.log; exit 1; }
+# Activ and GatPoly fill are our own, outside every cell. The kit's metal
+# fill runs in two sessions side by side, one for Metal1 to Metal5 and one for
+# the top metals, because the first takes far longer.
+$(CHIP_RESULTS)/6_3_device_fill.gds: $(CHIP_FLOW_DIR)/device_fill.py $(CHIP_RESULTS)/6_2_sealed.gds
+	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_2_sealed.gds -rd output_file=$@ -rd top=mariner_scg \
+	  -r $< > $(CHIP_RESULTS)/device_fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/device_fill.log; exit 1; }
+	cat $(CHIP_RESULTS)/device_fill.log
+
+$(CHIP_RESULTS)/6_4_metal_fill.gds: $(CHIP_RESULTS)/6_3_device_fill.gds
+	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_topmetal \
+	  $< > $(CHIP_RESULTS)/metal_fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/metal_fill.log; exit 1; }
+
+$(CHIP_RESULTS)/6_4_top_metal_fill.gds: $(CHIP_RESULTS)/6_3_device_fill.gds
+	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal \
+	  $< > $(CHIP_RESULTS)/top_metal_fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/top_metal_fill.log; exit 1; }
+
+$(CHIP_RESULTS)/6_final.gds: $(CHIP_FLOW_DIR)/flatten_cells.py $(CHIP_RESULTS)/6_4_metal_fill.gds \
+    $(CHIP_RESULTS)/6_4_top_metal_fill.gds
+	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_4_metal_fill.gds -rd fill_files=$(CHIP_RESULTS)/6_4_top_metal_fill.gds \
+	  -rd output_file=$@ -rd top=mariner_scg -rd pattern='.*_FILL_CELL' -r $< > $(CHIP_RESULTS)/fill.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/fill.log; exit 1; }
 
 chip-gds: $(CHIP_RESULTS)/6_final.gds
 

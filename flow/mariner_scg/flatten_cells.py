@@ -9,23 +9,52 @@ def fail(message):
     sys.stderr.write(message + "\n")
     sys.exit(1)
 
-# input_file, output_file, top and pattern come from -rd. The seal ring and
-# the fill go into the design's top cell as plain shapes, because the layout
-# check takes no cell there that the database does not hold.
+
+# input_file, output_file, top and pattern come from -rd, and fill_files may
+# name further layouts of the same design. The seal ring and the fill go into
+# the design's top cell as plain shapes, because the layout check takes no
+# cell there that the database does not hold.
+FILL_DATATYPE = 22
+
+
+def flatten(layout, top_cell):
+    count = 0
+    for instance in list(top_cell.each_inst()):
+        if re.fullmatch(pattern, instance.cell.name):
+            instance.flatten()
+            count += 1
+    for cell in list(layout.top_cells()):
+        if cell.name != top and re.fullmatch(pattern, cell.name):
+            cell.prune_cell()
+    return count
+
+
 layout = pya.Layout()
 layout.read(input_file)
 top_cell = layout.cell(top)
 if top_cell is None:
     fail(f"no cell {top} in {input_file}")
+flattened = flatten(layout, top_cell)
 
-flattened = 0
-for instance in list(top_cell.each_inst()):
-    if re.fullmatch(pattern, instance.cell.name):
-        instance.flatten()
-        flattened += 1
-for cell in list(layout.top_cells()):
-    if cell.name != top and re.fullmatch(pattern, cell.name):
-        cell.prune_cell()
+# Fill made apart from the same input, layer by layer, is taken from those
+# layouts' top cells.
+others = fill_files.split() if "fill_files" in globals() else []
+for path in others:
+    other = pya.Layout()
+    other.read(path)
+    other_top = other.cell(top)
+    if other_top is None:
+        fail(f"no cell {top} in {path}")
+    flattened += flatten(other, other_top)
+    for index in other.layer_indexes():
+        info = other.get_info(index)
+        if info.datatype != FILL_DATATYPE:
+            continue
+        # Layers that this layout fills already came from the same input.
+        target = layout.layer(info.layer, info.datatype)
+        if top_cell.shapes(target).is_empty():
+            top_cell.shapes(target).insert(other_top.shapes(index))
+
 if flattened == 0:
     fail(f"no instance of {pattern} in {top}")
 

@@ -2,6 +2,15 @@ source $::env(CHIP_FLOW_DIR)/load.tcl
 load_stage 5_1_hold
 set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
 
+# DECAP
+# Decap cells go into the empty sites before routing, where the router sees
+# them, and the narrowest fill cells into the gaps left between decaps. Their Activ and GatPoly bring the chip toward the kit's density
+# minimums, which the cells alone miss (Activ 30.9% and GatPoly 14.8% of the
+# die without them).
+filler_placement [concat $decap_cells $gap_fill_cells]
+global_connect
+check_placement
+
 # GUIDES
 # The database keeps no guides, so the same cells are routed globally again.
 foreach {layer adjustment} $routing_adjustments {

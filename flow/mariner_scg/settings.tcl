@@ -129,6 +129,8 @@ set setup_margin 0.2             ;# sign-off's extraction read recovery 0.1 ns w
 set route_signal_layers Metal2-Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set partition_diode sg13g2_antennanp
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set gap_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set physical_only_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_*}
 
