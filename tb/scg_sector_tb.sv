@@ -1,0 +1,951 @@
+`timescale 1ns / 1ps
+
+module scg_sector_tb;
+  import scg_model_pkg::*;
+
+  // CLOCK AND RESET
+  real     period_ns = 8.333;
+  logic    core_clk = 1'b0;
+  logic    core_rst_n = 1'b0;
+  longint  edge_count = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk)
+    edge_count <= edge_count + 1;
+
+  // PARTITION PORTS
+  logic [1:0]  sector_id = 2'd0;
+  logic        cell_valid = 1'b0;
+  logic        cell_first = 1'b0;
+  logic [15:0] cell_data = '0;
+  logic        cfg_req = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic        cfg_fill = 1'b0;
+  logic [8:0]  cfg_addr = '0;
+  logic [15:0] cfg_wdata = '0;
+  logic        cfg_ack;
+  logic [15:0] cfg_rdata;
+  logic        rec_valid;
+  logic [31:0] rec_data;
+  logic        rec_slice;
+  logic        rec_slice_end;
+  logic        stat_short;
+  logic        stat_long;
+  logic        stat_drop;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [2:0]  scan_in = '0;
+  logic [2:0]  scan_out;
+
+  scg_sector dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .sector_id     (sector_id),
+    .cell_valid    (cell_valid),
+    .cell_first    (cell_first),
+    .cell_data     (cell_data),
+    .cfg_req       (cfg_req),
+    .cfg_write     (cfg_write),
+    .cfg_fill      (cfg_fill),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_slice     (rec_slice),
+    .rec_slice_end (rec_slice_end),
+    .stat_short    (stat_short),
+    .stat_long     (stat_long),
+    .stat_drop     (stat_drop),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ERRORS
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR edge %0d: %s", edge_count, message);
+    else if (error_count == 41)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic string cell_name(input int bin);
+    return $sformatf("(%0d,%0d)", bin / GRID, bin % GRID);
+  endfunction
+
+  function automatic string record_text(input record_t record);
+    return $sformatf("%08h [sector %0d %s sum %03h mask %08b]", record, record[31:30],
+                     cell_name(record_bin(record)), record[19:8], record[7:0]);
+  endfunction
+
+  // RANDOM NUMBERS
+  // An own generator keeps the stimulus identical in every simulator.
+  class random_source;
+    static logic [31:0] state = 32'h2545_f491;
+
+    static function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+  endclass
+
+  function automatic int unsigned random_word();
+    return random_source::next();
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_source::next() % limit);
+  endfunction
+
+  function automatic cell_code_t random_code(input int low, input int high);
+    return cell_code_t'(low + random_below(high - low + 1));
+  endfunction
+
+  // SLICE BOOKKEEPING
+  class slice_state;
+    int            number;
+    bit            half;
+    int            words_sent;
+    bit            complete;
+    bit            check_path;
+    longint        complete_edge;
+    sector_cells_t cells;
+    sector_cells_t thresholds;
+    longint        sample_edge [SECTOR_WORDS];
+    record_queue_t expected;
+    record_queue_t received;
+    longint        received_edge [$];
+  endclass
+
+  slice_state open_slices [$];
+  slice_state current_slice;
+  int         slice_number = 0;
+  bit         next_half = 1'b0;
+  bit         previous_short = 1'b0;
+
+  // threshold RAM image, updated at each acknowledge
+  logic [15:0] ram_image [SECTOR_WORDS];
+  bit          ram_known [SECTOR_WORDS];
+
+  int expected_short = 0;
+  int expected_long = 0;
+  int seen_short = 0;
+  int seen_long = 0;
+  int seen_drop = 0;
+  int slices_checked = 0;
+  int records_checked = 0;
+  int path_measured = 0;
+  int path_maximum = 0;
+  int path_lone_count = 0;
+  int path_position_seen [1:6];
+  int slice_end_latency_maximum = 0;
+  longint first_word_edge = -1;
+  longint last_end_edge = 0;
+
+  function automatic void finish_slice(input slice_state slice);
+    int written = (slice.words_sent > SECTOR_WORDS) ? SECTOR_WORDS : slice.words_sent;
+    slice.complete      = 1'b1;
+    slice.complete_edge = edge_count;
+    slice.expected      = sector_records(slice.cells, slice.thresholds, sector_id, written);
+  endfunction
+
+  // STREAM DRIVER
+  // Every input changes at the falling edge, so the word is sampled at the next rising edge (E).
+  task automatic send_word(input logic [15:0] data, input bit first);
+    if (first) begin
+      previous_short = current_slice != null && !current_slice.complete;
+      if (previous_short) begin
+        expected_short++;
+        finish_slice(current_slice);
+      end
+      // The bulk release of a short slice contends for the banks, so the next slice has no path bound.
+      current_slice            = new();
+      current_slice.number     = slice_number++;
+      current_slice.half       = next_half;
+      current_slice.check_path = !previous_short;
+      next_half                = ~next_half;
+      foreach (current_slice.cells[bin]) begin
+        current_slice.cells[bin]      = 8'd0;
+        current_slice.thresholds[bin] = 8'd0;
+      end
+      open_slices.push_back(current_slice);
+    end
+
+    if (current_slice != null) begin
+      int word = current_slice.words_sent;
+      if (word < SECTOR_WORDS) begin
+        if (!ram_known[word])
+          fail($sformatf("bench set-up: threshold word %0d unknown when its cell word is sent", word));
+        current_slice.cells[2 * word]          = data[7:0];
+        current_slice.cells[2 * word + 1]      = data[15:8];
+        current_slice.thresholds[2 * word]     = ram_image[word][7:0];
+        current_slice.thresholds[2 * word + 1] = ram_image[word][15:8];
+        current_slice.sample_edge[word]        = edge_count + 1;
+      end
+      if (word == SECTOR_WORDS)
+        expected_long++;
+      current_slice.words_sent++;
+      if (current_slice.words_sent == SECTOR_WORDS)
+        finish_slice(current_slice);
+    end
+
+    if (first_word_edge < 0)
+      first_word_edge = edge_count + 1;
+    cell_valid = 1'b1;
+    cell_first = first;
+    cell_data  = data;
+    @(negedge core_clk);
+    cell_valid = 1'b0;
+    cell_first = 1'b0;
+    cell_data  = 16'(random_word());
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Sends words from start_word to stop_word - 1 of the cells, one every spacing cycles.
+  task automatic stream_words(input sector_cells_t cells, input int start_word, input int stop_word,
+                              input int spacing = 8);
+    for (int word = start_word; word < stop_word; word++) begin
+      send_word(cell_word(cells, word), word == 0);
+      wait_cycles(spacing - 1);
+    end
+  endtask
+
+  task automatic stream_slice(input sector_cells_t cells, input int words = SECTOR_WORDS);
+    stream_words(cells, 0, words);
+  endtask
+
+  // Extra words past word 511 carry random cells that must be neither written nor compared.
+  task automatic stream_extra_words(input int count);
+    for (int index = 0; index < count; index++) begin
+      send_word(16'(random_word()) | 16'h8080, 1'b0);
+      wait_cycles(7);
+    end
+  endtask
+
+  // CONFIGURATION DRIVER
+  bit cfg_waiting = 1'b0;
+  int cfg_longest_access = 0;
+  int cfg_longest_fill = 0;
+
+  task automatic cfg_access(input bit write, input bit fill, input int address, input logic [15:0] data,
+                            output logic [15:0] read_data, input int fill_write = 1);
+    longint request_edge;
+    longint limit = fill ? 600 : 10;
+    int     cycles;
+    cfg_req      = 1'b1;
+    cfg_write    = fill ? 1'(fill_write) : write;
+    cfg_fill     = fill;
+    cfg_addr     = 9'(address);
+    cfg_wdata    = data;
+    cfg_waiting  = 1'b1;
+    request_edge = edge_count + 1;
+    do begin
+      @(negedge core_clk);
+      if (edge_count - request_edge + 1 > limit + 50)
+        break;
+    end while (!cfg_ack);
+    cycles = int'(edge_count - request_edge + 1);
+    read_data = cfg_rdata;
+    if (!cfg_ack)
+      fail($sformatf("cfg %s of word %0d: no cfg_ack after %0d cycles",
+                     fill ? "fill" : (write ? "write" : "read"), address, cycles));
+    else if (longint'(cycles) > limit)
+      fail($sformatf("cfg %s of word %0d: cfg_ack after %0d cycles, limit %0d",
+                     fill ? "fill" : (write ? "write" : "read"), address, cycles, limit));
+    if (fill && cfg_ack && cycles < SECTOR_WORDS)
+      fail($sformatf("cfg fill: cfg_ack after %0d cycles, before all 512 words could be written", cycles));
+    if (fill && cycles > cfg_longest_fill)
+      cfg_longest_fill = cycles;
+    if (!fill && cycles > cfg_longest_access)
+      cfg_longest_access = cycles;
+
+    if (cfg_ack) begin
+      if (fill)
+        foreach (ram_image[word]) begin
+          ram_image[word] = data;
+          ram_known[word] = 1'b1;
+        end
+      else if (write) begin
+        ram_image[address] = data;
+        ram_known[address] = 1'b1;
+      end
+      else if (ram_known[address] && read_data !== ram_image[address])
+        fail($sformatf("cfg read of word %0d: expected %04h, got %04h", address, ram_image[address], read_data));
+    end
+
+    cfg_req     = 1'b0;
+    cfg_write   = 1'b0;
+    cfg_fill    = 1'b0;
+    cfg_addr    = 9'(random_word());
+    cfg_wdata   = 16'(random_word());
+    @(negedge core_clk);
+    if (cfg_ack)
+      fail("cfg_ack high for more than one cycle");
+    cfg_waiting = 1'b0;
+  endtask
+
+  task automatic cfg_write_word(input int address, input logic [15:0] data);
+    logic [15:0] unused;
+    cfg_access(1'b1, 1'b0, address, data, unused);
+  endtask
+
+  task automatic cfg_read_word(input int address);
+    logic [15:0] unused;
+    cfg_access(1'b0, 1'b0, address, 16'h0, unused);
+  endtask
+
+  task automatic cfg_fill_all(input logic [15:0] data, input int fill_write = 1);
+    logic [15:0] unused;
+    cfg_access(1'b1, 1'b1, 0, data, unused, fill_write);
+  endtask
+
+  task automatic load_thresholds(input sector_cells_t thresholds);
+    for (int word = 0; word < SECTOR_WORDS; word++)
+      cfg_write_word(word, threshold_word(thresholds, word));
+  endtask
+
+  // RESET
+  task automatic forget_slices();
+    open_slices.delete();
+    current_slice = null;
+    next_half     = 1'b0;
+  endtask
+
+  // Asserts the reset a quarter period after a falling edge, away from both clock edges.
+  task automatic assert_reset();
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    forget_slices();
+    @(negedge core_clk);
+  endtask
+
+  task automatic release_reset();
+    core_rst_n = 1'b1;
+  endtask
+
+  // RECORD MONITOR
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      if (rec_valid === 1'b1 || rec_slice_end === 1'b1 || stat_short === 1'b1 || stat_long === 1'b1
+          || stat_drop === 1'b1)
+        fail("record or status output active during reset");
+      if (cfg_ack === 1'b1)
+        fail("cfg_ack during reset");
+    end
+    else begin
+      if (cfg_ack === 1'b1 && !cfg_waiting)
+        fail("cfg_ack without a request");
+      if ($isunknown({rec_valid, rec_slice_end, stat_short, stat_long, stat_drop, cfg_ack}))
+        fail("unknown value on a control output after reset");
+      if (stat_short === 1'b1)
+        seen_short++;
+      if (stat_long === 1'b1)
+        seen_long++;
+      if (stat_drop === 1'b1) begin
+        seen_drop++;
+        fail("stat_drop pulse");
+      end
+      if (rec_valid === 1'b1)
+        take_record(rec_data, rec_slice);
+      if (rec_slice_end === 1'b1)
+        end_slice(rec_slice);
+    end
+  end
+
+  function automatic void take_record(input record_t record, input bit half);
+    slice_state slice;
+    if (open_slices.size() == 0) begin
+      fail($sformatf("record %s with no slice open", record_text(record)));
+      return;
+    end
+    slice = open_slices[0];
+    if (half != slice.half) begin
+      fail($sformatf("record %s on half %0d while slice %0d (half %0d) has not ended", record_text(record),
+                     half, slice.number, slice.half));
+      return;
+    end
+    slice.received.push_back(record);
+    slice.received_edge.push_back(edge_count);
+  endfunction
+
+  function automatic int find_record(input record_queue_t records, input int bin);
+    foreach (records[index])
+      if (record_bin(records[index]) == bin)
+        return index;
+    return -1;
+  endfunction
+
+  // Cluster path of one record: from E + 3 of the word holding its last neighbor to the load of rec_.
+  function automatic void check_path(input slice_state slice, input record_t record, input longint load_edge);
+    int     bin      = record_bin(record);
+    int     written  = (slice.words_sent > SECTOR_WORDS) ? SECTOR_WORDS : slice.words_sent;
+    int     word     = last_neighbor_word(bin);
+    int     position;
+    int     count;
+    int     path;
+    int     bound;
+    if (word >= written)
+      return;
+    position = release_position(slice.cells, slice.thresholds, written, bin);
+    count    = release_count(slice.cells, slice.thresholds, written, word);
+    path     = int'(load_edge - (slice.sample_edge[word] + 3));
+    bound    = (count == 1) ? CLUSTER_PATH_LONE : cluster_path_bound(position);
+    path_measured++;
+    if (path > path_maximum)
+      path_maximum = path;
+    if (count == 1)
+      path_lone_count++;
+    else if (position >= 1 && position <= 6)
+      path_position_seen[position]++;
+    if (word == 496 || word == 511 || count >= 3)
+      $display("slice %0d record %s, candidate %0d of %0d released by word %0d: cluster path %0d edges, bound %0d",
+               slice.number, cell_name(bin), position, count, word, path, bound);
+    if (count == 1 && path != CLUSTER_PATH_LONE)
+      fail($sformatf("slice %0d record %s released alone by word %0d: cluster path %0d edges, expected exactly %0d",
+                     slice.number, cell_name(bin), word, path, CLUSTER_PATH_LONE));
+    else if (path > bound)
+      fail($sformatf("slice %0d record %s, candidate %0d of %0d released by word %0d: cluster path %0d edges, bound %0d",
+                     slice.number, cell_name(bin), position, count, word, path, bound));
+  endfunction
+
+  function automatic void end_slice(input bit half);
+    slice_state slice;
+    int         missing = 0;
+    int         unexpected = 0;
+    int         wrong = 0;
+    if (open_slices.size() == 0) begin
+      fail($sformatf("rec_slice_end for half %0d with no slice open", half));
+      return;
+    end
+    slice = open_slices[0];
+    if (half != slice.half) begin
+      fail($sformatf("rec_slice_end for half %0d while slice %0d (half %0d) is open", half, slice.number, slice.half));
+      return;
+    end
+    void'(open_slices.pop_front());
+    if (!slice.complete) begin
+      fail($sformatf("rec_slice_end for slice %0d after %0d words, before the slice was complete", slice.number,
+                     slice.words_sent));
+      return;
+    end
+
+    foreach (slice.received[index]) begin
+      record_t record = slice.received[index];
+      int      match  = find_record(slice.expected, record_bin(record));
+      if (find_record(slice.received, record_bin(record)) != index) begin
+        unexpected++;
+        fail($sformatf("slice %0d: record %s received twice", slice.number, record_text(record)));
+      end
+      else if (match < 0) begin
+        unexpected++;
+        fail($sformatf("slice %0d: unexpected record %s", slice.number, record_text(record)));
+      end
+      else if (slice.expected[match] !== record) begin
+        wrong++;
+        fail($sformatf("slice %0d: record %s expected %s, got %s", slice.number, cell_name(record_bin(record)),
+                       record_text(slice.expected[match]), record_text(record)));
+      end
+      else if (slice.check_path)
+        check_path(slice, record, slice.received_edge[index]);
+    end
+    foreach (slice.expected[index])
+      if (find_record(slice.received, record_bin(slice.expected[index])) < 0) begin
+        missing++;
+        fail($sformatf("slice %0d: missing record %s", slice.number, record_text(slice.expected[index])));
+      end
+
+    slices_checked++;
+    records_checked += slice.received.size();
+    if (int'(edge_count - slice.complete_edge) > slice_end_latency_maximum)
+      slice_end_latency_maximum = int'(edge_count - slice.complete_edge);
+    last_end_edge = edge_count;
+    $display("slice %0d half %0d: %0d words, %0d records expected, %0d received, %0d missing, %0d unexpected, %0d wrong",
+             slice.number, slice.half, slice.words_sent, slice.expected.size(), slice.received.size(), missing,
+             unexpected, wrong);
+  endfunction
+
+  // A complete slice must end within this many cycles, or it is reported as hung.
+  localparam longint SLICE_END_LIMIT = 1000;
+
+  always @(negedge core_clk)
+    if (core_rst_n && open_slices.size() > 0 && open_slices[0].complete
+        && edge_count - open_slices[0].complete_edge == SLICE_END_LIMIT)
+      fail($sformatf("slice %0d: no rec_slice_end %0d cycles after its last word", open_slices[0].number,
+                     SLICE_END_LIMIT));
+
+  // END OF RUN
+  task automatic drain();
+    longint start_edge = edge_count;
+    while (open_slices.size() > 0 && open_slices[0].complete && edge_count - start_edge < SLICE_END_LIMIT + 10)
+      @(negedge core_clk);
+    wait_cycles(20);
+    foreach (open_slices[index])
+      if (open_slices[index].complete)
+        fail($sformatf("slice %0d never ended", open_slices[index].number));
+  endtask
+
+  task automatic finish_run(input string test_name);
+    drain();
+    if (seen_short != expected_short)
+      fail($sformatf("stat_short pulsed %0d times, expected %0d", seen_short, expected_short));
+    if (seen_long != expected_long)
+      fail($sformatf("stat_long pulsed %0d times, expected %0d", seen_long, expected_long));
+    $display("%s: %0d slices and %0d records checked, %0d cluster paths measured (%0d lone), longest %0d edges",
+             test_name, slices_checked, records_checked, path_measured, path_lone_count, path_maximum);
+    $display("%s: release positions measured 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d", test_name,
+             path_position_seen[1], path_position_seen[2], path_position_seen[3], path_position_seen[4],
+             path_position_seen[5], path_position_seen[6]);
+    $display("%s: longest cfg access %0d cycles, longest fill %0d cycles, longest slice end %0d cycles after its last word",
+             test_name, cfg_longest_access, cfg_longest_fill, slice_end_latency_maximum);
+    if (path_measured > 0)
+      $display("FIGURE cluster_path_cycles %0d", path_maximum);
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", last_end_edge - first_word_edge);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // PATTERNS
+  task automatic clear_cells(output sector_cells_t cells);
+    foreach (cells[bin])
+      cells[bin] = 8'd0;
+  endtask
+
+  // Dense random cells: most bins are candidates over thresholds up to 0x30.
+  task automatic dense_cells(output sector_cells_t cells, input int zero_percent = 15);
+    foreach (cells[bin])
+      cells[bin] = (random_below(100) < zero_percent) ? 8'd0 : random_code(1, 255);
+  endtask
+
+  task automatic random_thresholds(output sector_cells_t thresholds, input int high);
+    foreach (thresholds[bin])
+      thresholds[bin] = random_code(0, high);
+  endtask
+
+  // Candidate codes for hand-placed groups, over a uniform threshold of 0x10.
+  localparam cell_code_t GROUP_THRESHOLD = 8'h10;
+
+  function automatic cell_code_t peak_code();
+    return random_code('h90, 'hff);
+  endfunction
+
+  function automatic cell_code_t shoulder_code();
+    return random_code('h11, 'h60);
+  endfunction
+
+  function automatic cell_code_t noise_code();
+    return random_code(0, 'h10);
+  endfunction
+
+  // Candidates at the listed bins, peaks at the listed subset, noise below threshold around them.
+  task automatic place_group(inout sector_cells_t cells, input int members [$], input int peaks [$]);
+    foreach (members[index]) begin
+      int row    = members[index] / GRID;
+      int column = members[index] % GRID;
+      for (int row_step = -1; row_step <= 1; row_step++)
+        for (int column_step = -1; column_step <= 1; column_step++) begin
+          int neighbor_row    = row + row_step;
+          int neighbor_column = column + column_step;
+          if (neighbor_row >= 0 && neighbor_row < GRID && neighbor_column >= 0 && neighbor_column < GRID
+              && cells[bin_of(neighbor_row, neighbor_column)] > GROUP_THRESHOLD)
+            continue;
+          if (neighbor_row >= 0 && neighbor_row < GRID && neighbor_column >= 0 && neighbor_column < GRID)
+            cells[bin_of(neighbor_row, neighbor_column)] = noise_code();
+        end
+    end
+    foreach (members[index])
+      cells[members[index]] = shoulder_code();
+    foreach (peaks[index])
+      cells[peaks[index]] = peak_code();
+  endtask
+
+  // TESTS
+  task automatic start_partition(input logic [1:0] sector);
+    sector_id  = sector;
+    core_rst_n = 1'b0;
+    wait_cycles(5);
+    release_reset();
+    wait_cycles(3);
+  endtask
+
+  task automatic test_workload();
+    sector_cells_t thresholds;
+    sector_cells_t cells;
+    start_partition(2'd1);
+    cfg_fill_all(16'h0808);
+    for (int index = 0; index < 96; index++)
+      cfg_write_word(random_below(SECTOR_WORDS), {random_code(0, 'h30), random_code(0, 'h30)});
+    for (int slice = 0; slice < 6; slice++) begin
+      dense_cells(cells, (slice % 2 == 0) ? 10 : 30);
+      stream_slice(cells);
+    end
+    finish_run("workload");
+  endtask
+
+  // Hand-placed release groups whose records cover every release position.
+  task automatic test_cluster_path();
+    start_partition(2'd3);
+    cfg_fill_all({GROUP_THRESHOLD, GROUP_THRESHOLD});
+    for (int variant = 0; variant < 4; variant++) begin
+      sector_cells_t cells;
+      int            members [$];
+      int            peaks [$];
+      clear_cells(cells);
+
+      // lone candidates in the interior and at the edges
+      for (int row = 1; row < 30; row += 4) begin
+        int column = 2 + ((row * 7 + variant * 5) % 22);
+        members = '{bin_of(row, column)};
+        place_group(cells, members, members);
+      end
+      members = '{bin_of(0, 0)};
+      place_group(cells, members, members);
+      members = '{bin_of(2, 31)};
+      place_group(cells, members, members);
+      members = '{bin_of(10, 0)};
+      place_group(cells, members, members);
+
+      // candidate (31,0) alone, released by word 496
+      if (variant == 0) begin
+        members = '{bin_of(31, 0)};
+        place_group(cells, members, members);
+      end
+
+      // three candidates at a row end, released by the next row's last word
+      for (int row = 4; row < 29; row += 4) begin
+        int group [$] = '{bin_of(row, 29), bin_of(row, 30), bin_of(row, 31)};
+        case ((row / 4 + variant) % 4)
+          0: peaks = '{group[0], group[2]};
+          1: peaks = '{group[1]};
+          2: peaks = '{group[0]};
+          default: peaks = '{group[2]};
+        endcase
+        place_group(cells, group, peaks);
+      end
+
+      // two candidates in a row's interior
+      for (int row = 7; row < 29; row += 8) begin
+        int group [$] = '{bin_of(row, 13), bin_of(row, 14)};
+        peaks = '{group[(row / 8 + variant) % 2]};
+        place_group(cells, group, peaks);
+      end
+
+      // four candidates of rows 30 and 31 released by one word of row 31
+      begin
+        int group [$] = '{bin_of(30, 9), bin_of(30, 10), bin_of(31, 9), bin_of(31, 10)};
+        peaks = '{group[variant]};
+        place_group(cells, group, peaks);
+      end
+
+      // six candidates released by word 511
+      begin
+        int group [$] = '{bin_of(30, 29), bin_of(30, 30), bin_of(30, 31), bin_of(31, 29), bin_of(31, 30),
+                          bin_of(31, 31)};
+        case (variant)
+          0: peaks = '{group[0], group[5]};
+          1: peaks = '{group[2], group[3]};
+          2: peaks = '{group[1]};
+          default: peaks = '{group[4]};
+        endcase
+        place_group(cells, group, peaks);
+      end
+
+      stream_slice(cells);
+    end
+    finish_run("cluster_path");
+  endtask
+
+  task automatic test_contention();
+    sector_cells_t cells;
+    sector_cells_t thresholds;
+    start_partition(2'd2);
+    random_thresholds(thresholds, 'h08);
+    load_thresholds(thresholds);
+
+    // rows 28 to 31 fully candidate, so every row-31 word releases four and word 511 six
+    for (int slice = 0; slice < 2; slice++) begin
+      dense_cells(cells, 40);
+      for (int bin = bin_of(28, 0); bin < SECTOR_BINS; bin++)
+        cells[bin] = random_code('h09, 'hff);
+      stream_slice(cells);
+    end
+
+    // plateaus of equal codes, where the strict and non-strict sides decide
+    for (int bin = 0; bin < SECTOR_BINS; bin++)
+      cells[bin] = 8'h40 + 8'(((bin / GRID) / 3 + (bin % GRID) / 3) % 2);
+    stream_slice(cells);
+
+    // A short slice releases its queued candidates at once while the next slice writes port A.
+    dense_cells(cells, 0);
+    stream_slice(cells, 300);
+    dense_cells(cells, 0);
+    stream_slice(cells);
+    dense_cells(cells, 20);
+    stream_slice(cells);
+    finish_run("contention");
+  endtask
+
+  task automatic test_short_long();
+    sector_cells_t cells;
+    start_partition(2'd0);
+    cfg_fill_all(16'h0c0c);
+
+    dense_cells(cells, 20);
+    stream_slice(cells);
+    dense_cells(cells, 10);
+    stream_slice(cells, 300);
+    dense_cells(cells, 20);
+    stream_slice(cells);
+    stream_extra_words(7);
+    dense_cells(cells, 20);
+    stream_slice(cells, 1);
+    dense_cells(cells, 20);
+    stream_slice(cells);
+    stream_extra_words(1);
+    dense_cells(cells, 10);
+    stream_slice(cells, 511);
+    dense_cells(cells, 10);
+    stream_slice(cells, 40);
+    dense_cells(cells, 20);
+    stream_slice(cells);
+    finish_run("short_long");
+  endtask
+
+  // Cells that pass or fail over either of two thresholds alike, so the order of a fill does not matter.
+  task automatic cells_outside(output sector_cells_t cells, input cell_code_t low, input cell_code_t high);
+    foreach (cells[bin])
+      cells[bin] = (random_below(2) == 0) ? random_code(0, int'(low)) : random_code(int'(high) + 1, 'hff);
+  endtask
+
+  task automatic test_cfg();
+    sector_cells_t cells;
+    sector_cells_t thresholds;
+    logic [15:0]   data;
+    start_partition(2'd1);
+
+    // fills with either cfg_write level, then reads and writes while idle
+    cfg_fill_all(16'h1111, 0);
+    for (int index = 0; index < 16; index++)
+      cfg_read_word(random_below(SECTOR_WORDS));
+    cfg_fill_all(16'h2020, 1);
+    for (int word = 0; word < SECTOR_WORDS; word++)
+      cfg_read_word(word);
+    random_thresholds(thresholds, 'h40);
+    load_thresholds(thresholds);
+    for (int word = 0; word < SECTOR_WORDS; word++)
+      cfg_read_word(word);
+
+    // accesses during the stream, kept clear of the words about to be read
+    dense_cells(cells, 10);
+    fork
+      stream_slice(cells);
+      begin
+        wait_cycles(20);
+        while (current_slice != null && !current_slice.complete) begin
+          int position = current_slice.words_sent;
+          int word     = random_below(SECTOR_WORDS);
+          if (word >= position - 1 && word <= position + 4)
+            word = (position + 5 + random_below(50)) % SECTOR_WORDS;
+          if (word <= 4 && position >= 500)
+            word = 100 + random_below(300);
+          if (random_below(2) == 0)
+            cfg_write_word(word, {random_code(0, 'h40), random_code(0, 'h40)});
+          else
+            cfg_read_word(word);
+          wait_cycles(random_below(4));
+        end
+      end
+    join
+
+    // thresholds changed between slices apply to the first word of the next slice
+    dense_cells(cells, 0);
+    for (int column = 0; column < GRID; column++) begin
+      cells[bin_of(0, column)] = (column % 2 == 0) ? 8'h30 : 8'h28;
+      cells[bin_of(1, column)] = 8'h05;
+    end
+    stream_slice(cells);
+    cfg_write_word(0, 16'h3f3f);
+    cfg_write_word(1, 16'h2020);
+    stream_slice(cells);
+    cfg_write_word(0, 16'h1010);
+    cfg_write_word(1, 16'h3f3f);
+    stream_slice(cells, 200);
+    cfg_write_word(0, 16'h3f3f);
+    cfg_write_word(1, 16'h1010);
+    stream_slice(cells);
+
+    // a fill during the stream, with cells that fall on the same side of the old and new thresholds
+    cfg_fill_all(16'h1010);
+    cells_outside(cells, 8'h10, 8'h30);
+    fork
+      stream_slice(cells);
+      begin
+        wait_cycles(100);
+        cfg_access(1'b1, 1'b1, 0, 16'h3030, data);
+        // The image takes the fill value at the ack, and either value gives this slice the same candidates.
+      end
+    join
+    cells_outside(cells, 8'h10, 8'h30);
+    stream_slice(cells);
+
+    // a first word in the first cycle after reset, compared against word 0 thresholds
+    cfg_write_word(0, 16'h2f00);
+    cfg_write_word(1, 16'h0030);
+    drain();
+    assert_reset();
+    wait_cycles(3);
+    release_reset();
+    dense_cells(cells, 0);
+    cells[0] = 8'h20;
+    cells[1] = 8'h20;
+    cells[2] = 8'h31;
+    cells[3] = 8'h08;
+    for (int column = 0; column < GRID; column++)
+      cells[bin_of(1, column)] = 8'h05;
+    stream_slice(cells);
+    for (int word = 0; word < 8; word++)
+      cfg_read_word(word);
+    finish_run("cfg");
+  endtask
+
+  task automatic test_reset();
+    sector_cells_t cells;
+    logic [15:0]   data;
+    start_partition(2'd2);
+    cfg_fill_all(16'h0a0a);
+
+    // reset in mid-slice, then a first word and a cfg request in the first cycle after it
+    dense_cells(cells, 10);
+    stream_slice(cells);
+    dense_cells(cells, 10);
+    stream_words(cells, 0, 200);
+    assert_reset();
+    cfg_req   = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 9'd5;
+    cfg_wdata = 16'h7777;
+    wait_cycles(4);
+    cfg_req = 1'b0;
+    wait_cycles(2);
+    release_reset();
+    dense_cells(cells, 10);
+    fork
+      stream_slice(cells);
+      cfg_access(1'b1, 1'b0, 300, 16'h0b0b, data);
+    join
+    cfg_read_word(5);
+    cfg_read_word(300);
+
+    // reset while records of the last row are leaving, then words before any cell_first
+    dense_cells(cells, 0);
+    stream_slice(cells);
+    wait_cycles(5);
+    assert_reset();
+    wait_cycles(3);
+    release_reset();
+    dense_cells(cells, 10);
+    for (int word = 0; word < 6; word++) begin
+      send_word(cell_word(cells, word + 40), 1'b0);
+      wait_cycles(7);
+    end
+    stream_slice(cells);
+
+    // reset during a fill, then a full fill and a slice on its thresholds
+    fork
+      cfg_fill_all(16'h0505);
+      begin
+        wait_cycles(200);
+        assert_reset();
+        wait_cycles(3);
+      end
+    join_any
+    disable fork;
+    cfg_req     = 1'b0;
+    cfg_fill    = 1'b0;
+    cfg_write   = 1'b0;
+    cfg_waiting = 1'b0;
+    foreach (ram_known[word])
+      ram_known[word] = 1'b0;
+    wait_cycles(1);
+    release_reset();
+    wait_cycles(20);
+    cfg_fill_all(16'h0d0d);
+    dense_cells(cells, 10);
+    stream_slice(cells);
+    finish_run("reset");
+  endtask
+
+  task automatic test_random(input int seed);
+    sector_cells_t cells;
+    sector_cells_t thresholds;
+    random_source::state = 32'(seed) * 32'h9e37_79b9 + 32'h1234_5679;
+    start_partition(2'(seed));
+    random_thresholds(thresholds, 'h50);
+    load_thresholds(thresholds);
+    for (int slice = 0; slice < 6; slice++) begin
+      int choice = random_below(10);
+      int words  = (choice == 0) ? 1 + random_below(510) : SECTOR_WORDS;
+      dense_cells(cells, random_below(60));
+      for (int change = random_below(6); change > 0; change--)
+        cfg_write_word(random_below(SECTOR_WORDS), {random_code(0, 'h50), random_code(0, 'h50)});
+      stream_slice(cells, words);
+      if (choice == 1)
+        stream_extra_words(1 + random_below(5));
+    end
+    dense_cells(cells, 30);
+    stream_slice(cells);
+    finish_run($sformatf("random seed %0d", seed));
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    string test_name;
+    int    seed;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    foreach (ram_known[word])
+      ram_known[word] = 1'b0;
+    @(negedge core_clk);
+    case (test_name)
+      "workload":     test_workload();
+      "cluster_path": test_cluster_path();
+      "contention":   test_contention();
+      "short_long":   test_short_long();
+      "cfg":          test_cfg();
+      "reset":        test_reset();
+      "random":       test_random(seed);
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+  // WATCHDOG
+  initial begin
+    #(200_000.0 * period_ns);
+    $display("BENCH FAIL watchdog after 200000 cycles, %0d slices checked, %0d errors", slices_checked, error_count);
+    $finish;
+  end
+
+endmodule
