@@ -250,10 +250,13 @@ neighbor (E+3 of its word) to the edge that loads the record into the ``rec_``
 output register.
 
 - A candidate released alone, without bank contention, takes exactly 10 edges.
-- The k-th of several candidates released by one write is loaded into an
-  engine at edge ``ceil(k/2)`` and its record is ready at edge
-  ``9 + ceil(k/2)``. The record port sends one record per cycle, so two
-  maxima ready in the same cycle leave one edge apart.
+- The k-th of several candidates released by one write, counted in bin
+  order, is loaded into an engine at edge ``ceil(k/2)`` and its record is
+  ready at edge ``9 + ceil(k/2)``. The record port sends one record per
+  cycle, so the j-th record of a release to leave (j from 0) leaves by edge
+  ``max(ready(i) + j - i)`` over the records i that left before it or with
+  it. Two maxima ready in the same cycle therefore leave one edge apart, in
+  either order.
 - One write releases at most two candidates in a row's interior, three at a
   row's end (columns 29 to 31), four inside row 31 (rows 30 and 31 complete
   together) and six at the end of row 31. At most two of any release are
@@ -502,9 +505,10 @@ of margin.
 The largest safe latency is set by the record FIFOs. Records arrive at one per
 8 cycles per sector during half of every 256 cycles, and leave at one per
 16 cycles. With slices back to back, a sector FIFO peaks at 17 records at
-L = 284 and reaches its 32 entries at L = 530, counting a record from the edge
-at which it is written until the edge before its slot. The largest safe
-latency is 530, for every placement of the maxima in their blocks. These
+L = 284, first fills its 32 entries at L = 516 and first overflows at L = 532,
+counting a record from the edge at which it is written until the edge before
+its slot. The largest safe latency is therefore 530, for every placement of
+the maxima in their blocks. These
 figures come from the reference model's window schedule.
 
 .. list-table::
