@@ -34,6 +34,23 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster_size
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+
+# In scan shift the flops of the glitch-free mux's clk_b side hang straight
+# off the clk_b pad, 1.2 ns ahead of the mean of the registers on the port
+# paths, which is the most that sign-off allows. Two buffers before their
+# clock pins put them within it.
+set source_clock_pins {}
+foreach inst [$block getInsts] {
+  foreach pattern $cts_delayed_source_cells {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend source_clock_pins [$inst getName]/CLK
+    }
+  }
+}
+for {set stage 0} {$stage < $cts_source_delay_stages} {incr stage} {
+  insert_buffer -buffer_cell $cts_source_delay_cell -load_pins [get_pins $source_clock_pins] -load_pins_on_diff_nets \
+    -buffer_name clock_b_source_delay_$stage -net_name clock_b_source_delay_$stage
+}
 report_clock_latency -digits 3
 detailed_placement
 

@@ -121,6 +121,9 @@ set cts_roots {
   u_pad_clk_b.u_cell p2c
 }
 set cts_gate_cells u_merge.*.u_clock_gate.u_cell
+set cts_delayed_source_cells {u_clock_mux.enable_b_q* u_clock_mux.u_sync_select_b.* u_clock_mux.u_sync_enabled_a.* u_reset_sync_clock_b.*}
+set cts_source_delay_cell sg13g2_buf_2
+set cts_source_delay_stages 2
 set hold_margin 0.1
 set setup_margin 0.2             ;# sign-off's extraction read recovery 0.1 ns worse than the router's
 
