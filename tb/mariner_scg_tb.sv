@@ -101,7 +101,7 @@ module mariner_scg_tb;
   bit     clk_b_running = 1'b1;
 
   initial begin : clock_a_generator
-    longint index = 0;
+    static longint index = 0;
     wait (settings_ready);
     forever begin
       wait_until_ps(clk_a_origin + index * period_a_ps);
@@ -114,7 +114,7 @@ module mariner_scg_tb;
   end
 
   initial begin : clock_b_generator
-    longint index = 0;
+    static longint index = 0;
     wait (settings_ready);
     forever begin
       wait_until_ps(clk_b_origin + index * CLK_B_PERIOD_PS);
@@ -261,7 +261,7 @@ module mariner_scg_tb;
   real band_end_ns;
   int  segment;
   int  latency_shadow = LATENCY_RESET;
-  logic [15:0] control_shadow;
+  logic [15:0] control_shadow = '0;
 
   // Statistics since the last clear of the chip counters.
   int records_seen;
@@ -316,7 +316,7 @@ module mariner_scg_tb;
   } rx_word_t;
 
   rx_word_t rx_queue [$];
-  rx_word_t rx_on_pins;
+  rx_word_t rx_on_pins = '0;
   int       rx_slice_now = -1;
   int       rx_word_now;
 
@@ -963,8 +963,8 @@ module mariner_scg_tb;
   // Late drops happen at slot edges of an open window, so records left at the close of the last
   // window before a disable are never counted. Where records are late, the segment therefore
   // ends with a slice without records, after which the model's count and the chip's count agree.
-  task automatic schedule_segment(input int latency, input placement_t placement [$], input string label,
-                                  output int late, output int overflow);
+  task automatic schedule_segment(input int latency, input placement_t placement [$], input int unsigned seeds [$],
+                                  input string label, output int late, output int overflow);
     scg_window_schedule schedule;
     chip_slice slices [$];
     counter_values_t previous;
@@ -985,7 +985,7 @@ module mariner_scg_tb;
     for (int index = 0; index < count; index++) begin
       slice_cells_t cells;
       chip_slice slice;
-      fill_block_maxima(cells, placement[index]);
+      fill_block_maxima(cells, placement[index], seeds[index]);
       slice = make_slice(cells);
       schedule_slice(schedule, index, longint'(index) * 2 * SLICE_WORDS, cells, thresholds);
       queue_slice(slice, cells, SLICE_WORDS);
@@ -1340,17 +1340,16 @@ module mariner_scg_tb;
 
     power_up();
     threshold_fill(16'h8080);
-    schedule_segment(LATENCY_SMALLEST, odd, "smallest safe latency", late, overflow);
+    schedule_segment(LATENCY_SMALLEST, odd, '{11, 13}, "smallest safe latency", late, overflow);
     if (late != 0 || overflow != 0)
       error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records",
                       LATENCY_SMALLEST, late, overflow));
-    // Seed 5 draws a placement after which a record FIFO would need 33 entries at LATENCY 530.
-    void'($urandom(5));
-    schedule_segment(LATENCY_LARGEST, mixed, "largest safe latency", late, overflow);
+    // Seed 7 places the maxima so that a record FIFO would need 33 entries at LATENCY 530.
+    schedule_segment(LATENCY_LARGEST, mixed, '{1001, 7, 1003}, "largest safe latency", late, overflow);
     if (late != 0 || overflow != 0)
       error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records for maxima at (odd, odd), random and (odd, odd) places, although %0d is the largest safe value for every placement",
                       LATENCY_LARGEST, late, overflow, LATENCY_LARGEST));
-    schedule_segment(LATENCY_SMALLEST - 2, closed, "below the smallest safe latency", late, overflow);
+    schedule_segment(LATENCY_SMALLEST - 2, closed, '{21, 23}, "below the smallest safe latency", late, overflow);
     if (late == 0)
       error($sformatf("the window schedule has no late record at LATENCY %0d", LATENCY_SMALLEST - 2));
     $display("FIGURE late_records_below_smallest %0d", late);
@@ -1369,7 +1368,7 @@ module mariner_scg_tb;
 
     power_up();
     threshold_fill(16'h8080);
-    schedule_segment(1022, odd, "full record FIFOs", late, overflow);
+    schedule_segment(1022, odd, '{31, 33}, "full record FIFOs", late, overflow);
     if (overflow == 0)
       error("the window schedule has no overflow at LATENCY 1022");
     $display("FIGURE overflow_records_at_1022 %0d", overflow);
@@ -1625,8 +1624,8 @@ module mariner_scg_tb;
 
   // MAIN
   initial begin : main
-    int seed = 1;
-    real watchdog_us = 4000.0;
+    static int  seed        = 1;
+    static real watchdog_us = 4000.0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

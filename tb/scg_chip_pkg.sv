@@ -68,12 +68,12 @@ package scg_chip_pkg;
   // Noise falls off roughly exponentially, so most cells sit below any useful threshold.
   function automatic cell_code_t noise_code();
     /*verilator no_inline_task*/
-    int draw = int'($urandom_range(99, 0));
-    if (draw < 30)
+    int percent = int'($urandom_range(99, 0));
+    if (percent < 30)
       return 8'h00;
-    if (draw < 70)
+    if (percent < 70)
       return random_code(8'h01, 8'h0F);
-    if (draw < 92)
+    if (percent < 92)
       return random_code(8'h10, 8'h2F);
     return random_code(8'h30, 8'h4F);
   endfunction
@@ -113,12 +113,23 @@ package scg_chip_pkg;
     end
   endfunction
 
+  // Block patterns come from their own xorshift generator, so a seed gives the same slice in every
+  // simulator and whatever the run's seed.
+  function automatic int draw(ref int unsigned state, input int low, input int high);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return low + int'(state % (high - low + 1));
+  endfunction
+
   // One maximum in every 2 x 2 block, every other cell nonzero and below the smallest maximum.
-  function automatic void fill_block_maxima(ref slice_cells_t cells, input placement_t placement);
+  function automatic void fill_block_maxima(ref slice_cells_t cells, input placement_t placement,
+                                            input int unsigned seed);
     /*verilator no_inline_task*/
+    int unsigned state = seed | 1;
     for (int sector = 0; sector < 4; sector++) begin
       for (int bin = 0; bin < SECTOR_BINS; bin++)
-        cells[sector][bin] = random_code(8'h01, 8'h7F);
+        cells[sector][bin] = cell_code_t'(draw(state, 8'h01, 8'h7F));
       if (placement == PLACE_NONE)
         continue;
       for (int block_row = 0; block_row < GRID / 2; block_row++)
@@ -126,10 +137,10 @@ package scg_chip_pkg;
           int row    = 2 * block_row + 1;
           int column = 2 * block_column + 1;
           if (placement == PLACE_RANDOM) begin
-            row    = 2 * block_row + int'($urandom_range(1, 0));
-            column = 2 * block_column + int'($urandom_range(1, 0));
+            row    = 2 * block_row + draw(state, 0, 1);
+            column = 2 * block_column + draw(state, 0, 1);
           end
-          cells[sector][bin_of(row, column)] = random_code(8'h90, 8'hEF);
+          cells[sector][bin_of(row, column)] = cell_code_t'(draw(state, 8'h90, 8'hEF));
         end
     end
   endfunction
