@@ -16,3 +16,4 @@ chip_cts_2,2026-12-20,mariner_scg,clock tree,-0.83,-5.97,0.10,,,,,bdde137,trees 
 chip_route_1,2026-12-20,mariner_scg,detailed route,,,,0,3921,,,bdde137,router markers all on TopVia2 and TopMetal2 of the supply pad straps
 chip_route_2,2026-12-20,mariner_scg,final,-0.20,-0.96,-0.02,0,0,,,fb7c178,gated trees first; own extraction; sign-off slack: recovery -0.085 ns and shift hold -1.22 ns
 chip_route_3,2026-12-20,mariner_scg,final,-1.04,-9.62,-0.02,0,0,525555,20036,e43ffd6,setup margin 0.2 ns and shift hold stage; sign-off slack: hold 0.103 ns; setup misses only on partition scan_in (func_a) and partition scan_out (shift)
+chip_route_4,2026-12-20,mariner_scg,final,1.80,0.00,0.06,0,0,525661,19791,1039f4a,constraints hold the partitions' scan inputs static; clk_b-side flops delayed; sign-off: shift output setup -2.13 ns and slew 3.29 ns / load 508 fF on a net that a shift hold cell stretched across the die

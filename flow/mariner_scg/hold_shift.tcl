@@ -21,6 +21,10 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# A hold cell can land at the far end of a net that crosses the die, which
+# leaves its driver with the whole wire, so slew and load are repaired again.
+repair_design
 detailed_placement
 global_route -end_incremental
 check_placement
