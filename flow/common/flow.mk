@@ -33,6 +33,8 @@ endef
 FORCE:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
+# Every stage's database stays, so that a later run can restart from it.
+.SECONDARY:
 
 block_files = $(foreach block,$(LAYOUT_BLOCKS),$(BUILD)/$(block)/$(1))
 
