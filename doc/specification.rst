@@ -505,11 +505,16 @@ of margin.
 The largest safe latency is set by the record FIFOs. Records arrive at one per
 8 cycles per sector during half of every 256 cycles, and leave at one per
 16 cycles. With slices back to back, a sector FIFO peaks at 17 records at
-L = 284, first fills its 32 entries at L = 516 and first overflows at L = 532,
-counting a record from the edge at which it is written until the edge before
-its slot. The largest safe latency is therefore 530, for every placement of
-the maxima in their blocks. These
-figures come from the reference model's window schedule.
+L = 284 and first fills its 32 entries at L = 516, counting a record from the
+edge at which it is written until the edge before its slot. Mixed placements
+are worse: with a different placement in each block and the record port's
+one-record-per-cycle rule, the window schedule loses one record at L = 530.
+We searched the placements by hill climbing over three back-to-back slices,
+each block's maximum placed freely (24,000 trials in a simplified slot
+schedule that ignores the one-record-per-cycle rule). The worst found held 31
+records at L = 514 and 32 at L = 516. The largest safe latency is therefore
+514, which keeps one entry in hand for that rule. This is a search, not a
+proof, and the chip testbench runs 514 with the placements that fail at 530.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +526,7 @@ figures come from the reference model's window schedule.
    * - reset value
      - 300
    * - largest safe
-     - 530
+     - 514
    * - field
      - ``LATENCY[9:1]``, bit 0 reads 0
 
