@@ -3,6 +3,8 @@ include tools/tools.mk
 include flow/scg_sector/config.mk
 include flow/common/flow.mk
 include tools/chip.mk flow/mariner_scg/chip.mk
+include scripts/checks.mk
+include scripts/ci.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth place ci picture cts route final views timing
