@@ -74,6 +74,11 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the top's four chains are stitched after placement between rx_data[15:12] and the scan output muxes, and shift only in test mode"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_chain*"]
+reason = "lockup latches that the scan stitching puts where a top chain passes from one clock tree to another"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
