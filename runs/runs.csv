@@ -18,3 +18,6 @@ chip_route_2,2026-12-20,mariner_scg,final,-0.20,-0.96,-0.02,0,0,,,fb7c178,gated 
 chip_route_3,2026-12-20,mariner_scg,final,-1.04,-9.62,-0.02,0,0,525555,20036,e43ffd6,setup margin 0.2 ns and shift hold stage; sign-off slack: hold 0.103 ns; setup misses only on partition scan_in (func_a) and partition scan_out (shift)
 chip_route_4,2026-12-20,mariner_scg,final,1.80,0.00,0.06,0,0,525661,19791,1039f4a,constraints hold the partitions' scan inputs static; clk_b-side flops delayed; sign-off: shift output setup -2.13 ns and slew 3.29 ns / load 508 fF on a net that a shift hold cell stretched across the die
 chip_route_5,2026-12-20,mariner_scg,final,1.80,0.00,0.06,0,0,526051,19833,62d6976,sign-off slack/electrical/clocks: hold 0.104 ns; only the partitions' scan_out into tx_data in shift misses (-2.15 ns); electrical and clocks pass but for stale pending rows
+sector-signoff-full,2026-12-20,scg_sector,sign-off whole run,-5.714,,0.077,0,0,467012,30179,f02f38c,SIGNOFF FAIL; own items fail in structure (lockup latches unlisted) parasitics (46 bus-bit input nets) slack (scan_out) and the bench-based checks (cluster path bound on the RTL); DRC and LVS clean
+sector-route-diodes,2026-12-20,scg_sector,filled and streamed,-1.704,-5.038,0.095,0,0,466958,30180,fb4590c,input diodes renamed without brackets; slow skew 0.126 ns and insertion 1.433 to 1.559 ns with SRAM pins
+sector-signoff-quick2,2026-12-20,scg_sector,sign-off slack electrical parasitics routing antenna,-5.726,,0.077,0,0,466958,30180,fb4590c,parasitics routing antenna and electrical pass on every own item; slack fails only on scan_out
