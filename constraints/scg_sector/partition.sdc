@@ -1,5 +1,6 @@
-# Synthesis may be unable to read the helper. Before the clock tree it only
-# names the clock, so the plain form stands in there and nowhere else.
+# Synthesis may be unable to read the sign-off procedures for port budgets.
+# Before the clock tree they only name the clock, so the plain form stands in
+# there and nowhere else.
 if {[catch {source /opt/signoff/sdc.tcl} message]} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     error "port budgets need /opt/signoff/sdc.tcl after the clock tree: $message"
