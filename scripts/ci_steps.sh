@@ -31,7 +31,9 @@ step sector_function signoff run signoff/scg_sector.toml --only lock,design,benc
 step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench${CI_CHIP_EXTRA:-} --out "$out/chip_function"
 
 # FLOW THROUGH PLACEMENT, CHECKS AND EQUIVALENCE
-step sector_flow make --no-print-directory ci-scg_sector
+step sector_flow make --no-print-directory ci-scg_sector abstract-scg_sector
+
+# The chip reads the partition's abstract when make starts, so it runs in a make of its own.
 step chip_flow make --no-print-directory chip-check chip-equivalence
 
 # EARLY SIGN-OFF
