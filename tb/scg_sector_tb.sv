@@ -139,6 +139,10 @@ module scg_sector_tb;
   logic [15:0] ram_image [SECTOR_WORDS];
   bit          ram_known [SECTOR_WORDS];
 
+  // bank contents of each slice half, as last written
+  cell_code_t  bank_image [2][SECTOR_BINS];
+  bit          bank_known [2][SECTOR_WORDS];
+
   int expected_short = 0;
   int expected_long = 0;
   int seen_short = 0;
@@ -163,7 +167,9 @@ module scg_sector_tb;
 
   // STREAM DRIVER
   // Every input changes at the falling edge, so the word is sampled at the next rising edge (E).
-  task automatic send_word(input logic [15:0] data, input bit first);
+  // A held word has scan_en high at its bank write (E + 3), where the SRAMs' MEN is held low, so the banks
+  // keep that word of two slices before. Both are kept below threshold: only sums and masks tell them apart.
+  task automatic send_word(input logic [15:0] data, input bit first, input bit held = 1'b0);
     if (first) begin
       previous_short = current_slice != null && !current_slice.complete;
       if (previous_short) begin
@@ -193,6 +199,30 @@ module scg_sector_tb;
         current_slice.thresholds[2 * word]     = ram_image[word][7:0];
         current_slice.thresholds[2 * word + 1] = ram_image[word][15:8];
         current_slice.sample_edge[word]        = edge_count + 1;
+        if (held) begin
+          bit half = current_slice.half;
+          if (!bank_known[half][word])
+            fail($sformatf("bench set-up: held word %0d has no known bank contents", word));
+          for (int bin = 2 * word; bin <= 2 * word + 1; bin++) begin
+            if (passes_threshold(current_slice.cells[bin], current_slice.thresholds[bin])
+                || passes_threshold(bank_image[half][bin], current_slice.thresholds[bin]))
+              fail($sformatf("bench set-up: held word %0d has a candidate", word));
+            current_slice.cells[bin] = bank_image[half][bin];
+          end
+          fork
+            begin
+              repeat (3) @(negedge core_clk);
+              scan_en = 1'b1;
+              @(negedge core_clk);
+              scan_en = 1'b0;
+            end
+          join_none
+        end
+        else begin
+          bank_image[current_slice.half][2 * word]     = data[7:0];
+          bank_image[current_slice.half][2 * word + 1] = data[15:8];
+          bank_known[current_slice.half][word]         = 1'b1;
+        end
       end
       if (word == SECTOR_WORDS)
         expected_long++;
@@ -243,7 +273,7 @@ module scg_sector_tb;
   int cfg_longest_fill = 0;
 
   task automatic cfg_access(input bit write, input bit fill, input int address, input logic [15:0] data,
-                            output logic [15:0] read_data, input int fill_write = 1);
+                            output logic [15:0] read_data, input int fill_write = 1, input bit stored = 1'b1);
     longint request_edge;
     longint limit = fill ? 600 : 10;
     int     cycles;
@@ -274,7 +304,7 @@ module scg_sector_tb;
     if (!fill && cycles > cfg_longest_access)
       cfg_longest_access = cycles;
 
-    if (cfg_ack) begin
+    if (cfg_ack && stored) begin
       if (fill)
         foreach (ram_image[word]) begin
           ram_image[word] = data;
@@ -312,6 +342,14 @@ module scg_sector_tb;
   task automatic cfg_fill_all(input logic [15:0] data, input int fill_write = 1);
     logic [15:0] unused;
     cfg_access(1'b1, 1'b1, 0, data, unused, fill_write);
+  endtask
+
+  // With scan_en high the threshold RAM's MEN is held low, so the write must not reach the array.
+  task automatic cfg_write_held(input int address, input logic [15:0] data);
+    logic [15:0] unused;
+    scan_en = 1'b1;
+    cfg_access(1'b1, 1'b0, address, data, unused, 1, 1'b0);
+    scan_en = 1'b0;
   endtask
 
   task automatic load_thresholds(input sector_cells_t thresholds);
@@ -360,6 +398,8 @@ module scg_sector_tb;
         seen_drop++;
         fail("stat_drop pulse");
       end
+      if (rec_valid === 1'b1 && rec_slice_end === 1'b1)
+        fail($sformatf("rec_slice_end for half %0d in the cycle of record %s", rec_slice, record_text(rec_data)));
       if (rec_valid === 1'b1)
         take_record(rec_data, rec_slice);
       if (rec_slice_end === 1'b1)
@@ -391,36 +431,56 @@ module scg_sector_tb;
   endfunction
 
   // Cluster path of one record: from E + 3 of the word holding its last neighbor to the load of rec_.
-  function automatic void check_path(input slice_state slice, input record_t record, input longint load_edge);
-    int     bin      = record_bin(record);
-    int     written  = (slice.words_sent > SECTOR_WORDS) ? SECTOR_WORDS : slice.words_sent;
-    int     word     = last_neighbor_word(bin);
-    int     position;
-    int     count;
-    int     path;
-    int     bound;
-    if (word >= written)
-      return;
-    position = release_position(slice.cells, slice.thresholds, written, bin);
-    count    = release_count(slice.cells, slice.thresholds, written, word);
-    path     = int'(load_edge - (slice.sample_edge[word] + 3));
-    bound    = (count == 1) ? CLUSTER_PATH_LONE : cluster_path_bound(position);
-    path_measured++;
-    if (path > path_maximum)
-      path_maximum = path;
-    if (count == 1)
-      path_lone_count++;
-    else if (position >= 1 && position <= 6)
-      path_position_seen[position]++;
-    if (word == 496 || word == 511 || count >= 3)
-      $display("slice %0d record %s, candidate %0d of %0d released by word %0d: cluster path %0d edges, bound %0d",
-               slice.number, cell_name(bin), position, count, word, path, bound);
-    if (count == 1 && path != CLUSTER_PATH_LONE)
-      fail($sformatf("slice %0d record %s released alone by word %0d: cluster path %0d edges, expected exactly %0d",
-                     slice.number, cell_name(bin), word, path, CLUSTER_PATH_LONE));
-    else if (path > bound)
-      fail($sformatf("slice %0d record %s, candidate %0d of %0d released by word %0d: cluster path %0d edges, bound %0d",
-                     slice.number, cell_name(bin), position, count, word, path, bound));
+  // The port sends one record per cycle, so the j-th record of a release to leave (j from 0) is due by
+  // max over i <= j of (ready(i) + j - i), with ready = 9 + ceil(k/2) for the k-th candidate in bin order.
+  function automatic void check_paths(input slice_state slice, input bit matched [$]);
+    int written = (slice.words_sent > SECTOR_WORDS) ? SECTOR_WORDS : slice.words_sent;
+    int leave_count [int];
+    int latest_start [int];
+    foreach (slice.received[index]) begin
+      record_t record = slice.received[index];
+      int      bin    = record_bin(record);
+      int      word   = last_neighbor_word(bin);
+      int      position;
+      int      count;
+      int      order;
+      int      path;
+      int      bound;
+      if (word >= written)
+        continue;
+      position = release_position(slice.cells, slice.thresholds, written, bin);
+      if (position == 0)
+        continue;
+      // max of ready(i) - i over this release so far
+      if (!leave_count.exists(word)) begin
+        leave_count[word]  = 0;
+        latest_start[word] = cluster_path_bound(position);
+      end
+      order = leave_count[word]++;
+      if (cluster_path_bound(position) - order > latest_start[word])
+        latest_start[word] = cluster_path_bound(position) - order;
+      if (!matched[index])
+        continue;
+      count = release_count(slice.cells, slice.thresholds, written, word);
+      path  = int'(slice.received_edge[index] - (slice.sample_edge[word] + 3));
+      bound = (count == 1) ? CLUSTER_PATH_LONE : latest_start[word] + order;
+      path_measured++;
+      if (path > path_maximum)
+        path_maximum = path;
+      if (count == 1)
+        path_lone_count++;
+      else if (position >= 1 && position <= 6)
+        path_position_seen[position]++;
+      if (word == 496 || word == 511 || count >= 3)
+        $display("slice %0d record %s, candidate %0d of %0d released by word %0d, record %0d to leave: cluster path %0d edges, bound %0d",
+                 slice.number, cell_name(bin), position, count, word, order, path, bound);
+      if (count == 1 && path != CLUSTER_PATH_LONE)
+        fail($sformatf("slice %0d record %s released alone by word %0d: cluster path %0d edges, expected exactly %0d",
+                       slice.number, cell_name(bin), word, path, CLUSTER_PATH_LONE));
+      else if (path > bound || path > CLUSTER_PATH_MAX)
+        fail($sformatf("slice %0d record %s, candidate %0d of %0d released by word %0d, record %0d to leave: cluster path %0d edges, bound %0d, ceiling %0d",
+                       slice.number, cell_name(bin), position, count, word, order, path, bound, CLUSTER_PATH_MAX));
+    end
   endfunction
 
   function automatic void end_slice(input bit half);
@@ -428,6 +488,7 @@ module scg_sector_tb;
     int         missing = 0;
     int         unexpected = 0;
     int         wrong = 0;
+    bit         matched [$];
     if (open_slices.size() == 0) begin
       fail($sformatf("rec_slice_end for half %0d with no slice open", half));
       return;
@@ -447,6 +508,7 @@ module scg_sector_tb;
     foreach (slice.received[index]) begin
       record_t record = slice.received[index];
       int      match  = find_record(slice.expected, record_bin(record));
+      matched.push_back(1'b0);
       if (find_record(slice.received, record_bin(record)) != index) begin
         unexpected++;
         fail($sformatf("slice %0d: record %s received twice", slice.number, record_text(record)));
@@ -460,9 +522,11 @@ module scg_sector_tb;
         fail($sformatf("slice %0d: record %s expected %s, got %s", slice.number, cell_name(record_bin(record)),
                        record_text(slice.expected[match]), record_text(record)));
       end
-      else if (slice.check_path)
-        check_path(slice, record, slice.received_edge[index]);
+      else
+        matched[index] = 1'b1;
     end
+    if (slice.check_path)
+      check_paths(slice, matched);
     foreach (slice.expected[index])
       if (find_record(slice.received, record_bin(slice.expected[index])) < 0) begin
         missing++;
@@ -554,6 +618,25 @@ module scg_sector_tb;
   function automatic cell_code_t noise_code();
     return random_code(0, 'h10);
   endfunction
+
+  // Nonzero noise up to the threshold, and peaks above it at about density percent of the bins that
+  // have no peak next to them yet.
+  task automatic isolated_peaks(output sector_cells_t cells, input cell_code_t threshold, input int density);
+    foreach (cells[bin])
+      cells[bin] = random_code(1, int'(threshold));
+    for (int bin = 0; bin < SECTOR_BINS; bin++) begin
+      int row    = bin / GRID;
+      int column = bin % GRID;
+      bit alone  = 1'b1;
+      for (int row_step = -1; row_step <= 1; row_step++)
+        for (int column_step = -1; column_step <= 1; column_step++)
+          if (row + row_step >= 0 && row + row_step < GRID && column + column_step >= 0
+              && column + column_step < GRID && cells[bin_of(row + row_step, column + column_step)] > threshold)
+            alone = 1'b0;
+      if (alone && random_below(100) < density)
+        cells[bin] = random_code(int'(threshold) + 1, 'hff);
+    end
+  endtask
 
   // Candidates at the listed bins, peaks at the listed subset, noise below threshold around them.
   task automatic place_group(inout sector_cells_t cells, input int members [$], input int peaks [$]);
@@ -670,6 +753,27 @@ module scg_sector_tb;
 
       stream_slice(cells);
     end
+
+    // lone peaks over held words in rows of both parities
+    begin
+      sector_cells_t cells;
+      int            peaks [$] = '{bin_of(4, 5), bin_of(12, 17), bin_of(7, 9), bin_of(19, 25)};
+      int            held [$];
+      clear_cells(cells);
+      foreach (peaks[index]) begin
+        int members [$] = '{peaks[index]};
+        int below       = peaks[index] + GRID - 1;
+        place_group(cells, members, members);
+        held.push_back(word_of_bin(below));
+        // held cells differ from what the banks keep
+        for (int bin = below; bin <= below + 1; bin++)
+          cells[bin] = (bank_image[next_half][bin] == 8'd0) ? 8'h07 : 8'h00;
+      end
+      for (int word = 0; word < SECTOR_WORDS; word++) begin
+        send_word(cell_word(cells, word), word == 0, word inside {held});
+        wait_cycles(7);
+      end
+    end
     finish_run("cluster_path");
   endtask
 
@@ -698,6 +802,16 @@ module scg_sector_tb;
     stream_slice(cells, 300);
     dense_cells(cells, 0);
     stream_slice(cells);
+    dense_cells(cells, 20);
+    stream_slice(cells);
+
+    // Short slices of isolated peaks over nonzero noise: each bulk release reads neighborhoods far
+    // apart, so engines meet on bank ports with different words, and every neighbor shows in a sum.
+    cfg_fill_all(16'h2020);
+    for (int round = 0; round < 16; round++) begin
+      isolated_peaks(cells, 8'h20, 50);
+      stream_slice(cells, 16 * (3 + 2 * random_below(14)) + random_below(3));
+    end
     dense_cells(cells, 20);
     stream_slice(cells);
     finish_run("contention");
@@ -752,6 +866,13 @@ module scg_sector_tb;
     load_thresholds(thresholds);
     for (int word = 0; word < SECTOR_WORDS; word++)
       cfg_read_word(word);
+
+    // writes under scan_en leave the array as it was
+    for (int index = 0; index < 4; index++) begin
+      int word = random_below(SECTOR_WORDS);
+      cfg_write_held(word, ~ram_image[word]);
+      cfg_read_word(word);
+    end
 
     // accesses during the stream, kept clear of the words about to be read
     dense_cells(cells, 10);
