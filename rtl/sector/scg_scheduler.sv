@@ -79,16 +79,14 @@ module scg_scheduler #(
   assign last_drop = last_valid[0] && is_stale(last_tag[0], write_slice);
 
   // SLOT SELECTION
-  // Two candidates of one row are loaded together where possible: their reads
-  // never meet on a bank port, and being neighbors they cannot both be maxima.
-  // At the end of row 31 a row 30 candidate is paired with its row 31 neighbor
-  // instead, because all those words lie in one column block.
+  // Candidates are loaded two at a time in bin order, so the k-th of one
+  // release is loaded at edge ceil(k/2). Two of one row are loaded together
+  // where possible: their reads never meet on a bank port, and being neighbors
+  // they cannot both be maxima.
   logic [1:0] slot_valid;
-  logic       vertical_pair;
   logic       second_from_main;
 
-  assign vertical_pair = main_ready_0 && last_ready_0 && main_bin[0][4:0] >= 5'd29;
-  assign second_from_main = main_ready_0 && main_ready_1 && !vertical_pair;
+  assign second_from_main = main_ready_0 && main_ready_1;
 
   always_comb begin
     if (main_ready_0) begin
