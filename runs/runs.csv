@@ -21,3 +21,4 @@ chip_route_5,2026-12-20,mariner_scg,final,1.80,0.00,0.06,0,0,526051,19833,62d697
 sector-signoff-full,2026-12-20,scg_sector,sign-off whole run,-5.714,,0.077,0,0,467012,30179,f02f38c,SIGNOFF FAIL; own items fail in structure (lockup latches unlisted) parasitics (46 bus-bit input nets) slack (scan_out) and the bench-based checks (cluster path bound on the RTL); DRC and LVS clean
 sector-route-diodes,2026-12-20,scg_sector,filled and streamed,-1.704,-5.038,0.095,0,0,466958,30180,fb4590c,input diodes renamed without brackets; slow skew 0.126 ns and insertion 1.433 to 1.559 ns with SRAM pins
 sector-signoff-quick2,2026-12-20,scg_sector,sign-off slack electrical parasitics routing antenna,-5.726,,0.077,0,0,466958,30180,fb4590c,parasitics routing antenna and electrical pass on every own item; slack fails only on scan_out
+sector-lvs-drc-rebuilt,2026-12-20,scg_sector,sign-off LVS and the kit's DRC deck,,,,0,0,466958,30180,fb4590c,LVS passes; the kit's main DRC rules mark only 256 metal1_pin_Offgrid inside the threshold RAM's own layout

@@ -66,7 +66,10 @@ On the rebuilt layout, ``parasitics``, ``routing``, ``antenna`` and ``electrical
 item of their own, and ``slack`` again fails only on ``scan_out`` (-5.726 ns in ``shift``, -2.151 ns
 in ``func_b``, -1.609 ns in ``func_a``, at the slow corner). The worst hold slack is 0.077 ns at the
 fast corner. The rebuilt layout was routed again from the global route stage, so its wires
-differ from the checked one, and DRC was not run on it again.
+differ from the checked one. Sign-off's LVS passed on its GDS (11 of 11 items). Sign-off's DRC was
+not run on it again. The kit's own deck, run directly with its main rules and without density,
+found 256 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+layout, which sign-off checks only at its pins, and nothing in the partition's own cells and wires.
 
 Open items
 ----------
