@@ -22,3 +22,5 @@ sector-signoff-full,2026-12-20,scg_sector,sign-off whole run,-5.714,,0.077,0,0,4
 sector-route-diodes,2026-12-20,scg_sector,filled and streamed,-1.704,-5.038,0.095,0,0,466958,30180,fb4590c,input diodes renamed without brackets; slow skew 0.126 ns and insertion 1.433 to 1.559 ns with SRAM pins
 sector-signoff-quick2,2026-12-20,scg_sector,sign-off slack electrical parasitics routing antenna,-5.726,,0.077,0,0,466958,30180,fb4590c,parasitics routing antenna and electrical pass on every own item; slack fails only on scan_out
 sector-lvs-drc-rebuilt,2026-12-20,scg_sector,sign-off LVS and the kit's DRC deck,,,,0,0,466958,30180,fb4590c,LVS passes; the kit's main DRC rules mark only 256 metal1_pin_Offgrid inside the threshold RAM's own layout
+sector-route-rtl-9f11354,2026-12-20,scg_sector,filled and streamed,-1.744,-5.141,0.083,0,0,466617,30494,31a48aa,RTL with the scheduler fix; 26317 synthesized cells and a 2211.84 um core; slow insertion 1.656 to 1.795 ns and skew 0.139 ns with SRAM pins
+sector-signoff-quick3,2026-12-20,scg_sector,sign-off slack electrical parasitics,-5.768,,0.064,0,0,466617,30494,31a48aa,electrical passes; parasitics passes on every own item; slack fails only on scan_out (func_a -1.651 func_b -2.193 shift -5.768)

@@ -71,6 +71,26 @@ not run on it again. The kit's own deck, run directly with its main rules and wi
 found 256 ``metal1_pin_Offgrid`` markers, all inside the kit's ``RM_IHPSG13_1P_512x16_c2_bm_bist``
 layout, which sign-off checks only at its pins, and nothing in the partition's own cells and wires.
 
+Layout of the current RTL
+-------------------------
+
+The scheduler fix of the RTL (commit 9f11354) changed the netlist to 26,317 synthesized cells,
+and the flow rebuilt the partition from synthesis on a 2,211.84 um core. The routed layout has
+30,494 cells (30,180 before), 0 router violations and no overflow, and proves equal to the
+RTL with ``scan_en`` at 0. A quick sign-off run (``slack``, ``electrical``, ``parasitics``) gave:
+
+==============================  ==========  ==========  ==========
+Figure                          func_a      func_b      shift
+==============================  ==========  ==========  ==========
+Setup WNS, slow (``scan_out``)  -1.651 ns   -2.193 ns   -5.768 ns
+Worst hold, any corner          0.064 ns at the fast corner
+Recovery, ``core_rst_n``        1.043 ns
+==============================  ==========  ==========  ==========
+
+Electrical passes, and parasitics passes on every item of its own. The tree measures 1.656 to
+1.795 ns of insertion and 0.139 ns of skew over registers and SRAM pins at the slow corner.
+The whole run and DRC were not repeated on this layout.
+
 Open items
 ----------
 
