@@ -18,14 +18,23 @@ FILL_DATATYPE = 22
 
 
 def flatten(layout, top_cell):
+    """Moves the shapes of every matching cell into the top cell in one pass a
+    layer, then drops the cell with its instances, which is far faster than
+    flattening the kit's hundreds of thousands of fill instances one by one."""
     count = 0
-    for instance in list(top_cell.each_inst()):
-        if re.fullmatch(pattern, instance.cell.name):
-            instance.flatten()
-            count += 1
-    for cell in list(layout.top_cells()):
-        if cell.name != top and re.fullmatch(pattern, cell.name):
-            cell.prune_cell()
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() == top_cell.cell_index() or not re.fullmatch(pattern, cell.name):
+            continue
+        count += sum(1 for _ in cell.each_parent_inst())
+        for index in layout.layer_indexes():
+            if cell.bbox(index).empty():
+                continue
+            shapes = top_cell.begin_shapes_rec(index)
+            shapes.unselect_all_cells()
+            shapes.select_cells([cell.cell_index()])
+            top_cell.shapes(index).insert(pya.Region(shapes))
+            top_cell.shapes(index).insert(pya.Texts(shapes))
+        layout.delete_cell(cell.cell_index())
     return count
 
 
