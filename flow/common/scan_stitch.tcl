@@ -121,8 +121,12 @@ proc order_chains {flops chain_count column_width} {
   return $chains
 }
 
-proc stitch_scan_chains {flop_pattern chain_count column_width lockup_master tie_cell chain_file} {
-  set db [ord::get_db]
+# Each chain ends on its last scan flop, whose output drives the scan output port directly. There is
+# no lockup latch at the partition's exit: each partition chain leaves the partition straight for a
+# tx_data pad and the tester, so no flop of another clock tree follows it, and a latch launching on
+# the falling edge leaves no room in the tester's locked shift budget (outputs 0 to 10 ns against
+# clk_b at 40 ns, where the chip measured -2.16 ns).
+proc stitch_scan_chains {flop_pattern chain_count column_width chain_file} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -147,10 +151,6 @@ proc stitch_scan_chains {flop_pattern chain_count column_width lockup_master tie
     incr band
   }
 
-  set clock_net [port_net $::clock_port]
-  set lockup [$db findMaster $lockup_master]
-  lassign $tie_cell tie_master tie_pin_name
-  set tie [$db findMaster $tie_master]
   set lines {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains [dict get $band_of_chain $chain]]
@@ -165,24 +165,17 @@ proc stitch_scan_chains {flop_pattern chain_count column_width lockup_master tie
       set previous [output_net $inst Q]
     }
 
-    # LOCKUP LATCH
-    # The chain leaves the partition through a latch that is open while the clock is low, so the
-    # next chain's first flop sees the last bit half a period late and hold across the boundary
-    # does not depend on the skew between the trees.
+    # CHAIN END
+    # The scan output port moves from its tie net onto the last flop's output net. Port buffering
+    # later puts a buffer between the two.
     free_output_port $scan_out
-    lassign [center [lindex $order end]] x y
-    set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
-    $latch setLocation $x $y
-    $latch setPlacementStatus PLACED
-    [$latch findITerm D] connect $previous
-    [$latch findITerm GATE_N] connect $clock_net
-    [$latch findITerm Q] connect [port_net $scan_out]
-    set tie_inst [odb::dbInst_create $block $tie "scan_lockup_tie_$chain"]
-    $tie_inst setLocation $x $y
-    $tie_inst setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
-    [$tie_inst findITerm $tie_pin_name] connect $tie_net
-    [$latch findITerm RESET_B] connect $tie_net
+    set term [$block findBTerm $scan_out]
+    set tie_net [$term getNet]
+    $term disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbNet_destroy $tie_net
+    }
+    $term connect $previous
 
     lappend lines "chain$chain $scan_in $scan_out [llength $order]"
   }

@@ -2,6 +2,47 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/clock_tree.tcl
 source $::env(BLOCK_DIR)/setup.tcl
+
+# LEAVES FOR THE SRAM CLOCK PINS
+# A leaf is a tree buffer that drives sinks and no other tree buffer. The tree builder can hang a
+# clock gate on an upper level of the tree; counted as a leaf there, that level took an SRAM clock
+# pin about 1 ns ahead of the registers (u_bank3 A_CLK at 0.65 ns against 1.52 to 1.66 ns, slow).
+# This replaces the common leaf_buffers, which counts any buffer that drives a sink.
+proc leaf_buffers {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set out [[output_iterm $inst] getNet]
+      set sinks 0
+      set buffers 0
+      foreach load [$out getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[is_buffer [$load getInst]]} {
+          incr buffers
+        } else {
+          incr sinks
+        }
+      }
+      if {$sinks > 0 && $buffers == 0} {
+        lappend leaves $inst
+      }
+      lappend nets $out
+    }
+  }
+  return $leaves
+}
 load_stage_corners 3_2_resize
 load_constraints
 set_routing_layers -signal $signal_layers

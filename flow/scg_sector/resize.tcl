@@ -5,8 +5,10 @@ source $::env(BLOCK_DIR)/setup.tcl
 load_stage 3_1_place
 
 # SCAN CHAINS
-set chains [stitch_scan_chains sg13g2_sdf* $scan_chain_count $scan_column_width $scan_lockup $scan_tie \
-  $::env(OUT)/scan_chains.txt]
+# Each chain ends on its last flop, with no lockup latch (see scan_stitch.tcl): it leaves the
+# partition straight for a pad and the tester, and a falling-edge latch there missed the tester's
+# shift budget.
+set chains [stitch_scan_chains sg13g2_sdf* $scan_chain_count $scan_column_width $::env(OUT)/scan_chains.txt]
 puts [join $chains \n]
 
 load_constraints

@@ -1,6 +1,6 @@
 # FLOORPLAN
 set core_utilization 52          ;# percent of the core on the final layout
-set area_growth 15               ;# percent over synthesis for clock tree and repair, scan apart
+set area_growth 9                ;# percent over synthesis for taps, clock tree and repair, scan apart (README)
 set core_rows 175                ;# two macro strips and the crossbar band between them
 set die_margin {4.8 3.78}        ;# x and y, on the site and Metal1 track grid
 set bank_master RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -24,8 +24,6 @@ set scan_flops {
 }
 set scan_chain_count 3
 set scan_column_width 40.0       ;# um, columns of the walk along each chain's band
-set scan_lockup sg13g2_dllrq_1
-set scan_tie {sg13g2_tiehi L_HI}
 
 # POWER GRID
 set rail_width 0.44
