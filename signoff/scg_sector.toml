@@ -47,11 +47,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, so the RTL ties scan_out low"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the scan stitching puts at the end of each chain, where it leaves the partition's clock tree"
-
 # GOALS
 [[goal]]
 figure = "bench_cluster_path_cycles"
