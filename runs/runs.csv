@@ -24,3 +24,6 @@ sector-signoff-quick2,2026-12-20,scg_sector,sign-off slack electrical parasitics
 sector-lvs-drc-rebuilt,2026-12-20,scg_sector,sign-off LVS and the kit's DRC deck,,,,0,0,466958,30180,fb4590c,LVS passes; the kit's main DRC rules mark only 256 metal1_pin_Offgrid inside the threshold RAM's own layout
 sector-route-rtl-9f11354,2026-12-20,scg_sector,filled and streamed,-1.744,-5.141,0.083,0,0,466617,30494,31a48aa,RTL with the scheduler fix; 26317 synthesized cells and a 2211.84 um core; slow insertion 1.656 to 1.795 ns and skew 0.139 ns with SRAM pins
 sector-signoff-quick3,2026-12-20,scg_sector,sign-off slack electrical parasitics,-5.768,,0.064,0,0,466617,30494,31a48aa,electrical passes; parasitics passes on every own item; slack fails only on scan_out (func_a -1.651 func_b -2.193 shift -5.768)
+sector-chain-ends-calibration,2026-12-20,scg_sector,filled and streamed,0.409,0.000,0.072,0,0,463185,30191,6dee6a5,chains end on their last flop with no lockup latch; allowance 10% gives a 2157.12 um core and 51.8%; growth measured 9.1% of synthesis
+sector-chain-ends-and-size,2026-12-20,scg_sector,filled and streamed,0.546,0.000,0.084,0,0,463523,30245,2815943,allowance 9% gives a 2146.08 um core and 52.0%; no lockup latch; slow insertion 1.412 to 1.525 ns and skew 0.113 ns with SRAM pins; routed netlist equal to RTL; scan shift and reset checks pass
+sector-signoff-quick4,2026-12-20,scg_sector,sign-off slack electrical parasitics routing antenna placement macros grid clocks structure,0.354,,0.058,0,0,463523,30245,2815943,eight checks pass; slack and parasitics pass every own item and fail only on their pending rows (scan_out and input nets) that hold nothing now

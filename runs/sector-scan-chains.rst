@@ -31,3 +31,5 @@ the only setup misses.
 
 Equivalence of the stitched netlist with the RTL passes with ``scan_en`` held at 0 and the scan
 outputs taken off both sides. The scan shift simulation of the three chains was not run here.
+
+The chains end on their last flop, with no lockup latch, since ``runs/sector-chain-ends-and-size.rst``.
