@@ -48,5 +48,50 @@ Three changes follow from these figures:
   one and the top metals in the other (under a minute).
 
 The partitions' GDS carries no metal fill, so the chip's metal density rests
-on the kit's fill over the partitions. The density deck has not been run on
-the filled chip by us; sign-off's drc runs it.
+on the kit's fill over the partitions. The kit's Metal1 to Metal5 fill took
+34 minutes on the chip and the top metals under one. Flattening its 167,990
+fill instances one by one into the top cell ran past 12 minutes, so the
+fill cells' shapes are now moved a layer at a time (33 s).
+
+The final GDS (merged shapes over the die, our own measurement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit minimum
+   * - Activ
+     - 35.80%
+     - 35%
+   * - GatPoly
+     - 15.72%
+     - 15%
+   * - Metal1
+     - 39.28%
+     - 35%
+   * - Metal2
+     - 30.74%
+     - 35%
+   * - Metal3
+     - 35.69%
+     - 35%
+   * - Metal4
+     - 36.43%
+     - 35%
+   * - Metal5
+     - 35.29%
+     - 35%
+   * - TopMetal1
+     - 42.53%
+     -
+   * - TopMetal2
+     - 45.71%
+     -
+
+Metal2 stays under its minimum. Inside the partitions it is only 13% before
+fill, and their Metal2 routing and SRAM pins leave the kit's fill too little
+room. Metal2 fill in the partitions' own GDS, or a denser Metal2 fill at the
+top, is the next step. Metal3 and Metal5 pass by under 0.7%. The density
+deck itself runs in sign-off's drc, and the local 800 um windows are judged
+only there.
