@@ -28,3 +28,4 @@ sector-chain-ends-calibration,2026-12-20,scg_sector,filled and streamed,0.409,0.
 sector-chain-ends-and-size,2026-12-20,scg_sector,filled and streamed,0.546,0.000,0.084,0,0,463523,30245,2815943,allowance 9% gives a 2146.08 um core and 52.0%; no lockup latch; slow insertion 1.412 to 1.525 ns and skew 0.113 ns with SRAM pins; routed netlist equal to RTL; scan shift and reset checks pass
 sector-signoff-quick4,2026-12-20,scg_sector,sign-off slack electrical parasitics routing antenna placement macros grid clocks structure,0.354,,0.058,0,0,463523,30245,2815943,eight checks pass; slack and parasitics pass every own item and fail only on their pending rows (scan_out and input nets) that hold nothing now
 chip_gds_1,2026-12-20,mariner_scg,GDS,1.80,0.00,0.06,0,0,526051,19833,a666235,seal ring and fill; Activ 35.80% GatPoly 15.72% Metal2 30.74% (under 35%) of the die; whole sign-off started 19:26
+chip_route_6,2026-12-20,mariner_scg,final,1.38,0.00,0.06,0,0,525675,19819,c0555e0,die re-derived for the rebuilt partition of 2155.68 x 669.06 um: 3416 x 3702 um; whole sign-off of the earlier layout stopped because the partition views changed under it
