@@ -245,3 +245,125 @@ What is not covered
 - The scan check shifts only. Capture is not simulated.
 - No routed netlist has been simulated yet. The chip runs so far used the
   synthesized netlist and the layout after scan stitching.
+
+Flat timing
+-----------
+
+Sign-off times each level alone, with the partition as its timing view, so
+no run of its own sees a path that crosses the partition edge with both
+levels' wires. We time both levels together. Each session loads one corner:
+the kit's cell, pad and SRAM timing views, the partition's routed netlist,
+the chip netlist, the chip's parasitics and the partition's parasitics once
+for each of ``u_sector0`` to ``u_sector3``. The mode's chip constraints are
+then read with the clocks propagated, and their 5% derates stay on.
+
+The chip netlist is written from the routed chip database into
+``build/flat/``, without fill, I/O filler, corner and bond pad cells. The
+netlist that the chip flow writes can be older than the database that its
+parasitics come from, and the run must not mix the two.
+
+The report has a summary with setup and hold WNS and TNS, the ten worst
+endpoints of each path group, the worst path of each group, and the paths
+into and out of the partitions through their pins. A run fails on:
+
+- a missing input file, or a partition instance that is not a ``scg_sector``;
+- parasitics that name a net, pin or node that the netlist lacks, other than
+  the bond pads' nodes;
+- a report section that is missing;
+- negative setup or hold slack, or no path at all.
+
+The scripts are in ``scripts/flat/`` and the targets in ``scripts/flat.mk``.
+The timer's own command is in ``tools/flat.mk``.
+
+Core clock skew and insertion
+-----------------------------
+
+The same session measures the core clock tree in modes A and B. The sinks
+are the clock pins of every edge-triggered top register on the core clock,
+every partition register and the 36 SRAM clock pins (``A_CLK`` and
+``B_CLK`` of the 16 banks, ``A_CLK`` of the 4 threshold RAMs, which is the
+only clock pin of the single-port macro). Each sink is measured on the
+transition that the rising core clock edge gives at its pin, from the pad
+through the glitch-free multiplexer. The lockup latches are left out.
+
+- Skew is the latest late arrival less the earliest, with the derates off.
+- With the derates on, we take the latest late and the earliest early sink.
+  Their common path from the pad is the same cells and wires, so its
+  late-early difference is credited back.
+- Insertion is judged on the latest late arrival with the derates on.
+
+The run fails on a skew or a skew with variation above 0.7 ns, an insertion
+above 6.0 ns, fewer than 36 SRAM clock pins on the core clock, a partition
+with fewer core clock registers than it holds, or a top register with no
+clock. Each run lists every sink with its late arrival in
+``build/flat/skew_<mode>-<corner>.sinks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``flat-timing-<mode>-<corner>``, ``flat-timing``
+     - flat timing of one mode and corner, or of all three modes at both corners
+   * - ``flat-skew-<mode>-<corner>``, ``flat-skew``
+     - skew and insertion of one mode and corner, or of modes A and B at both
+       corners
+   * - ``flat``
+     - both of the above
+   * - ``flat-test``
+     - every bad input below, which each run must reject
+   * - ``flat-netlist``
+     - the chip netlist for flat timing
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``FLAT_CHIP_DB``
+     - ``build/mariner_scg/6_final.odb``
+   * - ``FLAT_CHIP_NETLIST``
+     - ``build/flat/mariner_scg.v``, written from ``FLAT_CHIP_DB``
+   * - ``FLAT_CHIP_SPEF_slow``, ``FLAT_CHIP_SPEF_fast``
+     - ``6_final_<corner>.spef`` in ``build/mariner_scg/``
+   * - ``FLAT_PARTITION_NETLIST``
+     - ``build/scg_sector/6_final.v``
+   * - ``FLAT_PARTITION_SPEF_slow``, ``FLAT_PARTITION_SPEF_fast``
+     - ``6_final_<corner>.spef`` in ``build/scg_sector/``
+   * - ``FLAT_PARTITIONS``
+     - ``u_sector0 u_sector1 u_sector2 u_sector3``
+   * - ``FLAT_SKEW_LIMIT``, ``FLAT_INSERTION_LIMIT``, ``FLAT_SRAM_PINS``
+     - 0.7 ns, 6.0 ns, 36
+
+A session takes about 5 seconds. Reports and logs are
+``build/flat/timing_<mode>-<corner>.rpt`` and ``skew_<mode>-<corner>.rpt``.
+
+Flat timing bad inputs
+----------------------
+
+``flat-test`` runs each case with its reports in ``build/flat/test/`` and
+passes only when each run fails with the line shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - seen
+   * - timing
+     - partition parasitics at a path that does not exist
+     - ``FLAT FAIL missing file build/flat/test/no_such.spef``
+   * - timing
+     - ``u_sector7`` in place of ``u_sector3`` as a parasitics path
+     - ``FLAT FAIL no partition instance u_sector7``
+   * - timing
+     - the placed partition netlist with the routed partition's parasitics
+     - ``2862 parasitic entries name objects that the netlist lacks``
+   * - skew
+     - ``B_CLK`` of ``u_bank0.u_ram`` left open in a copy of the partition
+       netlist
+     - ``32 SRAM clock pins of 36 reached by core_clk``, with the four open
+       pins listed
+
+The last case opens one pin in the partition netlist, so all four instances
+lose it.

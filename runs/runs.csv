@@ -29,3 +29,13 @@ sector-chain-ends-and-size,2026-12-20,scg_sector,filled and streamed,0.546,0.000
 sector-signoff-quick4,2026-12-20,scg_sector,sign-off slack electrical parasitics routing antenna placement macros grid clocks structure,0.354,,0.058,0,0,463523,30245,2815943,eight checks pass; slack and parasitics pass every own item and fail only on their pending rows (scan_out and input nets) that hold nothing now
 chip_gds_1,2026-12-20,mariner_scg,GDS,1.80,0.00,0.06,0,0,526051,19833,a666235,seal ring and fill; Activ 35.80% GatPoly 15.72% Metal2 30.74% (under 35%) of the die; whole sign-off started 19:26
 chip_route_6,2026-12-20,mariner_scg,final,1.38,0.00,0.06,0,0,525675,19819,c0555e0,die re-derived for the rebuilt partition of 2155.68 x 669.06 um: 3416 x 3702 um; whole sign-off of the earlier layout stopped because the partition views changed under it
+flat-timing-func_a-slow,2026-12-20,mariner_scg flat,flat timing func_a slow,-0.366,-0.366,-0.237,,,,,e1b88d2,chip routed 19:35 with partition routed 19:27; setup u_framer.open_tick_q[29] SCD from the core reset synchronizer; hold tx_data[10] output (-1.0 ns budget against tx_clk); hold TNS -2.147
+flat-timing-func_a-fast,2026-12-20,mariner_scg flat,flat timing func_a fast,1.999,0.000,0.067,,,,,e1b88d2,same layouts; met
+flat-timing-func_b-slow,2026-12-20,mariner_scg flat,flat timing func_b slow,1.359,0.000,0.199,,,,,e1b88d2,same layouts; met
+flat-timing-func_b-fast,2026-12-20,mariner_scg flat,flat timing func_b fast,4.021,0.000,0.067,,,,,e1b88d2,same layouts; met
+flat-timing-shift-slow,2026-12-20,mariner_scg flat,flat timing shift slow,-4.696,-4.696,0.328,,,,,e1b88d2,same layouts; only tx_clk output against the 10 ns tester budget misses; partition scan_out paths meet (15.29 ns)
+flat-timing-shift-fast,2026-12-20,mariner_scg flat,flat timing shift fast,2.929,0.000,0.099,,,,,e1b88d2,same layouts; met
+flat-skew-func_a-slow,2026-12-20,mariner_scg flat,core clock skew func_a slow,,,,,,,,e1b88d2,19381 sinks (5245 top 4x3525 partition 36 SRAM); skew 0.260 ns; with 5% OCV 0.574 ns; insertion 6.403 ns and 6.723 latest late against 6.0: fails
+flat-skew-func_a-fast,2026-12-20,mariner_scg flat,core clock skew func_a fast,,,,,,,,e1b88d2,19381 sinks (36 SRAM); skew 0.086 ns; with 5% OCV 0.226 ns; insertion 2.768 ns and 2.906 latest late
+flat-skew-func_b-slow,2026-12-20,mariner_scg flat,core clock skew func_b slow,,,,,,,,e1b88d2,19381 sinks (36 SRAM); skew 0.260 ns; with 5% OCV 0.574 ns; insertion 6.228 ns and 6.540 latest late against 6.0: fails
+flat-skew-func_b-fast,2026-12-20,mariner_scg flat,core clock skew func_b fast,,,,,,,,e1b88d2,19381 sinks (36 SRAM); skew 0.086 ns; with 5% OCV 0.226 ns; insertion 2.687 ns and 2.821 latest late
