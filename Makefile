@@ -4,6 +4,7 @@ include flow/scg_sector/config.mk
 include flow/common/flow.mk
 include tools/chip.mk flow/mariner_scg/chip.mk
 include scripts/checks.mk
+include scripts/flat.mk
 include scripts/ci.mk
 
 .DEFAULT_GOAL := place
