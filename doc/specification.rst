@@ -816,7 +816,8 @@ Clock tree budget
 One core tree is rooted at the clock mux. The insertion limit is 6.0 ns from
 either pad and the skew limit 0.7 ns across every top register, every
 partition register and the 36 SRAM clock pins (``A_CLK`` and ``B_CLK`` of the
-16 banks, ``A_CLK`` of the 4 threshold RAMs (the single-port macro names its clock so)).
+16 banks, and ``A_CLK``, the single-port macro's only clock pin, of the 4 threshold
+RAMs).
 
 .. list-table::
    :header-rows: 1
