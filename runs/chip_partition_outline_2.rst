@@ -45,6 +45,28 @@ The die shrank by 61 um in width:
      - 4.73 to 4.85 ns
      - 5.11 to 5.19 ns
 
-The routed netlist is again proved equal to the RTL. The GDS with its fill
-and the whole sign-off on this layout had not finished when this record was
-written.
+The routed netlist is again proved equal to the RTL. Sign-off's timing,
+electrical, clock, placement, grid and antenna checks on the new layout (not
+flat, by the partition's views)::
+
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    OPEN  slack        71 of 72 items passed
+          fail output_setup/shift/slow_1p08V_125C: -1.6735 ns (at least 0), u_tx_divider.tx_clock_q$_DFF_NN0_/Q to tx_clk; 1 of 20 endpoints miss
+    PASS  electrical   28 of 28 items passed
+    PASS  grid         11 of 11 items passed
+    FAIL  clocks       30 of 31 items passed (a pending row that covers nothing)
+    figures: setup_slack_ns=-1.6735 hold_slack_ns=0.11023
+
+With the partitions' chains now ending on flops, their ``scan_out`` paths
+meet the tester budget. The one miss left is ``tx_clk`` in scan shift: its
+divider flop is launched by the falling ``clk_b`` edge, 20 ns into the 40 ns
+cycle, and the 5 ns of clock insertion and the 4.3 ns output pad into 10 pF
+then arrive 1.7 ns after the 10 ns tester budget allows. A shorter clock path
+to that one flop would move ``tx_clk`` ahead of the transmit data in the
+functional modes, where its hold margin at the receiver is 2 ns, so we leave
+the layout as it is and hand the item to the constraints: ``tx_clk`` is not a
+scan output.
+
+The GDS with its fill and the whole sign-off on this layout had not finished
+when this record was written.
