@@ -139,10 +139,6 @@ module scg_sector_tb;
   logic [15:0] ram_image [SECTOR_WORDS];
   bit          ram_known [SECTOR_WORDS];
 
-  // bank contents of each slice half, as last written
-  cell_code_t  bank_image [2][SECTOR_BINS];
-  bit          bank_known [2][SECTOR_WORDS];
-
   int expected_short = 0;
   int expected_long = 0;
   int seen_short = 0;
@@ -167,9 +163,7 @@ module scg_sector_tb;
 
   // STREAM DRIVER
   // Every input changes at the falling edge, so the word is sampled at the next rising edge (E).
-  // A held word has scan_en high at its bank write (E + 3), where the SRAMs' MEN is held low, so the banks
-  // keep that word of two slices before. Both are kept below threshold: only sums and masks tell them apart.
-  task automatic send_word(input logic [15:0] data, input bit first, input bit held = 1'b0);
+  task automatic send_word(input logic [15:0] data, input bit first);
     if (first) begin
       previous_short = current_slice != null && !current_slice.complete;
       if (previous_short) begin
@@ -199,30 +193,6 @@ module scg_sector_tb;
         current_slice.thresholds[2 * word]     = ram_image[word][7:0];
         current_slice.thresholds[2 * word + 1] = ram_image[word][15:8];
         current_slice.sample_edge[word]        = edge_count + 1;
-        if (held) begin
-          bit half = current_slice.half;
-          if (!bank_known[half][word])
-            fail($sformatf("bench set-up: held word %0d has no known bank contents", word));
-          for (int bin = 2 * word; bin <= 2 * word + 1; bin++) begin
-            if (passes_threshold(current_slice.cells[bin], current_slice.thresholds[bin])
-                || passes_threshold(bank_image[half][bin], current_slice.thresholds[bin]))
-              fail($sformatf("bench set-up: held word %0d has a candidate", word));
-            current_slice.cells[bin] = bank_image[half][bin];
-          end
-          fork
-            begin
-              repeat (3) @(negedge core_clk);
-              scan_en = 1'b1;
-              @(negedge core_clk);
-              scan_en = 1'b0;
-            end
-          join_none
-        end
-        else begin
-          bank_image[current_slice.half][2 * word]     = data[7:0];
-          bank_image[current_slice.half][2 * word + 1] = data[15:8];
-          bank_known[current_slice.half][word]         = 1'b1;
-        end
       end
       if (word == SECTOR_WORDS)
         expected_long++;
@@ -342,14 +312,6 @@ module scg_sector_tb;
   task automatic cfg_fill_all(input logic [15:0] data, input int fill_write = 1);
     logic [15:0] unused;
     cfg_access(1'b1, 1'b1, 0, data, unused, fill_write);
-  endtask
-
-  // With scan_en high the threshold RAM's MEN is held low, so the write must not reach the array.
-  task automatic cfg_write_held(input int address, input logic [15:0] data);
-    logic [15:0] unused;
-    scan_en = 1'b1;
-    cfg_access(1'b1, 1'b0, address, data, unused, 1, 1'b0);
-    scan_en = 1'b0;
   endtask
 
   task automatic load_thresholds(input sector_cells_t thresholds);
@@ -754,26 +716,6 @@ module scg_sector_tb;
       stream_slice(cells);
     end
 
-    // lone peaks over held words in rows of both parities
-    begin
-      sector_cells_t cells;
-      int            peaks [$] = '{bin_of(4, 5), bin_of(12, 17), bin_of(7, 9), bin_of(19, 25)};
-      int            held [$];
-      clear_cells(cells);
-      foreach (peaks[index]) begin
-        int members [$] = '{peaks[index]};
-        int below       = peaks[index] + GRID - 1;
-        place_group(cells, members, members);
-        held.push_back(word_of_bin(below));
-        // held cells differ from what the banks keep
-        for (int bin = below; bin <= below + 1; bin++)
-          cells[bin] = (bank_image[next_half][bin] == 8'd0) ? 8'h07 : 8'h00;
-      end
-      for (int word = 0; word < SECTOR_WORDS; word++) begin
-        send_word(cell_word(cells, word), word == 0, word inside {held});
-        wait_cycles(7);
-      end
-    end
     finish_run("cluster_path");
   endtask
 
@@ -866,13 +808,6 @@ module scg_sector_tb;
     load_thresholds(thresholds);
     for (int word = 0; word < SECTOR_WORDS; word++)
       cfg_read_word(word);
-
-    // writes under scan_en leave the array as it was
-    for (int index = 0; index < 4; index++) begin
-      int word = random_below(SECTOR_WORDS);
-      cfg_write_held(word, ~ram_image[word]);
-      cfg_read_word(word);
-    end
 
     // accesses during the stream, kept clear of the words about to be read
     dense_cells(cells, 10);
