@@ -81,8 +81,9 @@ proc walk_columns {flops column_width} {
   return $order
 }
 
-# A chain must not end on a synchronizer's first stage, so such a flop at the
-# end changes place with the last flop before it that is not one.
+# Neither a chain nor a segment before a lockup latch may end on a
+# synchronizer's first stage, which must feed its second stage alone, so such
+# a flop at the end changes place with the last flop before it that is not one.
 proc move_synchronizer_from_end {order} {
   set last [expr {[llength $order] - 1}]
   if {![string match *stage1_q* [[lindex $order $last] getName]]} {
@@ -161,10 +162,10 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
       if {$domain eq "receive"} {
         set share [lrange $members [expr {$chain * [llength $members] / $chain_count}] \
           [expr {($chain + 1) * [llength $members] / $chain_count - 1}]]
-        lappend pieces [list $domain [walk_columns $share $column_width]]
+        lappend pieces [list $domain [move_synchronizer_from_end [walk_columns $share $column_width]]]
         incr target -[llength $share]
       } elseif {$chain == 0} {
-        lappend pieces [list $domain [walk_columns $members $column_width]]
+        lappend pieces [list $domain [move_synchronizer_from_end [walk_columns $members $column_width]]]
         incr target -[llength $members]
       }
     }
