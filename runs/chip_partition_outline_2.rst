@@ -68,5 +68,23 @@ functional modes, where its hold margin at the receiver is 2 ns, so we leave
 the layout as it is and hand the item to the constraints: ``tx_clk`` is not a
 scan output.
 
-The GDS with its fill and the whole sign-off on this layout had not finished
-when this record was written.
+The next sign-off run on this layout found two crossing faults that the
+earlier layout had not shown, because the new placement changed the walk
+order::
+
+    fail synchroniser/u_spi.control_q: ... stage 1 of 2 (u_clock_mux.u_sync_select_a.stage1_q) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_chain12_clock_...
+    fail reset/rst_n: ... stage 1 of 2 (u_reset_sync_clock_b.stage1_q) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_chain12_clock_b, u_reset_sync_clock_b.stage2_q
+
+The source-clock segments of chain 12 ended on a synchronizer's first stage,
+which then fed the segment's lockup latch. Only the ends of whole chains were
+kept clear of such stages. Every segment is now, and the layout was rebuilt
+(commit 5d6eb07)::
+
+    PASS  crossings    13 of 13 items passed
+    PASS  structure, placement, antenna, equiv, electrical, grid
+    OPEN  slack        fail output_setup/shift/slow_1p08V_125C: -1.2167 ns, u_tx_divider.tx_clock_q$_DFF_NN0_/Q to tx_clk; 1 of 20 endpoints miss
+
+The routed netlist is proved equal to the RTL again (exit 0). Clocks,
+routing, power, IR drop and the constraint checks of this run, the filled GDS
+(the kit's metal fill takes 34 minutes) and the whole sign-off on this layout
+had not finished when this record was written.
