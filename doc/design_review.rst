@@ -12,10 +12,10 @@ them by reading the plan, and ran nothing. Their fixes are in the
 specification, so the fix column gives the design as the specification now
 states it, which for DR-1 and DR-8 differs from the first fix.
 
-The partition testbench (``tb/scg_sector_tb.sv``) and the chip testbench
-(``tb/mariner_scg_tb.sv``) are being written. Until they land, the test column
-names the run of each bench (``+test=NAME``) that is meant to cover the row,
-marked planned.
+The test column names the run of the partition testbench
+(``tb/scg_sector_tb.sv``) or the chip testbench (``tb/mariner_scg_tb.sv``) that
+covers the row (``+test=NAME``), or the layout run. The runs and their results
+are listed in ``runs/``, and the open items in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +37,10 @@ marked planned.
        count over the block. Row 31 has its own queue, the scheduler loads up
        to two engines per cycle, engines free up once their reads are issued,
        and engines asking for one word share the read. The k-th candidate of
-       one write reaches the port by edge 9 + ceil(k/2). The threshold read one
+       one write is ready at edge 9 + ceil(k/2), and records leave one per cycle,
+       so every record reaches the port within 12 edges. The threshold read one
        word ahead was later replaced (SR-2).
-     - planned: partition ``+test=cluster_path`` ((31, 0) alone, three at a
+     - partition ``+test=cluster_path`` ((31, 0) alone, three at a
        row's end, six at the end of row 31, each held to its bound) and
        ``+test=contention``
    * - DR-2
@@ -52,9 +53,9 @@ marked planned.
      - The latency register holds even values only, and its smallest and
        largest safe values are derived in the specification's Latency section.
        The record FIFOs stay 32 deep.
-     - planned: chip ``+test=latency_bounds`` (odd-row pattern at the
-       smallest safe value with nothing late, and two cycles below it with
-       late records counted) and ``+test=mode_b`` (equal latency in both
+     - chip ``+test=latency_bounds`` (worst-case pattern at the
+       smallest safe value with nothing late, two cycles below it with
+       late records counted, and at the largest safe value) and ``+test=mode_b`` (equal latency in both
        modes)
    * - DR-3
      - ``spi_sclk`` idles low, so a reset synchronizer in the SPI domain
@@ -64,7 +65,7 @@ marked planned.
      - serious
      - The SPI frame logic is reset asynchronously while ``spi_cs_n`` is high
        or ``rst_n`` is low, with no synchronizer.
-     - planned: chip ``+test=spi_frames`` (first frame after ``rst_n``,
+     - chip ``+test=spi_frames`` (first frame after ``rst_n``,
        frames cut after 5, 12, 23 and 30 edges)
    * - DR-4
      - The pad ring had no bond pads. The pad cell's own pad pin is a thin
@@ -86,7 +87,7 @@ marked planned.
      - The clock select and its status live in the SPI domain. The select is
        synchronized into each source clock and the status back into the SPI
        domain.
-     - planned: chip ``+test=stopped_clock``
+     - chip ``+test=stopped_clock``
    * - DR-6
      - A threshold fill takes about 585 core cycles, longer than an SPI frame.
        A read during the fill could not complete in the turnaround byte, MISO
@@ -95,7 +96,7 @@ marked planned.
      - moderate
      - ``STATUS.busy``, a valid flag in every read frame, and requests made
        while busy are refused and flagged in ``STATUS.refused``.
-     - planned: chip ``+test=spi_frames`` (read and write during a fill,
+     - chip ``+test=spi_frames`` (read and write during a fill,
        then a read after it) and ``+test=registers``
    * - DR-7
      - The skew budget left out OCV and counted 20 SRAM clock pins, where the
@@ -106,7 +107,8 @@ marked planned.
      - The skew check lists all 36 pins, and the budget is split into OCV,
        partition tree and top tree as in the specification's Clock tree
        budget section. One trunk runs down the west strip and branches late.
-     - planned: flat skew and insertion script, in both modes
+     - ``make flat-skew`` in both modes (run ``flat-timing``): skew met,
+       insertion over its limit and open
    * - DR-8
      - The threshold RAM's clock-to-output is 6.31 ns, not the bank's
        5.14 ns. In mode A that leaves about 1.1 ns for the compare and mask
@@ -115,7 +117,8 @@ marked planned.
      - The RAM output is registered before the compare. With SR-2 the read
        is for the word's own index and the word waits for it (written at
        E + 3).
-     - placed timing of ``scg_sector`` at the slow corner
+     - placed and routed timing of ``scg_sector`` at the slow corner (runs
+       ``sector-place`` and ``sector-chain-ends-and-size``)
    * - SR-1
      - The receive FIFO fill level was not controlled. A late pointer update
        skips one read, and since the stream has no gaps the extra word never
@@ -126,7 +129,7 @@ marked planned.
        each start, the read side empties the FIFO, waits for a fill of 4 and
        then reads on every tick without testing for empty. A level outside 1
        to 7 restarts it and counts in ``RX_SLIPS``.
-     - planned: chip ``+test=rx_phase`` (``rx_clk`` edges wandering across
+     - chip ``+test=rx_phase`` (``rx_clk`` edges wandering across
        the sampling edge), ``+test=mode_b`` and ``+test=clock_switch``
    * - SR-2
      - Thresholds read one word ahead are wrong for the first word of a slice
@@ -136,7 +139,7 @@ marked planned.
      - Thresholds are read by the arriving word's own index, and the word is
        delayed by the RAM read latency ahead of both the compare and the bank
        write (written at E + 3).
-     - planned: partition ``+test=cfg`` (thresholds changed between slices,
+     - partition ``+test=cfg`` (thresholds changed between slices,
        after a short slice, and for the first word after reset) and chip
        ``+test=slice_control``
    * - SR-3
@@ -147,8 +150,8 @@ marked planned.
      - A rising enable resets the partitions and empties the record FIFOs and
        the framer. The merge tags records with a 2-bit slice number, and
        records of a closed window are dropped as late.
-     - planned: chip ``+test=slice_control`` (disabled in mid-slice for two
-       slice times) and ``+test=resets`` (enable toggled in mid-traffic)
+     - chip ``+test=slice_control`` (disabled in mid-slice for two
+       slice times, and enable toggled in mid-traffic)
    * - SR-4
      - The core reset cleared the register block that holds its own control
        bit, so the bit cleared itself as soon as it was set, and a written
@@ -157,5 +160,5 @@ marked planned.
      - The core reset bit is in the SPI domain, ``scg_regs`` is reset by
        ``rst_n`` only, and the specification states the effect of a core
        reset on every register.
-     - planned: chip ``+test=resets`` (core reset held in mid-traffic, with
+     - chip ``+test=resets`` (core reset held in mid-traffic, with
        ``LATENCY`` and ``CONTROL`` read back) and ``+test=registers``
