@@ -38,7 +38,7 @@ bench figures from commit bc5aee3.
 | Partition layers | Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | `sector-signoff-quick4` (routing) |
 | Cluster path | 12 cycles | 12 | partition bench, `cluster_path` |
 | Throughput, mode A | 120 Mcells/s | 120.00 | chip bench, `workload` |
-| Shortest core clock pulse in a switch A to B to A | 4.1 ns | 4.1665 ns on the placed chip netlist | `make checks` (`doc/checks.rst`) |
+| Shortest core clock pulse in a switch A to B to A | 4.1 ns | 4.1665 ns on the routed chip netlist, 298 of 298 records after the switches | `chip-routed-netlist-checks` |
 | Slice latency, modes A and B | equal | 312 and 312 core cycles | chip bench, `mode_b` |
 | Partition cells | 32,000 | 26,312 synthesized, 30,245 routed | `sector-synth-engines` |
 
@@ -58,8 +58,7 @@ Open:
   the specification moved it from 530) and its mutants.
 - Metal density: the partitions' GDS carries no metal fill yet, so Metal2 stays
   below the kit's minimum on the chip.
-- Routed-netlist clock switch simulation, and the whole chip sign-off with DRC
-  and LVS.
+- The whole chip sign-off, with DRC and LVS of the chip GDS.
 - `ENGINES` is 4, not the 3 nearest to the planned 16,000 cells, because 3
   engines take 13 cycles for the six-candidate release at the end of row 31.
   The partition synthesizes to 26,312 cells (30,245 routed), and the routed
