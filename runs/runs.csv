@@ -41,3 +41,4 @@ flat-skew-func_b-slow,2026-12-20,mariner_scg flat,core clock skew func_b slow,,,
 flat-skew-func_b-fast,2026-12-20,mariner_scg flat,core clock skew func_b fast,,,,,,,,e1b88d2,19381 sinks (36 SRAM); skew 0.086 ns; with 5% OCV 0.226 ns; insertion 2.687 ns and 2.821 latest late
 chip_route_7,2026-12-20,mariner_scg,final,1.47,0.00,-0.00,0,0,525438,19661,5d6eb07,no segment before a lockup latch ends on a synchronizer first stage (sign-off crossings 13 of 13); GDS and whole sign-off still to run
 chip-routed-netlist-checks,2026-12-20,mariner_scg,routed netlist simulation,,,,,,,,5d6eb07,clock switch A-B-A shortest pulse 4.1665 ns; 298 of 298 records; no unknown control output after reset
+sector-signoff-whole,2026-12-20,scg_sector,sign-off whole run: SIGNOFF PASS,0.354,0.000,0.058,0,0,463822,30245,2815943,30 checks passed; RTL 9f11354; bench bc5aee3
