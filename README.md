@@ -16,8 +16,12 @@ are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and the open
-items are listed in [signoff/pending](signoff/pending) and below. RTL freeze
+The chip is **not signed off**. The partition `scg_sector` gave **SIGNOFF
+PASS** in a whole run (30 checks, all three modes at the slow and fast
+corners, DRC and LVS included) on the layout of commit 2815943, recorded in
+`runs/sector-signoff-whole.rst` and `runs/signoff.csv`. The chip is routed to
+GDS, and its open items are listed in [signoff/pending](signoff/pending) and
+below. RTL freeze
 has not been declared. The figures below come from the runs named in the
 table, recorded in [runs/](runs/) (run table `runs/runs.csv`); layout figures
 are from the partition at commit 2815943 and the chip at commit c0555e0,
@@ -25,7 +29,7 @@ bench figures from commit bc5aee3.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, mode A | 8.333 ns | partition setup +0.354 ns, chip setup met by the partition's views | `sector-signoff-quick4`, `chip_partition_outline_2` |
+| Core clock, mode A | 8.333 ns | partition setup +0.354 ns, chip setup met by the partition's views | `sector-signoff-whole`, `chip_partition_outline_2` |
 | Core clock, mode B | 12.5 ns | partition +2.223 ns, chip met | same |
 | Scan shift | 40 ns | partition +12.398 ns; chip `tx_clk` misses the tester budget by 1.67 ns | same |
 | Hold, every mode and corner | 0 ns | partition 0.058 ns, chip 0.110 ns | same |
@@ -34,7 +38,7 @@ bench figures from commit bc5aee3.
 | Core insertion from either pad | 6.0 ns | 6.40 ns mode A, 6.23 ns mode B, slow corner (misses) | `flat-timing` |
 | Partition utilization | 52% | 52.0% | `sector-chain-ends-and-size` |
 | Channels between partitions | 40 um | 39.3 um, no cells | `chip_floorplan_1`, `scripts/check_floorplan.py` |
-| Static IR drop per level | 1.5% | partition 0.03%, chip 0.27% (earlier chip outline) | `sector-signoff` whole run, `chip_signoff_layout` |
+| Static IR drop per level | 1.5% | partition 0.031%, chip 0.27% (earlier chip outline) | `sector-signoff-whole`, `chip_signoff_layout` |
 | Partition layers | Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | `sector-signoff-quick4` (routing) |
 | Cluster path | 12 cycles | 12 | partition bench, `cluster_path` |
 | Throughput, mode A | 120 Mcells/s | 120.00 | chip bench, `workload` |
@@ -42,11 +46,9 @@ bench figures from commit bc5aee3.
 | Slice latency, modes A and B | equal | 312 and 312 core cycles | chip bench, `mode_b` |
 | Partition cells | 32,000 | 26,312 synthesized, 30,245 routed | `sector-synth-engines` |
 
-Closed at the partition: bench (8 runs), coverage, mutants at the bar,
-gate-level runs, equivalence, crossings, slack, electrical, clocks,
-parasitics, placement, routing, antenna, grid, power and IR drop. DRC and LVS
-passed on an earlier outline of the partition and are being run again on the
-current one.
+Closed at the partition, by that run: bench (8 runs), coverage, mutants at
+the bar, gate-level runs, equivalence, crossings, slack, electrical, clocks,
+parasitics, placement, routing, antenna, grid, power, IR drop, DRC and LVS.
 
 Open:
 
