@@ -33,7 +33,7 @@ package scg_chip_pkg;
 
   localparam int LATENCY_RESET    = 300;
   localparam int LATENCY_SMALLEST = 284;
-  localparam int LATENCY_LARGEST  = 530;
+  localparam int LATENCY_LARGEST  = 514;
 
   localparam int COUNTER_COUNT = 8;
   localparam logic [6:0] COUNTER_ADDRESS [COUNTER_COUNT] = '{
