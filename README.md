@@ -25,7 +25,7 @@ below. RTL freeze
 has not been declared. The figures below come from the runs named in the
 table, recorded in [runs/](runs/) (run table `runs/runs.csv`); layout figures
 are from the partition at commit 2815943 and the chip at commit c0555e0,
-bench figures from commit bc5aee3.
+bench figures from commits bc5aee3 (partition) and b00dac8 (chip).
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -56,8 +56,8 @@ Open:
   (a scan link from the falling-edge `tx_clk` register into a rising-edge
   flop, and transmit hold against the receiver's 1.0 ns), and the core
   insertion delay, which spends 3.75 ns between the pad and the clock mux.
-- Chip bench: the latency-bound run at the largest safe latency (514, after
-  the specification moved it from 530) and its mutants.
+- Chip bench: all eleven runs pass on the RTL, but its mutants and its
+  gate-level runs have not been judged yet.
 - Metal density: the partitions' GDS carries no metal fill yet, so Metal2 stays
   below the kit's minimum on the chip.
 - The whole chip sign-off, with DRC and LVS of the chip GDS.
