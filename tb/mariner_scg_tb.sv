@@ -55,6 +55,8 @@ module mariner_scg_tb;
   localparam int     LATENCY_SLACK     = 24;
   localparam longint SHORTEST_PHASE_PS = 8200;   // two core pulses of 4.1 ns
   localparam int     ERRORS_SHOWN      = 60;
+  localparam int     SCAN_FLUSH_CYCLES = 64;     // longer than any chain in the models the bench runs on
+  localparam int     SCAN_WATCH_CYCLES = 192;
 
   string  test_name;
   real    period_ns;
@@ -227,6 +229,7 @@ module mariner_scg_tb;
     int           words;
     record_t      expected [$];
     record_t      scheduled [$];
+    int           scheduled_slot [$];
     bit           use_schedule;
     window_rule_t rule;
     bit           captured;
@@ -242,6 +245,7 @@ module mariner_scg_tb;
     int           window_latency;
     real          window_time;
     record_t      received [$];
+    int           received_slot [$];
   endclass
 
   chip_slice slice_list [$];
@@ -262,6 +266,8 @@ module mariner_scg_tb;
   int  segment;
   int  latency_shadow = LATENCY_RESET;
   logic [15:0] control_shadow = '0;
+
+  int windows_in_order;
 
   // Statistics since the last clear of the chip counters.
   int records_seen;
@@ -331,6 +337,12 @@ module mariner_scg_tb;
       entry.word     = 16'(word);
       rx_queue.push_back(entry);
     end
+  endfunction
+
+  function automatic void queue_idle(input int words);
+    rx_word_t entry = '0;
+    repeat (words)
+      rx_queue.push_back(entry);
   endfunction
 
   function automatic void rx_capture();
@@ -416,6 +428,25 @@ module mariner_scg_tb;
     end
     if (slice.use_schedule)
       missing += slice.expected.size() - slice.scheduled.size();
+    // Slot by slot: the sector and slot of every record follow from its FIFO write edge. Two
+    // records of one release ready together may leave in either order, so identities are only
+    // compared as a set above.
+    if (slice.use_schedule && !cut) begin
+      int mismatches = 0;
+      foreach (slice.received[index])
+        if (index >= slice.scheduled.size() || slice.received[index][31:30] != slice.scheduled[index][31:30]
+            || slice.received_slot[index] != slice.scheduled_slot[index]) begin
+          if (mismatches < 4)
+            error($sformatf("slice %0d: record %0d is %s in slot %0d, the window schedule sends %s in slot %0d",
+                            slice.id, index, record_text(slice.received[index]), slice.received_slot[index],
+                            (index < slice.scheduled.size()) ? record_text(slice.scheduled[index]) : "nothing",
+                            (index < slice.scheduled.size()) ? slice.scheduled_slot[index] : -1));
+          mismatches++;
+        end
+      if (mismatches > 0)
+        error($sformatf("slice %0d: %0d records off the window schedule's slots", slice.id, mismatches));
+      windows_in_order++;
+    end
     missing_total += missing;
   endfunction
 
@@ -498,6 +529,7 @@ module mariner_scg_tb;
                       open_window.id, window_word / 2, first_valid, valid));
     else if (valid) begin
       open_window.received.push_back({first_word, data});
+      open_window.received_slot.push_back(window_word / 2);
       records_seen++;
     end
     window_word++;
@@ -814,6 +846,8 @@ module mariner_scg_tb;
     latency_shadow = LATENCY_RESET;
     core_on_b      = 1'b0;
     core_period_ps = period_a_ps;
+    rx_on_b        = 1'b0;
+    rx_period_ps   = 2 * period_a_ps;
     clear_statistics();
     monitor_on = 1'b1;
   endtask
@@ -946,9 +980,13 @@ module mariner_scg_tb;
     foreach (slices[index]) begin
       slices[index].use_schedule = 1'b1;
       slices[index].scheduled.delete();
+      slices[index].scheduled_slot.delete();
       foreach (schedule.sent_records[sent])
-        if (schedule.sent_slices[sent] == index)
+        if (schedule.sent_slices[sent] == index) begin
           slices[index].scheduled.push_back(schedule.sent_records[sent]);
+          slices[index].scheduled_slot.push_back(int'((schedule.sent_edges[sent] - schedule.slice_start[index]
+                                                       - schedule.latency) / SLOT_CYCLES));
+        end
     end
   endfunction
 
@@ -963,14 +1001,17 @@ module mariner_scg_tb;
   // Late drops happen at slot edges of an open window, so records left at the close of the last
   // window before a disable are never counted. Where records are late, the segment therefore
   // ends with a slice without records, after which the model's count and the chip's count agree.
+  // gap_words idle receive words before the last slice leave a closed window with records queued.
   task automatic schedule_segment(input int latency, input placement_t placement [$], input int unsigned seeds [$],
-                                  input string label, output int late, output int overflow);
+                                  input string label, output int late, output int overflow,
+                                  input int gap_words = 0);
     scg_window_schedule schedule;
     chip_slice slices [$];
     counter_values_t previous;
     counter_values_t current;
     int records_before;
     int count;
+    int windows_before;
 
     if (control_shadow[0])
       disable_chip();
@@ -978,6 +1019,7 @@ module mariner_scg_tb;
     expect_register(REG_LATENCY, 16'(latency), "LATENCY");
     read_counters(previous);
     records_before = records_seen;
+    windows_before = windows_in_order;
     enable_chip();
 
     count    = placement.size();
@@ -985,9 +1027,14 @@ module mariner_scg_tb;
     for (int index = 0; index < count; index++) begin
       slice_cells_t cells;
       chip_slice slice;
+      longint start_edge = longint'(index) * 2 * SLICE_WORDS;
       fill_block_maxima(cells, placement[index], seeds[index]);
       slice = make_slice(cells);
-      schedule_slice(schedule, index, longint'(index) * 2 * SLICE_WORDS, cells, thresholds);
+      if (index == count - 1 && gap_words > 0) begin
+        queue_idle(gap_words);
+        start_edge += 2 * gap_words;
+      end
+      schedule_slice(schedule, index, start_edge, cells, thresholds);
       queue_slice(slice, cells, SLICE_WORDS);
       slices.push_back(slice);
     end
@@ -998,6 +1045,9 @@ module mariner_scg_tb;
                    schedule.peak[0], schedule.peak[1], schedule.peak[2], schedule.peak[3]));
 
     wait_windows(label);
+    if (windows_in_order - windows_before != count)
+      error($sformatf("%s: %0d of %0d windows were compared slot by slot with the window schedule", label,
+                      windows_in_order - windows_before, count));
     read_counters(current);
     expect_delta(previous, current, COUNT_SLICES, count, label);
     expect_delta(previous, current, COUNT_PROCESSED, count, label);
@@ -1076,6 +1126,10 @@ module mariner_scg_tb;
 
   // MODE B
   task automatic test_mode_b();
+    slice_cells_t cells;
+    chip_slice slice;
+    logic [15:0] shown_word = '0;
+
     power_up();
     threshold_fill(16'h3838);
     scatter_thresholds(2, 8'h28, 8'h48);
@@ -1097,6 +1151,65 @@ module mariner_scg_tb;
       if (latency_in_mode[0] != latency_in_mode[1])
         error($sformatf("slice latency is %0d core cycles in mode A and %0d in mode B",
                         latency_in_mode[0], latency_in_mode[1]));
+    end
+
+    // Test mode while a window is sending: after a scan shift of zeros, the partitions' chains
+    // drive 0 on tx_data[11:0] and the transmit word must not show there.
+    threshold_fill(16'h8080);
+    fill_block_maxima(cells, PLACE_ODD_ODD, 41);
+    slice = make_slice(cells);
+    queue_slice(slice, cells, SLICE_WORDS);
+    wait_rx_drained();
+    note_stop();
+    if (open_window != null)
+      finish_window(open_window, 1'b1);
+    open_window = null;
+    monitor_on  = 1'b0;
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    repeat (SCAN_FLUSH_CYCLES) @(posedge clk_b);
+    repeat (SCAN_WATCH_CYCLES) begin
+      @(posedge clk_b);
+      #(1.0);
+      if (tx_data[11:0] !== 12'h000)
+        shown_word = tx_data;
+    end
+    if (shown_word !== 16'h0000)
+      error($sformatf("tx_data[11:0] carried 0x%03h in scan shift after %0d cycles of zeros", shown_word[11:0],
+                      SCAN_FLUSH_CYCLES));
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    power_up();
+
+    // rst_n in test mode with the core clock held low: a word held between the threshold compare
+    // and the candidate queue of sector 0 must not reach the queue when clk_b runs again. The
+    // twelve phases meet every cycle of the sector word, 8 core cycles long.
+    threshold_fill(16'h0000);
+    foreach (cells[sector, bin])
+      cells[sector][bin] = 8'h01;
+    for (int phase = 0; phase < 12; phase++) begin
+      enable_chip();
+      slice = make_slice(cells, 64);
+      slice.cut_ok     = 1'b1;
+      slice.missing_ok = 1'b1;
+      queue_slice(slice, cells, 64);
+      wait_rx_word(slice.id, 32);
+      repeat (phase) @(posedge clk_a);
+      @(negedge clk_b);
+      #(0.5);
+      monitor_on = 1'b0;
+      test_mode  = 1'b1;
+      #(0.5);
+      assert_rst_n();
+      release_rst_n();
+      monitor_on = 1'b0;
+      repeat (16) @(posedge clk_b);
+      test_mode = 1'b0;
+      #(200.0);
+      monitor_on       = 1'b1;
+      rx_align_pending = 1'b1;
+      wait_rx_drained();
+      expect_register(REG_DROPS, 16'h0000, $sformatf("DROPS after rst_n in test mode at phase %0d", phase));
     end
   endtask
 
@@ -1344,23 +1457,41 @@ module mariner_scg_tb;
     if (late != 0 || overflow != 0)
       error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records",
                       LATENCY_SMALLEST, late, overflow));
-    // Seed 7 places the maxima so that a record FIFO would need 33 entries at LATENCY 530.
+    // Seed 7 places the maxima so that the window schedule loses one record at LATENCY 530.
     schedule_segment(LATENCY_LARGEST, mixed, '{1001, 7, 1003}, "largest safe latency", late, overflow);
     if (late != 0 || overflow != 0)
-      error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records for maxima at (odd, odd), random and (odd, odd) places, although %0d is the largest safe value for every placement",
+      error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records for maxima at (odd, odd), random and (odd, odd) places, although %0d is the largest safe value",
                       LATENCY_LARGEST, late, overflow, LATENCY_LARGEST));
-    schedule_segment(LATENCY_SMALLEST - 2, closed, '{21, 23}, "below the smallest safe latency", late, overflow);
+    // Not safe: the same slices overflow, and the chip's count must equal the schedule's.
+    schedule_segment(LATENCY_FIRST_LOSS, mixed, '{1001, 7, 1003}, "first loss of these placements", late, overflow);
+    if (overflow == 0)
+      error($sformatf("the window schedule has no overflow at LATENCY %0d for the placements that lose a record there",
+                      LATENCY_FIRST_LOSS));
+    $display("FIGURE overflow_records_at_%0d %0d", LATENCY_FIRST_LOSS, overflow);
+    // The gap leaves the late record queued after its window closes, where no slot may send it.
+    schedule_segment(LATENCY_SMALLEST - 2, closed, '{21, 23}, "below the smallest safe latency", late, overflow, 40);
     if (late == 0)
       error($sformatf("the window schedule has no late record at LATENCY %0d", LATENCY_SMALLEST - 2));
     $display("FIGURE late_records_below_smallest %0d", late);
   endtask
 
   // OVERFLOW AND SLICE LENGTH
+  // Equal pairs in a slice cut after 250 sector words, row 15 written to column 19. The upper cell
+  // of each pair is a maximum released before the cut; the lower one is a candidate without a
+  // record that only the cut releases.
+  localparam int CUT_PAIRS [6][2] = '{'{13, 22}, '{13, 25}, '{13, 28}, '{14, 2}, '{14, 7}, '{14, 12}};
+  // Maxima of sector 2 that a cut after 375 sector words releases at once (row 23 written to
+  // column 13). Their records reach the FIFO on consecutive edges, some of them at the edges
+  // where a slot takes its head, as no other sector has records then.
+  localparam int BURST_MAXIMA [14][2] = '{'{22, 15}, '{22, 17}, '{22, 19}, '{22, 21}, '{22, 23}, '{22, 25},
+                                          '{22, 27}, '{22, 29}, '{22, 31}, '{23, 1}, '{23, 3}, '{23, 5},
+                                          '{23, 7}, '{23, 9}};
+
   task automatic test_overflow();
     placement_t odd [$] = '{PLACE_ODD_ODD, PLACE_ODD_ODD};
     counter_values_t previous;
     counter_values_t current;
-    int lengths [4] = '{SLICE_WORDS, 1000, SLICE_WORDS + 8, SLICE_WORDS};
+    int lengths [5] = '{1500, 1000, 4, SLICE_WORDS + 8, SLICE_WORDS};
     int first;
     int records_before;
     int late;
@@ -1374,17 +1505,43 @@ module mariner_scg_tb;
     $display("FIGURE overflow_records_at_1022 %0d", overflow);
 
     disable_chip();
-    spi_write(REG_LATENCY, 16'(LATENCY_RESET));
+    spi_write(REG_LATENCY, 16'd120);
     threshold_fill(16'h3838);
     read_counters(previous);
     records_before = records_seen;
     missing_total  = 0;
     enable_chip();
     first = slice_list.size();
+    // The 1000-word slice leaves six candidates without records queued at its cut, so its slice
+    // end comes after the 4-word slice has been closed by the next start, and the two slice ends
+    // follow back to back. LATENCY 120 closes the 1000-word slice's window before the first
+    // records of the slice after next reach their FIFOs, where that window would take them for late.
     foreach (lengths[index]) begin
       slice_cells_t cells;
       chip_slice slice;
       fill_showers(cells, 12);
+      if (lengths[index] == 1500)
+        for (int sector = 0; sector < 4; sector++) begin
+          for (int row = 20; row <= 25; row++)
+            for (int column = 0; column < GRID; column++)
+              cells[sector][bin_of(row, column)] = 8'h10;
+          if (sector == 2)
+            foreach (BURST_MAXIMA[maximum])
+              cells[sector][bin_of(BURST_MAXIMA[maximum][0], BURST_MAXIMA[maximum][1])] = 8'(8'h60 + maximum);
+        end
+      if (lengths[index] == 1000)
+        for (int sector = 0; sector < 4; sector++) begin
+          for (int row = 12; row <= 16; row++)
+            for (int column = 0; column < GRID; column++)
+              cells[sector][bin_of(row, column)] = 8'h10;
+          foreach (CUT_PAIRS[pair]) begin
+            cells[sector][bin_of(CUT_PAIRS[pair][0], CUT_PAIRS[pair][1])]     = 8'h50;
+            cells[sector][bin_of(CUT_PAIRS[pair][0] + 1, CUT_PAIRS[pair][1])] = 8'h50;
+          end
+        end
+      if (lengths[index] == 4)
+        foreach (cells[sector, bin])
+          cells[sector][bin] = 8'h00;
       slice = make_slice(cells, lengths[index]);
       if (lengths[index] < SLICE_WORDS) begin
         slice.cut_ok     = 1'b1;
@@ -1394,9 +1551,9 @@ module mariner_scg_tb;
     end
     wait_windows("short and long slices");
     read_counters(current);
-    expect_delta(previous, current, COUNT_SLICES, 4, "short and long slices");
-    expect_delta(previous, current, COUNT_PROCESSED, 4, "short and long slices");
-    expect_delta(previous, current, COUNT_LENGTH_ERRORS, 8, "short and long slices");
+    expect_delta(previous, current, COUNT_SLICES, 5, "short and long slices");
+    expect_delta(previous, current, COUNT_PROCESSED, 5, "short and long slices");
+    expect_delta(previous, current, COUNT_LENGTH_ERRORS, 16, "short and long slices");
     expect_delta(previous, current, COUNT_RECORDS, records_seen - records_before, "short and long slices");
     expect_delta(previous, current, COUNT_DROPS, 0, "short and long slices");
     expect_delta(previous, current, COUNT_RX_SLIPS, 0, "short and long slices");
@@ -1405,7 +1562,7 @@ module mariner_scg_tb;
       error($sformatf("short slice: LATE and OVERFLOW rose by %0d and %0d, but %0d records did not come back",
                       current[COUNT_LATE] - previous[COUNT_LATE], current[COUNT_OVERFLOW] - previous[COUNT_OVERFLOW],
                       missing_total));
-    for (int index = first; index < first + 4; index++)
+    for (int index = first; index < first + 5; index++)
       if (!slice_list[index].windowed)
         error($sformatf("slice %0d of the length test got no window", index));
   endtask

@@ -31,9 +31,10 @@ package scg_chip_pkg;
   localparam logic [15:0] STATUS_BUSY       = 16'h0008;
   localparam logic [15:0] STATUS_REFUSED    = 16'h0010;
 
-  localparam int LATENCY_RESET    = 300;
-  localparam int LATENCY_SMALLEST = 284;
-  localparam int LATENCY_LARGEST  = 514;
+  localparam int LATENCY_RESET      = 300;
+  localparam int LATENCY_SMALLEST   = 284;
+  localparam int LATENCY_LARGEST    = 514;
+  localparam int LATENCY_FIRST_LOSS = 530;  // not safe: mixed placements lose a record
 
   localparam int COUNTER_COUNT = 8;
   localparam logic [6:0] COUNTER_ADDRESS [COUNTER_COUNT] = '{
