@@ -513,8 +513,10 @@ We searched the placements by hill climbing over three back-to-back slices,
 each block's maximum placed freely (24,000 trials in a simplified slot
 schedule that ignores the one-record-per-cycle rule). The worst found held 31
 records at L = 514 and 32 at L = 516. The largest safe latency is therefore
-514, which keeps one entry in hand for that rule. This is a search, not a
-proof, and the chip testbench runs 514 with the placements that fail at 530.
+514. The exact schedule of one placement that the chip testbench uses (seed 7
+of its generator) fills a sector FIFO to all 32 entries at 514 without a loss,
+so no entry is left in hand there. This is a search, not a proof, and the
+chip testbench runs 514 with the placements that fail at 530.
 
 .. list-table::
    :header-rows: 1
