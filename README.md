@@ -56,8 +56,9 @@ Open:
   (a scan link from the falling-edge `tx_clk` register into a rising-edge
   flop, and transmit hold against the receiver's 1.0 ns), and the core
   insertion delay, which spends 3.75 ns between the pad and the clock mux.
-- Chip bench: all eleven runs pass on the RTL, but its mutants and its
-  gate-level runs have not been judged yet.
+- Chip bench: all eleven runs pass on the RTL and its mutants pass the bar
+  (26 of 30, 19 of 20 in control logic, commit 422cdd3), but chip mutants do
+  not run in CI yet and the gate-level runs have not been judged.
 - Metal density: the partitions' GDS carries no metal fill yet, so Metal2 stays
   below the kit's minimum on the chip.
 - The whole chip sign-off, with DRC and LVS of the chip GDS.
