@@ -69,7 +69,8 @@ Chip pins
      - east
      - out
      -
-     - core clock divided by two on the falling core edge
+     - core clock divided by two on the falling core edge; in test mode
+       the transmit phase register, which changes on the rising edge
    * - ``clk_a``
      - north
      - in

@@ -791,6 +791,10 @@ asynchronous resets come straight from ``rst_n``, the SRAMs' ``MEN`` pins are
 held low while ``scan_en`` is high, and the clock gates are opened by their
 test enable. The 16 scan chains (three per partition and four at the top) take
 ``rx_data[15:0]`` as scan inputs and drive ``tx_data[15:0]`` as scan outputs.
+``tx_clk`` shows the transmit phase register, a rising-edge scan flop, in place
+of the falling-edge divider register. Launched on the falling edge, the
+divider register reached the pad about 4 ns after the tester's 10 ns output
+budget in shift.
 
 Interface timing
 ----------------

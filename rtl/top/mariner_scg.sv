@@ -35,6 +35,7 @@ module mariner_scg (
   logic             tx_valid_out;
   logic             tx_slice_start_out;
   logic             tx_clk_out;
+  logic             tx_clock;
   logic             spi_miso_out;
 
   logic             clock_a;
@@ -489,7 +490,17 @@ module mariner_scg (
     .clock    (core_clock),
     .reset_n  (core_reset_n),
     .tick     (tick),
-    .tx_clock (tx_clk_out)
+    .tx_clock (tx_clock)
+  );
+
+  // In test mode tx_clk shows the rising-edge phase register. The falling-edge
+  // divider register would reach the pad half a shift cycle late, past the
+  // tester's 10 ns output budget.
+  scg_test_mux u_test_mux_tx_clk (
+    .test_mode  (test_mode_in),
+    .functional (tx_clock),
+    .test       (tick),
+    .selected   (tx_clk_out)
   );
 
   scg_framer u_framer (
