@@ -62,7 +62,13 @@ load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+
+# The transmit outputs are padded further for hold. Their clock leaves the
+# clock pad on the falling edge, whose pad delay and derates the router's
+# estimate reads low.
+set_clock_uncertainty -hold [expr {0.05 + $transmit_hold_margin}] [get_clocks tx_clk]
 repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
 detailed_placement
 check_placement -verbose
 

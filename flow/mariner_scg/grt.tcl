@@ -59,7 +59,13 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+
+# The transmit outputs are padded further for hold. Their clock leaves the
+# clock pad on the falling edge, whose pad delay and derates the router's
+# estimate reads low.
+set_clock_uncertainty -hold [expr {0.05 + $transmit_hold_margin}] [get_clocks tx_clk]
 repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CHIP_RESULTS)/congestion_grt_repaired.rpt
 

@@ -106,8 +106,9 @@ proc move_synchronizer_from_end {order} {
 # modes is then timed against rx_clk. The other domains follow on the first
 # chain, each in its own segment, and a latch that is open while the
 # segment's clock is low follows every segment, so hold between the trees
-# does not depend on their skew. The falling-edge flops follow the receive
-# segment of the second chain.
+# does not depend on their skew. A falling-edge flop goes just ahead of the
+# core flop nearest to it. Its link to the next flop has only half a core
+# cycle in the functional modes, and a link across the die missed it.
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -153,6 +154,7 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
   set first 0
   set lines {}
   set lockups 0
+  set chain_pieces {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set target [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
     set pieces {}
@@ -169,10 +171,6 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
         incr target -[llength $members]
       }
     }
-    if {$chain == 1 && [llength $falling] > 0} {
-      lappend pieces [list falling $falling]
-      incr target -[llength $falling]
-    }
     if {$chain == $chain_count - 1} {
       set band [lrange $core $first end]
     } else {
@@ -180,7 +178,43 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
     }
     incr first [llength $band]
     lappend pieces [list core [move_synchronizer_from_end [walk_columns $band $column_width]]]
+    lappend chain_pieces $pieces
+  }
 
+  # FALLING-EDGE FLOPS
+  foreach inst $falling {
+    lassign [center $inst] fx fy
+    set best ""
+    foreach pieces $chain_pieces chain_index [lsearch -all $chain_pieces *] {
+      foreach piece $pieces piece_index [lsearch -all $pieces *] {
+        lassign $piece domain members
+        if {$domain ne "core"} {
+          continue
+        }
+        foreach member $members member_index [lsearch -all $members *] {
+          lassign [center $member] mx my
+          set distance [expr {abs($mx - $fx) + abs($my - $fy)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set place [list $chain_index $piece_index $member_index]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no core flop to follow [$inst getName]"
+    }
+    lassign $place chain_index piece_index member_index
+    set pieces [lindex $chain_pieces $chain_index]
+    lassign [lindex $pieces $piece_index] domain members
+    set members [linsert $members $member_index $inst]
+    lset pieces $piece_index [list $domain $members]
+    lset chain_pieces $chain_index $pieces
+    puts "falling-edge flop [$inst getName] ahead of [[lindex $members [expr {$member_index + 1}]] getName], [expr {$best / double([$block getDbUnitsPerMicron])}] um away"
+  }
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pieces [lindex $chain_pieces $chain]
     lassign [lindex $chains $chain] name scan_in_port scan_out_port
     set previous [[[port_pad $scan_in_port] findITerm p2c] getNet]
     set mux [[driver_of [[[port_pad $scan_out_port] findITerm c2p] getNet]] getInst]

@@ -125,6 +125,7 @@ set cts_delayed_source_cells {u_clock_mux.enable_b_q* u_clock_mux.u_sync_select_
 set cts_source_delay_cell sg13g2_buf_2
 set cts_source_delay_stages 2
 set hold_margin 0.1
+set transmit_hold_margin 0.35    ;# flat timing read transmit hold 0.25 ns under the router's figure
 set setup_margin 0.2             ;# sign-off's extraction read recovery 0.1 ns worse than the router's
 
 # ROUTING
