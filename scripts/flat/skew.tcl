@@ -243,6 +243,35 @@ if {$common ne ""} {
 }
 set ocv_skew_credited [expr {$ocv_skew - $credit}]
 
+# PAD
+# Insertion counts from the clock pad's pad pin. The arrival there is the
+# board driver's delay into the pad, which the source latency also holds.
+set pad_pin [get_pins -quiet [dict get {func_a u_pad_clk_a.u_cell/pad func_b u_pad_clk_b.u_cell/pad} $mode]]
+if {[llength $pad_pin] != 1} {
+  puts "FLAT FAIL skew $mode $corner: no clock pad pin"
+  exit 1
+}
+proc pad_arrival {pin min_max} {
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+    if {$path ne "NULL" && $path ne ""} {
+      return [arrival_ns $path]
+    }
+  }
+  return ""
+}
+set pad_late [pad_arrival $pad_pin max]
+unset_timing_derate
+set pad_nominal [pad_arrival $pad_pin max]
+set_timing_derate -early $derate_early
+set_timing_derate -late $derate_late
+if {$pad_late eq "" || $pad_nominal eq ""} {
+  puts "FLAT FAIL skew $mode $corner: no arrival at the clock pad pin"
+  exit 1
+}
+set insertion_nominal [expr {$nominal_high - $pad_nominal}]
+set insertion_late [expr {$latest - $pad_late}]
+
 # REPORT
 set report [open $::env(FLAT_REPORT) w]
 puts $report "core clock skew and insertion, mode $mode, corner $corner"
@@ -266,7 +295,9 @@ puts $report [format "common path to %s, credit %7.3f" $common $credit]
 puts $report [format "skew with derates less the common path %7.3f" $ocv_skew_credited]
 puts $report "\n== limits"
 puts $report [format "skew %.3f, with variation %.3f, limit %.3f" $nominal_skew $ocv_skew_credited $skew_limit]
-puts $report [format "insertion %.3f, latest late %.3f, limit %.3f" $nominal_high $latest $insertion_limit]
+puts $report [format "arrival at %s %.3f, latest late %.3f" [get_full_name $pad_pin] $pad_nominal $pad_late]
+puts $report [format "from the source: insertion %.3f, latest late %.3f" $nominal_high $latest]
+puts $report [format "from the pad: insertion %.3f, latest late %.3f, limit %.3f" $insertion_nominal $insertion_late $insertion_limit]
 foreach {title pin min_max} [list latest_late_path $latest_pin max earliest_early_path $earliest_pin min] {
   puts $report "\n== $title"
   foreach name [root_pins [core_path $pin $min_max]] {
@@ -276,15 +307,15 @@ foreach {title pin min_max} [list latest_late_path $latest_pin max earliest_earl
 close $report
 
 # RESULT
-puts [format "FLAT RESULT skew %s %s sinks %d (SRAM %d) skew %.3f variation %.3f insertion %.3f latest late %.3f" \
-  $mode $corner [llength $sinks] [llength $sram_pins] $nominal_skew $ocv_skew_credited $nominal_high $latest]
+puts [format "FLAT RESULT skew %s %s sinks %d (SRAM %d) skew %.3f variation %.3f insertion from the pad %.3f latest late %.3f (from the source %.3f, %.3f)" \
+  $mode $corner [llength $sinks] [llength $sram_pins] $nominal_skew $ocv_skew_credited $insertion_nominal $insertion_late $nominal_high $latest]
 if {$nominal_skew > $skew_limit} {
   fail [format "skew %.3f ns over %.3f ns" $nominal_skew $skew_limit]
 }
 if {$ocv_skew_credited > $skew_limit} {
   fail [format "skew with variation %.3f ns over %.3f ns" $ocv_skew_credited $skew_limit]
 }
-if {$latest > $insertion_limit} {
-  fail [format "insertion %.3f ns (latest late) over %.3f ns" $latest $insertion_limit]
+if {$insertion_late > $insertion_limit} {
+  fail [format "insertion %.3f ns from the pad (latest late) over %.3f ns" $insertion_late $insertion_limit]
 }
 exit $status
