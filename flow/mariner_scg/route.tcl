@@ -1,6 +1,33 @@
 source $::env(CHIP_FLOW_DIR)/load.tcl
 load_stage 5_1_hold
 set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
+set_dont_use $dont_use_cells
+
+# SETUP AFTER THE SHIFT PADDING
+# The shift stage pads data pins that the functional paths share, such as the
+# receive FIFO's read word, so mode A is repaired for setup once more. The
+# hold cells are kept as they are, since a faster size or their removal
+# breaks the shift crossings again.
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+set hold_cells [get_cells hold*]
+set_dont_touch $hold_cells
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+unset_dont_touch $hold_cells
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # DECAP
 # Decap cells go into the empty sites before routing, where the router sees
