@@ -5,6 +5,7 @@ include flow/common/flow.mk
 include tools/chip.mk flow/mariner_scg/chip.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/signoff.mk
 include scripts/ci.mk
 
 .DEFAULT_GOAL := place

@@ -10,8 +10,12 @@ KIT_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # it holds every buffer that the chip's parasitics name.
 FLAT_CHIP_DB ?= build/mariner_scg/6_final.odb
 FLAT_CHIP_NETLIST ?= $(FLAT_DIR)/mariner_scg.v
-FLAT_CHIP_SPEF_slow ?= build/mariner_scg/6_final_slow.spef
-FLAT_CHIP_SPEF_fast ?= build/mariner_scg/6_final_fast.spef
+# The chip's parasitics are the sign-off's own extraction. The flow's
+# extraction puts about 1.5 pF of pad pin metal on every pad net, which the
+# pads' Liberty already counts, and that added 1.6 ns to each clock input.
+FLAT_CHIP_SIGNOFF ?= build/signoff/mariner_scg
+FLAT_CHIP_SPEF_slow ?= $(FLAT_CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_CHIP_SPEF_fast ?= $(FLAT_CHIP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 FLAT_PARTITION_NETLIST ?= build/scg_sector/6_final.v
 FLAT_PARTITION_SPEF_slow ?= build/scg_sector/6_final_slow.spef
 FLAT_PARTITION_SPEF_fast ?= build/scg_sector/6_final_fast.spef
