@@ -28,7 +28,7 @@ step() {
 
 # FUNCTION
 step sector_function signoff run signoff/scg_sector.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/sector_function"
-step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench -j 8 --out "$out/chip_function"
+step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/chip_function"
 
 # FLOW THROUGH PLACEMENT, CHECKS AND EQUIVALENCE
 step sector_flow make --no-print-directory ci-scg_sector abstract-scg_sector
