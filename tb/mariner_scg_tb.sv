@@ -606,6 +606,201 @@ module mariner_scg_tb;
     end
   end
 
+  // TRANSMIT TIMING
+  // The constraints give the transmit outputs a setup multicycle of 2 and a hold multicycle of 1
+  // core cycles from core_clk. This check holds the chip to what that exception assumes, in every
+  // cycle of every run: the outputs change only at ticks, tx_clk toggles on every falling core edge
+  // and rises 1.5 core cycles after a tick, so each rising tx_clk edge has 1.5 core cycles of setup
+  // room and 0.5 of hold room. tx_clk is the phase register sampled on the falling edge, so it is
+  // high at exactly the rising core edges that are ticks.
+  localparam int     TRANSMIT_SETTLE_EDGES = 32;  // core clock and core reset pass synchronizers first
+  localparam longint EDGE_TOLERANCE_PS     = 2;   // clk_a's high phase is rounded to whole picoseconds
+
+  typedef enum int {EVENT_CHANGE, EVENT_TX_CLK_RISE, EVENT_TX_CLK_FALL} transmit_event_t;
+
+  wire        core_clock_seen = core_on_b ? clk_b : clk_a;
+  wire [17:0] transmit_pins   = {tx_slice_start, tx_valid, tx_data};
+
+`ifdef TRANSMIT_CHECK_LATE
+  // Negative test of this check only: the outputs are seen one core cycle late, as if the chip
+  // loaded them on the wrong phase, and every run must fail.
+  logic [17:0] transmit_seen;
+  always @(posedge core_clock_seen)
+    transmit_seen <= transmit_pins;
+`else
+  wire [17:0] transmit_seen = transmit_pins;
+`endif
+
+  bit     transmit_armed;
+  bit     transmit_interrupted;
+  int     transmit_settle;
+  longint core_rise_ps = -1;
+  longint core_fall_ps = -1;
+  bit     core_rise_tick;
+  bit     tx_clk_at_rise;
+  longint tick_ps = -1;
+  longint last_change_ps = -1;
+  longint last_tx_rise_ps = -1;
+
+  longint          event_time [$];
+  transmit_event_t event_kind [$];
+  bit              event_on_b [$];
+
+  int  transmit_violations;
+  int  ticks_with_change;
+  int  ticks_with_change_b;
+  int  tx_rises_checked;
+  bit  transmit_armed_b;
+  real setup_room_min = 1.0e9;
+  real hold_room_min  = 1.0e9;
+
+  function automatic bit transmit_conditions();
+    return monitor_on && rst_n && !control_shadow[2] && !switching && !test_mode;
+  endfunction
+
+  always @(monitor_on or rst_n or control_shadow or switching or test_mode)
+    if (!transmit_conditions())
+      transmit_interrupted = 1'b1;
+
+  function automatic void transmit_violation(input string text);
+    transmit_violations++;
+    error(text);
+  endfunction
+
+  // Events are judged at the next core edge, once the edge at which they happened is known and a
+  // reset or switch at the same instant has been seen.
+  function automatic void judge_transmit_events();
+    longint now = now_ps();
+    longint setup_cycles_ps;
+    longint phase_ps;
+    while (event_time.size() > 0 && event_time[0] < now) begin
+      longint          time_ps = event_time.pop_front();
+      transmit_event_t kind    = event_kind.pop_front();
+      bit              on_b    = event_on_b.pop_front();
+      longint          room;
+      setup_cycles_ps = (3 * core_period_ps) / 2;
+      case (kind)
+        EVENT_CHANGE: begin
+          // Bits that change in one instant count once.
+          if (time_ps == last_change_ps)
+            continue;
+          if (time_ps != core_rise_ps || !core_rise_tick)
+            transmit_violation($sformatf("transmit outputs changed at %.3f ns, which is not a tick (last rising core edge %.3f ns, tx_clk %b there)",
+                                         real'(time_ps) / 1000.0, real'(core_rise_ps) / 1000.0, core_rise_tick));
+          else begin
+            ticks_with_change++;
+            if (on_b)
+              ticks_with_change_b++;
+          end
+          if (last_tx_rise_ps >= 0) begin
+            room = time_ps - last_tx_rise_ps;
+            if (real'(room) / real'(core_period_ps) < hold_room_min)
+              hold_room_min = real'(room) / real'(core_period_ps);
+            if (room < core_period_ps / 2 - EDGE_TOLERANCE_PS)
+              transmit_violation($sformatf("transmit outputs changed %0d ps after the rising tx_clk edge, less than the hold room of half a core cycle",
+                                           room));
+          end
+          last_change_ps = time_ps;
+        end
+        EVENT_TX_CLK_RISE, EVENT_TX_CLK_FALL: begin
+          if (time_ps != core_fall_ps)
+            transmit_violation($sformatf("tx_clk changed at %.3f ns, not on a falling core edge (last at %.3f ns)",
+                                         real'(time_ps) / 1000.0, real'(core_fall_ps) / 1000.0));
+          if (kind == EVENT_TX_CLK_RISE) begin
+            phase_ps = time_ps - tick_ps;
+            if (tick_ps < 0 || phase_ps < setup_cycles_ps - EDGE_TOLERANCE_PS
+                || phase_ps > setup_cycles_ps + EDGE_TOLERANCE_PS)
+              transmit_violation($sformatf("tx_clk rose %0d ps after the last tick, expected 1.5 core cycles (%0d ps)",
+                                           phase_ps, setup_cycles_ps));
+            if (last_change_ps >= 0) begin
+              room = time_ps - last_change_ps;
+              if (real'(room) / real'(core_period_ps) < setup_room_min)
+                setup_room_min = real'(room) / real'(core_period_ps);
+              if (room < setup_cycles_ps - EDGE_TOLERANCE_PS)
+                transmit_violation($sformatf("transmit outputs changed %0d ps before the rising tx_clk edge, less than the setup room of 1.5 core cycles",
+                                             room));
+            end
+            last_tx_rise_ps = time_ps;
+            tx_rises_checked++;
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  // Nothing is judged across a reset, a clock switch or test mode, and the check settles again
+  // before it resumes.
+  function automatic bit transmit_settled();
+    if (transmit_interrupted || !transmit_conditions()) begin
+      transmit_interrupted = !transmit_conditions();
+      transmit_armed  = 1'b0;
+      transmit_settle = 0;
+      last_change_ps  = -1;
+      last_tx_rise_ps = -1;
+      tick_ps         = -1;
+      event_time.delete();
+      event_kind.delete();
+      event_on_b.delete();
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clock_seen) begin
+    if (transmit_settled()) begin
+      judge_transmit_events();
+      if (transmit_armed && tx_clk === tx_clk_at_rise)
+        transmit_violation($sformatf("tx_clk is %b at two rising core edges in a row", tx_clk));
+      if (transmit_settle < TRANSMIT_SETTLE_EDGES)
+        transmit_settle++;
+      else if (!transmit_armed) begin
+        transmit_armed = 1'b1;
+        if (core_on_b)
+          transmit_armed_b = 1'b1;
+      end
+    end
+    tx_clk_at_rise = tx_clk;
+    core_rise_tick = (tx_clk === 1'b1);
+    core_rise_ps   = now_ps();
+    if (core_rise_tick)
+      tick_ps = now_ps();
+  end
+
+  always @(negedge core_clock_seen) begin
+    if (transmit_settled())
+      judge_transmit_events();
+    core_fall_ps = now_ps();
+  end
+
+  always @(transmit_seen)
+    if (transmit_armed) begin
+      event_time.push_back(now_ps());
+      event_kind.push_back(EVENT_CHANGE);
+      event_on_b.push_back(core_on_b);
+    end
+
+  always @(tx_clk)
+    if (transmit_armed) begin
+      event_time.push_back(now_ps());
+      event_kind.push_back((tx_clk === 1'b1) ? EVENT_TX_CLK_RISE : EVENT_TX_CLK_FALL);
+      event_on_b.push_back(core_on_b);
+    end
+
+  // Every run sends records, so a check that judged nothing has not run.
+  function automatic void transmit_summary();
+    note($sformatf("transmit timing: %0d ticks with a change (%0d in mode B), %0d rising tx_clk edges, smallest setup room %.3f and hold room %.3f core cycles, %0d violations",
+                   ticks_with_change, ticks_with_change_b, tx_rises_checked, setup_room_min, hold_room_min,
+                   transmit_violations));
+    if (ticks_with_change == 0 || tx_rises_checked == 0)
+      error("the transmit timing check judged no output change or no rising tx_clk edge");
+    if (transmit_armed_b && ticks_with_change_b == 0)
+      error("the transmit timing check ran in mode B but judged no output change there");
+    if (ticks_with_change > 0) begin
+      $display("FIGURE transmit_setup_room_cycles %.3f", setup_room_min);
+      $display("FIGURE transmit_hold_room_cycles %.3f", hold_room_min);
+    end
+  endfunction
+
   // SPI MASTER
   typedef struct packed {
     logic [15:0] data;
@@ -1565,6 +1760,7 @@ module mariner_scg_tb;
     for (int index = first; index < first + 5; index++)
       if (!slice_list[index].windowed)
         error($sformatf("slice %0d of the length test got no window", index));
+
   endtask
 
   // SPI FRAMES AND THRESHOLD FILL
@@ -1829,6 +2025,7 @@ module mariner_scg_tb;
       if (awaiting[index].rule == WINDOW_REQUIRED)
         error($sformatf("slice %0d still waiting for its window at the end", awaiting[index].id));
 
+    transmit_summary();
     if (tx_clk_shortest_reset_ps < SHORTEST_PHASE_PS)
       note($sformatf("tx_clk had a phase of %0d ps at a reset edge", tx_clk_shortest_reset_ps));
     $display("test %s: %0d slices sent, %0d windows checked, %0d errors, %.1f us simulated", test_name,
