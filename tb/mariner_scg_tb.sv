@@ -1761,6 +1761,83 @@ module mariner_scg_tb;
       if (!slice_list[index].windowed)
         error($sformatf("slice %0d of the length test got no window", index));
 
+    test_short_slice_at_once();
+  endtask
+
+  // A slice of 1001 words ends on a word of sector 0, so the start word of the slice queued right
+  // behind it reaches sector 0 one receive word, 2 core cycles, after that last word. The two words
+  // read different thresholds. The last word holds a maximum that only the cut releases, and word 0
+  // of the next slice holds a cell that would pass the old word's threshold but not its own.
+  localparam int SHORT_SLICE_WORDS = 1001;
+  localparam int SHORT_LAST_WORD   = 250;   // of sector 0, bins 500 and 501 (row 15, columns 20 and 21)
+
+  task automatic test_short_slice_at_once();
+    slice_cells_t short_cells;
+    slice_cells_t next_cells;
+    chip_slice short_slice;
+    chip_slice next_slice;
+    counter_values_t previous;
+    counter_values_t current;
+    record_t cut_record;
+    bit found;
+    int records_before;
+
+    threshold_write(0, SHORT_LAST_WORD, 16'h4040);
+    threshold_write(0, 0, 16'h7070);
+
+    fill_showers(short_cells, 12);
+    for (int sector = 0; sector < 4; sector++)
+      for (int row = 13; row <= 15; row++)
+        for (int column = 0; column < GRID; column++)
+          short_cells[sector][bin_of(row, column)] = 8'h10;
+    short_cells[0][bin_of(15, 21)] = 8'h44;
+
+    fill_showers(next_cells, 12);
+    next_cells[0][bin_of(0, 0)] = 8'h60;
+    next_cells[0][bin_of(0, 1)] = 8'h20;
+    next_cells[0][bin_of(1, 0)] = 8'h20;
+    next_cells[0][bin_of(1, 1)] = 8'h20;
+
+    short_slice = make_slice(short_cells, SHORT_SLICE_WORDS);
+    short_slice.cut_ok = 1'b1;
+    next_slice = make_slice(next_cells);
+
+    // Bench content
+    found = 1'b0;
+    foreach (short_slice.expected[index])
+      if (short_slice.expected[index][31:20] == {2'd0, 5'd15, 5'd21}) begin
+        cut_record = short_slice.expected[index];
+        found      = 1'b1;
+      end
+    if (!found || cut_record[7:4] != 4'h0)
+      error("the model gives no record with an empty lower mask for the maximum in the short slice's last word");
+    foreach (next_slice.expected[index])
+      if (next_slice.expected[index][31:20] == 12'h000)
+        error("the model gives a record for bin 0 of sector 0, which is below its own threshold");
+
+    read_counters(previous);
+    records_before = records_seen;
+    queue_slice(short_slice, short_cells, SHORT_SLICE_WORDS);
+    queue_slice(next_slice, next_cells, SLICE_WORDS);
+    wait_windows("short slice followed at once");
+
+    read_counters(current);
+    expect_delta(previous, current, COUNT_SLICES, 2, "short slice followed at once");
+    expect_delta(previous, current, COUNT_PROCESSED, 2, "short slice followed at once");
+    expect_delta(previous, current, COUNT_LENGTH_ERRORS, 4, "short slice followed at once");
+    expect_delta(previous, current, COUNT_RECORDS, records_seen - records_before, "short slice followed at once");
+    expect_delta(previous, current, COUNT_LATE, 0, "short slice followed at once");
+    expect_delta(previous, current, COUNT_OVERFLOW, 0, "short slice followed at once");
+    expect_delta(previous, current, COUNT_DROPS, 0, "short slice followed at once");
+    expect_delta(previous, current, COUNT_RX_SLIPS, 0, "short slice followed at once");
+    if (!(short_slice.windowed && short_slice.clean))
+      error($sformatf("short slice %0d did not send exactly its records in its window", short_slice.id));
+    if (!(next_slice.windowed && next_slice.clean))
+      error($sformatf("slice %0d, started 2 core cycles after the short slice's last word, was not processed whole",
+                      next_slice.id));
+    note($sformatf("short slice of %0d words: %0d records, cut record %s, next slice %0d records",
+                   SHORT_SLICE_WORDS, short_slice.received.size(), record_text(cut_record),
+                   next_slice.received.size()));
   endtask
 
   // SPI FRAMES AND THRESHOLD FILL
