@@ -176,17 +176,22 @@ $(CHIP_RESULTS)/6_2_sealed.gds: $(CHIP_FLOW_DIR)/flatten_cells.py $(CHIP_RESULTS
 	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_2_ring.gds -rd output_file=$@ -rd top=mariner_scg \
 	  -rd pattern='sealring.*' -r $< >> $(CHIP_RESULTS)/sealring.log 2>&1 || { tail -20 $(CHIP_RESULTS)/sealring.log; exit 1; }
 
-# Activ and GatPoly fill are our own, outside every cell. The kit's metal
-# fill runs in two sessions side by side, one for Metal1 to Metal5 and one for
-# the top metals, because the first takes far longer.
+# Activ, GatPoly and Metal1 to Metal5 fill are our own. Metal fill covers
+# the partitions too, whose GDS carries none, and runs in bands on
+# CHIP_FILL_PROCESSES processes. The kit's fill script adds the top metals in
+# a separate session.
+CHIP_FILL_PROCESSES ?= 4
+
 $(CHIP_RESULTS)/6_3_device_fill.gds: $(CHIP_FLOW_DIR)/device_fill.py $(CHIP_RESULTS)/6_2_sealed.gds
 	klayout -zz -rd input_file=$(CHIP_RESULTS)/6_2_sealed.gds -rd output_file=$@ -rd top=mariner_scg \
 	  -r $< > $(CHIP_RESULTS)/device_fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/device_fill.log; exit 1; }
 	cat $(CHIP_RESULTS)/device_fill.log
 
-$(CHIP_RESULTS)/6_4_metal_fill.gds: $(CHIP_RESULTS)/6_3_device_fill.gds
-	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_topmetal \
-	  $< > $(CHIP_RESULTS)/metal_fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/metal_fill.log; exit 1; }
+$(CHIP_RESULTS)/6_4_metal_fill.gds: $(CHIP_FLOW_DIR)/metal_fill.py $(CHIP_RESULTS)/6_3_device_fill.gds
+	python3 $< --input $(CHIP_RESULTS)/6_3_device_fill.gds --output $@ --top mariner_scg \
+	  --processes $(CHIP_FILL_PROCESSES) > $(CHIP_RESULTS)/metal_fill.log 2>&1 \
+	  || { tail -20 $(CHIP_RESULTS)/metal_fill.log; rm -f $@; exit 1; }
+	cat $(CHIP_RESULTS)/metal_fill.log
 
 $(CHIP_RESULTS)/6_4_top_metal_fill.gds: $(CHIP_RESULTS)/6_3_device_fill.gds
 	$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal \
