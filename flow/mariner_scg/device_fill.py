@@ -24,15 +24,14 @@ EDGE_MARGIN = 45 * UM        # inside the seal ring
 CELL_MARGIN = 3 * UM         # beyond every cell outline and device shape
 
 # A unit of 10 x 12 um holds two rows of two 3.4 um Activ squares, 1.6 um
-# apart, and 1.1 um above them one 5 x 1.4 um GatPoly bar. Bars of
-# neighbouring units are 5 um apart and 1.1 um from the next unit's squares.
-# The chip's GatPoly is just over its minimum without fill, so Activ gets the
-# larger share.
+# apart, and 1.1 um above them two GatPoly bars 1.4 um high and 5 and 3.4 um
+# long. Bars are 0.8 um apart, also across units, and 1.1 um from the next
+# unit's squares.
 UNIT_X = 10 * UM
 UNIT_Y = 12 * UM
 ACTIV_TILES = [db.Box(0, 0, 3400, 3400), db.Box(5000, 0, 8400, 3400),
                db.Box(0, 5000, 3400, 8400), db.Box(5000, 5000, 8400, 8400)]
-GATPOLY_TILES = [db.Box(0, 9500, 5000, 10900)]
+GATPOLY_TILES = [db.Box(0, 9500, 5000, 10900), db.Box(5800, 9500, 9200, 10900)]
 
 layout = db.Layout()
 layout.read(input_file)
