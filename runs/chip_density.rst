@@ -5,8 +5,8 @@ The chip GDS built with the kit's metal fill failed five of the kit's
 density rules. Inside the four partitions, whose GDS carries no fill, Metal2
 to Metal5 stayed far below the window minimum, and Metal2 also missed its
 global minimum. Our own metal fill now replaces the kit's for Metal1 to
-Metal5, fills the partitions from the top, and passes every density rule in
-a seventh of the time.
+Metal5 and fills the partitions from the top. Every density rule passes, and
+the metal fill takes a seventh of the kit's time.
 
 Both GDS files below come from the same chip layout, routed at 23:29 on
 2026-12-20 (``build/mariner_scg/6_final.def`` of that time):
