@@ -46,6 +46,7 @@ set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 set feed_via [$tech findVia TopVia2EWNS]
 set feed_margin [expr {round($pad_feed_margin * $dbu)}]
+set piece_width [expr {round($pad_feed_piece_width * $dbu)}]
 set feed_clearance [expr {round($pad_feed_clearance * $dbu)}]
 set via_pitch [expr {round($pad_feed_via_pitch * $dbu)}]
 set die [$block getDieArea]
@@ -303,7 +304,17 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $strap_layer]
   lassign $strap x0 y0 x1 y1
+  # A wider span keeps only its middle, so that no feed needs slits.
+  set pieces {}
   foreach span [free_spans $strap $strap_layer $net [expr {!$vertical_side}]] {
+    lassign $span from to
+    if {$to - $from > $piece_width} {
+      set from [expr {($from + $to - $piece_width) / 20 * 10}]
+      set to [expr {$from + $piece_width}]
+    }
+    lappend pieces [list $from $to]
+  }
+  foreach span $pieces {
     lassign $span from to
     if {$to - $from < 5 * $dbu} {
       continue

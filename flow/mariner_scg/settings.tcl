@@ -84,6 +84,7 @@ set top_strap_width 10.0         ;# TopMetal2, over the whole core
 set top_strap_pitch 50.0
 set pad_feed_margin 7.5          ;# strap inset from each side of a supply pad
 set pad_feed_clearance 3.0
+set pad_feed_piece_width 28.0    ;# the top metals need slits above 30 um
 set pad_feed_via_pitch 2.4
 
 # SCAN
