@@ -187,8 +187,10 @@ $(CHIP_RESULTS)/6_3_device_fill.gds: $(CHIP_FLOW_DIR)/device_fill.py $(CHIP_RESU
 	  -r $< > $(CHIP_RESULTS)/device_fill.log 2>&1 || { tail -20 $(CHIP_RESULTS)/device_fill.log; exit 1; }
 	cat $(CHIP_RESULTS)/device_fill.log
 
+# The fill script needs a Python with the klayout module.
+CHIP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(CHIP_RESULTS)/6_4_metal_fill.gds: $(CHIP_FLOW_DIR)/metal_fill.py $(CHIP_RESULTS)/6_3_device_fill.gds
-	python3 $< --input $(CHIP_RESULTS)/6_3_device_fill.gds --output $@ --top mariner_scg \
+	$(CHIP_PYTHON) $< --input $(CHIP_RESULTS)/6_3_device_fill.gds --output $@ --top mariner_scg \
 	  --processes $(CHIP_FILL_PROCESSES) > $(CHIP_RESULTS)/metal_fill.log 2>&1 \
 	  || { tail -20 $(CHIP_RESULTS)/metal_fill.log; rm -f $@; exit 1; }
 	cat $(CHIP_RESULTS)/metal_fill.log
