@@ -420,6 +420,12 @@ every two core cycles. The receive FIFO is read and the transmit output
 registers are loaded only on ticks. ``tx_clk`` is divided on the falling core
 edge and rises 1.5 core cycles after the tick that launched the data.
 
+The constraints time the transmit outputs with a multicycle of two core
+cycles from the launching tick, which holds only while the outputs change on
+ticks alone and ``tx_clk`` keeps that phase. The chip testbench checks both
+at the pins in every run, in modes A and B, and a single violation fails the
+run.
+
 Receive path
 ~~~~~~~~~~~~
 
