@@ -225,7 +225,11 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
     if {$mux_input eq "NULL"} {
       error "$scan_out_port is not driven by a scan output mux"
     }
+    # The length is counted in shift cycles. A falling-edge flop behind a
+    # rising-edge flop takes its bit half a cycle later and passes it on at
+    # the next rising edge, so it adds no cycle and loads its predecessor's bit.
     set length 0
+    set after_flop 0
     foreach piece $pieces {
       lassign $piece domain members
       foreach inst $members {
@@ -233,7 +237,10 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
         $pin disconnect
         $pin connect $previous
         set previous [output_net $inst Q]
-        incr length
+        if {!($inst in $falling && $after_flop)} {
+          incr length
+        }
+        set after_flop 1
       }
       if {$domain in {core falling}} {
         continue
@@ -255,6 +262,7 @@ proc stitch_chip_chains {chains column_width lockup_master tie_master tie_pin ch
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect $clock_net
       set previous [output_net $latch Q]
+      set after_flop 0
       incr lockups
     }
     $mux_input disconnect
