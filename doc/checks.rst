@@ -81,7 +81,9 @@ with four fields separated by spaces, and ``#`` starts a comment.
    chain0 scan_in[0] scan_out[0] 1175
 
 The fields are the chain name, the scan input port, the scan output port and
-the number of scan flops. ``scripts/netsim/scan_chains.py`` reads the
+the chain's length in shift cycles. That is the number of scan flops, less any
+falling-edge flop that follows a rising-edge flop. Such a flop takes its
+predecessor's bit half a cycle later and adds no cycle. ``scripts/netsim/scan_chains.py`` reads the
 description and the top module's ports from the netlist, and writes the part of
 the testbench that names the ports. It refuses a line without exactly four
 fields, a length below 1, a name or port listed twice, a port that is not an
@@ -243,8 +245,9 @@ What is not covered
   stopped clock are left to the chip testbench. So is the order of records
   across sectors, which we compare as a set per window.
 - The scan check shifts only. Capture is not simulated.
-- No routed netlist has been simulated yet. The chip runs so far used the
-  synthesized netlist and the layout after scan stitching.
+- The routed chip netlist has been simulated with the clock switch, reset
+  and scan checks (``runs/chip-routed-netlist-checks.rst``). CI runs them on
+  the synthesized netlist and the layout after scan stitching.
 
 Flat timing
 -----------
@@ -256,6 +259,11 @@ the kit's cell, pad and SRAM timing views, the partition's routed netlist,
 the chip netlist, the chip's parasitics and the partition's parasitics once
 for each of ``u_sector0`` to ``u_sector3``. The mode's chip constraints are
 then read with the clocks propagated, and their 5% derates stay on.
+
+The chip's parasitics are the sign-off's own extraction of the chip. The
+chip flow's extraction puts about 1.5 pF of pad pin metal on every pad net,
+which the pads' timing views already count, and it added 1.6 ns to each clock
+input. The partition's parasitics are the partition flow's.
 
 The chip netlist is written from the routed chip database into
 ``build/flat/``, without fill, I/O filler, corner and bond pad cells. The
@@ -290,7 +298,10 @@ through the glitch-free multiplexer. The lockup latches are left out.
 - With the derates on, we take the latest late and the earliest early sink.
   Their common path from the pad is the same cells and wires, so its
   late-early difference is credited back.
-- Insertion is judged on the latest late arrival with the derates on.
+- Insertion is judged on the latest late arrival with the derates on, less
+  the arrival at the clock pad's pad pin, since the requirement counts it
+  from the pad. The figure from the clock source, which adds the board
+  driver's delay into the pad, is reported beside it.
 
 The run fails on a skew or a skew with variation above 0.7 ns, an insertion
 above 6.0 ns, fewer than 36 SRAM clock pins on the core clock, a partition
@@ -325,7 +336,8 @@ clock. Each run lists every sink with its late arrival in
    * - ``FLAT_CHIP_NETLIST``
      - ``build/flat/mariner_scg.v``, written from ``FLAT_CHIP_DB``
    * - ``FLAT_CHIP_SPEF_slow``, ``FLAT_CHIP_SPEF_fast``
-     - ``6_final_<corner>.spef`` in ``build/mariner_scg/``
+     - the sign-off's chip extraction, ``parasitics/<corner>.spef`` in
+       ``build/signoff/mariner_scg/``
    * - ``FLAT_PARTITION_NETLIST``
      - ``build/scg_sector/6_final.v``
    * - ``FLAT_PARTITION_SPEF_slow``, ``FLAT_PARTITION_SPEF_fast``
