@@ -107,8 +107,9 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
      - The skew check lists all 36 pins, and the budget is split into OCV,
        partition tree and top tree as in the specification's Clock tree
        budget section. One trunk runs down the west strip and branches late.
-     - ``make flat-skew`` in both modes (run ``flat-timing``): skew met,
-       insertion over its limit and open
+     - ``make flat-skew`` in both modes (run
+       ``chip-transmit-clock-and-shift-padding``): skew 0.240 ns, 0.540 ns
+       with OCV, and insertion from the pad 4.56 ns (A) and 4.64 ns (B), met
    * - DR-8
      - The threshold RAM's clock-to-output is 6.31 ns, not the bank's
        5.14 ns. In mode A that leaves about 1.1 ns for the compare and mask

@@ -42,3 +42,8 @@ flat-skew-func_b-fast,2026-12-20,mariner_scg flat,core clock skew func_b fast,,,
 chip_route_7,2026-12-20,mariner_scg,final,1.47,0.00,-0.00,0,0,525438,19661,5d6eb07,no segment before a lockup latch ends on a synchronizer first stage (sign-off crossings 13 of 13); GDS and whole sign-off still to run
 chip-routed-netlist-checks,2026-12-20,mariner_scg,routed netlist simulation,,,,,,,,5d6eb07,clock switch A-B-A shortest pulse 4.1665 ns; 298 of 298 records; no unknown control output after reset
 sector-signoff-whole,2026-12-20,scg_sector,sign-off whole run: SIGNOFF PASS,0.354,0.000,0.058,0,0,463822,30245,2815943,30 checks passed; RTL 9f11354; bench bc5aee3
+chip_route_8,2026-12-20,mariner_scg,final,0.604,0.000,0.097,0,0,526394,19737,46940c6,tx_clk test-mode selection (RTL dbe87d9); falling-edge flop beside its nearest core flop; transmit hold margin; mode A setup repair after the shift padding; WNS and hold from sign-off slack (signoff_chip_slack3)
+flat-timing-2,2026-12-20,mariner_scg flat,flat timing and skew every mode and corner,0.245,0.000,0.067,,,,,d15b678,chip layout 46940c6 on the sign-off's chip extraction; skew 0.240 ns (0.540 with OCV); insertion from the pad 4.558 (A) and 4.641 (B) ns
+chip-signoff-whole-1,2026-12-21,mariner_scg,sign-off whole run: SIGNOFF FAIL,0.604,0.000,0.097,0,129,528900,19737,761255d,28 checks passed; drc: density (M2.j and M2Fil.h to M5Fil.h windows) and TopMetal slits on the supply pad feeds; LVS passed
+chip_density,2026-12-21,mariner_scg,GDS,,,,,0,,,1fd1897,own Metal1 to Metal5 fill; the kit's density deck passes every rule on a copy (Metal2 47.99% of the die)
+chip_route_9,2026-12-21,mariner_scg,final,0.604,0.000,0.097,0,0,526394,19737,523e0b7,supply pad feeds at most 28 um wide; routed with no marker; IR drop 0.245% (signoff_chip_slack4)
