@@ -304,15 +304,64 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $strap_layer]
   lassign $strap x0 y0 x1 y1
-  # A wider span keeps only its middle, so that no feed needs slits.
-  set pieces {}
-  foreach span [free_spans $strap $strap_layer $net [expr {!$vertical_side}]] {
-    lassign $span from to
-    if {$to - $from > $piece_width} {
-      set from [expr {($from + $to - $piece_width) / 20 * 10}]
-      set to [expr {$from + $piece_width}]
+  # A wider span keeps only its middle, so that no feed needs slits. A
+  # shape of the same net that runs beside the feed, such as a ring's end at a
+  # die corner, merges with it into one wider shape. Of the pieces that cover
+  # such shapes or keep clear of them, the widest whose merged width stays
+  # under the slit limit is taken.
+  set along_x [expr {!$vertical_side}]
+  lassign $strap x0 y0 x1 y1
+  set beside {}
+  foreach shape [net_shapes $net $strap_layer] {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$along_x ? ($sy0 < $y1 && $sy1 > $y0) : ($sx0 < $x1 && $sx1 > $x0)} {
+      lappend beside [expr {$along_x ? [list $sx0 $sx1] : [list $sy0 $sy1]}]
     }
-    lappend pieces [list $from $to]
+  }
+  set pieces {}
+  foreach span [free_spans $strap $strap_layer $net $along_x] {
+    lassign $span span_from span_to
+    set middle [expr {($span_from + $span_to - $piece_width) / 20 * 10}]
+    set candidates [list [list [expr {max($span_from, $middle)}] [expr {min($span_to, $middle + $piece_width)}]]]
+    foreach interval $beside {
+      lassign $interval low high
+      set from [expr {max($span_from, ($high - $piece_width + 9) / 10 * 10)}]
+      lappend candidates [list $from [expr {min($span_to, $from + $piece_width)}]]
+      lappend candidates [list $span_from [expr {min($span_to, ($low - $feed_clearance) / 10 * 10)}]]
+      lappend candidates [list [expr {max($span_from, ($high + $feed_clearance + 9) / 10 * 10)}] $span_to]
+    }
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate from to
+      set to [expr {min($to, $from + $piece_width)}]
+      if {$to - $from < 5 * $dbu} {
+        continue
+      }
+      set merged_from $from
+      set merged_to $to
+      set valid 1
+      foreach interval $beside {
+        lassign $interval low high
+        if {($low <= $from && $high >= $to) || $high <= $from - $feed_clearance || $low >= $to + $feed_clearance} {
+          continue
+        }
+        if {$high <= $from || $low >= $to} {
+          set valid 0
+          break
+        }
+        set merged_from [expr {min($merged_from, $low)}]
+        set merged_to [expr {max($merged_to, $high)}]
+      }
+      if {$valid && $merged_to - $merged_from <= $piece_width \
+          && ($best eq "" || $to - $from > [lindex $best 1] - [lindex $best 0])} {
+        set best [list $from $to]
+      }
+    }
+    if {$best eq ""} {
+      puts "pad feed of [$inst getName]: no piece of $span_from $span_to clears its own net's shapes"
+      continue
+    }
+    lappend pieces $best
   }
   foreach span $pieces {
     lassign $span from to
