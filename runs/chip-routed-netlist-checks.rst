@@ -37,3 +37,22 @@ and sends two more::
 
 Not covered: delays (both runs are zero-delay), one ``rx_clk`` phase and one seed, and a switch
 made while the chip is enabled.
+
+Rebuilt chip
+------------
+
+The same checks ran again on the chip rebuilt with the test-mode ``tx_clk`` selection (RTL
+dbe87d9), the moved falling-edge scan flop and the supply pad feeds that keep clear of their own
+net's strap ends, with the scan simulation added on the routed netlist::
+
+  make check-clock-switch check-reset-chip check-scan-chip CHECK_CHIP_NETLIST=build/checks/layout/6_final.v \
+    SECTOR_NETLIST=build/scg_sector/6_final.v CHIP_SCAN_NETLIST=build/checks/layout/6_final.v
+
+  CHECK PASS clock_switch: shortest core clock pulse 4.1665 ns, 298 of 298 records matched
+  CHECK PASS reset_chip: 5 control outputs known in all 400 cycles after reset
+  CHECK PASS scan_shift: 16 chains, longest 1385
+
+The first scan run on this layout failed chain14 (pattern seen after 1,385 cycles against the
+1,386 flops listed). The falling-edge divider flop now sits behind a rising-edge flop in that
+chain, so it adds no shift cycle, and the chain description counts shift cycles since commit
+720260e.

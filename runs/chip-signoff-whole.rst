@@ -94,3 +94,29 @@ Notes from the run that limit what it shows:
   own run.
 - Mode ``shift`` was not searched by the crossing check.
 
+Third run, supply wiring only
+-----------------------------
+
+Since commit 18f08c1 each feed takes, of the pieces that cover a same-net shape beside it or keep 3 um clear of
+it, the widest whose merged width stays within 28 um. On the rebuilt chip, the NETS and
+COMPONENTS sections of ``6_final.def`` are identical to those of the second run's layout, so
+only the supply wiring changed. The checks that read it ran on the new layout with
+``--only drc,lvs,grid,routing,antenna,ir,slack,levels`` (``build/signoff_chip_feed``)::
+
+  PASS  antenna      1 of 1 items passed, 52 s
+  PASS  slack        72 of 72 items passed, 162 s
+  PASS  grid         11 of 11 items passed, 196 s
+  PASS  routing      5 of 5 items passed, 1673 s
+  PASS  ir           2 of 2 items passed, 1832 s
+  PASS  lvs          24 of 24 items passed, 2241 s
+  PASS  drc          3 of 3 items passed, 4100 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PARTIAL mariner_scg (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, power, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
+
+  drop/VDD 0.24525 % (at most 1.5), 2.94 mV at _08731_ (518.185, 2165.61)
+  drop/VSS 0.19742 % (at most 1.5), 2.37 mV at u_sector1 (1605.28, 2167.71)
+
+Flat timing on this layout, with the parasitics of that run, gave the same figures as in
+``chip-transmit-clock-and-shift-padding``: setup +0.245 ns and hold +0.067 ns at worst, skew
+0.240 ns (0.540 ns with OCV), insertion from the pad 4.558 ns (A) and 4.641 ns (B).
+

@@ -47,3 +47,7 @@ flat-timing-2,2026-12-20,mariner_scg flat,flat timing and skew every mode and co
 chip-signoff-whole-1,2026-12-21,mariner_scg,sign-off whole run: SIGNOFF FAIL,0.604,0.000,0.097,0,129,528900,19737,761255d,28 checks passed; drc: density (M2.j and M2Fil.h to M5Fil.h windows) and TopMetal slits on the supply pad feeds; LVS passed
 chip_density,2026-12-21,mariner_scg,GDS,,,,,0,,,1fd1897,own Metal1 to Metal5 fill; the kit's density deck passes every rule on a copy (Metal2 47.99% of the die)
 chip_route_9,2026-12-21,mariner_scg,final,0.604,0.000,0.097,0,0,526394,19737,523e0b7,supply pad feeds at most 28 um wide; routed with no marker; IR drop 0.245% (signoff_chip_slack4)
+chip-signoff-whole-2,2026-12-21,mariner_scg,sign-off whole run: SIGNOFF FAIL,0.604,0.000,0.097,0,3,528898,19737,523e0b7,29 checks passed with --record; drc: 3 TopMetal slit markers where a pad feed merges with a same-net strap near the north corners; every density rule and LVS pass
+chip_route_10,2026-12-21,mariner_scg,final,0.604,0.000,0.097,0,0,526394,19737,18f08c1,pad feeds cover or clear same-net shapes beside them; NETS and COMPONENTS identical to chip_route_9
+chip-signoff-feed,2026-12-21,mariner_scg,sign-off drc lvs grid routing antenna ir slack levels,0.604,0.000,0.097,0,0,,,18f08c1,8 of 8 checks pass (drc 3 of 3 items); IR VDD 0.245%; flat timing on its parasitics unchanged
+chip-routed-netlist-checks-2,2026-12-21,mariner_scg,routed netlist simulation,,,,,,,,18f08c1,clock switch 4.1665 ns and 298 of 298 records; reset 5 outputs known; scan shift 16 chains after the chain length fix (720260e)
