@@ -155,3 +155,10 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_mcells_per_s"
 min = 120.0
+
+# OUTLINE
+# Die fixed at RTL freeze: four partitions of the 52% outline, 40 um channels,
+# the receive and transmit strips and the pad ring, 3,416 x 3,702 um.
+[[goal]]
+figure = "die_area_um2"
+max = 12650000.0

@@ -26,3 +26,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# OUTLINE
+# Die of the 52% utilization outline fixed at RTL freeze: 2,155.68 x 669.06 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1443000.0
