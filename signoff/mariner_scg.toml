@@ -3,11 +3,12 @@ design = "designs/mariner_scg.json"
 
 [vars]
 partition = "build/scg_sector"
+chip = "build/mariner_scg"
 
 [files]
-synth = "build/mariner_scg/1_synth.v"
-def = "build/mariner_scg/6_final.def"
-gds = "build/mariner_scg/6_final.gds"
+synth = "$chip/1_synth.v"
+def = "$chip/6_final.def"
+gds = "$chip/6_final.gds"
 
 # PLATFORM
 # The layout comes as DEF, so the pad and bond pad views join the kit's own.

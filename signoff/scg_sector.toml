@@ -1,10 +1,13 @@
 include = "signoff/scg_sector.limits.toml"
 design = "designs/scg_sector.json"
 
+[vars]
+layout = "build/scg_sector"
+
 [files]
-synth = "build/scg_sector/1_synth.v"
-def = "build/scg_sector/6_final.def"
-gds = "build/scg_sector/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # SRAMS
 [[macro]]
