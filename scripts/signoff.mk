@@ -3,8 +3,8 @@
 # scripts. The chip reads the partition's abstract and views when make starts,
 # so every level builds in a make of its own. The chip's layout is built while
 # the partition's sign-off runs, since it needs only the partition's layout and
-# views, and the netlist checks run beside the chip's sign-off. A failing step does not stop the later ones, and the target fails if
-# any step failed.
+# views, and the netlist checks run beside the chip's sign-off. A failing step
+# does not stop the later ones, and the target fails if any step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff_logs
