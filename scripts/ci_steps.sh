@@ -1,47 +1,93 @@
 #!/usr/bin/env bash
-# Runs each continuous-integration step, keeps going after a failure, and exits non-zero if any failed.
+# Runs the continuous-integration steps in two lanes, keeps going after a failure, and exits non-zero if any failed.
 set -u
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/*.status
 
-passed=0
-failed=0
-failures=()
+steps=(sector_function chip_function sector_flow chip_flow sector_early chip_early netlist_checks)
 
+# CORES
+# The chip's function checks are the longest step, so they hold most of the machine for the whole run. The
+# other lane runs the flows, the early sign-off and the netlist checks, then the partition's function checks.
+chip_cores=10
+lane_cores=4
+half_cores=$((lane_cores / 2))
+
+# A step leaves its exit status and seconds in a status file, so that the summary can be written once every
+# lane has ended. A step that leaves none is counted as failed.
 step() {
     local name="$1"
     shift
-    local log="$out/$name.log"
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" >"$log" 2>&1; then
+    local start
+    start=$(date +%s)
+    echo "== $name started: $*"
+    "$@" >"$out/$name.log" 2>&1
+    local status=$?
+    local seconds=$(($(date +%s) - start))
+    echo "$status $seconds" >"$out/$name.status"
+    if [ "$status" -eq 0 ]; then
+        echo "== $name pass ($seconds s)"
+    else
+        echo "== $name FAIL ($seconds s)"
+    fi
+}
+
+start=$(date +%s)
+
+# CHIP FUNCTION
+step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench,coverage,mutants \
+    -j "$chip_cores" --out "$out/chip_function" &
+
+# FLOWS, EARLY SIGN-OFF, NETLIST CHECKS AND PARTITION FUNCTION
+# The chip reads the partition's abstract when make starts, so its make begins only after the partition's has
+# ended. The chip's early sign-off and the netlist checks read the chip's placed DEF.
+(
+    step sector_flow make --no-print-directory THREADS="$lane_cores" ci-scg_sector abstract-scg_sector
+
+    step sector_early signoff run signoff/scg_sector.toml --early build/scg_sector/3_2_resize.def \
+        -j "$half_cores" --out "$out/sector_early" &
+    step chip_flow make --no-print-directory CHIP_THREADS="$half_cores" chip-check chip-equivalence
+    wait
+
+    step chip_early signoff run signoff/mariner_scg.toml --early build/mariner_scg/3_2_scan.def \
+        -j "$half_cores" --out "$out/chip_early" &
+    step netlist_checks make --no-print-directory NETSIM_THREADS="$half_cores" checks
+    wait
+
+    step sector_function signoff run signoff/scg_sector.toml --only lock,design,bench,coverage,mutants \
+        -j "$lane_cores" --out "$out/sector_function"
+) &
+wait
+
+# SUMMARY
+echo
+echo "== summary, $(($(date +%s) - start)) s in all"
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    log="$out/$name.log"
+    result=$(cat "$out/$name.status" 2>/dev/null)
+    status=${result% *}
+    seconds=${result#* }
+    if [ -z "$result" ]; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "$name: FAIL, the step ended without a result"
+    elif [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "$name: pass ($seconds s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/   | /'
+        echo "$name: FAIL ($seconds s, exit $status), last lines of $log:"
+        tail -n 25 "$log" 2>/dev/null | sed 's/^/   | /'
     fi
-    grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 | sed 's/^/   /'
-}
-
-# FUNCTION
-step sector_function signoff run signoff/scg_sector.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/sector_function"
-step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/chip_function"
-
-# FLOW THROUGH PLACEMENT, CHECKS AND EQUIVALENCE
-step sector_flow make --no-print-directory ci-scg_sector abstract-scg_sector
-
-# The chip reads the partition's abstract when make starts, so it runs in a make of its own.
-step chip_flow make --no-print-directory chip-check chip-equivalence
-
-# EARLY SIGN-OFF
-step sector_early signoff run signoff/scg_sector.toml --early build/scg_sector/3_2_resize.def --out "$out/sector_early"
-step chip_early signoff run signoff/mariner_scg.toml --early build/mariner_scg/3_2_scan.def --out "$out/chip_early"
-
-# NETLIST CHECKS
-step netlist_checks make --no-print-directory checks
+    if [ -f "$log" ]; then
+        grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 | sed 's/^/   /'
+    fi
+done
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
