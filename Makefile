@@ -6,6 +6,7 @@ include tools/chip.mk flow/mariner_scg/chip.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
 include scripts/ci.mk
 
 .DEFAULT_GOAL := place

@@ -1,0 +1,7 @@
+read_db $::env(HANDOFF_DB)
+
+# EXTRACTION
+# Each RC corner's rules are read as model 0 in a session of their own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+write_spef $::env(HANDOFF_SPEF)
