@@ -1,6 +1,6 @@
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, then our own
-# scripts. The chip reads the partition's abstract and views when make starts,
+# scripts and the hand-off views. The chip reads the partition's abstract and views when make starts,
 # so every level builds in a make of its own. The chip's layout is built while
 # the partition's sign-off runs, since it needs only the partition's layout and
 # views, and the netlist checks run beside the chip's sign-off. A failing step
@@ -25,4 +25,5 @@ signoff:
 	$(call signoff_step,chip_signoff,signoff run signoff/mariner_scg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,flat,$(MAKE) --no-print-directory flat); \
 	wait $$netlist_checks || status=1; \
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff); \
 	exit $$status
