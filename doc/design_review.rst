@@ -1,11 +1,12 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed by engineers who had no part
-in it, working from the requirements and the plan alone. They worked each
-finding as a concrete case through the plan, recomputed its budgets, and
-reported only faults they could show. The plan was changed for every finding
-(DR-1 to DR-8).
+Before design work started, the plan was reviewed from the requirements and
+the plan alone. The review worked concrete cases through the plan step by step
+(the die and pad ring against the floorplan, timing and clock budgets across
+boundaries and corners, resets and mode changes, and the design's own hazards),
+recomputed its budgets, and kept only the faults that it could show, each with
+its failing case. The plan was changed for every finding (DR-1 to DR-8).
 
 A second review of the plan found four more cases (SR-1 to SR-4). It worked
 them by reading the plan, and ran nothing. Their fixes are in the
