@@ -462,7 +462,7 @@ Clocking
      - SPI frame logic and the SPI-domain registers
    * - ``tx_clk``
      - divider flop in the east strip
-     - east pad, straight from the flop
+     - east pad, through a test mux and no tree
 
 Core tree
 ~~~~~~~~~
@@ -502,13 +502,15 @@ pins (``A_CLK`` and ``B_CLK`` of the four banks, ``A_CLK`` of the threshold
 RAM) are taken off before the tree is built, because the builder would clock
 them from a short branch of their own, about 1 ns early. Afterwards each pin
 joins the nearest leaf net, which leaves it at the same depth as the
-registers. A leaf is a tree buffer that drives sinks and no other tree buffer,
-since the builder can hang a clock gate on an upper level of the tree
-(run ``sector-clock-tree``).
+registers (run ``sector-clock-tree``). A leaf is a tree buffer that drives sinks
+and no other tree buffer, since the builder can hang a clock gate on an upper
+level of the tree. Counted as a leaf there, such a buffer once clocked an SRAM
+pin at 0.646 ns against 1.41 to 1.66 ns for the registers (run
+``sector-chain-ends-and-size``).
 
 ``tx_clk`` leaves its divider flop, which is clocked on the falling core edge,
-straight for its pad. In test mode the pad shows the transmit phase register, a
-rising-edge scan flop, in its place. Scan shift runs every tree from ``clk_b``,
+for its pad through a test mux and no tree. In test mode that mux shows the
+transmit phase register, a rising-edge scan flop, in its place. Scan shift runs every tree from ``clk_b``,
 which turns the crossings from the early receive, SPI and source trees into the
 later core tree into hold paths. A session of its own times the shift
 constraints and pads those paths before detailed routing.
