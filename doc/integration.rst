@@ -363,7 +363,8 @@ file, stage, source, size and sha256 of every file. It reruns no layout stage
 and only reads the build folders. The parasitics and the chip's routed netlist
 are written from the routed databases into ``build/handoff/work/``, and only a
 missing typical view of the partition is made by the partition flow's own rule.
-The settings are in ``scripts/handoff.mk``.
+The settings are in ``scripts/handoff.mk``, and ``make signoff`` ends with
+this target, so a whole run leaves the views of the layout that it judged.
 
 .. list-table::
    :header-rows: 1
