@@ -558,6 +558,11 @@ decides how a register is reached.
 - Addresses 0x03 to 0x0F, the unmapped 0x07 among them, make a core request
   through the handshake, and are refused while an earlier core request or fill
   is pending.
+- ``LATENCY`` stores bits 9:1 of the written value and reads bit 0 as 0, so
+  it holds the even values 0 to 1,022. The framer treats 0 and 2 as 4. Every
+  value is stored as written, also one outside the safe range of the
+  specification's Latency section. Above that range a sector FIFO can fill,
+  and the records lost there are counted in ``OVERFLOW``.
 - Only completed ``THR_DATA`` accesses advance ``THR_ADDR``. It carries from
   the word bits into the sector bits and wraps at 0x7FF, so a block of
   thresholds, across sectors if need be, is written with one address write and

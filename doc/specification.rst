@@ -508,21 +508,101 @@ write releases more than two candidates ahead of the first record of a block
 row and that the banks are not contended, so the reset value leaves 16 cycles
 of margin.
 
-The largest safe latency is set by the record FIFOs. Records arrive at one per
-8 cycles per sector during half of every 256 cycles, and leave at one per
-16 cycles. With slices back to back, a sector FIFO peaks at 17 records at
-L = 284 and first fills its 32 entries at L = 516, counting a record from the
-edge at which it is written until the edge before its slot. Mixed placements
-are worse: with a different placement in each block and the record port's
-one-record-per-cycle rule, the window schedule loses one record at L = 530.
-We searched the placements by hill climbing over three back-to-back slices,
-each block's maximum placed freely (24,000 trials in a simplified slot
-schedule that ignores the one-record-per-cycle rule). The worst found held 31
-records at L = 514 and 32 at L = 516. The largest safe latency is therefore
-514. The exact schedule of one placement that the chip testbench uses (seed 7
-of its generator) fills a sector FIFO to all 32 entries at 514 without a loss,
-so no entry is left in hand there. This is a search, not a proof, and the
-chip testbench runs 514 with the placements that fail at 530.
+The largest safe latency is set by the record FIFOs. We bound the occupancy
+of one sector FIFO for every legal input: full slices of 2,048 words, slice
+starts at least 4,096 cycles apart and at most one maximum in every 2 x 2
+block. Times below are core edges after R of slice n, with slices back to
+back and without gaps. A gap between slices delays slice n+1's records and
+its window by the same amount, so it can only lower the counts. A gap of g
+cycles inside a slice only delays the records after it, which adds g to D
+below.
+
+#. Release. Block (a, b) holds rows 2a and 2a + 1 and columns 2b and 2b + 1,
+   with a and b from 0 to 15. By the last-neighbor rule its maximum is released
+   by a word of its sector between 32a + 16 + b and 32a + 47. Sector s sees
+   word j at 8j + 2s, and a record is written into its FIFO at least 17 edges
+   later (a lone record, see the Merge and framer section) and at most D edges
+   after that. The cluster path budget gives D = 2 without bank contention,
+   with the records of one write leaving the record port one per cycle.
+   The record of block (a, b) is therefore written between 256a + 8b + 145 and
+   256a + 399 + D.
+
+#. Writes. By edge t at most N(t) records of slice n have been written, with
+   y = t - 145 and
+   N(t) = 16 floor(y / 256) + min(16, floor((y mod 256) / 8) + 1)
+   for y >= 0 (at most 256), and 0 before. N rises by one record every 8 edges
+   for 121 edges, then stays flat for 135, so it gains 16 records in every 256
+   edges. Slice
+   n+1 adds N(t - 4096), which continues the same staircase. Records written
+   after edge u come only from blocks whose latest write is after u, so at most
+   N(t) - K(u) are written in (u, t], where K(u) is 16 times the number of
+   block rows a with 256a + 399 + D <= u.
+
+#. Takes. Window n's slots start at L + 4i. At a slot where the sector holds
+   a record of slice n written at least 2 edges earlier, the round robin serves
+   at most three other sectors before it, so in m such slots in a row the
+   sector is served at least floor(m / 4) times. No record of slice n+1 is
+   taken before window n+1 opens at L + 4096. Records of slice n-1 are gone
+   when window n opens, and slice n+2's first record comes after window n+1
+   has opened.
+
+#. Sector busy since the window opened. For L <= t < L + 4096 the FIFO holds
+   the slice n records not yet sent and the slice n+1 records written by t.
+   If the sector had an eligible record at every slot since L, its occupancy
+   is at most N(t) + N(t - 4096) - floor(m / 4) with m = floor((t - L) / 4) + 1.
+   Both terms grow by 16 every 256 edges, so the bound repeats with that period
+   and peaks where the staircase stops rising, at t = 265 + 256k. There it is
+   32 - floor((floor((521 - L) / 4) + 1) / 4), which is at most 32 exactly when
+   L <= 525.
+
+#. Sector idle at some slot. Otherwise let L + 4i be the last slot at or before
+   t at which the sector had no eligible record. Every slice n record written
+   by L + 4i - 2 had left by then, so the occupancy is at most
+   N(t) - K(L + 4i - 2) + N(t - 4096) - floor(m' / 4) with m' = m - i - 1. This
+   exceeds the bound of step 4 by at most ceil((i + 1) / 4) - K(L + 4i - 2).
+   For L >= 401 + D, K(L + 4i - 2) >= 16 floor(i / 64) + 16, which is never
+   less than ceil((i + 1) / 4), so step 4 decides. For smaller L the excess is
+   at most (416 + D - L) / 16 and the step 4 bound at most 0.125 + L / 16,
+   which add up to 26.125 + D / 16 records, within 32 for D up to 94.
+
+#. A record is lost only when it is written into a FIFO that holds 32 records
+   and is not read at that edge, that is when the occupancy would reach 33.
+   No record is therefore lost at any L up to 525, and because L is even the
+   largest safe latency is 524.
+
+The argument is conservative in four places:
+
+- it ignores that maxima in neighboring blocks cannot touch,
+- it gives every block the earliest of its four release words,
+- it uses sector 0's timing (2s = 0) for every sector,
+- it credits the round robin with only floor(m / 4) of m slots.
+
+The bound needs D of at most 94 edges, and D only enters step 5. The cluster
+path budget gives D = 2 without bank contention, which the smallest safe
+latency also assumes.
+
+``scripts/latency_bound.py`` evaluates the bound of steps 4 and 5 at every
+edge, busy-period start and sector offset, and confirms 524 (it stays at 524
+for D up to 200). It also replays this section's window schedule for the
+placement with every maximum at its earliest word (even rows, even columns).
+That placement fills a FIFO to 32 records from L = 516 and loses records
+from L = 532.
+
+The earlier search supports this. We searched the placements by hill climbing
+over three back-to-back slices, each block's maximum placed freely (24,000
+trials in a simplified slot schedule that ignores the one-record-per-cycle
+rule). The worst found held 31 records at L = 514 and 32 at L = 516. With a
+different placement in each block and the one-record-per-cycle rule, the
+window schedule loses one record at L = 530, and the exact schedule of seed 7
+of the chip testbench's generator fills a sector FIFO to all 32 entries at
+L = 514 without a loss. A full FIFO is not a loss, but the bound itself
+reaches 32 records from L = 510, so above that value no entry is left in hand.
+
+What is proved is that no record is lost for L up to 524. What is searched is
+that L = 530 can lose a record, so the proof gives away at most 4 cycles.
+Values 526 and 528 are neither proved safe nor shown to fail, and are treated
+as unsafe. The ``LATENCY`` register does not limit its value, so a value above
+524 is accepted and can lose records, which are counted in ``OVERFLOW``.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +614,7 @@ chip testbench runs 514 with the placements that fail at 530.
    * - reset value
      - 300
    * - largest safe
-     - 514
+     - 524
    * - field
      - ``LATENCY[9:1]``, bit 0 reads 0
 
