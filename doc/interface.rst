@@ -561,8 +561,9 @@ decides how a register is reached.
 - ``LATENCY`` stores bits 9:1 of the written value and reads bit 0 as 0, so
   it holds the even values 0 to 1,022. The framer treats 0 and 2 as 4. Every
   value is stored as written, also one outside the safe range of the
-  specification's Latency section. Above that range a sector FIFO can fill,
-  and the records lost there are counted in ``OVERFLOW``.
+  specification's Latency section. Below that range records can miss their
+  window and count in ``LATE``, and above it a full sector FIFO can drop
+  records, which count in ``OVERFLOW``.
 - Only completed ``THR_DATA`` accesses advance ``THR_ADDR``. It carries from
   the word bits into the sector bits and wraps at 0x7FF, so a block of
   thresholds, across sectors if need be, is written with one address write and
