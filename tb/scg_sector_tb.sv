@@ -339,8 +339,13 @@ module scg_sector_tb;
   endtask
 
   // RECORD MONITOR
+  // Outputs carry no meaning in a scan stretch and until the reset that ends it.
+  bit scan_stretch = 1'b0;
+
   always @(negedge core_clk) begin
-    if (!core_rst_n) begin
+    if (scan_stretch) begin
+    end
+    else if (!core_rst_n) begin
       if (rec_valid === 1'b1 || rec_slice_end === 1'b1 || stat_short === 1'b1 || stat_long === 1'b1
           || stat_drop === 1'b1)
         fail("record or status output active during reset");
@@ -946,7 +951,81 @@ module scg_sector_tb;
     cfg_fill_all(16'h0d0d);
     dense_cells(cells, 10);
     stream_slice(cells);
+
+    scan_stretch_case();
     finish_run("reset");
+  endtask
+
+  // Thresholds kept through a scan stretch. With test_mode and scan_en high the SRAMs' MEN pins are
+  // held low, so the writes, the fill and the stream that the inputs ask for meanwhile must leave the
+  // threshold RAM as it was. In the scan netlist every chain shifts during the stretch, so the
+  // reset is asserted before scan_en falls: a shifted state could otherwise write the RAM in the
+  // first cycle after the hold ends. The banks' hold cannot be judged here: after the reset every
+  // bank read is of a word that the new slice has written, or reads zero.
+  localparam int SCAN_STRETCH_CYCLES = 800;
+  localparam logic [15:0] SCAN_FILL_VALUE = 16'h5a5a;  // above every threshold loaded here
+
+  task automatic scan_stretch_case();
+    sector_cells_t thresholds;
+    sector_cells_t cells;
+    int errors_before;
+
+    random_thresholds(thresholds, 'h40);
+    load_thresholds(thresholds);
+    dense_cells(cells, 10);
+    stream_slice(cells);
+    drain();
+
+    scan_stretch = 1'b1;
+    test_mode    = 1'b1;
+    scan_en      = 1'b1;
+    fork
+      for (int cycle = 0; cycle < SCAN_STRETCH_CYCLES; cycle++) begin
+        scan_in    = 3'(random_word());
+        cell_valid = cycle % 8 == 0;
+        cell_first = cycle == 0;
+        cell_data  = 16'(random_word()) | 16'h8080;
+        @(negedge core_clk);
+      end
+      begin
+        for (int index = 0; index < 4; index++) begin
+          int word = random_below(SECTOR_WORDS);
+          cfg_req   = 1'b1;
+          cfg_write = 1'b1;
+          cfg_addr  = 9'(word);
+          cfg_wdata = ~ram_image[word];
+          wait_cycles(12);
+          cfg_req = 1'b0;
+          wait_cycles(2);
+        end
+        cfg_req   = 1'b1;
+        cfg_fill  = 1'b1;
+        cfg_wdata = SCAN_FILL_VALUE;
+        wait_cycles(SCAN_STRETCH_CYCLES - 100);
+        cfg_req   = 1'b0;
+        cfg_fill  = 1'b0;
+        cfg_write = 1'b0;
+      end
+    join
+    cell_valid = 1'b0;
+    cell_first = 1'b0;
+
+    assert_reset();
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    wait_cycles(3);
+    release_reset();
+    scan_stretch = 1'b0;
+    wait_cycles(3);
+
+    errors_before = error_count;
+    for (int word = 0; word < SECTOR_WORDS; word++)
+      cfg_read_word(word);
+    $display("scan stretch: %0d cycles with test_mode and scan_en high, 4 writes and a fill asked, %0d of %0d threshold words read back changed",
+             SCAN_STRETCH_CYCLES, error_count - errors_before, SECTOR_WORDS);
+    dense_cells(cells, 10);
+    stream_slice(cells);
   endtask
 
   task automatic test_random(input int seed);
