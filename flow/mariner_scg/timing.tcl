@@ -16,10 +16,30 @@ set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
 
+# BOND PADS
+# The bond pads are taken off the signal pad nets for this session, which
+# saves nothing. With the pads' Liberty read, the extraction counts a bond
+# pad's pin, a 70 um plate on each of Metal2 to TopMetal2, plate by plate as
+# 1.6 pF on the pad net. The board's driver and load in the constraints stand
+# for all that lies outside the pad cell, and sign-off's extraction has no
+# such node.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bond_pad_master} {
+    continue
+  }
+  set pin [$inst findITerm pad]
+  set net [$pin getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $pin disconnect
+  }
+}
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(CHIP_RESULTS)/6_final_$corner.spef
+read_spef $::env(CHIP_RESULTS)/6_final_$corner.spef
 
 set report $::env(CHIP_RESULTS)/timing_$corner.rpt
 report_worst_slack -max > $report
