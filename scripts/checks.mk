@@ -64,7 +64,7 @@ layout_netlist = $(if $(wildcard $(patsubst $(LAYOUT_NETLISTS)/%.v,$(BUILD)/mari
 # that stops early can end without an error.
 # $(1) log, $(2) check name
 define check_result
-	@grep -E "^(output|tx_clk|STATUS|PHASE|RECORDS|PULSES|CHAIN|FAIL|CHECK) " $(1) || true
+	@grep -E "^(output|tx_clk|STATUS|VARIANT|PHASE|RECORDS|PULSES|CHAIN|FAIL|CHECK) " $(1) || true
 	@grep -q "^CHECK PASS $(2):" $(1) && ! grep -q -E "^(CHECK FAIL|FAIL) " $(1) \
 	  || { echo "$(2): no pass line in $(1)"; exit 1; }
 endef
@@ -104,20 +104,45 @@ check-reset-chip: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_
 CLOCK_ROOT_INSTANCE ?= (^|[./])u_clock_mux[./]u_root$$
 CLOCK_TREE_INSTANCE ?= (^|[./])u_test_clock_mux_core[./]u_cell$$
 
-check-clock-switch: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_netlist,$(CHECK_CHIP_NETLIST)) \
-    $(COVER_MODELS)
+# Every seed runs with every rx_clk phase. A phase is a fraction of the rx_clk period. Seed 7 at
+# phase 0 is the case that first passed, and half a period moves each rx_clk rising edge to the
+# other transmit tick.
+CLOCK_SWITCH_SEEDS ?= 7 23
+CLOCK_SWITCH_PHASES ?= 0 0.5
+CLOCK_SWITCH_VARIANTS = $(foreach seed,$(CLOCK_SWITCH_SEEDS),$(foreach phase,$(CLOCK_SWITCH_PHASES),seed$(seed)-phase$(phase)))
+CLOCK_SWITCH_INPUTS = $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_netlist,$(CHECK_CHIP_NETLIST)) \
+  $(COVER_MODELS)
+variant_field = $(patsubst $(2)%,%,$(filter $(2)%,$(subst -, ,$(1))))
+
+# Each variant runs in a make of its own, so that all of them run and report before the target fails.
+check-clock-switch: $(CLOCK_SWITCH_INPUTS)
+	@failed=; for variant in $(CLOCK_SWITCH_VARIANTS); do \
+	  echo "== clock switch $$variant"; \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) check-clock-switch-$$variant || failed="$$failed $$variant"; \
+	done; \
+	echo "== clock switch results"; \
+	for variant in $(CLOCK_SWITCH_VARIANTS); do \
+	  grep -h "^CHECK .*clock_switch:" $(CHECK_OUT)/clock_switch/$$variant/sim.log 2>/dev/null \
+	    || echo "CHECK FAIL clock_switch: $$variant gave no result"; \
+	done; \
+	test -z "$$failed" || { echo "clock switch failed in:$$failed"; exit 1; }
+
+check-clock-switch-%: $(CLOCK_SWITCH_INPUTS)
 	$(call need_file,chip netlist,$(CHECK_CHIP_NETLIST))
 	@for file in $(CHIP_SECTOR_FILES); do test -f $$file || { echo "no partition model: $$file"; exit 1; }; done
 	@echo "chip netlist $(CHECK_CHIP_NETLIST), partitions from $(CHIP_SECTOR_MODEL)"
-	@mkdir -p $(CHECK_OUT)/clock_switch
+	@mkdir -p $(CHECK_OUT)/clock_switch/$*
+	@rm -f $(CHECK_OUT)/clock_switch/$*/sim.log
 	python3 $(NETSIM_DIR)/netlist_pin.py probe --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg \
 	  --scope clock_switch_tb.dut --label ROOT --instance '$(CLOCK_ROOT_INSTANCE)' --pin X \
 	  --second-label TREE --second-instance '$(CLOCK_TREE_INSTANCE)' --second-pin X \
-	  -o $(CHECK_OUT)/clock_switch/clock_probe.svh
-	$(call run_netsim,clock_switch_tb,$(CHECK_OUT)/clock_switch/sim.log,$(CHECK_OUT)/clock_switch,\
+	  -o $(CHECK_OUT)/clock_switch/$*/clock_probe.svh
+	printf '`define CLOCK_SWITCH_SEED %s\n`define RX_CLOCK_PHASE %s\n' \
+	  '$(call variant_field,$*,seed)' '$(call variant_field,$*,phase)' > $(CHECK_OUT)/clock_switch/$*/clock_variant.svh
+	$(call run_netsim,clock_switch_tb,$(CHECK_OUT)/clock_switch/$*/sim.log,$(CHECK_OUT)/clock_switch/$*,\
 	  model/scg_model_pkg.sv $(NETSIM_DIR)/clock_switch_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) \
 	  $(CELL_MODELS) $(COVER_MODELS) $(SRAM_MODELS))
-	$(call check_result,$(CHECK_OUT)/clock_switch/sim.log,clock_switch)
+	$(call check_result,$(CHECK_OUT)/clock_switch/$*/sim.log,clock_switch)
 
 # SCAN SHIFT
 # The layout writes one line per chain beside the stitched netlist: name, scan input, scan output
@@ -158,7 +183,7 @@ check-scan-chip: $(call layout_netlist,$(CHIP_SCAN_NETLIST)) $(COVER_MODELS)
 # a partition register and the transmit divider left without reset, the clk_b gate of the clock
 # multiplexer held open, tx_data[5] stuck at 0, the clock root gate renamed, a missing chain
 # description, a line of it that cannot be read, a chain listed one flop longer than it is, and a
-# LEF without cover cells.
+# LEF without cover cells. The open gate and the stuck bit must fail every clock switch variant.
 TEST_OUT = $(CHECKS_DIR)/test
 TIE = python3 $(NETSIM_DIR)/netlist_pin.py tie
 
@@ -171,6 +196,16 @@ define expect_failure
 	@grep -q "$(strip $(3))" $(TEST_OUT)/$(1).log || { tail -20 $(TEST_OUT)/$(1).log; \
 	  echo "$(1): failed without '$(strip $(3))'"; exit 1; }
 	@grep -h "$(strip $(3))" $(TEST_OUT)/$(1).log | head -3
+endef
+
+# $(1) case, $(2) text that the log of each clock switch variant must hold
+define expect_failure_each_variant
+	@for variant in $(CLOCK_SWITCH_VARIANTS); do \
+	  log=$(TEST_OUT)/$(1)/clock_switch/$$variant/sim.log; \
+	  grep -q "^CHECK FAIL clock_switch" $$log && grep -q "$(strip $(2))" $$log \
+	    || { echo "$(1): $$variant did not fail with '$(strip $(2))'"; exit 1; }; \
+	  grep -h "^CHECK FAIL clock_switch" $$log; \
+	done
 endef
 
 checks-test: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
@@ -189,11 +224,13 @@ checks-test: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST))
 	  --pin GATE --value 1 -o $(TEST_OUT)/chip_gate_open.v
 	$(call expect_failure,clock_switch_gate_open,check-clock-switch CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_gate_open.v,\
 	  clock pulse of)
+	$(call expect_failure_each_variant,clock_switch_gate_open,clock pulse of)
 
 	$(TIE) --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg \
 	  --instance '(^|[./])g_scan_output\[5\][./]u_test_mux[./]u_cell$$' --pin A0 --value 0 -o $(TEST_OUT)/chip_stuck.v
 	$(call expect_failure,clock_switch_stuck_bit,check-clock-switch CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_stuck.v,\
 	  records differ from the reference model)
+	$(call expect_failure_each_variant,clock_switch_stuck_bit,records differ from the reference model)
 
 	sed 's/u_clock_mux\([./]\)u_root/u_clock_mux\1u_renamed/' $(CHECK_CHIP_NETLIST) > $(TEST_OUT)/chip_renamed.v
 	$(call expect_failure,clock_switch_no_root,check-clock-switch CHECK_CHIP_NETLIST=$(TEST_OUT)/chip_renamed.v,\

@@ -1,4 +1,5 @@
 `include "clock_probe.svh"
+`include "clock_variant.svh"
 
 module clock_switch_tb;
 
@@ -9,7 +10,10 @@ module clock_switch_tb;
 
   localparam real CLK_A_HALF_NS   = 4.1665;
   localparam real CLK_B_HALF_NS   = 6.25;
-  localparam real RX_DELAY_NS     = 2.0;       // phase of rx_clk against the core source
+  localparam real RX_DELAY_NS     = 2.0;       // rx_clk edge after the core source edge, at phase 0
+  localparam real RX_PHASE        = `RX_CLOCK_PHASE;  // shift of the rx_clk edges, in rx_clk periods
+  localparam bit  RX_STARTS_HIGH  = RX_PHASE >= 0.5;
+  localparam int  SEED            = `CLOCK_SWITCH_SEED;
   localparam real RX_DATA_NS      = 4.0;       // data change after the rising rx_clk edge
   localparam real SPI_HALF_NS     = 25.0;
   localparam real SPI_GAP_NS      = 100.0;
@@ -35,7 +39,7 @@ module clock_switch_tb;
 
   logic        clk_a = 1'b0;
   logic        clk_b = 1'b0;
-  logic        rx_clk = 1'b0;
+  logic        rx_clk = RX_STARTS_HIGH;
   logic        rst_n = 1'b1;
   logic [15:0] rx_data = '0;
   logic        rx_valid = 1'b0;
@@ -77,19 +81,25 @@ module clock_switch_tb;
   endtask
 
   // CLOCKS
-  // rx_clk is the selected source divided by two, so it stays frequency-locked to the core.
+  // rx_clk is the selected source divided by two, so it stays frequency-locked to the core. Half of
+  // its period of phase shift is made by starting it high, and the rest by a longer delay after
+  // the source edge, because a toggle delayed beyond the next source edge would be lost.
   logic rx_from_b = 1'b0;
+
+  function automatic real rx_delay(input real source_half);
+    return RX_DELAY_NS + (RX_PHASE - (RX_STARTS_HIGH ? 0.5 : 0.0)) * 4.0 * source_half;
+  endfunction
 
   always #(CLK_A_HALF_NS) clk_a = !clk_a;
   always #(CLK_B_HALF_NS) clk_b = !clk_b;
 
   always @(posedge clk_a)
     if (!rx_from_b)
-      rx_clk <= #(RX_DELAY_NS) !rx_clk;
+      rx_clk <= #(rx_delay(CLK_A_HALF_NS)) !rx_clk;
 
   always @(posedge clk_b)
     if (rx_from_b)
-      rx_clk <= #(RX_DELAY_NS) !rx_clk;
+      rx_clk <= #(rx_delay(CLK_B_HALF_NS)) !rx_clk;
 
   // CORE CLOCK PULSES
   wire root_clock = `CLOCK_ROOT_NET ;
@@ -143,6 +153,12 @@ module clock_switch_tb;
 
   pulse_meter root_meter = new("root");
   pulse_meter tree_meter = new("tree");
+
+  int core_edges;
+
+  always @(posedge root_clock)
+    if (measuring)
+      core_edges++;
 
   always @(root_clock)
     if (measuring)
@@ -247,6 +263,13 @@ module clock_switch_tb;
       {rx_valid, rx_slice_start, rx_data} = '0;
   end
 
+  // Core edges at each rx_clk edge that captures a start word, for the latency of its window
+  int start_edges [$];
+
+  always @(posedge rx_clk)
+    if (measuring && rx_valid === 1'b1 && rx_slice_start === 1'b1)
+      start_edges.push_back(core_edges);
+
   task automatic queue_slice(input slice_cells_t cells);
     for (int word = 0; word < SLICE_WORDS; word++)
       rx_queue.push_back({1'b1, word == 0, cell_word(cells[word % 4], word / 4)});
@@ -259,6 +282,7 @@ module clock_switch_tb;
   int            window_word;
   logic [15:0]   address_word;
   record_queue_t received [MAX_WINDOWS];
+  int            window_latency [MAX_WINDOWS];
 
   always @(posedge tx_clk) begin
     if (measuring) begin
@@ -267,6 +291,8 @@ module clock_switch_tb;
       if (tx_slice_start === 1'b1) begin
         windows++;
         window_word = 0;
+        if (windows <= MAX_WINDOWS)
+          window_latency[windows - 1] = (start_edges.size() > 0) ? core_edges - start_edges.pop_front() : -1;
       end
       if (tx_valid === 1'b1) begin
         if (windows == 0)
@@ -285,6 +311,8 @@ module clock_switch_tb;
   // COMPARISON
   int records_matched;
   int records_expected;
+  int slices_matched;
+  int slices_checked;
 
   task automatic compare_window(input string label, input int window, input slice_cells_t cells,
                                 input sector_cells_t thresholds);
@@ -319,10 +347,13 @@ module clock_switch_tb;
     extra += seen.size() - seen_index;
     records_matched += matched;
     records_expected += expected.size();
-    $display("RECORDS %s window %0d: %0d of %0d matched, %0d missing, %0d extra", label, window, matched,
-             expected.size(), missing, extra);
+    slices_checked++;
+    $display("RECORDS %s window %0d: %0d of %0d matched, %0d missing, %0d extra, latency %0d core cycles", label,
+             window, matched, expected.size(), missing, extra, window_latency[window]);
     if (missing != 0 || extra != 0 || expected.size() == 0)
       fail($sformatf("%s: records differ from the reference model", label));
+    else
+      slices_matched++;
   endtask
 
   // SEQUENCE
@@ -333,9 +364,15 @@ module clock_switch_tb;
   realtime        core_period;
   bit             select_b;
   string          mode_name;
+  string          result;
 
   initial begin
-    void'($urandom(7));
+    if (RX_PHASE < 0.0 || RX_PHASE >= 1.0 || rx_delay(CLK_A_HALF_NS) >= 2 * CLK_A_HALF_NS
+        || rx_delay(CLK_B_HALF_NS) >= 2 * CLK_B_HALF_NS)
+      $fatal(1, "rx_clk phase %0.3f cannot be made with a delay shorter than a source period", RX_PHASE);
+    $display("VARIANT seed %0d, rx_clk phase %0.2f: rx_clk starts %s and toggles %0.4f ns (A) or %0.4f ns (B) after the source edge",
+             SEED, RX_PHASE, RX_STARTS_HIGH ? "high" : "low", rx_delay(CLK_A_HALF_NS), rx_delay(CLK_B_HALF_NS));
+    void'($urandom(SEED));
     foreach (thresholds[bin])
       thresholds[bin] = THRESHOLD;
     for (int phase = 0; phase < PHASES; phase++)
@@ -411,11 +448,13 @@ module clock_switch_tb;
     report_pulses(root_meter, `CLOCK_ROOT_NAME);
     report_pulses(tree_meter, `CLOCK_TREE_NAME);
     $display("RECORDS total: %0d of %0d matched", records_matched, records_expected);
+    result = $sformatf("seed %0d, rx_clk phase %0.2f, shortest core clock pulse %0.4f ns, %0d of %0d slices and %0d of %0d records matched",
+                       SEED, RX_PHASE, root_meter.shortest(), slices_matched, slices_checked, records_matched,
+                       records_expected);
     if (failures == 0) begin
-      $display("CHECK PASS clock_switch: shortest core clock pulse %0.4f ns, %0d of %0d records matched",
-               root_meter.shortest(), records_matched, records_expected);
+      $display("CHECK PASS clock_switch: %s", result);
     end else begin
-      $display("CHECK FAIL clock_switch: %0d faults", failures);
+      $display("CHECK FAIL clock_switch: %0d faults, %s", failures, result);
       $error("clock switch check failed");
     end
     $finish;
