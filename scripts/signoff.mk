@@ -9,6 +9,11 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff_logs
 
+# The netlist checks run on both levels' routed netlists, the chip's read back from its DEF.
+SIGNOFF_CHECKS = CHECK_CHIP_NETLIST=$(CHECKS_DIR)/layout/6_final.v CHIP_SCAN_NETLIST=$(CHECKS_DIR)/layout/6_final.v \
+  SECTOR_NETLIST=$(BUILD)/scg_sector/6_final.v SECTOR_SCAN_NETLIST=$(BUILD)/scg_sector/6_final.v \
+  SECTOR_SCAN_CHAINS=$(BUILD)/scg_sector/scan_chains.txt
+
 signoff_step = { echo "== $(1)"; $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1 \
   && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOG_DIR)/$(1).log"; tail -n 5 $(SIGNOFF_LOG_DIR)/$(1).log; status=1; }; \
   grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(SIGNOFF_LOG_DIR)/$(1).log | tail -n 1; }
@@ -21,7 +26,7 @@ signoff:
 	{ $(call signoff_step,sector_signoff,signoff run signoff/scg_sector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); exit $$status; } & sector_signoff=$$!; \
 	$(call signoff_step,chip_layout,$(MAKE) --no-print-directory chip-final chip-timing chip-gds chip-check); \
 	wait $$sector_signoff || status=1; \
-	{ $(call signoff_step,netlist_checks,$(MAKE) --no-print-directory checks); exit $$status; } & netlist_checks=$$!; \
+	{ $(call signoff_step,netlist_checks,$(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS)); exit $$status; } & netlist_checks=$$!; \
 	$(call signoff_step,chip_signoff,signoff run signoff/mariner_scg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,flat,$(MAKE) --no-print-directory flat); \
 	wait $$netlist_checks || status=1; \
