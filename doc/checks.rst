@@ -153,9 +153,11 @@ Running the checks
 
 When the chip flow has not written its netlist yet, the chip checks synthesize
 the chip top into ``build/checks/mariner_scg/`` with the flow's own chip
-synthesis. Logs go to ``build/checks/<check>/sim.log``. The reset checks take
-about a second, the clock switch about 15 seconds with the partition netlists,
-and a scan check a few seconds.
+synthesis. Logs go to ``build/checks/<check>/sim.log``, and each clock switch
+variant to ``build/checks/clock_switch/<variant>/sim.log``. The reset checks
+take about a second, each clock switch variant about 45 seconds on the routed
+netlists, and a scan check a few seconds. ``make checks`` with the routed
+netlists of both levels took 2 min 46 s at 4 threads.
 
 Bad inputs
 ----------
@@ -230,7 +232,8 @@ Results
      - 3 chains of 1,175 flops each
    * - scan, chip
      - chip layout with its chains, partitions placed with theirs
-     - 12 partition chains of 1,175 flops and 4 top chains of 1,385
+     - 12 partition chains of 1,175 shift cycles and 4 top chains of 1,385,
+       1,385, 1,385 and 1,384
 
 What is not covered
 -------------------
@@ -241,13 +244,17 @@ What is not covered
   ``CONTROL.core_reset``, the reset pulse at a rising enable and data outputs
   such as ``rec_data`` and ``cfg_rdata`` are left to the testbenches.
 - The clock switch follows the specified procedure with both clocks running,
-  one ``rx_clk`` phase and one seed. A switch while enabled and a switch to a
+  with two seeds (7 and 23) and two ``rx_clk`` phases (0 and half a period).
+  A quarter period would make no difference in a zero-delay run, because the
+  pointer synchronizer samples on the same core edge. A switch while enabled
+  and a switch to a
   stopped clock are left to the chip testbench. So is the order of records
   across sectors, which we compare as a set per window.
 - The scan check shifts only. Capture is not simulated.
-- The routed chip netlist has been simulated with the clock switch, reset
-  and scan checks (``runs/chip-routed-netlist-checks.rst``). CI runs them on
-  the synthesized netlist and the layout after scan stitching.
+- ``make signoff`` runs the clock switch, reset and scan checks on the
+  routed netlists of both levels, the chip's read back from its DEF
+  (``runs/chip-routed-netlist-checks.rst``). CI runs them on the synthesized
+  netlist and the layout after scan stitching.
 
 Flat timing
 -----------
@@ -261,9 +268,11 @@ for each of ``u_sector0`` to ``u_sector3``. The mode's chip constraints are
 then read with the clocks propagated, and their 5% derates stay on.
 
 The chip's parasitics are the sign-off's own extraction of the chip. The
-chip flow's extraction puts about 1.5 pF of pad pin metal on every pad net,
-which the pads' timing views already count, and it added 1.6 ns to each clock
-input. The partition's parasitics are the partition flow's.
+chip flow's extraction used to count the bond pad's pin plates on Metal2 to
+TopMetal2 on every pad net (1.62 pF), which added 1.6 ns to each clock input.
+The flow now leaves the bond pads out of its extraction
+(``runs/chip-pad-extraction.rst``), and flat timing keeps the sign-off's
+extraction. The partition's parasitics are the partition flow's.
 
 The chip netlist is written from the routed chip database into
 ``build/flat/``, without fill, I/O filler, corner and bond pad cells. The
