@@ -1192,6 +1192,8 @@ module mariner_scg_tb;
       error($sformatf("%s: %s rose by %0d, expected %0d", when, COUNTER_NAME[index], delta, expected));
   endfunction
 
+  int schedule_peak;  // fullest sector FIFO of the last segment's window schedule
+
   // Back-to-back block-maximum slices at one LATENCY, checked against the model's window schedule.
   // Late drops happen at slot edges of an open window, so records left at the close of the last
   // window before a disable are never counted. Where records are late, the segment therefore
@@ -1235,6 +1237,10 @@ module mariner_scg_tb;
     end
     schedule.run();
     apply_schedule(schedule, slices);
+    schedule_peak = 0;
+    foreach (schedule.peak[sector])
+      if (schedule.peak[sector] > schedule_peak)
+        schedule_peak = schedule.peak[sector];
     note($sformatf("%s: LATENCY %0d, model schedule sends %0d, late %0d, overflow %0d, FIFO peaks %0d %0d %0d %0d",
                    label, latency, schedule.sent, schedule.late, schedule.overflow,
                    schedule.peak[0], schedule.peak[1], schedule.peak[2], schedule.peak[3]));
@@ -1636,12 +1642,26 @@ module mariner_scg_tb;
     wait_status(STATUS_IN_RESET, 16'h0000, "core out of reset");
   endtask
 
+  // LATENCY keeps the written value, inside the safe range or above it, and the write is not refused.
+  task automatic expect_latency_kept(input int latency);
+    logic [15:0] status;
+    if (control_shadow[0])
+      disable_chip();
+    spi_write(REG_LATENCY, 16'(latency));
+    expect_register(REG_LATENCY, 16'(latency), $sformatf("LATENCY after writing %0d", latency));
+    read_register(REG_STATUS, status, "STATUS");
+    if (status[4])
+      error($sformatf("STATUS.refused is set after a LATENCY write of %0d (STATUS 0x%04h)", latency, status));
+  endtask
+
   // LATENCY BOUNDS
-  // The worst case at the smallest safe LATENCY and two below it, and at the largest safe LATENCY
-  // with a slice of randomly placed maxima between two worst-case slices.
+  // The worst case at the smallest safe LATENCY and two below it. At the largest safe LATENCY, a slice
+  // of randomly placed maxima between two worst-case slices, and three slices with every maximum at
+  // its earliest release word, which fill a sector FIFO to all 32 entries there.
   task automatic test_latency_bounds();
     placement_t odd [$] = '{PLACE_ODD_ODD, PLACE_ODD_ODD};
     placement_t mixed [$] = '{PLACE_ODD_ODD, PLACE_RANDOM, PLACE_ODD_ODD};
+    placement_t earliest [$] = '{PLACE_EVEN_EVEN, PLACE_EVEN_EVEN, PLACE_EVEN_EVEN};
     placement_t closed [$] = '{PLACE_ODD_ODD, PLACE_NONE};
     int late;
     int overflow;
@@ -1657,6 +1677,16 @@ module mariner_scg_tb;
     if (late != 0 || overflow != 0)
       error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records for maxima at (odd, odd), random and (odd, odd) places, although %0d is the largest safe value",
                       LATENCY_LARGEST, late, overflow, LATENCY_LARGEST));
+    schedule_segment(LATENCY_LARGEST, earliest, '{1011, 1013, 1015}, "largest safe latency, earliest maxima", late,
+                     overflow);
+    if (late != 0 || overflow != 0)
+      error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records for maxima at their earliest words, although %0d is the largest safe value",
+                      LATENCY_LARGEST, late, overflow, LATENCY_LARGEST));
+    if (schedule_peak != FIFO_DEPTH)
+      error($sformatf("maxima at their earliest words fill a sector FIFO to %0d of %0d records at LATENCY %0d",
+                      schedule_peak, FIFO_DEPTH, LATENCY_LARGEST));
+    expect_latency_kept(LATENCY_LARGEST);
+    expect_latency_kept(LATENCY_LARGEST + 2);
     // Not safe: the same slices overflow, and the chip's count must equal the schedule's.
     schedule_segment(LATENCY_FIRST_LOSS, mixed, '{1001, 7, 1003}, "first loss of these placements", late, overflow);
     if (overflow == 0)

@@ -33,7 +33,7 @@ package scg_chip_pkg;
 
   localparam int LATENCY_RESET      = 300;
   localparam int LATENCY_SMALLEST   = 284;
-  localparam int LATENCY_LARGEST    = 514;
+  localparam int LATENCY_LARGEST    = 524;
   localparam int LATENCY_FIRST_LOSS = 530;  // not safe: mixed placements lose a record
 
   localparam int COUNTER_COUNT = 8;
@@ -57,9 +57,10 @@ package scg_chip_pkg;
   typedef cell_code_t slice_cells_t [4][SECTOR_BINS];
 
   typedef enum int {
-    PLACE_ODD_ODD,  // every maximum at (odd row, odd column)
-    PLACE_RANDOM,   // one maximum at a random corner of every 2 x 2 block
-    PLACE_NONE      // no cell above the smallest maximum
+    PLACE_ODD_ODD,    // every maximum at (odd row, odd column)
+    PLACE_RANDOM,     // one maximum at a random corner of every 2 x 2 block
+    PLACE_EVEN_EVEN,  // every maximum at (even row, even column), released by its block's earliest word
+    PLACE_NONE        // no cell above the smallest maximum
   } placement_t;
 
   function automatic cell_code_t random_code(input int low, input int high);
@@ -140,6 +141,10 @@ package scg_chip_pkg;
           if (placement == PLACE_RANDOM) begin
             row    = 2 * block_row + draw(state, 0, 1);
             column = 2 * block_column + draw(state, 0, 1);
+          end
+          if (placement == PLACE_EVEN_EVEN) begin
+            row    = 2 * block_row;
+            column = 2 * block_column;
           end
           cells[sector][bin_of(row, column)] = cell_code_t'(draw(state, 8'h90, 8'hEF));
         end
