@@ -120,3 +120,25 @@ Flat timing on this layout, with the parasitics of that run, gave the same figur
 ``chip-transmit-clock-and-shift-padding``: setup +0.245 ns and hold +0.067 ns at worst, skew
 0.240 ns (0.540 ns with OCV), insertion from the pad 4.558 ns (A) and 4.641 ns (B).
 
+
+Fourth run, first SIGNOFF PASS
+------------------------------
+
+The whole run on the layout of commit 18f08c1, unchanged since the third run, with the limits
+that hold the outline as a die-area goal (commit 98dc826), ``signoff run signoff/mariner_scg.toml
+-j 8 --record``. It took 92 minutes while other runs shared the machine, and wrote the same
+figures into ``runs/signoff.csv``::
+
+  PASS  slack        72 of 72 items passed, 1362 s
+  PASS  lvs          24 of 24 items passed, 2652 s
+  PASS  ir           2 of 2 items passed, 3148 s
+  PASS  gatesim      22 of 22 items passed, 3198 s
+  PASS  mutants      2 of 2 items passed, 4484 s
+  PASS  drc          3 of 3 items passed, 5462 s
+        note: not counted: 1234 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS mariner_scg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.604 ns, hold +0.097 ns, power 93.6 mW and die area 12,646,000 um2 (goal at most
+12,650,000) are the figures of the second run. The black-box markers are treated in
+``chip-bond-pad-markers``.

@@ -51,3 +51,4 @@ chip-signoff-whole-2,2026-12-21,mariner_scg,sign-off whole run: SIGNOFF FAIL,0.6
 chip_route_10,2026-12-21,mariner_scg,final,0.604,0.000,0.097,0,0,526394,19737,18f08c1,pad feeds cover or clear same-net shapes beside them; NETS and COMPONENTS identical to chip_route_9
 chip-signoff-feed,2026-12-21,mariner_scg,sign-off drc lvs grid routing antenna ir slack levels,0.604,0.000,0.097,0,0,,,18f08c1,8 of 8 checks pass (drc 3 of 3 items); IR VDD 0.245%; flat timing on its parasitics unchanged
 chip-routed-netlist-checks-2,2026-12-21,mariner_scg,routed netlist simulation,,,,,,,,18f08c1,clock switch 4.1665 ns and 298 of 298 records; reset 5 outputs known; scan shift 16 chains after the chain length fix (720260e)
+chip-signoff-whole-4,2026-12-21,mariner_scg,whole sign-off,0.604,0.000,0.097,0,0,526394,19737,98dc826,SIGNOFF PASS with 30 checks on the layout of 18f08c1; die area goal met; 92 min
