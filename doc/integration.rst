@@ -162,7 +162,7 @@ system brings the chip up in this order:
    ``STATUS.busy`` stays high until it ends. Single words are written through
    ``THR_ADDR`` and ``THR_DATA``.
 #. Write ``LATENCY`` if the reset value of 300 core cycles does not suit. It
-   holds even values, and the safe range (284 to 514) is derived in the
+   holds even values, and the safe range (284 to 524) is derived in the
    specification's Latency section. Write it only while the chip is disabled.
 #. Start ``rx_clk`` at half the core rate and send slices.
 #. Set ``CONTROL.enable``. The partitions are reset for 4 cycles, the record
