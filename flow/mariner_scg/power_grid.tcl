@@ -281,7 +281,8 @@ foreach inst [$block getInsts] {
   # the rest of that layer.
   set own_layer_rails [net_shapes $net $strap_layer $inst]
   set own_layer_rails [lmap rail $own_layer_rails {expr {$rail in $rails ? $rail : [continue]}}]
-  if {[llength $own_layer_rails] > 0} {
+  set joins_own_layer [expr {[llength $own_layer_rails] > 0}]
+  if {$joins_own_layer} {
     set rails $own_layer_rails
   }
   set start {}
@@ -300,7 +301,13 @@ foreach inst [$block getInsts] {
     north {set strap [list [expr {[$box xMin] + $feed_margin}] $qy0 [expr {[$box xMax] - $feed_margin}] $start]}
   }
 
+  # A strap that joins the pad's rail on its own layer gets no cuts over the
+  # pad, since the pad's own TopVia2 array already joins its rails there and
+  # cuts at another pitch on top of it break the via spacing rules.
   set existing [net_vias $net]
+  if {$joins_own_layer} {
+    lappend existing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $strap_layer]
   lassign $strap x0 y0 x1 y1
