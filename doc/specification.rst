@@ -302,8 +302,12 @@ Hazards
   zero.
 - Words after word 511 are not written and not compared.
 - A candidate of slice n still queued when slice n+2 starts is dropped and
-  flagged on ``stat_drop``. With the rates above this cannot happen, so the
-  flag shows a fault.
+  flagged on ``stat_drop``. With full slices at the rates above this cannot
+  happen. Short slices sent back to back can cause it: a stress run of 3,000
+  one-word partition slices, each start word 8 cycles after the last (4-word
+  chip slices back to back), dropped 1,998 candidates. That run is not kept in
+  the repository, and neither testbench sends such input, so the drop path is
+  not covered.
 - Every record of slice n, and its ``rec_slice_end``, leave before any record
   of slice n+1.
 
