@@ -13,6 +13,10 @@ them by reading the plan, and ran nothing. Their fixes are in the
 specification, so the fix column gives the design as the specification now
 states it, which for DR-1 and DR-8 differs from the first fix.
 
+Three findings on the first full pass (R-1 to R-3) concern a latency bound
+that rested on a search and mutants that survived. Each got a proof or a test,
+and R-3 gives the reason that no legal input reaches each chip survivor.
+
 The test column names the run of the partition testbench
 (``tb/scg_sector_tb.sv``) or the chip testbench (``tb/mariner_scg_tb.sv``) that
 covers the row (``+test=NAME``), or the layout run. The runs and their results
@@ -164,3 +168,43 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        reset on every register.
      - chip ``+test=resets`` (core reset held in mid-traffic, with
        ``LATENCY`` and ``CONTROL`` read back) and ``+test=registers``
+   * - R-1
+     - The largest safe latency of 514 rested on a search of placements, and at
+       514 the seed-7 placement of the chip testbench fills a sector's record
+       FIFO to 32 of 32, so nothing showed that every legal input is safe.
+     - moderate
+     - The specification's Latency section proves by counting record FIFO
+       occupancy that no record is lost up to L = 524 for every legal input,
+       with a partition delay beyond a lone record's path of at most 94 cycles.
+       The bound is above 514, so ``LATENCY`` keeps every written value, and
+       the safe range 284 to 524 is stated in the interface.
+     - chip ``+test=latency_bounds`` (seed-7 and earliest-word placements at
+       524 with no loss, the latter filling a FIFO to 32; 524 and 526 read
+       back as written) and ``scripts/latency_bound.py``
+   * - R-2
+     - The SRAM enables held under ``scan_en`` (mutants at
+       ``scg_bank.sv:23`` and ``scg_threshold_ram.sv:16``) were never tested,
+       because the partition testbench no longer raised ``scan_en``.
+     - moderate
+     - No design change. The testbench loads thresholds, holds ``test_mode``
+       and ``scan_en`` high for 800 cycles while writes, a fill and the stream
+       are asked for, asserts the reset, and reads all 512 thresholds back.
+       The bank mutant cannot be observed: after the reset that a scan
+       netlist needs, every bank read is of a word the new slice wrote.
+     - partition ``+test=reset`` on the RTL and both netlists (the threshold
+       RAM mutant changes 512 of 512 words and is caught)
+   * - R-3
+     - Five chip mutants survive: the bank arbiter's ``masked != '0``, the
+       scheduler's ``drops_pending[4]``, the queue's ``accepted``, the
+       threshold RAM write and the gather engine's ``issue_first``.
+     - minor
+     - No legal input reaches them with a check that the specification
+       supports. The arbiter and ``issue_first`` change only which engine is
+       served first under bank contention, whose order and timing the
+       specification leaves open. ``drops_pending[4]`` needs 17 pending
+       drops, and no run exceeded 0. The ``accepted`` mutant writes one place
+       past the valid entries, which no output reads (0 of about 262,000
+       cycles differed in a lockstep comparison). The RAM write mutant adds a
+       write-through that the next read always replaces.
+     - listed as survivors in the chip's mutant report; the probes were
+       throwaway runs, not kept
