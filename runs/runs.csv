@@ -52,3 +52,7 @@ chip_route_10,2026-12-21,mariner_scg,final,0.604,0.000,0.097,0,0,526394,19737,18
 chip-signoff-feed,2026-12-21,mariner_scg,sign-off drc lvs grid routing antenna ir slack levels,0.604,0.000,0.097,0,0,,,18f08c1,8 of 8 checks pass (drc 3 of 3 items); IR VDD 0.245%; flat timing on its parasitics unchanged
 chip-routed-netlist-checks-2,2026-12-21,mariner_scg,routed netlist simulation,,,,,,,,18f08c1,clock switch 4.1665 ns and 298 of 298 records; reset 5 outputs known; scan shift 16 chains after the chain length fix (720260e)
 chip-signoff-whole-4,2026-12-21,mariner_scg,whole sign-off,0.604,0.000,0.097,0,0,526394,19737,98dc826,SIGNOFF PASS with 30 checks on the layout of 18f08c1; die area goal met; 92 min
+chip-pad-extraction,2026-12-21,mariner_scg,final and routed timing,0.645,0.000,0.084,0,0,526394,19737,e72088f,bond pads left out of the flow's extraction (pad nets 1.620 to 0.023 pF) and the SPEF read by the timer; layout unchanged; sign-off slack 72 of 72
+chip-bond-pad-markers,2026-12-21,mariner_scg,kit deck on test pairs and pad ring strips,,,,,1234,,,cc9c7a2,1234 Pad.fR markers (recommended rule) from the kit's pad pin tab at the kit's bond pad offset; layout keeps the join; TV2.a 1072 and TV2.b 2566 from grid cuts over VDD pads found
+chip-grid-pad-vias,2026-12-21,mariner_scg,final and GDS,0.640,0.000,0.290,0,0,526394,19737,1bcf4d2,no feed cuts over a VDD pad that joins on TopMetal2; 536 touching cuts to 0; east window TV2.a 72 to 0 and TV2.b 253 to 0; cells and signal nets unchanged
+ci-parallel,2026-12-21,both,continuous integration,,,,,,,,65ddc2e,two lanes at 10 and 4 cores; clean clone 16 min 24 s against 30 min; 7 of 7 steps pass
