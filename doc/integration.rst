@@ -47,6 +47,14 @@ bond pad. The function of each pin is in :doc:`interface`.
      - 8 and 8
      - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
 
+Each bond pad abuts the pad pin of its pad cell at the kit's own offset. The
+kit's DRC deck gives 1,234 markers of its recommended rule Pad.fR (7 um of
+metal exit from a pad) there, because the pad cell's pin is a 3 um tab. They
+come from the kit's cells joined as the kit joins them, and the sign-off notes
+them without counting them (``runs/chip-bond-pad-markers.rst``). Moving the
+bond pads out by 4 um with a bridge of every metal to the tab would clear them,
+and was not done.
+
 The chip is timed with the core at 1.08, 1.20 and 1.32 V and the pads at 3.0,
 3.3 and 3.6 V (slow, typical and fast corners). No order of the two supplies
 at power-up has been specified or analysed.
@@ -397,7 +405,9 @@ this target, so a whole run leaves the views of the layout that it judged.
      - ``scan_chains.txt``
 
 The SPEF is nominal. The kit's reference extraction rules, which the flow uses
-at every corner, have no RC corners. The kit also carries min, nom and max rule
+at every corner, have no RC corners. The sign-off scales them for its own
+timing (about 12% more capacitance at the slow corner and 12% less at the
+fast one), which the hand-off SPEF does not. The kit also carries min, nom and max rule
 sets of another origin, but they disagree with the reference rules by a wide
 margin at nominal and are not used. A corner can be added in
 ``scripts/handoff.mk`` by naming it with its rules.
@@ -421,17 +431,19 @@ Known limitations and open items
 - Some mutants survive in both benches without a better test (README).
 - Power is measured in mode A only, without glitches, pads or the I/O supply.
   The IR drop leaves out the pads' current and the I/O supply.
-- Extraction is nominal at every corner, so wire resistance and capacitance
-  per corner are not checked.
+- The kit's extraction rules are nominal. The sign-off scales them per corner,
+  while the flow, flat timing's partition parasitics and the hand-off SPEF
+  stay nominal.
 - The netlist checks run with zero delay. The clock switch is simulated with
-  both clocks running, one ``rx_clk`` phase and one seed. Scan capture is not
-  simulated (:doc:`checks`).
+  both clocks running, two seeds and two ``rx_clk`` phases. Scan capture is
+  not simulated (:doc:`checks`).
 - Flat timing covers no typical corner, no crosstalk and no skew in shift.
 - After a shift, the falling-edge ``tx_clk`` divider flop holds its
   predecessor's bit, so scan cannot set or observe it alone.
 - Equivalence holds ``scan_en`` and ``test_mode`` at 0, and the crossing check
   does not search mode ``shift``.
-- The chip flow's own extraction counts the pad pins' metal on every pad net,
-  so its routed timing reports read the pad nets pessimistically. Flat timing
-  and sign-off use the sign-off's extraction.
 - The partitions' own GDS carries no metal fill. The chip's fill covers them.
+- Short slices sent back to back can drop queued candidates (counted in
+  ``DROPS``). Neither testbench sends such input (specification, Hazards).
+- The bond pad join carries 1,234 Pad.fR markers of a recommended rule,
+  from the kit's pad cells (Pinout above).
