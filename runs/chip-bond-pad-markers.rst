@@ -202,8 +202,8 @@ and were seen only in the ring strips and the test.
   10 VDD pads, 536 grid vias touch a pad via, and the main deck gives the
   TV2.a and TV2.b markers of the table above. With the touching grid vias
   taken out of a window around ``u_pad_vdd_e0``, TV2.a fell from 72 to 0 and
-  TV2.b from 253 to 23. This belongs to the power grid and is not fixed
-  here.
+  TV2.b from 253 to 23. This belongs to the power grid, and is fixed there
+  (below).
 * ``bondpad_70x70`` has 144 TopVia2 under its opening, which the kit's extra
   rules mark as Pad.kR (recommended) at every bond pad. The pad cell's Activ
   lies 8.1 um from the opening, under the recommended 11.2 um (Pad.d1R).
@@ -222,3 +222,48 @@ No trial chip was built, since the layout does not change. The kit's extra
 rules ran on the test pairs only, not on the ring strips. Two pads
 (``u_pad_vdd_e0`` and ``u_pad_vss_e2``) straddle the cuts between strips,
 so markers within about a micron of those cuts were not judged.
+
+Grid cuts over the VDD pads
+---------------------------
+
+Since commit 1bcf4d2 a supply pad feed that joins the pad's rail on its own
+layer (every VDD feed, on TopMetal2) puts no TopVia2 over the pad, since the
+pad's own via array already joins its TopMetal1 and TopMetal2 rails there. The
+rebuilt chip (``build/h_tv2``, the same DEF as the release run's) has the same
+COMPONENTS and NETS sections as before, 744 fewer lines of special wiring, and
+no grid cut touching a pad cut (536 before). The four ring strips, cut and run
+through the kit's main deck as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - TV2.a before
+     - TV2.a after
+     - TV2.b before
+     - TV2.b after
+   * - West
+     - 384
+     - 0
+     - 730
+     - 0
+   * - East
+     - 345
+     - 41
+     - 900
+     - 0
+   * - South, with the corners
+     - 240
+     - 0
+     - 402
+     - 0
+   * - North, with the corners
+     - 185
+     - 41
+     - 534
+     - 0
+
+The 41 TV2.a markers left in the east and north strips come with 41 TV2.c and
+41 TV2.d markers each, on vias that the strip's cut edge splits, and were
+there before too. Every other rule gave the same count as before, Pad.fR
+included.
