@@ -56,3 +56,5 @@ chip-pad-extraction,2026-12-21,mariner_scg,final and routed timing,0.645,0.000,0
 chip-bond-pad-markers,2026-12-21,mariner_scg,kit deck on test pairs and pad ring strips,,,,,1234,,,cc9c7a2,1234 Pad.fR markers (recommended rule) from the kit's pad pin tab at the kit's bond pad offset; layout keeps the join; TV2.a 1072 and TV2.b 2566 from grid cuts over VDD pads found
 chip-grid-pad-vias,2026-12-21,mariner_scg,final and GDS,0.640,0.000,0.290,0,0,526394,19737,1bcf4d2,no feed cuts over a VDD pad that joins on TopMetal2; 536 touching cuts to 0; east window TV2.a 72 to 0 and TV2.b 253 to 0; cells and signal nets unchanged
 ci-parallel,2026-12-21,both,continuous integration,,,,,,,,65ddc2e,two lanes at 10 and 4 cores; clean clone 16 min 24 s against 30 min; 7 of 7 steps pass
+release-1.0,2026-12-21,scg_sector,make signoff --release from a clean clone,0.354,0.000,0.058,0,0,463822,30245,1bcf4d2,SIGNOFF PASS 30 checks with the release bars; record 16 of 16 within 2%; layout identical to 2815943
+release-1.0,2026-12-21,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,528898,19737,1bcf4d2,SIGNOFF PASS 31 checks with the release bars; flat setup +0.245 hold +0.067; skew 0.240; insertion 4.56/4.64; netlist checks and hand-off pass; 105 min 42 s in all
