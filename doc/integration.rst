@@ -304,8 +304,9 @@ power is from a zero-delay simulation, so glitch power is left out, and the
 pads' own power and the I/O supply are not counted.
 
 The static IR drop is shared between the levels, 1.5% each. The chip drops
-0.245% (2.94 mV) on VDD and 0.197% (2.37 mV) on VSS, fed at its ten VDD and ten
-VSS pads (third run of ``chip-signoff-whole``). The partition drops 0.031%
+0.246% (2.96 mV) on VDD and 0.197% (2.37 mV) on VSS, fed at its ten VDD and ten
+VSS pads (``release-1.0``; 0.245% before the grid cuts over the VDD pads were
+removed). The partition drops 0.031%
 (0.37 mV) from its own pins (``sector-signoff-whole``). The analysis leaves out
 the pads' own current and does not analyse IOVDD and IOVSS.
 
@@ -422,13 +423,15 @@ same layout.
 Known limitations and open items
 --------------------------------
 
-- The chip is not signed off. Every check has passed on one of its two latest
-  layouts, but no single whole run has passed on the present one (README,
-  ``chip-signoff-whole``). ``make signoff`` has not yet run as one target from a
-  clean checkout.
+- Release 1.0 (commit 1bcf4d2) is signed off at both levels by one
+  ``make signoff`` with the release bars from a clean clone
+  (``runs/release-1.0.rst``). The release DRC runs the kit's main rules only,
+  and the partitions, pads and bond pads are black boxes in the chip's DRC and
+  LVS.
 - The chip holds about 140,700 cells against the 78,000 planned, because
   ``ENGINES`` is 4 (3 engines miss the cluster path at the end of row 31).
-- Some mutants survive in both benches without a better test (README).
+- Some mutants survive in both benches without a better test (README, and
+  :doc:`design_review` R-3).
 - Power is measured in mode A only, without glitches, pads or the I/O supply.
   The IR drop leaves out the pads' current and the I/O supply.
 - The kit's extraction rules are nominal. The sign-off scales them per corner,

@@ -12,52 +12,67 @@ FIFOs and framer in an east strip. The specification is
 [doc/specification.rst](doc/specification.rst), and the ports and registers
 are in [doc/interface.rst](doc/interface.rst).
 
-![Routed chip](doc/images/mariner_scg.png)
+![Routed chip, the layout of release 1.0 (commit 1bcf4d2)](doc/images/mariner_scg.png)
 
 ## Status
 
-RTL freeze is declared at commit dbe87d9 (see below). The partition
-`scg_sector` gave **SIGNOFF PASS** in a whole run (30 checks, all three modes
-at the slow and fast corners, DRC and LVS included) on the layout of commit
-2815943, recorded in `runs/sector-signoff-whole.rst` and `runs/signoff.csv`.
-The chip `mariner_scg` is **not signed off**: no single whole run of it has
-passed. Its second whole run (`runs/chip-signoff-whole.rst`, layout of commit
-523e0b7) passed 29 checks, DRC density and LVS among them, and failed only
-`drc` on three TopMetal slit markers where a supply pad feed merges with a
-ring end or strap of its own net near the north corners. The
-feeds were then made to cover or clear those shapes (commit 18f08c1). On that
-layout the cells and signal nets are identical to the second run's (the DEF's
-NETS and COMPONENTS sections match), and every check that reads the supply
-wiring passed (`--only drc,lvs,grid,routing,antenna,ir,slack,levels`, third
-run in the same record). Every check has therefore passed on one of the two
-layouts, but a single whole run on the present layout is still to be done.
+Release 1.0 is the design at commit 1bcf4d2. Its release run
+(`runs/release-1.0.rst`) cloned that commit into an empty folder and ran
+`make signoff SIGNOFF_FLAGS=--release` once: both levels from the RTL to GDS,
+the sign-off command on each with its release bars, flat timing with skew and
+insertion, the netlist checks on the routed netlists and the hand-off views.
+It gave **SIGNOFF PASS** for `scg_sector` (30 checks) and for `mariner_scg`
+(31 checks), in all three modes at the slow and fast corners with DRC and LVS,
+and every project script passed. The run took 105 minutes. Later commits add
+documents and run records only, and change no file that the build reads. The
+hand-off views of that run are listed in
+[doc/integration.rst](doc/integration.rst).
 
-The figures below come from the runs named in the table, recorded in
-[runs/](runs/) (run table `runs/runs.csv`). Layout figures are from the
-partition at commit 2815943 and the chip at commit 523e0b7 (GDS rules of
-commit 1fd1897), whose signal nets the present layout keeps, bench figures from commits bc5aee3 (partition) and 761255d
-(chip).
+The figures below are from the release run unless the run column names
+another.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, mode A | 8.333 ns | setup slack: partition +0.354 ns, chip +0.604 ns | `sector-signoff-whole`, `chip-signoff-whole` |
-| Core clock, mode B | 12.5 ns | partition +2.223 ns, chip +1.579 ns | same |
-| Scan shift, 40 ns with the tester budgets | 0 ns | partition +12.398 ns, chip +0.972 ns (`tx_clk` included) | same |
-| Hold, every mode and corner | 0 ns | partition 0.058 ns, chip 0.097 ns | same |
-| Flat timing of both levels, every mode and corner | 0 ns | setup +0.245 ns, hold +0.067 ns | `chip-transmit-clock-and-shift-padding` |
-| Core skew, all registers and 36 SRAM clock pins | 0.7 ns | 0.240 ns (0.540 ns with 5% OCV) in both modes | same |
-| Core insertion from either pad | 6.0 ns | 4.56 ns mode A, 4.64 ns mode B (4.86 and 4.94 ns from the clock source) | same |
+| Core clock, mode A | 8.333 ns | setup slack: partition +0.354 ns, chip +0.604 ns | `release-1.0` |
+| Core clock, mode B | 12.5 ns | partition +2.223 ns, chip +1.579 ns | `release-1.0` |
+| Scan shift, 40 ns with the tester budgets | 0 ns | partition +12.398 ns, chip +0.972 ns (`tx_clk` included) | `release-1.0` |
+| Hold, every mode and corner | 0 ns | partition +0.058 ns, chip +0.097 ns | `release-1.0` |
+| Flat timing of both levels, every mode and corner | 0 ns | setup +0.245 ns, hold +0.067 ns | `release-1.0` |
+| Core skew, all registers and 36 SRAM clock pins | 0.7 ns | 0.240 ns (0.540 ns with 5% OCV) in both modes | `release-1.0` |
+| Core insertion from either pad | 6.0 ns | 4.56 ns mode A, 4.64 ns mode B (4.86 and 4.94 ns from the clock source) | `release-1.0` |
 | Partition utilization | 52% | 52.0% | `sector-chain-ends-and-size` |
-| Channels between partitions | 40 um | 39.3 um, no cells | `chip_floorplan_1`, `scripts/check_floorplan.py` |
-| Static IR drop per level | 1.5% | partition 0.031%, chip 0.245% (VDD) | `sector-signoff-whole`, `signoff_chip_slack4` |
-| Metal and device density, chip | kit rules | every rule of the kit's density deck passes | `chip_density`, `chip-signoff-whole` |
-| Partition layers | Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | `sector-signoff-quick4` (routing) |
+| Channels between partitions | 40 um | 37.80 um, no cells | `chip_floorplan_1`, `scripts/check_floorplan.py` |
+| Static IR drop per level | 1.5% | partition 0.031%, chip 0.246% (VDD) | `release-1.0` |
+| Die area at RTL freeze | partition 1,443,000 um2, chip 12,650,000 um2 | 1,442,279 and 12,646,032 um2 | `release-1.0` |
+| Metal and device density, chip | kit rules | every rule of the kit's density deck passes | `release-1.0` |
+| Partition layers | Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | `release-1.0` (routing) |
 | Cluster path | 12 cycles | 12 | partition bench, `cluster_path` |
 | Throughput, mode A | 120 Mcells/s | 120.00 | chip bench, `workload` |
-| Shortest core clock pulse in a switch A to B to A | 4.1 ns | 4.1665 ns on the routed chip netlist, 298 of 298 records after the switches | `chip-routed-netlist-checks` |
-| Slice latency, modes A and B | equal | 312 and 312 core cycles | chip bench, `mode_b` |
-| Line and branch coverage | 90% | partition 99.1% and 98.7%, chip 99.0% and 98.6% | `sector-signoff-whole`, `chip-signoff-whole` |
+| Shortest core clock pulse in a switch A to B to A | 4.1 ns | 4.1665 ns on the routed chip netlist with two seeds and two `rx_clk` phases, all records after the switches | `release-1.0` |
+| Slice latency, modes A and B | equal | 312 and 312 core cycles | chip bench, `mode_b`, in `release-1.0` |
+| Line and branch coverage | 90% | partition 99.1% and 98.7%, chip 99.0% and 98.6% | `release-1.0` |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | partition 27 and 18, chip 26 and 19 | `release-1.0` |
+| Power, workload in mode A | none | partition 16.8 mW, chip 93.6 mW (typical corner) | `release-1.0` |
 | Partition cells | 32,000 | 26,312 synthesized, 30,245 routed | `sector-synth-engines` |
+
+### What was closed in this round
+
+- The chip's first single whole run with SIGNOFF PASS (fourth run of
+  `chip-signoff-whole`), then the release run at both levels.
+- The chip flow's own extraction counted the bond pad's pin plates on Metal2 to
+  TopMetal2 (1.62 pF a pad net). The flow now leaves the bond pads out, and its
+  timing is within 0.20 ns of the sign-off's in every mode, corner and path
+  group (`chip-pad-extraction`). The layout did not change.
+- The 1,234 markers that the chip DRC notes inside the black boxes are the
+  kit's recommended rule Pad.fR at the kit's own bond pad join
+  (`chip-bond-pad-markers`). The same study found grid cuts stacked on the VDD
+  pads' own TopVia2 arrays (TV2.a 1,072 and TV2.b 2,566 on the pad ring),
+  which the grid no longer makes (commit 1bcf4d2).
+- The largest safe latency is proved at 524 for every legal input, and tested
+  at 524 and 526 (design review R-1). The SRAM enables under `scan_en` are
+  tested on the RTL and both netlists (R-2). R-3 gives the reason that no
+  legal input reaches each chip survivor.
+- CI runs in two lanes and took 16 min 23 s on a clean clone of eb80287.
 
 ### RTL freeze
 
@@ -76,24 +91,29 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 
 ### Open
 
-- A whole chip run on the present layout, for a single SIGNOFF PASS, and
-  `make signoff` run as one target from a clean checkout.
 - `ENGINES` is 4, not the 3 nearest to the planned 16,000 cells, because 3
   engines take 13 cycles for the six-candidate release at the end of row 31.
   The partition synthesizes to 26,312 cells (30,245 routed), and the routed
   chip holds about 140,700 cells with its four partitions, against the
   planned 78,000.
-- Mutants that survive without a better test: at the partition the SRAM
-  enables held low under `scan_en` (reachable only in shift), two queue
-  mutants at a depth that no legal input reaches, and two gather engine
-  mutants; at the chip the bank arbiter's `masked != '0`, the scheduler's
-  `drops_pending[4]`, the queue's `accepted`, the threshold RAM write and the
-  gather engine's `issue_first`.
+- Mutants that survive without a better test: at the partition a queue
+  constant, the bank's `A_MEN` hold under `scan_en` (not observable after the
+  reset that a scan netlist needs), the queue's `next_entry` and two gather
+  engine mutants; at the chip the five of design review R-3.
+- Short slices sent back to back can drop queued candidates (a stress run
+  dropped 1,998 in 3,000 one-word partition slices). Neither testbench sends
+  such input, so the scheduler's drop lines are not covered.
+- The latency bound of 524 assumes that a partition delays a record by at
+  most 94 cycles beyond a lone record's path. The specification bounds that
+  delay only without bank contention.
+- The bond pad join keeps 1,234 Pad.fR markers of a recommended rule, from
+  the kit's pad cells. The release DRC runs the kit's main rules only (over
+  10,000 cells), and the pads and partitions are black boxes in the chip's
+  DRC and LVS.
 - The falling-edge `tx_clk` divider flop sits behind a rising-edge flop in
   its scan chain, so after a shift it holds its predecessor's bit.
-- The chip flow's own extraction counts the pad pins' metal on every pad net,
-  so its routed timing reports read the pad nets pessimistically. Flat timing
-  and sign-off use the sign-off's extraction.
+- The netlist checks are zero-delay runs, and the hand-off SPEF is nominal
+  (the kit's extraction rules have no RC corners).
 - The partitions' own GDS carries no metal fill; the chip's fill covers them
   from the top cell.
 
@@ -109,13 +129,15 @@ present. It runs the benches of both levels with the sign-off command
 placement with its checks and an equivalence proof of the placed netlist, the
 partition's final layout and abstract, the chip floorplan and placement with
 `scripts/check_floorplan.py`, the chip's equivalence proof, early sign-off of
-both levels, and the netlist checks of `doc/checks.rst`. A clean clone took
-30 minutes at commit 720260e, most of it in the chip's bench, coverage and
-mutant runs.
+both levels, and the netlist checks of `doc/checks.rst`. The chip's function
+checks run in one lane at 10 cores and the other steps in order in a second
+lane at 4. A clean clone took 16 min 23 s at commit eb80287, set by the chip's
+mutant run.
 
 | Target | Result |
 | --- | --- |
-| `make signoff` | both levels from the RTL to GDS, the sign-off command on each, flat timing and the netlist checks (its steps have run one by one, but not yet as one target from a clean checkout) |
+| `make signoff` | both levels from the RTL to GDS, the sign-off command on each, flat timing, the netlist checks on the routed netlists and the hand-off views (`SIGNOFF_FLAGS=--release` for the release bars; 105 minutes from a clean clone) |
+| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, with a manifest |
 | `make place`, `make route`, `make final`, `make views` | partition stages into `build/scg_sector/` |
 | `make chip-place`, `make chip-route`, `make chip-gds` | chip stages into `build/mariner_scg/` |
 | `make checks` | four-state reset, clock switch and scan shift simulations |
@@ -133,9 +155,9 @@ DEF, and runs again only when the content of its inputs changes.
 | `model/`, `tb/` | reference model and the two self-checking benches |
 | `constraints/` | SDC of both levels in modes `func_a`, `func_b` and `shift` |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts of each level |
-| `scripts/` | floorplan check, netlist simulations, flat timing, CI steps |
+| `scripts/` | floorplan check, netlist simulations, flat timing, hand-off, pinout, latency bound, CI steps |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review, checks |
+| `doc/` | specification, interface, floorplan and clocking, design review, checks, integration notes, pinout |
 | `runs/` | run table and run records |
 | `tools/` | the tool layer: versions, synthesis script and tool recipes ([tools/README.rst](tools/README.rst)) |
 
