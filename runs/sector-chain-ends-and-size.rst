@@ -33,7 +33,7 @@ Fix
   (core 2,157.12 um) measured a growth of 9.1% and landed at 51.8%; without the latches the scan
   outputs no longer need setup repair, which took about a point of growth away. At 9% the core is
   2,146.08 x 661.50 um (175 rows) and the routed layout lands at 52.0% (growth 9.2%). The
-  derivation is in ``flow/scg_sector/README.rst``.
+  derivation is in ``doc/floorplan.rst`` (it was in the flow README when this run was made).
 * The first run at the new size hung ``u_bank3.u_ram/A_CLK`` on a level-2 tree buffer that also
   drove a clock gate, which the common ``leaf_buffers`` took for a leaf: that pin was clocked at
   0.646 ns against 1.41 to 1.66 ns for the registers (skew 1.009 ns with the SRAM pins, slow).
