@@ -408,9 +408,15 @@ this target, so a whole run leaves the views of the layout that it judged.
 The SPEF is nominal. The kit's reference extraction rules, which the flow uses
 at every corner, have no RC corners. The sign-off scales them for its own
 timing (about 12% more capacitance at the slow corner and 12% less at the
-fast one), which the hand-off SPEF does not. The kit also carries min, nom and max rule
-sets of another origin, but they disagree with the reference rules by a wide
-margin at nominal and are not used. A corner can be added in
+fast one), which the hand-off SPEF does not. The kit also carries min, nom and
+max rule sets of another origin, but they disagree with the reference rules by
+a wide margin at nominal and are not used.
+
+The partition's constraints take their port budgets from the sign-off
+command's procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``) once the
+clock tree is built, and stop with an error without it. An integrator without
+that procedure must replace it by the clock and the fixed input and output
+delays of the budget. A corner can be added in
 ``scripts/handoff.mk`` by naming it with its rules.
 
 The target fails, and writes no manifest, when a view is missing, empty, not
