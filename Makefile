@@ -2,7 +2,7 @@
 include tools/tools.mk
 include flow/scg_sector/config.mk
 include flow/common/flow.mk
-include tools/chip.mk flow/mariner_scg/chip.mk
+include tools/chip.mk flow/mariner_scg/chip.mk flow/mariner_scg/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/signoff.mk

@@ -555,9 +555,10 @@ decides how a register is reached.
 - Addresses 0x00 to 0x02 (``ID``, ``CONTROL`` and ``STATUS``) and the
   unmapped 0x10 to 0x7F are answered in the SPI domain. They are read and
   written inside the frame, make no core request and are never refused.
-- Addresses 0x03 to 0x0F, the unmapped 0x07 among them, make a core request
-  through the handshake, and are refused while an earlier core request or fill
-  is pending.
+- Addresses 0x03 to 0x0F make a core request through the handshake, and are
+  refused while an earlier core request or fill is pending. 0x07 is
+  ``FIFO_PEAK`` in release 1.1 and unmapped, reading 0, in release 1.0.
+- ``ID`` reads 0x5C61 in release 1.0 and 0x5C62 in release 1.1.
 - ``LATENCY`` stores bits 9:1 of the written value and reads bit 0 as 0, so
   it holds the even values 0 to 1,022. The framer treats 0 and 2 as 4. Every
   value is stored as written, also one outside the safe range of the
@@ -753,6 +754,50 @@ Configuration and SPI
        returns ``refused`` and clears it
    * - counter read at the edge of an increment
      - the read returns the value before or after it
+
+Record FIFO peak (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``FIFO_PEAK`` and the occupancy O(s, t) are defined in the specification's
+SPI and registers section. A ``FIFO_PEAK`` read takes its value at core edge
+r, the fourth core edge counted from the first edge that samples the request
+high, and r is also the edge from which the next read's peak is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a record raises a FIFO to a new peak at the edge of a read (its write
+       edge is r)
+     - the read returns the peak before that record, and the new occupancy
+       counts in the next read
+   * - a record leaves a FIFO at the edge of a read
+     - the read still counts the occupancy before that edge
+   * - two sectors reach the same new peak at one edge
+     - bits 9:8 give the lower sector number
+   * - a sector later reaches the peak that another sector set
+     - bits 9:8 keep the sector that reached it first
+   * - two reads in a row with no record written between them
+     - the second returns the occupancy that stood at the first read's edge,
+       since the records still held count again
+   * - read during a core reset (``rst_n`` or ``CONTROL.core_reset``)
+     - returns 0 with ``valid`` 1
+   * - read at the first edge after a core reset ends
+     - returns 0, since the FIFOs are empty
+   * - read at the edge at which a rising enable empties the FIFOs
+     - returns the peak up to that edge, and tracking restarts at it
+   * - first read after enable rises
+     - returns the peak since the FIFOs were emptied
+   * - read while ``CONTROL.enable`` is low
+     - returns the peak up to the disable, since the empty FIFOs add nothing
+   * - ``FIFO_PEAK`` read refused (earlier request pending)
+     - no core access is made and the register is not cleared
+   * - read frame cut short after edge 8
+     - the core access completes and clears the register, and its value is
+       lost
+   * - write to ``FIFO_PEAK``
+     - ignored, the register is not cleared
 
 Clock switch
 ~~~~~~~~~~~~

@@ -707,8 +707,8 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - ``ID``
      - read
      - SPI
-     - 0x5C61
-     - 0x5C61
+     - revision, 0x5C61 in release 1.0 and 0x5C62 in release 1.1
+     - as content
      - kept
    * - 0x01
      - ``CONTROL``
@@ -755,6 +755,15 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
        together, busy for at most 600 cycles; reads 0
      - 0
      - kept
+   * - 0x07
+     - ``FIFO_PEAK``
+     - read
+     - core
+     - release 1.1 only: bits 5:0 the largest sector FIFO occupancy since the
+       last read, bits 9:8 the sector that first reached it; cleared by each
+       read. Unmapped in release 1.0
+     - 0
+     - cleared
    * - 0x08
      - ``SLICES``
      - read
@@ -816,6 +825,42 @@ Counters are 16 bits and stop at 0xFFFF. Writes to read-only and unmapped
 addresses are ignored, and unmapped addresses read 0 with ``valid`` 1. While
 the core is in reset, threshold reads, writes and fills are refused, and the
 other core registers can be accessed.
+
+Record FIFO peak
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``FIFO_PEAK`` so that software can see, at the latency it
+runs, how close each slice comes to a full sector FIFO. The safe latency range
+above rests on a bound of that occupancy, and this register measures it.
+
+The occupancy of a sector FIFO is the number of records it holds, the head
+register included, from 0 to 32. A record counts from the edge that writes it
+into the FIFO (R + 2k + 17 for a record released alone by word k) up to the
+edge that loads its address word into the transmit output registers, or that
+drops it as late. O(s, t) is the occupancy of sector s after edge t.
+
+A core read of a register takes its value at the fourth core edge counted from
+the first edge that samples the SPI request high (two synchronizer stages, the
+request register and the access). For a ``FIFO_PEAK`` read at edge r, let c be
+the latest clearing edge before r: the previous ``FIFO_PEAK`` read, the first
+edge after a core reset ends, or the edge at which a rising enable empties the
+record FIFOs. The read returns
+
+- in bits 5:0, P, the largest O(s, t) over every sector s and every edge t
+  with c <= t < r,
+- in bits 9:8, the sector s of the earliest edge t in that range with
+  O(s, t) = P, the lowest such s when several sectors reach P at that edge,
+- 0 in the other bits.
+
+Edge r itself is a clearing edge, so the occupancy after the edge of a read
+counts in the next read. With no record held since the last clearing edge the
+register reads 0. A core reset holds the register at 0, so a read during it
+returns 0 like the counters. A rising enable clears the register when it
+empties the FIFOs, and because the FIFOs stay empty while enable is low, a read
+while the chip is disabled returns the peak of the run that the disable ended.
+A read whose frame is cut short after the 8th edge still completes in the core
+and still clears the register, and its value is lost. A write to ``FIFO_PEAK``
+is ignored and clears nothing.
 
 Clock switch
 ~~~~~~~~~~~~
