@@ -509,8 +509,9 @@ every sector. The first record of each block row then waits for word
 and reaches a slot at R + 256a + 283 at the earliest. Slot 64a starts at
 R + L + 256a. The smallest safe latency is therefore 284. It assumes that no
 write releases more than two candidates ahead of the first record of a block
-row and that the banks are not contended, so the reset value leaves 16 cycles
-of margin.
+row, and it needs no assumption on the banks, because a full slice never
+contends for them (see Bank contention below). The reset value leaves 16
+cycles of margin.
 
 The largest safe latency is set by the record FIFOs. We bound the occupancy
 of one sector FIFO for every legal input: full slices of 2,048 words, slice
@@ -526,9 +527,8 @@ below.
    by a word of its sector between 32a + 16 + b and 32a + 47. Sector s sees
    word j at 8j + 2s, and a record is written into its FIFO at least 17 edges
    later (a lone record, see the Merge and framer section) and at most D edges
-   after that. The cluster path budget gives D = 2 without bank contention,
-   with the records of one write leaving the record port one per cycle.
-   The record of block (a, b) is therefore written between 256a + 8b + 145 and
+   after that. D = 2 for every legal input, as the Bank contention notes
+   below show. The record of block (a, b) is therefore written between 256a + 8b + 145 and
    256a + 399 + D.
 
 #. Writes. By edge t at most N(t) records of slice n have been written, with
@@ -581,11 +581,115 @@ The argument is conservative in four places:
 - it uses sector 0's timing (2s = 0) for every sector,
 - it credits the round robin with only floor(m / 4) of m slots.
 
-The bound needs D of at most 94 edges, and D only enters step 5. The cluster
-path budget gives D = 2 without bank contention, which the smallest safe
-latency also assumes.
+D only enters step 5, and the bound holds for D up to 94 edges. With D = 2,
+gaps inside a slice of up to 92 core cycles in all keep the largest safe
+latency at 524.
 
-``scripts/latency_bound.py`` evaluates the bound of steps 4 and 5 at every
+Bank contention
+^^^^^^^^^^^^^^^
+
+D is the delay of a record beyond the 10 edges of a lone candidate. We show
+that in a full slice no bank read ever waits, so D = 2 for every legal input,
+exactly as without contention. The argument is for ``ENGINES`` = 4, as built.
+
+Four rules that it uses come from the RTL (``scg_gather_engine`` and
+``scg_scheduler``) and are specified here:
+
+- Cell (r, c) is read on port A of its bank when ``r[1] xor c[2]`` is 0, and on
+  port B otherwise.
+- An engine reads its candidate in two batches, each asked of all its ports in
+  one cycle. The first batch holds rows r-1 and r and the second row r+1. A
+  candidate in row 31 reads row 30 first and row 31 second. Cells outside the
+  grid are not read.
+- An engine loaded at edge x asks for its first batch in the next cycle and,
+  once that is granted, for its second batch in the cycle after. It can be
+  loaded again at edge x + 2, and a new first batch waits until the previous
+  candidate's second batch has been granted.
+- At most 8 candidates are in flight, and the second of two loads at one edge
+  needs fewer than 7. A candidate is in flight from its load until 8 edges
+  later when it has no record, and otherwise until its record is loaded into
+  the ``rec_`` output register.
+
+The other rules are stated above. Each port grants one word per cycle and
+serves every engine that asks for that word. The writer takes port A of both
+banks of its row parity and holds back a port B read of the written word. The
+k-th candidate of a release, in bin order, is loaded at edge ceil(k/2) when an
+engine and a credit are free.
+
+Two reads meet on a port with different words only in one of two ways. In one
+row they must have the same column parity and the same ``c[2]`` in different
+groups of four columns, so they are at least six columns apart. In two rows of
+one parity, which differ in ``r[1]``, they must lie on either side of a
+``c[2]`` boundary. Let W be the edge that writes a word of row R of the
+sector (E + 3).
+
+#. Every candidate released at W lies in row R - 1, or in row 31 when R is 31.
+   Its columns are 2p - 1 and 2p for word p of the row, or 29 to 31 at the
+   row's end. The release therefore reads only rows R - 2 to R, in columns
+   2p - 2 to 2p + 1 or 28 to 31, four adjacent columns. Of its reads, only one
+   of row R - 2 and one of row R in the same cycle can meet.
+
+#. Row R - 2 is read only by first batches of row R - 1 candidates, and row R
+   only by second batches. Row R - 1 candidates come first in bin order. When
+   a write releases at most two of them, both are loaded at W + 1 and their
+   first batches are sampled at W + 2, where no second batch is. A third one
+   exists only at a row's end, and then every read lies in columns 28 to 31,
+   which share ``c[2]``. No two reads of one release meet.
+
+#. The largest release is that of word 511, six candidates, shown in the table
+   below. Two are loaded at each of W + 1, W + 2 and W + 3, and the engines
+   loaded at W + 1 are free again at W + 3. All reads are sampled by W + 5.
+
+#. Words of one slice arrive at least 8 cycles apart, so the write before was
+   at W - 8 or earlier, with its reads sampled by W - 3, and the next write is
+   at W + 8 or later, with its first load at W + 9. No read of the release
+   meets the writer or another release.
+
+#. A release that another write follows 8 cycles later has at most four
+   candidates (a row 31 word), because word 511 is followed by the next
+   slice's row 0, which releases nothing. The candidates of the write at
+   W - 16 have left by W - 4. So at most four are in flight at W + 1 and six
+   at W + 2. At W + 3 (word 511 only) the pair that word 510
+   loaded at W - 7 has left, at W + 1 without a record and at W + 2 with one,
+   so again at most six are in flight. Every load finds its credit.
+
+#. Every read is therefore granted in the cycle that first asks for it, and the
+   schedule of the Cluster path section holds at every write of a full slice.
+   Every record is loaded into ``rec_`` within 12 edges of its last neighbor's
+   write, 2 more than a lone record, so D = 2. No port ever has two words to
+   choose from, so the round-robin order never decides a grant. A gap between
+   words only moves the writes further apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - loaded (row, column)
+     - reads sampled by the banks
+   * - W + 1
+     - (30, 29), (30, 30)
+     - none
+   * - W + 2
+     - (30, 31), (31, 29)
+     - rows 29 and 30, columns 28 to 31
+   * - W + 3
+     - (31, 30), (31, 31)
+     - row 29, columns 30 and 31, row 30, columns 28 to 31, row 31, columns 28 to 31
+   * - W + 4
+     -
+     - row 30, columns 29 to 31, row 31, columns 28 to 31
+   * - W + 5
+     -
+     - row 31, columns 29 to 31
+
+The argument does not cover a short slice, whose bulk release does contend
+for the banks, nor another number of engines. With three engines, every row
+31 word from 497 on would need a fourth engine at W + 2.
+
+``scripts/latency_bound.py`` first checks steps 2 to 5 for every word of a
+sector and every set of candidates that the word can release, with any two of
+them maxima, and takes D from the longest cluster path that it finds (12
+edges, D = 2). It then evaluates the bound of steps 4 and 5 at every
 edge, busy-period start and sector offset, and confirms 524 (it stays at 524
 for D up to 200). It also replays this section's window schedule for the
 placement with every maximum at its earliest word (even rows, even columns).

@@ -74,6 +74,136 @@ def bound(latency, sector, extra_delay):
     return worst, worst_edge
 
 
+# BANK CONTENTION
+# Edges count from W, the write of the last neighbor. Without a refused read, the k-th candidate of
+# a release is loaded at W + ceil(k/2) and its two read batches are sampled one and two edges later.
+CREDITS = 8
+PLAIN_FLIGHT = 8   # load to the last edge in flight, candidate without record
+RECORD_FLIGHT = 9  # load to the rec_ output register, record alone
+LONE_PATH = 10     # write of the last neighbor to the rec_ output register
+
+
+def port_of(row, column):
+    return (row & 1, column & 1, ((row >> 1) ^ (column >> 2)) & 1)
+
+
+def word_address(row, column):
+    return (row >> 1, column >> 2)
+
+
+def release_sets():
+    """Candidates in bin order that each sector word can release."""
+    released = [[] for _ in range(512)]
+    for row in range(32):
+        for column in range(32):
+            word = 16 * min(row + 1, 31) + min(column + 1, 31) // 2
+            released[word].append((row, column))
+    return released
+
+
+def read_batches(row, column):
+    if row == 31:
+        rows = ([30], [31])
+    else:
+        rows = ([row - 1, row], [row + 1])
+    return [[(r, c) for r in batch if 0 <= r < 32 for c in (column - 1, column, column + 1) if 0 <= c < 32]
+            for batch in rows]
+
+
+def load_edge(position):
+    return (position + 1) // 2
+
+
+def subsets(cells, empty=False):
+    for mask in range(0 if empty else 1, 1 << len(cells)):
+        yield [cells[index] for index in range(len(cells)) if mask >> index & 1]
+
+
+def adjacent(first, second):
+    return max(abs(first[0] - second[0]), abs(first[1] - second[1])) == 1
+
+
+def maxima_choices(candidates):
+    """No maximum, or one or two that do not touch."""
+    choices = [set()] + [{cell} for cell in candidates]
+    choices += [{first, second} for first in candidates for second in candidates
+                if first < second and not adjacent(first, second)]
+    return choices
+
+
+def leave_edges(candidates, maxima, write_edge):
+    """Last edge in flight of each candidate; records leave the port one per edge."""
+    leave = []
+    port_free = None
+    for position, cell in enumerate(candidates, start=1):
+        loaded = write_edge + load_edge(position)
+        if cell in maxima:
+            edge = loaded + RECORD_FLIGHT
+            if port_free is not None and edge < port_free:
+                edge = port_free
+            port_free = edge + 1
+            leave.append((loaded, edge))
+        else:
+            leave.append((loaded, loaded + PLAIN_FLIGHT))
+    return leave
+
+
+def contention(spacing, engines):
+    """Returns a list of faults of the contention argument, empty when it holds."""
+    faults = []
+    released = release_sets()
+    last_read = 0
+    longest = 0
+
+    # reads of one release, every set of candidates
+    for word, cells in enumerate(released):
+        for candidates in subsets(cells):
+            reads = {}
+            loads = {}
+            for position, (row, column) in enumerate(candidates, start=1):
+                edge = load_edge(position)
+                loads[edge] = loads.get(edge, 0) + 1
+                for offset, batch in enumerate(read_batches(row, column), start=1):
+                    for cell in batch:
+                        reads.setdefault((edge + offset, port_of(*cell)), set()).add(word_address(*cell))
+                    last_read = max(last_read, edge + offset)
+            for (edge, port), addresses in reads.items():
+                if len(addresses) > 1:
+                    faults.append(f"word {word}: {len(addresses)} words on port {port} at edge W+{edge}")
+            for edge, count in loads.items():
+                if count > 2 or count + loads.get(edge - 1, 0) > engines:
+                    faults.append(f"word {word}: {count} loads at edge W+{edge} with {engines} engines")
+
+            # cluster path of every record, any two of the candidates being maxima
+            for maxima in maxima_choices(candidates):
+                for cell, (_, leave) in zip(candidates, leave_edges(candidates, maxima, 0)):
+                    if cell in maxima:
+                        longest = max(longest, leave)
+
+    # the reads end before the next write of the sector, at W + spacing
+    if last_read >= spacing:
+        faults.append(f"reads sampled up to W+{last_read}, the next write is at W+{spacing}")
+
+    # in flight at each load, with the previous write's candidates and any two of them maxima
+    for word in range(1, 512):
+        current = released[word]
+        for previous in subsets(released[word - 1], empty=True):
+            for maxima in maxima_choices(previous):
+                flight = leave_edges(previous, maxima, -spacing)
+                if any(leave > spacing for _, leave in flight):
+                    faults.append(f"word {word - 1}: a candidate still in flight after the write after next")
+
+                # The first of a pair needs fewer than 8 in flight and the second fewer than 7,
+                # which is the same as counting the first of the pair against 8.
+                for position in range(1, len(current) + 1):
+                    edge = load_edge(position)
+                    held = sum(1 for loaded, leave in flight if loaded <= edge - 1 and leave > edge - 1)
+                    held += position - 1
+                    if held >= CREDITS:
+                        faults.append(f"word {word}: candidate {position} meets {held} in flight at edge W+{edge}")
+    return faults, last_read, longest
+
+
 # WINDOW SCHEDULE REPLAY
 def replay(latency, depth, slices=3):
     earliest, _ = block_words()
@@ -134,17 +264,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--claim", type=int, default=524)
     parser.add_argument("--depth", type=int, default=32)
-    parser.add_argument("--extra-delay", type=int, default=2)
+    parser.add_argument("--extra-delay", type=int, default=None)
+    parser.add_argument("--spacing", type=int, default=WORD_CYCLES)
+    parser.add_argument("--engines", type=int, default=4)
     parser.add_argument("--low", type=int, default=284)
     parser.add_argument("--high", type=int, default=560)
     parser.add_argument("--replay", action="store_true")
     arguments = parser.parse_args()
 
+    faults, last_read, longest = contention(arguments.spacing, arguments.engines)
+    for fault in faults[:20]:
+        print(f"contention: {fault}")
+    extra_delay = longest - LONE_PATH
+    print(f"contention: {len(faults)} faults, last read sampled at W+{last_read}, "
+          f"longest cluster path {longest} edges, D = {extra_delay}")
+    if arguments.extra_delay is not None:
+        extra_delay = arguments.extra_delay
+        print(f"D taken as {extra_delay}")
+
     largest = None
     for latency in range(arguments.low, arguments.high + 1, 2):
         worst = 0
         for sector in range(SECTORS):
-            value, _ = bound(latency, sector, arguments.extra_delay)
+            value, _ = bound(latency, sector, extra_delay)
             worst = max(worst, value)
         print(f"L {latency:4d}  bound {worst:3d}")
         if worst > arguments.depth:
@@ -158,6 +300,9 @@ def main():
             peak, lost, late, sent = replay(latency, arguments.depth)
             print(f"replay L {latency:4d}  peaks {peak}  lost {lost}  late {late}  sent {sent}")
 
+    if faults:
+        print("FAIL: the contention argument does not hold")
+        return 1
     if largest != arguments.claim:
         print(f"FAIL: the bound gives {largest}, the claim is {arguments.claim}")
         return 1
