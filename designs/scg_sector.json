@@ -39,6 +39,7 @@
       "+test=workload",
       "+test=cluster_path",
       "+test=contention",
+      "+test=worst_contention",
       "+test=short_long",
       "+test=cfg",
       "+test=reset",

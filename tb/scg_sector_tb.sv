@@ -764,6 +764,38 @@ module scg_sector_tb;
     finish_run("contention");
   endtask
 
+  // One maximum in every 2 x 2 block at the given corner, or at a random corner when row_offset is
+  // negative. Every other cell is nonzero and lower.
+  task automatic block_maxima(output sector_cells_t cells, input int row_offset, input int column_offset);
+    foreach (cells[bin])
+      cells[bin] = random_code(1, 'h7f);
+    for (int row = 0; row < GRID; row += 2)
+      for (int column = 0; column < GRID; column += 2) begin
+        int place_row    = row + ((row_offset < 0) ? random_below(2) : row_offset);
+        int place_column = column + ((row_offset < 0) ? random_below(2) : column_offset);
+        cells[bin_of(place_row, place_column)] = random_code('h90, 'hef);
+      end
+  endtask
+
+  // With all thresholds 0 every nonzero cell is a candidate, so each write of a full slice releases
+  // as many as it can, six at word 511, and keeps all four engines busy at the end of row 31.
+  // Maxima at (odd, odd) leave last in their releases.
+  task automatic test_worst_contention();
+    int corners [5][2] = '{'{1, 1}, '{0, 0}, '{-1, 0}, '{0, 1}, '{1, 1}};
+    sector_cells_t cells;
+    start_partition(2'd1);
+    cfg_fill_all(16'h0000);
+    foreach (corners[index]) begin
+      block_maxima(cells, corners[index][0], corners[index][1]);
+      stream_slice(cells);
+    end
+    drain();
+    if (path_maximum != CLUSTER_PATH_MAX || path_position_seen[6] == 0)
+      fail($sformatf("worst contention: longest cluster path %0d edges and %0d records sixth in their release, expected %0d edges and some",
+                     path_maximum, path_position_seen[6], CLUSTER_PATH_MAX));
+    finish_run("worst_contention");
+  endtask
+
   task automatic test_short_long();
     sector_cells_t cells;
     start_partition(2'd0);
@@ -1065,6 +1097,7 @@ module scg_sector_tb;
       "workload":     test_workload();
       "cluster_path": test_cluster_path();
       "contention":   test_contention();
+      "worst_contention": test_worst_contention();
       "short_long":   test_short_long();
       "cfg":          test_cfg();
       "reset":        test_reset();
