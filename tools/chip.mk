@@ -63,3 +63,39 @@ define chip_equivalence
 	cd $(1) && $(CHIP_EQUIVALENCE) --config job.yaml > verdict.txt 2>&1; status=$$?; \
 	  grep -h "Verdict" verdict.txt; exit $$status
 endef
+
+# NETLIST DIFFERENCES
+# The released and the patched synthesis are compared register by register,
+# so that the ECO stage learns which register inputs the patch changes. New
+# registers have no partner, so the verdict is "no answer" (exit 2) whenever
+# the patch adds one; the job's report then lists the points that differ, and
+# its diagnosis is what the ECO stage reads. A refused job (exit 3 and up)
+# fails. The partitions are boxes, declared from the partition's netlist.
+# $(1) job folder (real path), $(2) released netlist, $(3) patched netlist,
+# $(4) partition netlist
+define chip_differences
+	@rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/released.v
+	cp $(3) $(1)/in/patched.v
+	awk '/^module scg_sector/ {keep = 1; print "(* blackbox *)"} keep && /^ *(wire|sg13g2|assign)/ {print "endmodule"; exit} \
+	  keep {print}' $(4) > $(1)/in/boxes.v
+	awk '/^module sg13g2_IOPadIn /{keep=1; dir="input"} /^module sg13g2_IOPadOut30mA /{keep=1; dir="output"} \
+	  /^[ \t]*specify/{skip=1} keep && !skip {sub(/inout pad;/, dir " pad;"); print} \
+	  /endspecify/{skip=0} /^endmodule/{keep=0}' $(CHIP_PAD_MODELS) > $(1)/in/pads.v
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/released.v', 'in/boxes.v', 'in/pads.v']"; \
+	   echo "  - ['in/patched.v', 'in/boxes.v', 'in/pads.v']"; \
+	   echo "verilog_design1_top: mariner_scg"; \
+	   echo "verilog_design2_top: mariner_scg"; \
+	   echo "liberty_files: ['$(CHIP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib']"; \
+	   echo "registers: paired"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(CHIP_CLOCKS)))]"; \
+	   echo "control_rule: off"; \
+	   echo "threads: $(CHIP_THREADS)"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: differences.log"; } > $(1)/job.yaml
+	cd $(1) && $(CHIP_EQUIVALENCE) --config job.yaml > verdict.txt 2>&1; status=$$?; \
+	  grep -h "Verdict" verdict.txt; test $$status -le 2
+endef
