@@ -108,6 +108,7 @@ CLOCK_TREE_INSTANCE ?= (^|[./])u_test_clock_mux_core[./]u_cell$$
 # phase 0 is the case that first passed, and half a period moves each rx_clk rising edge to the
 # other transmit tick.
 CLOCK_SWITCH_SEEDS ?= 7 23
+CLOCK_SWITCH_ID ?= 5C61   # the revision that the netlist's ID register reads
 CLOCK_SWITCH_PHASES ?= 0 0.5
 CLOCK_SWITCH_VARIANTS = $(foreach seed,$(CLOCK_SWITCH_SEEDS),$(foreach phase,$(CLOCK_SWITCH_PHASES),seed$(seed)-phase$(phase)))
 CLOCK_SWITCH_INPUTS = $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_netlist,$(CHECK_CHIP_NETLIST)) \
@@ -137,8 +138,9 @@ check-clock-switch-%: $(CLOCK_SWITCH_INPUTS)
 	  --scope clock_switch_tb.dut --label ROOT --instance '$(CLOCK_ROOT_INSTANCE)' --pin X \
 	  --second-label TREE --second-instance '$(CLOCK_TREE_INSTANCE)' --second-pin X \
 	  -o $(CHECK_OUT)/clock_switch/$*/clock_probe.svh
-	printf '`define CLOCK_SWITCH_SEED %s\n`define RX_CLOCK_PHASE %s\n' \
-	  '$(call variant_field,$*,seed)' '$(call variant_field,$*,phase)' > $(CHECK_OUT)/clock_switch/$*/clock_variant.svh
+	printf '`define CLOCK_SWITCH_SEED %s\n`define RX_CLOCK_PHASE %s\n`define CHIP_ID 16'"'"'h%s\n' \
+	  '$(call variant_field,$*,seed)' '$(call variant_field,$*,phase)' '$(strip $(CLOCK_SWITCH_ID))' \
+	  > $(CHECK_OUT)/clock_switch/$*/clock_variant.svh
 	$(call run_netsim,clock_switch_tb,$(CHECK_OUT)/clock_switch/$*/sim.log,$(CHECK_OUT)/clock_switch/$*,\
 	  model/scg_model_pkg.sv $(NETSIM_DIR)/clock_switch_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) \
 	  $(CELL_MODELS) $(COVER_MODELS) $(SRAM_MODELS))

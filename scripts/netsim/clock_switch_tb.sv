@@ -389,7 +389,7 @@ module clock_switch_tb;
 
     // configuration
     read_register(REG_ID, value);
-    if (value !== 16'h5C61)
+    if (value !== `CHIP_ID)
       fail($sformatf("ID reads %04h", value));
     wait_status(16'h0003, 16'h0001, "clk_a selected after reset");
     spi_write(REG_LATENCY, 16'(LATENCY));

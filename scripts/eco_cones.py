@@ -1,0 +1,401 @@
+#!/usr/bin/env python3
+"""Find the endpoints that a functional change alters and write their new fan-in cones as database edits."""
+import argparse
+import hashlib
+import json
+import re
+import sys
+from collections import defaultdict
+
+WORDS = 8
+MASK = (1 << 64) - 1
+
+
+# LIBERTY
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+            name = match.group(1)
+            body = block_at(text, match.end() - 1)
+            sequential = bool(re.search(r'\b(ff|latch|clock_gating_integrated_cell|statetable)\b', body)) \
+                or 'is_macro_cell' in body or 'pad_cell' in body
+            pins = {}
+            for pin in re.finditer(r'\bpin\s*\(\s*"?([\w]+)"?\s*\)\s*\{', body):
+                pin_body = block_at(body, pin.end() - 1)
+                direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                pins[pin.group(1)] = (direction.group(1) if direction else 'input',
+                                      function.group(1) if function else None)
+            cells[name] = {'sequential': sequential, 'pins': pins}
+    return cells
+
+
+def block_at(text, open_index):
+    depth = 0
+    for index in range(open_index, len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return text[open_index + 1:index]
+    raise ValueError('unbalanced Liberty group')
+
+
+def compile_function(expression, pins):
+    """Turn a Liberty function into a Python expression on 64-bit words."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!&|^*+()']", expression)
+    output = []
+    previous = None
+    for token in tokens:
+        operand_start = token not in ('&', '|', '^', '*', '+', ')', "'")
+        if previous is not None and operand_start and previous not in ('&', '|', '^', '*', '+', '(', '!'):
+            output.append('&')
+        if token == '!':
+            output.append('~')
+        elif token in ('*', '&'):
+            output.append('&')
+        elif token in ('+', '|'):
+            output.append('|')
+        elif token == '^':
+            output.append('^')
+        elif token in ('(', ')'):
+            output.append(token)
+        elif token == "'":
+            raise ValueError('postfix inversion is not handled: ' + expression)
+        elif token == '1':
+            output.append('MASK')
+        elif token == '0':
+            output.append('0')
+        else:
+            if token not in pins:
+                raise ValueError('unknown pin %s in %s' % (token, expression))
+            output.append('v[%r]' % token)
+        previous = token
+    return compile('(' + ' '.join(output) + ') & MASK', expression, 'eval')
+
+
+# NETLIST
+def read_netlist(path):
+    text = open(path).read()
+    module = re.search(r'\bmodule\s+(\w+)\s*\((.*?)\);', text, re.S)
+    body = text[module.end():text.index('endmodule', module.end())]
+    ports = {}
+    for direction, width, names in re.findall(r'\b(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);', body):
+        for name in [item.strip() for item in names.split(',')]:
+            if width:
+                high, low = [int(value) for value in width[1:-1].split(':')]
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports['%s[%d]' % (name, bit)] = direction
+            else:
+                ports[name] = direction
+    instances = {}
+    pattern = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
+    for match in pattern.finditer(body):
+        master, name, connections = match.groups()
+        if master in ('input', 'output', 'inout', 'wire', 'assign'):
+            continue
+        pins = {}
+        for pin, net in re.findall(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)', connections):
+            net = net.strip()
+            if net:
+                pins[pin] = unescape(net)
+        instances[unescape(name)] = (master, pins)
+    if re.search(r'^\s*assign\b', body, re.M):
+        raise ValueError('%s: assign statements are not handled' % path)
+    return ports, instances
+
+
+def unescape(name):
+    return name[1:].strip() if name.startswith('\\') else name
+
+
+class Design:
+    def __init__(self, path, cells):
+        self.ports, self.instances = read_netlist(path)
+        self.cells = cells
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.instances.items():
+            cell = cells.get(master)
+            for pin, net in pins.items():
+                direction = cell['pins'][pin][0] if cell and pin in cell['pins'] else 'input'
+                if direction == 'output':
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, direction in self.ports.items():
+            if direction == 'input':
+                self.driver[port] = ('', port)
+
+    def combinational(self, name):
+        master = self.instances[name][0]
+        cell = self.cells.get(master)
+        return cell is not None and not cell['sequential'] \
+            and all(function is not None for direction, function in cell['pins'].values() if direction == 'output')
+
+    def leaf_key(self, net):
+        instance, pin = self.driver[net]
+        return ('port', pin) if instance == '' else ('pin', instance, pin)
+
+    def values(self):
+        """Random words on every leaf, named alike in both designs, evaluated through the gates."""
+        value = {}
+        functions = {}
+        order = []
+        visiting = set()
+
+        def evaluate(net):
+            if net in value:
+                return value[net]
+            if net not in self.driver:
+                value[net] = [0] * WORDS
+                return value[net]
+            instance, pin = self.driver[net]
+            if instance == '' or not self.combinational(instance):
+                value[net] = leaf_words(self.leaf_key(net))
+                return value[net]
+            if net in visiting:
+                raise ValueError('combinational loop at ' + net)
+            visiting.add(net)
+            master, pins = self.instances[instance]
+            cell = self.cells[master]
+            inputs = {name: evaluate(pins[name]) if name in pins else [0] * WORDS
+                      for name, (direction, _) in cell['pins'].items() if direction != 'output'}
+            key = (master, pin)
+            if key not in functions:
+                functions[key] = compile_function(cell['pins'][pin][1], cell['pins'])
+            words = []
+            for word in range(WORDS):
+                v = {name: inputs[name][word] for name in inputs}
+                words.append(eval(functions[key], {'MASK': MASK, 'v': v}))
+            visiting.discard(net)
+            value[net] = words
+            order.append(net)
+            return words
+
+        sys.setrecursionlimit(100000)
+        for net in list(self.driver):
+            evaluate(net)
+        return value
+
+    def endpoints(self):
+        """Every input of a register, clock gate, pad or partition, and every output port, with its net."""
+        points = {}
+        for name, (master, pins) in self.instances.items():
+            if self.combinational(name):
+                continue
+            cell = self.cells.get(master)
+            for pin, net in pins.items():
+                direction = cell['pins'][pin][0] if cell and pin in cell['pins'] else None
+                if cell is None:
+                    direction = 'output' if net in self.driver and self.driver[net] == (name, pin) else 'input'
+                if direction != 'output':
+                    points[('pin', name, pin)] = net
+        for port, direction in self.ports.items():
+            if direction == 'output':
+                points[('port', port)] = port
+        return points
+
+
+def leaf_words(key):
+    seed = hashlib.sha256(repr(key).encode()).digest()
+    words = []
+    for word in range(WORDS):
+        digest = hashlib.sha256(seed + bytes([word])).digest()
+        words.append(int.from_bytes(digest[:8], 'little'))
+    return words
+
+
+# DIFFERENCES
+POINT_PINS = {'data': 'D'}
+
+
+def proved_differences(path):
+    """Register inputs that the equivalence checker found to differ, as endpoint keys."""
+    report = json.load(open(path))
+    points = []
+    comparison = report.get('comparison') or {}
+    if comparison.get('differences_truncated'):
+        sys.exit('%s: the list of differences is truncated' % path)
+    for difference in comparison.get('differences') or []:
+        points.append(difference.get('candidate') or difference.get('point'))
+    diagnosis = report.get('diagnosis') or {}
+    if report['exit_code'] not in (0, 1, 2):
+        sys.exit('%s: the comparison did not run (exit %s)' % (path, report['exit_code']))
+    if report['exit_code'] != 0 and not diagnosis and not points:
+        sys.exit('%s: no difference and no diagnosis behind verdict %s' % (path, report['verdict']))
+    if diagnosis.get('undecided'):
+        sys.exit('%s: %d points were left undecided' % (path, diagnosis['undecided']))
+    for failing in diagnosis.get('failing') or []:
+        points.append(failing['candidate'])
+    keys = set()
+    for point in points:
+        if point is None or ':' not in point:
+            sys.exit('%s: a point that this script cannot read: %r' % (path, point))
+        name, kind = point.rsplit(':', 1)
+        if kind not in POINT_PINS:
+            sys.exit('%s: a point of kind %s that this script does not map: %s' % (path, kind, point))
+        keys.add(('pin', name, POINT_PINS[kind]))
+    return keys
+
+
+# CONES
+def changed_endpoints(old, new, differences):
+    old_values = old.values()
+    new_values = new.values()
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    new_registers = {name for name in new.instances if name not in old.instances}
+    changed = []
+    for key, net in sorted(new_points.items()):
+        if key not in old_points:
+            changed.append((key, 'new'))
+        elif key in differences:
+            changed.append((key, 'differs'))
+        elif new_values.get(net, [0] * WORDS) != old_values.get(old_points[key], [0] * WORDS):
+            changed.append((key, 'differs in simulation'))
+        elif new_registers:
+            gates = set()
+            leaves = set()
+            cone(new, net, gates, leaves)
+            if any(new.driver[leaf][0] in new_registers for leaf in leaves):
+                changed.append((key, 'reads a new register'))
+    for key in differences:
+        if key not in new_points:
+            sys.exit('the checker names %s, which the patched netlist does not have' % ' '.join(key[1:]))
+    removed = sorted(key for key in old_points if key not in new_points)
+    return changed, removed
+
+
+def cone(design, net, gates, leaves):
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current not in design.driver:
+            continue
+        instance, pin = design.driver[current]
+        if instance == '' or not design.combinational(instance):
+            leaves.add(current)
+            continue
+        if instance in gates:
+            continue
+        gates.add(instance)
+        for input_pin, input_net in design.instances[instance][1].items():
+            if design.cells[design.instances[instance][0]]['pins'][input_pin][0] != 'output':
+                stack.append(input_net)
+
+
+def siblings(design, net, pin, exclude, present):
+    """Registers of the old design that take the same net on the same pin, nearest by name first."""
+    found = [name for name, load_pin in design.loads[net] if load_pin == pin and name not in exclude and name in present]
+    reference = exclude[0] if exclude else ''
+    return sorted(found, key=lambda name: (-common_prefix(name, reference), name))
+
+
+def common_prefix(a, b):
+    length = 0
+    for x, y in zip(a, b):
+        if x != y:
+            break
+        length += 1
+    return length
+
+
+def brace(name):
+    if '{' in name or '}' in name:
+        raise ValueError('name with a brace: ' + name)
+    return '{%s}' % name
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--old', required=True, help='netlist of the released synthesis')
+    parser.add_argument('--new', required=True, help='netlist of the patched synthesis')
+    parser.add_argument('--differences', required=True, help='report of the register-by-register comparison')
+    parser.add_argument('--lib', action='append', required=True)
+    parser.add_argument('--prefix', default='eco1_')
+    parser.add_argument('--edits', required=True, help='Tcl edit list for the database stage')
+    parser.add_argument('--report', required=True)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.lib)
+    old = Design(args.old, cells)
+    new = Design(args.new, cells)
+    changed, removed = changed_endpoints(old, new, proved_differences(args.differences))
+
+    new_instances = sorted({key[1] for key, kind in changed if key[0] == 'pin' and key[1] not in old.instances})
+    lines = []
+    report = ['endpoints changed %d' % len(changed), 'endpoints removed %d' % len(removed)]
+    report += ['  %s %s' % (kind, ' '.join(key[1:])) for key, kind in changed]
+    report += ['  removed %s' % ' '.join(key[1:]) for key in removed]
+    if removed:
+        print('\n'.join(report))
+        sys.exit('the patch removes endpoints, which this stage does not handle')
+    for key, kind in changed:
+        if key[0] == 'port':
+            sys.exit('the patch changes output port %s, which this stage does not handle' % key[1])
+        if key[1] in new.instances and new.instances[key[1]][0] not in cells:
+            sys.exit('the patch changes partition or macro pin %s/%s' % key[1:])
+
+    # New registers, with their clock and reset from a register of the same net.
+    for name in new_instances:
+        master, pins = new.instances[name]
+        if not cells[master]['sequential']:
+            sys.exit('new instance %s is not a register' % name)
+        lines.append('eco_register %s %s' % (brace(name), master))
+
+    gates = set()
+    leaves = set()
+    data_points = []
+    for key, kind in changed:
+        name, pin = key[1], key[2]
+        net = new.instances[name][1][pin]
+        master = new.instances[name][0]
+        clocked = cells[master]['pins'].get(pin, ('input', None))
+        if name in new_instances and pin in ('CLK', 'RESET_B', 'SET_B'):
+            candidates = siblings(new, net, pin, [name], old.instances)[:12]
+            if not candidates:
+                sys.exit('no register of the old design shares %s of %s' % (pin, name))
+            lines.append('eco_attach %s %s {%s}' % (brace(name), pin, ' '.join(brace(c) for c in candidates)))
+            continue
+        data_points.append((name, pin, net))
+        cone(new, net, gates, leaves)
+
+    net_names = {}
+
+    def eco_net(net):
+        if net not in net_names:
+            net_names[net] = '%sn%d' % (args.prefix, len(net_names))
+        return net_names[net]
+
+    for net in sorted(leaves):
+        instance, pin = new.driver[net]
+        if instance == '':
+            lines.append('eco_leaf %s port %s' % (eco_net(net), brace(pin)))
+        elif instance in old.instances or instance in new_instances:
+            lines.append('eco_leaf %s pin %s %s' % (eco_net(net), brace(instance), pin))
+        else:
+            sys.exit('leaf %s comes from %s, which is neither old nor new' % (net, instance))
+    for index, gate in enumerate(sorted(gates)):
+        master, pins = new.instances[gate]
+        connections = ' '.join('%s %s' % (pin, eco_net(net)) for pin, net in sorted(pins.items()))
+        lines.append('eco_gate %s %s {%s}' % (brace('%sg%d' % (args.prefix, index)), master, connections))
+    for name, pin, net in data_points:
+        lines.append('eco_rewire %s %s %s' % (brace(name), pin, eco_net(net)))
+
+    report.append('new registers %d' % len(new_instances))
+    report.append('cone gates %d' % len(gates))
+    report.append('cone leaves %d' % len(leaves))
+    with open(args.edits, 'w') as edits:
+        edits.write('# generated by scripts/eco_cones.py from %s and %s\n' % (args.old, args.new))
+        edits.write('\n'.join(lines) + '\n')
+    with open(args.report, 'w') as out:
+        out.write('\n'.join(report) + '\n')
+    print('\n'.join(report[:2] + report[-3:]))
+
+
+if __name__ == '__main__':
+    main()
