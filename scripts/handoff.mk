@@ -7,7 +7,6 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_SECTOR_BUILD ?= $(BUILD)/scg_sector
 HANDOFF_CHIP_BUILD ?= $(BUILD)/mariner_scg
-HANDOFF_MODES = func_a func_b shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_ROUTER = $(ROUTER) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 
@@ -19,61 +18,181 @@ HANDOFF_RC_CORNERS ?= nom
 HANDOFF_RC_RULES_nom ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RC_NOTE_nom ?= nominal RC (the kit has no reference RC corners)
 
-handoff_sector_db = $(HANDOFF_SECTOR_BUILD)/6_final.odb
-handoff_chip_db = $(HANDOFF_CHIP_BUILD)/6_final.odb
+# SETS
+# The release's partition and chip. Each set takes its modes from its sign-off configuration.
+handoff_top_scg_sector = scg_sector
+handoff_top_mariner_scg = mariner_scg
+handoff_db_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.odb
+handoff_db_mariner_scg = $(HANDOFF_CHIP_BUILD)/6_final.odb
+handoff_netlist_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.v
+handoff_netlist_mariner_scg = $(HANDOFF_WORK)/mariner_scg/netlist/6_final.v
+handoff_stage_scg_sector = 6_final
+handoff_stage_mariner_scg = 6_final
+handoff_config_scg_sector = signoff/scg_sector.toml
+handoff_config_mariner_scg = signoff/mariner_scg.toml
+# Cells that the chip netlist leaves out, taken off their nets wherever the database is timed or
+# extracted.
+handoff_detach_mariner_scg = bondpad_*
+
 handoff_sector_typ = $(HANDOFF_SECTOR_BUILD)/scg_sector_typ.lib
 handoff_missing_typ = $(if $(wildcard $(handoff_sector_typ)),,$(filter $(BUILD)/scg_sector/scg_sector_typ.lib,$(handoff_sector_typ)))
 
-# $(1) level, $(2) routed database
+# $(1) set: NAME=SDC[,SDC] for each mode, the mode names, and the files of all modes
+handoff_mode_list = $(shell python3 scripts/handoff_modes.py $(handoff_config_$(1)))
+handoff_mode_names = $(foreach entry,$(call handoff_mode_list,$(1)),$(firstword $(subst =, ,$(entry))))
+handoff_mode_sdcs = $(sort $(foreach entry,$(call handoff_mode_list,$(1)),$(subst $(comma), ,$(word 2,$(subst =, ,$(entry))))))
+# $(1) set, $(2) mode: its files
+handoff_mode_files = $(subst $(comma), ,$(word 2,$(subst =, ,$(filter $(2)=%,$(call handoff_mode_list,$(1))))))
+
+# LIBERTY
+# As sign-off times each level: the partition with its SRAMs, the chip with its pads and the
+# partition's own timing views.
+HANDOFF_IO_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+HANDOFF_LIBS_scg_sector_slow = $(call slow_libs,scg_sector)
+HANDOFF_LIBS_scg_sector_typ = $(call typ_libs,scg_sector)
+HANDOFF_LIBS_scg_sector_fast = $(call fast_libs,scg_sector)
+HANDOFF_LIBS_mariner_scg_slow = $(CELL_SLOW_LIB) $(HANDOFF_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(HANDOFF_SECTOR_BUILD)/scg_sector_slow.lib
+HANDOFF_LIBS_mariner_scg_typ = $(CELL_TYP_LIB) $(HANDOFF_IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(HANDOFF_SECTOR_BUILD)/scg_sector_typ.lib
+HANDOFF_LIBS_mariner_scg_fast = $(CELL_FAST_LIB) $(HANDOFF_IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(HANDOFF_SECTOR_BUILD)/scg_sector_fast.lib
+
+# EXTRACTION
+# $(1) set, $(2) RC corner
+handoff_spef_file = $(HANDOFF_WORK)/$(1)/$(handoff_top_$(1))_$(2).spef
+# $(1) set
 define handoff_extraction
-	@$(foreach corner,$(HANDOFF_RC_CORNERS),rm -f $(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef; \
-	if test -s $(2); then \
-	  env HANDOFF_DB=$(2) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES_$(corner)) HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef \
+	@$(foreach corner,$(HANDOFF_RC_CORNERS),rm -f $(call handoff_spef_file,$(1),$(corner)); \
+	if test -s $(handoff_db_$(1)); then \
+	  env HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES_$(corner)) \
+	    HANDOFF_SPEF=$(call handoff_spef_file,$(1),$(corner)) HANDOFF_DETACH="$(handoff_detach_$(1))" \
 	    $(HANDOFF_ROUTER) scripts/handoff_extract.tcl > $(HANDOFF_WORK)/$(1)/extract_$(corner).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1)/extract_$(corner).log; exit 1; }; \
 	fi;)
 endef
 
-# $(1) level, $(2) inputs that the source must not be older than, $(3) stage, $(4) source folder
-handoff_gds = --file $(1) $(1).gds "$(3)" $(4)/6_final.gds $(2)
-handoff_spef = $(foreach corner,$(HANDOFF_RC_CORNERS),\
-  --file $(1) $(1)_$(corner).spef "6_final extraction $(HANDOFF_RC_NOTE_$(corner))" $(HANDOFF_WORK)/$(1)/$(1)_$(corner).spef $(2))
-handoff_sdc = $(foreach mode,$(HANDOFF_MODES),--file $(1) constraints/$(1)_$(mode).sdc "constraints $(mode)" constraints/$(1)_$(mode).sdc) \
-  --file $(1) constraints/$(1) "constraints sourced" constraints/$(1)
+# CHIP NETLIST
+# The chip flow writes its routed netlist beside the database. The same script writes it here
+# instead, so that the chip's build folder is only read.
+# $(1) set
+define handoff_chip_netlist
+	@rm -f $(HANDOFF_WORK)/$(1)/netlist/6_final.v $(HANDOFF_WORK)/$(1)/netlist/6_final.odb
+	@if test -s $(handoff_db_$(1)); then \
+	  ln -s $(abspath $(handoff_db_$(1))) $(HANDOFF_WORK)/$(1)/netlist/6_final.odb; \
+	  env CHIP_FLOW_DIR=$(CHIP_FLOW_DIR) CHIP_RESULTS=$(abspath $(HANDOFF_WORK)/$(1)/netlist) PLATFORM_DIR=$(CHIP_PLATFORM_DIR) \
+	    $(HANDOFF_ROUTER) $(CHIP_FLOW_DIR)/netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)/netlist/netlist.log; exit 1; }; \
+	fi
+endef
+
+# RESOLVED CONSTRAINTS
+# The partition's port budgets follow the clock tree through a procedure of the sign-off command,
+# which an integrator's timer lacks. Each mode is written again from the routed database, once a
+# corner, with those budgets as plain delays, and then read in a session of its own from the
+# hand-off netlist and parasitics. A file that the timer reads with any warning, or whose
+# endpoint slacks differ from those of the constraints as written, is set aside as rejected, so
+# the manifest misses it and fails.
+HANDOFF_SLACK_TOLERANCE ?= 0.001
+handoff_sdc_env = HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_DETACH="$(handoff_detach_$(1))" \
+  HANDOFF_NETLIST=$(handoff_netlist_$(1)) HANDOFF_TOP=$(handoff_top_$(1)) \
+  HANDOFF_SPEF=$(call handoff_spef_file,$(1),$(firstword $(HANDOFF_RC_CORNERS))) \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(handoff_top_$(1))_$(corner))") \
+  HANDOFF_SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE)
+
+# $(1) set
+define handoff_resolve
+	@rm -rf $(HANDOFF_WORK)/$(1)/resolved && mkdir -p $(HANDOFF_WORK)/$(1)/resolved
+	@test -n "$(call handoff_mode_list,$(1))" || { echo "HANDOFF FAIL $(1): no mode read from $(handoff_config_$(1))"; exit 1; }
+	@test -s $(handoff_db_$(1)) || exit 0; \
+	for entry in $(call handoff_mode_list,$(1)); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    run=$(HANDOFF_WORK)/$(1)/resolved/$(handoff_top_$(1))_$${entry%%=*}_$$corner; \
+	    env $(call handoff_sdc_env,$(1)) HANDOFF_MODE=$${entry%%=*} HANDOFF_SDC="$$(echo $${entry#*=} | tr , ' ')" \
+	      HANDOFF_CORNER=$$corner HANDOFF_RUN=$$run $(HANDOFF_ROUTER) scripts/handoff_sdc.tcl > $$run.log 2>&1 \
+	    && env $(call handoff_sdc_env,$(1)) HANDOFF_CORNER=$$corner HANDOFF_RUN=$$run \
+	      $(HANDOFF_ROUTER) scripts/handoff_sdc_check.tcl > $$run.check.log 2>&1 \
+	    || { test -e $$run.sdc && mv $$run.sdc $$run.sdc.rejected; \
+	         grep -q "^HANDOFF SDC" $$run.log $$run.check.log 2>/dev/null || tail -5 $$run.log $$run.check.log 2>/dev/null; }; \
+	    grep -h "^HANDOFF SDC" $$run.log $$run.check.log 2>/dev/null || true; \
+	  done; \
+	done
+endef
+
+# MANIFEST ENTRIES
+# $(1) set, $(2) inputs that the source must not be older than, $(3) stage, $(4) source folder
+handoff_gds = --file $(1) $(handoff_top_$(1)).gds "$(3)" $(4)/6_final.gds $(2)
+# $(1) set, $(2) inputs
+handoff_spef = $(foreach corner,$(HANDOFF_RC_CORNERS),--file $(1) $(handoff_top_$(1))_$(corner).spef \
+  "$(handoff_stage_$(1)) extraction $(HANDOFF_RC_NOTE_$(corner))" $(call handoff_spef_file,$(1),$(corner)) $(2))
+# $(1) set
+handoff_sdc = $(foreach sdc,$(call handoff_mode_sdcs,$(1)),--file $(1) $(sdc) "constraints as written" $(sdc)) \
+  --file $(1) constraints/$(handoff_top_$(1)) "constraints sourced" constraints/$(handoff_top_$(1)) \
+  $(foreach mode,$(call handoff_mode_names,$(1)),$(foreach corner,$(HANDOFF_CORNERS),\
+    --file $(1) resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc "$(handoff_stage_$(1)) constraints $(mode) $(corner), port budgets resolved" \
+    $(HANDOFF_WORK)/$(1)/resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc $(handoff_db_$(1)) $(call handoff_mode_files,$(1),$(mode))))
 
 .PHONY: handoff
 handoff: THREADS = $(HANDOFF_THREADS)
 handoff: $(handoff_missing_typ)
 	@mkdir -p $(HANDOFF_WORK)/scg_sector $(HANDOFF_WORK)/mariner_scg/netlist
-
-# EXTRACTION
-	$(call handoff_extraction,scg_sector,$(handoff_sector_db))
-	$(call handoff_extraction,mariner_scg,$(handoff_chip_db))
-
-# CHIP NETLIST
-# The chip flow writes its routed netlist beside the database. The same script writes it here
-# instead, so that the chip's build folder is only read.
-	@rm -f $(HANDOFF_WORK)/mariner_scg/netlist/6_final.v $(HANDOFF_WORK)/mariner_scg/netlist/6_final.odb
-	@if test -s $(handoff_chip_db); then \
-	  ln -s $(abspath $(handoff_chip_db)) $(HANDOFF_WORK)/mariner_scg/netlist/6_final.odb; \
-	  env CHIP_FLOW_DIR=$(CHIP_FLOW_DIR) CHIP_RESULTS=$(abspath $(HANDOFF_WORK)/mariner_scg/netlist) PLATFORM_DIR=$(CHIP_PLATFORM_DIR) \
-	    $(HANDOFF_ROUTER) $(CHIP_FLOW_DIR)/netlist.tcl > $(HANDOFF_WORK)/mariner_scg/netlist/netlist.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/mariner_scg/netlist/netlist.log; exit 1; }; \
-	fi
-
-# COPY AND MANIFEST
+	$(call handoff_extraction,scg_sector)
+	$(call handoff_extraction,mariner_scg)
+	$(call handoff_chip_netlist,mariner_scg)
+	$(call handoff_resolve,scg_sector)
+	$(call handoff_resolve,mariner_scg)
 	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
-	  $(call handoff_gds,scg_sector,$(handoff_sector_db),6_final gds,$(HANDOFF_SECTOR_BUILD)) \
-	  --file scg_sector scg_sector.lef "6_final abstract" $(HANDOFF_SECTOR_BUILD)/scg_sector.lef $(handoff_sector_db) \
+	  $(call handoff_gds,scg_sector,$(handoff_db_scg_sector),6_final gds,$(HANDOFF_SECTOR_BUILD)) \
+	  --file scg_sector scg_sector.lef "6_final abstract" $(HANDOFF_SECTOR_BUILD)/scg_sector.lef $(handoff_db_scg_sector) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--file scg_sector scg_sector_$(corner).lib "6_final view $(corner)" \
-	    $(HANDOFF_SECTOR_BUILD)/scg_sector_$(corner).lib $(handoff_sector_db)) \
-	  --file scg_sector scg_sector.v "6_final netlist" $(HANDOFF_SECTOR_BUILD)/6_final.v $(handoff_sector_db) \
-	  $(call handoff_spef,scg_sector,$(handoff_sector_db)) \
+	    $(HANDOFF_SECTOR_BUILD)/scg_sector_$(corner).lib $(handoff_db_scg_sector)) \
+	  --file scg_sector scg_sector.v "6_final netlist" $(handoff_netlist_scg_sector) $(handoff_db_scg_sector) \
+	  $(call handoff_spef,scg_sector,$(handoff_db_scg_sector)) \
 	  $(call handoff_sdc,scg_sector) \
 	  --file scg_sector constraints/scg_sector_view.sdc "constraints view" constraints/scg_sector_view.sdc \
 	  --file scg_sector scan_chains.txt "3_2_resize scan stitch" $(HANDOFF_SECTOR_BUILD)/scan_chains.txt \
-	  $(call handoff_gds,mariner_scg,$(handoff_chip_db) $(HANDOFF_SECTOR_BUILD)/6_final.gds,6_final gds with seal ring and fill,$(HANDOFF_CHIP_BUILD)) \
-	  --file mariner_scg mariner_scg.v "6_final netlist" $(HANDOFF_WORK)/mariner_scg/netlist/6_final.v $(handoff_chip_db) \
-	  $(call handoff_spef,mariner_scg,$(handoff_chip_db)) \
+	  $(call handoff_gds,mariner_scg,$(handoff_db_mariner_scg) $(HANDOFF_SECTOR_BUILD)/6_final.gds,6_final gds with seal ring and fill,$(HANDOFF_CHIP_BUILD)) \
+	  --file mariner_scg mariner_scg.v "6_final netlist" $(handoff_netlist_mariner_scg) $(handoff_db_mariner_scg) \
+	  $(call handoff_spef,mariner_scg,$(handoff_db_mariner_scg)) \
 	  $(call handoff_sdc,mariner_scg) \
 	  --file mariner_scg scan_chains.txt "3_2_scan scan stitch" $(HANDOFF_CHIP_BUILD)/scan_chains.txt
+
+# BAD INPUTS
+# Each run must fail with the line given. The constraints check starts from the partition's
+# resolved constraints of mode func_a at the slow corner, so make handoff runs first.
+# The constraints as written are read from a copy of their folder, and find the sign-off's
+# procedures as they would on this machine.
+HANDOFF_TEST_DIR = $(HANDOFF_WORK)/test
+handoff_test_good = $(HANDOFF_WORK)/scg_sector/resolved/scg_sector_func_a_slow
+
+# $(1) run name in the test folder, $(2) command that prints the bad constraints, $(3) expected line
+define handoff_expect_failure
+	@echo "bad input $(1)"
+	@mkdir -p $(dir $(HANDOFF_TEST_DIR)/$(1))
+	@cp $(handoff_test_good).slacks $(HANDOFF_TEST_DIR)/$(1).slacks
+	@cp $(handoff_test_good).allowances $(HANDOFF_TEST_DIR)/$(1).allowances
+	@$(2) > $(HANDOFF_TEST_DIR)/$(1).sdc
+	@if env $(call handoff_sdc_env,scg_sector) HANDOFF_CORNER=slow HANDOFF_RUN=$(HANDOFF_TEST_DIR)/$(1) \
+	  $(HANDOFF_ROUTER) scripts/handoff_sdc_check.tcl > $(HANDOFF_TEST_DIR)/$(1).log 2>&1; then \
+	  echo "HANDOFF TEST FAIL $(1): the check passed"; exit 1; fi
+	@grep -E "$(3)" $(HANDOFF_TEST_DIR)/$(1).log || { echo "HANDOFF TEST FAIL $(1): no line matching '$(3)'"; exit 1; }
+endef
+
+.PHONY: handoff-test
+handoff-test:
+	@test -s $(handoff_test_good).sdc || { echo "HANDOFF TEST FAIL no $(handoff_test_good).sdc; run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_TEST_DIR) && mkdir -p $(HANDOFF_TEST_DIR)/constraints
+	@cp -r constraints/scg_sector $(HANDOFF_TEST_DIR)/constraints/
+	$(call handoff_expect_failure,constraints/scg_sector_func_a,cat constraints/scg_sector_func_a.sdc,\
+	  FAIL the file loads the sign-off procedures)
+	$(call handoff_expect_failure,procedure,\
+	  { cat $(handoff_test_good).sdc; echo 'set_input_delay 1.0 {*}[at_mean_arrival core_clk] -max [get_ports cell_valid]'; },\
+	  FAIL read_sdc stopped: .*at_mean_arrival)
+	$(call handoff_expect_failure,missing_port,sed 's/{cell_valid}/{cell_valid_spare}/' $(handoff_test_good).sdc,\
+	  FAIL .*cell_valid_spare.* not found)
+	$(call handoff_expect_failure,no_case_analysis,grep -v set_case_analysis $(handoff_test_good).sdc,\
+	  FAIL [0-9]+ slacks differ)
+	$(call handoff_expect_failure,looser_inputs,\
+	  awk '/^set_input_delay/ && / -max / {$$2 = sprintf("%.6f"$(comma) $$2 - 0.5)} {print}' $(handoff_test_good).sdc,\
+	  FAIL [0-9]+ slacks differ)
+	@echo "HANDOFF TEST PASS: every bad input was rejected"
