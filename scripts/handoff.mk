@@ -2,11 +2,13 @@
 # No rule here depends on a flow stage, so that a hand-off never reruns the layout while the
 # databases are being read elsewhere. Only a missing typical view of the partition is made by the
 # flow's own rule.
+HANDOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_SECTOR_BUILD ?= $(BUILD)/scg_sector
 HANDOFF_CHIP_BUILD ?= $(BUILD)/mariner_scg
+HANDOFF_ECO1_BUILD ?= $(BUILD)/mariner_scg_eco1
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_ROUTER = $(ROUTER) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 
@@ -19,20 +21,27 @@ HANDOFF_RC_RULES_nom ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RC_NOTE_nom ?= nominal RC (the kit has no reference RC corners)
 
 # SETS
-# The release's partition and chip. Each set takes its modes from its sign-off configuration.
+# The release's partition and chip, and the chip of ECO 1, which reuses the release's partition.
+# Each set takes its modes from its sign-off configuration.
 handoff_top_scg_sector = scg_sector
 handoff_top_mariner_scg = mariner_scg
+handoff_top_mariner_scg_eco1 = mariner_scg
 handoff_db_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.odb
 handoff_db_mariner_scg = $(HANDOFF_CHIP_BUILD)/6_final.odb
+handoff_db_mariner_scg_eco1 = $(HANDOFF_ECO1_BUILD)/6_final.odb
 handoff_netlist_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.v
 handoff_netlist_mariner_scg = $(HANDOFF_WORK)/mariner_scg/netlist/6_final.v
+handoff_netlist_mariner_scg_eco1 = $(HANDOFF_WORK)/mariner_scg_eco1/netlist/6_final.v
 handoff_stage_scg_sector = 6_final
 handoff_stage_mariner_scg = 6_final
+handoff_stage_mariner_scg_eco1 = ECO 1 6_final
 handoff_config_scg_sector = signoff/scg_sector.toml
 handoff_config_mariner_scg = signoff/mariner_scg.toml
+handoff_config_mariner_scg_eco1 = signoff/mariner_scg_eco1.toml
 # Cells that the chip netlist leaves out, taken off their nets wherever the database is timed or
 # extracted.
 handoff_detach_mariner_scg = bondpad_*
+handoff_detach_mariner_scg_eco1 = bondpad_*
 
 handoff_sector_typ = $(HANDOFF_SECTOR_BUILD)/scg_sector_typ.lib
 handoff_missing_typ = $(if $(wildcard $(handoff_sector_typ)),,$(filter $(BUILD)/scg_sector/scg_sector_typ.lib,$(handoff_sector_typ)))
@@ -132,9 +141,18 @@ handoff_sdc = $(foreach sdc,$(call handoff_mode_sdcs,$(1)),--file $(1) $(sdc) "c
     --file $(1) resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc "$(handoff_stage_$(1)) constraints $(mode) $(corner), port budgets resolved" \
     $(HANDOFF_WORK)/$(1)/resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc $(handoff_db_$(1)) $(call handoff_mode_files,$(1),$(mode))))
 
-.PHONY: handoff
-handoff: THREADS = $(HANDOFF_THREADS)
-handoff: $(handoff_missing_typ)
+.PHONY: handoff handoff-release handoff-eco1
+
+# Each set has its own target and manifest, so that a set that fails leaves the others built and
+# reported.
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-release || status=1; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco1 || status=1; \
+	exit $$status
+
+handoff-release: THREADS = $(HANDOFF_THREADS)
+handoff-release: $(handoff_missing_typ)
 	@mkdir -p $(HANDOFF_WORK)/scg_sector $(HANDOFF_WORK)/mariner_scg/netlist
 	$(call handoff_extraction,scg_sector)
 	$(call handoff_extraction,mariner_scg)
@@ -157,9 +175,26 @@ handoff: $(handoff_missing_typ)
 	  $(call handoff_sdc,mariner_scg) \
 	  --file mariner_scg scan_chains.txt "3_2_scan scan stitch" $(HANDOFF_CHIP_BUILD)/scan_chains.txt
 
+# The ECO chip's views go to a folder of their own with the same names as the release chip's. A
+# missing ECO database leaves its views missing, so the set fails and says so.
+handoff-eco1: THREADS = $(HANDOFF_THREADS)
+handoff-eco1: $(handoff_missing_typ)
+	@test -s $(handoff_db_mariner_scg_eco1) \
+	  || echo "HANDOFF FAIL mariner_scg_eco1: no routed ECO database $(handoff_db_mariner_scg_eco1) (make eco1 makes it)"
+	@mkdir -p $(HANDOFF_WORK)/mariner_scg_eco1/netlist
+	$(call handoff_extraction,mariner_scg_eco1)
+	$(call handoff_chip_netlist,mariner_scg_eco1)
+	$(call handoff_resolve,mariner_scg_eco1)
+	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) --manifest $(HANDOFF_DIR)/mariner_scg_eco1/MANIFEST.tsv \
+	  $(call handoff_gds,mariner_scg_eco1,$(handoff_db_mariner_scg_eco1) $(HANDOFF_SECTOR_BUILD)/6_final.gds,$(handoff_stage_mariner_scg_eco1) gds with seal ring and fill,$(HANDOFF_ECO1_BUILD)) \
+	  --file mariner_scg_eco1 mariner_scg.v "$(handoff_stage_mariner_scg_eco1) netlist" $(handoff_netlist_mariner_scg_eco1) $(handoff_db_mariner_scg_eco1) \
+	  $(call handoff_spef,mariner_scg_eco1,$(handoff_db_mariner_scg_eco1)) \
+	  $(call handoff_sdc,mariner_scg_eco1) \
+	  --file mariner_scg_eco1 scan_chains.txt "ECO 1 scan chains" $(HANDOFF_ECO1_BUILD)/scan_chains.txt
+
 # BAD INPUTS
 # Each run must fail with the line given. The constraints check starts from the partition's
-# resolved constraints of mode func_a at the slow corner, so make handoff runs first.
+# resolved constraints of mode func_a at the slow corner, so make handoff-release runs first.
 # The constraints as written are read from a copy of their folder, and find the sign-off's
 # procedures as they would on this machine.
 HANDOFF_TEST_DIR = $(HANDOFF_WORK)/test
@@ -180,7 +215,7 @@ endef
 
 .PHONY: handoff-test
 handoff-test:
-	@test -s $(handoff_test_good).sdc || { echo "HANDOFF TEST FAIL no $(handoff_test_good).sdc; run make handoff"; exit 1; }
+	@test -s $(handoff_test_good).sdc || { echo "HANDOFF TEST FAIL no $(handoff_test_good).sdc; run make handoff-release"; exit 1; }
 	@rm -rf $(HANDOFF_TEST_DIR) && mkdir -p $(HANDOFF_TEST_DIR)/constraints
 	@cp -r constraints/scg_sector $(HANDOFF_TEST_DIR)/constraints/
 	$(call handoff_expect_failure,constraints/scg_sector_func_a,cat constraints/scg_sector_func_a.sdc,\
@@ -195,4 +230,10 @@ handoff-test:
 	$(call handoff_expect_failure,looser_inputs,\
 	  awk '/^set_input_delay/ && / -max / {$$2 = sprintf("%.6f"$(comma) $$2 - 0.5)} {print}' $(handoff_test_good).sdc,\
 	  FAIL [0-9]+ slacks differ)
+	@echo "bad input no ECO build"
+	@if $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco1 HANDOFF_DIR=$(HANDOFF_TEST_DIR)/handoff \
+	  HANDOFF_ECO1_BUILD=$(HANDOFF_TEST_DIR)/no_eco > $(HANDOFF_TEST_DIR)/no_eco.log 2>&1; then \
+	  echo "HANDOFF TEST FAIL no_eco: the ECO set passed"; exit 1; fi
+	@grep -E "HANDOFF FAIL mariner_scg_eco1: no routed ECO database|no manifest written" $(HANDOFF_TEST_DIR)/no_eco.log \
+	  || { echo "HANDOFF TEST FAIL no_eco: no line naming the missing build"; exit 1; }
 	@echo "HANDOFF TEST PASS: every bad input was rejected"

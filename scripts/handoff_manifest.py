@@ -80,12 +80,14 @@ def main():
     parser = argparse.ArgumentParser(description="Copy the hand-off views into one folder per level and "
                                                  "write their manifest.")
     parser.add_argument("--out", required=True, help="hand-off folder")
+    parser.add_argument("--manifest", help="manifest file, by default MANIFEST.tsv in the hand-off folder; "
+                                           "its rows name each file from the manifest's own folder")
     parser.add_argument("--file", nargs="+", action="append", default=[], metavar="FIELD",
                         help="level, name in the level's folder, stage, source file or folder, and any "
                              "inputs that the source must not be older than")
     arguments = parser.parse_args()
 
-    manifest = os.path.join(arguments.out, "MANIFEST.tsv")
+    manifest = arguments.manifest or os.path.join(arguments.out, "MANIFEST.tsv")
     if os.path.exists(manifest):
         os.remove(manifest)
 
@@ -138,11 +140,12 @@ def main():
         if size != os.path.getsize(entry["source"]):
             print(f"HANDOFF FAIL {entry['level']}/{entry['name']}: {entry['source']} changed while it was copied")
             return 1
-        rows.append((entry["level"], f"{entry['level']}/{entry['name']}", entry["stage"], entry["source"],
-                     str(size), checksum(target)))
+        rows.append((entry["level"], os.path.relpath(target, os.path.dirname(manifest)), entry["stage"],
+                     entry["source"], str(size), checksum(target)))
 
     # MANIFEST
     # Written under a temporary name, so that a manifest only exists for a complete hand-off.
+    os.makedirs(os.path.dirname(manifest), exist_ok=True)
     partial = manifest + ".partial"
     with open(partial, "w") as handle:
         handle.write("level\tfile\tstage\tsource\tbytes\tsha256\n")
