@@ -2,10 +2,8 @@ source [file join [file dirname [info script]] handoff_procs.tcl]
 read_db $::env(HANDOFF_DB)
 
 # CELLS LEFT OUT OF THE NETLIST
-# The parasitics must name only what the hand-off netlist holds, and the chip's bond pads are not
-# in it. Each bond pad's pin is a 70 um plate on every metal from Metal2 up, which the extraction
-# would put on its pad net as about 1.6 pF, while the pads' Liberty and the board load already
-# stand for all that lies outside the pad cell.
+# The parasitics must name only what the hand-off netlist holds. The chip's bond pads are not in
+# it, and their pins on the pad nets made the timer warn about every such node when both were read.
 detach_cells $::env(HANDOFF_DETACH)
 
 # EXTRACTION
