@@ -366,21 +366,27 @@ partition's routed netlist and parasitics, as :doc:`checks` describes.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``, one
-folder per level, and writes ``build/handoff/MANIFEST.tsv`` with the level,
-file, stage, source, size and sha256 of every file. It reruns no layout stage
-and only reads the build folders. The parasitics and the chip's routed netlist
-are written from the routed databases into ``build/handoff/work/``, and only a
-missing typical view of the partition is made by the partition flow's own rule.
-The settings are in ``scripts/handoff.mk``, and ``make signoff`` ends with
-this target, so a whole run leaves the views of the layout that it judged.
+``make handoff`` copies the views of the release into ``build/handoff/``, one
+folder per level, and writes ``build/handoff/MANIFEST.tsv``. The views of the
+ECO 1 chip go to ``build/handoff/mariner_scg_eco1/`` with a manifest of their
+own. Each manifest gives the level, file, stage, source, size and sha256 of
+every file. The two sets are made by ``make handoff-release`` and
+``make handoff-eco1``, and ``make handoff`` runs both and fails if either
+fails, so a missing ECO build leaves the release's sets built and reported.
+
+The target reruns no layout stage and only reads the build folders. The
+parasitics, the chip netlists and the resolved constraints are written from the
+routed databases into ``build/handoff/work/``, and only a missing typical view
+of the partition is made by the partition flow's own rule. The settings are in
+``scripts/handoff.mk``, and ``make signoff`` ends with this target, so a whole
+run leaves the views of the layouts that it judged.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - ``scg_sector/``
-     - ``mariner_scg/``
+     - ``mariner_scg/`` and ``mariner_scg_eco1/``
    * - GDS
      - ``scg_sector.gds``, the partition with its SRAMs and no metal fill
      - ``mariner_scg.gds``, with the partitions, seal ring and fill
@@ -396,35 +402,165 @@ this target, so a whole run leaves the views of the layout that it judged.
    * - Parasitics
      - ``scg_sector_nom.spef``
      - ``mariner_scg_nom.spef``
-   * - Constraints
-     - ``constraints/scg_sector_<mode>.sdc`` for ``func_a``, ``func_b`` and
-       ``shift``, the files they source, and ``scg_sector_view.sdc``
-     - ``constraints/mariner_scg_<mode>.sdc`` for the same modes and the
-       files they source
+   * - Constraints as written
+     - ``constraints/scg_sector_<mode>.sdc``, the files they source, and
+       ``scg_sector_view.sdc``
+     - ``constraints/mariner_scg_<mode>.sdc`` and the files they source
+   * - Resolved constraints
+     - ``resolved/scg_sector_<mode>_<corner>.sdc``
+     - ``resolved/mariner_scg_<mode>_<corner>.sdc``
    * - Scan chains
      - ``scan_chains.txt``
      - ``scan_chains.txt``
+
+The modes of each set and their constraint files are read from its sign-off
+configuration (``signoff/scg_sector.toml``, ``signoff/mariner_scg.toml`` and
+``signoff/mariner_scg_eco1.toml``), and the corners are slow, typical and fast.
+The ECO chip contains the release partition unchanged, so its set carries no
+partition views, and those in ``scg_sector/`` serve both chips.
 
 The SPEF is nominal. The kit's reference extraction rules, which the flow uses
 at every corner, have no RC corners. The sign-off scales them for its own
 timing (about 12% more capacitance at the slow corner and 12% less at the
 fast one), which the hand-off SPEF does not. The kit also carries min, nom and
 max rule sets of another origin, but they disagree with the reference rules by
-a wide margin at nominal and are not used.
+a wide margin at nominal and are not used. A corner can be added in
+``scripts/handoff.mk`` by naming it with its rules. The chip's bond pads are
+taken off the pad nets before extraction, because the netlist leaves them out.
 
-The partition's constraints take their port budgets from the sign-off
-command's procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``) once the
-clock tree is built, and stop with an error without it. An integrator without
-that procedure must replace it by the clock and the fixed input and output
-delays of the budget. A corner can be added in
-``scripts/handoff.mk`` by naming it with its rules.
-
-The target fails, and writes no manifest, when a view is missing, empty, not
-of its format (GDS, SPEF, LEF, Liberty or Verilog by its first bytes) or older
-than the database it comes from. It removes a level's earlier hand-off first,
-so that no folder mixes the views of two runs. The pinout is not part of the
+Each set fails, and writes no manifest, when a view is missing, empty, not of
+its format (GDS, SPEF, LEF, Liberty or Verilog by its first bytes) or older
+than the database it comes from. It removes its earlier hand-off first, so
+that no folder mixes the views of two runs. The pinout is not part of the
 hand-off folder. It is :doc:`pinout` in this repository, generated from the
 same layout.
+
+Resolved constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's constraints take their port budgets from the sign-off
+command's procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``). Once the
+clock tree is built, it makes every port delay count from the clock arrival at
+one register near the mean of the tree (``-reference_pin``), and without the
+procedure the constraints stop with an error. An integrator's timer cannot
+read them as written, so the hand-off also carries every mode written again
+from the routed database at each corner, with the budgets as plain delays.
+These files source nothing and hold for that layout and corner alone.
+
+``scripts/handoff_sdc.tcl`` reads the routed database, the corner's Liberty and
+the hand-off SPEF, sets ``clock_tree_built`` as sign-off does, reads the mode's
+constraints and writes them out again. Each delay against a reference pin
+becomes a plain delay:
+
+- an input's ``-max`` adds the late clock arrival at the pin, and its ``-min``
+  the early one
+- an output's ``-max`` subtracts the early arrival, and its ``-min`` the late
+  one
+
+The head of each file names the pin and its two arrivals. The chip's
+constraints have no such delays, so its files are the constraints as written,
+with the loops expanded and every name resolved into one file.
+
+``scripts/handoff_sdc_check.tcl`` then reads each file in a session of its own
+from the hand-off netlist, SPEF and Liberty, with nothing sourced. It fails on
+any warning or error while the file is read (an unknown command, an object that
+the netlist lacks, an exception that matches nothing), when the sign-off
+procedures are loaded, and when a reference pin is left. It then compares the
+setup and hold slack of every endpoint with the session that read the
+constraints as written. A change of more than 1 ps fails. The only exception
+is an output with a resolved delay, which may come out lower by no more than
+the spread from early to late arrival at its reference pin. That is the
+reconvergence credit for the clock path that the pin has in common with the
+launching register, which a plain delay cannot carry. A file that fails is set
+aside, so the manifest misses it and its set fails.
+
+Every file of the release passed. The figures below come from ``make handoff``
+at commit a70e683 on the release 1.0 databases, with the nominal hand-off SPEF.
+At every endpoint other than the resolved outputs, the two sessions differ by
+at most 1 fs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scg_sector``
+     - Corner
+     - Worst setup, as written and resolved (ns)
+     - Worst hold, as written and resolved (ns)
+     - Outputs lower by at most (ns)
+   * - ``func_a``
+     - slow, typical, fast
+     - 0.546, 1.600, 2.060 in both
+     - 0.242, 0.144, 0.084 in both
+     - 0.061, 0.039, 0.049
+   * - ``func_b``
+     - slow, typical, fast
+     - 2.292, 3.141, 3.601 in both
+     - 0.242, 0.144, 0.084 in both
+     - 0.061, 0.039, 0.049
+   * - ``shift``
+     - slow, typical, fast
+     - 12.467, 13.316, 13.776 in both
+     - 0.330, 0.188, 0.101 in both
+     - 0.061, 0.039, 0.049
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mariner_scg``
+     - Corner
+     - Worst setup, as written and resolved (ns)
+     - Worst hold, as written and resolved (ns)
+   * - ``func_a``
+     - slow, typical, fast
+     - 0.787, 2.852, 3.231 in both
+     - 0.337, 0.194, 0.110 in both
+   * - ``func_b``
+     - slow, typical, fast
+     - 1.662, 3.656, 3.734 in both
+     - 0.337, 0.194, 0.110 in both
+   * - ``shift``
+     - slow, typical, fast
+     - 0.936, 2.119, 2.729 in both
+     - 0.337, 0.194, 0.110 in both
+
+The chip's files changed no slack at any of its 12,926 endpoints (12,931 in
+``shift``), so writing them out kept its generated clocks, case analysis,
+exceptions, uncertainty and derates. These slacks are not the sign-off's,
+because the hand-off SPEF is nominal, and so are the clock arrivals behind the
+partition's resolved delays. With the sign-off's own slow parasitics of the
+release, the reference pin's arrivals in ``func_a`` are 1.464 and 1.618 ns
+against 1.393 and 1.540 ns here, so the resolved delays differ from those
+that sign-off timed against by up to 0.08 ns. At the fast corner the two
+agree to within 1 ps. An integrator who times with other parasitics should
+resolve the budgets again on them with the same script.
+
+``make handoff-test`` shows that the check fails, each case with its own line.
+It starts from the partition's file for ``func_a`` at the slow corner, so it
+runs after ``make handoff-release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result at commit a70e683
+   * - The constraints as written, with the files they source
+     - the sign-off procedures are loaded
+   * - One more input delay through ``at_mean_arrival``
+     - the read stops at the unknown command
+   * - A port renamed to one that the netlist lacks
+     - a warning for each of its three lines
+   * - The case analysis left out
+     - 3,547 endpoint slacks differ
+   * - Every ``-max`` input delay 0.5 ns looser
+     - 293 endpoint slacks differ
+   * - The ECO set with no routed database
+     - the set names the missing database and lists 14 missing views
+
+The ECO set has only been run on a copy of the release chip's folder in place
+of ``build/mariner_scg_eco1``, since no routed ECO database existed yet. It
+passed there with the release chip's figures. Until ``make eco1`` writes that
+database, ``make handoff`` and the last step of ``make signoff`` fail on the
+ECO set alone.
 
 Known limitations and open items
 --------------------------------
