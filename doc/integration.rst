@@ -525,7 +525,11 @@ at most 1 fs.
 
 The chip's files changed no slack at any of its 12,926 endpoints (12,931 in
 ``shift``), so writing them out kept its generated clocks, case analysis,
-exceptions, uncertainty and derates. These slacks are not the sign-off's,
+exceptions, uncertainty and derates. As a cross-check by hand, OpenSTA's
+``sta`` (3.1.0) read the ``func_a`` slow files of both levels with the hand-off
+netlist, SPEF and Liberty without a warning, and gave worst setup and hold
+slacks of 0.546 and 0.241 ns for the partition and 0.787 and 0.337 ns for the
+chip. These slacks are not the sign-off's,
 because the hand-off SPEF is nominal, and so are the clock arrivals behind the
 partition's resolved delays. With the sign-off's own slow parasitics of the
 release, the reference pin's arrivals in ``func_a`` are 1.464 and 1.618 ns
