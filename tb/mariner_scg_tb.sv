@@ -1700,6 +1700,38 @@ module mariner_scg_tb;
     $display("FIGURE late_records_below_smallest %0d", late);
   endtask
 
+  // WORST CONTENTION
+  // With all thresholds 0 every nonzero cell is a candidate, so each write releases as many as it
+  // can, six at word 511 of every sector. At the largest safe LATENCY, maxima at (odd, odd) leave last
+  // in their releases, and maxima at their earliest words then fill a sector FIFO. The window schedule
+  // times every record by the cluster path without contention, so a record that waits for a bank
+  // and misses its slot fails the run.
+  task automatic test_worst_contention();
+    placement_t placements [$] = '{PLACE_ODD_ODD, PLACE_EVEN_EVEN};
+    int first;
+    int records_before;
+    int expected = 0;
+    int late;
+    int overflow;
+
+    power_up();
+    threshold_fill(16'h0000);
+    first          = slice_list.size();
+    records_before = records_seen;
+    schedule_segment(LATENCY_LARGEST, placements, '{1031, 1033}, "worst contention", late, overflow);
+    for (int index = first; index < slice_list.size(); index++)
+      expected += slice_list[index].expected.size();
+    if (late != 0 || overflow != 0)
+      error($sformatf("worst contention at LATENCY %0d: the window schedule drops %0d late and %0d overflowing records",
+                      LATENCY_LARGEST, late, overflow));
+    if (records_seen - records_before != expected)
+      error($sformatf("worst contention at LATENCY %0d: %0d of %0d records sent", LATENCY_LARGEST,
+                      records_seen - records_before, expected));
+    if (schedule_peak != FIFO_DEPTH)
+      error($sformatf("worst contention fills a sector FIFO to %0d of %0d records at LATENCY %0d", schedule_peak,
+                      FIFO_DEPTH, LATENCY_LARGEST));
+  endtask
+
   // OVERFLOW AND SLICE LENGTH
   // Equal pairs in a slice cut after 250 sector words, row 15 written to column 19. The upper cell
   // of each pair is a maximum released before the cut; the lower one is a candidate without a
@@ -2118,6 +2150,7 @@ module mariner_scg_tb;
       "resets":         test_resets();
       "registers":      test_registers();
       "latency_bounds": test_latency_bounds();
+      "worst_contention": test_worst_contention();
       "overflow":       test_overflow();
       "spi_frames":     test_spi_frames();
       "stopped_clock":  test_stopped_clock();
