@@ -208,3 +208,27 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        write-through that the next read always replaces.
      - listed as survivors in the chip's mutant report; the probes were
        throwaway runs, not kept
+   * - F-2
+     - The largest safe latency of 524 was proved for records that bank
+       contention delays by at most 94 cycles beyond a lone record's path,
+       but the specification bounded that delay only without contention
+       (cluster path, 12 edges). Nothing showed that four engines, eight bank
+       ports and their round-robin arbiters keep every record within 94
+       cycles, so the safe range rested on an assumption.
+     - moderate
+     - No design change. The Latency section shows that no bank read waits in
+       a full slice: the reads of one release never meet on a port with
+       different words, are all sampled by W + 5, before the next write at
+       W + 8, and every load finds an engine and a credit. So D = 2 and 524
+       holds for every legal input. The read port rule, the two read
+       batches, engine reuse and the in-flight limit, which the argument
+       takes from the RTL, are now specified. Short slices still contend and
+       stay outside the argument.
+     - partition ``+test=worst_contention`` (all thresholds 0, five full
+       slices, every record within its cluster path bound and the 12-edge
+       path of a sixth candidate reached), chip ``+test=worst_contention``
+       ((odd, odd) and earliest-word maxima with all thresholds 0 at
+       ``LATENCY`` 524: no late or overflowing record, all 2,048 records in
+       their scheduled slots, a sector FIFO at 32) and
+       ``scripts/latency_bound.py`` (the argument for every word and
+       candidate set)
