@@ -649,9 +649,9 @@ sector (E + 3).
    candidates (a row 31 word), because word 511 is followed by the next
    slice's row 0, which releases nothing. The candidates of the write at
    W - 16 have left by W - 4. So at most four are in flight at W + 1 and six
-   at W + 2. At W + 3 (word 511 only) the pair that word 510
-   loaded at W - 7 has left, at W + 1 without a record and at W + 2 with one,
-   so again at most six are in flight. Every load finds its credit.
+   at W + 2. At W + 3 (word 511 only) the pair that word 510 loaded at W - 7
+   has left, at W + 1 without a record and at W + 2 with one, so again at most
+   six are in flight. Every load finds its credit.
 
 #. Every read is therefore granted in the cycle that first asks for it, and the
    schedule of the Cluster path section holds at every write of a full slice.
@@ -671,22 +671,22 @@ sector (E + 3).
      - none
    * - W + 2
      - (30, 31), (31, 29)
-     - rows 29 and 30, columns 28 to 31
+     - columns 28 to 31 of rows 29 and 30
    * - W + 3
      - (31, 30), (31, 31)
-     - row 29, columns 30 and 31, row 30, columns 28 to 31, row 31, columns 28 to 31
+     - columns 30 and 31 of row 29, 28 to 31 of rows 30 and 31
    * - W + 4
      -
-     - row 30, columns 29 to 31, row 31, columns 28 to 31
+     - columns 29 to 31 of row 30, 28 to 31 of row 31
    * - W + 5
      -
-     - row 31, columns 29 to 31
+     - columns 29 to 31 of row 31
 
 The argument does not cover a short slice, whose bulk release does contend
 for the banks, nor another number of engines. With three engines, every row
 31 word from 497 on would need a fourth engine at W + 2.
 
-``scripts/latency_bound.py`` first checks steps 2 to 5 for every word of a
+``scripts/latency_bound.py`` first checks steps 1 to 5 for every word of a
 sector and every set of candidates that the word can release, with any two of
 them maxima, and takes D from the longest cluster path that it finds (12
 edges, D = 2). It then evaluates the bound of steps 4 and 5 at every
