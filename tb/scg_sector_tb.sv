@@ -778,10 +778,10 @@ module scg_sector_tb;
   endtask
 
   // With all thresholds 0 every nonzero cell is a candidate, so each write of a full slice releases
-  // as many as it can, six at word 511, and keeps all four engines busy at the end of row 31.
-  // Maxima at (odd, odd) leave last in their releases.
+  // as many as it can, six at word 511, and keeps all four engines busy at the end of row 31. Each
+  // corner of the 2 x 2 blocks takes its turn, so maxima leave from every position of a release.
   task automatic test_worst_contention();
-    int corners [5][2] = '{'{1, 1}, '{0, 0}, '{-1, 0}, '{0, 1}, '{1, 1}};
+    int corners [5][2] = '{'{1, 1}, '{0, 0}, '{-1, 0}, '{0, 1}, '{1, 0}};
     sector_cells_t cells;
     start_partition(2'd1);
     cfg_fill_all(16'h0000);
@@ -790,9 +790,9 @@ module scg_sector_tb;
       stream_slice(cells);
     end
     drain();
-    if (path_maximum != CLUSTER_PATH_MAX || path_position_seen[6] == 0)
-      fail($sformatf("worst contention: longest cluster path %0d edges and %0d records sixth in their release, expected %0d edges and some",
-                     path_maximum, path_position_seen[6], CLUSTER_PATH_MAX));
+    if (path_maximum != CLUSTER_PATH_MAX || path_position_seen[5] == 0 || path_position_seen[6] == 0)
+      fail($sformatf("worst contention: longest cluster path %0d edges, %0d and %0d records fifth and sixth in their release, expected %0d edges and some of each",
+                     path_maximum, path_position_seen[5], path_position_seen[6], CLUSTER_PATH_MAX));
     finish_run("worst_contention");
   endtask
 
