@@ -44,7 +44,8 @@
       "+test=cfg",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=drop_stress"
     ]
   },
   "spec": "doc/specification.rst",

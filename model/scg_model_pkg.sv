@@ -202,6 +202,253 @@ package scg_model_pkg;
     return {cells[2 * word + 1], cells[2 * word]};
   endfunction
 
+  // DROP SCHEDULE
+  // Bounds on the edge at which each candidate leaves its queue. Slice n is gathered once the
+  // rec_slice_end of slice n - 1 has gone out, its candidates are loaded in release and bin order
+  // under the load and in-flight rules, and one still queued at the write of slice n + 2's first
+  // word is dropped. The earliest bound takes every step as soon as the rules allow. The latest
+  // bound adds DROP_SLACK to every load and slice end and loads one per edge after the sixth of a
+  // release, because the specification leaves open how a load follows a slice end and how a bulk
+  // release is timed. A fate that the two bounds do not settle is open.
+  typedef enum int {DROP_KEPT, DROP_DROPPED, DROP_OPEN} drop_fate_t;
+
+  localparam int     DROP_SLACK      = 2;
+  localparam int     LOAD_TO_RECORD  = 9;
+  localparam int     PLAIN_IN_FLIGHT = 8;
+  localparam int     IN_FLIGHT       = 8;
+  localparam longint NEVER           = 64'h0000_0fff_ffff_ffff;
+
+  class scg_drop_schedule;
+
+    typedef struct {
+      int         slice;
+      int         bin;
+      bit         maximum;
+      longint     release_edge;
+      longint     earliest;
+      longint     latest;
+      drop_fate_t fate;
+      bit         dropped;
+    } candidate_t;
+
+    longint     start_edge [$];
+    longint     close_edge [$];
+    bit         short_slice [$];
+    candidate_t candidates [$];
+    int         first_candidate [$];
+    bit         seen_dropped [int];
+    int         dropped;
+    int         kept;
+    int         open;
+    int         open_unseen;
+    int         unreleased;
+
+    // Write edges (E + 3) of the words the slice wrote, word 0 first.
+    function void add_slice(input sector_cells_t cells, input sector_cells_t thresholds, input longint write_edge [$]);
+      int            written = (write_edge.size() > SECTOR_WORDS) ? SECTOR_WORDS : write_edge.size();
+      record_queue_t maxima  = sector_records(cells, thresholds, 2'd0, written);
+      bit            is_maximum [int];
+      int            slice   = start_edge.size();
+
+      foreach (maxima[index])
+        is_maximum[record_bin(maxima[index])] = 1'b1;
+      start_edge.push_back(write_edge[0]);
+      close_edge.push_back(write_edge[written - 1]);
+      short_slice.push_back(written < SECTOR_WORDS);
+      first_candidate.push_back(candidates.size());
+
+      // A short slice's unreleased candidates wait for the next slice's first write.
+      if (slice > 0 && short_slice[slice - 1]) begin
+        close_edge[slice - 1] = write_edge[0];
+        for (int index = first_candidate[slice - 1]; index < first_candidate[slice]; index++)
+          if (candidates[index].release_edge == NEVER)
+            candidates[index].release_edge = write_edge[0];
+      end
+
+      for (int bin = 0; bin < 2 * written; bin++) begin
+        candidate_t candidate;
+        int         word = last_neighbor_word(bin);
+        if (!passes_threshold(cells[bin], thresholds[bin]))
+          continue;
+        candidate.slice        = slice;
+        candidate.bin          = bin;
+        candidate.maximum      = is_maximum.exists(bin);
+        candidate.release_edge = (word < written) ? write_edge[word] : NEVER;
+        candidate.fate         = DROP_KEPT;
+        candidate.dropped      = 1'b0;
+        candidates.push_back(candidate);
+      end
+    endfunction
+
+    // Outcome of a maximum as the bench saw it, used where the bounds leave its fate open.
+    function void observe(input int slice, input int bin, input bit was_dropped);
+      seen_dropped[slice * SECTOR_BINS + bin] = was_dropped;
+    endfunction
+
+    function longint deadline(input int slice);
+      return (slice + 2 < start_edge.size()) ? start_edge[slice + 2] : NEVER;
+    endfunction
+
+    // First edge at which a load fits beside the earlier loads. Candidates loaded before the edge
+    // count as in flight until their end.
+    static function longint load_edge(input longint from, input longint loads [$], input longint leaves [$]);
+      longint cycle = from;
+      forever begin
+        int on_edge   = 0;
+        int in_flight = 0;
+        foreach (loads[index])
+          if (loads[index] == cycle)
+            on_edge++;
+        foreach (leaves[index])
+          if (loads[index] < cycle && leaves[index] > cycle)
+            in_flight++;
+        if (on_edge == 0 && in_flight < IN_FLIGHT || on_edge == 1 && in_flight < IN_FLIGHT - 1)
+          return cycle;
+        cycle++;
+      end
+    endfunction
+
+    function void run();
+      longint end_earliest = -NEVER;
+      longint end_latest   = -NEVER;
+      dropped     = 0;
+      kept        = 0;
+      open        = 0;
+      open_unseen = 0;
+      unreleased  = 0;
+
+      for (int slice = 0; slice < start_edge.size(); slice++) begin
+        int     first = first_candidate[slice];
+        int     stop  = (slice + 1 < start_edge.size()) ? first_candidate[slice + 1] : candidates.size();
+        int     order [$];
+        longint limit = deadline(slice);
+        longint loads_earliest [$];
+        longint leaves_earliest [$];
+        longint loads_latest [$];
+        longint leaves_latest [$];
+        longint record_earliest = -NEVER;
+        longint record_latest   = -NEVER;
+        longint plain_latest    = -NEVER;
+        longint previous_latest = -NEVER;
+        longint group_release   = -1;
+        int     group_position  = 0;
+        int     lost = 0;
+
+        for (int index = first; index < stop; index++)
+          order.push_back(index);
+        order.sort() with (candidates[item].release_edge * SECTOR_BINS + candidates[item].bin);
+
+        // LOADS
+        foreach (order[position]) begin
+          candidate_t candidate = candidates[order[position]];
+          int         key = slice * SECTOR_BINS + candidate.bin;
+          longint     earliest;
+          longint     latest;
+          bit         counted_earliest;
+
+          // A short slice that no slice follows keeps its last candidates queued.
+          if (candidate.release_edge == NEVER) begin
+            unreleased++;
+            continue;
+          end
+
+          earliest = candidate.release_edge + 1;
+          if (earliest < end_earliest + 1)
+            earliest = end_earliest + 1;
+          if (loads_earliest.size() > 0 && earliest < loads_earliest[$])
+            earliest = loads_earliest[$];
+          earliest = load_edge(earliest, loads_earliest, leaves_earliest);
+
+          if (candidate.release_edge != group_release) begin
+            group_release  = candidate.release_edge;
+            group_position = 0;
+          end
+          group_position++;
+          latest = candidate.release_edge + 1;
+          if (latest < end_latest + 1)
+            latest = end_latest + 1;
+          latest += DROP_SLACK + ((group_position <= 6) ? (group_position - 1) / 2 : group_position - 4);
+          if (latest < previous_latest)
+            latest = previous_latest;
+          latest = load_edge(latest, loads_latest, leaves_latest);
+          previous_latest = latest;
+
+          candidate.earliest = earliest;
+          candidate.latest   = latest;
+          if (earliest > limit)
+            candidate.fate = DROP_DROPPED;
+          else if (latest < limit)
+            candidate.fate = DROP_KEPT;
+          else
+            candidate.fate = DROP_OPEN;
+
+          // An open fate is taken as the bench saw it. One not seen counts both ways in the bounds:
+          // dropped in the earliest and gathered in the latest.
+          if (candidate.fate == DROP_OPEN) begin
+            open++;
+            if (!seen_dropped.exists(key))
+              open_unseen++;
+          end
+          if (candidate.fate == DROP_OPEN && seen_dropped.exists(key))
+            candidate.dropped = seen_dropped[key];
+          else
+            candidate.dropped = candidate.fate == DROP_DROPPED;
+          counted_earliest = !candidate.dropped && (candidate.fate != DROP_OPEN || seen_dropped.exists(key));
+          if (candidate.fate == DROP_OPEN && !seen_dropped.exists(key))
+            lost++;
+          else if (candidate.dropped) begin
+            dropped++;
+            lost++;
+          end else
+            kept++;
+
+          if (counted_earliest) begin
+            loads_earliest.push_back(earliest);
+            if (candidate.maximum) begin
+              record_earliest = (earliest + LOAD_TO_RECORD > record_earliest) ? earliest + LOAD_TO_RECORD
+                                                                             : record_earliest + 1;
+              leaves_earliest.push_back(record_earliest);
+            end else
+              leaves_earliest.push_back(earliest + PLAIN_IN_FLIGHT);
+          end
+          if (!candidate.dropped) begin
+            loads_latest.push_back(latest);
+            if (candidate.maximum) begin
+              record_latest = (latest + LOAD_TO_RECORD > record_latest) ? latest + LOAD_TO_RECORD : record_latest + 1;
+              leaves_latest.push_back(record_latest + 1);
+            end else begin
+              leaves_latest.push_back(latest + PLAIN_IN_FLIGHT + 1);
+              if (latest + LOAD_TO_RECORD > plain_latest)
+                plain_latest = latest + LOAD_TO_RECORD;
+            end
+          end
+          candidates[order[position]] = candidate;
+        end
+
+        // SLICE END
+        // rec_slice_end takes an edge of its own after the slice's last record.
+        end_earliest = end_earliest + 1;
+        if (end_earliest < close_edge[slice] + 1)
+          end_earliest = close_edge[slice] + 1;
+        if (end_earliest < record_earliest + 1)
+          end_earliest = record_earliest + 1;
+
+        end_latest = end_latest + 1;
+        if (end_latest < close_edge[slice] + 1)
+          end_latest = close_edge[slice] + 1;
+        if (end_latest < record_latest + 1)
+          end_latest = record_latest + 1;
+        if (end_latest < plain_latest + 1)
+          end_latest = plain_latest + 1;
+        // Dropped candidates leave their queue one per edge at most from the deadline on.
+        if (lost > 0 && end_latest < limit + lost + 1)
+          end_latest = limit + lost + 1;
+        end_latest += DROP_SLACK;
+      end
+    endfunction
+
+  endclass
+
   // CHIP SCHEDULE
   // Edges are counted from R, the tick at which the slice's start word leaves the receive FIFO.
   // Word k is the chip word index (0 to 2,047) and goes to sector k mod 4.

@@ -127,6 +127,9 @@ module scg_sector_tb;
     record_queue_t expected;
     record_queue_t received;
     longint        received_edge [$];
+    int            plan_index = -1;   // slice of the drop schedule, if any
+    record_queue_t maxima;
+    int            open_bins [$];
   endclass
 
   slice_state open_slices [$];
@@ -154,11 +157,38 @@ module scg_sector_tb;
   longint first_word_edge = -1;
   longint last_end_edge = 0;
 
+  // DROP BOOKKEEPING
+  scg_drop_schedule drop_schedule;
+  int               drop_plan_first = -1;   // slice number of the schedule's first slice
+  slice_state       drop_plan_slices [$];
+  longint           drop_plan_edges [$][$];
+  longint           drop_deadlines [$];     // one per candidate that may be dropped, ascending
+  int               drops_due = 0;
+  int               open_missing = 0;
+
   function automatic void finish_slice(input slice_state slice);
     int written = (slice.words_sent > SECTOR_WORDS) ? SECTOR_WORDS : slice.words_sent;
     slice.complete      = 1'b1;
     slice.complete_edge = edge_count;
     slice.expected      = sector_records(slice.cells, slice.thresholds, sector_id, written);
+    if (slice.plan_index >= 0)
+      apply_drops(slice);
+  endfunction
+
+  // Maxima that the schedule drops are not expected, and those whose fate it leaves open may be missing.
+  function automatic void apply_drops(input slice_state slice);
+    int dropped [int];
+    slice.maxima = slice.expected;
+    foreach (drop_schedule.candidates[index]) begin
+      scg_drop_schedule::candidate_t candidate = drop_schedule.candidates[index];
+      if (candidate.slice != slice.plan_index || !candidate.maximum)
+        continue;
+      if (candidate.fate == DROP_DROPPED)
+        dropped[candidate.bin] = 1;
+      else if (candidate.fate == DROP_OPEN)
+        slice.open_bins.push_back(candidate.bin);
+    end
+    slice.expected = slice.expected.find() with (!dropped.exists(record_bin(item)));
   endfunction
 
   // STREAM DRIVER
@@ -175,6 +205,10 @@ module scg_sector_tb;
       current_slice.number     = slice_number++;
       current_slice.half       = next_half;
       current_slice.check_path = !previous_short;
+      if (drop_plan_first >= 0 && current_slice.number - drop_plan_first < drop_plan_edges.size()) begin
+        current_slice.plan_index = current_slice.number - drop_plan_first;
+        drop_plan_slices.push_back(current_slice);
+      end
       next_half                = ~next_half;
       foreach (current_slice.cells[bin]) begin
         current_slice.cells[bin]      = 8'd0;
@@ -363,7 +397,11 @@ module scg_sector_tb;
         seen_long++;
       if (stat_drop === 1'b1) begin
         seen_drop++;
-        fail("stat_drop pulse");
+        while (drops_due < drop_deadlines.size() && drop_deadlines[drops_due] < edge_count)
+          drops_due++;
+        if (seen_drop > drops_due)
+          fail($sformatf("stat_drop pulse %0d, but only %0d candidates can have been dropped by now", seen_drop,
+                         drops_due));
       end
       if (rec_valid === 1'b1 && rec_slice_end === 1'b1)
         fail($sformatf("rec_slice_end for half %0d in the cycle of record %s", rec_slice, record_text(rec_data)));
@@ -494,11 +532,21 @@ module scg_sector_tb;
     end
     if (slice.check_path)
       check_paths(slice, matched);
-    foreach (slice.expected[index])
-      if (find_record(slice.received, record_bin(slice.expected[index])) < 0) begin
+    foreach (slice.expected[index]) begin
+      int bin = record_bin(slice.expected[index]);
+      if (find_record(slice.received, bin) >= 0)
+        continue;
+      if (bin inside {slice.open_bins})
+        open_missing++;
+      else begin
         missing++;
         fail($sformatf("slice %0d: missing record %s", slice.number, record_text(slice.expected[index])));
       end
+    end
+    if (slice.plan_index >= 0)
+      foreach (slice.maxima[index])
+        drop_schedule.observe(slice.plan_index, record_bin(slice.maxima[index]),
+                              find_record(slice.received, record_bin(slice.maxima[index])) < 0);
 
     slices_checked++;
     records_checked += slice.received.size();
@@ -530,12 +578,56 @@ module scg_sector_tb;
         fail($sformatf("slice %0d never ended", open_slices[index].number));
   endtask
 
+  // The schedule runs again with the outcome of every maximum, which settles the fates it left open.
+  function automatic void judge_drops(input string test_name);
+    int settled = 0;
+    int candidates = drop_schedule.candidates.size();
+
+    foreach (drop_plan_slices[index]) begin
+      slice_state slice = drop_plan_slices[index];
+      foreach (drop_plan_edges[slice.plan_index][word])
+        if (slice.sample_edge[word] + 3 != drop_plan_edges[slice.plan_index][word])
+          fail($sformatf("bench set-up: slice %0d word %0d written at edge %0d, planned for %0d", slice.number, word,
+                         slice.sample_edge[word] + 3, drop_plan_edges[slice.plan_index][word]));
+    end
+    if (drop_plan_slices.size() != drop_plan_edges.size())
+      fail($sformatf("bench set-up: %0d of %0d planned slices sent", drop_plan_slices.size(), drop_plan_edges.size()));
+    if (drop_schedule.unreleased > 0)
+      fail($sformatf("bench set-up: %0d candidates are never released", drop_schedule.unreleased));
+
+    drop_schedule.run();
+    foreach (drop_schedule.candidates[index]) begin
+      scg_drop_schedule::candidate_t candidate = drop_schedule.candidates[index];
+      int key = candidate.slice * SECTOR_BINS + candidate.bin;
+      if (candidate.fate == DROP_DROPPED)
+        settled++;
+      if (candidate.fate != DROP_OPEN && drop_schedule.seen_dropped.exists(key)
+          && drop_schedule.seen_dropped[key] != (candidate.fate == DROP_DROPPED))
+        fail($sformatf("slice %0d: maximum %s %s, but the drop schedule %s it (loaded at edge %0d to %0d, slice %0d starts at %0d)",
+                       drop_plan_first + candidate.slice, cell_name(candidate.bin),
+                       drop_schedule.seen_dropped[key] ? "gave no record" : "gave its record",
+                       (candidate.fate == DROP_DROPPED) ? "drops" : "gathers", candidate.earliest, candidate.latest,
+                       drop_plan_first + candidate.slice + 2, drop_schedule.deadline(candidate.slice)));
+    end
+    if (drop_schedule.open_unseen > 0)
+      fail($sformatf("%0d candidates without a record have an open fate, so the drop count cannot be judged",
+                     drop_schedule.open_unseen));
+    if (seen_drop != drop_schedule.dropped)
+      fail($sformatf("stat_drop pulsed %0d times, the drop schedule drops %0d candidates", seen_drop,
+                     drop_schedule.dropped));
+    $display("%s: %0d slices, %0d candidates, %0d dropped (%0d settled by the schedule, %0d open and seen dropped), %0d gathered, %0d open maxima missing, stat_drop pulsed %0d times",
+             test_name, drop_plan_edges.size(), candidates, drop_schedule.dropped, settled,
+             drop_schedule.dropped - settled, drop_schedule.kept, open_missing, seen_drop);
+  endfunction
+
   task automatic finish_run(input string test_name);
     drain();
     if (seen_short != expected_short)
       fail($sformatf("stat_short pulsed %0d times, expected %0d", seen_short, expected_short));
     if (seen_long != expected_long)
       fail($sformatf("stat_long pulsed %0d times, expected %0d", seen_long, expected_long));
+    if (drop_schedule != null)
+      judge_drops(test_name);
     $display("%s: %0d slices and %0d records checked, %0d cluster paths measured (%0d lone), longest %0d edges",
              test_name, slices_checked, records_checked, path_measured, path_lone_count, path_maximum);
     $display("%s: release positions measured 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d", test_name,
@@ -1082,6 +1174,183 @@ module scg_sector_tb;
     finish_run($sformatf("random seed %0d", seed));
   endtask
 
+  // DROP STRESS
+  // Short slices back to back, so that each is held back while the slice before it is gathered.
+  // The drop schedule replays the plan before it is sent. Every candidate whose fate it leaves
+  // open must be a maximum, so that its record shows what became of it.
+  sector_cells_t plan_cells [$];
+  int            plan_words [$];
+  int            plan_gap [$];
+
+  task automatic plan_slice(input sector_cells_t cells, input int words, input int gap);
+    plan_cells.push_back(cells);
+    plan_words.push_back(words);
+    plan_gap.push_back(gap);
+  endtask
+
+  // One candidate or two in bins 0 and 1, exactly one of them a maximum.
+  task automatic pair_cells(output sector_cells_t cells, input int kind);
+    clear_cells(cells);
+    case (kind)
+      0: cells[0] = peak_code();
+      1: cells[1] = peak_code();
+      2: begin
+        cells[0] = peak_code();
+        cells[1] = shoulder_code();
+      end
+      default: begin
+        cells[0] = shoulder_code();
+        cells[1] = peak_code();
+      end
+    endcase
+  endtask
+
+  // Maxima in row 0 at every fourth column, released together by the next slice's first word.
+  task automatic plan_row_release(input int maxima, input int gap);
+    sector_cells_t cells;
+    clear_cells(cells);
+    for (int index = 0; index < maxima; index++)
+      cells[4 * index] = peak_code();
+    plan_slice(cells, 16, gap);
+  endtask
+
+  task automatic plan_drop_stress();
+    sector_cells_t cells;
+
+    // one-word slices 2 cycles apart behind one that a slice 6 or 7 cycles later releases
+    for (int group = 0; group < 60; group++) begin
+      int gaps [$];
+      case (random_below(3))
+        0: gaps = '{16, 6, 2, 2, 40};
+        1: gaps = '{16, 6, 2, 2, 2, 40};
+        default: gaps = '{16, 7, 2, 2, 40};
+      endcase
+      foreach (gaps[index]) begin
+        pair_cells(cells, random_below(4));
+        plan_slice(cells, 1, gaps[index]);
+      end
+    end
+
+    // six maxima released at once hold back the next one-word slice, all 8 cycles apart
+    for (int group = 0; group < 10; group++) begin
+      plan_row_release(6, 8);
+      pair_cells(cells, random_below(4));
+      plan_slice(cells, 1, 8);
+      pair_cells(cells, random_below(4));
+      plan_slice(cells, 1, 8);
+      clear_cells(cells);
+      cells[bin_of(0, 5)] = peak_code();
+      plan_slice(cells, 4, 40);
+    end
+
+    // A cut after word 496 leaves six candidates of row 30 and (31, 1) queued. Word 496 releases
+    // (30, 0) and (31, 0), and the next slice follows it 2 cycles later, so with the six these take
+    // every credit until edge 7 of the release. (31, 1) is then dropped by the slice 6 cycles later.
+    // Row 29 is high and never a candidate, so none of the six is a maximum.
+    for (int word = bin_of(29, 0) / 2; word < bin_of(30, 0) / 2; word++)
+      cfg_write_word(word, 16'hffff);
+    for (int group = 0; group < 2; group++) begin
+      int members [$];
+      clear_cells(cells);
+      for (int row = 2; row < 27; row += 6) begin
+        members = '{bin_of(row, 3 + random_below(26))};
+        place_group(cells, members, members);
+      end
+      for (int column = 2; column < 10; column++)
+        cells[bin_of(29, column)] = 8'hc0;
+      for (int column = 3; column < 9; column++)
+        cells[bin_of(30, column)] = shoulder_code();
+      cells[bin_of(30, 0)] = shoulder_code();
+      cells[bin_of(31, 0)] = shoulder_code();
+      cells[bin_of(31, 1)] = peak_code();
+      plan_slice(cells, 497, 2);
+      clear_cells(cells);
+      plan_slice(cells, 1, 6);
+      clear_cells(cells);
+      plan_slice(cells, 1, 40);
+    end
+
+    isolated_peaks(cells, GROUP_THRESHOLD, 20);
+    plan_slice(cells, SECTOR_WORDS, 8);
+  endtask
+
+  // A candidate loaded a few edges before slice n + 2 starts reads its cells after that slice has
+  // restarted the half: lone ones 2 cycles apart, a row release 8 cycles apart, and one-word
+  // slices 8 cycles apart, as four-word chip slices give each partition.
+  task automatic plan_drop_hazard();
+    sector_cells_t cells;
+    for (int group = 0; group < 4; group++) begin
+      clear_cells(cells);
+      cells[0] = 8'h90;
+      plan_slice(cells, 1, 16);
+      clear_cells(cells);
+      plan_slice(cells, 1, 2);
+      clear_cells(cells);
+      cells[0] = 8'hf0;
+      cells[1] = 8'h20;
+      plan_slice(cells, 1, 40);
+    end
+    for (int group = 0; group < 4; group++) begin
+      plan_row_release(7, 8);
+      pair_cells(cells, random_below(4));
+      plan_slice(cells, 1, 8);
+      pair_cells(cells, random_below(4));
+      plan_slice(cells, 1, 8);
+      clear_cells(cells);
+      cells[bin_of(0, 5)] = peak_code();
+      plan_slice(cells, 4, 40);
+    end
+    for (int slice = 0; slice < 40; slice++) begin
+      pair_cells(cells, random_below(2));
+      plan_slice(cells, 1, 8);
+    end
+    isolated_peaks(cells, GROUP_THRESHOLD, 20);
+    plan_slice(cells, SECTOR_WORDS, 8);
+  endtask
+
+  task automatic test_drops(input string test_name);
+    sector_cells_t thresholds;
+    longint        sample;
+    start_partition(2'd1);
+    cfg_fill_all({GROUP_THRESHOLD, GROUP_THRESHOLD});
+    if (test_name == "drop_stress")
+      plan_drop_stress();
+    else
+      plan_drop_hazard();
+
+    // SCHEDULE
+    foreach (thresholds[bin])
+      thresholds[bin] = (bin % 2 == 0) ? ram_image[bin / 2][7:0] : ram_image[bin / 2][15:8];
+    drop_schedule   = new();
+    drop_plan_first = slice_number;
+    sample          = edge_count + 1;
+    foreach (plan_cells[slice]) begin
+      longint edges [$];
+      for (int word = 0; word < plan_words[slice]; word++) begin
+        edges.push_back(sample + 3);
+        sample += (word < plan_words[slice] - 1) ? 8 : plan_gap[slice];
+      end
+      drop_plan_edges.push_back(edges);
+      drop_schedule.add_slice(plan_cells[slice], thresholds, edges);
+    end
+    drop_schedule.run();
+    foreach (drop_schedule.candidates[index])
+      if (drop_schedule.candidates[index].fate != DROP_KEPT)
+        drop_deadlines.push_back(drop_schedule.deadline(drop_schedule.candidates[index].slice));
+    drop_deadlines.sort();
+    $display("%s: %0d slices planned, %0d candidates, the drop schedule drops %0d, gathers %0d and leaves %0d open",
+             test_name, plan_cells.size(), drop_schedule.candidates.size(), drop_schedule.dropped,
+             drop_schedule.kept, drop_schedule.open);
+
+    // STREAM
+    foreach (plan_cells[slice])
+      for (int word = 0; word < plan_words[slice]; word++) begin
+        send_word(cell_word(plan_cells[slice], word), word == 0);
+        wait_cycles(((word < plan_words[slice] - 1) ? 8 : plan_gap[slice]) - 1);
+      end
+    finish_run(test_name);
+  endtask
+
   // RUN SELECTION
   initial begin
     string test_name;
@@ -1102,6 +1371,8 @@ module scg_sector_tb;
       "cfg":          test_cfg();
       "reset":        test_reset();
       "random":       test_random(seed);
+      "drop_stress":  test_drops(test_name);
+      "drop_hazard":  test_drops(test_name);
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
