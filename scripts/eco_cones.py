@@ -22,6 +22,10 @@ def read_liberty(paths):
             sequential = bool(re.search(r'\b(ff|latch|clock_gating_integrated_cell|statetable)\b', body)) \
                 or 'is_macro_cell' in body or 'pad_cell' in body
             pins = {}
+            for bus in re.finditer(r'\bbus\s*\(\s*"?([\w]+)"?\s*\)\s*\{', body):
+                bus_body = block_at(body, bus.end() - 1)
+                direction = re.search(r'direction\s*:\s*"?(\w+)', bus_body)
+                pins[bus.group(1)] = (direction.group(1) if direction else 'input', None)
             for pin in re.finditer(r'\bpin\s*\(\s*"?([\w]+)"?\s*\)\s*\{', body):
                 pin_body = block_at(body, pin.end() - 1)
                 direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
@@ -83,24 +87,35 @@ def read_netlist(path):
     module = re.search(r'\bmodule\s+(\w+)\s*\((.*?)\);', text, re.S)
     body = text[module.end():text.index('endmodule', module.end())]
     ports = {}
+    buses = {}
     for direction, width, names in re.findall(r'\b(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);', body):
         for name in [item.strip() for item in names.split(',')]:
             if width:
                 high, low = [int(value) for value in width[1:-1].split(':')]
+                if min(high, low) != 0:
+                    raise ValueError('%s: bus %s does not start at bit 0' % (path, name))
+                buses[name] = max(high, low) + 1
                 for bit in range(min(high, low), max(high, low) + 1):
                     ports['%s[%d]' % (name, bit)] = direction
             else:
                 ports[name] = direction
     instances = {}
-    pattern = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
+    pattern = re.compile(r'^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);', re.S | re.M)
     for match in pattern.finditer(body):
         master, name, connections = match.groups()
         if master in ('input', 'output', 'inout', 'wire', 'assign'):
             continue
         pins = {}
-        for pin, net in re.findall(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)', connections):
+        for pin, net in re.findall(r'\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]*)\s*\)', connections):
             net = net.strip()
-            if net:
+            if net.startswith('{'):
+                bits = [unescape(item.strip()) for item in net[1:-1].split(',')]
+                for index, bit in enumerate(bits):
+                    pins['%s[%d]' % (pin, len(bits) - 1 - index)] = bit
+            elif net in buses:
+                for bit in range(buses[net]):
+                    pins['%s[%d]' % (pin, bit)] = '%s[%d]' % (net, bit)
+            elif net:
                 pins[pin] = unescape(net)
         instances[unescape(name)] = (master, pins)
     if re.search(r'^\s*assign\b', body, re.M):
@@ -112,16 +127,26 @@ def unescape(name):
     return name[1:].strip() if name.startswith('\\') else name
 
 
+def pin_direction(cell, pin):
+    entry = cell['pins'].get(pin) or cell['pins'].get(pin.split('[')[0])
+    if entry is None:
+        raise ValueError('pin %s not in its Liberty' % pin)
+    return entry[0]
+
+
 class Design:
     def __init__(self, path, cells):
         self.ports, self.instances = read_netlist(path)
         self.cells = cells
         self.driver = {}
         self.loads = defaultdict(list)
+        unknown = sorted({master for master, _ in self.instances.values() if master not in cells})
+        if unknown:
+            sys.exit('%s: no Liberty for %s' % (path, ', '.join(unknown)))
         for name, (master, pins) in self.instances.items():
             cell = cells.get(master)
             for pin, net in pins.items():
-                direction = cell['pins'][pin][0] if cell and pin in cell['pins'] else 'input'
+                direction = pin_direction(cell, pin)
                 if direction == 'output':
                     self.driver[net] = (name, pin)
                 else:
@@ -135,6 +160,9 @@ class Design:
         cell = self.cells.get(master)
         return cell is not None and not cell['sequential'] \
             and all(function is not None for direction, function in cell['pins'].values() if direction == 'output')
+
+    def undriven(self):
+        return sorted(net for net in self.loads if net not in self.driver)
 
     def leaf_key(self, net):
         instance, pin = self.driver[net]
@@ -189,10 +217,7 @@ class Design:
                 continue
             cell = self.cells.get(master)
             for pin, net in pins.items():
-                direction = cell['pins'][pin][0] if cell and pin in cell['pins'] else None
-                if cell is None:
-                    direction = 'output' if net in self.driver and self.driver[net] == (name, pin) else 'input'
-                if direction != 'output':
+                if pin_direction(cell, pin) != 'output':
                     points[('pin', name, pin)] = net
         for port, direction in self.ports.items():
             if direction == 'output':
@@ -275,7 +300,7 @@ def cone(design, net, gates, leaves):
     while stack:
         current = stack.pop()
         if current not in design.driver:
-            continue
+            sys.exit('net %s in a changed cone has no driver' % current)
         instance, pin = design.driver[current]
         if instance == '' or not design.combinational(instance):
             leaves.add(current)

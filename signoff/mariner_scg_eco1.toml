@@ -1,4 +1,4 @@
-include = "signoff/mariner_scg.limits.toml"
+include = ["signoff/mariner_scg.limits.toml", "signoff/mariner_scg_eco1_frozen.toml"]
 design = "designs/mariner_scg_eco1.json"
 
 [vars]

@@ -6,7 +6,12 @@
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCE := build/eco1/src
 ECO1_RESULTS ?= $(abspath build/mariner_scg_eco1)
+ECO1_BASE ?= $(abspath build/mariner_scg)
 ECO1_COPIED := $(shell cat rtl/top/files.f) $(wildcard tb/*.sv model/*.sv)
+
+# The chip's own rules run on the ECO folder in a make of their own, which
+# sets CHIP_RESULTS to it; the ECO's rules stay out of that make.
+ifneq ($(abspath $(CHIP_RESULTS)),$(ECO1_RESULTS))
 
 .PHONY: eco1-source eco1-synth
 
@@ -18,14 +23,20 @@ $(ECO1_SOURCE)/applied.txt: $(ECO1_PATCHES) $(ECO1_COPIED) rtl/top/files.f
 	  echo "$$patch_file $$(md5sum < $$patch_file | cut -c1-32)" >> $@.new; \
 	done
 	mv $@.new $@
+	cd $(ECO1_SOURCE) && find rtl -type f | sort | xargs md5sum > ../rtl.md5.new
+	cmp -s $(ECO1_SOURCE)/../rtl.md5.new $(ECO1_SOURCE)/../rtl.md5 || mv $(ECO1_SOURCE)/../rtl.md5.new $(ECO1_SOURCE)/../rtl.md5
 
 eco1-source: $(ECO1_SOURCE)/applied.txt
+
+# A digest of the patched RTL, rewritten only when its content changes, so
+# that a testbench patch does not rerun the synthesis and the ECO stage.
+$(ECO1_SOURCE)/../rtl.md5: $(ECO1_SOURCE)/applied.txt
 
 # The patched top, synthesized as the release's was. Its file list is read
 # from the patched copy when the recipe runs.
 ECO1_RTL_FILES = $$(sed 's|^|$(abspath $(ECO1_SOURCE))/|' $(ECO1_SOURCE)/rtl/top/files.f)
 
-$(ECO1_RESULTS)/1_synth.v: $(ECO1_SOURCE)/applied.txt $(CHIP_SDC) $(CHIP_SDC_SOURCES) $(CHIP_SYNTH_SCRIPT) \
+$(ECO1_RESULTS)/1_synth.v: $(ECO1_SOURCE)/../rtl.md5 $(CHIP_SDC) $(CHIP_SDC_SOURCES) $(CHIP_SYNTH_SCRIPT) \
     tools/chip.mk $(CHIP_PARTITION_LIB)
 	mkdir -p $(ECO1_RESULTS)
 	$(call chip_synthesis,$(ECO1_RESULTS)/synth,$(ECO1_RTL_FILES),$(CHIP_SDC),$(CHIP_LIBS) $(CHIP_PARTITION_LIB),$@,$(CHIP_BLACKBOXES))
@@ -36,13 +47,13 @@ eco1-synth: $(ECO1_RESULTS)/1_synth.v
 # The two syntheses are compared register by register, and the script writes
 # the patched netlist's fan-in cones of every register input that changed, or
 # that reads a new register, as edits for the database.
-ECO1_LIBS = $(CHIP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_LIBS = $(CHIP_LIBS) $(CHIP_PARTITION_SLOW_LIB)
 
-$(ECO1_RESULTS)/differences/report.json: $(CHIP_RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v tools/chip.mk
-	$(call chip_differences,$(ECO1_RESULTS)/differences,$(CHIP_RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(PARTITION_VERILOG))
+$(ECO1_RESULTS)/differences/report.json: $(ECO1_BASE)/1_synth.v $(ECO1_RESULTS)/1_synth.v tools/chip.mk
+	$(call chip_differences,$(ECO1_RESULTS)/differences,$(ECO1_BASE)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(PARTITION_VERILOG))
 
-$(ECO1_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO1_RESULTS)/differences/report.json
-	python3 $< --old $(CHIP_RESULTS)/1_synth.v --new $(ECO1_RESULTS)/1_synth.v \
+$(ECO1_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO1_RESULTS)/differences/report.json $(ECO1_LIBS)
+	python3 $< --old $(ECO1_BASE)/1_synth.v --new $(ECO1_RESULTS)/1_synth.v \
 	  --differences $(ECO1_RESULTS)/differences/report.json $(foreach lib,$(ECO1_LIBS),--lib $(lib)) \
 	  --prefix eco1_ --edits $@ --report $(ECO1_RESULTS)/eco_endpoints.txt
 
@@ -51,22 +62,27 @@ $(ECO1_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO1_RESULTS)/differences/
 # on the released chip's routed database, then the chip's own rules for the
 # netlist, timing, GDS and picture on the result.
 $(ECO1_RESULTS)/6_final.odb: $(CHIP_FLOW_DIR)/eco.tcl $(ECO1_RESULTS)/eco_edits.tcl $(CHIP_STAGE_COMMON) \
-    $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/timing_slow.rpt $(CHIP_RESULTS)/timing_fast.rpt
-	$(CHIP_ENV) CHIP_RESULTS=$(ECO1_RESULTS) ECO_START=$(CHIP_RESULTS)/6_final.odb ECO_EDITS=$(ECO1_RESULTS)/eco_edits.tcl \
-	  ECO_SPEF_slow=$(CHIP_RESULTS)/6_final_slow.spef ECO_SPEF_fast=$(CHIP_RESULTS)/6_final_fast.spef \
+    $(ECO1_BASE)/6_final.odb
+	$(CHIP_ENV) CHIP_RESULTS=$(ECO1_RESULTS) ECO_START=$(ECO1_BASE)/6_final.odb ECO_EDITS=$(ECO1_RESULTS)/eco_edits.tcl \
 	  $(CHIP_ROUTER) $< > $(ECO1_RESULTS)/6_final.log 2>&1 || { tail -20 $(ECO1_RESULTS)/6_final.log; exit 1; }
 	grep -h "^ECO:" $(ECO1_RESULTS)/6_final.log
-	cp $(CHIP_RESULTS)/scan_chains.txt $(CHIP_RESULTS)/top_scan_chains.txt $(ECO1_RESULTS)/
+	cp $(ECO1_BASE)/scan_chains.txt $(ECO1_BASE)/top_scan_chains.txt $(ECO1_RESULTS)/
 
-.PHONY: eco1 eco1-stage eco1-edits
+.PHONY: eco1 eco1-stage eco1-edits eco1-timing
 eco1-edits: $(ECO1_RESULTS)/eco_edits.tcl
 eco1-stage: $(ECO1_RESULTS)/6_final.odb
+
+eco1-timing: $(ECO1_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory CHIP_RESULTS=$(ECO1_RESULTS) -o $(ECO1_RESULTS)/6_final.odb chip-timing
 
 # The chip's rules run in a make of their own on the ECO folder, with the
 # ECO database taken as made.
 eco1: $(ECO1_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory CHIP_RESULTS=$(ECO1_RESULTS) -o $(ECO1_RESULTS)/6_final.odb \
 	  $(ECO1_RESULTS)/6_final.v chip-timing chip-gds chip-image
+	$(MAKE) --no-print-directory eco1-frozen-check
+
+endif
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The release's netlist checks and flat timing, pointed at the ECO chip. The
@@ -84,3 +100,19 @@ eco1-checks:
 eco1-flat:
 	$(MAKE) --no-print-directory FLAT_DIR=$(BUILD)/flat_eco1 FLAT_CHIP_DB=$(ECO1_RESULTS)/6_final.odb \
 	  FLAT_CHIP_SIGNOFF=$(BUILD)/signoff/mariner_scg_eco1 flat
+
+# FROZEN EXCEPTIONS
+# The sign-off configuration's exceptions are written from the ECO stage's
+# change list. This fails when the committed list no longer matches the
+# stage's result, and eco1-frozen-update rewrites it.
+ECO1_FROZEN = signoff/mariner_scg_eco1_frozen.toml
+eco1_frozen = python3 scripts/eco_frozen.py --changes $(ECO1_RESULTS)/eco_changes.txt \
+  --endpoints $(ECO1_RESULTS)/eco_endpoints.txt --start build/mariner_scg/6_final.def --output $(1)
+
+.PHONY: eco1-frozen-check eco1-frozen-update
+eco1-frozen-check: $(ECO1_RESULTS)/6_final.odb
+	$(call eco1_frozen,$(ECO1_RESULTS)/frozen.toml)
+	diff -u $(ECO1_FROZEN) $(ECO1_RESULTS)/frozen.toml
+
+eco1-frozen-update: $(ECO1_RESULTS)/6_final.odb
+	$(call eco1_frozen,$(ECO1_FROZEN))

@@ -160,15 +160,15 @@ foreach net $rewired {
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend work [$iterm getInst]
+        lappend work [[$iterm getInst] getName]
       }
     }
   }
 }
 while {[llength $work] > 0} {
-  set inst [lindex $work 0]
+  set inst [$block findInst [lindex $work 0]]
   set work [lrange $work 1 end]
-  if {[lsearch -exact $eco_cells $inst] >= 0 || [lsearch -exact $swept [$inst getName]] >= 0} {
+  if {$inst eq "NULL" || [lsearch -exact $eco_cells $inst] >= 0} {
     continue
   }
   if {![removable $inst]} {
@@ -184,7 +184,7 @@ while {[llength $work] > 0} {
     if {[$iterm isInputSignal]} {
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
-          lappend work [$driver getInst]
+          lappend work [[$driver getInst] getName]
         }
       }
     }
@@ -199,66 +199,168 @@ while {[llength $work] > 0} {
 puts "ECO: gates swept: [llength $swept]"
 
 # FIRST PLACES
-# Each new cell starts at the mean place of the old cells on its nets, and
-# cells that only meet new cells follow them over a few rounds. Nets of more
-# than 16 pins (clocks, resets, enables) do not pull.
+# A new register starts at the median place of the old cells that drive its
+# data cone, which puts the peak tracker beside the FIFOs that it watches. A
+# new gate starts at the median place of the registers that it feeds, new
+# registers first, so each cone sits by its own endpoint and only the wires
+# between cones cross the die, to be buffered by the repair below.
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-array set place {}
-for {set round 0} {$round < 6} {incr round} {
-  foreach inst $eco_cells {
-    set xs 0
-    set ys 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 16} {
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc median_place {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [center_of $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [median $xs] [median $ys]]
+}
+
+array set new_cell {}
+foreach inst $eco_cells {
+  set new_cell([$inst getName]) 1
+}
+
+proc is_register {inst} {
+  return [string match *df* [[$inst getMaster] getName]]
+}
+
+proc data_sources {inst} {
+  global new_cell
+  set sources {}
+  set seen [dict create]
+  set queue [list [[$inst findITerm D] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
         continue
       }
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer eq $inst} {
-          continue
+      set driver [$iterm getInst]
+      if {![info exists new_cell([$driver getName])]} {
+        lappend sources $driver
+      } elseif {![is_register $driver]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend queue [$input getNet]
+          }
         }
-        if {[info exists place($peer)]} {
-          lassign $place($peer) x y
-        } elseif {[lsearch -exact $eco_cells $peer] >= 0} {
-          continue
-        } else {
-          lassign [center_of $peer] x y
-        }
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-        incr count
       }
     }
-    if {$count > 0} {
-      set place($inst) [list [expr {$xs / $count}] [expr {$ys / $count}]]
+  }
+  return $sources
+}
+
+proc endpoints_of {inst} {
+  global new_cell
+  set found {}
+  set seen [dict create]
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend queue [$iterm getNet]
     }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_register $load] || ![info exists new_cell([$load getName])]} {
+        lappend found $load
+      } else {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set new_registers {}
+foreach inst $eco_cells {
+  if {[is_register $inst]} {
+    set sources [data_sources $inst]
+    if {[llength $sources] == 0} {
+      set net [[$inst findITerm D] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          puts "ECO: [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getIoType]"
+        }
+      }
+      error "ECO: the data cone of [$inst getName] meets no old cell"
+    }
+    lassign [median_place $sources] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend new_registers $inst
   }
 }
 foreach inst $eco_cells {
-  if {![info exists place($inst)]} {
-    error "ECO: [$inst getName] meets no placed cell"
+  if {[is_register $inst]} {
+    continue
   }
-  lassign $place($inst) x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  set endpoints [endpoints_of $inst]
+  set fed_new {}
+  foreach endpoint $endpoints {
+    if {[info exists new_cell([$endpoint getName])]} {
+      lappend fed_new $endpoint
+    }
+  }
+  if {[llength $fed_new] > 0} {
+    set endpoints $fed_new
+  }
+  if {[llength $endpoints] == 0} {
+    error "ECO: [$inst getName] feeds no register"
+  }
+  lassign [median_place $endpoints] x y
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
 # CLOCK AND RESET OF NEW REGISTERS
-# A new register joins a leaf net of the tree that serves its sibling
-# registers, the one whose driver is nearest, among those with room under the
-# fanout limit. The walk goes up through buffers and inverters to the tree's
-# root and collects every net that feeds a register pin of the same name.
-set max_fanout 8   ;# the Liberty limit, which sign-off holds
+# A new register joins the tree that serves its sibling registers. The walk
+# goes up through buffers and inverters to the tree's root and back down,
+# keeping the sibling's polarity, so an inverted branch is never taken. A clock pin joins the
+# nearest leaf net with room under the fanout limit if its driver is near;
+# otherwise a new leaf buffer, a copy of the nearest leaf's driver, is fed
+# from the net that feeds that driver, so that the register sees the same
+# number of buffers as the registers beside it. A reset pin joins the nearest net with room,
+# and repair buffers it like any new net.
+set max_fanout 8                 ;# the Liberty limit, which sign-off holds
+set near_leaf 80000              ;# database units, 80 um
 
 proc buffer_like {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]}]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+
+proc inverting {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
 }
 
 proc driver_of {net} {
@@ -270,51 +372,86 @@ proc driver_of {net} {
   return NULL
 }
 
-proc tree_leaves {net pin} {
+proc input_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Nets of the tree that carry the sibling's polarity, with whether they feed
+# the pin. The tree's inverters are counted from the root down.
+proc tree_nets {net pin} {
   set root $net
+  set parity 0
   while {1} {
     set driver [driver_of $root]
     if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} {
       break
     }
-    set input_net NULL
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input_net [$iterm getNet]
-      }
-    }
-    if {$input_net eq "NULL"} {
+    set above [input_net_of [$driver getInst]]
+    if {$above eq "NULL"} {
       break
     }
-    set root $input_net
+    set parity [expr {$parity ^ [inverting [$driver getInst]]}]
+    set root $above
   }
-  set leaves {}
-  set queue [list $root]
+  set found {}
+  set queue [list [list $root 0]]
   while {[llength $queue] > 0} {
-    set current [lindex $queue 0]
+    lassign [lindex $queue 0] current polarity
     set queue [lrange $queue 1 end]
     set feeds 0
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq $pin} {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq $pin} {
         set feeds 1
-      } elseif {[buffer_like [$iterm getInst]]} {
-        foreach out [[$iterm getInst] getITerms] {
+      } elseif {[buffer_like $load]} {
+        foreach out [$load getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
+            lappend queue [list [$out getNet] [expr {$polarity ^ [inverting $load]}]]
           }
         }
       }
     }
-    if {$feeds} {
-      lappend leaves $current
+    if {$polarity == $parity} {
+      lappend found [list $current $feeds]
     }
   }
-  return $leaves
+  return $found
 }
 
+proc distance_to {net x y} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return -1
+  }
+  lassign [center_of [$driver getInst]] dx dy
+  return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
+proc nearest {candidates x y} {
+  set best NULL
+  set best_distance 0
+  foreach net $candidates {
+    set distance [distance_to $net $x $y]
+    if {$distance < 0} {
+      continue
+    }
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set clock_buffers 0
 foreach attachment $attachments {
   lassign $attachment inst_name pin siblings
   set inst [find_instance $inst_name]
@@ -330,31 +467,83 @@ foreach attachment $attachments {
   if {$sibling_net eq "NULL"} {
     error "ECO: no sibling of $inst_name carries its $pin net"
   }
-  set best NULL
-  set best_distance 0
-  foreach leaf [tree_leaves $sibling_net $pin] {
-    if {[sink_count $leaf] >= $max_fanout} {
-      continue
-    }
-    set driver [driver_of $leaf]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [center_of [$driver getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  set nets [tree_nets $sibling_net $pin]
+  set leaves {}
+  foreach entry $nets {
+    lassign $entry net feeds
+    if {$feeds && [driver_of $net] ne "NULL"} {
+      lappend leaves [list $net [distance_to $net $x $y]]
     }
   }
-  if {$best eq "NULL"} {
-    error "ECO: every leaf net of the $pin tree of $inst_name is at the fanout limit"
+  set leaves [lsort -integer -index 1 $leaves]
+  set best NULL
+  set distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_distance
+    if {[sink_count $net] < $max_fanout} {
+      set best $net
+      set distance $leaf_distance
+      break
+    }
+  }
+  set feed NULL
+  if {$pin eq "CLK" && ($best eq "NULL" || $distance > $near_leaf)} {
+    foreach leaf $leaves {
+      set model [[driver_of [lindex $leaf 0]] getInst]
+      set parent [input_net_of $model]
+      if {$parent eq "NULL" || [sink_count $parent] >= $max_fanout} {
+        continue
+      }
+      set feed_distance [distance_to $parent $x $y]
+      if {$feed eq "NULL" || $feed_distance < [lindex $feed 2]} {
+        set feed [list $model $parent $feed_distance [lindex $leaf 1]]
+      }
+    }
+  }
+  if {$feed ne "NULL" && ($best eq "NULL" || [lindex $feed 2] < $distance)} {
+    lassign $feed model parent feed_distance leaf_distance
+    set master [$model getMaster]
+    set buffer [odb::dbInst_create $block $master "eco1_clock_buffer_$clock_buffers"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend eco_cells $buffer
+    set new_cell([$buffer getName]) 1
+    set best [odb::dbNet_create $block "eco1_clock_leaf_$clock_buffers"]
+    $best setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $parent
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $best
+      }
+    }
+    note_net $parent
+    incr clock_buffers
+    puts "ECO: new leaf buffer [$buffer getName] ([$master getName]) on [$parent getName], [expr {$feed_distance / 1000.0}] um from its driver"
+    set distance 0
+  } elseif {$best eq "NULL"} {
+    error "ECO: every $pin net of the tree of $inst_name is at the fanout limit"
   }
   [$inst findITerm $pin] connect $best
   note_net $best
-  puts "ECO: $inst_name $pin joins [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  puts "ECO: $inst_name $pin joins [$best getName], [expr {$distance / 1000.0}] um from its driver"
 }
 global_connect
+
+proc count_moved {step} {
+  global block start_places
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+      lassign [dict get $start_places $name] x y
+      if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+        lappend moved $name
+      }
+    }
+  }
+  puts "ECO: start cells moved after $step: [llength $moved] [lrange $moved 0 4]"
+}
 
 # LEGALIZE
 # Only the new cells move: every other cell is locked while the placer runs.
@@ -375,32 +564,42 @@ proc lock_old_cells {status} {
 lock_old_cells LOCKED
 detailed_placement
 lock_old_cells RESTORE
-
-# REPAIR
-# The release's extracted parasitics stand for the nets that kept their
-# wires. New nets have none yet, which reads hold pessimistically.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF_$corner)
-}
-report_worst_slack -max
-report_worst_slack -min
-
-# Old cells are held as they are, and no margin is asked for (1 ps under
-# zero, so that endpoints that only just meet hold are not padded), so that the
-# repair mends only paths that the ECO made to fail. The release's paths keep
-# the margins that its own repair gave them.
-set old_cells {}
+count_moved legalizing
+# Old cells and the nets that the ECO did not touch are held as they are, so
+# that the repair mends only the new logic. No hold margin is asked for (1 ps
+# under zero, so that endpoints that only just meet hold are not padded): the
+# release's paths keep the margins that its own repair gave them.
+set held_cells {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $eco_cells $inst] < 0} {
-    lappend old_cells [$inst getName]
+    lappend held_cells [$inst getName]
   }
 }
-set_dont_touch [get_cells $old_cells]
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+    lappend held_nets [$net getName]
+  }
+}
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
+lock_old_cells LOCKED
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 set before [llength [$block getInsts]]
-repair_timing -setup -hold -skip_last_gasp -setup_margin 0 -hold_margin -0.001
-unset_dont_touch [get_cells $old_cells]
+repair_design
+repair_timing -setup -hold -skip_last_gasp -setup_margin $setup_margin -hold_margin -0.001
+lock_old_cells RESTORE
+unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $held_nets]
+report_worst_slack -max
+report_worst_slack -min
+count_moved repair
+# The repair may also have removed buffers of the patched netlist.
+set eco_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $start_places [$inst getName]] && [lsearch -exact $eco_cells $inst] < 0} {
+  if {![dict exists $start_places [$inst getName]]} {
     lappend eco_cells $inst
   }
 }
@@ -408,6 +607,7 @@ puts "ECO: repair cells: [expr {[llength [$block getInsts]] - $before}]"
 lock_old_cells LOCKED
 detailed_placement
 lock_old_cells RESTORE
+count_moved "legalizing the repair"
 foreach inst $eco_cells {
   foreach iterm [$inst getITerms] {
     note_net [$iterm getNet]
@@ -432,6 +632,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(CHIP_RESULTS)/eco_route_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer Metal5
 check_antennas -report_file $::env(CHIP_RESULTS)/eco_antenna.rpt
+count_moved routing
 
 # FILL BACK
 # Fill cells that a new cell overlaps stay out, and plain fill cells close
@@ -472,7 +673,10 @@ foreach filler $fillers {
 }
 filler_placement -prefix ECO1_FILL_ $fill_cells
 global_connect
-check_placement
+if {[catch {check_placement -verbose} message]} {
+  write_db $::env(CHIP_RESULTS)/6_final_failed.odb
+  error "ECO: placement check failed, database in 6_final_failed.odb: $message"
+}
 
 # CHANGES
 set moved {}
