@@ -12,7 +12,7 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
-    groups = {'swept': [], 'fill_out': [], 'moved': [], 'resized': []}
+    groups = {'swept': [], 'fill_out': [], 'moved': [], 'resized': [], 'clock_buffer': []}
     for line in open(args.changes):
         words = line.split(None, 1)
         if len(words) == 2 and words[0] in groups:
@@ -32,12 +32,14 @@ def main():
         out.write('start = "%s"\n' % args.start)
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         out.write('reason = "the gates of the old cones that drive nothing after the change are removed, '
-                  'and the new registers join the clock tree"\n')
+                  'and the new registers join the clock tree, some on a leaf buffer of their own"\n')
         out.write('except = [\n')
         out.write('  # gates of the old cones that drive nothing after the change (%d)\n' % len(groups['swept']))
         out.write(names(groups['swept']))
         out.write('  # new registers, added as clock tree sinks (%d)\n' % len(new_registers))
         out.write(names(new_registers))
+        out.write('  # leaf buffers added to the clock tree for the new registers (%d)\n' % len(groups['clock_buffer']))
+        out.write(names(groups['clock_buffer']))
         out.write(']\n')
 
 

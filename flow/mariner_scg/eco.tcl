@@ -519,6 +519,7 @@ foreach attachment $attachments {
     }
     note_net $parent
     incr clock_buffers
+    puts $report "clock_buffer [$buffer getName]"
     puts "ECO: new leaf buffer [$buffer getName] ([$master getName]) on [$parent getName], [expr {$feed_distance / 1000.0}] um from its driver"
     set distance 0
   } elseif {$best eq "NULL"} {
@@ -694,9 +695,13 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
+set added_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_places [$inst getName]]} {
     incr added
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend added_cells [$inst getName]
+    }
   }
 }
 puts $report "cells_added $added"
@@ -718,6 +723,9 @@ foreach name $moved {
 }
 foreach name $resized {
   puts $report "resized $name"
+}
+foreach name $added_cells {
+  puts $report "added $name"
 }
 close $report
 
