@@ -2114,6 +2114,148 @@ module mariner_scg_tb;
   endtask
 
 
+  // DROPS
+  // Groups of three short chip slices back to back, of 64, 4 and 48 words. In every sector the
+  // first slice holds a row 0 run of candidates that the start word of the second releases at
+  // once. The in-flight limit lets the first DROP_THROUGH of them be loaded before the third slice
+  // starts 8 cycles later, and the rest are dropped. The third slice's maxima are released by the
+  // next group and give records. A final full slice without candidates releases the last group.
+  localparam int DROP_GROUPS  = 10;
+  localparam int DROP_LATENCY = 96;
+  localparam int DROP_THROUGH = 8;
+
+  // A record of slice n written into its FIFO after slice n + 2 has started is tagged with
+  // n + 2, and one written while window n - 2 or n - 3 is open is late. Kept maxima must
+  // therefore give their records well clear of both, and dropped ones are never seen.
+  localparam int DROP_RECORD_MARGIN = 16;
+
+  task automatic test_drops();
+    int lengths [3] = '{64, 4, 48};
+    int slice_words [$];
+    longint slice_start [$];
+    slice_cells_t plan [$];
+    scg_drop_schedule schedules [4];
+    bit dropped_maximum [longint];
+    counter_values_t previous;
+    counter_values_t current;
+    longint start = 0;
+    int dropped = 0;
+    int dropped_maxima = 0;
+    int kept = 0;
+    int records_before;
+    int expected_records = 0;
+
+    power_up();
+    threshold_fill(16'h1010);
+    spi_write(REG_LATENCY, 16'(DROP_LATENCY));
+    read_counters(previous);
+    records_before = records_seen;
+    enable_chip();
+
+    // SLICE PLAN
+    for (int group = 0; group < DROP_GROUPS; group++)
+      foreach (lengths[index]) begin
+        slice_cells_t cells;
+        foreach (cells[sector, bin])
+          cells[sector][bin] = 8'h00;
+        for (int sector = 0; sector < 4; sector++)
+          case (index)
+            // Rising codes make the leading run non-maxima, so no record of this slice is kept.
+            0: begin
+              int tail = int'($urandom_range(6, 1));
+              for (int column = 0; column < DROP_THROUGH; column++)
+                cells[sector][column] = 8'(8'h21 + column);
+              cells[sector][DROP_THROUGH] = random_code('h30, 'hff);
+              for (int column = DROP_THROUGH + 1; column < DROP_THROUGH + tail; column++)
+                cells[sector][column] = random_code('h11, 'hff);
+            end
+            1: ;
+            default: begin
+              cells[sector][int'($urandom_range(4, 0))] = random_code('h90, 'hff);
+              if ($urandom_range(1, 0) == 1)
+                cells[sector][int'($urandom_range(20, 8))] = random_code('h90, 'hff);
+            end
+          endcase
+        plan.push_back(cells);
+        slice_words.push_back(lengths[index]);
+      end
+    begin
+      slice_cells_t cells;
+      foreach (cells[sector, bin])
+        cells[sector][bin] = 8'h00;
+      plan.push_back(cells);
+      slice_words.push_back(SLICE_WORDS);
+    end
+
+    // DROP SCHEDULE
+    // Edges count from the first start word's tick. Word k reaches sector k mod 4 at 2k + 2.
+    foreach (schedules[sector])
+      schedules[sector] = new();
+    foreach (plan[slice]) begin
+      slice_start.push_back(start);
+      for (int sector = 0; sector < 4; sector++) begin
+        longint edges [$];
+        sector_cells_t sector_cells = plan[slice][sector];
+        sector_cells_t sector_thresholds = thresholds[sector];
+        for (int word = sector; word < slice_words[slice]; word += 4)
+          edges.push_back(start + 2 * word + 2 + 3);
+        schedules[sector].add_slice(sector_cells, sector_thresholds, edges);
+      end
+      start += 2 * slice_words[slice];
+    end
+    foreach (schedules[sector]) begin
+      schedules[sector].run();
+      if (schedules[sector].open > 0 || schedules[sector].unreleased > 0)
+        error($sformatf("drops: the drop schedule leaves %0d fates open and %0d candidates unreleased in sector %0d",
+                        schedules[sector].open, schedules[sector].unreleased, sector));
+      dropped += schedules[sector].dropped;
+      kept    += schedules[sector].kept;
+      foreach (schedules[sector].candidates[index]) begin
+        scg_drop_schedule::candidate_t candidate = schedules[sector].candidates[index];
+        if (!candidate.maximum)
+          continue;
+        if (candidate.fate == DROP_DROPPED) begin
+          dropped_maximum[(longint'(candidate.slice) * 4 + sector) * SECTOR_BINS + candidate.bin] = 1'b1;
+          dropped_maxima++;
+        end else if (candidate.slice + 2 < slice_start.size()
+                     && candidate.latest + LOAD_TO_RECORD + 2 + DROP_RECORD_MARGIN > slice_start[candidate.slice + 2])
+          error($sformatf("drops: maximum at bin %0d of slice %0d, sector %0d, may be loaded at edge %0d, too close to slice %0d's start at %0d",
+                          candidate.bin, candidate.slice, sector, candidate.latest, candidate.slice + 2,
+                          slice_start[candidate.slice + 2]));
+      end
+    end
+    if (dropped_maxima == 0 || dropped == dropped_maxima)
+      error($sformatf("drops: the plan drops %0d candidates, %0d of them maxima, so it does not show both kinds",
+                      dropped, dropped_maxima));
+
+    // STREAM
+    foreach (plan[index]) begin
+      chip_slice slice = make_slice(plan[index], slice_words[index]);
+      slice.expected = slice.expected.find() with (!dropped_maximum.exists(
+                         (longint'(index) * 4 + item[31:30]) * SECTOR_BINS + record_bin(item)));
+      // Short windows close when the next one opens, and each must still hold all its records.
+      slice.cut_ok = slice_words[index] < SLICE_WORDS;
+      expected_records += slice.expected.size();
+      queue_slice(slice, plan[index], slice_words[index]);
+    end
+    wait_windows("drops");
+
+    read_counters(current);
+    expect_delta(previous, current, COUNT_SLICES, plan.size(), "drops");
+    expect_delta(previous, current, COUNT_PROCESSED, plan.size(), "drops");
+    expect_delta(previous, current, COUNT_RECORDS, expected_records, "drops");
+    expect_delta(previous, current, COUNT_RECORDS, records_seen - records_before, "drops");
+    expect_delta(previous, current, COUNT_LATE, 0, "drops");
+    expect_delta(previous, current, COUNT_OVERFLOW, 0, "drops");
+    expect_delta(previous, current, COUNT_LENGTH_ERRORS, 4 * (plan.size() - 1), "drops");
+    expect_delta(previous, current, COUNT_DROPS, dropped, "drops");
+    expect_delta(previous, current, COUNT_RX_SLIPS, 0, "drops");
+    note($sformatf("drops: %0d chip slices, %0d records, the drop schedules drop %0d candidates (%0d maxima) and gather %0d, DROPS rose by %0d",
+                   plan.size(), expected_records, dropped, dropped_maxima, kept,
+                   current[COUNT_DROPS] - previous[COUNT_DROPS]));
+  endtask
+
+
   // MAIN
   initial begin : main
     static int  seed        = 1;
@@ -2151,7 +2293,11 @@ module mariner_scg_tb;
       "registers":      test_registers();
       "latency_bounds": test_latency_bounds();
       "worst_contention": test_worst_contention();
-      "overflow":       test_overflow();
+      "overflow": begin
+        test_overflow();
+        test_drops();
+      end
+      "drops":          test_drops();
       "spi_frames":     test_spi_frames();
       "stopped_clock":  test_stopped_clock();
       "rx_phase":       test_rx_phase();
