@@ -17,6 +17,11 @@ Three findings on the first full pass (R-1 to R-3) concern a latency bound
 that rested on a search and mutants that survived. Each got a proof or a test,
 and R-3 gives the reason that no legal input reaches each chip survivor.
 
+Three more findings came from release 1.0 (F-1 to F-3). The drop path had no
+test, the latency bound assumed a contention delay that nothing showed, and the
+partition's hand-off constraints could not be read by another timer. None of
+them changed the RTL.
+
 The test column names the run of the partition testbench
 (``tb/scg_sector_tb.sv``) or the chip testbench (``tb/mariner_scg_tb.sv``) that
 covers the row (``+test=NAME``), or the layout run. The runs and their results
@@ -174,8 +179,10 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        FIFO to 32 of 32, so nothing showed that every legal input is safe.
      - moderate
      - The specification's Latency section proves by counting record FIFO
-       occupancy that no record is lost up to L = 524 for every legal input,
-       with a partition delay beyond a lone record's path of at most 94 cycles.
+       occupancy that no record is lost up to L = 524 for every legal input.
+       The proof takes the delay beyond a lone record's path as D = 2 edges,
+       which F-2 shows for every full slice, and would still hold for D up to
+       94 edges.
        The bound is above 514, so ``LATENCY`` keeps every written value, and
        the safe range 284 to 524 is stated in the interface.
      - chip ``+test=latency_bounds`` (seed-7 and earliest-word placements at
@@ -208,6 +215,28 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        write-through that the next read always replaces.
      - listed as survivors in the chip's mutant report; the probes were
        throwaway runs, not kept
+   * - F-1
+     - A candidate of slice n still queued when slice n + 2 starts is dropped,
+       flagged on ``stat_drop`` and counted in ``DROPS``. Full slices never
+       drop one, and no testbench sent the back-to-back short slices that do,
+       so the drop path and its counter were never checked.
+     - moderate
+     - No design change. The model's drop schedule bounds the load edge of
+       every candidate from the specified load and in-flight rules and
+       decides which ones are dropped. Both testbenches send plans that it
+       settles. A candidate loaded a few edges before slice n + 2 starts reads
+       the half that slice has restarted, and its record is wrong or lost
+       without ``stat_drop``. That is a fault of the partition and stays open
+       in ``signoff/pending`` (``drop_hazard``). At the chip, a record written
+       into its FIFO after slice n + 2 has started takes that slice's tag, so
+       the chip run keeps every gathered maximum well clear of that start.
+     - partition ``+test=drop_stress`` (370 short slices, 231 drops, each
+       flagged once, every other maximum gives its record), chip
+       ``+test=overflow`` (ten groups of 64, 4 and 48-word chip slices: every
+       drop predicted, every gathered maximum's record in its window,
+       ``DROPS`` rises by the predicted count), and partition
+       ``+test=drop_hazard`` for the
+       open fault, which is not among the sign-off runs
    * - F-2
      - The largest safe latency of 524 was proved for records that bank
        contention delays by at most 94 cycles beyond a lone record's path,
@@ -232,3 +261,15 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        their scheduled slots, a sector FIFO at 32) and
        ``scripts/latency_bound.py`` (the argument for every word and
        candidate set)
+   * - F-3
+     - Once the clock tree is built, the partition's constraints take their
+       port budgets from the sign-off command's procedure
+       ``at_mean_arrival``. An integrator's timer cannot read them as
+       written.
+     - moderate
+     - The hand-off writes every mode again from the routed database at each
+       corner, with the port budgets as plain delays, and reads each file back
+       in a fresh timer session with nothing sourced. Its endpoint slacks are
+       compared with those of the constraints as written.
+     - ``make handoff`` and ``make handoff-test`` (bad inputs), described in
+       :doc:`integration`

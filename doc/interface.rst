@@ -422,6 +422,9 @@ of the ``rec_`` output register.
 - A candidate released alone takes exactly 10 edges without bank contention.
 - Every record reaches the port within 12 edges without bank contention.
   Two maxima ready in the same cycle leave one edge apart.
+- In a full slice the bound also holds with contention, because no bank read
+  waits there (the specification's Latency section, Bank contention). For a
+  short slice, whose bulk release contends for the banks, it is open.
 - Every record of slice n, and its ``rec_slice_end``, leave before any record of
   slice n + 1.
 
