@@ -76,6 +76,7 @@
       "+test=resets",
       "+test=registers",
       "+test=latency_bounds",
+      "+test=worst_contention",
       "+test=overflow",
       "+test=spi_frames",
       "+test=stopped_clock",
