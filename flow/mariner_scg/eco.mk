@@ -76,8 +76,11 @@ eco1-timing: $(ECO1_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory CHIP_RESULTS=$(ECO1_RESULTS) -o $(ECO1_RESULTS)/6_final.odb chip-timing
 
 # The chip's rules run in a make of their own on the ECO folder, with the
-# ECO database taken as made.
+# ECO database taken as made. That make then never finds its products older
+# than the database, so those of an earlier ECO database are removed first.
 eco1: $(ECO1_RESULTS)/6_final.odb
+	find $(ECO1_RESULTS) -maxdepth 1 -type f \( -name 6_final.v -o -name 'timing_*.rpt' -o -name '6_final_*.spef' \
+	  -o -name '6_*.gds' -o -name mariner_scg.png \) ! -newer $< -print -delete
 	$(MAKE) --no-print-directory CHIP_RESULTS=$(ECO1_RESULTS) -o $(ECO1_RESULTS)/6_final.odb \
 	  $(ECO1_RESULTS)/6_final.v chip-timing chip-gds chip-image
 	$(MAKE) --no-print-directory eco1-frozen-check

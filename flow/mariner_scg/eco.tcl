@@ -79,8 +79,14 @@ proc cone_net_of {name} {
   return $cone_net($name)
 }
 
+# Register names keep their bus brackets escaped, as the release's read of
+# its netlist stored them. Unescaped, a writer takes them for bus bits, and
+# the sign-off netlist loses the pins of these cells.
 proc eco_register {name master_name} {
   global db block eco_cells
+  if {[string first "\\" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   set master [$db findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   lappend eco_cells $inst
