@@ -235,3 +235,31 @@ reason = "unchanged by the patch; its mutants are drawn in the release configura
 [[mutants.keep]]
 module = "mariner_scg"
 reason = "unchanged by the patch; its mutants are drawn in the release configuration"
+
+# ECO TARGETS
+# The patch brings 424 cone gates, 9 registers and a leaf buffer or two, and
+# the repair may add as many again, so at most 870 cells are added. The sweep
+# may take no more gates than the new cones bring. No start cell moves, and
+# only drivers that the new wires push over their capacitance limit may be
+# sized up in place. Each added or removed cell touches about two nets, and
+# the router takes up some neighbors, so at most 2,000 nets are rerouted. The
+# figures are derived in runs/eco1.rst.
+[[goal]]
+figure = "cells_added"
+max = 870
+
+[[goal]]
+figure = "cells_removed"
+max = 424
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000

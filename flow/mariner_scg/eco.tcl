@@ -641,6 +641,151 @@ detailed_route -output_drc $::env(CHIP_RESULTS)/eco_route_drc.rpt \
 check_antennas -report_file $::env(CHIP_RESULTS)/eco_antenna.rpt
 count_moved routing
 
+# COUPLING
+# New wires that run beside long nets of the release add coupling to them. In
+# the first sign-off of this ECO two such nets, at 0.29 and 0.21 pF before,
+# went over the 0.3 pF of their sg13g2_buf_1 drivers. Sign-off's slow corner
+# reads the extracted capacitance 1.12 times, so the routed result is
+# extracted and scaled the same way here. Each driver over its limit gets the
+# next size of its cell in place, which fits where the sites to its right are
+# free while the fill is out, and its nets are routed again.
+proc capacitance_violators {spef} {
+  global block
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 1.12 PF} text] != 1} {
+    error "ECO: no capacitance unit line of 1 PF in $spef"
+  }
+  set out [open $spef w]
+  puts -nonewline $out $text
+  close $out
+  read_spef -corner slow $spef
+  report_check_types -max_capacitance -violators -corner slow > $spef.violators
+  set violators {}
+  set in [open $spef.violators]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+)/(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> inst_name pin limit load slack]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [string match sg13g2_* [[$inst getMaster] getName]] \
+          && ![string match *IOPad* [[$inst getMaster] getName]]} {
+        lappend violators [list $inst $limit $load]
+      }
+    }
+  }
+  close $in
+  return $violators
+}
+
+proc next_size {inst} {
+  global db block
+  set master [$inst getMaster]
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family drive]} {
+    return NULL
+  }
+  set box [$inst getBBox]
+  foreach larger {2 4 8 16} {
+    if {$larger <= $drive} {
+      continue
+    }
+    set candidate [$db findMaster $family$larger]
+    if {$candidate eq "NULL" || [$candidate getHeight] != [$master getHeight]} {
+      continue
+    }
+    set x1 [expr {[$box xMin] + [$candidate getWidth]}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $x1 && [$other_box xMax] > [$box xMin] \
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    return [expr {$free ? $candidate : "NULL"}]
+  }
+  return NULL
+}
+
+set violators [capacitance_violators $::env(CHIP_RESULTS)/eco_routed_slow.spef]
+puts "ECO: drivers over their capacitance limit after routing: [llength $violators]"
+set capacitance_buffer sg13g2_buf_4
+set capacitance_buffers 0
+set buffered 0
+if {[llength $violators] > 0} {
+  global_route -start_incremental
+  foreach violator $violators {
+    lassign $violator inst limit load
+    set larger [next_size $inst]
+    if {$larger ne "NULL"} {
+      puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, resized from [[$inst getMaster] getName] to [$larger getName]"
+      $inst swapMaster $larger
+    } else {
+      # No room to grow: a new buffer beside the driver takes over the long
+      # wire, and the driver is left with the buffer's input.
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output $iterm
+        }
+      }
+      set long_net [$output getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster $capacitance_buffer] "eco1_capacitance_buffer_$capacitance_buffers"]
+      set short_net [odb::dbNet_create $block "eco1_capacitance_net_$capacitance_buffers"]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend eco_cells $buffer
+      $output disconnect
+      $output connect $short_net
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $short_net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $long_net
+        }
+      }
+      note_net $short_net
+      incr rerouted
+      incr capacitance_buffers
+      set buffered 1
+      puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, buffered by [$buffer getName] ($capacitance_buffer)"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {![dict exists $touched_nets [$net getName]]} {
+          incr rerouted
+        }
+        note_net $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  if {$buffered} {
+    lock_old_cells LOCKED
+    detailed_placement
+    lock_old_cells RESTORE
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(CHIP_RESULTS)/eco_route_2_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  check_antennas -report_file $::env(CHIP_RESULTS)/eco_antenna_2.rpt
+  set violators [capacitance_violators $::env(CHIP_RESULTS)/eco_routed_slow_2.spef]
+  if {[llength $violators] > 0} {
+    error "ECO: [llength $violators] drivers still over their capacitance limit after resizing, such as [[lindex $violators 0 0] getName]"
+  }
+  count_moved "resizing for capacitance"
+}
+
 # FILL BACK
 # Fill cells that a new cell overlaps stay out, and plain fill cells close
 # the gaps that are left.
