@@ -641,8 +641,8 @@ Bank ports
    * - engine read of a bin that the slice did not write (short slice)
      - reads zero
    * - order of records within one slice at ``rec_``
-     - free, since only the order between slices is fixed. Bank contention can
-       also delay a record past the cluster path bounds
+     - free, since only the order between slices is fixed. In short slices
+       bank contention can also delay a record past the cluster path bounds
 
 Threshold RAM
 ~~~~~~~~~~~~~

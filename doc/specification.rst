@@ -303,11 +303,12 @@ Hazards
 - Words after word 511 are not written and not compared.
 - A candidate of slice n still queued when slice n+2 starts is dropped and
   flagged on ``stat_drop``. With full slices at the rates above this cannot
-  happen. Short slices sent back to back can cause it: a stress run of 3,000
-  one-word partition slices, each start word 8 cycles after the last (4-word
-  chip slices back to back), dropped 1,998 candidates. That run is not kept in
-  the repository, and neither testbench sends such input, so the drop path is
-  not covered.
+  happen. Short slices sent back to back can cause it. The partition
+  testbench's ``drop_stress`` run and the chip testbench's ``overflow`` run
+  send such slices and check every drop against the model's drop schedule,
+  each flagged once on ``stat_drop`` and counted by ``DROPS``. A candidate
+  loaded just before slice n+2 starts can read the half that slice has
+  restarted (``drop_hazard``), which is an open fault of the partition.
 - Every record of slice n, and its ``rec_slice_end``, leave before any record
   of slice n+1.
 
