@@ -560,11 +560,12 @@ runs after ``make handoff-release``.
    * - The ECO set with no routed database
      - the set names the missing database and lists 14 missing views
 
-The ECO set has only been run on a copy of the release chip's folder in place
-of ``build/mariner_scg_eco1``, since no routed ECO database existed yet. It
-passed there with the release chip's figures. Until ``make eco1`` writes that
-database, ``make handoff`` and the last step of ``make signoff`` fail on the
-ECO set alone.
+The ECO set was first run on a copy of the release chip's folder, before a
+routed ECO database existed. ``make handoff-eco1`` then ran on the ECO
+database that ``make eco1`` built at commit f312549, and passed with 20 files
+(280.3 MB), every resolved constraint file among them. Without that database,
+``make handoff`` and the last step of ``make signoff`` fail on the ECO set
+alone.
 
 Known limitations and open items
 --------------------------------
