@@ -5,12 +5,14 @@ out=build/ci
 mkdir -p "$out"
 rm -f "$out"/*.status
 
-steps=(sector_function chip_function sector_flow chip_flow sector_early chip_early netlist_checks)
+steps=(sector_function chip_function eco_function sector_flow chip_flow sector_early chip_early eco_edits netlist_checks)
 
 # CORES
 # The chip's function checks are the longest step, so they hold most of the machine for the whole run. The
-# other lane runs the flows, the early sign-off and the netlist checks, then the partition's function checks.
-chip_cores=10
+# ECO's bench on the patched copy runs beside them on two cores. The other lane runs the flows, the early
+# sign-off, the ECO's edits and the netlist checks, then the partition's function checks.
+chip_cores=9
+eco_cores=2
 lane_cores=4
 half_cores=$((lane_cores / 2))
 
@@ -39,7 +41,12 @@ start=$(date +%s)
 step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench,coverage,mutants \
     -j "$chip_cores" --out "$out/chip_function" &
 
-# FLOWS, EARLY SIGN-OFF, NETLIST CHECKS AND PARTITION FUNCTION
+# ECO FUNCTION
+# The ECO's bench without its coverage and mutants, which its own sign-off runs.
+step eco_function bash -c "make --no-print-directory eco1-source && signoff run signoff/mariner_scg_eco1.toml \
+    --only lock,design,bench -j $eco_cores --out $out/eco_function" &
+
+# FLOWS, EARLY SIGN-OFF, ECO EDITS, NETLIST CHECKS AND PARTITION FUNCTION
 # The chip reads the partition's abstract when make starts, so its make begins only after the partition's has
 # ended. The chip's early sign-off and the netlist checks read the chip's placed DEF.
 (
@@ -50,8 +57,11 @@ step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench
     step chip_flow make --no-print-directory CHIP_THREADS="$half_cores" chip-check chip-equivalence
     wait
 
+    # The ECO's synthesis, its register comparison with the release's and the cone edits, on the chip
+    # synthesis of this run. The database edits themselves need the routed chip.
     step chip_early signoff run signoff/mariner_scg.toml --early build/mariner_scg/3_2_scan.def \
         -j "$half_cores" --out "$out/chip_early" &
+    step eco_edits make --no-print-directory CHIP_THREADS="$half_cores" eco1-edits
     step netlist_checks make --no-print-directory NETSIM_THREADS="$half_cores" checks
     wait
 
