@@ -157,48 +157,8 @@ module = "scg_clock_gate"
 reason = "unchanged by the patch; its mutants are drawn in the release configuration"
 
 [[mutants.keep]]
-module = "scg_threshold_ram"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_bank"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_threshold"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_bank_writer"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_candidate_queue"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_scheduler"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_bank_arbiter"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_crossbar"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_gather_engine"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "scg_record_out"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
 module = "scg_sector"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
+reason = "the hardened partition, unchanged by the patch; its mutants are drawn in its own configuration"
 
 [[mutants.keep]]
 module = "scg_pad_in"
@@ -230,10 +190,6 @@ reason = "unchanged by the patch; its mutants are drawn in the release configura
 
 [[mutants.keep]]
 module = "scg_framer"
-reason = "unchanged by the patch; its mutants are drawn in the release configuration"
-
-[[mutants.keep]]
-module = "mariner_scg"
 reason = "unchanged by the patch; its mutants are drawn in the release configuration"
 
 # ECO TARGETS
