@@ -22,6 +22,29 @@ mariner_scg,setup_slack_ns,0.60408
 mariner_scg,synth_cells,13532
 mariner_scg,timed_endpoints,37380
 mariner_scg,wire_length_um,1.60235e+06
+mariner_scg_eco1,bench_late_records_below_smallest,1
+mariner_scg_eco1,bench_latency_cycles_a,312
+mariner_scg_eco1,bench_latency_cycles_b,312
+mariner_scg_eco1,bench_mcells_per_s,120
+mariner_scg_eco1,bench_overflow_records_at_1022,248
+mariner_scg_eco1,bench_overflow_records_at_530,1
+mariner_scg_eco1,bench_transmit_hold_room_cycles,0.5
+mariner_scg_eco1,bench_transmit_setup_room_cycles,1.5
+mariner_scg_eco1,bench_tx_clk_shortest_phase_ns,8.333
+mariner_scg_eco1,cell_area_um2,535609
+mariner_scg_eco1,core_area_um2,7.69134e+06
+mariner_scg_eco1,die_area_um2,1.2646e+07
+mariner_scg_eco1,excepted_endpoints,1008
+mariner_scg_eco1,exceptions,15
+mariner_scg_eco1,hold_slack_ns,0.101773
+mariner_scg_eco1,max_delays_ns,62.5
+mariner_scg_eco1,multicycles,3
+mariner_scg_eco1,period_ns,8.333
+mariner_scg_eco1,power_mw,93.3255
+mariner_scg_eco1,setup_slack_ns,0.517219
+mariner_scg_eco1,synth_cells,13613
+mariner_scg_eco1,timed_endpoints,37434
+mariner_scg_eco1,wire_length_um,1.75398e+06
 scg_sector,bench_cluster_path_cycles,12
 scg_sector,bench_cycles,24583
 scg_sector,cell_area_um2,463822
