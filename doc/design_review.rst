@@ -258,7 +258,8 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        path of a sixth candidate reached), chip ``+test=worst_contention``
        ((odd, odd) and earliest-word maxima with all thresholds 0 at
        ``LATENCY`` 524: no late or overflowing record, all 2,048 records in
-       their scheduled slots, a sector FIFO at 32) and
+       their scheduled slots, a sector FIFO at 32; on the release 1.1 copy the
+       same run reads ``FIFO_PEAK`` as 32 records in sector 0) and
        ``scripts/latency_bound.py`` (the argument for every word and
        candidate set)
    * - F-3

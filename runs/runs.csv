@@ -58,3 +58,5 @@ chip-grid-pad-vias,2026-12-21,mariner_scg,final and GDS,0.640,0.000,0.290,0,0,52
 ci-parallel,2026-12-21,both,continuous integration,,,,,,,,65ddc2e,two lanes at 10 and 4 cores; clean clone 16 min 24 s against 30 min; 7 of 7 steps pass
 release-1.0,2026-12-21,scg_sector,make signoff --release from a clean clone,0.354,0.000,0.058,0,0,463822,30245,1bcf4d2,SIGNOFF PASS 30 checks with the release bars; record 16 of 16 within 2%; layout identical to 2815943
 release-1.0,2026-12-21,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,528898,19737,1bcf4d2,SIGNOFF PASS 31 checks with the release bars; flat setup +0.245 hold +0.067; skew 0.240; insertion 4.56/4.64; netlist checks and hand-off pass; 105 min 42 s in all
+eco1,2026-12-21,mariner_scg,ECO stage on the routed release chip and its sign-off checks,0.517,0.000,0.102,0,,535609,,f312549,690 cells added 119 removed 0 moved 0 resized 1296 nets rerouted; 3 release nets between the strips buffered after coupling to new wires; flat setup +0.245 hold +0.067
+ci-eco,2026-12-21,both,continuous integration,,,,,,,,8902c24,ECO bench and ECO edits added; clean clone 21 min 5 s beside the release run's start; 9 of 9 steps pass
