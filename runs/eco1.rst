@@ -90,3 +90,62 @@ The figures in the last column are the sign-off's ``frozen`` figures on the
 layout of commit f312549 (fill cells are not counted). The stage's own count
 of nets it gave new wires is 958; the sign-off counts every net whose wires
 differ from the start.
+
+Sign-off
+--------
+
+The release 1.1 run (``release-1.1``) rebuilt the release chip and this ECO
+from a clean clone of dc4eb84, byte for byte the layout above, and gave
+SIGNOFF PASS for ``mariner_scg_eco1`` with the release bars (32 checks). Before
+and after, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 chip
+     - ECO 1
+   * - Cells added, removed, resized, moved
+     - (start)
+     - 690, 119, 0, 0
+   * - Nets rerouted
+     - (start)
+     - 1,296
+   * - Setup slow, func_a, func_b, shift (ns)
+     - 0.604, 1.579, 0.972
+     - 0.517, 1.567, 0.972
+   * - Setup fast, func_a, func_b, shift (ns)
+     - 3.253, 3.776, 2.857
+     - 3.249, 3.770, 2.860
+   * - Hold slow, every mode (ns)
+     - 0.340
+     - 0.343
+   * - Hold fast, func_a, func_b, shift (ns)
+     - 0.101, 0.101, 0.097
+     - 0.102, 0.102, 0.102
+   * - DRC (kit's main rules), LVS
+     - clean, clean (24 items)
+     - clean, clean (112,321 instances, 20,618 nets)
+   * - Static IR drop, VDD
+     - 0.246%
+     - 0.253%
+   * - Power, workload in mode A
+     - 93.59 mW
+     - 93.33 mW
+
+Mode A's setup loss of 0.087 ns is on the release's own worst path
+(``enabled_q`` to ``u_rx_fifo.read_word_q[10]``), which now also drives the
+new ``enabled_last_q``.
+
+What is open
+------------
+
+- Seven mutants of the ECO's draw survive, all in unchanged lines of the
+  changed modules (``scg_merge`` ``late[1]`` and ``half_q[1]``, ``scg_spi``
+  ``!pending``, ``scg_record_fifo`` ``load_head``, two ``cfg_addr_q``
+  conditions of ``scg_regs`` and ``pulse_count_q`` of ``mariner_scg``). Every
+  mutant drawn in ``scg_fifo_peak`` was caught. None of the survivors has a
+  better test yet.
+- Two ``FIFO_PEAK`` cases of the interface table have no test: two sectors
+  reaching a new peak on one edge, and a read at exactly the edge at which a
+  rising enable empties the FIFOs.

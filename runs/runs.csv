@@ -60,3 +60,6 @@ release-1.0,2026-12-21,scg_sector,make signoff --release from a clean clone,0.35
 release-1.0,2026-12-21,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,528898,19737,1bcf4d2,SIGNOFF PASS 31 checks with the release bars; flat setup +0.245 hold +0.067; skew 0.240; insertion 4.56/4.64; netlist checks and hand-off pass; 105 min 42 s in all
 eco1,2026-12-21,mariner_scg,ECO stage on the routed release chip and its sign-off checks,0.517,0.000,0.102,0,,535609,,f312549,690 cells added 119 removed 0 moved 0 resized 1296 nets rerouted; 3 release nets between the strips buffered after coupling to new wires; flat setup +0.245 hold +0.067
 ci-eco,2026-12-21,both,continuous integration,,,,,,,,8902c24,ECO bench and ECO edits added; clean clone 21 min 5 s beside the release run's start; 9 of 9 steps pass
+release-1.1,2026-12-21,scg_sector,make signoff --release from a clean clone,0.354,0.000,0.058,0,0,463822,30245,dc4eb84,SIGNOFF PASS 30 checks with the release bars; record 16 of 16; layout identical to the working tree's
+release-1.1,2026-12-21,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,528898,19737,dc4eb84,release 1.0 rebuilt: SIGNOFF PASS 31 checks; record 25 of 25 within 2%
+release-1.1,2026-12-21,mariner_scg_eco1,make signoff --release from a clean clone,0.517,0.000,0.102,0,0,535609,,dc4eb84,ECO 1: SIGNOFF PASS 32 checks incl. frozen and goals (690 added 119 removed 0 moved 0 resized 1296 rerouted); flat setup +0.245 hold +0.067; netlist checks and both view sets pass; 109 min 37 s in all

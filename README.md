@@ -12,24 +12,42 @@ FIFOs and framer in an east strip. The specification is
 [doc/specification.rst](doc/specification.rst), and the ports and registers
 are in [doc/interface.rst](doc/interface.rst).
 
-![Routed chip, the layout of release 1.0 (commit 1bcf4d2)](doc/images/mariner_scg.png)
+![Routed chip, the layout of release 1.1 (ECO 1 on release 1.0, commit dc4eb84)](doc/images/mariner_scg_eco1.png)
+
+The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png).
 
 ## Status
 
+Release 1.1 is release 1.0 with ECO 1, at commit dc4eb84. The ECO adds
+the `FIFO_PEAK` register at core address 0x07 (the largest sector FIFO
+occupancy since the last read, and the sector that reached it) and moves `ID`
+to 0x5C62. It was made as a scripted stage on the routed release database, not
+by a new run of the chip flow, and has a sign-off configuration of its own
+(`signoff/mariner_scg_eco1.toml`) with the chip's limits, a frozen table and
+its own targets. The release's RTL, scripts and stages are unchanged, and
+`make signoff` rebuilds release 1.0 and the ECO from the same checkout. The
+ECO is described in [flow/mariner_scg/README.rst](flow/mariner_scg/README.rst)
+and its run record is `runs/eco1.rst`.
+
+The release 1.1 run (`runs/release-1.1.rst`) cloned commit dc4eb84 into an
+empty folder and ran `make signoff SIGNOFF_FLAGS=--release` once, in 110
+minutes. It rebuilt release 1.0 and made the ECO on it, and gave **SIGNOFF
+PASS** with the release bars for `scg_sector` (30 checks), `mariner_scg`
+(31 checks, every figure within 2% of release 1.0's record) and
+`mariner_scg_eco1` (32 checks, its goals and frozen table included), in all
+three modes at the slow and fast corners with DRC and LVS. Flat timing, the
+netlist checks of both chips and both hand-off view sets passed. Later
+commits add documents and run records only.
+
 Release 1.0 is the design at commit 1bcf4d2. Its release run
 (`runs/release-1.0.rst`) cloned that commit into an empty folder and ran
-`make signoff SIGNOFF_FLAGS=--release` once: both levels from the RTL to GDS,
-the sign-off command on each with its release bars, flat timing with skew and
-insertion, the netlist checks on the routed netlists and the hand-off views.
-It gave **SIGNOFF PASS** for `scg_sector` (30 checks) and for `mariner_scg`
-(31 checks), in all three modes at the slow and fast corners with DRC and LVS,
-and every project script passed. The run took 105 minutes. Later commits add
-documents and run records only, and change no file that the build reads. The
-hand-off views of that run are listed in
-[doc/integration.rst](doc/integration.rst).
+`make signoff SIGNOFF_FLAGS=--release` once. It gave **SIGNOFF PASS** for
+`scg_sector` (30 checks) and for `mariner_scg` (31 checks), in all three modes
+at the slow and fast corners with DRC and LVS, and every project script
+passed. The run took 105 minutes.
 
-The figures below are from the release run unless the run column names
-another.
+The figures below are from the release 1.0 run unless the run column names
+another. The ECO's own figures follow them.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -55,24 +73,35 @@ another.
 | Power, workload in mode A | none | partition 16.8 mW, chip 93.6 mW (typical corner) | `release-1.0` |
 | Partition cells | 32,000 | 26,312 synthesized, 30,245 routed | `sector-synth-engines` |
 
+### ECO 1 figures
+
+| Target | Goal or limit | ECO 1 | Run |
+| --- | --- | --- | --- |
+| Cells added (fill left out) | at most 870 | 690 | `eco1`, `release-1.1` |
+| Cells removed | at most 424 | 119, all gates of the old cones | `eco1` |
+| Start cells moved, resized | 0, at most 10 | 0, 0 | `eco1` |
+| Nets rerouted | at most 2,000 | 1,296 | `eco1` |
+| Setup, every mode at slow and fast | 0 ns | +0.517 ns in mode A slow (release 1.0: +0.604 ns) | `release-1.1` |
+| Hold, every mode and corner | 0 ns | +0.102 ns (release 1.0: +0.097 ns) | `release-1.1` |
+| Flat timing of both levels | 0 ns | setup +0.245 ns, hold +0.067 ns | `release-1.1` |
+| Mutants of the changed modules, all and control | 26 of 30, 14 of 20 | 28 and 15 | `release-1.1` |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.253% (VDD) | `release-1.1` |
+| Power, workload in mode A | none | 93.3 mW (typical corner) | `release-1.1` |
+
 ### What was closed in this round
 
-- The chip's first single whole run with SIGNOFF PASS (fourth run of
-  `chip-signoff-whole`), then the release run at both levels.
-- The chip flow's own extraction counted the bond pad's pin plates on Metal2 to
-  TopMetal2 (1.62 pF a pad net). The flow now leaves the bond pads out, and its
-  timing is within 0.20 ns of the sign-off's in every mode, corner and path
-  group (`chip-pad-extraction`). The layout did not change.
-- The 1,234 markers that the chip DRC notes inside the black boxes are the
-  kit's recommended rule Pad.fR at the kit's own bond pad join
-  (`chip-bond-pad-markers`). The same study found grid cuts stacked on the VDD
-  pads' own TopVia2 arrays (TV2.a 1,072 and TV2.b 2,566 on the pad ring),
-  which the grid no longer makes (commit 1bcf4d2).
-- The largest safe latency is proved at 524 for every legal input, and tested
-  at 524 and 526 (design review R-1). The SRAM enables under `scan_en` are
-  tested on the RTL and both netlists (R-2). R-3 gives the reason that no
-  legal input reaches each chip survivor.
-- CI runs in two lanes and took 16 min 23 s on a clean clone of eb80287.
+- ECO 1 (`FIFO_PEAK`, `ID` 0x5C62) as a scripted stage on the routed release
+  database, with its own sign-off configuration, targets, netlist checks, flat
+  timing and hand-off view set (`runs/eco1.rst`).
+- Design review F-1: the drop path is covered by the partition's
+  `drop_stress` run and the chip's `overflow` run, which counts `DROPS`. F-2:
+  the contention delay is proved at D = 2 edges in full slices, and both
+  benches have a `worst_contention` run at `LATENCY` 524. F-3: each level's
+  hand-off has a constraint file per mode and corner with the port budgets
+  resolved, read back in a timer session with nothing else sourced
+  (`doc/integration.rst`).
+- CI also runs the ECO's bench on the patched copy and the ECO's synthesis,
+  register comparison and cone edits.
 
 ### RTL freeze
 
@@ -100,12 +129,29 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   constant, the bank's `A_MEN` hold under `scan_en` (not observable after the
   reset that a scan netlist needs), the queue's `next_entry` and two gather
   engine mutants; at the chip the five of design review R-3.
-- Short slices sent back to back can drop queued candidates (a stress run
-  dropped 1,998 in 3,000 one-word partition slices). Neither testbench sends
-  such input, so the scheduler's drop lines are not covered.
-- The latency bound of 524 assumes that a partition delays a record by at
-  most 94 cycles beyond a lone record's path. The specification bounds that
-  delay only without bank contention.
+- `drop_hazard` (partition bench, listed in `signoff/pending`): a candidate
+  loaded just before slice n + 2 starts reads the half that slice has
+  restarted, so its record is wrong or lost without `stat_drop`. This is a
+  partition fault against the specification, and the partition is unchanged
+  in release 1.1.
+- The framer holds at most four windows waiting to open and skips a slice
+  start beyond that (seen with short slices at `LATENCY` 200). The
+  specification opens a window for every slice and does not bound `LATENCY`
+  against slice spacing. A record of slice n written into its FIFO after
+  slice n + 2 has started takes slice n + 2's tag. Neither case has a failing
+  test; the chip's drop test stays clear of both.
+- `FIFO_PEAK` cases without a test: two sectors reaching a new peak on one
+  edge (reversed tie logic passed every run), and a read at exactly the edge
+  where a rising enable empties the FIFOs (the reads just after it are
+  tested). The first cycle after each reset is tested as the first SPI frame
+  after it.
+- Mutant survivors of the ECO configuration, all in unchanged lines of the
+  changed modules: `scg_merge` `late[1]` and `half_q[1]`, `scg_spi`
+  `!pending`, `scg_record_fifo` `load_head` (sector 3), two `cfg_addr_q`
+  conditions of `scg_regs`, and `pulse_count_q` of `mariner_scg`. None has a
+  better test yet.
+- Short slices are outside the contention bound (D = 2 holds for full
+  slices).
 - The bond pad join keeps 1,234 Pad.fR markers of a recommended rule, from
   the kit's pad cells. The release DRC runs the kit's main rules only (over
   10,000 cells), and the pads and partitions are black boxes in the chip's
@@ -129,20 +175,22 @@ present. It runs the benches of both levels with the sign-off command
 placement with its checks and an equivalence proof of the placed netlist, the
 partition's final layout and abstract, the chip floorplan and placement with
 `scripts/check_floorplan.py`, the chip's equivalence proof, early sign-off of
-both levels, and the netlist checks of `doc/checks.rst`. The chip's function
-checks run in one lane at 10 cores and the other steps in order in a second
-lane at 4. A clean clone took 16 min 23 s at commit eb80287, set by the chip's
-mutant run.
+both levels, and the netlist checks of `doc/checks.rst`. It also builds the
+ECO's patched copy and runs its bench (`--only lock,design,bench`), and the
+ECO's synthesis, register comparison and cone edits on the chip synthesis of
+the run. The chip's function checks run at 9 cores beside the ECO's bench at 2,
+and the other steps run in order in a second lane at 4. A clean clone took 21 min 5 s at commit 8902c24, with the release run starting beside it.
 
 | Target | Result |
 | --- | --- |
-| `make signoff` | both levels from the RTL to GDS, the sign-off command on each, flat timing, the netlist checks on the routed netlists and the hand-off views (`SIGNOFF_FLAGS=--release` for the release bars; 105 minutes from a clean clone) |
-| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, with a manifest |
+| `make signoff` | both levels from the RTL to GDS and ECO 1 on the routed chip, the sign-off command on each of the three configurations, flat timing, the netlist checks on the routed netlists and both hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chip's set into `build/handoff/mariner_scg_eco1/`, each with a manifest |
+| `make eco1` | ECO 1 on the routed release chip into `build/mariner_scg_eco1/`, with its GDS, timing and picture; `eco1-checks` and `eco1-flat` run the netlist checks and flat timing on it |
 | `make place`, `make route`, `make final`, `make views` | partition stages into `build/scg_sector/` |
 | `make chip-place`, `make chip-route`, `make chip-gds` | chip stages into `build/mariner_scg/` |
 | `make checks` | four-state reset, clock switch and scan shift simulations |
 | `make flat` | flat timing, skew and insertion of both levels, on the chip's sign-off extraction |
-| `signoff run signoff/scg_sector.toml` | sign-off of the partition, then `signoff/mariner_scg.toml` for the chip |
+| `signoff run signoff/scg_sector.toml` | sign-off of the partition, then `signoff/mariner_scg.toml` for the chip and `signoff/mariner_scg_eco1.toml` for the ECO |
 
 `build/` may be a link to a scratch folder. Each stage saves its database and
 DEF, and runs again only when the content of its inputs changes.
@@ -153,6 +201,7 @@ DEF, and runs again only when the content of its inputs changes.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file (`lib/`, `sector/`, `top/`) |
 | `model/`, `tb/` | reference model and the two self-checking benches |
+| `eco/` | ECO patches of the RTL, model and chip bench, applied by make to a copy |
 | `constraints/` | SDC of both levels in modes `func_a`, `func_b` and `shift` |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and GDS scripts of each level |
 | `scripts/` | floorplan check, netlist simulations, flat timing, hand-off, pinout, latency bound, CI steps |
