@@ -368,10 +368,12 @@ the first ``cell_first`` after reset selects half 0.
   that were not written read as zero.
 - The first word after word 511 pulses ``stat_long`` at its E + 3. It and every
   later word of the slice are neither written nor compared.
-- A candidate of slice n still queued when slice n + 2 starts is dropped, and
-  each dropped candidate gives ``stat_drop`` one cycle of its own. At the
-  specified rates this cannot happen, so a pulse shows a fault. The edge of the
-  pulse is open.
+- A candidate of slice n still inside the partition when slice n + 2 writes
+  its word 0 is dropped (in releases 1.0 and 1.1 only a queued one), and each
+  dropped candidate gives ``stat_drop`` one cycle of its own. No record leaves
+  with another slice's data or half. At the specified rates this cannot
+  happen, so a pulse shows an input error. The edge of the pulse is open, and
+  the Short slices at a partition table below gives the cases.
 
 Threshold access
 ~~~~~~~~~~~~~~~~
@@ -556,12 +558,15 @@ register are in the specification's SPI and registers section. Its domain column
 decides how a register is reached.
 
 - Addresses 0x00 to 0x02 (``ID``, ``CONTROL`` and ``STATUS``) and the
-  unmapped 0x10 to 0x7F are answered in the SPI domain. They are read and
+  unmapped 0x11 to 0x7F (0x10 to 0x7F before release 1.2) are answered in the
+  SPI domain. They are read and
   written inside the frame, make no core request and are never refused.
-- Addresses 0x03 to 0x0F make a core request through the handshake, and are
-  refused while an earlier core request or fill is pending. 0x07 is
-  ``FIFO_PEAK`` in release 1.1 and unmapped, reading 0, in release 1.0.
-- ``ID`` reads 0x5C61 in release 1.0 and 0x5C62 in release 1.1.
+- Addresses 0x03 to 0x0F, and 0x10 from release 1.2, make a core request
+  through the handshake, and are refused while an earlier core request or
+  fill is pending. 0x07 is ``FIFO_PEAK`` from release 1.1 and unmapped,
+  reading 0, in release 1.0. 0x10 is ``SKIPS`` in release 1.2.
+- ``ID`` reads 0x5C61 in release 1.0, 0x5C62 in release 1.1 and 0x5C63 in
+  release 1.2.
 - ``LATENCY`` stores bits 9:1 of the written value and reads bit 0 as 0, so
   it holds the even values 0 to 1,022. The framer treats 0 and 2 as 4. Every
   value is stored as written, also one outside the safe range of the
@@ -682,10 +687,12 @@ with a stream read, so each stream read sees a whole word, old or new.
 Record FIFOs and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each record is tagged in the merge with the 2-bit number of the most recent
-slice whose half equals ``rec_slice``. Against the slice number w of the open
-window, a tag is earlier when (w - tag) mod 4 is 1 or 2, and later when it is 3.
-Late drops are made at slot edges while a window is open.
+The rules are in the specification's Merge and framer section. In release 1.2
+each record carries the number of its own slice's window, taken from the
+merge's window of its partition half, and a window opens at the first tick
+from R + L on at which no slot is between its words and no FIFO head holds a
+record of the window before the last one opened. The table gives release 1.2;
+the last rows give where releases 1.0 and 1.1 differ.
 
 .. list-table::
    :header-rows: 1
@@ -698,13 +705,30 @@ Late drops are made at slot edges while a window is open.
        that FIFO's head
      - accepted
    * - records of slice n queued when window n closes
-     - dropped and counted in ``LATE``
-   * - record of slice n that reaches its FIFO after window n has closed
-     - never sent. It is dropped and counted once in ``LATE`` when it is at
-       the head at a slot edge of window n + 1 or n + 2
-   * - head record with an earlier tag
-     - dropped and counted in ``LATE`` at once
-   * - head record with a later tag
+     - dead. Each FIFO drops its dead head at every edge and counts it in
+       ``LATE``
+   * - record of slice n that reaches the merge after window n has closed
+     - dropped at the merge and counted in ``LATE``
+   * - slice start while another window waits to open
+     - the slice gets no window and counts in ``SKIPS``. Its records are
+       dropped at the merge and count in ``LATE``, and no
+       ``tx_slice_start`` is sent for it
+   * - slice start at the edge at which the waiting window opens
+     - the slice gets a window
+   * - window due while a slot is between its two words (short slices, or
+       ``LATENCY`` changed while enabled)
+     - the slot ends and the window opens at the next tick
+   * - window due while a FIFO head holds a record of the window before the
+       last one opened
+     - the window opens at the first tick after that FIFO has dropped it
+   * - record leaves its partition between the chip's start of slice n + 2 and
+       the partition's own start of it
+     - carries slice n's window, since the merge changes the half's window
+       only at E + 4 of the sector's ``cell_first`` word
+   * - slice shorter than four words
+     - sectors that get no ``cell_first`` word of it start no slice, and the
+       merge follows each sector's own halves
+   * - head record whose window is not yet open
      - waits, and the round robin passes over its sector
    * - several records dropped in one cycle
      - the counters add every one of them
@@ -712,10 +736,51 @@ Late drops are made at slot edges while a window is open.
      - the slot is empty
    * - window n + 1 opens before window n has used its 1,024 slots (short
        slice)
-     - window n closes and its queued records count as late
+     - window n closes and its queued records are dead
    * - records of a slice interrupted by clearing ``CONTROL.enable``
      - removed when enable rises again, never reach a later window and are not
        counted in ``LATE``
+   * - releases 1.0 and 1.1: tagging
+     - a record takes the most recent chip slice whose bit 0 equals
+       ``rec_slice``. Against the slice number w of the open window a tag is
+       earlier when (w - tag) mod 4 is 1 or 2, and later when it is 3
+   * - releases 1.0 and 1.1: late records and waiting windows
+     - late heads are dropped at slot edges only, four windows can wait and a
+       fifth start is skipped without a count, and a window due between the
+       two words of a slot loses that slot's second word
+
+Short slices at a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is in the specification's Short slices section. S is the edge that
+writes word 0 of slice n + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case at S, release 1.2
+     - outcome
+   * - candidate of slice n queued, released or not
+     - dropped, flagged on ``stat_drop`` when it reaches its queue head
+   * - candidate of slice n in a gather engine (loaded, reading, maximum test,
+       decode, adder tree or record register)
+     - dropped, flagged when it leaves the engine, whether a maximum or not
+   * - record of slice n in the record buffer
+     - dropped, flagged when it reaches the buffer head
+   * - record of slice n in the ``rec_`` output register
+     - leaves, since it was loaded before S
+   * - candidate of slice n that the scheduler could load at S
+     - not loaded, and dropped at its queue head
+   * - slice n is the oldest slice and its ``rec_slice_end`` has not been sent
+     - the slice end is never sent, and slice n + 1 becomes the oldest
+   * - several candidates dropped in one cycle
+     - one ``stat_drop`` cycle each, in the following cycles
+   * - candidates of slices n + 1 and n + 2
+     - unaffected
+   * - releases 1.0 and 1.1
+     - only queued candidates are dropped. A candidate loaded just before S
+       can read the restarted half, and its record is wrong or lost without
+       ``stat_drop``
 
 Configuration and SPI
 ~~~~~~~~~~~~~~~~~~~~~

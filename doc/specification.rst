@@ -301,16 +301,57 @@ Hazards
   because each slice half keeps its written length and reads beyond it return
   zero.
 - Words after word 511 are not written and not compared.
-- A candidate of slice n still queued when slice n+2 starts is dropped and
-  flagged on ``stat_drop``. With full slices at the rates above this cannot
-  happen. Short slices sent back to back can cause it. The partition
-  testbench's ``drop_stress`` run and the chip testbench's ``overflow`` run
-  send such slices and check every drop against the model's drop schedule,
-  each flagged once on ``stat_drop`` and counted by ``DROPS``. A candidate
-  loaded just before slice n+2 starts can read the half that slice has
-  restarted (``drop_hazard``), which is an open fault of the partition.
 - Every record of slice n, and its ``rec_slice_end``, leave before any record
   of slice n+1.
+
+Short slices
+^^^^^^^^^^^^
+
+Short slices are an input error, but the partition's output stays defined
+under any sequence of slice lengths, down to one-word slices whose
+``cell_first`` words come 2 cycles apart. Slice n+2 rewrites the half of slice
+n. Let S be the edge at which the partition writes word 0 of slice n+2 (E+3 of
+its ``cell_first`` word). Nothing of slice n leaves the partition from S on,
+so in release 1.2 every candidate of slice n that is still inside the
+partition at S is dropped, wherever it is:
+
+- queued in the main or last-row queue, released or not,
+- loaded into a gather engine, before or during its reads,
+- in its engine's maximum test, decode or adder tree,
+- a record in its engine's record register or in the record buffer.
+
+A record in the ``rec_`` output register at S was loaded there before S and
+leaves. A candidate that is not a maximum is inside the partition from its
+load up to the edge at which a maximum's record would enter the record buffer,
+8 edges after the load. A candidate loaded at S itself would escape the rule,
+so the scheduler loads no candidate of the half that S restarts at that edge.
+
+Every dropped candidate gives ``stat_drop`` one cycle of its own, whether it
+is a maximum or not, so ``DROPS`` counts candidates. A queued candidate is
+flagged when it reaches its queue head, a loaded one when it leaves its
+engine, and a record when it reaches the head of the record buffer. Flags
+that meet in one cycle are sent one per cycle in the following cycles.
+Candidates of slices n+1 and n+2 are never dropped at S. The rule uses only
+the half of each candidate, taken at S, and no count of slices, so it holds
+for every sequence of slice lengths.
+
+The scheduler loads only the oldest slice whose ``rec_slice_end`` has not
+been sent. If that slice is n at S, its ``rec_slice_end`` is never sent and
+slice n+1 becomes the oldest, so the oldest slice is never more than one
+behind the slice being written. A ``rec_slice_end`` of slice n is sent before
+S or not at all.
+
+With full slices at the rates above none of this happens, because slice n
+has sent its last record and its ``rec_slice_end`` within 13 edges of its
+last write. The partition testbench's ``drop_stress`` run sends short slices
+that drop candidates in each of the places above, and its ``drop_hazard`` run
+loads a candidate just before S, and both check every record and every flag
+against the model.
+
+Releases 1.0 and 1.1 drop only a candidate still queued when slice n+2
+starts. In them a candidate loaded just before S can read the half that slice
+n+2 has restarted, so its record carries slice n+2's data or is lost without
+``stat_drop`` (the ``drop_hazard`` run fails).
 
 Status outputs
 ~~~~~~~~~~~~~~
@@ -333,7 +374,8 @@ Status outputs
 ``rec_slice_end`` has a cycle of its own after the slice's last record, also
 for a slice without records, and comes at most 13 edges after the slice's
 last write when no candidate waits for contention. A slice cut off by a reset
-gets none. Records of the next slice wait until it has gone out. Each dropped candidate gives ``stat_drop`` one cycle of its own.
+gets none, and in release 1.2 neither does a slice abandoned when slice n+2
+starts (Short slices above). Records of the next slice wait until it has gone out. Each dropped candidate gives ``stat_drop`` one cycle of its own.
 
 Words that arrive after reset and before the first ``cell_first`` are ignored
 and not flagged.
@@ -460,41 +502,87 @@ next start word are discarded.
 Merge and framer
 ~~~~~~~~~~~~~~~~
 
-Slices are numbered from 0 at every enable, and a partition's slice half is
-bit 0 of the slice number, because the enable pulse resets the partitions.
+Slices are numbered from 0 at every enable. Every slice start is offered a
+window, and window n sends the records of slice n. The rules below are those
+of release 1.2. With full slices they give exactly the behaviour of releases
+1.0 and 1.1, and the last paragraph of this section gives where those differ
+under short slices.
 
-The merge registers each ``rec_`` transfer one edge after the partition's
-output register and writes it into its sector FIFO at the next edge. It tags
-the record with the 2-bit number of the most recent slice whose slice half
-equals ``rec_slice``. A record that finds its FIFO full is dropped and counted
-as an overflow.
+Windows
+^^^^^^^
 
-Window n opens L core cycles after slice n's start word leaves the FIFO: the
-first transmit word of the window is loaded into the transmit output registers
-at edge R + L, where L is the ``LATENCY`` register. L is even, so every window
-opens on a tick. A window is 1,024 record slots of 4 core cycles (two transmit
-words each). It closes after its last slot, or when the next window opens,
-whichever comes first.
+- A slice start gets a window unless another window is waiting to open at
+  that edge. A window that opens at the same edge is not waiting. A start that
+  finds a window waiting gets none, and ``SKIPS`` counts it. With full slices
+  no start is skipped, because a window opens at most 1,022 cycles after its
+  slice started and the next full slice starts 4,096 cycles after it.
+- Window n is due at R + L, L core cycles after slice n's start word leaves
+  the FIFO, where L is the ``LATENCY`` register. L is even, so R + L is a tick.
+  The window opens at the first tick from R + L on at which no slot is
+  between its two words and no record FIFO holds at its head a record of the
+  window before the last one opened. Its first transmit word is loaded into
+  the transmit output registers at that tick. With full slices and
+  ``LATENCY`` unchanged while enabled, every window opens at R + L exactly.
+- A window is 1,024 record slots of 4 core cycles (two transmit words each).
+  It closes after its last slot, or when the next window opens, whichever
+  comes first.
+- Windows are counted in the order they open (slices without a window are
+  not counted), and the merge gives each record its window's count modulo 4.
+  Only records of three windows can be in the FIFOs at one edge (the one
+  before the last opened, the last opened and the waiting one), so the count
+  is never ambiguous.
+
+Records
+^^^^^^^
+
+- A partition's slice half is the parity of the ``cell_first`` words it has
+  taken since its reset. For each sector and half the merge keeps the window
+  of the partition's latest slice in that half. When the demux gives sector s
+  a ``cell_first`` word (edge E - 1, with E the partition's sampling edge),
+  the merge enters that slice's window for the sector's next half at edge
+  E + 4, the edge after the partition writes word 0. It enters no window for
+  a skipped slice, or for one whose window has closed by then. A slice
+  shorter than four words reaches only some sectors, and the halves follow
+  each partition's own starts.
+- When a window closes, the merge marks every half that holds it as having no
+  window.
+- The merge registers each ``rec_`` transfer one edge after the partition's
+  output register and writes it into its sector FIFO at the next edge, with
+  the window of its ``rec_slice`` half. Since a partition sends nothing of a
+  slice after the slice two later has started (the partition's Short slices
+  section), this is the window of the record's own slice.
+- A record whose half has no window is dropped at that edge and counted as
+  late. A record that finds its FIFO full is dropped and counted as an
+  overflow. A record written into a full FIFO at the edge at which the framer
+  takes that FIFO's head is accepted.
+- A record in a FIFO is dead once its window has closed. Each FIFO drops a dead
+  head at every edge, whether or not a window is open, and counts it as late.
+  The partitions send slices in order, so the dead records of a FIFO are
+  always at its front.
+
+Slots
+^^^^^
 
 - ``tx_slice_start`` is high on the first transmit word of every window,
   whether that word carries a record or not.
 - At each slot the framer takes the head record of the next sector, in
-  round-robin order after the last one served, whose tag equals the window's
-  slice number. A record can go out in a slot whose first word is loaded at
-  least 2 edges after the merge wrote it into its FIFO.
-- When the window closes, the records of its slice still queued are dropped
-  and counted as late. A head record with the tag of an earlier slice is
-  dropped and counted as late at once.
+  round-robin order after the last one served, whose window is the open
+  window. A record can go out in a slot whose first word is loaded at least 2
+  edges after the merge wrote it into its FIFO.
 - The address word is sent first, with ``tx_valid`` high for both words.
 - The round-robin pointer starts after sector 3 at reset and at every rising
   enable, and carries over from window to window in between.
-- A record's tag is earlier than the window's slice number w when
-  ``(w - tag) mod 4`` is 1 or 2, and later when it is 3. Late drops are made at
-  slot edges while a window is open, and the counters add every record dropped
-  in a cycle.
-- A record written into a full FIFO at the edge at which the framer takes that
-  FIFO's head is accepted.
+- The counters add every record dropped in a cycle.
 - ``tx_data`` is 0 on words that carry no record.
+
+Releases 1.0 and 1.1 tag each record with the 2-bit number of the most recent
+chip slice whose bit 0 equals ``rec_slice``, which is wrong for a record that
+leaves its partition between the chip's start of slice n+2 and the
+partition's, and after any slice shorter than four words. They hold four
+windows waiting to open and skip a fifth start without counting it, open a
+window at R + L even between the two words of a slot (the slot's second word
+is then lost), and drop late records only at slot edges, judging a tag earlier
+than the window's slice w when ``(w - tag) mod 4`` is 1 or 2.
 
 A record released alone by word ``k`` leaves its partition at R + 2k + 15, is
 written into its FIFO at R + 2k + 17 and can be sent in a slot that starts at
@@ -788,8 +876,9 @@ is dropped. Only completed ``THR_DATA`` accesses advance ``THR_ADDR``, which
 wraps at 0x7FF into the sector bits. A reset of the partitions during a
 threshold access ends it with ``valid`` 0 and sets ``STATUS.refused``.
 
-Addresses 0x00 to 0x02 and 0x10 to 0x7F are answered in the SPI domain and
-never refused. Addresses 0x03 to 0x0F make core requests.
+Addresses 0x00 to 0x02 and 0x11 to 0x7F are answered in the SPI domain and
+never refused. Addresses 0x03 to 0x10 make core requests (0x03 to 0x0F before
+release 1.2, where 0x10 is answered in the SPI domain).
 
 Requests cross to the core with a four-phase handshake (request and
 acknowledge, each through a two-stage synchronizer). The SPI side completes
@@ -812,7 +901,8 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - ``ID``
      - read
      - SPI
-     - revision, 0x5C61 in release 1.0 and 0x5C62 in release 1.1
+     - revision, 0x5C61 in release 1.0, 0x5C62 in release 1.1 and 0x5C63 in
+       release 1.2
      - as content
      - kept
    * - 0x01
@@ -864,7 +954,7 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - ``FIFO_PEAK``
      - read
      - core
-     - release 1.1 only: bits 5:0 the largest sector FIFO occupancy since the
+     - from release 1.1: bits 5:0 the largest sector FIFO occupancy since the
        last read, bits 9:8 the sector that first reached it; cleared by each
        read. Unmapped in release 1.0
      - 0
@@ -887,7 +977,8 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - ``LATE``
      - read
      - core
-     - records dropped at or after their window's close
+     - records dropped at or after their window's close, and from release
+       1.2 records of a slice without a window
      - 0
      - cleared
    * - 0x0B
@@ -925,11 +1016,26 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - slices for which all four sectors gave ``rec_slice_end``
      - 0
      - cleared
+   * - 0x10
+     - ``SKIPS``
+     - read
+     - core
+     - release 1.2 only: slice starts that got no window (Merge and framer).
+       Answered in the SPI domain and reading 0 in releases 1.0 and 1.1
+     - 0
+     - cleared
 
 Counters are 16 bits and stop at 0xFFFF. Writes to read-only and unmapped
 addresses are ignored, and unmapped addresses read 0 with ``valid`` 1. While
 the core is in reset, threshold reads, writes and fills are refused, and the
 other core registers can be accessed.
+
+``PROCESSED`` counts the edges at which, for one slice half or both, every
+sector has sent a ``rec_slice_end`` of that half since the half was last
+counted. With full slices that is once a slice. Under short slices a
+partition abandons some slices without a ``rec_slice_end`` and a slice shorter
+than four words reaches only some partitions, so the count then only shows
+that slices are ending.
 
 Record FIFO peak
 ~~~~~~~~~~~~~~~~
