@@ -61,8 +61,8 @@ $(ECO1_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO1_RESULTS)/differences/
 # Edits, sweep, placement of the new cells only, repair and incremental route
 # on the released chip's routed database, then the chip's own rules for the
 # netlist, timing, GDS and picture on the result.
-$(ECO1_RESULTS)/6_final.odb: $(CHIP_FLOW_DIR)/eco.tcl $(ECO1_RESULTS)/eco_edits.tcl $(CHIP_STAGE_COMMON) \
-    $(ECO1_BASE)/6_final.odb
+$(ECO1_RESULTS)/6_final.odb: $(CHIP_FLOW_DIR)/eco.tcl flow/common/eco.tcl $(ECO1_RESULTS)/eco_edits.tcl \
+    $(CHIP_STAGE_COMMON) $(ECO1_BASE)/6_final.odb
 	$(CHIP_ENV) CHIP_RESULTS=$(ECO1_RESULTS) ECO_START=$(ECO1_BASE)/6_final.odb ECO_EDITS=$(ECO1_RESULTS)/eco_edits.tcl \
 	  $(CHIP_ROUTER) $< > $(ECO1_RESULTS)/6_final.log 2>&1 || { tail -20 $(ECO1_RESULTS)/6_final.log; exit 1; }
 	grep -h "^ECO:" $(ECO1_RESULTS)/6_final.log

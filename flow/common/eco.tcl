@@ -1,0 +1,941 @@
+# STAGE STATE
+# The stage script opens the routed start database, then calls eco_begin with
+# the prefix of every name that the ECO creates (eco1 gives eco1_clock_buffer_0
+# and ECO1_FILL_*) and the folder for its reports.
+proc eco_begin {prefix results} {
+  global db block report eco_prefix eco_results eco_cells touched_nets cone_net rewired attachments
+  global start_places swept
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set eco_prefix $prefix
+  set eco_results $results
+  set report [open $results/eco_changes.txt w]
+  set eco_cells {}
+  set touched_nets [dict create]
+  array unset cone_net
+  array set cone_net {}
+  set rewired {}
+  set attachments {}
+  set swept {}
+
+  # Every start cell is recorded, so that the placement check can show that
+  # none has moved.
+  set start_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+}
+
+proc note_net {net} {
+  global touched_nets
+  if {$net ne "NULL"} {
+    dict set touched_nets [$net getName] 1
+  }
+}
+
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc find_instance {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name in the start database"
+  }
+  return $inst
+}
+
+# BOUNDARY
+# The die, the core and every port's pin shapes in database order, as a list
+# that two states of a block can be compared by.
+proc eco_boundary {} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    lappend lines [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend lines [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] \
+      [expr {$net eq "NULL" ? "" : [$net getName]}] $shapes]
+  }
+  return $lines
+}
+
+# FILL OUT
+# The fill cells are taken out so that the new cells can be legalized into
+# their sites. Those that no new cell overlaps are put back by eco_fill_back
+# with their own names, masters and places.
+proc eco_take_fill_out {} {
+  global block fillers
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match FILLER_* [$inst getName]]} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "ECO: fill cells taken out: [llength $fillers]"
+}
+
+# EDITS
+# The commands below are those that scripts/eco_cones.py writes.
+proc cone_net_of {name} {
+  global cone_net block
+  if {![info exists cone_net($name)]} {
+    set cone_net($name) [odb::dbNet_create $block $name]
+  }
+  note_net $cone_net($name)
+  return $cone_net($name)
+}
+
+# Register names keep their bus brackets escaped, as the release's read of
+# its netlist stored them. Unescaped, a writer takes them for bus bits, and
+# the sign-off netlist loses the pins of these cells.
+proc eco_register {name master_name} {
+  global db block eco_cells
+  if {[string first "\\" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  lappend eco_cells $inst
+}
+
+proc eco_leaf {name kind args} {
+  global block cone_net
+  if {$kind eq "port"} {
+    set net [[$block findBTerm [lindex $args 0]] getNet]
+  } else {
+    lassign $args inst_name pin
+    set iterm [[find_instance $inst_name] findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $iterm connect $net
+    }
+  }
+  set cone_net($name) $net
+  note_net $net
+}
+
+proc eco_gate {name master_name connections} {
+  global db block eco_cells
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $connections {
+    [$inst findITerm $pin] connect [cone_net_of $net_name]
+  }
+  lappend eco_cells $inst
+}
+
+proc eco_rewire {inst_name pin net_name} {
+  global rewired
+  set iterm [[find_instance $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  note_net $old
+  $iterm disconnect
+  $iterm connect [cone_net_of $net_name]
+  lappend rewired $old
+}
+
+proc eco_attach {inst_name pin siblings} {
+  global attachments
+  lappend attachments [list $inst_name $pin $siblings]
+}
+
+proc eco_apply_edits {file} {
+  global eco_cells
+  uplevel #0 [list source $file]
+  puts "ECO: cells from the patched netlist: [llength $eco_cells]"
+}
+
+# SWEEP
+# Gates of the old cones that now drive nothing are removed, walking back
+# from the rewired pins. Registers, clock gates, pads, diodes and partitions
+# stay.
+proc removable {inst} {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![string match sg13g2_* $master]} {
+    return 0
+  }
+  foreach pattern {*df* *dl* *gcp* *IOPad* *tie* *antenna*} {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sink_count [$iterm getNet]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_sweep {} {
+  global block rewired eco_cells touched_nets swept
+  set swept {}
+  set work {}
+  foreach net $rewired {
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend work [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  while {[llength $work] > 0} {
+    set inst [$block findInst [lindex $work 0]]
+    set work [lrange $work 1 end]
+    if {$inst eq "NULL" || [lsearch -exact $eco_cells $inst] >= 0} {
+      continue
+    }
+    if {![removable $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      note_net $net
+      $iterm disconnect
+      if {[$iterm isInputSignal]} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend work [[$driver getInst] getName]
+          }
+        }
+      }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched_nets [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+    lappend swept [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  puts "ECO: gates swept: [llength $swept]"
+}
+
+# FIRST PLACES
+# A new register starts at the median place of the old cells that drive its
+# data cone. A new gate starts at the median place of the registers that it
+# feeds, new registers first, so each cone sits by its own endpoint and only
+# the wires between cones cross the block, to be buffered by the repair.
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc median_place {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [center_of $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [median $xs] [median $ys]]
+}
+
+proc is_register {inst} {
+  return [string match *df* [[$inst getMaster] getName]]
+}
+
+proc data_sources {inst} {
+  global new_cell
+  set sources {}
+  set seen [dict create]
+  set queue [list [[$inst findITerm D] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![info exists new_cell([$driver getName])]} {
+        lappend sources $driver
+      } elseif {![is_register $driver]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sources
+}
+
+proc endpoints_of {inst} {
+  global new_cell
+  set found {}
+  set seen [dict create]
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_register $load] || ![info exists new_cell([$load getName])]} {
+        lappend found $load
+      } else {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_first_places {} {
+  global eco_cells new_cell
+  array unset new_cell
+  array set new_cell {}
+  foreach inst $eco_cells {
+    set new_cell([$inst getName]) 1
+  }
+  foreach inst $eco_cells {
+    if {[is_register $inst]} {
+      set sources [data_sources $inst]
+      if {[llength $sources] == 0} {
+        set net [[$inst findITerm D] getNet]
+        if {$net ne "NULL"} {
+          foreach iterm [$net getITerms] {
+            puts "ECO: [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getIoType]"
+          }
+        }
+        error "ECO: the data cone of [$inst getName] meets no old cell"
+      }
+      lassign [median_place $sources] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $eco_cells {
+    if {[is_register $inst]} {
+      continue
+    }
+    set endpoints [endpoints_of $inst]
+    set fed_new {}
+    foreach endpoint $endpoints {
+      if {[info exists new_cell([$endpoint getName])]} {
+        lappend fed_new $endpoint
+      }
+    }
+    if {[llength $fed_new] > 0} {
+      set endpoints $fed_new
+    }
+    if {[llength $endpoints] == 0} {
+      error "ECO: [$inst getName] feeds no register"
+    }
+    lassign [median_place $endpoints] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A gate placed by its endpoints alone can sit far from its inputs: a new
+# clock gate enable cone went to the clock gate, 445 um from the registers
+# that feed it. Each round moves every new gate to the median place of the
+# cells on its nets, drivers and loads alike.
+proc eco_refine_places {rounds} {
+  global eco_cells
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $eco_cells {
+      if {[is_register $inst]} {
+        continue
+      }
+      set neighbors {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend neighbors [$other getInst]
+          }
+        }
+      }
+      if {[llength $neighbors] > 0} {
+        lassign [median_place $neighbors] x y
+        $inst setLocation $x $y
+      }
+    }
+  }
+}
+
+# CLOCK AND RESET OF NEW REGISTERS
+# A new register joins the tree that serves its sibling registers. The walk
+# goes up through buffers and inverters to the tree's root and back down,
+# keeping the sibling's polarity, so an inverted branch is never taken. A
+# clock pin joins the nearest leaf net with room under the fanout limit if its
+# driver is within near_leaf database units; otherwise a new leaf buffer, a
+# copy of the nearest leaf's driver, is fed from the net that feeds that
+# driver, so that the register sees the same number of buffers as the
+# registers beside it. A reset pin joins the nearest net with room, and repair
+# buffers it like any new net.
+proc buffer_like {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+
+proc inverting {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Nets of the tree that carry the sibling's polarity, with whether they feed
+# the pin. The tree's inverters are counted from the root down.
+proc tree_nets {net pin} {
+  set root $net
+  set parity 0
+  while {1} {
+    set driver [driver_of $root]
+    if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} {
+      break
+    }
+    set above [input_net_of [$driver getInst]]
+    if {$above eq "NULL"} {
+      break
+    }
+    set parity [expr {$parity ^ [inverting [$driver getInst]]}]
+    set root $above
+  }
+  set found {}
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current polarity
+    set queue [lrange $queue 1 end]
+    set feeds 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        set feeds 1
+      } elseif {[buffer_like $load]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] [expr {$polarity ^ [inverting $load]}]]
+          }
+        }
+      }
+    }
+    if {$polarity == $parity} {
+      lappend found [list $current $feeds]
+    }
+  }
+  return $found
+}
+
+proc distance_to {net x y} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return -1
+  }
+  lassign [center_of [$driver getInst]] dx dy
+  return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
+proc eco_attach_pins {max_fanout near_leaf} {
+  global block attachments report eco_prefix eco_cells new_cell
+  set clock_buffers 0
+  foreach attachment $attachments {
+    lassign $attachment inst_name pin siblings
+    set inst [find_instance $inst_name]
+    lassign [center_of $inst] x y
+    set sibling_net NULL
+    foreach sibling $siblings {
+      set sibling_inst [$block findInst $sibling]
+      if {$sibling_inst ne "NULL" && [[$sibling_inst findITerm $pin] getNet] ne "NULL"} {
+        set sibling_net [[$sibling_inst findITerm $pin] getNet]
+        break
+      }
+    }
+    if {$sibling_net eq "NULL"} {
+      error "ECO: no sibling of $inst_name carries its $pin net"
+    }
+    set nets [tree_nets $sibling_net $pin]
+    set leaves {}
+    foreach entry $nets {
+      lassign $entry net feeds
+      if {$feeds && [driver_of $net] ne "NULL"} {
+        lappend leaves [list $net [distance_to $net $x $y]]
+      }
+    }
+    set leaves [lsort -integer -index 1 $leaves]
+    set best NULL
+    set distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_distance
+      if {[sink_count $net] < $max_fanout} {
+        set best $net
+        set distance $leaf_distance
+        break
+      }
+    }
+    set feed NULL
+    if {$pin eq "CLK" && ($best eq "NULL" || $distance > $near_leaf)} {
+      foreach leaf $leaves {
+        set model [[driver_of [lindex $leaf 0]] getInst]
+        set parent [input_net_of $model]
+        if {$parent eq "NULL" || [sink_count $parent] >= $max_fanout} {
+          continue
+        }
+        set feed_distance [distance_to $parent $x $y]
+        if {$feed eq "NULL" || $feed_distance < [lindex $feed 2]} {
+          set feed [list $model $parent $feed_distance [lindex $leaf 1]]
+        }
+      }
+    }
+    if {$feed ne "NULL" && ($best eq "NULL" || [lindex $feed 2] < $distance)} {
+      lassign $feed model parent feed_distance leaf_distance
+      set master [$model getMaster]
+      set buffer [odb::dbInst_create $block $master "${eco_prefix}_clock_buffer_$clock_buffers"]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      lappend eco_cells $buffer
+      set new_cell([$buffer getName]) 1
+      set best [odb::dbNet_create $block "${eco_prefix}_clock_leaf_$clock_buffers"]
+      $best setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $best
+        }
+      }
+      note_net $parent
+      incr clock_buffers
+      puts $report "clock_buffer [$buffer getName]"
+      puts "ECO: new leaf buffer [$buffer getName] ([$master getName]) on [$parent getName], [expr {$feed_distance / 1000.0}] um from its driver"
+      set distance 0
+    } elseif {$best eq "NULL"} {
+      error "ECO: every $pin net of the tree of $inst_name is at the fanout limit"
+    }
+    [$inst findITerm $pin] connect $best
+    note_net $best
+    puts "ECO: $inst_name $pin joins [$best getName], [expr {$distance / 1000.0}] um from its driver"
+  }
+}
+
+# PLACEMENT
+proc count_moved {step} {
+  global block start_places
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+      lassign [dict get $start_places $name] x y
+      if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+        lappend moved $name
+      }
+    }
+  }
+  puts "ECO: start cells moved after $step: [llength $moved] [lrange $moved 0 4]"
+}
+
+# Only the new cells move: every other cell is locked while the placer runs.
+proc lock_old_cells {status} {
+  global block eco_cells
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_cells $inst] < 0 && [$inst isPlaced]} {
+      if {$status eq "LOCKED"} {
+        set ::held([$inst getName]) [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      } elseif {[info exists ::held([$inst getName])]} {
+        $inst setPlacementStatus $::held([$inst getName])
+      }
+    }
+  }
+}
+
+proc eco_legalize {step} {
+  lock_old_cells LOCKED
+  detailed_placement
+  lock_old_cells RESTORE
+  count_moved $step
+}
+
+# REPAIR
+# Old cells and the nets that the ECO did not touch are held as they are, so
+# that the repair mends only the new logic.
+proc eco_repair {setup_margin hold_margin} {
+  global block eco_cells start_places touched_nets
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_cells $inst] < 0} {
+      lappend held_cells [$inst getName]
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+      lappend held_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_cells $held_cells]
+  set_dont_touch [get_nets $held_nets]
+  lock_old_cells LOCKED
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  set before [llength [$block getInsts]]
+  repair_design
+  repair_timing -setup -hold -skip_last_gasp -setup_margin $setup_margin -hold_margin $hold_margin
+  lock_old_cells RESTORE
+  unset_dont_touch [get_cells $held_cells]
+  unset_dont_touch [get_nets $held_nets]
+  report_worst_slack -max
+  report_worst_slack -min
+  count_moved repair
+
+  # The repair may also have removed buffers of the patched netlist.
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} {
+      lappend eco_cells $inst
+    }
+  }
+  puts "ECO: repair cells: [expr {[llength [$block getInsts]] - $before}]"
+  eco_legalize "legalizing the repair"
+  foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+      note_net [$iterm getNet]
+    }
+  }
+}
+
+# INCREMENTAL ROUTE
+# Touched nets lose their wires, so that the router connects their new pins.
+proc eco_route {} {
+  global block touched_nets rerouted eco_results
+  set rerouted 0
+  dict for {name unused} $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_results/eco_route_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  check_antennas -report_file $eco_results/eco_antenna.rpt
+  count_moved routing
+}
+
+# COUPLING
+# New wires that run beside long nets of the start layout add coupling to
+# them. Sign-off's slow corner reads the extracted capacitance 1.12 times, so
+# the routed result is extracted and scaled the same way here. Each driver over
+# its limit gets the next size of its cell in place, which fits where the
+# sites to its right are free while the fill is out, and its nets are routed
+# again.
+proc capacitance_violators {spef} {
+  global block
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 1.12 PF} text] != 1} {
+    error "ECO: no capacitance unit line of 1 PF in $spef"
+  }
+  set out [open $spef w]
+  puts -nonewline $out $text
+  close $out
+  read_spef -corner slow $spef
+  report_check_types -max_capacitance -violators -corner slow > $spef.violators
+  set violators {}
+  set in [open $spef.violators]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+)/(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> inst_name pin limit load slack]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [string match sg13g2_* [[$inst getMaster] getName]] \
+          && ![string match *IOPad* [[$inst getMaster] getName]]} {
+        lappend violators [list $inst $limit $load]
+      }
+    }
+  }
+  close $in
+  return $violators
+}
+
+proc next_size {inst} {
+  global db block
+  set master [$inst getMaster]
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family drive]} {
+    return NULL
+  }
+  set box [$inst getBBox]
+  foreach larger {2 4 8 16} {
+    if {$larger <= $drive} {
+      continue
+    }
+    set candidate [$db findMaster $family$larger]
+    if {$candidate eq "NULL" || [$candidate getHeight] != [$master getHeight]} {
+      continue
+    }
+    set x1 [expr {[$box xMin] + [$candidate getWidth]}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $x1 && [$other_box xMax] > [$box xMin] \
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set free 0
+        break
+      }
+    }
+    return [expr {$free ? $candidate : "NULL"}]
+  }
+  return NULL
+}
+
+proc eco_fix_capacitance {buffer_master} {
+  global db block eco_cells eco_prefix eco_results touched_nets rerouted
+  set violators [capacitance_violators $eco_results/eco_routed_slow.spef]
+  puts "ECO: drivers over their capacitance limit after routing: [llength $violators]"
+  if {[llength $violators] == 0} {
+    return
+  }
+  set capacitance_buffers 0
+  set buffered 0
+  global_route -start_incremental
+  foreach violator $violators {
+    lassign $violator inst limit load
+    set larger [next_size $inst]
+    if {$larger ne "NULL"} {
+      puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, resized from [[$inst getMaster] getName] to [$larger getName]"
+      $inst swapMaster $larger
+    } else {
+      # No room to grow: a new buffer beside the driver takes over the long
+      # wire, and the driver is left with the buffer's input.
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output $iterm
+        }
+      }
+      set long_net [$output getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "${eco_prefix}_capacitance_buffer_$capacitance_buffers"]
+      set short_net [odb::dbNet_create $block "${eco_prefix}_capacitance_net_$capacitance_buffers"]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend eco_cells $buffer
+      $output disconnect
+      $output connect $short_net
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $short_net
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $long_net
+        }
+      }
+      note_net $short_net
+      incr rerouted
+      incr capacitance_buffers
+      set buffered 1
+      puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, buffered by [$buffer getName] ($buffer_master)"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {![dict exists $touched_nets [$net getName]]} {
+          incr rerouted
+        }
+        note_net $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  if {$buffered} {
+    lock_old_cells LOCKED
+    detailed_placement
+    lock_old_cells RESTORE
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_results/eco_route_2_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  check_antennas -report_file $eco_results/eco_antenna_2.rpt
+  set violators [capacitance_violators $eco_results/eco_routed_slow_2.spef]
+  if {[llength $violators] > 0} {
+    error "ECO: [llength $violators] drivers still over their capacitance limit after resizing, such as [[lindex $violators 0 0] getName]"
+  }
+  count_moved "resizing for capacitance"
+}
+
+# FILL BACK
+# Fill cells that a new cell overlaps stay out, and plain fill cells close
+# the gaps that are left.
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+proc eco_fill_back {fill_cells} {
+  global db block start_places fillers fill_left_out fill_restored eco_prefix eco_results
+  set new_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name] || [[$inst getMaster] getName] ne [lindex [dict get $start_places $name] 3]} {
+      lappend new_boxes [$inst getBBox]
+    }
+  }
+  set fill_restored 0
+  set fill_left_out {}
+  foreach filler $fillers {
+    lassign $filler name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set clash 0
+    foreach box $new_boxes {
+      if {[overlaps $box $x $y $x1 $y1]} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} {
+      lappend fill_left_out $name
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr fill_restored
+  }
+  filler_placement -prefix [string toupper $eco_prefix]_FILL_ $fill_cells
+  global_connect
+  if {[catch {check_placement -verbose} message]} {
+    write_db $eco_results/6_final_failed.odb
+    error "ECO: placement check failed, database in 6_final_failed.odb: $message"
+  }
+}
+
+# CHANGES
+# The change list is what scripts/eco_frozen.py turns into the sign-off
+# configuration's frozen exceptions.
+proc eco_write_changes {} {
+  global block start_places report eco_cells swept fill_left_out fill_restored rerouted
+  set moved {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+      lassign [dict get $start_places $name] x y orient master
+      if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        lappend moved $name
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $name
+      }
+    }
+  }
+  set added 0
+  set added_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} {
+      incr added
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend added_cells [$inst getName]
+      }
+    }
+  }
+  puts $report "cells_added $added"
+  puts $report "cells_from_patch [llength $eco_cells]"
+  puts $report "gates_swept [llength $swept]"
+  puts $report "fill_left_out [llength $fill_left_out]"
+  puts $report "fill_restored $fill_restored"
+  puts $report "cells_moved [llength $moved]"
+  puts $report "cells_resized [llength $resized]"
+  puts $report "nets_rerouted $rerouted"
+  foreach name $swept {
+    puts $report "swept $name"
+  }
+  foreach name $fill_left_out {
+    puts $report "fill_out $name"
+  }
+  foreach name $moved {
+    puts $report "moved $name"
+  }
+  foreach name $resized {
+    puts $report "resized $name"
+  }
+  foreach name $added_cells {
+    puts $report "added $name"
+  }
+  close $report
+}
