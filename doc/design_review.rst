@@ -22,6 +22,13 @@ test, the latency bound assumed a contention delay that nothing showed, and the
 partition's hand-off constraints could not be read by another timer. None of
 them changed the RTL.
 
+The short-slice rules of release 1.2 were reviewed before the RTL patch was
+written, by a reviewer who had no part in the change and got only the
+requirements and the changed specification. The review worked input
+sequences through the rules edge by edge and ran nothing. Its ten findings
+(E2-1 to E2-10) all changed the specification before the patch was written;
+the test column names the run that covers each on the release 1.2 copies.
+
 The test column names the run of the partition testbench
 (``tb/scg_sector_tb.sv``) or the chip testbench (``tb/mariner_scg_tb.sv``) that
 covers the row (``+test=NAME``), or the layout run. The runs and their results
@@ -274,3 +281,92 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        compared with those of the constraints as written.
      - ``make handoff`` and ``make handoff-test`` (bad inputs), described in
        :doc:`integration`
+   * - E2-1
+     - A window due between the two words of a slot opened one tick late. The
+       next window was then due in the middle of the late window's last slot,
+       so after one slice of 2,047 words (L = 300) every later window opened
+       at R + L + 2, and lowering ``LATENCY`` by 2 while enabled never took
+       effect (526 stayed 526, beyond the safe range).
+     - serious
+     - The open window starts no slot whose second word would come at or
+       after the next window's due tick, and closes at that tick. A late
+       opening (E2-10's dead heads) delays one window only.
+     - chip ``+test=overflow`` (short slices): a 2,047-word slice, then full
+       slices, each ``tx_slice_start`` checked at R + L
+   * - E2-2
+     - The merge set a sector's half to a window at E + 4, the edge at which
+       that window could close (L = 4, 4-word slices, sector 3). With the
+       entry winning, the half kept a closed window's count, and a late
+       record went out in the window four counts later.
+     - serious
+     - A window that closes at or before E + 4 is entered as no window; the
+       close wins.
+     - chip ``+test=overflow`` (short slices at L = 4)
+   * - E2-3
+     - "Enters no window" for a skipped slice could be read as leaving the
+       half unchanged, which sends a skipped slice's record in an older
+       window.
+     - serious
+     - The half is set to no window.
+     - chip ``+test=overflow`` (skipped starts at L = 1,022)
+   * - E2-4
+     - Only the load at S was ruled out. A record moving from the record
+       buffer to the ``rec_`` output register at S would be written by the
+       merge after the half had changed and be sent as slice n + 2's.
+     - serious
+     - Nothing of the restarted half moves forward at S. The record buffer
+       loads none into the output register, and a candidate that moves inside
+       its engine or into the buffer at S is dropped. A dropped candidate
+       keeps its engine and credit until it would have left.
+     - partition ``+test=drop_hazard`` and ``+test=drop_stress`` (S placed
+       against each stage)
+   * - E2-5
+     - With one waiting window, a short slice made the chip skip the full
+       slice after it, which releases 1.0 and 1.1 delivered.
+     - moderate
+     - Two windows can wait. A short slice then costs no window of the slices
+       around it, and the count modulo 4 still covers the four windows whose
+       records can be in the FIFOs.
+     - chip ``+test=overflow`` (a one-word slice, then full slices)
+   * - E2-6
+     - A skipped slice's record meeting a full FIFO could count in both
+       ``LATE`` and ``OVERFLOW``, and a write into a full FIFO at the edge of a
+       dead-head drop had no rule.
+     - moderate
+     - A record without a window counts in ``LATE`` only. A write into a full
+       FIFO is accepted whenever the head leaves at that edge.
+     - chip ``+test=overflow`` (the counts checked against the model)
+   * - E2-7
+     - Flags of several partitions at one edge, and the flag backlog, had no
+       stated bound, so a test could not tell when ``DROPS`` was final.
+     - moderate
+     - ``DROPS`` adds up to 4 a cycle and ``LATE`` up to 8. Every flag is sent
+       within 300 cycles of a run's last word.
+     - partition ``+test=drop_stress``, chip ``+test=overflow`` (counters read
+       after the run)
+   * - E2-8
+     - The reset of the merge's half parity and windows was not stated. A
+       parity kept across an enable would drop every later record.
+     - moderate
+     - They start again at every reset of the partitions (core reset and
+       rising enable).
+     - chip ``+test=slice_control`` (an odd number of slices, then a disable
+       and enable)
+   * - E2-9
+     - The interface's Transmit and Cycle timing sections still said windows
+       open at R + L and used slice tags, "window n" meant two things,
+       "waiting" was not defined, ``SLICES`` was ambiguous, the merge's unit
+       row spoke of slice numbers, and ``PROCESSED`` under short slices was
+       not marked open.
+     - minor
+     - Text corrected in both documents.
+     - none needed
+   * - E2-10
+     - The claim that full slices behave as in releases 1.0 and 1.1 is false
+       below the safe latency range, where late records are now dropped one
+       per edge rather than one per slot.
+     - minor
+     - The claim is limited to the safe range with ``LATENCY`` unchanged, and
+       the difference is stated.
+     - none needed
+

@@ -151,9 +151,13 @@ start word counts in ``SLICES``.
 Transmit
 ~~~~~~~~
 
-Window n belongs to slice n. It opens at R + L, holds 1,024 slots of 4 core
-cycles, and closes after its last slot or when window n + 1 opens, whichever
-comes first. A slot carries either one record or nothing.
+Each slice start is offered a window for its records. A window opens at
+R + L, holds 1,024 slots of 4 core cycles, and closes after its last slot or
+when the next window is due, whichever comes first. A slot carries either one
+record or nothing. These are the rules for full slices. Under short slices
+(release 1.2) a window can be skipped, cut short or opened late, as the
+specification's Merge and framer section and the Record FIFOs and windows
+table below give.
 
 - A record goes out as its address word ``record[31:16]`` followed by
   ``record[15:0]``, with ``tx_valid`` high on both.
@@ -165,9 +169,9 @@ comes first. A slot carries either one record or nothing.
   in flight and then stops.
 
 Each slot takes the head record of the next sector FIFO, in round-robin order
-after the sector served last, whose slice tag equals the window's slice. Sectors
-whose head record has another tag, or whose FIFO is empty, are passed over for
-that slot. The round-robin pointer starts after sector 3 at reset, so sector 0
+after the sector served last, whose record belongs to the open window. Sectors
+whose head record belongs to another window, or whose FIFO is empty, are
+passed over for that slot. The round-robin pointer starts after sector 3 at reset, so sector 0
 is offered first, and it carries over from window to window. A rising enable
 clears the framer, as the specification's Resets section lists, so the pointer
 starts after sector 3 again.
@@ -197,9 +201,9 @@ follow this schedule. E is the edge at which its partition samples the word.
      - R + 2k + 17
    * - earliest slot start for that record
      - R + 2k + 19
-   * - window n opens (first word in the transmit output registers)
+   * - the slice's window opens (first word in the transmit output registers)
      - R + L
-   * - slot s of window n, address word and data word
+   * - slot s of that window, address word and data word
      - R + L + 4s and R + L + 4s + 2
 
 A record can take a slot whose first word is loaded at least 2 edges after the
@@ -607,7 +611,8 @@ Resets and enable
    * - ``CONTROL.enable`` rising
      - record FIFOs emptied without counting in ``LATE``, open window closed,
        receive read side restarted, slice numbering from 0, round-robin
-       pointer after sector 3
+       pointer after sector 3, and in release 1.2 the window count from 0 and
+       the merge's partition halves and windows cleared
      - ``core_rst_n`` low for 4 cycles
 
 After each reset, the first access is taken at once.
@@ -688,11 +693,12 @@ Record FIFOs and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rules are in the specification's Merge and framer section. In release 1.2
-each record carries the number of its own slice's window, taken from the
-merge's window of its partition half, and a window opens at the first tick
-from R + L on at which no slot is between its words and no FIFO head holds a
-record of the window before the last one opened. The table gives release 1.2;
-the last rows give where releases 1.0 and 1.1 differ.
+each record carries the count of its own slice's window, taken from the
+merge's window of its partition half, at most two windows wait, the open
+window starts no slot that would end after the next window is due, and a due
+window waits only while a FIFO head holds a record of the window before the
+last one opened. The table gives release 1.2, and the last rows give where
+releases 1.0 and 1.1 differ.
 
 .. list-table::
    :header-rows: 1
@@ -701,45 +707,58 @@ the last rows give where releases 1.0 and 1.1 differ.
      - outcome
    * - record reaches a full sector FIFO
      - dropped and counted in ``OVERFLOW``
-   * - record written into a full FIFO at the edge at which the framer takes
-       that FIFO's head
+   * - record written into a full FIFO at an edge at which that FIFO's head
+       leaves, sent or dropped
      - accepted
-   * - records of slice n queued when window n closes
+   * - records of a window still queued when it closes
      - dead. Each FIFO drops its dead head at every edge and counts it in
        ``LATE``
-   * - record of slice n that reaches the merge after window n has closed
-     - dropped at the merge and counted in ``LATE``
-   * - slice start while another window waits to open
+   * - record whose partition half has no window when the merge writes it
+       (skipped slice, or window closed)
+     - dropped at the merge and counted in ``LATE`` only, never in
+       ``OVERFLOW``
+   * - slice start while two windows wait
      - the slice gets no window and counts in ``SKIPS``. Its records are
        dropped at the merge and count in ``LATE``, and no
        ``tx_slice_start`` is sent for it
-   * - slice start at the edge at which the waiting window opens
-     - the slice gets a window
-   * - window due while a slot is between its two words (short slices, or
-       ``LATENCY`` changed while enabled)
-     - the slot ends and the window opens at the next tick
+   * - slice start at the edge at which a waiting window opens
+     - that window no longer waits, so the slice gets a window if at most one
+       other waits
+   * - a short slice, then full slices at once
+     - every slice gets a window. The short slice's window closes when the
+       next one is due, and each full slice's window opens at R + L
+   * - slot whose second word would come at or after the next window's due
+       tick
+     - not started. Its words carry nothing, and the record it would have
+       taken stays in its FIFO and is dead once the window closes at the due
+       tick
    * - window due while a FIFO head holds a record of the window before the
        last one opened
-     - the window opens at the first tick after that FIFO has dropped it
+     - the open window closes at the due tick, words carry nothing, and the
+       due window opens at the first tick at which no head holds such a
+       record, at most 33 edges later. Later windows open at their own R + L
+   * - window closes at the edge E + 4 at which the merge sets a half to it
+     - the close wins, and the half is set to no window
    * - record leaves its partition between the chip's start of slice n + 2 and
        the partition's own start of it
-     - carries slice n's window, since the merge changes the half's window
-       only at E + 4 of the sector's ``cell_first`` word
+     - carries slice n's window, since the merge sets the half only at E + 4
+       of the sector's ``cell_first`` word
    * - slice shorter than four words
      - sectors that get no ``cell_first`` word of it start no slice, and the
        merge follows each sector's own halves
-   * - head record whose window is not yet open
+   * - head record whose window is waiting
      - waits, and the round robin passes over its sector
-   * - several records dropped in one cycle
-     - the counters add every one of them
+   * - several records or ``stat_drop`` pulses in one cycle
+     - the counters add every one of them, up to 8 at one edge for ``LATE``
+       and 4 for ``DROPS``
    * - no eligible record for a slot
      - the slot is empty
-   * - window n + 1 opens before window n has used its 1,024 slots (short
-       slice)
-     - window n closes and its queued records are dead
    * - records of a slice interrupted by clearing ``CONTROL.enable``
      - removed when enable rises again, never reach a later window and are not
        counted in ``LATE``
+   * - ``PROCESSED`` under short slices
+     - open. Abandoned slice ends and slices that reach only some sectors make
+       the count show only that slices are ending
    * - releases 1.0 and 1.1: tagging
      - a record takes the most recent chip slice whose bit 0 equals
        ``rec_slice``. Against the slice number w of the open window a tag is
@@ -747,7 +766,7 @@ the last rows give where releases 1.0 and 1.1 differ.
    * - releases 1.0 and 1.1: late records and waiting windows
      - late heads are dropped at slot edges only, four windows can wait and a
        fifth start is skipped without a count, and a window due between the
-       two words of a slot loses that slot's second word
+       two words of a slot opens at once and loses that slot's second word
 
 Short slices at a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,6 +788,14 @@ writes word 0 of slice n + 2.
      - dropped, flagged when it reaches the buffer head
    * - record of slice n in the ``rec_`` output register
      - leaves, since it was loaded before S
+   * - record of slice n at the head of the record buffer at S
+     - not loaded into the ``rec_`` output register, dropped and flagged
+   * - candidate of slice n moving between engine stages, or from its engine
+       into the record buffer, at S
+     - dropped, flagged where it would have left
+   * - candidate not a maximum, S at or before the edge at which its engine
+       would register a record (7 edges after its load without contention)
+     - dropped and flagged
    * - candidate of slice n that the scheduler could load at S
      - not loaded, and dropped at its queue head
    * - slice n is the oldest slice and its ``rec_slice_end`` has not been sent

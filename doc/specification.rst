@@ -320,17 +320,32 @@ partition at S is dropped, wherever it is:
 - in its engine's maximum test, decode or adder tree,
 - a record in its engine's record register or in the record buffer.
 
-A record in the ``rec_`` output register at S was loaded there before S and
-leaves. A candidate that is not a maximum is inside the partition from its
-load up to the edge at which a maximum's record would enter the record buffer,
-8 edges after the load. A candidate loaded at S itself would escape the rule,
-so the scheduler loads no candidate of the half that S restarts at that edge.
+At S nothing of the restarted half moves forward out of reach of the rule.
+The scheduler loads no candidate of that half, and the record buffer loads no
+record of it into the ``rec_`` output register. A candidate that moves inside
+its engine, or into the record buffer, at S is dropped like the others. A
+record in the ``rec_`` output register at S was loaded there before S and
+leaves.
+
+A maximum leaves the partition at the edge that loads its record into the
+``rec_`` output register. A candidate that is not a maximum leaves at the edge
+at which its engine would register a maximum's record (7 edges after its load
+without bank contention). A candidate is dropped when S comes at or before the
+edge at which it would leave. A dropped candidate in an engine goes through
+the engine's stages as usual and is discarded where it would have left, so it
+holds its engine and its record credit until then, and a dropped record
+likewise holds its place in the record buffer until it reaches the head.
 
 Every dropped candidate gives ``stat_drop`` one cycle of its own, whether it
 is a maximum or not, so ``DROPS`` counts candidates. A queued candidate is
 flagged when it reaches its queue head, a loaded one when it leaves its
 engine, and a record when it reaches the head of the record buffer. Flags
-that meet in one cycle are sent one per cycle in the following cycles.
+that meet in one cycle are sent one per cycle in the following cycles. The
+partition holds at most 112 candidates (36 queue entries of two, four engines
+of eight stages and eight records), its count of flags waiting is 8 bits
+wide, and a dropped candidate reaches the place where it is flagged within
+about 80 cycles, so every flag of a run of short slices has been sent 300
+cycles after the run's last word.
 Candidates of slices n+1 and n+2 are never dropped at S. The rule uses only
 the half of each candidate, taken at S, and no count of slices, so it holds
 for every sequence of slice lengths.
@@ -437,8 +452,8 @@ Units
      - counts words from the slice start and drives the four ``cell_`` ports
    * - ``scg_merge``
      - core
-     - one record FIFO of 32 entries per sector, each record tagged with a
-       2-bit slice number
+     - one record FIFO of 32 entries per sector, each record tagged with the
+       2-bit count of its window (a slice number before release 1.2)
    * - ``scg_framer``
      - core
      - opens the output windows, sends records round-robin, drops late ones
@@ -502,35 +517,45 @@ next start word are discarded.
 Merge and framer
 ~~~~~~~~~~~~~~~~
 
-Slices are numbered from 0 at every enable. Every slice start is offered a
-window, and window n sends the records of slice n. The rules below are those
-of release 1.2. With full slices they give exactly the behaviour of releases
-1.0 and 1.1, and the last paragraph of this section gives where those differ
-under short slices.
+Slices are numbered from 0 at every enable. Each slice start is offered an
+output window for its records. The rules below are those of release 1.2. For
+full slices in the safe latency range (see Latency) with ``LATENCY`` unchanged
+while enabled they give exactly the behaviour of releases 1.0 and 1.1, and the
+last paragraph of this section gives where those differ.
 
 Windows
 ^^^^^^^
 
-- A slice start gets a window unless another window is waiting to open at
-  that edge. A window that opens at the same edge is not waiting. A start that
-  finds a window waiting gets none, and ``SKIPS`` counts it. With full slices
-  no start is skipped, because a window opens at most 1,022 cycles after its
-  slice started and the next full slice starts 4,096 cycles after it.
-- Window n is due at R + L, L core cycles after slice n's start word leaves
-  the FIFO, where L is the ``LATENCY`` register. L is even, so R + L is a tick.
-  The window opens at the first tick from R + L on at which no slot is
-  between its two words and no record FIFO holds at its head a record of the
-  window before the last one opened. Its first transmit word is loaded into
-  the transmit output registers at that tick. With full slices and
-  ``LATENCY`` unchanged while enabled, every window opens at R + L exactly.
-- A window is 1,024 record slots of 4 core cycles (two transmit words each).
-  It closes after its last slot, or when the next window opens, whichever
-  comes first.
-- Windows are counted in the order they open (slices without a window are
-  not counted), and the merge gives each record its window's count modulo 4.
-  Only records of three windows can be in the FIFOs at one edge (the one
-  before the last opened, the last opened and the waiting one), so the count
-  is never ambiguous.
+- A window waits from its slice's start until it opens. The framer holds at
+  most two waiting windows. A start that finds two waiting gets no window,
+  and ``SKIPS`` counts it. A window that opens at the edge of a start no longer
+  waits. With full slices at most one window ever waits, because a window
+  opens at most 1,022 cycles after its slice starts and the next full slice
+  starts 4,096 cycles after it. A single short slice therefore costs no
+  window of the slices around it.
+- Windows are counted from 0 at every enable, in the order they are given
+  (slices without a window are not counted). The merge gives each record its
+  window's count modulo 4.
+- The first waiting window is due at D = R + L, L core cycles after its start
+  word leaves the receive FIFO, where L is the ``LATENCY`` register. L is even,
+  so D is a tick.
+- A window has at most 1,024 record slots of 4 core cycles (two transmit words
+  each). The open window starts a slot only if the slot's second word comes
+  before the due tick of the first waiting window. A word of the window that
+  belongs to no slot carries nothing.
+- The open window closes after its last slot, or at the due tick of the first
+  waiting window, whichever comes first.
+- The first waiting window opens at its due tick, unless a record FIFO holds
+  at its head a record of the window before the last one opened. It then opens
+  at the first tick at which none does, which takes at most 33 edges, and the
+  words before it carry nothing. Its first transmit word is loaded into the
+  transmit output registers at that tick.
+- Records of at most four windows (the one before the last opened, the last
+  opened and the two waiting) can be in the FIFOs at one edge, so the count
+  modulo 4 is never ambiguous.
+- With full slices at one ``LATENCY`` value the open window has used its
+  1,024 slots exactly when the next window is due, so every window opens at
+  R + L and has all its slots.
 
 Records
 ^^^^^^^
@@ -539,22 +564,23 @@ Records
   taken since its reset. For each sector and half the merge keeps the window
   of the partition's latest slice in that half. When the demux gives sector s
   a ``cell_first`` word (edge E - 1, with E the partition's sampling edge),
-  the merge enters that slice's window for the sector's next half at edge
-  E + 4, the edge after the partition writes word 0. It enters no window for
-  a skipped slice, or for one whose window has closed by then. A slice
-  shorter than four words reaches only some sectors, and the halves follow
-  each partition's own starts.
-- When a window closes, the merge marks every half that holds it as having no
-  window.
+  the merge sets the sector's next half at edge E + 4, the edge after the
+  partition writes word 0. It sets the half to the slice's window, or to no
+  window for a skipped slice and for one whose window has closed at or before
+  E + 4. A slice shorter than four words reaches only some sectors, and the
+  halves follow each partition's own starts.
+- When a window closes, the merge sets every half that holds it to no window.
+- The merge's halves and windows start again, as the partitions' halves do,
+  at every reset of the partitions (a core reset and every rising enable).
 - The merge registers each ``rec_`` transfer one edge after the partition's
   output register and writes it into its sector FIFO at the next edge, with
   the window of its ``rec_slice`` half. Since a partition sends nothing of a
   slice after the slice two later has started (the partition's Short slices
   section), this is the window of the record's own slice.
 - A record whose half has no window is dropped at that edge and counted as
-  late. A record that finds its FIFO full is dropped and counted as an
-  overflow. A record written into a full FIFO at the edge at which the framer
-  takes that FIFO's head is accepted.
+  late only. A record that finds its FIFO full is dropped and counted as an
+  overflow. A record written into a full FIFO at an edge at which that FIFO's
+  head leaves (sent or dropped) is accepted.
 - A record in a FIFO is dead once its window has closed. Each FIFO drops a dead
   head at every edge, whether or not a window is open, and counts it as late.
   The partitions send slices in order, so the dead records of a FIFO are
@@ -572,7 +598,9 @@ Slots
 - The address word is sent first, with ``tx_valid`` high for both words.
 - The round-robin pointer starts after sector 3 at reset and at every rising
   enable, and carries over from window to window in between.
-- The counters add every record dropped in a cycle.
+- The counters add every record and every ``stat_drop`` of a cycle. ``LATE``
+  can rise by up to 8 at one edge (four dropped at the merge and four dead
+  heads) and ``DROPS`` by up to 4.
 - ``tx_data`` is 0 on words that carry no record.
 
 Releases 1.0 and 1.1 tag each record with the 2-bit number of the most recent
@@ -582,7 +610,10 @@ partition's, and after any slice shorter than four words. They hold four
 windows waiting to open and skip a fifth start without counting it, open a
 window at R + L even between the two words of a slot (the slot's second word
 is then lost), and drop late records only at slot edges, judging a tag earlier
-than the window's slice w when ``(w - tag) mod 4`` is 1 or 2.
+than the window's slice w when ``(w - tag) mod 4`` is 1 or 2. Below the safe
+latency range, where full slices leave late records, release 1.2 drops the
+same records but one per edge rather than one per slot, so ``LATE`` reaches
+the same count sooner and ``FIFO_PEAK`` can read lower.
 
 A record released alone by word ``k`` leaves its partition at R + 2k + 15, is
 written into its FIFO at R + 2k + 17 and can be sent in a slot that starts at
@@ -963,7 +994,7 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - ``SLICES``
      - read
      - core
-     - slice starts accepted
+     - start words accepted, with or without a window
      - 0
      - cleared
    * - 0x09
