@@ -62,6 +62,42 @@ define run_equivalence
 	  grep -h "Verdict" verdict.txt; exit $$status
 endef
 
+# NETLIST DIFFERENCES
+# The released and the patched synthesis of a block are compared register by
+# register, so that its ECO stage learns which register inputs the patch
+# changes. New registers have no partner, so the verdict is "no answer" (exit
+# 2) whenever the patch adds one; the job's report then lists the points that
+# differ, and its diagnosis is what the ECO stage reads. A refused job (exit 3
+# and up) fails. Macros are compared at their pins. The job makes one sweep
+# over the points (search: points): with the default search, a patch that adds
+# registers to the partition left its unreset pipeline registers paired by
+# behaviour with the wrong partners, and 2,435 points were reported as
+# differing, where the sweep names only the new registers and the points that
+# rest on them.
+# $(1) top, $(2) job folder (real path), $(3) released netlist, $(4) patched
+# netlist, $(5) Liberty, $(6) clock ports
+define run_differences
+	@rm -rf $(2) && mkdir -p $(2)/in
+	cp $(3) $(2)/in/released.v
+	cp $(4) $(2)/in/patched.v
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/released.v']"; \
+	   echo "  - ['in/patched.v']"; \
+	   echo "verilog_design1_top: $(1)"; \
+	   echo "verilog_design2_top: $(1)"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
+	   echo "registers: paired"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: [$(6)]"; \
+	   echo "search: points"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 1200"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: differences.log"; } > $(2)/job.yaml
+	cd $(2) && $(EQUIVALENCE) --config job.yaml > verdict.txt 2>&1; status=$$?; \
+	  grep -h "Verdict" verdict.txt; test $$status -le 2
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
