@@ -1,7 +1,7 @@
 # Block settings come before the flow rules, which are made for every block in LAYOUT_BLOCKS.
 include tools/tools.mk
 include flow/scg_sector/config.mk
-include flow/common/flow.mk
+include flow/common/flow.mk flow/scg_sector/eco.mk
 include tools/chip.mk flow/mariner_scg/chip.mk flow/mariner_scg/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
