@@ -262,8 +262,9 @@ proc is_register {inst} {
   return [string match *df* [[$inst getMaster] getName]]
 }
 
+# A new register counts as a source once it is placed, in an earlier round.
 proc data_sources {inst} {
-  global new_cell
+  global new_cell placed_registers
   set sources {}
   set seen [dict create]
   set queue [list [[$inst findITerm D] getNet]]
@@ -279,7 +280,7 @@ proc data_sources {inst} {
         continue
       }
       set driver [$iterm getInst]
-      if {![info exists new_cell([$driver getName])]} {
+      if {![info exists new_cell([$driver getName])] || [info exists placed_registers([$driver getName])]} {
         lappend sources $driver
       } elseif {![is_register $driver]} {
         foreach input [$driver getITerms] {
@@ -329,29 +330,51 @@ proc endpoints_of {inst} {
   return $found
 }
 
+# A register whose cone meets only new registers, such as a counter that
+# counts a new register's events, is placed in a later round by those.
 proc eco_first_places {} {
-  global eco_cells new_cell
+  global eco_cells new_cell placed_registers
   array unset new_cell
   array set new_cell {}
+  array unset placed_registers
+  array set placed_registers {}
   foreach inst $eco_cells {
     set new_cell([$inst getName]) 1
   }
+  set waiting {}
   foreach inst $eco_cells {
     if {[is_register $inst]} {
+      lappend waiting $inst
+    }
+  }
+  while {[llength $waiting] > 0} {
+    set placed {}
+    set still {}
+    foreach inst $waiting {
       set sources [data_sources $inst]
       if {[llength $sources] == 0} {
-        set net [[$inst findITerm D] getNet]
-        if {$net ne "NULL"} {
-          foreach iterm [$net getITerms] {
-            puts "ECO: [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getIoType]"
-          }
-        }
-        error "ECO: the data cone of [$inst getName] meets no old cell"
+        lappend still $inst
+        continue
       }
       lassign [median_place $sources] x y
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      lappend placed $inst
     }
+    if {[llength $placed] == 0} {
+      set inst [lindex $still 0]
+      set net [[$inst findITerm D] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          puts "ECO: [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getIoType]"
+        }
+      }
+      error "ECO: the data cones of [llength $still] new registers, such as [$inst getName], meet no old cell"
+    }
+    foreach inst $placed {
+      set placed_registers([$inst getName]) 1
+    }
+    set waiting $still
   }
   foreach inst $eco_cells {
     if {[is_register $inst]} {
