@@ -369,4 +369,17 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
      - The claim is limited to the safe range with ``LATENCY`` unchanged, and
        the difference is stated.
      - none needed
-
+   * - E2-11
+     - Found by the partition testbench on the first ECO 2 RTL, after the
+       review: a slice end looked only at the queue heads, so with dropped
+       entries of an earlier slice still draining at the head, the oldest
+       slice's end went out while its own candidates were queued behind them.
+       The next slice's entries then sat at the head, neither ready nor dead,
+       and the main queue overflowed (17-word slice, three one-word slices,
+       17 words, 40 words; 2,250 candidates lost). The release RTL has the
+       same head-only test.
+     - serious
+     - A dead entry at a queue head holds the slice end until it has been
+       drained. The specification states this and the queue-full loss.
+     - partition ``+test=drop_stress`` (the sequence above, checked against
+       the model)

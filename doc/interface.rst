@@ -800,6 +800,11 @@ writes word 0 of slice n + 2.
      - not loaded, and dropped at its queue head
    * - slice n is the oldest slice and its ``rec_slice_end`` has not been sent
      - the slice end is never sent, and slice n + 1 becomes the oldest
+   * - dropped candidate at a queue head while the oldest slice could end
+     - the slice end waits until the dropped candidates ahead have left, one
+       per edge
+   * - word whose candidates find their queue full
+     - they are lost and each is flagged on ``stat_drop``
    * - several candidates dropped in one cycle
      - one ``stat_drop`` cycle each, in the following cycles
    * - candidates of slices n + 1 and n + 2

@@ -354,7 +354,13 @@ The scheduler loads only the oldest slice whose ``rec_slice_end`` has not
 been sent. If that slice is n at S, its ``rec_slice_end`` is never sent and
 slice n+1 becomes the oldest, so the oldest slice is never more than one
 behind the slice being written. A ``rec_slice_end`` of slice n is sent before
-S or not at all.
+S or not at all. Dropped candidates leave their queue one per edge from its
+head, and candidates of the oldest slice can wait behind them, so a slice end
+also waits while a dropped candidate is at the head of either queue.
+
+A word whose candidates find their queue full (32 words in the main queue,
+four in the last-row queue) loses them, and each lost candidate is flagged on
+``stat_drop`` like a dropped one. No legal input fills a queue.
 
 With full slices at the rates above none of this happens, because slice n
 has sent its last record and its ``rec_slice_end`` within 13 edges of its

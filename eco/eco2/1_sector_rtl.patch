@@ -272,7 +272,7 @@ diff -ruN a/rtl/sector/scg_record_out.sv b/rtl/sector/scg_record_out.sv
          rec_slice <= slice_end_half;
 diff -ruN a/rtl/sector/scg_scheduler.sv b/rtl/sector/scg_scheduler.sv
 --- a/rtl/sector/scg_scheduler.sv	2026-12-21 20:47:11.636381125 +0000
-+++ b/rtl/sector/scg_scheduler.sv	2026-12-21 20:47:26.812514042 +0000
++++ b/rtl/sector/scg_scheduler.sv	2026-12-21 21:07:06.649393191 +0000
 @@ -8,18 +8,24 @@
    input  logic [1:0]               main_valid,
    input  logic [1:0][9:0]          main_bin,
@@ -298,7 +298,7 @@ diff -ruN a/rtl/sector/scg_scheduler.sv b/rtl/sector/scg_scheduler.sv
    output logic [ENGINES-1:0]       load,
    output logic [ENGINES-1:0]       offer_second_slot,
    output logic [1:0][9:0]          slot_bin,
-@@ -40,28 +46,33 @@
+@@ -40,28 +46,35 @@
      return {row, pair};
    endfunction
  
@@ -323,8 +323,10 @@ diff -ruN a/rtl/sector/scg_scheduler.sv b/rtl/sector/scg_scheduler.sv
  
    assign oldest_closed = oldest != write_slice + 3'd1 && (oldest != write_slice || progress == 9'd511);
 -  assign queue_has_oldest = (main_valid[0] && main_tag[0] == oldest[1:0]) || (last_valid[0] && last_tag[0] == oldest[1:0]);
-+  assign queue_has_oldest = (main_valid[0] && !is_dead(main_dead[0], main_tag[0]) && main_tag[0] == oldest[1:0]) ||
-+                            (last_valid[0] && !is_dead(last_dead[0], last_tag[0]) && last_tag[0] == oldest[1:0]);
++  // Dropped entries are drained ahead of live ones, and the oldest slice's
++  // own entries can wait behind them, so a dead head holds the slice end too.
++  assign queue_has_oldest = (main_valid[0] && (is_dead(main_dead[0], main_tag[0]) || main_tag[0] == oldest[1:0])) ||
++                            (last_valid[0] && (is_dead(last_dead[0], last_tag[0]) || last_tag[0] == oldest[1:0]));
 +  assign abandon = restart && oldest == write_slice - 3'd1;
  
    // READY TEST
@@ -343,7 +345,7 @@ diff -ruN a/rtl/sector/scg_scheduler.sv b/rtl/sector/scg_scheduler.sv
    endfunction
  
    logic main_ready_0;
-@@ -71,12 +82,12 @@
+@@ -71,12 +84,12 @@
    logic main_drop;
    logic last_drop;
  
@@ -362,7 +364,7 @@ diff -ruN a/rtl/sector/scg_scheduler.sv b/rtl/sector/scg_scheduler.sv
  
    // SLOT SELECTION
    // Candidates are loaded two at a time in bin order, so the k-th of one
-@@ -170,13 +181,15 @@
+@@ -170,13 +183,15 @@
    end
  
    // SLICE END
@@ -380,7 +382,7 @@ diff -ruN a/rtl/sector/scg_scheduler.sv b/rtl/sector/scg_scheduler.sv
        oldest <= oldest + 3'd1;
      end
    end
-@@ -186,7 +199,13 @@
+@@ -186,7 +201,13 @@
    logic [7:0] drops_pending;
    logic [7:0] drops_total;
  
