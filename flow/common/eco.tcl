@@ -430,6 +430,18 @@ proc eco_refine_places {rounds} {
   }
 }
 
+# A large change does not fit beside its endpoints: the first places of
+# 10,500 cells, legalized, left 22,000 overflows in global routing and
+# 24,000 violations after detailed routing in one corner of the queue. The
+# global placer then spreads the new cells, with every old cell locked, and
+# changes no cell of the netlist.
+proc eco_spread {density} {
+  lock_old_cells LOCKED
+  global_placement -incremental -density $density -keep_resize_below_overflow 0
+  lock_old_cells RESTORE
+  count_moved spreading
+}
+
 # CLOCK AND RESET OF NEW REGISTERS
 # A new register joins the tree that serves its sibling registers. The walk
 # goes up through buffers and inverters to the tree's root and back down,
@@ -858,6 +870,96 @@ proc eco_fix_capacitance {buffer_master} {
     error "ECO: [llength $violators] drivers still over their capacitance limit after resizing, such as [[lindex $violators 0 0] getName]"
   }
   count_moved "resizing for capacitance"
+}
+
+# REPAIR AFTER ROUTING
+# The estimate after placement read the new paths of a large change 0.55 ns
+# better than the routed result at sign-off's capacitance scaling, so setup
+# is repaired once more on the extracted parasitics that eco_fix_capacitance
+# left loaded, with old cells and untouched nets held as before. Every net
+# whose pins, cells or places changed in that round loses its wires and is
+# routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+proc eco_repair_routed {setup_margin} {
+  global block eco_cells start_places touched_nets rerouted eco_results
+  report_worst_slack -max
+  if {[sta::worst_slack -max] >= $setup_margin} {
+    puts "ECO: setup after routing meets the margin of $setup_margin ns, no repair"
+    return
+  }
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_cells $inst] < 0} {
+      lappend held_cells [$inst getName]
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+      lappend held_nets [$net getName]
+    }
+  }
+  global_route -start_incremental
+  set_dont_touch [get_cells $held_cells]
+  set_dont_touch [get_nets $held_nets]
+  lock_old_cells LOCKED
+  set count [llength [$block getInsts]]
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+  lock_old_cells RESTORE
+  unset_dont_touch [get_cells $held_cells]
+  unset_dont_touch [get_nets $held_nets]
+  puts "ECO: repair cells after routing: [expr {[llength [$block getInsts]] - $count}]"
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} {
+      lappend eco_cells $inst
+    }
+  }
+  eco_legalize "legalizing the repair after routing"
+
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
+    }
+    if {![dict exists $touched_nets $name]} {
+      incr rerouted
+    }
+    note_net $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "ECO: nets changed by the repair after routing: $changed"
+  global_route -end_incremental
+  detailed_route -output_drc $eco_results/eco_route_3_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  check_antennas -report_file $eco_results/eco_antenna_3.rpt
+  set violators [capacitance_violators $eco_results/eco_routed_slow_3.spef]
+  if {[llength $violators] > 0} {
+    error "ECO: [llength $violators] drivers over their capacitance limit after the repair after routing, such as [[lindex $violators 0 0] getName]"
+  }
+  report_worst_slack -max
+  count_moved "the repair after routing"
 }
 
 # FILL BACK

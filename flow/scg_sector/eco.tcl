@@ -39,6 +39,7 @@ eco_sweep
 # FIRST PLACES
 eco_first_places
 eco_refine_places 3
+eco_spread $place_density
 
 # CLOCK AND RESET
 set near_leaf 80000              ;# database units, 80 um
@@ -63,6 +64,9 @@ eco_route
 
 # COUPLING
 eco_fix_capacitance sg13g2_buf_4
+
+# REPAIR AFTER ROUTING
+eco_repair_routed 0.1
 
 # FILL BACK
 eco_fill_back $fill_cells
