@@ -480,7 +480,9 @@ proc input_net_of {inst} {
 }
 
 # Nets of the tree that carry the sibling's polarity, with whether they feed
-# the pin. The tree's inverters are counted from the root down.
+# the pin of a register. The tree's inverters are counted from the root down.
+# A net that feeds only clock gates lies a level above the registers' leaves:
+# taken as a leaf, it clocked a new register of the partition 0.41 ns early.
 proc tree_nets {net pin} {
   set root $net
   set parity 0
@@ -508,7 +510,9 @@ proc tree_nets {net pin} {
       }
       set load [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq $pin} {
-        set feeds 1
+        if {[is_register $load]} {
+          set feeds 1
+        }
       } elseif {[buffer_like $load]} {
         foreach out [$load getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
