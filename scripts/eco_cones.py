@@ -168,8 +168,9 @@ class Design:
         instance, pin = self.driver[net]
         return ('port', pin) if instance == '' else ('pin', instance, pin)
 
-    def values(self):
+    def values(self, words=WORDS, bits=64):
         """Random words on every leaf, named alike in both designs, evaluated through the gates."""
+        mask = (1 << bits) - 1
         value = {}
         functions = {}
         order = []
@@ -179,30 +180,30 @@ class Design:
             if net in value:
                 return value[net]
             if net not in self.driver:
-                value[net] = [0] * WORDS
+                value[net] = [0] * words
                 return value[net]
             instance, pin = self.driver[net]
             if instance == '' or not self.combinational(instance):
-                value[net] = leaf_words(self.leaf_key(net))
+                value[net] = leaf_words(self.leaf_key(net), words, bits)
                 return value[net]
             if net in visiting:
                 raise ValueError('combinational loop at ' + net)
             visiting.add(net)
             master, pins = self.instances[instance]
             cell = self.cells[master]
-            inputs = {name: evaluate(pins[name]) if name in pins else [0] * WORDS
+            inputs = {name: evaluate(pins[name]) if name in pins else [0] * words
                       for name, (direction, _) in cell['pins'].items() if direction != 'output'}
             key = (master, pin)
             if key not in functions:
                 functions[key] = compile_function(cell['pins'][pin][1], cell['pins'])
-            words = []
-            for word in range(WORDS):
+            result = []
+            for word in range(words):
                 v = {name: inputs[name][word] for name in inputs}
-                words.append(eval(functions[key], {'MASK': MASK, 'v': v}))
+                result.append(eval(functions[key], {'MASK': mask, 'v': v}))
             visiting.discard(net)
-            value[net] = words
+            value[net] = result
             order.append(net)
-            return words
+            return result
 
         sys.setrecursionlimit(100000)
         for net in list(self.driver):
@@ -225,17 +226,22 @@ class Design:
         return points
 
 
-def leaf_words(key):
+def leaf_words(key, words=WORDS, bits=64):
     seed = hashlib.sha256(repr(key).encode()).digest()
-    words = []
-    for word in range(WORDS):
-        digest = hashlib.sha256(seed + bytes([word])).digest()
-        words.append(int.from_bytes(digest[:8], 'little'))
-    return words
+    result = []
+    for word in range(words):
+        digest = b''
+        for block in range((bits + 255) // 256):
+            digest += hashlib.sha256(seed + bytes([word]) + block.to_bytes(2, 'little')).digest() if bits > 64 \
+                else hashlib.sha256(seed + bytes([word])).digest()
+        result.append(int.from_bytes(digest[:bits // 8], 'little'))
+    return result
 
 
 # DIFFERENCES
-POINT_PINS = {'data': 'D'}
+# The kit's flops have no enable or synchronous clear pin, so a difference in
+# either lies in the logic ahead of D.
+POINT_PINS = {'data': 'D', 'enable': 'D', 'clear': 'D'}
 
 
 def proved_differences(path):
@@ -295,14 +301,14 @@ def changed_endpoints(old, new, differences):
     return changed, removed
 
 
-def cone(design, net, gates, leaves):
+def cone(design, net, gates, leaves, reused=None):
     stack = [net]
     while stack:
         current = stack.pop()
         if current not in design.driver:
             sys.exit('net %s in a changed cone has no driver' % current)
         instance, pin = design.driver[current]
-        if instance == '' or not design.combinational(instance):
+        if instance == '' or not design.combinational(instance) or (reused and current in reused):
             leaves.add(current)
             continue
         if instance in gates:
@@ -311,6 +317,59 @@ def cone(design, net, gates, leaves):
         for input_pin, input_net in design.instances[instance][1].items():
             if design.cells[design.instances[instance][0]]['pins'][input_pin][0] != 'output':
                 stack.append(input_net)
+
+
+# NETS OF THE START LAYOUT
+# A net of the patched netlist that computes what a net of the start layout
+# computes, from the same registers and ports, is taken from the layout
+# instead of being copied, which keeps an unchanged part of a changed cone
+# (such as a FIFO's read multiplexer) as it is. Nets are compared on 4,096
+# random patterns, and only nets whose value is neither constant nor rarer
+# than one pattern in 64, and whose leaves are the same in both, are taken.
+# The sign-off's equivalence check proves the result.
+REUSE_BITS = 4096
+
+
+def support(design, net, cache):
+    if net in cache:
+        return cache[net]
+    gates = set()
+    leaves = set()
+    cone(design, net, gates, leaves)
+    found = frozenset(design.leaf_key(leaf) for leaf in leaves)
+    cache[net] = found
+    return found
+
+
+def equal_nets(start, new):
+    rare = REUSE_BITS // 64
+    start_values = start.values(1, REUSE_BITS)
+    new_values = new.values(1, REUSE_BITS)
+    by_value = defaultdict(list)
+    for net, (value,) in start_values.items():
+        ones = bin(value).count('1')
+        if rare <= ones <= REUSE_BITS - rare:
+            by_value[value].append(net)
+    start_supports = {}
+    new_supports = {}
+    reused = {}
+    for net, (value,) in new_values.items():
+        instance, pin = new.driver[net]
+        if instance == '' or not new.combinational(instance) or value not in by_value:
+            continue
+
+        # A register output or port first, then gates before buffers, then by name.
+        def preference(candidate):
+            driver, _ = start.driver[candidate]
+            leaf = driver == '' or not start.combinational(driver)
+            buffer = not leaf and re.match(r'sg13g2_(buf|dlygate)', start.instances[driver][0]) is not None
+            return (not leaf, buffer, candidate)
+
+        for candidate in sorted(by_value[value], key=preference):
+            if support(start, candidate, start_supports) == support(new, net, new_supports):
+                reused[net] = start.driver[candidate]
+                break
+    return reused
 
 
 def siblings(design, net, pin, exclude, present):
@@ -344,6 +403,7 @@ def main():
     parser.add_argument('--prefix', default='eco1_')
     parser.add_argument('--edits', required=True, help='Tcl edit list for the database stage')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--reuse', help='netlist of the start layout, whose nets a new cone takes where they are equal')
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -356,9 +416,16 @@ def main():
     report = ['endpoints changed %d' % len(changed), 'endpoints removed %d' % len(removed)]
     report += ['  %s %s' % (kind, ' '.join(key[1:])) for key, kind in changed]
     report += ['  removed %s' % ' '.join(key[1:]) for key in removed]
-    if removed:
+    # A register that the patch removes goes with all its inputs. Any other
+    # endpoint that disappears is a change that the stage cannot make.
+    removed_registers = sorted({key[1] for key in removed if key[0] == 'pin' and key[1] not in new.instances
+                                and cells.get(old.instances[key[1]][0], {}).get('sequential')})
+    others = [key for key in removed if key[0] != 'pin' or key[1] not in removed_registers]
+    if others:
         print('\n'.join(report))
-        sys.exit('the patch removes endpoints, which this stage does not handle')
+        sys.exit('the patch removes endpoints other than whole registers, such as %s' % ' '.join(others[0][1:]))
+    for name in removed_registers:
+        lines.append('eco_remove %s' % brace(name))
     for key, kind in changed:
         if key[0] == 'port':
             sys.exit('the patch changes output port %s, which this stage does not handle' % key[1])
@@ -372,6 +439,7 @@ def main():
             sys.exit('new instance %s is not a register' % name)
         lines.append('eco_register %s %s' % (brace(name), master))
 
+    reused = equal_nets(Design(args.reuse, cells), new) if args.reuse else {}
     gates = set()
     leaves = set()
     data_points = []
@@ -387,7 +455,7 @@ def main():
             lines.append('eco_attach %s %s {%s}' % (brace(name), pin, ' '.join(brace(c) for c in candidates)))
             continue
         data_points.append((name, pin, net))
-        cone(new, net, gates, leaves)
+        cone(new, net, gates, leaves, reused)
 
     net_names = {}
 
@@ -396,7 +464,16 @@ def main():
             net_names[net] = '%sn%d' % (args.prefix, len(net_names))
         return net_names[net]
 
+    taken = 0
     for net in sorted(leaves):
+        if net in reused:
+            instance, pin = reused[net]
+            taken += 1
+            if instance == '':
+                lines.append('eco_leaf %s port %s' % (eco_net(net), brace(pin)))
+            else:
+                lines.append('eco_leaf %s pin %s %s' % (eco_net(net), brace(instance), pin))
+            continue
         instance, pin = new.driver[net]
         if instance == '':
             lines.append('eco_leaf %s port %s' % (eco_net(net), brace(pin)))
@@ -412,14 +489,16 @@ def main():
         lines.append('eco_rewire %s %s %s' % (brace(name), pin, eco_net(net)))
 
     report.append('new registers %d' % len(new_instances))
+    report.append('removed registers %d' % len(removed_registers))
     report.append('cone gates %d' % len(gates))
     report.append('cone leaves %d' % len(leaves))
+    report.append('leaves taken from the start layout %d' % taken)
     with open(args.edits, 'w') as edits:
         edits.write('# generated by scripts/eco_cones.py from %s and %s\n' % (args.old, args.new))
         edits.write('\n'.join(lines) + '\n')
     with open(args.report, 'w') as out:
         out.write('\n'.join(report) + '\n')
-    print('\n'.join(report[:2] + report[-3:]))
+    print('\n'.join(report[:2] + report[-5:]))
 
 
 if __name__ == '__main__':

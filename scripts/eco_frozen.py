@@ -12,7 +12,7 @@ def main():
     parser.add_argument('--output', required=True)
     args = parser.parse_args()
 
-    groups = {'swept': [], 'fill_out': [], 'moved': [], 'resized': [], 'clock_buffer': []}
+    groups = {'swept': [], 'fill_out': [], 'moved': [], 'resized': [], 'clock_buffer': [], 'removed': []}
     for line in open(args.changes):
         words = line.split(None, 1)
         if len(words) == 2 and words[0] in groups:
@@ -20,7 +20,7 @@ def main():
     new_registers = sorted({line.split()[1] for line in open(args.endpoints) if line.startswith('  new ')})
     if groups['moved']:
         sys.exit('the ECO moved start cells: ' + ' '.join(groups['moved'][:5]))
-    if not new_registers and not groups['swept']:
+    if not new_registers and not groups['swept'] and not groups['removed']:
         sys.exit('%s and %s list no change' % (args.changes, args.endpoints))
 
     def names(items):
@@ -31,9 +31,13 @@ def main():
         out.write('[frozen]\n')
         out.write('start = "%s"\n' % args.start)
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-        out.write('reason = "the gates of the old cones that drive nothing after the change are removed, '
-                  'and the new registers join the clock tree, some on a leaf buffer of their own"\n')
+        removed = 'the registers that the patch removes go with their clock pins, ' if groups['removed'] else ''
+        out.write('reason = "%sthe gates of the old cones that drive nothing after the change are removed, '
+                  'and the new registers join the clock tree, some on a leaf buffer of their own"\n' % removed)
         out.write('except = [\n')
+        if groups['removed']:
+            out.write('  # registers that the patch removes, clock tree sinks of the start (%d)\n' % len(groups['removed']))
+            out.write(names(groups['removed']))
         out.write('  # gates of the old cones that drive nothing after the change (%d)\n' % len(groups['swept']))
         out.write(names(groups['swept']))
         out.write('  # new registers, added as clock tree sinks (%d)\n' % len(new_registers))

@@ -27,6 +27,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--patch', action='append', default=[])
     parser.add_argument('--output', required=True)
+    parser.add_argument('--reason', default='unchanged by the ECO patches; its mutants are drawn in the release configuration')
     args = parser.parse_args()
 
     if not args.patch:
@@ -50,7 +51,7 @@ def main():
         for module in unchanged:
             out.write('\n[[mutants.keep]]\n')
             out.write('module = "%s"\n' % module)
-            out.write('reason = "unchanged by the ECO patches; its mutants are drawn in the release configuration"\n')
+            out.write('reason = "%s"\n' % args.reason)
 
 
 if __name__ == '__main__':

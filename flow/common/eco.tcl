@@ -4,7 +4,7 @@
 # and ECO1_FILL_*) and the folder for its reports.
 proc eco_begin {prefix results} {
   global db block report eco_prefix eco_results eco_cells touched_nets cone_net rewired attachments
-  global start_places swept
+  global start_places swept removed_registers
   set db [ord::get_db]
   set block [ord::get_db_block]
   set eco_prefix $prefix
@@ -17,6 +17,7 @@ proc eco_begin {prefix results} {
   set rewired {}
   set attachments {}
   set swept {}
+  set removed_registers {}
 
   # Every start cell is recorded, so that the placement check can show that
   # none has moved.
@@ -157,6 +158,11 @@ proc eco_attach {inst_name pin siblings} {
   lappend attachments [list $inst_name $pin $siblings]
 }
 
+proc eco_remove {inst_name} {
+  global removed_registers
+  lappend removed_registers [find_instance $inst_name]
+}
+
 proc eco_apply_edits {file} {
   global eco_cells
   uplevel #0 [list source $file]
@@ -185,10 +191,105 @@ proc removable {inst} {
   return 1
 }
 
+# REMOVED REGISTERS
+# A register that the patch removes leaves its scan chain first: the scan
+# data pins and lockup latch inputs that its output reaches, directly or
+# through buffers, move to the net on its own scan data pin. Its other loads
+# are gates of old cones, which the sweep then removes, and any load left
+# after the sweep stops the stage.
+proc scan_loads {net} {
+  global scan_buffers
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllr* $master])} {
+      lappend found $iterm
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set output [driver_output [$iterm getInst]]
+      if {$output ne "NULL"} {
+        lappend scan_buffers [[$iterm getInst] getName]
+        lappend found {*}[scan_loads $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The removed register's remaining loads and the buffers that carried its
+# chain go to the sweep.
+proc eco_remove_registers {} {
+  global block removed_registers removed_outputs removed_names scan_buffers start_places
+  set removed_outputs {}
+  set removed_names {}
+  set seeds {}
+  foreach inst $removed_registers {
+    set scan_net NULL
+    if {[$inst findITerm SCD] ne "NULL"} {
+      set scan_net [[$inst findITerm SCD] getNet]
+    }
+    set output [driver_output $inst]
+    set scan_buffers {}
+    if {$output ne "NULL" && $scan_net ne "NULL"} {
+      foreach iterm [scan_loads $output] {
+        note_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $scan_net
+        note_net $scan_net
+      }
+    }
+    lappend seeds {*}$scan_buffers
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend seeds [[$iterm getInst] getName]
+        }
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      note_net $net
+      if {[$iterm isInputSignal]} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend seeds [[$driver getInst] getName]
+          }
+        }
+      }
+      $iterm disconnect
+    }
+    if {$output ne "NULL"} {
+      lappend removed_outputs [$output getName]
+    }
+    lappend removed_names [$inst getName]
+    dict unset start_places [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  puts "ECO: registers removed: [llength $removed_names]"
+  return $seeds
+}
+
+# A swept cell leaves the start list, so that a repair buffer that takes its
+# name later counts as a new cell.
 proc eco_sweep {} {
-  global block rewired eco_cells touched_nets swept
+  global block rewired eco_cells touched_nets swept removed_outputs start_places
   set swept {}
-  set work {}
+  set work [eco_remove_registers]
   foreach net $rewired {
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
@@ -227,9 +328,22 @@ proc eco_sweep {} {
       }
     }
     lappend swept [$inst getName]
+    dict unset start_places [$inst getName]
     odb::dbInst_destroy $inst
   }
   puts "ECO: gates swept: [llength $swept]"
+  foreach name $removed_outputs {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+      set load [lindex [$net getITerms] 0]
+      error "ECO: $name of a removed register still has loads after the sweep, such as [[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+    dict unset touched_nets $name
+    odb::dbNet_destroy $net
+  }
 }
 
 # FIRST PLACES
@@ -330,6 +444,23 @@ proc endpoints_of {inst} {
   return $found
 }
 
+proc bus_siblings {inst} {
+  global block
+  set name [$inst getName]
+  set cut [string last "\\\[" $name]
+  if {$cut < 0} {
+    return {}
+  }
+  set stem [string range $name 0 [expr {$cut + 1}]]
+  set found {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other isPlaced] && [is_register $other] && [string first $stem [$other getName]] == 0} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
 # A register whose cone meets only new registers, such as a counter that
 # counts a new register's events, is placed in a later round by those.
 proc eco_first_places {} {
@@ -360,6 +491,26 @@ proc eco_first_places {} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend placed $inst
+    }
+    # A register with a constant input, such as an unused bit of a widened
+    # bus, goes to the registers of its own bus.
+    if {[llength $placed] == 0} {
+      foreach inst $still {
+        set siblings [bus_siblings $inst]
+        if {[llength $siblings] > 0} {
+          lassign [median_place $siblings] x y
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          lappend placed $inst
+        }
+      }
+      set unplaced {}
+      foreach inst $still {
+        if {[lsearch -exact $placed $inst] < 0} {
+          lappend unplaced $inst
+        }
+      }
+      set still $unplaced
     }
     if {[llength $placed] == 0} {
       set inst [lindex $still 0]
@@ -1043,6 +1194,7 @@ proc eco_write_changes {} {
       }
     }
   }
+  global removed_names
   puts $report "cells_added $added"
   puts $report "cells_from_patch [llength $eco_cells]"
   puts $report "gates_swept [llength $swept]"
@@ -1051,6 +1203,9 @@ proc eco_write_changes {} {
   puts $report "cells_moved [llength $moved]"
   puts $report "cells_resized [llength $resized]"
   puts $report "nets_rerouted $rerouted"
+  foreach name $removed_names {
+    puts $report "removed $name"
+  }
   foreach name $swept {
     puts $report "swept $name"
   }
