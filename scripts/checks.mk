@@ -158,14 +158,20 @@ CHIP_SCAN_SECTOR ?= $(SECTOR_SCAN_NETLIST)
 CHIP_SCAN_COUNT ?= 16
 SHIFT_PERIOD_NS ?= 40
 
+# With CHIP_SCAN_COUNT_FLOPS set, the chip's chain list must give every chain as many shift cycles
+# as it has scan flops, counted in the chip and partition netlists. A falling-edge flop that loads
+# its predecessor's bit then fails the check.
+CHIP_SCAN_COUNT_FLOPS ?=
+chip_scan_count = $(if $(CHIP_SCAN_COUNT_FLOPS),--count-flops --module-netlist scg_sector=$(CHIP_SCAN_SECTOR))
+
 # $(1) name, $(2) netlist, $(3) top, $(4) chain description, $(5) other netlists, $(6) shift clock,
-# $(7) inputs held during shift, $(8) number of chains
+# $(7) inputs held during shift, $(8) number of chains, $(9) more options of the description reader
 define scan_check
 	$(call need_file,chain description,$(4))
 	$(call need_file,stitched netlist,$(2))
 	@mkdir -p $(CHECK_OUT)/$(1)
 	python3 $(NETSIM_DIR)/scan_chains.py --chains $(4) --netlist $(2) --top $(3) --clock $(6) \
-	  --period-ns $(SHIFT_PERIOD_NS) $(foreach setting,$(7),--set $(setting)) --expect $(8) \
+	  --period-ns $(SHIFT_PERIOD_NS) $(foreach setting,$(7),--set $(setting)) --expect $(8) $(9) \
 	  -o $(CHECK_OUT)/$(1)/scan_chains.svh
 	$(call run_netsim,scan_shift_tb,$(CHECK_OUT)/$(1)/sim.log,$(CHECK_OUT)/$(1),\
 	  $(NETSIM_DIR)/scan_shift_tb.sv $(2) $(5) $(CELL_MODELS) $(COVER_MODELS) $(SRAM_MODELS))
@@ -178,7 +184,7 @@ check-scan-sector: $(COVER_MODELS)
 
 check-scan-chip: $(call layout_netlist,$(CHIP_SCAN_NETLIST)) $(COVER_MODELS)
 	$(call scan_check,scan_chip,$(CHIP_SCAN_NETLIST),$(CHIP_SCAN_TOP),$(CHIP_SCAN_CHAINS),$(CHIP_SCAN_SECTOR),clk_b,\
-	  test_mode=1 scan_en=1 rst_n=1,$(CHIP_SCAN_COUNT))
+	  test_mode=1 scan_en=1 rst_n=1,$(CHIP_SCAN_COUNT),$(chip_scan_count))
 
 # BAD INPUTS
 # Every check is run once on an input that it must reject, and must fail with the expected line:

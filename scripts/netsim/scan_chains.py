@@ -9,6 +9,16 @@ import netlist_pin  # noqa: E402
 
 PORT_BIT = re.compile(r"([A-Za-z_][A-Za-z0-9_]*)(?:\[(\d+)\])?$")
 
+# Cells on a scan path, each with the pin that takes the chain's data. The scan output mux takes
+# it on A1, and a scan flop is one shift cycle.
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "p2c"}
+SCAN_PATH_CELLS = (
+    (re.compile(r"sg13g2_sdf"), "SCD", 1),
+    (re.compile(r"sg13g2_dllr"), "D", 0),
+    (re.compile(r"sg13g2_(buf|inv|dlygate)"), "A", 0),
+    (re.compile(r"sg13g2_mux2"), "A1", 0),
+)
+
 
 class DescriptionError(Exception):
     pass
@@ -35,6 +45,85 @@ def read_chains(path):
         if repeated:
             raise DescriptionError(f"{path}: {what} listed twice: {', '.join(repeated)}")
     return chains
+
+
+class Module:
+    """Drivers of the nets of one module, with bus pins of submodule instances split into bits."""
+
+    def __init__(self, text, name, submodules):
+        self.name = name
+        self.ports = netlist_pin.ports(text, name)
+        self.drivers = {}
+        self.instances = {}
+        self.pads = {}
+        for cell, instance, pins in netlist_pin.instances(text, name):
+            connections = {}
+            for pin, (connection, _, _) in pins.items():
+                nets = [net.replace(" ", "") for net in connection.strip("{} ").split(",")]
+                if cell in submodules and len(nets) > 1:
+                    _, msb, lsb = submodules[cell].ports[pin]
+                    step = -1 if msb >= lsb else 1
+                    for offset, net in enumerate(nets):
+                        connections[f"{pin}[{msb + step * offset}]"] = net
+                else:
+                    connections[pin] = nets[0]
+            self.instances[instance] = (cell, connections)
+            for pin, net in connections.items():
+                base = pin.split("[")[0]
+                if cell in submodules:
+                    output = submodules[cell].ports[base][0] == "output"
+                else:
+                    output = pin in OUTPUT_PINS
+                if output and net:
+                    self.drivers[net] = (instance, pin)
+                if pin == "pad" and cell.startswith("sg13g2_IOPad"):
+                    self.pads[net] = instance
+
+    def is_input(self, net):
+        match = PORT_BIT.match(net)
+        return bool(match) and match.group(1) in self.ports and self.ports[match.group(1)][0] == "input"
+
+
+def count_flops(top, modules, scan_in, scan_out):
+    """Scan flops between two ports of the top, found by walking back from the scan output."""
+    module = modules[top]
+    stack = []
+    net = scan_out
+    if net in module.pads:
+        net = module.instances[module.pads[net]][1].get("c2p", "")
+    flops = 0
+    for _ in range(1000000):
+        if module.is_input(net):
+            if not stack:
+                if net == scan_in:
+                    return flops
+                raise DescriptionError(f"the chain to {scan_out} reaches input {net}, not {scan_in}")
+            module, instance = stack.pop()
+            net = module.instances[instance][1].get(net, "")
+            continue
+        if net not in module.drivers:
+            raise DescriptionError(f"the chain to {scan_out} meets {net or 'an open pin'} in {module.name}, "
+                                   "which nothing drives")
+        instance, pin = module.drivers[net]
+        cell, connections = module.instances[instance]
+        if cell in modules:
+            stack.append((module, instance))
+            module = modules[cell]
+            net = pin
+            continue
+        if cell.startswith("sg13g2_IOPadIn"):
+            if stack or connections.get("pad") != scan_in:
+                raise DescriptionError(f"the chain to {scan_out} starts at the pad of {connections.get('pad')}, "
+                                       f"not {scan_in}")
+            return flops
+        for pattern, data_pin, cycles in SCAN_PATH_CELLS:
+            if pattern.match(cell):
+                flops += cycles
+                net = connections.get(data_pin, "")
+                break
+        else:
+            raise DescriptionError(f"the chain to {scan_out} meets {instance} ({cell}), which is no scan path cell")
+    raise DescriptionError(f"the chain to {scan_out} does not end")
 
 
 def check_port(port, direction, ports):
@@ -115,6 +204,31 @@ def write_harness(arguments, chains, ports):
         handle.write(text)
 
 
+# Each scan flop must add one shift cycle. A falling-edge flop behind a rising-edge flop loads that
+# flop's bit half a cycle later and adds none, so its chain fails here or in the simulation.
+def check_flop_counts(arguments, chains):
+    modules = {}
+    for entry in arguments.module_netlist:
+        name, _, path = entry.partition("=")
+        with open(path) as handle:
+            modules[name] = Module(handle.read(), name, {})
+    with open(arguments.netlist) as handle:
+        modules[arguments.top] = Module(handle.read(), arguments.top, modules)
+    wrong = []
+    counted = []
+    for name, scan_in, scan_out, length in chains:
+        flops = count_flops(arguments.top, modules, scan_in, scan_out)
+        print(f"{name}: {flops} scan flops, {length} shift cycles listed")
+        counted.append(f"{name} {scan_in} {scan_out} {flops}")
+        if flops != length:
+            wrong.append(f"{name} lists {length} shift cycles for {flops} scan flops")
+    if arguments.write_counted:
+        with open(arguments.write_counted, "w") as handle:
+            handle.write("\n".join(counted) + "\n")
+    elif wrong:
+        raise DescriptionError("every scan flop must add a shift cycle: " + ", ".join(wrong))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True, help="chain description, one 'name scan_in scan_out length' a line")
@@ -125,6 +239,12 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="INPUT=VALUE", help="input held during shift")
     parser.add_argument("--expect", type=int, help="number of chains the design must have")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--count-flops", action="store_true",
+                        help="require each length to equal the scan flops that the chain passes in the netlists")
+    parser.add_argument("--write-counted", metavar="FILE",
+                        help="with --count-flops, write the list with the counted lengths instead of failing on them")
+    parser.add_argument("--module-netlist", action="append", default=[], metavar="MODULE=FILE",
+                        help="netlist of a submodule that chains pass through")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -135,6 +255,8 @@ def main():
         for _, scan_in, scan_out, _ in chains:
             check_port(scan_in, "input", ports)
             check_port(scan_out, "output", ports)
+        if arguments.count_flops:
+            check_flop_counts(arguments, chains)
         write_harness(arguments, chains, ports)
     except (OSError, DescriptionError, netlist_pin.NetlistError) as error:
         print(f"error: {error}", file=sys.stderr)
