@@ -381,5 +381,10 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
      - serious
      - A dead entry at a queue head holds the slice end until it has been
        drained. The specification states this and the queue-full loss.
-     - partition ``+test=drop_stress`` (the sequence above, checked against
-       the model)
+     - partition ``+test=drop_stress`` on the release 1.2 copy (the sequence
+       above, the same with 33 and 64 words in its last two slices, and with
+       the first slice cut after 500 words so that both queues drain; every
+       record, slice end and the ``stat_drop`` count checked against the
+       model, 555 drops, none left open). On the first ECO 2 RTL the fourth
+       slice's end comes at edge 19,066 against the model's earliest of
+       19,100, and the run fails.

@@ -1,6 +1,6 @@
 diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
---- a/model/scg_model_pkg.sv	2026-12-21 21:00:29.624796877 +0000
-+++ b/model/scg_model_pkg.sv	2026-12-21 21:00:29.629217495 +0000
+--- a/model/scg_model_pkg.sv	2026-12-21 21:09:21.491846676 +0000
++++ b/model/scg_model_pkg.sv	2026-12-21 21:10:52.323171325 +0000
 @@ -203,66 +203,167 @@
    endfunction
  
@@ -191,7 +191,7 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
        end
  
        for (int bin = 0; bin < 2 * written; bin++) begin
-@@ -273,178 +374,381 @@
+@@ -273,180 +374,421 @@
          candidate.slice        = slice;
          candidate.bin          = bin;
          candidate.maximum      = is_maximum.exists(bin);
@@ -223,6 +223,11 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 -    // First edge at which a load fits beside the earlier loads. Candidates loaded before the edge
 -    // count as in flight until their end.
 -    static function longint load_edge(input longint from, input longint loads [$], input longint leaves [$]);
++    // Row 31 has its own queue.
++    static function int queue_of(input int bin);
++      return (bin / GRID == GRID - 1) ? 1 : 0;
++    endfunction
++
 +    function int find(input int slice, input int bin);
 +      return index_of.exists(key_of(slice, bin)) ? index_of[key_of(slice, bin)] : -1;
 +    endfunction
@@ -289,7 +294,8 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +      longint retire_latest   = -NEVER;
 +      longint clear_earliest  = -NEVER;
 +      longint clear_latest    = -NEVER;
-+      int     held_back       = 0;
++      longint drain_earliest [2] = '{-NEVER, -NEVER};
++      longint drain_latest    = -NEVER;
 +      longint loads_earliest [$];
 +      longint leaves_earliest [$];
 +      longint frees_earliest [$];
@@ -319,7 +325,8 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 -        int     group_position  = 0;
 -        int     lost = 0;
 +        longint from_earliest = retire_earliest + 1;
-+        longint from_latest   = retire_latest + 1 + ((held_back > 0) ? DROP_SLACK + held_back : 0);
++        longint from_latest   = retire_latest + 1;
++        longint queue_floor   = NEVER;
 +        longint previous_earliest = -NEVER;
 +        longint previous_latest   = -NEVER;
 +        longint chain_earliest = -NEVER;
@@ -328,15 +335,30 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +        int     group_position = 0;
 +        bit     surely_cut     = 1'b0;
 +        bit     maybe_cut      = 1'b0;
++        int     held_back      = 0;
++        int     surely_queued [2] = '{0, 0};
 +        longint end_first;
 +        longint end_last;
  
-+        held_back = 0;
          for (int index = first; index < stop; index++)
            order.push_back(index);
          order.sort() with (candidates[item].release_edge * SECTOR_BINS + candidates[item].bin);
  
 -        // LOADS
++        // QUEUE DRAIN
++        // Dropped entries leave their queue one per edge, from their own S at the earliest, and
++        // every entry of this slice waits behind those of its queue. The earliest bound counts
++        // only the entries that were surely queued at their S, queue by queue, and the latest one
++        // every entry that may have been, in one chain for both queues.
++        foreach (order[position])
++          if (candidates[order[position]].release_edge != NEVER
++              && drain_earliest[queue_of(candidates[order[position]].bin)] < queue_floor)
++            queue_floor = drain_earliest[queue_of(candidates[order[position]].bin)];
++        if (queue_floor != NEVER && from_earliest < queue_floor)
++          from_earliest = queue_floor;
++        if (from_latest < drain_latest + 1 + DROP_SLACK)
++          from_latest = drain_latest + 1 + DROP_SLACK;
++
 +        // LOADS AND LEAVES
          foreach (order[position]) begin
            candidate_t candidate = candidates[order[position]];
@@ -445,6 +467,8 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +            maybe_cut = 1'b1;
 +          if (latest >= limit)
 +            held_back++;
++          if (earliest >= limit)
++            surely_queued[queue_of(candidate.bin)]++;
 +
 +          // A dropped candidate holds its engine and credit until it would have left. The earliest
 +          // bound loads only what is surely loaded, and the latest one holds every credit that
@@ -514,11 +538,16 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +          end_first = retire_earliest + 1;
 +        if (end_first < clear_earliest + 1)
 +          end_first = clear_earliest + 1;
++        foreach (drain_earliest[queue])
++          if (end_first < drain_earliest[queue])
++            end_first = drain_earliest[queue];
 +        end_last = close_edge[slice] + 1;
 +        if (end_last < retire_latest + 1)
 +          end_last = retire_latest + 1;
 +        if (end_last < clear_latest)
 +          end_last = clear_latest;
++        if (end_last < drain_latest + 1)
++          end_last = drain_latest + 1;
 +        end_last += DROP_SLACK;
 +        end_earliest.push_back(end_first);
 +        end_latest.push_back(end_last);
@@ -540,6 +569,15 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +          retire_earliest = end_first;
 +          retire_latest   = (end_last < limit) ? end_last : limit;
 +        end
++
++        // entries left to drain after the cut
++        if (end_fate[slice] != DROP_KEPT && held_back > 0)
++          drain_latest = ((drain_latest > limit) ? drain_latest : limit) + held_back;
++        if (end_fate[slice] == DROP_DROPPED)
++          foreach (drain_earliest[queue])
++            if (surely_queued[queue] > 0)
++              drain_earliest[queue] = ((drain_earliest[queue] > limit) ? drain_earliest[queue] : limit)
++                                      + surely_queued[queue];
 +      end
 +    endfunction
 +
@@ -610,9 +648,9 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +          if (overlap_first < batches[other].limit)
 +            contended[key_of(candidates[batches[other].owner].slice, candidates[batches[other].owner].bin)] = 1'b1;
 +        end
-+      end
-+    endfunction
-+
+       end
+     endfunction
+ 
 +    // Counts, and the stage at S of every dropped candidate.
 +    function void tally();
 +      dropped            = 0;
@@ -659,7 +697,7 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +        if (candidate.maximum)
 +          stage_maxima[candidate.stage]++;
 +        candidates[index] = candidate;
-       end
++      end
 +
 +      foreach (end_fate[slice])
 +        case (end_fate[slice])
@@ -667,12 +705,14 @@ diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
 +          DROP_DROPPED: ends_cut++;
 +          default:      ends_open++;
 +        endcase
-     endfunction
- 
++    endfunction
++
    endclass
+ 
+   // CHIP SCHEDULE
 diff -ruN a/tb/scg_sector_tb.sv b/tb/scg_sector_tb.sv
---- a/tb/scg_sector_tb.sv	2026-12-21 21:00:29.624616396 +0000
-+++ b/tb/scg_sector_tb.sv	2026-12-21 21:00:29.629040632 +0000
+--- a/tb/scg_sector_tb.sv	2026-12-21 21:09:21.491679880 +0000
++++ b/tb/scg_sector_tb.sv	2026-12-21 21:11:40.199735839 +0000
 @@ -130,9 +130,12 @@
      int            plan_index = -1;   // slice of the drop schedule, if any
      record_queue_t maxima;
@@ -892,7 +932,7 @@ diff -ruN a/tb/scg_sector_tb.sv b/tb/scg_sector_tb.sv
    endfunction
  
    task automatic finish_run(input string test_name);
-@@ -1214,9 +1302,36 @@
+@@ -1214,9 +1302,60 @@
      plan_slice(cells, 16, gap);
    endtask
  
@@ -918,6 +958,30 @@ diff -ruN a/tb/scg_sector_tb.sv b/tb/scg_sector_tb.sv
 +    plan_slice(cells, 1, 40);
 +  endtask
 +
++  // Every nonzero cell passes the uniform threshold, as every nonzero cell does with thresholds of 0.
++  task automatic dense_candidates(output sector_cells_t cells);
++    foreach (cells[bin])
++      cells[bin] = (random_below(100) < 15) ? 8'd0 : random_code(int'(GROUP_THRESHOLD) + 1, 'hff);
++  endtask
++
++  // A dense slice A is cut by one-word slices B, C and D 2 cycles apart, so its dropped entries
++  // drain at the queue heads for up to about 30 edges while the entries of B, C and D wait behind
++  // them. The slice end of D must wait for that drain. Had it gone out early, D's entry would
++  // block the head, neither ready nor dropped, and E and F would fill the main queue.
++  task automatic plan_drain_group(input int cut_words, input int long_words, input int last_words);
++    sector_cells_t cells;
++    dense_candidates(cells);
++    plan_slice(cells, cut_words, 2);
++    for (int slice = 0; slice < 3; slice++) begin
++      dense_candidates(cells);
++      plan_slice(cells, 1, 2);
++    end
++    dense_candidates(cells);
++    plan_slice(cells, long_words, 8);
++    dense_candidates(cells);
++    plan_slice(cells, last_words, 40);
++  endtask
++
    task automatic plan_drop_stress();
      sector_cells_t cells;
  
@@ -929,10 +993,15 @@ diff -ruN a/tb/scg_sector_tb.sv b/tb/scg_sector_tb.sv
      // one-word slices 2 cycles apart behind one that a slice 6 or 7 cycles later releases
      for (int group = 0; group < 60; group++) begin
        int gaps [$];
-@@ -1270,8 +1385,11 @@
+@@ -1270,8 +1409,16 @@
        plan_slice(cells, 1, 40);
      end
  
++    // slice ends held behind dropped entries at the queue heads, the last with both queues
++    plan_drain_group(17, 17, 40);
++    plan_drain_group(17, 33, 64);
++    plan_drain_group(500, 17, 40);
++
 +    // full slices again
      isolated_peaks(cells, GROUP_THRESHOLD, 20);
      plan_slice(cells, SECTOR_WORDS, 8);
@@ -941,7 +1010,7 @@ diff -ruN a/tb/scg_sector_tb.sv b/tb/scg_sector_tb.sv
    endtask
  
    // A candidate loaded a few edges before slice n + 2 starts reads its cells after that slice has
-@@ -1341,6 +1459,12 @@
+@@ -1341,6 +1488,12 @@
      $display("%s: %0d slices planned, %0d candidates, the drop schedule drops %0d, gathers %0d and leaves %0d open",
               test_name, plan_cells.size(), drop_schedule.candidates.size(), drop_schedule.dropped,
               drop_schedule.kept, drop_schedule.open);
