@@ -58,19 +58,20 @@ figure = "bench_cluster_path_cycles"
 max = 12
 
 # ECO TARGETS
-# The patch brings 10,510 cone gates, 76 registers and a few leaf buffers,
-# and the repair may add as many again, so at most 21,200 cells are added.
+# The patch brings 7,815 cone gates, 76 registers and a few leaf buffers,
+# and the repair may add as many again, so at most 15,800 cells are added.
 # The sweep may take no more gates than the new cones bring. No start cell
 # moves, and only drivers that the new wires push over their limit may be
-# sized up in place. Each patch cell gives about two nets new wires, so at
-# most 21,200 nets are rerouted. The figures are derived in runs/eco2.rst.
+# sized up in place. Each patch cell gives new wires to about two nets and
+# each swept gate to one, so at most 23,600 nets are rerouted. The figures
+# are derived in runs/eco2.rst.
 [[goal]]
 figure = "cells_added"
-max = 21200
+max = 15800
 
 [[goal]]
 figure = "cells_removed"
-max = 10510
+max = 7815
 
 [[goal]]
 figure = "cells_moved"
@@ -82,4 +83,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21200
+max = 23600

@@ -56,10 +56,11 @@ eco2-sector-synth: $(ECO2_SECTOR_RESULTS)/1_synth.v
 $(ECO2_SECTOR_RESULTS)/differences/report.json: $(ECO2_SECTOR_BASE)/1_synth.v $(ECO2_SECTOR_RESULTS)/1_synth.v tools/tools.mk
 	$(call run_differences,scg_sector,$(abspath $(ECO2_SECTOR_RESULTS))/differences,$(ECO2_SECTOR_BASE)/1_synth.v,$(ECO2_SECTOR_RESULTS)/1_synth.v,$(call slow_libs,scg_sector),$(scg_sector_CLOCK))
 
-$(ECO2_SECTOR_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO2_SECTOR_RESULTS)/differences/report.json
+$(ECO2_SECTOR_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO2_SECTOR_RESULTS)/differences/report.json \
+    $(ECO2_SECTOR_BASE)/6_final.v
 	python3 $< --old $(ECO2_SECTOR_BASE)/1_synth.v --new $(ECO2_SECTOR_RESULTS)/1_synth.v \
 	  --differences $(ECO2_SECTOR_RESULTS)/differences/report.json $(foreach lib,$(call slow_libs,scg_sector),--lib $(lib)) \
-	  --prefix eco2_ --edits $@ --report $(ECO2_SECTOR_RESULTS)/eco_endpoints.txt
+	  --reuse $(ECO2_SECTOR_BASE)/6_final.v --prefix eco2_ --edits $@ --report $(ECO2_SECTOR_RESULTS)/eco_endpoints.txt
 
 eco2-sector-edits: $(ECO2_SECTOR_RESULTS)/eco_edits.tcl
 
