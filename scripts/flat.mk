@@ -21,6 +21,7 @@ FLAT_PARTITION_SPEF_slow ?= build/scg_sector/6_final_slow.spef
 FLAT_PARTITION_SPEF_fast ?= build/scg_sector/6_final_fast.spef
 FLAT_PARTITIONS ?= u_sector0 u_sector1 u_sector2 u_sector3
 FLAT_SDC_DIR ?= constraints
+FLAT_SDC_NAME ?= mariner_scg
 
 FLAT_LIBS_slow ?= $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -56,7 +57,7 @@ flat_corner = $(word 2,$(subst -, ,$(1)))
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CHIP_SPEF=$(FLAT_CHIP_SPEF_$(2)) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
-  FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=$(FLAT_SDC_DIR)/mariner_scg_$(1).sdc
+  FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_SDC_NAME)_$(1).sdc
 
 # RUN
 # A run fails on its own result, on a report section that is missing, or on

@@ -9,6 +9,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_SECTOR_BUILD ?= $(BUILD)/scg_sector
 HANDOFF_CHIP_BUILD ?= $(BUILD)/mariner_scg
 HANDOFF_ECO1_BUILD ?= $(BUILD)/mariner_scg_eco1
+HANDOFF_ECO2_BUILD ?= $(BUILD)/mariner_scg_eco2
+HANDOFF_ECO2_PARTITION_BUILD ?= $(ECO2_PARTITION_BUILD)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_ROUTER = $(ROUTER) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 
@@ -21,27 +23,36 @@ HANDOFF_RC_RULES_nom ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RC_NOTE_nom ?= nominal RC (the kit has no reference RC corners)
 
 # SETS
-# The release's partition and chip, and the chip of ECO 1, which reuses the release's partition.
-# Each set takes its modes from its sign-off configuration.
+# The release's partition and chip, the chip of ECO 1, which reuses the release's partition, and
+# the chip of ECO 2 with the partition ECO's views. Each set takes its modes from its sign-off
+# configuration.
 handoff_top_scg_sector = scg_sector
 handoff_top_mariner_scg = mariner_scg
 handoff_top_mariner_scg_eco1 = mariner_scg
+handoff_top_mariner_scg_eco2 = mariner_scg
 handoff_db_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.odb
 handoff_db_mariner_scg = $(HANDOFF_CHIP_BUILD)/6_final.odb
 handoff_db_mariner_scg_eco1 = $(HANDOFF_ECO1_BUILD)/6_final.odb
+handoff_db_mariner_scg_eco2 = $(HANDOFF_ECO2_BUILD)/6_final.odb
 handoff_netlist_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.v
 handoff_netlist_mariner_scg = $(HANDOFF_WORK)/mariner_scg/netlist/6_final.v
 handoff_netlist_mariner_scg_eco1 = $(HANDOFF_WORK)/mariner_scg_eco1/netlist/6_final.v
+handoff_netlist_mariner_scg_eco2 = $(HANDOFF_WORK)/mariner_scg_eco2/netlist/6_final.v
 handoff_stage_scg_sector = 6_final
 handoff_stage_mariner_scg = 6_final
 handoff_stage_mariner_scg_eco1 = ECO 1 6_final
+handoff_stage_mariner_scg_eco2 = ECO 2 6_final
 handoff_config_scg_sector = signoff/scg_sector.toml
 handoff_config_mariner_scg = signoff/mariner_scg.toml
 handoff_config_mariner_scg_eco1 = signoff/mariner_scg_eco1.toml
+handoff_config_mariner_scg_eco2 = signoff/mariner_scg_eco2.toml
 # Cells that the chip netlist leaves out, taken off their nets wherever the database is timed or
 # extracted.
 handoff_detach_mariner_scg = bondpad_*
 handoff_detach_mariner_scg_eco1 = bondpad_*
+handoff_detach_mariner_scg_eco2 = bondpad_*
+# The ECO 2 mode files source the release's, which go into its set beside them.
+handoff_sourced_mariner_scg_eco2 = $(foreach mode,func_a func_b shift,constraints/mariner_scg_$(mode).sdc)
 
 handoff_sector_typ = $(HANDOFF_SECTOR_BUILD)/scg_sector_typ.lib
 handoff_missing_typ = $(if $(wildcard $(handoff_sector_typ)),,$(filter $(BUILD)/scg_sector/scg_sector_typ.lib,$(handoff_sector_typ)))
@@ -66,6 +77,15 @@ HANDOFF_LIBS_mariner_scg_typ = $(CELL_TYP_LIB) $(HANDOFF_IO_LIB_DIR)/sg13g2_io_t
   $(HANDOFF_SECTOR_BUILD)/scg_sector_typ.lib
 HANDOFF_LIBS_mariner_scg_fast = $(CELL_FAST_LIB) $(HANDOFF_IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(HANDOFF_SECTOR_BUILD)/scg_sector_fast.lib
+# The ECO 2 chip is timed with the partition ECO's views.
+HANDOFF_LIBS_mariner_scg_eco2_slow = $(filter-out %/scg_sector_slow.lib,$(HANDOFF_LIBS_mariner_scg_slow)) \
+  $(HANDOFF_ECO2_PARTITION_BUILD)/scg_sector_slow.lib
+HANDOFF_LIBS_mariner_scg_eco2_typ = $(filter-out %/scg_sector_typ.lib,$(HANDOFF_LIBS_mariner_scg_typ)) \
+  $(HANDOFF_ECO2_PARTITION_BUILD)/scg_sector_typ.lib
+HANDOFF_LIBS_mariner_scg_eco2_fast = $(filter-out %/scg_sector_fast.lib,$(HANDOFF_LIBS_mariner_scg_fast)) \
+  $(HANDOFF_ECO2_PARTITION_BUILD)/scg_sector_fast.lib
+# $(1) set, $(2) corner
+handoff_libs = $(or $(HANDOFF_LIBS_$(1)_$(2)),$(HANDOFF_LIBS_$(handoff_top_$(1))_$(2)))
 
 # EXTRACTION
 # $(1) set, $(2) RC corner
@@ -106,7 +126,7 @@ HANDOFF_SLACK_TOLERANCE ?= 0.001
 handoff_sdc_env = HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_DETACH="$(handoff_detach_$(1))" \
   HANDOFF_NETLIST=$(handoff_netlist_$(1)) HANDOFF_TOP=$(handoff_top_$(1)) \
   HANDOFF_SPEF=$(call handoff_spef_file,$(1),$(firstword $(HANDOFF_RC_CORNERS))) \
-  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(handoff_top_$(1))_$(corner))") \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))") \
   HANDOFF_SLACK_TOLERANCE=$(HANDOFF_SLACK_TOLERANCE)
 
 # $(1) set
@@ -135,13 +155,13 @@ handoff_gds = --file $(1) $(handoff_top_$(1)).gds "$(3)" $(4)/6_final.gds $(2)
 handoff_spef = $(foreach corner,$(HANDOFF_RC_CORNERS),--file $(1) $(handoff_top_$(1))_$(corner).spef \
   "$(handoff_stage_$(1)) extraction $(HANDOFF_RC_NOTE_$(corner))" $(call handoff_spef_file,$(1),$(corner)) $(2))
 # $(1) set
-handoff_sdc = $(foreach sdc,$(call handoff_mode_sdcs,$(1)),--file $(1) $(sdc) "constraints as written" $(sdc)) \
+handoff_sdc = $(foreach sdc,$(call handoff_mode_sdcs,$(1)) $(handoff_sourced_$(1)),--file $(1) $(sdc) "constraints as written" $(sdc)) \
   --file $(1) constraints/$(handoff_top_$(1)) "constraints sourced" constraints/$(handoff_top_$(1)) \
   $(foreach mode,$(call handoff_mode_names,$(1)),$(foreach corner,$(HANDOFF_CORNERS),\
     --file $(1) resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc "$(handoff_stage_$(1)) constraints $(mode) $(corner), port budgets resolved" \
     $(HANDOFF_WORK)/$(1)/resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc $(handoff_db_$(1)) $(call handoff_mode_files,$(1),$(mode))))
 
-.PHONY: handoff handoff-release handoff-eco1
+.PHONY: handoff handoff-release handoff-eco1 handoff-eco2
 
 # Each set has its own target and manifest, so that a set that fails leaves the others built and
 # reported.
@@ -149,6 +169,7 @@ handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-release || status=1; \
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco2 || status=1; \
 	exit $$status
 
 handoff-release: THREADS = $(HANDOFF_THREADS)
@@ -191,6 +212,22 @@ handoff-eco1: $(handoff_missing_typ)
 	  $(call handoff_spef,mariner_scg_eco1,$(handoff_db_mariner_scg_eco1)) \
 	  $(call handoff_sdc,mariner_scg_eco1) \
 	  --file mariner_scg_eco1 scan_chains.txt "ECO 1 scan chains" $(HANDOFF_ECO1_BUILD)/scan_chains.txt
+
+# The ECO 2 chip's set, with the partition ECO's GDS in its own.
+handoff-eco2: THREADS = $(HANDOFF_THREADS)
+handoff-eco2: $(handoff_missing_typ)
+	@test -s $(handoff_db_mariner_scg_eco2) \
+	  || echo "HANDOFF FAIL mariner_scg_eco2: no routed ECO database $(handoff_db_mariner_scg_eco2) (make eco2 makes it)"
+	@mkdir -p $(HANDOFF_WORK)/mariner_scg_eco2/netlist
+	$(call handoff_extraction,mariner_scg_eco2)
+	$(call handoff_chip_netlist,mariner_scg_eco2)
+	$(call handoff_resolve,mariner_scg_eco2)
+	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) --manifest $(HANDOFF_DIR)/mariner_scg_eco2/MANIFEST.tsv \
+	  $(call handoff_gds,mariner_scg_eco2,$(handoff_db_mariner_scg_eco2) $(HANDOFF_ECO2_PARTITION_BUILD)/6_final.gds,$(handoff_stage_mariner_scg_eco2) gds with seal ring and fill,$(HANDOFF_ECO2_BUILD)) \
+	  --file mariner_scg_eco2 mariner_scg.v "$(handoff_stage_mariner_scg_eco2) netlist" $(handoff_netlist_mariner_scg_eco2) $(handoff_db_mariner_scg_eco2) \
+	  $(call handoff_spef,mariner_scg_eco2,$(handoff_db_mariner_scg_eco2)) \
+	  $(call handoff_sdc,mariner_scg_eco2) \
+	  --file mariner_scg_eco2 scan_chains.txt "ECO 2 scan chains, one shift cycle a scan flop" $(HANDOFF_ECO2_BUILD)/scan_chains.txt
 
 # BAD INPUTS
 # Each run must fail with the line given. The constraints check starts from the partition's
@@ -236,4 +273,10 @@ handoff-test:
 	  echo "HANDOFF TEST FAIL no_eco: the ECO set passed"; exit 1; fi
 	@grep -E "HANDOFF FAIL mariner_scg_eco1: no routed ECO database|no manifest written" $(HANDOFF_TEST_DIR)/no_eco.log \
 	  || { echo "HANDOFF TEST FAIL no_eco: no line naming the missing build"; exit 1; }
+	@echo "bad input no ECO 2 build"
+	@if $(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco2 HANDOFF_DIR=$(HANDOFF_TEST_DIR)/handoff \
+	  HANDOFF_ECO2_BUILD=$(HANDOFF_TEST_DIR)/no_eco2 > $(HANDOFF_TEST_DIR)/no_eco2.log 2>&1; then \
+	  echo "HANDOFF TEST FAIL no_eco2: the ECO 2 set passed"; exit 1; fi
+	@grep -E "HANDOFF FAIL mariner_scg_eco2: no routed ECO database|no manifest written" $(HANDOFF_TEST_DIR)/no_eco2.log \
+	  || { echo "HANDOFF TEST FAIL no_eco2: no line naming the missing build"; exit 1; }
 	@echo "HANDOFF TEST PASS: every bad input was rejected"

@@ -1,11 +1,14 @@
 # SIGN-OFF
-# Both levels from the RTL to GDS, ECO 1 on the routed chip and the
-# partition's part of ECO 2 on the routed partition, the sign-off command on
-# each, then our own scripts and the hand-off views. The chip reads the partition's abstract and views when make starts,
-# so every level builds in a make of its own. The chip's layout is built while
-# the partition's sign-off runs, since it needs only the partition's layout and
-# views, and the netlist checks and the ECOs' sign-off run beside the chip's. A failing step
-# does not stop the later ones, and the target fails if any step failed.
+# Both levels from the RTL to GDS, ECO 1 on the routed chip, the partition's
+# part of ECO 2 on the routed partition and the chip's part on the ECO 1 chip,
+# the sign-off command on each, then our own scripts and the hand-off views.
+# The chip reads the partition's abstract and views when make starts, so
+# every level builds in a make of its own. The chip's layout is built while
+# the partition's sign-off runs, since it needs only the partition's layout
+# and views, and the netlist checks and the ECOs' sign-off run beside the
+# chip's. The ECO 2 chip is signed off after the ECO 2 partition, whose
+# passing run its levels check reads. A failing step does not stop the later
+# ones, and the target fails if any step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ECO_JOBS ?= 6
 SIGNOFF_FLAGS ?=
@@ -29,12 +32,17 @@ signoff:
 	$(call signoff_step,eco2_sector_layout,$(MAKE) --no-print-directory eco2-sector); \
 	$(call signoff_step,chip_layout,$(MAKE) --no-print-directory chip-final chip-timing chip-gds chip-check); \
 	$(call signoff_step,eco1_layout,$(MAKE) --no-print-directory eco1); \
+	$(call signoff_step,eco2_layout,$(MAKE) --no-print-directory eco2); \
 	wait $$sector_signoff || status=1; \
 	{ $(call signoff_step,netlist_checks,$(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS)); \
-	  $(call signoff_step,eco1_netlist_checks,$(MAKE) --no-print-directory eco1-checks); exit $$status; } & netlist_checks=$$!; \
+	  $(call signoff_step,eco1_netlist_checks,$(MAKE) --no-print-directory eco1-checks); \
+	  $(call signoff_step,eco2_netlist_checks,$(MAKE) --no-print-directory eco2-checks eco2-scan-old-order); \
+	  exit $$status; } & netlist_checks=$$!; \
 	{ $(call signoff_step,eco1_signoff,signoff run signoff/mariner_scg_eco1.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
 	  $(call signoff_step,eco1_flat,$(MAKE) --no-print-directory eco1-flat); \
 	  $(call signoff_step,eco2_sector_signoff,signoff run signoff/scg_sector_eco2.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
+	  $(call signoff_step,eco2_signoff,signoff run signoff/mariner_scg_eco2.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
+	  $(call signoff_step,eco2_flat,$(MAKE) --no-print-directory eco2-flat); \
 	  exit $$status; } & eco1_signoff=$$!; \
 	$(call signoff_step,chip_signoff,signoff run signoff/mariner_scg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,flat,$(MAKE) --no-print-directory flat); \

@@ -1,0 +1,117 @@
+source $::env(CHIP_FLOW_DIR)/load.tcl
+source [file dirname $::env(CHIP_FLOW_DIR)]/common/eco.tcl
+source $::env(CHIP_FLOW_DIR)/scan_order.tcl
+
+# START
+# The routed ECO 1 chip is read from its DEF with the partition ECO's
+# abstract, so that the four partitions are the new ones.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $::env(PARTITION_LEF)
+read_def $::env(ECO_START)
+set_routing_layers -signal $route_signal_layers -clock $route_signal_layers
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+eco_begin eco2 $::env(CHIP_RESULTS)
+set start_boundary [eco_boundary]
+
+# FILL OUT
+eco_take_fill_out
+
+# GUIDES
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+global_route -start_incremental
+
+# EDITS
+eco_apply_edits $::env(ECO_EDITS)
+eco_sweep
+
+# FIRST PLACES
+# The new window registers of the merge take their inputs from the demux in
+# the west strip and feed the record FIFOs in the east strip, so each gate
+# is pulled to the middle of its own nets. The change reaches every row, tag
+# and head of the four record FIFOs, too many cells to legalize beside their
+# endpoints, so the placer then spreads the new cells with the old locked.
+eco_first_places
+eco_refine_places 3
+eco_spread $place_density
+
+# CLOCK AND RESET
+set max_fanout 8                 ;# the Liberty limit, which sign-off holds
+set near_leaf 80000              ;# database units, 80 um
+eco_attach_pins $max_fanout $near_leaf
+global_connect
+
+# LEGALIZE
+eco_legalize legalizing
+
+# REPAIR
+eco_repair $setup_margin -0.001
+
+# SCAN ORDER
+# After the repair, so that the rewired scan nets get no buffers: the new
+# order changes connections only. The lengths in the new chain list count
+# every scan flop as a shift cycle.
+set top_lines {}
+foreach chain $scan_chains {
+  lassign $chain name scan_in scan_out
+  set rotated [scan_order_rotate $scan_in $scan_out]
+  if {[llength $rotated] > 0} {
+    lassign $rotated flop old_head nets
+    foreach net $nets {
+      note_net $net
+    }
+    puts "ECO: $name now starts at $flop, and [join $old_head /] follows the chain's old last element"
+    puts $report "scan_head $flop"
+  }
+  lappend top_lines "$name $scan_in $scan_out [scan_order_length $scan_in $scan_out]"
+}
+set channel [open $::env(CHIP_RESULTS)/top_scan_chains.txt w]
+puts $channel [join $top_lines \n]
+close $channel
+
+# Partition chain k of u_sector<s> shifts from rx_data[3s + k] to tx_data[3s + k].
+set channel [open $::env(PARTITION_BUILD)/scan_chains.txt]
+set partition_lines [split [string trim [read $channel]] \n]
+close $channel
+set lines {}
+foreach sector {0 1 2 3} {
+  foreach line $partition_lines {
+    lassign $line name scan_in scan_out length
+    regexp {\[(\d+)\]} $scan_in -> bit
+    set chip_bit [expr {3 * $sector + $bit}]
+    lappend lines "u_sector$sector.$name rx_data\[$chip_bit\] tx_data\[$chip_bit\] $length"
+  }
+}
+set channel [open $::env(CHIP_RESULTS)/scan_chains.txt w]
+puts $channel [join [concat $lines $top_lines] \n]
+close $channel
+
+# INCREMENTAL ROUTE
+eco_route
+
+# COUPLING
+eco_fix_capacitance sg13g2_buf_4
+
+# REPAIR AFTER ROUTING
+eco_repair_routed 0.1
+
+# FILL BACK
+eco_fill_back $fill_cells
+
+# CHANGES
+eco_write_changes
+
+# PADS AND OUTLINE
+if {[eco_boundary] ne $start_boundary} {
+  error "ECO: a port's pins or the outline differ from the ECO 1 chip"
+}
+report_design_area
+save_stage 6_final
