@@ -377,7 +377,11 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        The next slice's entries then sat at the head, neither ready nor dead,
        and the main queue overflowed (17-word slice, three one-word slices,
        17 words, 40 words; 2,250 candidates lost). The release RTL has the
-       same head-only test.
+       same head-only test of the slice end. The same sequence shows a second
+       fault of the release RTL: its 2-bit stale test takes an entry four
+       slices behind the writer for a current one, so slice A's entries are
+       gathered with slice E's data (record (0,16) with sum 0x61D for
+       0x822).
      - serious
      - A dead entry at a queue head holds the slice end until it has been
        drained. The specification states this and the queue-full loss.

@@ -337,10 +337,13 @@ holds its engine and its record credit until then, and a dropped record
 likewise holds its place in the record buffer until it reaches the head.
 
 Every dropped candidate gives ``stat_drop`` one cycle of its own, whether it
-is a maximum or not, so ``DROPS`` counts candidates. A queued candidate is
-flagged when it reaches its queue head, a loaded one when it leaves its
-engine, and a record when it reaches the head of the record buffer. Flags
-that meet in one cycle are sent one per cycle in the following cycles. The
+is a maximum or not, so ``DROPS`` counts candidates. A queued candidate
+leaves its queue when it is at the head, one candidate per edge for each
+queue, and a candidate at a queue head at S leaves at S itself. A loaded
+candidate leaves where its engine finishes, and a record when it reaches the
+head of the record buffer. A candidate is flagged at the edge at which it
+leaves: ``stat_drop`` is high in the cycle after each edge at which a flag is
+raised or waiting, one flag per cycle, so flags that meet wait their turn. The
 partition holds at most 112 candidates (36 queue entries of two, four engines
 of eight stages and eight records), its count of flags waiting is 8 bits
 wide, and a dropped candidate reaches the place where it is flagged within
@@ -393,8 +396,10 @@ Status outputs
 
 ``stat_short`` and ``stat_long`` pulse at E+3 of the word that caused them.
 ``rec_slice_end`` has a cycle of its own after the slice's last record, also
-for a slice without records, and comes at most 13 edges after the slice's
-last write when no candidate waits for contention. A slice cut off by a reset
+for a slice without records. In full slices it comes at most 13 edges after
+the slice's last write when no candidate waits for contention. Under short
+slices it also waits for dropped candidates at a queue head (Short slices
+above). A slice cut off by a reset
 gets none, and in release 1.2 neither does a slice abandoned when slice n+2
 starts (Short slices above). Records of the next slice wait until it has gone out. Each dropped candidate gives ``stat_drop`` one cycle of its own.
 
