@@ -72,7 +72,7 @@ diff -ruN a/rtl/top/mariner_scg.sv b/rtl/top/mariner_scg.sv
      .cfg_req            (cfg_req),
 diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
 --- a/rtl/top/scg_framer.sv	2026-12-21 20:48:54.644984630 +0000
-+++ b/rtl/top/scg_framer.sv	2026-12-21 20:50:17.896107900 +0000
++++ b/rtl/top/scg_framer.sv	2026-12-21 21:55:59.728916907 +0000
 @@ -10,44 +10,56 @@
    input  logic [3:0][31:0] head_data,
    input  logic [3:0][1:0]  head_tag,
@@ -145,7 +145,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
    logic [3:0]  send_next_q;
    logic        first_word;
    logic [3:0]  eligible;
-@@ -70,51 +82,84 @@
+@@ -70,51 +82,91 @@
      end
    end
  
@@ -236,13 +236,20 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
 +  assign upcoming_open = first_due && !old_head;
 +
 +  // SLOT GUARD
-+  // No slot may end after the next window is due. A window can have been
-+  // added at the edge before the tick, so the guard is taken at the tick from
-+  // the waiting list as it then stands.
-+  assign following = opening ? !read_q : read_q;
-+  assign following_waits = opening ? waiting_q == 2'd2 : waiting_q != '0;
-+  assign slot_blocked = following_waits && (due_tick_q[following] == tick_count_q + 9'd1 ||
-+                                            due_tick_q[following] == tick_count_q || due_seen_q[following]);
++  // No slot may end after the next window is due. The guard is registered
++  // with the slot choice, so it also takes a window added at that same edge,
++  // whose due tick is the tick count plus its delay.
++  logic       new_following;
++  logic [8:0] following_due;
++  logic       following_seen;
++
++  assign following = upcoming_open ? !read_q : read_q;
++  assign following_waits = upcoming_open ? waiting_q == 2'd2 : waiting_q != '0;
++  assign new_following = !following_waits && push_window && (upcoming_open ? waiting_q == 2'd1 : waiting_q == '0);
++  assign following_due = new_following ? tick_count_q + delay_ticks : due_tick_q[following];
++  assign following_seen = !new_following && due_seen_q[following];
++  assign slot_blocked = (following_waits || new_following) &&
++                        (following_due == tick_count_q + 9'd1 || following_due == tick_count_q || following_seen);
 +
    // SLOT CHOICE
 -  assign upcoming_due = pending_count_q != 3'd0 && open_tick_q[pending_read_q] == tick_count_q;
@@ -256,12 +263,12 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
      end
    end
  
-@@ -136,19 +181,19 @@
+@@ -136,19 +188,19 @@
  
    assign choice = rotated_choice + last_served_q + 2'd1;
  
 -  assign upcoming_first_word = upcoming_due || (window_open_q && !second_word_q);
-+  assign upcoming_first_word = upcoming_open || (window_open_q && !second_word_q && !first_due);
++  assign upcoming_first_word = (upcoming_open || (window_open_q && !second_word_q && !first_due)) && !slot_blocked;
  
    always_ff @(posedge clock or negedge reset_n) begin
      if (!reset_n) begin
@@ -280,12 +287,8 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
        slot_next_q  <= upcoming_first_word;
        choice_q     <= choice;
        found_q      <= found;
-@@ -158,13 +203,18 @@
-     end
-   end
- 
--  assign first_word = tick && enabled && slot_next_q;
-+  assign first_word = tick && enabled && slot_next_q && !slot_blocked;
+@@ -161,10 +213,15 @@
+   assign first_word = tick && enabled && slot_next_q;
  
    // WINDOW AND TRANSMIT REGISTERS
 +  // The open window closes after its last slot, or at the due tick of the
@@ -301,7 +304,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
        slot_q           <= '0;
        second_word_q    <= 1'b0;
        held_word_q      <= '0;
-@@ -175,7 +225,7 @@
+@@ -175,7 +232,7 @@
        tx_slice_start_q <= 1'b0;
      end else begin
        if (tick) begin
@@ -310,7 +313,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
          if (first_word) begin
            second_word_q <= 1'b1;
            held_valid_q  <= found_q;
-@@ -187,29 +237,33 @@
+@@ -187,29 +244,33 @@
            end else begin
              tx_data_q <= '0;
            end
@@ -355,7 +358,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
          last_served_q <= 2'd3;
        end
      end
-@@ -228,8 +282,13 @@
+@@ -228,8 +289,13 @@
    assign tx_valid = tx_valid_q;
    assign tx_slice_start = tx_slice_start_q;
    assign send = first_word ? send_next_q : 4'd0;
@@ -648,7 +651,7 @@ diff -ruN a/rtl/top/scg_regs.sv b/rtl/top/scg_regs.sv
      end
 diff -ruN a/rtl/top/scg_spi.sv b/rtl/top/scg_spi.sv
 --- a/rtl/top/scg_spi.sv	2026-12-21 20:48:54.645283251 +0000
-+++ b/rtl/top/scg_spi.sv	2026-12-21 20:50:24.459490615 +0000
++++ b/rtl/top/scg_spi.sv	2026-12-21 21:57:43.254147067 +0000
 @@ -23,7 +23,7 @@
    input  logic        response_refused
  );
@@ -658,9 +661,14 @@ diff -ruN a/rtl/top/scg_spi.sv b/rtl/top/scg_spi.sv
  
    localparam logic [6:0] ID      = 7'h00;
    localparam logic [6:0] CONTROL = 7'h01;
-@@ -112,7 +112,7 @@
-   // Addresses 0x03 to 0x0F are core registers, every other one is answered here.
-   assign read_core = !shift_in[7] && shift_in[6:4] == 3'd0 && shift_in[3:0] >= 4'd3;
+@@ -109,10 +109,10 @@
+   assign pending = request_q || acknowledge_sync;
+   assign completing = request_q && acknowledge_sync;
+ 
+-  // Addresses 0x03 to 0x0F are core registers, every other one is answered here.
+-  assign read_core = !shift_in[7] && shift_in[6:4] == 3'd0 && shift_in[3:0] >= 4'd3;
++  // Addresses 0x03 to 0x10 are core registers, every other one is answered here.
++  assign read_core = !shift_in[7] && ((shift_in[6:4] == 3'd0 && shift_in[3:0] >= 4'd3) || shift_in[6:0] == 7'h10);
    assign address = command_q[6:0];
 -  assign core_address = address[6:4] == 3'd0 && address[3:0] >= 4'd3;
 +  assign core_address = (address[6:4] == 3'd0 && address[3:0] >= 4'd3) || address == 7'h10;
