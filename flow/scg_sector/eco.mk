@@ -123,8 +123,12 @@ ECO2_SECTOR_FROZEN = signoff/scg_sector_eco2_frozen.toml
 ECO2_SECTOR_MUTANTS = signoff/scg_sector_eco2_mutants.toml
 eco2_sector_frozen = python3 scripts/eco_frozen.py --changes $(ECO2_SECTOR_RESULTS)/eco_changes.txt \
   --endpoints $(ECO2_SECTOR_RESULTS)/eco_endpoints.txt --start $(ECO2_SECTOR_BASE)/6_final.def --output $(1)
+# The bank arbiter is instantiated with parameters inside the crossbar's
+# generate loop, and the sign-off's draw finds no instance of it by its own
+# name, so it cannot be kept and its mutants are drawn too.
 eco2_sector_mutants = python3 scripts/eco_mutants.py --source $(ECO2_SECTOR_SOURCE) --files rtl/sector/files.f \
-  --top scg_sector $(foreach patch_file,$(ECO2_SECTOR_PATCHES),--patch $(patch_file)) --output $(1)
+  --top scg_sector $(foreach patch_file,$(ECO2_SECTOR_PATCHES),--patch $(patch_file)) --renamed scg_bank_arbiter \
+  --output $(1)
 
 .PHONY: eco2-sector-frozen-check eco2-sector-frozen-update eco2-sector-mutants-check eco2-sector-mutants-update
 eco2-sector-frozen-check: $(ECO2_SECTOR_RESULTS)/6_final.odb scripts/eco_frozen.py
