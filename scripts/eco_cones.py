@@ -260,7 +260,11 @@ def proved_differences(path):
         sys.exit('%s: no difference and no diagnosis behind verdict %s' % (path, report['verdict']))
     if diagnosis.get('undecided'):
         sys.exit('%s: %d points were left undecided' % (path, diagnosis['undecided']))
-    for failing in diagnosis.get('failing') or []:
+    failing_points = diagnosis.get('failing') or []
+    if diagnosis.get('failing_found', 0) > len(failing_points):
+        sys.exit('%s: the checker found %d failing points and reported %d' %
+                 (path, diagnosis['failing_found'], len(failing_points)))
+    for failing in failing_points:
         points.append(failing['candidate'])
     keys = set()
     for point in points:
