@@ -66,7 +66,9 @@ endef
 
 # NETLIST DIFFERENCES
 # The released and the patched synthesis are compared register by register,
-# so that the ECO stage learns which register inputs the patch changes. New
+# so that the ECO stage learns which register inputs the patch changes. The
+# checker lists 16 differences unless told otherwise, and the cone script
+# refuses a shortened list. New
 # registers have no partner, so the verdict is "no answer" (exit 2) whenever
 # the patch adds one; the job's report then lists the points that differ, and
 # its diagnosis is what the ECO stage reads. A refused job (exit 3 and up)
@@ -92,6 +94,7 @@ define chip_differences
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(subst $(space),$(comma) ,$(strip $(CHIP_CLOCKS)))]"; \
 	   echo "control_rule: off"; \
+	   echo "max_reported_differences: 100000"; \
 	   echo "threads: $(CHIP_THREADS)"; \
 	   echo "budget_wall_s: 1200"; \
 	   echo "report_json: report.json"; \

@@ -90,6 +90,7 @@ define run_differences
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(6)]"; \
 	   echo "search: points"; \
+	   echo "max_reported_differences: 100000"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 1200"; \
 	   echo "report_json: report.json"; \
