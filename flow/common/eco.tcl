@@ -966,7 +966,13 @@ proc eco_fix_capacitance {buffer_master} {
     set larger [next_size $inst]
     if {$larger ne "NULL"} {
       puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, resized from [[$inst getMaster] getName] to [$larger getName]"
+      # A mirrored cell keeps its origin on the right edge when its master
+      # changes, so it grows to the left over its neighbour. The lower left
+      # corner is put back, and the cell grows into the free sites on its
+      # right, which next_size checked.
+      lassign [$inst getLocation] x y
       $inst swapMaster $larger
+      $inst setLocation $x $y
     } else {
       # No room to grow: a new buffer beside the driver takes over the long
       # wire, and the driver is left with the buffer's input.
