@@ -98,6 +98,15 @@ in the middle of the low phase, because a lockup latch at a chain's end opens on
 the falling edge. A failing chain reports after how many cycles the pattern did
 appear, which gives its real length.
 
+From ECO 2 on, the chip's chain list gives every chain one shift cycle for
+each scan flop, and the check runs with ``CHIP_SCAN_COUNT_FLOPS=1``. It then
+walks each chain back from its scan output through the chip and partition
+netlists, counts the scan flops, and refuses a list whose length differs, so a
+flop that takes its predecessor's bit fails either there or in the
+simulation. ``make eco2-scan-old-order`` runs it on the ECO 1 chip, where
+chain 14 has 1,386 scan flops and shifts in 1,385 cycles, and passes only if
+both fail.
+
 The chip layout is kept as DEF, so its netlist is read back from the DEF into
 ``build/checks/layout/`` (``3_2_scan.v`` from ``3_2_scan.def``), with the
 partitions as their stitched netlist. The kit has no simulation model of the
@@ -199,6 +208,12 @@ passes only when each run fails with the expected line.
    * - cover cell models
      - the standard cell LEF, which has no cover cell
      - ``no cover cell``
+   * - scan, flops counted (``eco2-scan-old-order``)
+     - the ECO 1 chip and its chain list
+     - ``chain14 lists 1385 shift cycles for 1386 scan flops``
+   * - scan, flops counted (``eco2-scan-old-order``)
+     - the ECO 1 chip, every chain listed at its flop count
+     - chain 14 fails, and the pattern is seen after 1,385 cycles
 
 The scan harness was first built on a hand-made stitched netlist of 16 chains
 (1 to 100 flops, with lockup latches inside one chain and at the end of

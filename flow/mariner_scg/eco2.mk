@@ -84,13 +84,14 @@ eco2-synth: $(ECO2_RESULTS)/1_synth.v
 # computes, the cone takes that net instead of a copy, and registers that
 # the patch removes are taken out.
 ECO2_LIBS = $(CHIP_LIBS) $(ECO2_PARTITION_LIB_slow)
+# Without a routed ECO 1 chip (in CI), ECO2_REUSE= copies every cone whole.
 ECO2_REUSE ?= --reuse $(ECO2_BASE)/6_final.v
 
 $(ECO2_RESULTS)/differences/report.json: $(ECO2_BASE)/1_synth.v $(ECO2_RESULTS)/1_synth.v tools/chip.mk
 	$(call chip_differences,$(ECO2_RESULTS)/differences,$(ECO2_BASE)/1_synth.v,$(ECO2_RESULTS)/1_synth.v,$(ECO2_PARTITION_NETLIST))
 
 $(ECO2_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO2_RESULTS)/differences/report.json $(ECO2_LIBS) \
-    $(ECO2_BASE)/6_final.v
+    $(if $(ECO2_REUSE),$(ECO2_BASE)/6_final.v)
 	python3 $< --old $(ECO2_BASE)/1_synth.v --new $(ECO2_RESULTS)/1_synth.v \
 	  --differences $(ECO2_RESULTS)/differences/report.json $(foreach lib,$(ECO2_LIBS),--lib $(lib)) \
 	  $(ECO2_REUSE) --prefix eco2_ --edits $@ --report $(ECO2_RESULTS)/eco_endpoints.txt
