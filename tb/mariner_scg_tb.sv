@@ -101,6 +101,7 @@ module mariner_scg_tb;
   longint clk_a_edges;
   longint clk_b_edges;
   bit     clk_b_running = 1'b1;
+  bit     clk_a_held;     // clk_a stays low, and its edges are still counted
 
   initial begin : clock_a_generator
     static longint index = 0;
@@ -108,7 +109,8 @@ module mariner_scg_tb;
     forever begin
       wait_until_ps(clk_a_origin + index * period_a_ps);
       clk_a_edges = index + 1;
-      clk_a = 1'b1;
+      if (!clk_a_held)
+        clk_a = 1'b1;
       wait_until_ps(clk_a_origin + index * period_a_ps + high_a_ps);
       clk_a = 1'b0;
       index++;
@@ -943,6 +945,35 @@ module mariner_scg_tb;
       error($sformatf("STATUS.refused still set after a read of STATUS (0x%04h)", status));
   endtask
 
+  // CORE READ ACROSS A HELD CLOCK
+  // With clk_a held, a read frame started when this returns has its 8th spi_sclk edge half a period
+  // before clk_a edge n, and clk_a runs again from edge n - early. The core then first samples the
+  // request at its early-th edge, and whatever else waited for the clock at its first one.
+  function automatic longint clk_a_edge_ps(input longint count);
+    return clk_a_origin + (count - 1) * period_a_ps;
+  endfunction
+
+  task automatic run_clk_a_for_request(input int early);
+    longint request_ps = now_ps() + longint'(15.0 * SPI_HALF_NS * 1000.0) + longint'(early + 2) * period_a_ps;
+    longint request_edge = (request_ps - clk_a_origin) / period_a_ps + 2;
+    longint run_ps = clk_a_edge_ps(request_edge - early) - period_a_ps / 4;
+    if (!clk_a_held)
+      error("a read across a held clock was asked for while clk_a runs");
+    wait_until_ps(clk_a_edge_ps(request_edge) - period_a_ps / 2 - longint'(15.0 * SPI_HALF_NS * 1000.0));
+    fork
+      begin
+        wait_until_ps(run_ps);
+        clk_a_held = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic hold_clk_a();
+    switching  = 1'b1;
+    clk_a_held = 1'b1;
+    #(2.0 * real'(period_a_ps) / 1000.0);
+  endtask
+
   task automatic wait_not_busy(input string what);
     logic [15:0] status;
     for (int poll = 0; poll < 40; poll++) begin
@@ -1445,6 +1476,95 @@ module mariner_scg_tb;
     $display("FIGURE tx_clk_shortest_phase_ns %.3f", real'(tx_clk_shortest_ps) / 1000.0);
   endtask
 
+  // FIRST ACCESS AFTER EACH RESET
+  // A THR_DATA read waits with clk_a held while the reset ends, so the core finds the request
+  // waiting when its clock returns. Read at once, it is answered in its own frame with the word and
+  // advances THR_ADDR. Refused, it returns valid 0 and busy 0, sets STATUS.refused and leaves
+  // THR_ADDR alone.
+  task automatic expect_waiting_read(input int sector, input int word, input int early, input string when,
+                                     output bit taken);
+    spi_reply_t  reply;
+    logic [15:0] status;
+    logic [15:0] expected = threshold_word(thresholds[sector], word);
+
+    run_clk_a_for_request(early);
+    spi_read(REG_THR_DATA, reply);
+    taken = reply.valid;
+    read_register(REG_STATUS, status, "STATUS");
+    if (reply.valid) begin
+      if (reply.data !== expected)
+        error($sformatf("%s: THR_DATA of sector %0d word %0d reads 0x%04h, expected 0x%04h", when, sector, word,
+                        reply.data, expected));
+      if (status[4])
+        error($sformatf("%s: STATUS.refused is set after a read that returned valid 1", when));
+      expect_register(REG_THR_ADDR, 16'((sector * 512 + word + 1) % 2048), $sformatf("THR_ADDR %s", when));
+    end else begin
+      if (reply.busy)
+        error($sformatf("%s: THR_DATA read was neither answered nor refused by edge 16 (busy 1)", when));
+      if (!status[4])
+        error($sformatf("%s: THR_DATA read returned valid 0 without STATUS.refused", when));
+      expect_register(REG_THR_ADDR, 16'(sector * 512 + word), $sformatf("THR_ADDR %s", when));
+    end
+  endtask
+
+  task automatic first_access_after_resets();
+    bit taken;
+    int first_taken = -1;
+
+    disable_chip();
+    threshold_write(0, 0, 16'h5A3C);
+    threshold_write(2, 300, 16'hC35A);
+    for (int early = 0; early < 7; early++)
+      threshold_write(3, 40 + early, 16'(16'h1E00 + 16'h0101 * early));
+
+    // rst_n, with THR_ADDR back at 0
+    hold_clk_a();
+    assert_rst_n();
+    #(300.123);
+    release_rst_n();
+    expect_waiting_read(0, 0, 0, "read waiting when rst_n ends", taken);
+    if (!taken)
+      error("the THR_DATA read waiting when rst_n ended was refused");
+    #(200.0);
+    rx_align_pending = 1'b1;
+
+    // CONTROL.core_reset, cleared while clk_a is held
+    spi_write(REG_THR_ADDR, 16'(2 * 512 + 300));
+    spi_write(REG_CONTROL, CONTROL_CORE_RESET);
+    wait_status(STATUS_IN_RESET | STATUS_BUSY, STATUS_IN_RESET, "core in reset");
+    hold_clk_a();
+    spi_write(REG_CONTROL, 16'h0000);
+    expect_waiting_read(2, 300, 0, "read waiting when the core reset ends", taken);
+    if (!taken)
+      error("the THR_DATA read waiting when the core reset ended was refused");
+
+    // rising enable: the request is sampled early edges after the enable, which pulses the
+    // partitions' reset for 4 cycles. The enable and the request cross into the core through
+    // equal synchronizers, so the access of a request sampled with the enable meets the first
+    // cycle of the pulse. The four reads inside it are refused, and the next one is taken.
+    for (int early = 0; early < 7; early++) begin
+      spi_write(REG_THR_ADDR, 16'(3 * 512 + 40 + early));
+      wait_not_busy("a THR_ADDR write");
+      hold_clk_a();
+      spi_write(REG_CONTROL, CONTROL_ENABLE);
+      quiet = 1'b0;
+      expect_waiting_read(3, 40 + early, early, $sformatf("read %0d edges after a rising enable", early), taken);
+      if (taken && first_taken < 0)
+        first_taken = early;
+      if (!taken && first_taken >= 0)
+        error($sformatf("THR_DATA read %0d edges after a rising enable was refused, one %0d edges after it was taken",
+                        early, first_taken));
+      disable_chip();
+    end
+    if (first_taken != 4)
+      error($sformatf("THR_DATA reads sampled up to %0d edges after a rising enable were refused, expected up to 3 for a pulse of 4 cycles",
+                      (first_taken < 0) ? 6 : first_taken - 1));
+    note($sformatf("THR_DATA reads sampled 0 to 6 edges after a rising enable: %0d refused, then taken",
+                   first_taken));
+    switching   = 1'b0;
+    steady_skip = 4;
+  endtask
+
   // RESETS
   task automatic test_resets();
     logic [15:0] address_before;
@@ -1654,6 +1774,52 @@ module mariner_scg_tb;
       error($sformatf("STATUS.refused is set after a LATENCY write of %0d (STATUS 0x%04h)", latency, status));
   endtask
 
+  // One slice of the given cells at one LATENCY, checked slot by slot against the window schedule.
+  task automatic schedule_cells(input int latency, input slice_cells_t cells, input string label);
+    scg_window_schedule schedule = new(latency);
+    chip_slice slices [$];
+    int windows_before = windows_in_order;
+
+    if (control_shadow[0])
+      disable_chip();
+    spi_write(REG_LATENCY, 16'(latency));
+    enable_chip();
+    slices.push_back(make_slice(cells));
+    schedule_slice(schedule, 0, 0, cells, thresholds);
+    schedule.run();
+    apply_schedule(schedule, slices);
+    queue_slice(slices[0], cells, SLICE_WORDS);
+    wait_windows(label);
+    if (windows_in_order - windows_before != 1)
+      error($sformatf("%s: the window was not compared slot by slot with the window schedule", label));
+    if (schedule.sent != slices[0].expected.size())
+      error($sformatf("%s: the window schedule sends %0d of %0d records", label, schedule.sent,
+                      slices[0].expected.size()));
+  endtask
+
+  // Each record is written alone into an empty sector FIFO two edges before a slot, where no other
+  // sector has a record, and must leave in that slot. It is the only maximum of three candidates at
+  // the end of row r, so it leaves its partition at cluster path edge 11. Sector s writes it at
+  // R + 128 (r + 1) + 138 + 2s, which lies two edges before a slot for odd sectors at LATENCY 302
+  // and for even ones at 300.
+  task automatic lone_record_slots();
+    slice_cells_t cells;
+    int rows [4] = '{3, 11, 19, 27};
+
+    for (int parity = 0; parity < 2; parity++) begin
+      foreach (cells[sector, bin])
+        cells[sector][bin] = 8'h00;
+      for (int sector = parity; sector < 4; sector += 2)
+        foreach (rows[index]) begin
+          int row = rows[index] + sector;
+          cells[sector][bin_of(row, 29)] = 8'h90;
+          cells[sector][bin_of(row, 30)] = 8'hA0;
+          cells[sector][bin_of(row, 31)] = 8'hB0;
+        end
+      schedule_cells(parity ? 302 : 300, cells, $sformatf("lone records of %s sectors", parity ? "odd" : "even"));
+    end
+  endtask
+
   // LATENCY BOUNDS
   // The worst case at the smallest safe LATENCY and two below it. At the largest safe LATENCY, a slice
   // of randomly placed maxima between two worst-case slices, and three slices with every maximum at
@@ -1663,6 +1829,7 @@ module mariner_scg_tb;
     placement_t mixed [$] = '{PLACE_ODD_ODD, PLACE_RANDOM, PLACE_ODD_ODD};
     placement_t earliest [$] = '{PLACE_EVEN_EVEN, PLACE_EVEN_EVEN, PLACE_EVEN_EVEN};
     placement_t closed [$] = '{PLACE_ODD_ODD, PLACE_NONE};
+    placement_t short_latency [$] = '{PLACE_ODD_ODD, PLACE_NONE};
     int late;
     int overflow;
 
@@ -1698,6 +1865,12 @@ module mariner_scg_tb;
     if (late == 0)
       error($sformatf("the window schedule has no late record at LATENCY %0d", LATENCY_SMALLEST - 2));
     $display("FIGURE late_records_below_smallest %0d", late);
+    // At LATENCY 4 each window closes before the last records of its slice are written, so every
+    // sector holds late heads of the old window at the first slots of the next one.
+    schedule_segment(4, short_latency, '{31, 33}, "LATENCY 4", late, overflow);
+    if (late < 8)
+      error($sformatf("the window schedule has %0d late records at LATENCY 4, fewer than two in each sector", late));
+    lone_record_slots();
   endtask
 
   // WORST CONTENTION
@@ -2014,6 +2187,21 @@ module mariner_scg_tb;
     send_showers(2);
     wait_windows("after the return to clk_a");
     expect_clean_counters(2, "after the return to clk_a");
+
+    // A read refused behind a request that waits for the held clk_a, which runs again just after
+    // the refused read's 8th edge. The waiting request completes inside that frame, and the frame
+    // must still return the refusal.
+    disable_chip();
+    wait_not_busy("the traffic after the return to clk_a");
+    hold_clk_a();
+    expect_refused_read(REG_LATENCY, "LATENCY with clk_a held", 1'b1);
+    run_clk_a_for_request(0);
+    expect_refused_read(REG_THR_ADDR, "THR_ADDR while the waiting request completes", 1'b1);
+    expect_refused_flag("a read refused while the waiting request completed");
+    wait_not_busy("the return of clk_a");
+    switching   = 1'b0;
+    steady_skip = 4;
+    expect_register(REG_LATENCY, 16'd304, "LATENCY after the held clock");
   endtask
 
   // RECEIVE PHASE
@@ -2289,7 +2477,10 @@ module mariner_scg_tb;
       "workload":       test_workload();
       "mode_b":         test_mode_b();
       "clock_switch":   test_clock_switch();
-      "resets":         test_resets();
+      "resets": begin
+        test_resets();
+        first_access_after_resets();
+      end
       "registers":      test_registers();
       "latency_bounds": test_latency_bounds();
       "worst_contention": test_worst_contention();
