@@ -1,7 +1,7 @@
 diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
---- a/tb/mariner_scg_tb.sv	2026-12-21 13:25:09.462850018 +0000
-+++ b/tb/mariner_scg_tb.sv	2026-12-21 13:25:10.888774466 +0000
-@@ -130,6 +130,18 @@
+--- a/tb/mariner_scg_tb.sv	2026-12-21 21:47:05.576254156 +0000
++++ b/tb/mariner_scg_tb.sv	2026-12-21 21:47:05.581759380 +0000
+@@ -132,6 +132,18 @@
      end
    end
  
@@ -20,7 +20,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
    // CORE MODE SEEN BY THE BENCH
    bit     core_on_b;
    longint core_period_ps;
-@@ -246,8 +258,46 @@
+@@ -248,8 +260,46 @@
      real          window_time;
      record_t      received [$];
      int           received_slot [$];
@@ -67,7 +67,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
    chip_slice slice_list [$];
    chip_slice open_window;
    bit        monitor_on;
-@@ -278,6 +328,8 @@
+@@ -280,6 +330,8 @@
      slice.id       = slice_list.size();
      slice.words    = words;
      slice.expected = slice_records(cells, thresholds, (words > SLICE_WORDS) ? SLICE_WORDS : words);
@@ -76,7 +76,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      slice_list.push_back(slice);
      return slice;
    endfunction
-@@ -482,6 +534,9 @@
+@@ -484,6 +536,9 @@
                        slice.id));
      slice.windowed       = 1'b1;
      slice.clean          = 1'b1;
@@ -86,7 +86,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      slice.window_latency = int'(elapsed);
      slice.window_time    = now_ns();
  
-@@ -524,6 +579,8 @@
+@@ -526,6 +581,8 @@
      if (window_word % 2 == 0) begin
        first_valid = valid;
        first_word  = data;
@@ -95,7 +95,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      end else if (first_valid != valid)
        error($sformatf("slice %0d slot %0d: tx_valid %b on the address word but %b on the second word",
                        open_window.id, window_word / 2, first_valid, valid));
-@@ -827,6 +884,14 @@
+@@ -829,6 +886,14 @@
          note_stop();
        if (!was_running && running)
          note_start();
@@ -110,7 +110,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      end
      if (address == REG_LATENCY)
        latency_shadow = int'(data & 16'h03FE);
-@@ -849,6 +914,7 @@
+@@ -851,6 +916,7 @@
    int          spi_cut;
    logic [39:0] spi_out;
    logic [39:0] spi_in;
@@ -118,7 +118,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
  
    initial begin : spi_engine
      forever begin
-@@ -862,6 +928,8 @@
+@@ -864,6 +930,8 @@
          #(SPI_HALF_NS);
          spi_in[spi_bits - 1 - bit_index] = spi_miso;
          spi_sclk = 1'b1;
@@ -127,7 +127,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
          if (spi_bits == 24 && bit_index == 23)
            write_committed(spi_out[22:16], spi_out[15:0]);
          #(SPI_HALF_NS);
-@@ -964,6 +1032,87 @@
+@@ -995,6 +1063,87 @@
      error($sformatf("STATUS is 0x%04h after %0d reads, waiting for %s", status, polls, what));
    endtask
  
@@ -215,7 +215,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
    // COUNTERS
    task automatic read_counters(output counter_values_t values);
      for (int index = 0; index < COUNTER_COUNT; index++) begin
-@@ -1027,6 +1176,7 @@
+@@ -1058,6 +1207,7 @@
      rst_n = 1'b0;
      note_reset_edge();
      note_stop();
@@ -223,7 +223,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      quiet          = 1'b1;
      quiet_reported = 1'b0;
      #(1.0);
-@@ -1037,6 +1187,7 @@
+@@ -1068,6 +1218,7 @@
    task automatic release_rst_n();
      rst_n          = 1'b1;
      note_reset_edge();
@@ -231,7 +231,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      control_shadow = '0;
      latency_shadow = LATENCY_RESET;
      core_on_b      = 1'b0;
-@@ -1287,6 +1438,121 @@
+@@ -1318,6 +1469,121 @@
      return count;
    endfunction
  
@@ -353,7 +353,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
    // WORKLOAD
    task automatic test_workload();
      int  slices = 5;
-@@ -1303,8 +1569,14 @@
+@@ -1334,8 +1600,14 @@
  
      first = slice_list.size();
      send_showers(slices);
@@ -368,7 +368,51 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
  
      for (int index = first; index < slice_list.size(); index++)
        if (slice_list[index].windowed && slice_list[index].clean) begin
-@@ -1448,6 +1720,8 @@
+@@ -1565,9 +1837,52 @@
+     steady_skip = 4;
+   endtask
+ 
++  // FIFO_PEAK AT A RISING ENABLE
++  // An enable is written before the frame of any read that follows it, so the core samples the
++  // request no earlier than the enable, and a read whose value reaches the pins comes after the
++  // edge at which the rising enable empties the FIFOs. Here the enable and the read wait together
++  // while clk_a is held, and the read must return 0 although the register held the peak of the
++  // slice before the disable. Without the enable, the same read returns that peak.
++  task automatic peak_at_rising_enable();
++    logic [15:0] value;
++    longint      read_edge;
++    string       label;
++
++    for (int step = 0; step < 4; step++) begin
++      if (!control_shadow[0])
++        enable_chip();
++      else
++        #(real'(RESTART_BAND_RX + 4) * real'(rx_period_ps) / 1000.0);
++      send_showers(1);
++      wait_windows("FIFO_PEAK at a rising enable");
++      disable_chip();
++      wait_not_busy("the disable");
++      hold_clk_a();
++      if (step == 0)
++        label = "FIFO_PEAK read while disabled, across a held clock";
++      else begin
++        label = $sformatf("FIFO_PEAK read sampled %0d edges after a rising enable", step - 1);
++        spi_write(REG_CONTROL, CONTROL_ENABLE);
++        quiet = 1'b0;
++      end
++      run_clk_a_for_request((step == 0) ? 0 : step - 1);
++      read_peak(value, read_edge, label);
++      switching   = 1'b0;
++      steady_skip = 4;
++      if (step == 0 && value[5:0] == 6'd0)
++        error($sformatf("%s: no peak held from the slice before the disable", label));
++      if (step > 0 && value !== 16'h0000)
++        error($sformatf("%s: FIFO_PEAK reads 0x%04h, expected 0x0000 since the FIFOs were emptied", label, value));
++      note($sformatf("%s at core edge %0d: 0x%04h", label, read_edge, value));
++    end
++    check_peak_reads();
++  endtask
++
    // RESETS
    task automatic test_resets();
      logic [15:0] address_before;
@@ -377,7 +421,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      chip_slice first_cycle;
      chip_slice following;
      int first;
-@@ -1470,6 +1744,7 @@
+@@ -1590,6 +1905,7 @@
      expect_register(REG_LATENCY, 16'(LATENCY_RESET), "LATENCY after rst_n");
      expect_register(REG_THR_ADDR, 16'h0000, "THR_ADDR after rst_n");
      expect_counters(counters_zero(), "after rst_n");
@@ -385,7 +429,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      wait_status(16'h001F, STATUS_CLOCK_A, "STATUS 0x0001 after rst_n");
      expect_threshold(1, 17, "after rst_n");
      expect_threshold(3, 500, "after rst_n");
-@@ -1482,6 +1757,8 @@
+@@ -1602,6 +1918,8 @@
        error("the second slice after rst_n was not processed");
      note($sformatf("slice started in the first cycle after enable %s", first_cycle.windowed ? "was taken" : "was dropped whole"));
      expect_clean_counters(count_windows(first_cycle.id), "after rst_n and traffic");
@@ -394,7 +438,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
  
      // CONTROL.core_reset in mid-traffic
      spi_write(REG_LATENCY, 16'd320);
-@@ -1497,6 +1774,7 @@
+@@ -1617,6 +1935,7 @@
      wait_status(STATUS_IN_RESET, STATUS_IN_RESET, "STATUS.core_in_reset");
      expect_register(REG_LATENCY, 16'd320, "LATENCY during core reset");
      expect_counters(counters_zero(), "during core reset");
@@ -402,7 +446,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      read_register(REG_THR_ADDR, address_before, "THR_ADDR");
      expect_refused_read(REG_THR_DATA, "THR_DATA during core reset", 1'b0);
      expect_refused_flag("a threshold read during core reset");
-@@ -1512,12 +1790,14 @@
+@@ -1632,12 +1951,14 @@
      expect_register(REG_CONTROL, CONTROL_ENABLE | CONTROL_CORE_RESET, "CONTROL 10 us into core reset");
      wait_status(STATUS_IN_RESET, STATUS_IN_RESET, "STATUS.core_in_reset 10 us into core reset", 1);
      expect_register(REG_SLICES, 16'h0000, "SLICES 10 us into core reset");
@@ -418,7 +462,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      expect_threshold(2, 100, "after core reset");
      expect_threshold(2, 101, "after a refused threshold write");
      expect_threshold(0, 0, "after a refused fill");
-@@ -1527,11 +1807,15 @@
+@@ -1647,11 +1968,62 @@
        error("the second slice after core reset was not processed");
      note($sformatf("slice started in the first cycle after core reset %s", first_cycle.windowed ? "was taken" : "was dropped whole"));
      expect_clean_counters(count_windows(first_cycle.id), "after core reset and traffic");
@@ -426,6 +470,53 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
 +    check_peak_reads();
 +    if (value[5:0] == 6'd0)
 +      error("no record was held in a FIFO after core reset, so the read after it shows no peak");
++  endtask
++
++  // FIFO_PEAK TIE
++  // Word 511 of sector lower releases six candidates of which only the fifth is a maximum, so its
++  // record is ready at cluster path edge 12. Word 511 of the next sector, sampled two edges later,
++  // releases one maximum alone, ready at edge 10. Both records are written into empty FIFOs at the
++  // same edge, and the read after it must name the lower sector.
++  task automatic expect_peak_tie(input int lower);
++    slice_cells_t cells;
++    chip_slice    slice;
++    int           word = chip_word(lower, SECTOR_WORDS - 1);
++    longint       start_edge;
++    longint       tie_edge;
++    logic [15:0]  value;
++    logic [15:0]  expected = {6'd0, 2'(lower), 2'd0, 6'd1};
++    longint       read_edge;
++    string        label = $sformatf("FIFO_PEAK tie of sectors %0d and %0d", lower, lower + 1);
++
++    foreach (cells[sector, bin])
++      cells[sector][bin] = 8'h00;
++    cells[lower][bin_of(30, 29)]     = 8'h50;
++    cells[lower][bin_of(30, 30)]     = 8'h50;
++    cells[lower][bin_of(30, 31)]     = 8'h50;
++    cells[lower][bin_of(31, 29)]     = 8'h50;
++    cells[lower][bin_of(31, 30)]     = 8'h70;
++    cells[lower][bin_of(31, 31)]     = 8'h50;
++    cells[lower + 1][bin_of(31, 31)] = 8'h70;
++    slice = make_slice(cells);
++    if (slice.expected.size() != 2
++        || release_position(cells[lower], thresholds[lower], SECTOR_WORDS, bin_of(31, 30)) != 5)
++      error($sformatf("%s: the slice gives %0d records, expected a fifth candidate and a lone one", label,
++                      slice.expected.size()));
++    queue_slice(slice, cells, SLICE_WORDS);
++
++    wait (slice.windowed);
++    start_edge = slice.window_edge - slice.latency;
++    tie_edge   = record_fifo_write_edge(record_leave_edge(start_edge, word, 5));
++    if (tie_edge != record_fifo_write_edge(record_leave_edge(start_edge, word + 1, 1)))
++      error($sformatf("%s: the two records are not written at one edge", label));
++    read_peak_at(tie_edge, value, $sformatf("%s, read at the tie edge", label));
++    if (value !== 16'h0000)
++      error($sformatf("%s: the read at the write edge returned 0x%04h, expected 0x0000", label, value));
++    wait_windows(label);
++    read_peak(value, read_edge, $sformatf("%s, read after it", label));
++    check_peak_reads();
++    if (value !== expected)
++      error($sformatf("%s: FIFO_PEAK reads 0x%04h, expected 0x%04h", label, value, expected));
    endtask
  
    // REGISTERS
@@ -435,7 +526,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      logic [15:0] words [4][6];
      int word_index [6] = '{0, 1, 2, 255, 510, 511};
      logic [15:0] value;
-@@ -1544,6 +1828,7 @@
+@@ -1664,6 +2036,7 @@
      expect_register(REG_LATENCY, 16'(LATENCY_RESET), "LATENCY reset value");
      expect_register(REG_THR_ADDR, 16'h0000, "THR_ADDR reset value");
      expect_register(REG_THR_FILL, 16'h0000, "THR_FILL");
@@ -443,8 +534,19 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      expect_counters(counters_zero(), "after reset");
      foreach (unmapped[index])
        expect_register(unmapped[index], 16'h0000, $sformatf("unmapped 0x%02h", unmapped[index]));
-@@ -1665,6 +1950,8 @@
-     placement_t closed [$] = '{PLACE_ODD_ODD, PLACE_NONE};
+@@ -1760,6 +2133,10 @@
+     expect_counters(counters_zero(), "after core reset");
+     spi_write(REG_CONTROL, CONTROL_ENABLE);
+     wait_status(STATUS_IN_RESET, 16'h0000, "core out of reset");
++
++    // two sectors reach a new FIFO_PEAK at one edge
++    expect_peak_tie(1);
++    expect_peak_tie(2);
+   endtask
+ 
+   // LATENCY keeps the written value, inside the safe range or above it, and the write is not refused.
+@@ -1832,6 +2209,8 @@
+     placement_t short_latency [$] = '{PLACE_ODD_ODD, PLACE_NONE};
      int late;
      int overflow;
 +    logic [15:0] value;
@@ -452,7 +554,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
  
      power_up();
      threshold_fill(16'h8080);
-@@ -1672,11 +1959,14 @@
+@@ -1839,11 +2218,14 @@
      if (late != 0 || overflow != 0)
        error($sformatf("at LATENCY %0d the window schedule drops %0d late and %0d overflowing records",
                        LATENCY_SMALLEST, late, overflow));
@@ -467,7 +569,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      schedule_segment(LATENCY_LARGEST, earliest, '{1011, 1013, 1015}, "largest safe latency, earliest maxima", late,
                       overflow);
      if (late != 0 || overflow != 0)
-@@ -1685,6 +1975,7 @@
+@@ -1852,6 +2234,7 @@
      if (schedule_peak != FIFO_DEPTH)
        error($sformatf("maxima at their earliest words fill a sector FIFO to %0d of %0d records at LATENCY %0d",
                        schedule_peak, FIFO_DEPTH, LATENCY_LARGEST));
@@ -475,7 +577,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      expect_latency_kept(LATENCY_LARGEST);
      expect_latency_kept(LATENCY_LARGEST + 2);
      // Not safe: the same slices overflow, and the chip's count must equal the schedule's.
-@@ -1693,6 +1984,8 @@
+@@ -1860,6 +2243,8 @@
        error($sformatf("the window schedule has no overflow at LATENCY %0d for the placements that lose a record there",
                        LATENCY_FIRST_LOSS));
      $display("FIGURE overflow_records_at_%0d %0d", LATENCY_FIRST_LOSS, overflow);
@@ -484,7 +586,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      // The gap leaves the late record queued after its window closes, where no slot may send it.
      schedule_segment(LATENCY_SMALLEST - 2, closed, '{21, 23}, "below the smallest safe latency", late, overflow, 40);
      if (late == 0)
-@@ -1730,6 +2023,7 @@
+@@ -1903,6 +2288,7 @@
      if (schedule_peak != FIFO_DEPTH)
        error($sformatf("worst contention fills a sector FIFO to %0d of %0d records at LATENCY %0d", schedule_peak,
                        FIFO_DEPTH, LATENCY_LARGEST));
@@ -492,7 +594,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
    endtask
  
    // OVERFLOW AND SLICE LENGTH
-@@ -2058,6 +2352,8 @@
+@@ -2246,6 +2632,8 @@
      int first;
      int records_before;
      bit differ;
@@ -501,7 +603,7 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
  
      power_up();
      threshold_fill(16'h3838);
-@@ -2102,7 +2398,10 @@
+@@ -2290,7 +2678,10 @@
      following   = prepare_commit_slice(12);
      enable_chip(1'b0);
      expect_register(REG_LATENCY, 16'(LATENCY_RESET), "LATENCY in the first frame after enable");
@@ -512,9 +614,21 @@ diff -ruN a/tb/mariner_scg_tb.sv b/tb/mariner_scg_tb.sv
      if (slice_list[first + 1].windowed || slice_list[first + 2].windowed)
        error("a slice that arrived while the chip was disabled got a window");
      if (!(following.windowed && following.clean))
+@@ -2492,7 +2883,10 @@
+       "spi_frames":     test_spi_frames();
+       "stopped_clock":  test_stopped_clock();
+       "rx_phase":       test_rx_phase();
+-      "slice_control":  test_slice_control();
++      "slice_control": begin
++        test_slice_control();
++        peak_at_rising_enable();
++      end
+       default:          error($sformatf("unknown test %s", test_name));
+     endcase
+ 
 diff -ruN a/tb/scg_chip_pkg.sv b/tb/scg_chip_pkg.sv
---- a/tb/scg_chip_pkg.sv	2026-12-21 13:25:09.463288273 +0000
-+++ b/tb/scg_chip_pkg.sv	2026-12-21 12:48:34.484246871 +0000
+--- a/tb/scg_chip_pkg.sv	2026-12-21 21:47:05.576409770 +0000
++++ b/tb/scg_chip_pkg.sv	2026-12-21 21:47:05.581098318 +0000
 @@ -10,6 +10,7 @@
    localparam logic [6:0] REG_THR_ADDR      = 7'h04;
    localparam logic [6:0] REG_THR_DATA      = 7'h05;
@@ -533,8 +647,8 @@ diff -ruN a/tb/scg_chip_pkg.sv b/tb/scg_chip_pkg.sv
    localparam logic [15:0] CONTROL_ENABLE     = 16'h0001;
    localparam logic [15:0] CONTROL_CLOCK_B    = 16'h0002;
 diff -ruN a/model/scg_model_pkg.sv b/model/scg_model_pkg.sv
---- a/model/scg_model_pkg.sv	2026-12-21 13:25:09.463777380 +0000
-+++ b/model/scg_model_pkg.sv	2026-12-21 12:49:55.212969323 +0000
+--- a/model/scg_model_pkg.sv	2026-12-21 21:47:05.576751739 +0000
++++ b/model/scg_model_pkg.sv	2026-12-21 21:47:05.582174812 +0000
 @@ -631,4 +631,106 @@
  
    endclass
