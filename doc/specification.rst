@@ -341,9 +341,11 @@ is a maximum or not, so ``DROPS`` counts candidates. A queued candidate
 leaves its queue when it is at the head, one candidate per edge for each
 queue, and a candidate at a queue head at S leaves at S itself. A loaded
 candidate leaves where its engine finishes, and a record when it reaches the
-head of the record buffer. A candidate is flagged at the edge at which it
-leaves: ``stat_drop`` is high in the cycle after each edge at which a flag is
-raised or waiting, one flag per cycle, so flags that meet wait their turn. The
+head of the record buffer. A queued candidate and a record are flagged at
+the edge at which they leave, and a loaded candidate at the edge after it
+leaves its engine. ``stat_drop`` is high in the cycle after each edge at
+which a flag is raised or waiting, one flag per cycle, so flags that meet
+wait their turn. The
 partition holds at most 112 candidates (36 queue entries of two, four engines
 of eight stages and eight records), its count of flags waiting is 8 bits
 wide, and a dropped candidate reaches the place where it is flagged within
