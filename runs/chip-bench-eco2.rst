@@ -60,8 +60,7 @@ busy 1) and data 0, and ``STATUS.refused`` stays 0 (``STATUS`` 0x0009 after a
 read of ``SKIPS`` during a fill). Every run reads ``SKIPS`` with the other
 counters, so every run fails on it, and no other error is reported on the ECO 2
 copy. With ``read_core`` also taking 0x10 in the scratch copy, all twelve runs
-pass. The fault is the top RTL patch's to fix, and stands in
-``signoff/pending`` until then.
+pass. The top RTL patch took 0x10 into the read decode in 1fd23c1.
 
 Counts in the overflow run
 --------------------------
@@ -119,9 +118,20 @@ words of a slot that carried a record, and drops the records that leave
 between the chip's and the partition's start of slice n + 2 as late instead of
 sending them.
 
+Sign-off bench check
+--------------------
+
+With the RTL of 1fd23c1 and the testbench patch of b892674, the bench check of
+``signoff/mariner_scg_eco2.toml`` (run ``sig_eco2_bench``, ``--only
+design,bench``) passed all twelve runs in 32 s of run time, 7.6 s of it in
+``overflow`` (847 us simulated). Its one failing item was the pending row of
+the SKIPS fault, which nothing failed under any more, and the row is removed.
+The figures are those of release 1.1 (``bench_mcells_per_s`` 120,
+``bench_latency_cycles_a`` and ``_b`` 312, ``bench_overflow_records_at_1022``
+248). The overflow run's chip counts are those of the model in the table
+above, with ``SKIPS`` 4 and 3.
+
 Not run
 -------
 
-Coverage, mutants and the netlist runs were not run on these copies. The
-sign-off's bench check on ``signoff/mariner_scg_eco2.toml`` builds with
-optimization. Its result is given below once it has run.
+Coverage, mutants and the netlist runs were not run on these copies.
