@@ -73,7 +73,11 @@ endef
 # registers to the partition left its unreset pipeline registers paired by
 # behaviour with the wrong partners, and 2,435 points were reported as
 # differing, where the sweep names only the new registers and the points that
-# rest on them.
+# rest on them. The checker lists 16 failing points unless told otherwise;
+# told to list them all, it left 10,672 of the partition's points undecided
+# and listed 155 of the 785 it found, so the default stands and the cone
+# script completes the list by its random patterns (--complete-by-simulation),
+# failing if they show fewer points than the checker found.
 # $(1) top, $(2) job folder (real path), $(3) released netlist, $(4) patched
 # netlist, $(5) Liberty, $(6) clock ports
 define run_differences
@@ -90,7 +94,6 @@ define run_differences
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(6)]"; \
 	   echo "search: points"; \
-	   echo "max_reported_differences: 100000"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 1200"; \
 	   echo "report_json: report.json"; \
