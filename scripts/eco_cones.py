@@ -244,8 +244,8 @@ def leaf_words(key, words=WORDS, bits=64):
 POINT_PINS = {'data': 'D', 'enable': 'D', 'clear': 'D'}
 
 
-def proved_differences(path):
-    """Register inputs that the equivalence checker found to differ, as endpoint keys."""
+def proved_differences(path, complete_by_simulation=False):
+    """Register inputs that the equivalence checker found to differ, as endpoint keys, and how many it found."""
     report = json.load(open(path))
     points = []
     comparison = report.get('comparison') or {}
@@ -261,7 +261,7 @@ def proved_differences(path):
     if diagnosis.get('undecided'):
         sys.exit('%s: %d points were left undecided' % (path, diagnosis['undecided']))
     failing_points = diagnosis.get('failing') or []
-    if diagnosis.get('failing_found', 0) > len(failing_points):
+    if diagnosis.get('failing_found', 0) > len(failing_points) and not complete_by_simulation:
         sys.exit('%s: the checker found %d failing points and reported %d' %
                  (path, diagnosis['failing_found'], len(failing_points)))
     for failing in failing_points:
@@ -274,7 +274,7 @@ def proved_differences(path):
         if kind not in POINT_PINS:
             sys.exit('%s: a point of kind %s that this script does not map: %s' % (path, kind, point))
         keys.add(('pin', name, POINT_PINS[kind]))
-    return keys
+    return keys, diagnosis.get('failing_found', 0)
 
 
 # CONES
@@ -284,6 +284,8 @@ def changed_endpoints(old, new, differences):
     old_points = old.endpoints()
     new_points = new.endpoints()
     new_registers = {name for name in new.instances if name not in old.instances}
+    # The data point of a clock gate is its enable.
+    differences = {('pin', key[1], 'GATE') if ('pin', key[1], 'GATE') in new_points else key for key in differences}
     changed = []
     for key, net in sorted(new_points.items()):
         if key not in old_points:
@@ -299,7 +301,7 @@ def changed_endpoints(old, new, differences):
             if any(new.driver[leaf][0] in new_registers for leaf in leaves):
                 changed.append((key, 'reads a new register'))
     for key in differences:
-        if key not in new_points:
+        if key not in new_points and ('pin', key[1], 'GATE') not in new_points:
             sys.exit('the checker names %s, which the patched netlist does not have' % ' '.join(key[1:]))
     removed = sorted(key for key in old_points if key not in new_points)
     return changed, removed
@@ -408,12 +410,34 @@ def main():
     parser.add_argument('--edits', required=True, help='Tcl edit list for the database stage')
     parser.add_argument('--report', required=True)
     parser.add_argument('--reuse', help='netlist of the start layout, whose nets a new cone takes where they are equal')
+    parser.add_argument('--complete-by-simulation', action='store_true',
+                        help='accept a shortened list of failing points if the random patterns find as many')
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
     old = Design(args.old, cells)
     new = Design(args.new, cells)
-    changed, removed = changed_endpoints(old, new, proved_differences(args.differences))
+    differences, found = proved_differences(args.differences, args.complete_by_simulation)
+    changed, removed = changed_endpoints(old, new, differences)
+
+    # Every point that differs on a random pattern differs in truth, so once
+    # the patterns find as many points that rest on no new register as the
+    # checker found, the list is complete.
+    if found > len(differences):
+        new_registers = {name for name in new.instances if name not in old.instances}
+        shown = 0
+        for key, kind in changed:
+            if kind in ('differs', 'differs in simulation'):
+                gates = set()
+                leaves = set()
+                cone(new, new.instances[key[1]][1][key[2]] if key[0] == 'pin' else key[1], gates, leaves)
+                if not any(new.driver[leaf][0] in new_registers for leaf in leaves):
+                    shown += 1
+        if shown < found:
+            sys.exit('the checker found %d failing points and listed %d, and the random patterns show %d of them' %
+                     (found, len(differences), shown))
+        print('the checker found %d failing points and listed %d; the random patterns show %d' %
+              (found, len(differences), shown))
 
     new_instances = sorted({key[1] for key, kind in changed if key[0] == 'pin' and key[1] not in old.instances})
     lines = []

@@ -60,7 +60,8 @@ $(ECO2_SECTOR_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO2_SECTOR_RESULTS
     $(ECO2_SECTOR_BASE)/6_final.v
 	python3 $< --old $(ECO2_SECTOR_BASE)/1_synth.v --new $(ECO2_SECTOR_RESULTS)/1_synth.v \
 	  --differences $(ECO2_SECTOR_RESULTS)/differences/report.json $(foreach lib,$(call slow_libs,scg_sector),--lib $(lib)) \
-	  --reuse $(ECO2_SECTOR_BASE)/6_final.v --prefix eco2_ --edits $@ --report $(ECO2_SECTOR_RESULTS)/eco_endpoints.txt
+	  --reuse $(ECO2_SECTOR_BASE)/6_final.v --complete-by-simulation --prefix eco2_ --edits $@ \
+	  --report $(ECO2_SECTOR_RESULTS)/eco_endpoints.txt
 
 eco2-sector-edits: $(ECO2_SECTOR_RESULTS)/eco_edits.tcl
 
