@@ -274,7 +274,7 @@ def proved_differences(path, complete_by_simulation=False):
         if kind not in POINT_PINS:
             sys.exit('%s: a point of kind %s that this script does not map: %s' % (path, kind, point))
         keys.add(('pin', name, POINT_PINS[kind]))
-    return keys, diagnosis.get('failing_found', 0)
+    return keys, diagnosis.get('failing_found', 0), len(failing_points)
 
 
 # CONES
@@ -417,13 +417,15 @@ def main():
     cells = read_liberty(args.lib)
     old = Design(args.old, cells)
     new = Design(args.new, cells)
-    differences, found = proved_differences(args.differences, args.complete_by_simulation)
+    differences, found, listed = proved_differences(args.differences, args.complete_by_simulation)
     changed, removed = changed_endpoints(old, new, differences)
 
     # Every point that differs on a random pattern differs in truth, so once
     # the patterns find as many points that rest on no new register as the
     # checker found, the list is complete.
-    if found > len(differences):
+    # Two points of one register (its data and its clear) give one key, so
+    # the list is judged by its points, not its keys.
+    if found > listed:
         new_registers = {name for name in new.instances if name not in old.instances}
         shown = 0
         for key, kind in changed:
@@ -435,9 +437,9 @@ def main():
                     shown += 1
         if shown < found:
             sys.exit('the checker found %d failing points and listed %d, and the random patterns show %d of them' %
-                     (found, len(differences), shown))
+                     (found, listed, shown))
         print('the checker found %d failing points and listed %d; the random patterns show %d' %
-              (found, len(differences), shown))
+              (found, listed, shown))
 
     new_instances = sorted({key[1] for key, kind in changed if key[0] == 'pin' and key[1] not in old.instances})
     lines = []
