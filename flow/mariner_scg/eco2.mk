@@ -168,8 +168,11 @@ eco2-scan-old-order:
 	@grep -h "^CHAIN .*FAIL\|^CHECK FAIL" $(ECO2_OLD_ORDER)/counted.log
 	@echo "the stricter scan check rejects the ECO 1 order"
 
+# The chip's parasitics are those of the sign-off run, whose folder a run of
+# some checks alone (--out) can give instead.
+ECO2_SIGNOFF ?= $(BUILD)/signoff/mariner_scg_eco2
 ECO2_FLAT = FLAT_DIR=$(BUILD)/flat_eco2 FLAT_CHIP_DB=$(ECO2_RESULTS)/6_final.odb \
-  FLAT_CHIP_SIGNOFF=$(BUILD)/signoff/mariner_scg_eco2 FLAT_SDC_NAME=mariner_scg_eco2 \
+  FLAT_CHIP_SIGNOFF=$(ECO2_SIGNOFF) FLAT_SDC_NAME=mariner_scg_eco2 \
   FLAT_PARTITION_NETLIST=$(ECO2_PARTITION_NETLIST) FLAT_PARTITION_SPEF_slow=$(ECO2_PARTITION_BUILD)/6_final_slow.spef \
   FLAT_PARTITION_SPEF_fast=$(ECO2_PARTITION_BUILD)/6_final_fast.spef
 

@@ -124,7 +124,10 @@ proc scan_order_falling {inst} {
 # tester drives, which no other flop holds. The chain is cut ahead of the
 # flop and turned round: scan input, the flop and the elements behind it,
 # then the elements that were ahead of it, then the scan output mux. Three
-# pins change net and no cell is added or moved.
+# pins change net and no cell is added or moved. The buffer that the scan
+# input pad drives stays first and takes the long wire to the flop, since
+# the pad's own output has no capacitance to spare for it (556 fF against
+# 512 fF when the flop hung on the pad).
 proc scan_order_rotate {scan_in scan_out} {
   set elements [scan_order_elements $scan_in $scan_out]
   set falling {}
@@ -145,7 +148,11 @@ proc scan_order_rotate {scan_in scan_out} {
   }
   lassign [lindex $falling 0] flop pin
   set mux_input [[scan_order_mux $scan_out] findITerm A1]
-  set head_pin [[lindex $elements 0 0] findITerm [lindex $elements 0 1]]
+  set first 0
+  if {[lindex $elements 0 1] eq "A" && [lindex $elements 1 0] ne $flop} {
+    set first 1
+  }
+  set head_pin [[lindex $elements $first 0] findITerm [lindex $elements $first 1]]
   set flop_pin [$flop findITerm $pin]
   set head_net [$head_pin getNet]
   set flop_net [$flop_pin getNet]
@@ -156,7 +163,7 @@ proc scan_order_rotate {scan_in scan_out} {
   $flop_pin connect $head_net
   $head_pin connect $end_net
   $mux_input connect $flop_net
-  return [list [$flop getName] [list [[lindex $elements 0 0] getName] [lindex $elements 0 1]] \
+  return [list [$flop getName] [list [[lindex $elements $first 0] getName] [lindex $elements $first 1]] \
     [list $head_net $flop_net $end_net]]
 }
 
