@@ -140,12 +140,13 @@ new ``enabled_last_q``.
 What is open
 ------------
 
-- Seven mutants of the ECO's draw survive, all in unchanged lines of the
-  changed modules (``scg_merge`` ``late[1]`` and ``half_q[1]``, ``scg_spi``
-  ``!pending``, ``scg_record_fifo`` ``load_head``, two ``cfg_addr_q``
-  conditions of ``scg_regs`` and ``pulse_count_q`` of ``mariner_scg``). Every
-  mutant drawn in ``scg_fifo_peak`` was caught. None of the survivors has a
-  better test yet.
-- Two ``FIFO_PEAK`` cases of the interface table have no test: two sectors
-  reaching a new peak on one edge, and a read at exactly the edge at which a
-  rising enable empties the FIFOs.
+- Three mutants of the ECO's draw survive, all in unchanged lines of the
+  changed modules (``scg_merge`` ``half_q[1]`` in the slice-end mask and two
+  ``cfg_addr_q`` conditions of ``scg_regs``). Every mutant drawn in
+  ``scg_fifo_peak`` was caught. The other four survivors of this run
+  (``late[1]``, ``!pending``, ``load_head`` of sector 3 and ``pulse_count_q``)
+  fail chip runs added later (``runs/chip-test-gaps.rst``).
+- A ``FIFO_PEAK`` read exactly at the edge at which a rising enable empties
+  the FIFOs cannot return its value at the pins. The reads one to three edges
+  after it, and two sectors reaching a new peak at one edge, are tested
+  (``runs/chip-test-gaps.rst``).

@@ -63,3 +63,5 @@ ci-eco,2026-12-21,both,continuous integration,,,,,,,,8902c24,ECO bench and ECO e
 release-1.1,2026-12-21,scg_sector,make signoff --release from a clean clone,0.354,0.000,0.058,0,0,463822,30245,dc4eb84,SIGNOFF PASS 30 checks with the release bars; record 16 of 16; layout identical to the working tree's
 release-1.1,2026-12-21,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,528898,19737,dc4eb84,release 1.0 rebuilt: SIGNOFF PASS 31 checks; record 25 of 25 within 2%
 release-1.1,2026-12-21,mariner_scg_eco1,make signoff --release from a clean clone,0.517,0.000,0.102,0,0,535609,,dc4eb84,ECO 1: SIGNOFF PASS 32 checks incl. frozen and goals (690 added 119 removed 0 moved 0 resized 1296 rerouted); flat setup +0.245 hold +0.067; netlist checks and both view sets pass; 109 min 37 s in all
+chip-test-gaps,2026-12-21,mariner_scg,bench (--only lock design bench),,,,,,,,8eed572,12 of 12 runs pass with the first access after each reset and the new late-head and lone-record slot tests; 889 s
+chip-test-gaps,2026-12-21,mariner_scg_eco1,bench and mutants (--only lock design bench mutants),,,,,,,,4e76077,12 of 12 runs pass; mutants 29 of 30 and 18 of 20 in control logic (were 28 and 15): 22 98 99 105 caught; 25 101 109 stay

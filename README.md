@@ -128,7 +128,8 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 - Mutants that survive without a better test: at the partition a queue
   constant, the bank's `A_MEN` hold under `scan_en` (not observable after the
   reset that a scan netlist needs), the queue's `next_entry` and two gather
-  engine mutants; at the chip the five of design review R-3.
+  engine mutants; at the chip the five of design review R-3, which the new
+  chip tests do not reach either.
 - `drop_hazard` (partition bench, listed in `signoff/pending`): a candidate
   loaded just before slice n + 2 starts reads the half that slice has
   restarted, so its record is wrong or lost without `stat_drop`. This is a
@@ -140,16 +141,17 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   against slice spacing. A record of slice n written into its FIFO after
   slice n + 2 has started takes slice n + 2's tag. Neither case has a failing
   test; the chip's drop test stays clear of both.
-- `FIFO_PEAK` cases without a test: two sectors reaching a new peak on one
-  edge (reversed tie logic passed every run), and a read at exactly the edge
-  where a rising enable empties the FIFOs (the reads just after it are
-  tested). The first cycle after each reset is tested as the first SPI frame
-  after it.
-- Mutant survivors of the ECO configuration, all in unchanged lines of the
-  changed modules: `scg_merge` `late[1]` and `half_q[1]`, `scg_spi`
-  `!pending`, `scg_record_fifo` `load_head` (sector 3), two `cfg_addr_q`
-  conditions of `scg_regs`, and `pulse_count_q` of `mariner_scg`. None has a
-  better test yet.
+- A `FIFO_PEAK` read exactly at the edge at which a rising enable empties the
+  FIFOs cannot return its value at the pins, because the core samples a
+  read's request no earlier than an enable written before its frame. The
+  chip bench reads one to three edges after that edge, and the two-sector tie
+  is tested (`runs/chip-test-gaps.rst`). The specification gives no core edge
+  for the enable's effect.
+- Mutant survivors of the ECO configuration: `scg_merge` `half_q[1]` in the
+  slice-end mask and two `cfg_addr_q` conditions of `scg_regs`, which move a
+  `PROCESSED` count by a few edges inside a slice end or change `cfg_addr`
+  while no partition holds a request. The other four of release 1.1's seven
+  now fail a chip run.
 - Short slices are outside the contention bound (D = 2 holds for full
   slices).
 - The bond pad join keeps 1,234 Pad.fR markers of a recommended rule, from
