@@ -29,6 +29,10 @@ sequences through the rules edge by edge and ran nothing. Its ten findings
 (E2-1 to E2-10) all changed the specification before the patch was written;
 the test column names the run that covers each on the release 1.2 copies.
 
+The test gaps that release 1.1 left (G-1 to G-6) were closed with tests
+where the ports show them. Where a surviving mutant cannot be seen at the
+ports, its row gives the reason, and the mutant stays a survivor.
+
 The test column names the run of the partition testbench
 (``tb/scg_sector_tb.sv``) or the chip testbench (``tb/mariner_scg_tb.sv``) that
 covers the row (``+test=NAME``), or the layout run. The runs and their results
@@ -392,3 +396,84 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
        model, 555 drops, none left open). On the first ECO 2 RTL the fourth
        slice's end comes at edge 19,066 against the model's earliest of
        19,100, and the run fails.
+   * - G-1
+     - ``FIFO_PEAK``: two sectors reaching a new peak at one edge had no test,
+       and reversed tie logic passed every run.
+     - minor
+     - No design change.
+     - chip ``+test=registers`` on the ECO copies: a six-candidate release in
+       one sector and a lone maximum in the next are written into empty FIFOs
+       at one edge, and the reads after it must give the lower sector. A
+       scratch copy with the tie reversed fails it (``runs/chip-test-gaps.rst``)
+   * - G-2
+     - ``FIFO_PEAK`` read at exactly the edge at which a rising enable empties
+       the FIFOs. Such a read cannot return its value at the pins, since the
+       enable is written in an earlier frame.
+     - minor
+     - Interface row marked as not observable. The reads 0, 1 and 2 edges
+       after it are tested.
+     - chip ``+test=slice_control`` on the ECO copies, with ``clk_a`` held so
+       that the read and the enable wait together. A copy that clears the peak
+       one edge late fails it
+   * - G-3
+     - An access in the first cycle after each reset ends had no test. The
+       core reset was tested only by the first SPI frame after it.
+     - minor
+     - No design change.
+     - chip ``+test=resets``: a ``THR_DATA`` read waits with the core clock
+       held while ``rst_n`` and then ``CONTROL.core_reset`` end, and is
+       answered in its own frame; reads sampled 0 to 6 edges after a rising
+       enable, of which exactly four are refused
+   * - G-4
+     - Seven mutants of ECO 1's draw survived. Four are now caught: ``late[1]``
+       (22) by late heads in every sector at ``LATENCY`` 4, ``!pending`` (98)
+       by a read refused while the waiting request completes, ``load_head``
+       (99) by lone records written two edges before a slot, and
+       ``pulse_count_q`` (105) by the reset test above. Three stay.
+     - minor
+     - No design change. ``half_q[1]`` stuck at 1 (25) lets a sector 1 slice
+       end of either half count for half 1. Every partition alternates
+       halves, so the mutant can only count ``PROCESSED`` up to 8 edges early,
+       within the 13 edges that the specification allows a slice end. The
+       ``cfg_addr_q`` conditions (101, 109) load the address at more edges,
+       but ``THR_ADDR`` changes only where the request is raised or dropped
+       and a partition reads ``cfg_addr`` only under its registered request.
+     - chip ``+test=latency_bounds``, ``+test=stopped_clock``,
+       ``+test=resets``; the survivors are listed in the ECO 1 mutant report
+       (``runs/chip-test-gaps.rst``)
+   * - G-5
+     - The five chip survivors of R-3 were checked again against the new
+       bench. All five stay.
+     - minor
+     - The bank arbiter's ``masked != '0`` and the engine's ``issue_first``
+       change only the order and delay of reads under bank contention, which
+       full slices never meet and the specification leaves open in short
+       slices. The queue's ``accepted`` writes one entry past the valid ones,
+       which nothing reads before it is overwritten. The threshold RAM write
+       keeps the read enable high in write cycles, whose output nothing
+       registers. ``drops_pending[4]`` needs 16 pending flags, and the
+       release partition holds at most 12 at once.
+     - hand-made copies of each pass the release bench's 12 runs
+       (``runs/chip-test-gaps.rst``)
+   * - G-6
+     - Partition survivors. In the release draw: two main-queue position
+       mutants (positions 19 and 25 of the queue, 3 and 24), the bank's
+       ``A_MEN`` under ``scan_en`` (4), an engine clock gate term (97) and
+       ``second_pending`` (107). In the ECO 2 draw: the same queue positions
+       (2, 20), an engine's ``capture_enable`` for positions 6 to 8 (28) and
+       ``second_pending`` (108). The ECO 2 draw's restart terms of the queue
+       drops (0, 9) and engine 3's ``capture_byte`` (23) were caught by new
+       cases.
+     - minor
+     - No design change. The queue mutants act only with 20 or more words
+       queued, and no input on which the behaviour is specified queues more
+       than 18 (an entry waits at most 17 words for its last neighbour, plus
+       the word being written). A scan stretch must end in reset, after
+       which every cell a partition returns has been rewritten or reads as
+       zero, so a bank write during scan never reaches a port. The clock
+       gate term is always accompanied by ``grant_valid_1``. Positions 6 to 8
+       lie outside the grid for a row-31 candidate and are masked.
+       ``second_pending`` only repeats reads under contention.
+     - partition ``+test=drop_stress`` (restart drops at S for both queues)
+       and ``+test=contention`` (engine 3 reading the row below); the
+       survivors are listed in ``runs/eco2-sector-mutants.rst``

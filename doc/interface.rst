@@ -886,7 +886,11 @@ high, and r is also the edge from which the next read's peak is taken.
    * - read at the first edge after a core reset ends
      - returns 0, since the FIFOs are empty
    * - read at the edge at which a rising enable empties the FIFOs
-     - returns the peak up to that edge, and tracking restarts at it
+     - returns the peak up to that edge, and tracking restarts at it. Not
+       observable at the pins: the enable is written in an earlier frame
+       than the read, so a read whose value reaches ``spi_miso`` takes it one
+       edge after the emptying edge at the earliest, and reads from there on
+       return 0
    * - first read after enable rises
      - returns the peak since the FIFOs were emptied
    * - read while ``CONTROL.enable`` is low
