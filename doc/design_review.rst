@@ -456,10 +456,10 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
      - hand-made copies of each pass the release bench's 12 runs
        (``runs/chip-test-gaps.rst``)
    * - G-6
-     - Partition survivors. In the release draw: two main-queue position
-       mutants (positions 19 and 25 of the queue, 3 and 24), the bank's
+     - Partition survivors. In the release draw: two mutants at position 19
+       of the main queue (3 and 24), the bank's
        ``A_MEN`` under ``scan_en`` (4), an engine clock gate term (97) and
-       ``second_pending`` (107). In the ECO 2 draw: the same queue positions
+       ``second_pending`` (107). In the ECO 2 draw: queue positions 19 and 25
        (2, 20), an engine's ``capture_enable`` for positions 6 to 8 (28) and
        ``second_pending`` (108). The ECO 2 draw's restart terms of the queue
        drops (0, 9) and engine 3's ``capture_byte`` (23) were caught by new
