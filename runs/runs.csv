@@ -65,3 +65,8 @@ release-1.1,2026-12-21,mariner_scg,make signoff --release from a clean clone,0.6
 release-1.1,2026-12-21,mariner_scg_eco1,make signoff --release from a clean clone,0.517,0.000,0.102,0,0,535609,,dc4eb84,ECO 1: SIGNOFF PASS 32 checks incl. frozen and goals (690 added 119 removed 0 moved 0 resized 1296 rerouted); flat setup +0.245 hold +0.067; netlist checks and both view sets pass; 109 min 37 s in all
 chip-test-gaps,2026-12-21,mariner_scg,bench (--only lock design bench),,,,,,,,8eed572,12 of 12 runs pass with the first access after each reset and the new late-head and lone-record slot tests; 889 s
 chip-test-gaps,2026-12-21,mariner_scg_eco1,bench and mutants (--only lock design bench mutants),,,,,,,,4e76077,12 of 12 runs pass; mutants 29 of 30 and 18 of 20 in control logic (were 28 and 15): 22 98 99 105 caught; 25 101 109 stay
+eco2-trial,2026-12-21,scg_sector,ECO stage on a throwaway trial patch and the sign-off's timing and logic groups,0.316,0.000,0.057,0,,,,8dbd692,16 registers and 957 cone gates: 400 swept 30 repair cells 0 moved; new clock gate enable cones moved toward their inputs (-0.071 to +0.250 ns at the scaled slow corner); register comparison in one sweep over the points
+eco2-congestion,2026-12-21,scg_sector,ECO stage on the release 1.2 partition patch,,,,22481,23890,,,8dbd692,10502 patch cells legalized beside their endpoints; 22481 global route overflows and 23890 detailed route violations in the queue area; led to spreading the new cells with the global placer
+eco2-sector-full-cones,2026-12-21,scg_sector,ECO stage and the sign-off's timing and logic groups,0.165,0.000,0.073,0,0,,,3dfff3b,10510 cone gates: 10858 added 5531 removed 0 moved 0 resized 18837 rerouted; repair after routing and clock leaves of registers only
+eco2-sector,2026-12-21,scg_sector,ECO stage and every sign-off group by --only,0.271,0.000,0.056,0,0,499680,33904,126e0c9,7815 cone gates with 773 nets from the release: 8484 added 4880 removed 0 moved 0 resized 15489 rerouted; all groups pass but mutants (24 of 30 all; 19 of 20 control); DRC and LVS clean; 17.4 mW
+eco2-sector-whole,2026-12-21,scg_sector,whole sign-off run of scg_sector_eco2 with the release bars,0.271,0.000,0.056,0,0,499680,33904,fe745f0,30 checks pass incl. frozen goals mutants (27 of 30 and 19 of 20) DRC and LVS; record fails on 3 timing figures not yet written (written after by a --record run of constrained and exceptions); 23 min 18 s

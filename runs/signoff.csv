@@ -59,3 +59,17 @@ scg_sector,setup_slack_ns,0.354286
 scg_sector,synth_cells,26312
 scg_sector,timed_endpoints,22542
 scg_sector,wire_length_um,1.69131e+06
+scg_sector_eco2,bench_cluster_path_cycles,12
+scg_sector_eco2,bench_cycles,24583
+scg_sector_eco2,cell_area_um2,499680
+scg_sector_eco2,core_area_um2,1.41963e+06
+scg_sector_eco2,die_area_um2,1.44228e+06
+scg_sector_eco2,excepted_endpoints,0
+scg_sector_eco2,exceptions,1
+scg_sector_eco2,hold_slack_ns,0.055887
+scg_sector_eco2,period_ns,8.333
+scg_sector_eco2,power_mw,17.4315
+scg_sector_eco2,setup_slack_ns,0.270561
+scg_sector_eco2,synth_cells,29467
+scg_sector_eco2,timed_endpoints,22806
+scg_sector_eco2,wire_length_um,1.89634e+06

@@ -185,9 +185,10 @@ and the other steps run in order in a second lane at 4. A clean clone took 21 mi
 
 | Target | Result |
 | --- | --- |
-| `make signoff` | both levels from the RTL to GDS and ECO 1 on the routed chip, the sign-off command on each of the three configurations, flat timing, the netlist checks on the routed netlists and both hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | both levels from the RTL to GDS, ECO 1 on the routed chip and the partition's part of ECO 2 on the routed partition, the sign-off command on each of the four configurations, flat timing, the netlist checks on the routed netlists and both hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chip's set into `build/handoff/mariner_scg_eco1/`, each with a manifest |
 | `make eco1` | ECO 1 on the routed release chip into `build/mariner_scg_eco1/`, with its GDS, timing and picture; `eco1-checks` and `eco1-flat` run the netlist checks and flat timing on it |
+| `make eco2-sector` | the partition's part of ECO 2 on the routed release partition into `build/scg_sector_eco2/`, with its GDS, abstract, timing views and checks of its pins, frozen exceptions and mutant draw ([flow/scg_sector/README.rst](flow/scg_sector/README.rst)) |
 | `make place`, `make route`, `make final`, `make views` | partition stages into `build/scg_sector/` |
 | `make chip-place`, `make chip-route`, `make chip-gds` | chip stages into `build/mariner_scg/` |
 | `make checks` | four-state reset, clock switch and scan shift simulations |
