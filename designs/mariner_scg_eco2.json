@@ -95,7 +95,7 @@
   "flow": {
     "config": "flow/mariner_scg/chip.mk",
     "sdc": [
-      "constraints/mariner_scg_func_a.sdc"
+      "constraints/mariner_scg_eco2_func_a.sdc"
     ]
   },
   "goal": {

@@ -25,6 +25,7 @@ proc eco_begin {prefix results} {
   foreach inst [$block getInsts] {
     dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
+  set ::start_names [dict keys $start_places]
 }
 
 proc note_net {net} {
@@ -1169,6 +1170,28 @@ proc eco_fill_back {fill_cells} {
     write_db $eco_results/6_final_failed.odb
     error "ECO: placement check failed, database in 6_final_failed.odb: $message"
   }
+}
+
+# NAMES
+# The repair names its buffers by a counter, and took names of swept cells
+# again: the chip's ECO 2 had 411 such cells, which sign-off counted as start
+# cells moved and 368 as resized. A new cell with a start cell's name gets
+# the ECO's prefix.
+proc eco_unique_names {} {
+  global block start_places eco_prefix
+  set start [dict create]
+  foreach name $::start_names {
+    dict set start $name 1
+  }
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name] && [dict exists $start $name]} {
+      $inst rename "${eco_prefix}_$name"
+      incr renamed
+    }
+  }
+  puts "ECO: new cells renamed from swept cells' names: $renamed"
 }
 
 # CHANGES

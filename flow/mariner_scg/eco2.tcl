@@ -107,6 +107,7 @@ eco_repair_routed 0.1
 eco_fill_back $fill_cells
 
 # CHANGES
+eco_unique_names
 eco_write_changes
 
 # PADS AND OUTLINE
