@@ -245,3 +245,333 @@ What is open
   its nets. The port skew stays within its bar (0.122 ns against 0.5 ns),
   and the chip's part of ECO 2 must read this ECO's views, not the
   release's.
+
+Chip
+----
+
+The chip's part was made with ``make eco2`` on the routed ECO 1 chip, rebuilt
+from release 1.0 and ECO 1 by their own stages (its DEF byte for byte the
+release 1.1 one, md5 e854aa54), with the four partitions taken from the
+partition ECO (``build/scg_sector_eco2``, ``make eco2-sector`` on the
+partition patch of da13f9c). The copy is the release's RTL, bench and model
+with ``eco/eco1/1_rtl.patch``, ``2_tb.patch`` and ``eco/eco2/1_sector_rtl.patch``,
+``1_sector_tb.patch``, ``2_top_rtl.patch`` and ``2_top_tb.patch`` applied in
+that order. The figures below are from the last build (23:21) on the top
+patch of 1fd23c1 (folder ``build/mariner_scg_eco2``) unless another run is
+named.
+
+Change
+~~~~~~
+
+The top patch renames the merge's generate block from ``g_sector`` to
+``g_half``. Taken as it is, the register comparison found 991 registers
+without a partner and the cone script 14,232 removed endpoints, all of the
+record FIFOs. The synthesized netlist now takes the old scope name back
+before the comparison (``ECO2_RENAMES``), and the FIFOs stay the same
+registers.
+
+The two syntheses then differ in 1,122 register inputs. 145 registers are
+new (the framer's waiting windows and due ticks, the merge's per-sector
+window pipeline, the ``SKIPS`` counter) and 60 are removed (the framer's open
+tick and slice queue, the demux's slice number). The new FIFO write enable,
+the window tag written with each record and the new dead-head pop reach
+every row's clock gate (127), both tag bits of every entry (256) and every
+head bit (136). Synthesis folds each FIFO's unchanged read multiplexer into
+the changed head logic, so no net of the ECO 1 chip computes the multiplexer
+alone, and the cones come in whole::
+
+  endpoints changed 1122
+  endpoints removed 180
+  new registers 145
+  removed registers 60
+  cone gates 5853
+  cone leaves 5374
+  leaves taken from the start layout 290
+
+This is far from the few hundred cells that were expected of the top change.
+
+The first cone list missed the new ``ID``. The comparison listed 16 of the 83
+failing points it found (the checker's default), and the random patterns of
+the cone script reach a read of address 0 at edge 16 in about one pattern of
+16,000. The chip's clock switch check read ``ID`` 0x5C62 on that layout. The
+comparison now lists every point, and the cone script refuses a shortened
+list.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The first run placed the new cells beside their endpoints and legalized
+them. The router then stopped with 183,263 violations (167,109 shorts,
+mostly on Metal2 and Metal4). The shared procedures now spread the new cells
+with the global placer, every old cell locked, as the partition ECO does,
+and repair setup once more on the routed result. With that the ECO's routes
+have no violation and ``check_antennas`` finds none. One driver of a release
+net (``rebuffer3519``, mirrored) went over its capacitance limit and was
+sized up in place; it first grew to the left over its neighbour, which the
+final placement check caught, and it now keeps its lower left corner.
+
+Timing
+~~~~~~
+
+The chip's timing rule on the result (one corner a session, the ECO 2
+constraints of mode A, the flow's extraction) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top patch
+     - Slow setup, mode A
+     - Fast hold
+     - Worst endpoints
+   * - 6f6673a
+     - -2.18 ns, TNS -450.96 ns
+     - +0.06 ns
+     - every head and stored register of the record FIFOs
+   * - 1fd23c1 (slot guard registered)
+     - -0.27 ns, TNS -1.01 ns
+     - +0.02 ns
+     - ``u_framer.send_next_q[0..3]``, ``slot_next_q``
+   * - 1fd23c1, new registers moved to the middle of their nets (not kept)
+     - -0.46 ns, TNS -2.16 ns
+     - +0.05 ns
+     - the same
+
+On the first patch the path from the framer's due-tick comparators through
+the send and pop of every FIFO to the FIFO heads crossed the die twice. The
+RTL owner registered the slot guard (1fd23c1), and the misses fell to five
+endpoints. Those start at new framer registers (``u_framer.read_q``) that the
+stage placed by their data sources in the west strip, beside the slice start,
+2.2 mm from the framer that reads them, and the path crosses the die three
+times on release wires. Moving the new registers to the middle of their own
+nets made it worse (run ``build/eco2_regplace``), and we kept the stage as
+it was.
+
+Setup in mode A is not closed. The stage's repair runs in one session with
+both corners, where its worst slack (-2.02 ns) lies on other paths than the
+five that the one-corner timing shows, so its second repair after routing
+does not work on them.
+
+The last build (with the scan input buffer kept first, below) reads
+-0.25 ns (TNS -0.89 ns) at the slow corner by the flow's timing and +0.01 ns
+of hold at the fast one. Sign-off's extraction, at 1.12 times the
+capacitance, reads more::
+
+  FAIL  slack        71 of 72 items passed
+        fail setup/func_a/slow_1p08V_125C: -0.51403 ns (at least 0), u_framer.read_q$_DFFE_PN0P_/Q to u_framer.send_next_q[1]$_DFF_PN0_/D; 8 of 11428 endpoints miss, by 2.239 ns in all
+  FAIL  clocks       27 of 30 items passed
+        fail slew/func_a/typ_1p20V_25C: 734.79 ps (at most 150), u_merge.g_sector[1].start_q[2]$_DFF_PN0_/CLK; 11 of 5641 pins over
+
+The clock slew miss is on the new window registers of the merge. The stage
+hangs a new register on a new leaf buffer when no leaf with room lies within
+80 um, and 14 such buffers were fed from parent nets up to 720 um away.
+Flat timing (``make eco2-flat ECO2_SIGNOFF=build/sig_eco2_slack``, folder
+``build/flat_eco2``) shows both misses across the partition edge too::
+
+  FLAT RESULT func_a slow setup WNS -0.876 TNS -5.950 hold WNS 0.018 TNS 0.000
+  FLAT RESULT skew func_a slow sinks 19779 (SRAM 36) skew 0.986 variation 1.340 insertion from the pad 5.192 latest late 5.452 (from the source 5.475, 5.749)
+
+Every other mode and corner meets (setup +1.421 ns in mode B, +0.766 ns in
+scan shift, hold +0.017 ns or more, skew 0.411 ns at the fast corner), and
+the latest skew sinks are ``u_merge.g_sector[*].start_q`` at 5.47 ns against
+4.63 ns for their neighbours.
+
+Scan order
+~~~~~~~~~~
+
+In the ECO 1 chip the transmit divider's falling-edge flop
+(``u_tx_divider.tx_clock_q``) sits in chain 14 between
+``u_framer.tx_slice_start_q`` and ``u_merge.g_sector[2].u_fifo.stored_q[5]``.
+It loads its predecessor's new bit half a cycle after each rising edge, so
+chain 14 has 1,386 scan flops and shifts in 1,385 cycles, the flop can't be
+loaded with a bit of its own, and its predecessor's captured bit is lost on
+unload. We moved the flop on copies of the ECO 1 chip and ran the scan check
+with chain 14 listed at 1,386:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place of the flop in chain 14
+     - Scan shift (zero delay)
+     - Reason
+   * - behind ``tx_slice_start_q`` (ECO 1)
+     - pattern seen after 1,385 cycles
+     - loads the rising-edge flop's new bit
+   * - at the end of the chain
+     - pattern seen after 1,385 cycles
+     - the same, and the tester sees the copy
+   * - ahead of the receive lockup latch
+     - pattern seen after 1,385 cycles
+     - the same
+   * - right after the receive lockup latch
+     - 1,386, passes
+     - in silicon the latch opens at its root, 23.18 ns into the shift cycle,
+       before the flop's falling edge at 24.38 ns, so the flop takes the new bit
+   * - at the head, behind the scan input (ECO 2)
+     - 1,386, passes
+     - loads the bit that the tester drives
+
+The stage turns chain 14 round so that the flop leads it: ``rx_data[14]``
+and its pad's buffer (``rebuffer3403``), the flop and the flops behind it,
+the receive share and its lockup latch, the rest, ``tx_data[14]``. Three pins
+change net. In the first version the flop hung on the pad itself, and
+sign-off's electrical check (run ``sig_eco2_slack`` on the build of 22:25)
+failed on it::
+
+  fail capacitance/func_a/slow_1p08V_125C: 1 pins over; worst u_pad_rx_data_14.u_cell/p2c 556 fF (at most 511.9)
+  fail slew/func_a/slow_1p08V_125C: 1 pins over; worst u_pad_rx_data_14.u_cell/p2c 1.54 ns (at most 1.2)
+
+The buffer that the pad drives now stays first and takes the 2.9 mm wire to
+the flop. The flop's scan data pin takes the receive data, which the timer would bound in mode A as an
+``rx_clk`` to ``core_clk`` crossing of 8.333 ns against an input delay of
+7.5 ns, so the ECO 2 constraints hold that pin static in the functional
+modes, as the release holds the partitions' scan inputs.
+
+The ECO 2 scan check counts every chain's scan flops in the chip and
+partition netlists and requires one shift cycle for each. On the ECO 1 chip
+(``make eco2-scan-old-order``) it fails both ways::
+
+  error: every scan flop must add a shift cycle: chain14 lists 1385 shift cycles for 1386 scan flops
+  CHAIN chain14 rx_data[14] -> tx_data[14] length 1386: FAIL, 62 of 128 bits differ (0 unknown, first at bit 0), pattern seen after 1385 cycles
+
+On the ECO 2 chip every chain shifts in as many cycles as it has scan flops
+(chain 14 now 1,377, after 9 of its flops were removed with the framer's old
+queue)::
+
+  chain14: 1377 scan flops, 1377 shift cycles listed
+  CHAIN chain14 rx_data[14] -> tx_data[14] length 1377: 128 bits shifted through
+  CHECK PASS scan_shift: 16 chains, longest 1385
+
+Netlist checks
+~~~~~~~~~~~~~~
+
+``make eco2-checks`` on the routed ECO 2 netlist with the partition ECO's
+routed netlists (folder ``build/checks_eco2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - reset
+     - 5 control outputs known in all 400 cycles after reset
+   * - clock switch, seeds 7 and 23, ``rx_clk`` phases 0 and 0.5
+     - shortest core clock pulse 4.1665 ns in all four; 298 of 298 and 308
+       of 308 records; ``ID`` 0x5C63
+   * - scan shift, flops counted
+     - 16 chains, every one at its flop count
+
+Targets
+~~~~~~~
+
+The goals of ``signoff/mariner_scg_eco2.toml`` were set before the top
+patch landed, from the size of change that was planned, and the stage's
+figures exceed them. We leave them as they are, so that the sign-off shows
+the miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Sign-off (``sig_eco2_layout``)
+     - Stage's count
+   * - cells added (fill left out)
+     - at most 1,500
+     - 7,164
+     - 5,998 from the patch, 1,151 repair, 14 leaf buffers, 1 repair cell
+       after routing
+   * - cells removed
+     - at most 600
+     - 6,168
+     - 6,108 gates swept, 60 registers
+   * - cells moved
+     - 0
+     - 0
+     - 0
+   * - cells resized
+     - at most 10
+     - 1
+     - 1 (``rebuffer3519``, for capacitance)
+   * - nets rerouted
+     - at most 3,000
+     - 19,290
+     - 12,713
+
+A first count on the build of 22:48 read 411 start cells moved and 368
+resized. The repair had named 411 of its buffers like swept cells, and the
+frozen figures take a cell by its name. New cells that take a start cell's
+name now get the ECO's prefix, and the figures above are from the build
+after that.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 chip
+     - ECO 2 chip
+   * - Setup, mode A, slow (chip timing rule)
+     - +0.57 ns
+     - -0.27 ns (TNS -1.01 ns)
+   * - Hold, fast
+     - +0.08 ns
+     - +0.02 ns
+   * - Router and antenna violations
+     - 0, 0
+     - 0, 0
+   * - Chain 14: scan flops, shift cycles
+     - 1,386, 1,385
+     - 1,377, 1,377
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+We ran groups of ``signoff/mariner_scg_eco2.toml``, each into a folder of
+its own, on the last build. No whole run of the ECO 2 configuration was
+made: DRC, LVS, IR drop, power, equivalence, the RTL check, gate-level
+simulation, coverage, mutants, crossings and the levels check have not run
+on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``--out``)
+     - Groups
+     - Result
+   * - ``sig_eco2_bench``
+     - lock, design, bench
+     - all 12 runs of the chip bench pass on the ECO 2 copy
+       (``bench_mcells_per_s`` 120, latency 312 and 312 cycles)
+   * - ``sig_eco2_slack``
+     - parasitics, slack, electrical, clocks
+     - parasitics 3 of 3, electrical 28 of 28; slack 71 of 72 and clocks
+       27 of 30 fail as above
+   * - ``sig_eco2_layout``
+     - structure, placement, antenna, frozen, goals
+     - structure 7 of 7, placement 3 of 3, antenna 1 of 1, frozen 7 of 7;
+       goals 3 of 7 (below)
+   * - ``sig_eco2_layout`` on the build of 22:48, which differs from the last
+       only in the names of 411 new cells
+     - constrained, exceptions, sdc, routing
+     - constrained 26 of 26, exceptions 3 of 3, sdc 35 of 35, routing 5 of 5
+
+The hand-off set (``make handoff-eco2``) wrote 23 files (292.8 MB) with its
+manifest into ``build/handoff/mariner_scg_eco2``, with the resolved
+constraints of each mode at each corner.
+
+What is open
+~~~~~~~~~~~~
+
+- Setup in mode A: -0.514 ns at sign-off and -0.876 ns flat on the framer's
+  slot choice, from new framer registers placed in the west strip.
+- Core skew 0.986 ns against 0.7 ns, and clock slew of 735 ps on the new
+  merge window registers, from leaf buffers fed across several hundred um.
+- The size goals, which the top patch exceeds about fivefold. The record
+  FIFOs' control change reaches every entry, clock gate and head, and the
+  cone method copies those cones whole. A smaller change needs a netlist
+  patch at the FIFOs' control nets, which the stage cannot find, or a
+  placement of the new logic that the ECO does not make.
+- The whole sign-off, and with it DRC, LVS, IR drop, power and the
+  equivalence of the layout with the patched synthesis.

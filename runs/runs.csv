@@ -70,3 +70,8 @@ eco2-congestion,2026-12-21,scg_sector,ECO stage on the release 1.2 partition pat
 eco2-sector-full-cones,2026-12-21,scg_sector,ECO stage and the sign-off's timing and logic groups,0.165,0.000,0.073,0,0,,,3dfff3b,10510 cone gates: 10858 added 5531 removed 0 moved 0 resized 18837 rerouted; repair after routing and clock leaves of registers only
 eco2-sector,2026-12-21,scg_sector,ECO stage and every sign-off group by --only,0.271,0.000,0.056,0,0,499680,33904,126e0c9,7815 cone gates with 773 nets from the release: 8484 added 4880 removed 0 moved 0 resized 15489 rerouted; all groups pass but mutants (24 of 30 all; 19 of 20 control); DRC and LVS clean; 17.4 mW
 eco2-sector-whole,2026-12-21,scg_sector,whole sign-off run of scg_sector_eco2 with the release bars,0.271,0.000,0.056,0,0,499680,33904,fe745f0,30 checks pass incl. frozen goals mutants (27 of 30 and 19 of 20) DRC and LVS; record fails on 3 timing figures not yet written (written after by a --record run of constrained and exceptions); 23 min 18 s
+eco2-chip-scan-order,2026-12-21,mariner_scg,scan shift on copies of the ECO 1 chip,,,,,,,,846a0cd,chain14 has 1386 scan flops and shifts in 1385; with the tx divider flop at the head it shifts in 1386; at the chain's end or ahead of the receive lockup the pattern comes after 1385; right after the lockup it passes at zero delay but the latch opens 1.2 ns before the flop's edge
+eco2-chip-trial,2026-12-21,mariner_scg_eco2,ECO stage on a trial top patch with the release partition,,,,,0,,845,uncommitted,trial SKIPS counter and ID (not committed); 565 cells from the patch 277 repair 3 buffers; 401 swept; 0 moved; the stage's first run on the ECO 1 chip read from its DEF
+eco2-chip-no-spread,2026-12-21,mariner_scg_eco2,ECO stage on the top patch of 6f6673a,,,,,183263,,,uncommitted,5866 cells from the patch 3193 repair 6332 swept 60 registers removed; new cells legalized beside their endpoints; the router stopped with 183263 violations
+eco2-chip-6f6673a,2026-12-21,mariner_scg_eco2,final,-2.18,-450.96,0.06,,0,,,2f743dc,new cells spread with old ones locked; the record FIFO heads miss through the slot guard; ID read 0x5C62 since the comparison listed 16 of 83 differences
+eco2-chip,2026-12-21,mariner_scg_eco2,final,-0.25,-0.89,0.01,,0,,7164,2a7b8da,top patch 1fd23c1 and partition ECO views; 5998 from the patch 1151 repair 14 leaf buffers; 6108 swept 60 removed; 0 moved 1 resized; sign-off setup -0.514 (8 endpoints) and clock slew 735 ps fail; electrical parasitics frozen structure pass; flat setup -0.876 skew 0.986; netlist checks pass

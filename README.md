@@ -158,8 +158,19 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   the kit's pad cells. The release DRC runs the kit's main rules only (over
   10,000 cells), and the pads and partitions are black boxes in the chip's
   DRC and LVS.
-- The falling-edge `tx_clk` divider flop sits behind a rising-edge flop in
-  its scan chain, so after a shift it holds its predecessor's bit.
+- In releases 1.0 and 1.1 the falling-edge `tx_clk` divider flop sits behind a
+  rising-edge flop in its scan chain, so after a shift it holds its
+  predecessor's bit. ECO 2 puts it at the head of chain 14, and its scan check
+  requires one shift cycle for every scan flop (`runs/eco2.rst`).
+- The chip's part of ECO 2 (release 1.2, `make eco2`) routes with no
+  violation, passes the netlist checks and the chip bench, and its
+  electrical, frozen and structure checks pass. It misses mode A setup
+  (-0.514 ns at sign-off on 8 framer endpoints, -0.876 ns flat), clock slew
+  and core skew (0.986 ns) on the merge's new registers, and its size goals
+  (7,164 cells added and 6,168 removed, against 1,500 and 600), since the top
+  patch changes the control of every record FIFO and the cone method copies
+  those cones whole. It is not signed off (`runs/eco2.rst`,
+  `signoff/pending`).
 - The netlist checks are zero-delay runs, and the hand-off SPEF is nominal
   (the kit's extraction rules have no RC corners).
 - The partitions' own GDS carries no metal fill; the chip's fill covers them
@@ -185,10 +196,11 @@ and the other steps run in order in a second lane at 4. A clean clone took 21 mi
 
 | Target | Result |
 | --- | --- |
-| `make signoff` | both levels from the RTL to GDS, ECO 1 on the routed chip and the partition's part of ECO 2 on the routed partition, the sign-off command on each of the four configurations, flat timing, the netlist checks on the routed netlists and both hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chip's set into `build/handoff/mariner_scg_eco1/`, each with a manifest |
+| `make signoff` | both levels from the RTL to GDS, ECO 1 on the routed chip and ECO 2 on the routed partition and the ECO 1 chip, the sign-off command on each of the five configurations, flat timing, the netlist checks on the routed netlists and both hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chips' sets into `build/handoff/mariner_scg_eco1/` and `build/handoff/mariner_scg_eco2/`, each with a manifest |
 | `make eco1` | ECO 1 on the routed release chip into `build/mariner_scg_eco1/`, with its GDS, timing and picture; `eco1-checks` and `eco1-flat` run the netlist checks and flat timing on it |
 | `make eco2-sector` | the partition's part of ECO 2 on the routed release partition into `build/scg_sector_eco2/`, with its GDS, abstract, timing views and checks of its pins, frozen exceptions and mutant draw ([flow/scg_sector/README.rst](flow/scg_sector/README.rst)) |
+| `make eco2` | the chip's part of ECO 2 on the routed ECO 1 chip into `build/mariner_scg_eco2/`, with the partition ECO's views; `eco2-checks`, `eco2-scan-old-order` and `eco2-flat` run the netlist checks and flat timing on it |
 | `make place`, `make route`, `make final`, `make views` | partition stages into `build/scg_sector/` |
 | `make chip-place`, `make chip-route`, `make chip-gds` | chip stages into `build/mariner_scg/` |
 | `make checks` | four-state reset, clock switch and scan shift simulations |
