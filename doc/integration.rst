@@ -419,6 +419,17 @@ configuration (``signoff/scg_sector.toml``, ``signoff/mariner_scg.toml`` and
 The ECO chip contains the release partition unchanged, so its set carries no
 partition views, and those in ``scg_sector/`` serve both chips.
 
+The ECO 2 chip's views go to ``build/handoff/mariner_scg_eco2/`` with a
+manifest of their own (``make handoff-eco2``, also run by ``make handoff``).
+Its modes come from ``signoff/mariner_scg_eco2.toml``, whose constraint files
+(``constraints/mariner_scg_eco2_<mode>.sdc``) source the release's and hold
+the scan data pin of the transmit divider flop static in the functional
+modes, so both go into the set. It is timed and resolved with the partition
+ECO's timing views, which belong to the partition ECO's own set. On the ECO 2
+database of the last build in ``runs/eco2.rst`` the set passed with 23 files
+(292.8 MB), the resolved constraints of three modes at three corners among
+them.
+
 The SPEF is nominal. The kit's reference extraction rules, which the flow uses
 at every corner, have no RC corners. The sign-off scales them for its own
 timing (about 12% more capacitance at the slow corner and 12% less at the
