@@ -131,6 +131,23 @@ The figures are those of release 1.1 (``bench_mcells_per_s`` 120,
 248). The overflow run's chip counts are those of the model in the table
 above, with ``SKIPS`` 4 and 3.
 
+Later runs
+----------
+
+The chip bench of 8eed572 and the ECO 1 patch of 4e76077 added tests to the
+base, and 2eab28a took the full slice before the 2,047-word slice out of the
+short-slice plan. On 2eab28a the bench check (run ``sig_eco2_bench3``) passed
+all twelve runs again, with 4,747 us simulated, 813 us of it in ``overflow``.
+The short-slice segment then gives 10 windows, ``SKIPS`` 4, ``RECORDS`` 712,
+``LATE`` 54 and ``DROPS`` 8, each equal to the model, and the other segments
+give the counts of the table above.
+
+The check noted that the runs took 52 s in all, against its 40 s. The same
+runs took 42 s in ``sig_eco2_bench2`` (0ef4e70, 4,781 us) on a less loaded
+machine, and 4,178 us took 32 s in ``sig_eco2_bench``. Of the 569 us added
+since release 1.1, ``overflow`` brings 339 and the base bench's new tests the
+rest.
+
 Not run
 -------
 
