@@ -144,9 +144,9 @@ give the counts of the table above.
 
 The check noted that the runs took 52 s in all, against its 40 s. The same
 runs took 42 s in ``sig_eco2_bench2`` (0ef4e70, 4,781 us) on a less loaded
-machine, and 4,178 us took 32 s in ``sig_eco2_bench``. Of the 569 us added
-since release 1.1, ``overflow`` brings 339 and the base bench's new tests the
-rest.
+machine, and 4,178 us took 32 s in ``sig_eco2_bench``. Release 1.1's runs
+simulate 3,722 us. Of the 1,025 us added since, ``overflow`` brings 339 and the
+base bench's new tests 686.
 
 Not run
 -------
