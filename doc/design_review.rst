@@ -295,8 +295,8 @@ are listed in ``runs/``, and the open items in ``signoff/pending``.
      - The open window starts no slot whose second word would come at or
        after the next window's due tick, and closes at that tick. A late
        opening (E2-10's dead heads) delays one window only.
-     - chip ``+test=overflow`` (short slices): a 2,047-word slice, then full
-       slices, each ``tx_slice_start`` checked at R + L
+     - chip ``+test=overflow`` (short slices at ``LATENCY`` 64): a 2,047-word
+       slice, then full slices, each ``tx_slice_start`` checked at R + L
    * - E2-2
      - The merge set a sector's half to a window at E + 4, the edge at which
        that window could close (L = 4, 4-word slices, sector 3). With the

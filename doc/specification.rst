@@ -558,10 +558,10 @@ Windows
   belongs to no slot carries nothing.
 - The open window closes after its last slot, or at the due tick of the first
   waiting window, whichever comes first.
-- The first waiting window opens at its due tick, unless a record FIFO holds
-  at its head a record of the window before the last one opened. It then opens
-  at the first tick at which none does, which takes at most 33 edges, and the
-  words before it carry nothing. Its first transmit word is loaded into the
+- The first waiting window opens at its due tick, unless at the edge before
+  that tick a record FIFO holds at its head a record of the window before the
+  last one opened. It then opens at the first tick before which none does,
+  which takes at most 33 edges, and the words before it carry nothing. Its first transmit word is loaded into the
   transmit output registers at that tick.
 - Records of at most four windows (the one before the last opened, the last
   opened and the two waiting) can be in the FIFOs at one edge, so the count

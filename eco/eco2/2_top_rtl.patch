@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/mariner_scg.sv b/rtl/top/mariner_scg.sv
---- a/rtl/top/mariner_scg.sv	2026-12-21 20:48:54.644706586 +0000
-+++ b/rtl/top/mariner_scg.sv	2026-12-21 20:50:27.379559333 +0000
+--- a/rtl/top/mariner_scg.sv	2026-12-22 00:08:42.354603984 +0000
++++ b/rtl/top/mariner_scg.sv	2026-12-22 00:08:42.369489878 +0000
 @@ -109,10 +109,15 @@
    logic             peak_read;
    logic [7:0]       peak_value;
@@ -71,9 +71,9 @@ diff -ruN a/rtl/top/mariner_scg.sv b/rtl/top/mariner_scg.sv
      .peak_read          (peak_read),
      .cfg_req            (cfg_req),
 diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
---- a/rtl/top/scg_framer.sv	2026-12-21 20:48:54.644984630 +0000
-+++ b/rtl/top/scg_framer.sv	2026-12-21 21:55:59.728916907 +0000
-@@ -10,44 +10,56 @@
+--- a/rtl/top/scg_framer.sv	2026-12-22 00:08:42.349399995 +0000
++++ b/rtl/top/scg_framer.sv	2026-12-22 00:08:48.069953373 +0000
+@@ -10,44 +10,54 @@
    input  logic [3:0][31:0] head_data,
    input  logic [3:0][1:0]  head_tag,
    output logic [3:0]       send,
@@ -119,8 +119,6 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
 -  logic [1:0]  slot_slice_q;
 +  logic        first_due_q;
 +  logic        opening;
-+  logic        following;
-+  logic        following_waits;
 +  logic        slot_blocked;
    logic        slot_next_q;
 -  logic        open_window;
@@ -145,7 +143,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
    logic [3:0]  send_next_q;
    logic        first_word;
    logic [3:0]  eligible;
-@@ -70,51 +82,91 @@
+@@ -70,51 +80,106 @@
      end
    end
  
@@ -212,12 +210,11 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
 -        pending_read_q <= pending_read_q + 2'd1;
 +      if (opening) begin
 +        read_q <= !read_q;
-       end
--      pending_count_q <= pending_count_q + {2'd0, push_window} - {2'd0, open_window};
++      end
 +      waiting_q <= waiting_q + {1'b0, push_window} - {1'b0, opening};
-     end
-   end
- 
++    end
++  end
++
 +  // OPENING
 +  // The first waiting window is due at the coming tick or already overdue. It
 +  // opens unless a FIFO head still holds a record of the window before the
@@ -229,27 +226,43 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
 +    for (int sector = 0; sector < 4; sector++) begin
 +      if (head_valid[sector] && head_tag[sector] == open_count_q - 2'd1) begin
 +        old_head = 1'b1;
-+      end
-+    end
-+  end
-+
+       end
+-      pending_count_q <= pending_count_q + {2'd0, push_window} - {2'd0, open_window};
+     end
+   end
+ 
 +  assign upcoming_open = first_due && !old_head;
 +
 +  // SLOT GUARD
 +  // No slot may end after the next window is due. The guard is registered
 +  // with the slot choice, so it also takes a window added at that same edge,
-+  // whose due tick is the tick count plus its delay.
-+  logic       new_following;
-+  logic [8:0] following_due;
-+  logic       following_seen;
++  // which is due at the tick after next only at the shortest latency. Each
++  // waiting window's guard is formed from registers alone, and the opening
++  // only selects between them.
++  logic [8:0] tick_ahead_q;              // tick count plus one
++  logic       latency_short_q;
++  logic       first_near;
++  logic       second_near;
++  logic       new_near;
 +
-+  assign following = upcoming_open ? !read_q : read_q;
-+  assign following_waits = upcoming_open ? waiting_q == 2'd2 : waiting_q != '0;
-+  assign new_following = !following_waits && push_window && (upcoming_open ? waiting_q == 2'd1 : waiting_q == '0);
-+  assign following_due = new_following ? tick_count_q + delay_ticks : due_tick_q[following];
-+  assign following_seen = !new_following && due_seen_q[following];
-+  assign slot_blocked = (following_waits || new_following) &&
-+                        (following_due == tick_count_q + 9'd1 || following_due == tick_count_q || following_seen);
++  always_ff @(posedge clock or negedge reset_n) begin
++    if (!reset_n) begin
++      tick_ahead_q    <= 9'd1;
++      latency_short_q <= 1'b0;
++    end else begin
++      if (tick) begin
++        tick_ahead_q <= tick_ahead_q + 9'd1;
++      end
++      latency_short_q <= latency_half < 9'd3;
++    end
++  end
++
++  assign first_near = waiting_q != '0 && (due_tick_q[read_q] == tick_ahead_q || due_tick_q[read_q] == tick_count_q ||
++                                          due_seen_q[read_q]);
++  assign second_near = waiting_q == 2'd2 && (due_tick_q[!read_q] == tick_ahead_q || due_tick_q[!read_q] == tick_count_q ||
++                                             due_seen_q[!read_q]);
++  assign new_near = push_window && latency_short_q;
++  assign slot_blocked = upcoming_open ? second_near || (waiting_q == 2'd1 && new_near) : first_near || (waiting_q == '0 && new_near);
 +
    // SLOT CHOICE
 -  assign upcoming_due = pending_count_q != 3'd0 && open_tick_q[pending_read_q] == tick_count_q;
@@ -263,7 +276,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
      end
    end
  
-@@ -136,19 +188,19 @@
+@@ -136,19 +201,19 @@
  
    assign choice = rotated_choice + last_served_q + 2'd1;
  
@@ -287,7 +300,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
        slot_next_q  <= upcoming_first_word;
        choice_q     <= choice;
        found_q      <= found;
-@@ -161,10 +213,15 @@
+@@ -161,10 +226,15 @@
    assign first_word = tick && enabled && slot_next_q;
  
    // WINDOW AND TRANSMIT REGISTERS
@@ -304,7 +317,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
        slot_q           <= '0;
        second_word_q    <= 1'b0;
        held_word_q      <= '0;
-@@ -175,7 +232,7 @@
+@@ -175,7 +245,7 @@
        tx_slice_start_q <= 1'b0;
      end else begin
        if (tick) begin
@@ -313,7 +326,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
          if (first_word) begin
            second_word_q <= 1'b1;
            held_valid_q  <= found_q;
-@@ -187,29 +244,33 @@
+@@ -187,29 +257,33 @@
            end else begin
              tx_data_q <= '0;
            end
@@ -358,7 +371,7 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
          last_served_q <= 2'd3;
        end
      end
-@@ -228,8 +289,13 @@
+@@ -228,8 +302,13 @@
    assign tx_valid = tx_valid_q;
    assign tx_slice_start = tx_slice_start_q;
    assign send = first_word ? send_next_q : 4'd0;
@@ -375,8 +388,8 @@ diff -ruN a/rtl/top/scg_framer.sv b/rtl/top/scg_framer.sv
  
  endmodule
 diff -ruN a/rtl/top/scg_merge.sv b/rtl/top/scg_merge.sv
---- a/rtl/top/scg_merge.sv	2026-12-21 20:48:54.646648928 +0000
-+++ b/rtl/top/scg_merge.sv	2026-12-21 20:52:43.789926690 +0000
+--- a/rtl/top/scg_merge.sv	2026-12-22 00:08:42.354994214 +0000
++++ b/rtl/top/scg_merge.sv	2026-12-22 00:08:42.370545560 +0000
 @@ -1,10 +1,18 @@
 -// Record FIFOs of the four partitions with slice tags, late drops and the partition status.
 +// Record FIFOs of the four partitions with window tags, late drops and the partition status.
@@ -450,10 +463,6 @@ diff -ruN a/rtl/top/scg_merge.sv b/rtl/top/scg_merge.sv
    end
  
 -  // SECTOR FIFOS
--  for (genvar sector = 0; sector < 4; sector++) begin : g_sector
--    // A record belongs to the latest slice of its half, which is the current
--    // slice when the halves match and the one before it otherwise.
--    assign tag[sector] = slice_number[0] == half_q[sector] ? slice_number : slice_number - 2'd1;
 +  // WINDOWS OF THE PARTITION HALVES
 +  // A closing window is taken out wherever it is held. The close wins over an
 +  // entry made at the same edge.
@@ -487,7 +496,10 @@ diff -ruN a/rtl/top/scg_merge.sv b/rtl/top/scg_merge.sv
 +  // still finds the window of its own slice.
 +  localparam int DELAY = 4;
 +
-+  for (genvar sector = 0; sector < 4; sector++) begin : g_half
+   for (genvar sector = 0; sector < 4; sector++) begin : g_sector
+-    // A record belongs to the latest slice of its half, which is the current
+-    // slice when the halves match and the one before it otherwise.
+-    assign tag[sector] = slice_number[0] == half_q[sector] ? slice_number : slice_number - 2'd1;
 +    logic    [DELAY-1:0] start_q;
 +    window_t [DELAY-1:0] pipe_q;
 +    window_t [1:0]       half_window_q;
@@ -573,8 +585,8 @@ diff -ruN a/rtl/top/scg_merge.sv b/rtl/top/scg_merge.sv
        length_error_count_q <= 4'($countones({short_q, long_q}));
        drop_count_q         <= 3'($countones(drop_q));
 diff -ruN a/rtl/top/scg_regs.sv b/rtl/top/scg_regs.sv
---- a/rtl/top/scg_regs.sv	2026-12-21 20:48:54.645203432 +0000
-+++ b/rtl/top/scg_regs.sv	2026-12-21 20:50:21.951163513 +0000
+--- a/rtl/top/scg_regs.sv	2026-12-22 00:08:42.355291032 +0000
++++ b/rtl/top/scg_regs.sv	2026-12-22 00:08:42.370837534 +0000
 @@ -18,12 +18,13 @@
  
    input  logic             slice_event,
@@ -650,8 +662,8 @@ diff -ruN a/rtl/top/scg_regs.sv b/rtl/top/scg_regs.sv
        counter_next[index] = counter_sum[index][16] ? 16'hFFFF : counter_sum[index][15:0];
      end
 diff -ruN a/rtl/top/scg_spi.sv b/rtl/top/scg_spi.sv
---- a/rtl/top/scg_spi.sv	2026-12-21 20:48:54.645283251 +0000
-+++ b/rtl/top/scg_spi.sv	2026-12-21 21:57:43.254147067 +0000
+--- a/rtl/top/scg_spi.sv	2026-12-22 00:08:42.355469512 +0000
++++ b/rtl/top/scg_spi.sv	2026-12-22 00:08:42.371105596 +0000
 @@ -23,7 +23,7 @@
    input  logic        response_refused
  );

@@ -551,6 +551,51 @@ proc eco_first_places {} {
   }
 }
 
+# A new register whose data come from far away can be placed far from the
+# logic that reads it: the chip's new framer and merge registers went beside
+# the demux in the west strip, 2.2 mm from the framer and the record FIFOs in
+# the east strip. Each new register of a scope that already holds at least
+# min_count registers goes to the median place of those, and stays there
+# while the placer spreads the gates. Returns the registers so placed.
+proc eco_place_by_scope {min_count} {
+  global block new_cell
+  set old_registers {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![info exists new_cell([$inst getName])] && [is_register $inst]} {
+      lappend old_registers $inst
+    }
+  }
+  set members [dict create]
+  set moved {}
+  foreach name [array names new_cell] {
+    set inst [$block findInst $name]
+    set cut [string last "." $name]
+    if {$inst eq "NULL" || ![is_register $inst] || $cut < 0} {
+      continue
+    }
+    set scope [string range $name 0 $cut]
+    if {![dict exists $members $scope]} {
+      set found {}
+      foreach other $old_registers {
+        if {[string first $scope [$other getName]] == 0} {
+          lappend found $other
+        }
+      }
+      dict set members $scope $found
+    }
+    set found [dict get $members $scope]
+    if {[llength $found] < $min_count} {
+      continue
+    }
+    lassign [median_place $found] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+  }
+  puts "ECO: [llength $moved] new registers placed by the registers of their scope"
+  return $moved
+}
+
 # A gate placed by its endpoints alone can sit far from its inputs: a new
 # clock gate enable cone went to the clock gate, 445 um from the registers
 # that feed it. Each round moves every new gate to the median place of the

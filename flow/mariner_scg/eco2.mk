@@ -52,29 +52,10 @@ $(ECO2_SOURCE)/../rtl.md5: $(ECO2_SOURCE)/applied.txt
 
 ECO2_RTL_FILES = $$(sed 's|^|$(abspath $(ECO2_SOURCE))/|' $(ECO2_SOURCE)/rtl/top/files.f)
 
-# RENAMED SCOPES
-# The patch renames the merge's generate block from g_sector to g_half, which
-# would rename the 4,700 registers of the record FIFOs and make the stage
-# replace them. The patched netlist takes the old scope name back, so that the
-# FIFOs are compared and kept as the same registers. Each entry is OLD=NEW,
-# and a new name that the netlist lacks, or an old one that it already has,
-# stops the rule.
-ECO2_RENAMES = u_merge.g_sector[=u_merge.g_half[
-
 $(ECO2_RESULTS)/1_synth.v: $(ECO2_SOURCE)/../rtl.md5 $(CHIP_SDC) $(CHIP_SDC_SOURCES) $(CHIP_SYNTH_SCRIPT) \
     tools/chip.mk $(ECO2_PARTITION_LIB_slow)
 	mkdir -p $(ECO2_RESULTS)
-	$(call chip_synthesis,$(ECO2_RESULTS)/synth,$(ECO2_RTL_FILES),$(CHIP_SDC),$(CHIP_LIBS) $(ECO2_PARTITION_LIB_slow),$(ECO2_RESULTS)/synth/patched.v,$(CHIP_BLACKBOXES))
-	cp $(ECO2_RESULTS)/synth/patched.v $@.new
-	for entry in $(ECO2_RENAMES); do \
-	  old=$${entry%%=*}; new=$${entry#*=}; \
-	  if grep -qF "$$old" $@.new; then echo "$$old is already a name in the patched netlist"; exit 1; fi; \
-	  count=$$(grep -cF "$$new" $@.new); \
-	  test "$$count" -gt 0 || { echo "no $$new in the patched netlist"; exit 1; }; \
-	  OLD="$$old" NEW="$$new" perl -pi -e 's/\Q$$ENV{NEW}\E/$$ENV{OLD}/g' $@.new || exit 1; \
-	  echo "$$new renamed to $$old on $$count lines"; \
-	done
-	mv $@.new $@
+	$(call chip_synthesis,$(ECO2_RESULTS)/synth,$(ECO2_RTL_FILES),$(CHIP_SDC),$(CHIP_LIBS) $(ECO2_PARTITION_LIB_slow),$@,$(CHIP_BLACKBOXES))
 
 eco2-synth: $(ECO2_RESULTS)/1_synth.v
 

@@ -34,14 +34,20 @@ eco_apply_edits $::env(ECO_EDITS)
 eco_sweep
 
 # FIRST PLACES
-# The new window registers of the merge take their inputs from the demux in
-# the west strip and feed the record FIFOs in the east strip, so each gate
-# is pulled to the middle of its own nets. The change reaches every row, tag
-# and head of the four record FIFOs, too many cells to legalize beside their
-# endpoints, so the placer then spreads the new cells with the old locked.
+# The new registers of the merge, the framer and the register file go to
+# the registers of their own scope in the east strip, since placed by their
+# data sources they sat beside the demux in the west strip, 2.2 mm from the
+# logic that reads them. Each new gate is then pulled to the middle of its
+# own nets. The change reaches every row, tag and head of the four record
+# FIFOs, too many cells to legalize beside their endpoints, so the placer
+# then spreads the new gates with the old cells and those registers locked.
 eco_first_places
+set scoped_registers [eco_place_by_scope 4]
 eco_refine_places 3
 eco_spread $place_density
+foreach inst $scoped_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # CLOCK AND RESET
 set max_fanout 8                 ;# the Liberty limit, which sign-off holds
