@@ -5,12 +5,14 @@ out=build/ci
 mkdir -p "$out"
 rm -f "$out"/*.status
 
-steps=(sector_function chip_function eco_function sector_flow chip_flow sector_early chip_early eco_edits netlist_checks)
+steps=(sector_function chip_function eco2_function sector_flow chip_flow sector_early chip_early eco_edits eco2_edits
+    netlist_checks eco2_sector_function)
 
 # CORES
 # The chip's function checks are the longest step, so they hold most of the machine for the whole run. The
-# ECO's bench on the patched copy runs beside them on two cores. The other lane runs the flows, the early
-# sign-off, the ECO's edits and the netlist checks, then the partition's function checks.
+# chip bench of ECO 2 on its patched copy runs beside them on two cores; it holds ECO 1's change too, so
+# ECO 1's own bench is left to its sign-off. The other lane runs the flows, the early sign-off, the ECOs'
+# edits and the netlist checks, then the partition's function checks and the partition ECO's bench.
 chip_cores=9
 eco_cores=2
 lane_cores=4
@@ -41,10 +43,10 @@ start=$(date +%s)
 step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench,coverage,mutants \
     -j "$chip_cores" --out "$out/chip_function" &
 
-# ECO FUNCTION
-# The ECO's bench without its coverage and mutants, which its own sign-off runs.
-step eco_function bash -c "make --no-print-directory eco1-source && signoff run signoff/mariner_scg_eco1.toml \
-    --only lock,design,bench -j $eco_cores --out $out/eco_function" &
+# ECO 2 FUNCTION
+# The chip bench on the ECO 2 copy, without its coverage and mutants, which its own sign-off runs.
+step eco2_function bash -c "make --no-print-directory eco2-source && signoff run signoff/mariner_scg_eco2.toml \
+    --only lock,design,bench -j $eco_cores --out $out/eco2_function" &
 
 # FLOWS, EARLY SIGN-OFF, ECO EDITS, NETLIST CHECKS AND PARTITION FUNCTION
 # The chip reads the partition's abstract when make starts, so its make begins only after the partition's has
@@ -62,11 +64,19 @@ step eco_function bash -c "make --no-print-directory eco1-source && signoff run 
     step chip_early signoff run signoff/mariner_scg.toml --early build/mariner_scg/3_2_scan.def \
         -j "$half_cores" --out "$out/chip_early" &
     step eco_edits make --no-print-directory CHIP_THREADS="$half_cores" eco1-edits
+    # ECO 2's partition edits, and the top's on the release partition's netlist and the slow view that the
+    # ECO 1 edits wrote, with every cone copied whole, since CI builds neither the partition ECO nor the
+    # routed ECO 1 chip.
+    step eco2_edits make --no-print-directory THREADS="$half_cores" CHIP_THREADS="$half_cores" \
+        ECO2_PARTITION_BUILD="$PWD/build/scg_sector" ECO2_PARTITION_LIB_slow="$PWD/build/mariner_scg/views/scg_sector_slow.lib" \
+        ECO2_REUSE= eco2-sector-edits eco2-edits
     step netlist_checks make --no-print-directory NETSIM_THREADS="$half_cores" checks
     wait
 
     step sector_function signoff run signoff/scg_sector.toml --only lock,design,bench,coverage,mutants \
         -j "$lane_cores" --out "$out/sector_function"
+    step eco2_sector_function bash -c "make --no-print-directory eco2-sector-source && signoff run \
+        signoff/scg_sector_eco2.toml --only lock,design,bench -j $lane_cores --out $out/eco2_sector_function"
 ) &
 wait
 
