@@ -64,12 +64,10 @@ step eco2_function bash -c "make --no-print-directory eco2-source && signoff run
     step chip_early signoff run signoff/mariner_scg.toml --early build/mariner_scg/3_2_scan.def \
         -j "$half_cores" --out "$out/chip_early" &
     step eco_edits make --no-print-directory CHIP_THREADS="$half_cores" eco1-edits
-    # ECO 2's partition edits, and the top's on the release partition's netlist and the slow view that the
-    # ECO 1 edits wrote, with every cone copied whole, since CI builds neither the partition ECO nor the
-    # routed ECO 1 chip.
-    step eco2_edits make --no-print-directory THREADS="$half_cores" CHIP_THREADS="$half_cores" \
-        ECO2_PARTITION_BUILD="$PWD/build/scg_sector" ECO2_PARTITION_LIB_slow="$PWD/build/mariner_scg/views/scg_sector_slow.lib" \
-        ECO2_REUSE= eco2-sector-edits eco2-edits
+    # ECO 2's partition edits on the release partition of this run. The top's edits are left to the
+    # ECO 2 stage: here the ECO 1 synthesis has no partition view, and the two syntheses then differ in
+    # more points than the comparison settles.
+    step eco2_edits make --no-print-directory THREADS="$half_cores" eco2-sector-edits
     step netlist_checks make --no-print-directory NETSIM_THREADS="$half_cores" checks
     wait
 

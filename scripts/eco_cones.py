@@ -444,6 +444,17 @@ def main():
     new_instances = sorted({key[1] for key, kind in changed if key[0] == 'pin' and key[1] not in old.instances})
     lines = []
     report = ['endpoints changed %d' % len(changed), 'endpoints removed %d' % len(removed)]
+
+    # The sweep can take only gates of the released cones of the changed and
+    # removed endpoints, which bounds the cells that an ECO removes.
+    old_points = old.endpoints()
+    old_gates = set()
+    for key, kind in changed:
+        if key in old_points:
+            cone(old, old_points[key], old_gates, set())
+    for key in removed:
+        cone(old, old_points[key], old_gates, set())
+
     report += ['  %s %s' % (kind, ' '.join(key[1:])) for key, kind in changed]
     report += ['  removed %s' % ' '.join(key[1:]) for key in removed]
     # A register that the patch removes goes with all its inputs. Any other
@@ -520,6 +531,7 @@ def main():
 
     report.append('new registers %d' % len(new_instances))
     report.append('removed registers %d' % len(removed_registers))
+    report.append('released cone gates %d' % len(old_gates))
     report.append('cone gates %d' % len(gates))
     report.append('cone leaves %d' % len(leaves))
     report.append('leaves taken from the start layout %d' % taken)
@@ -528,7 +540,7 @@ def main():
         edits.write('\n'.join(lines) + '\n')
     with open(args.report, 'w') as out:
         out.write('\n'.join(report) + '\n')
-    print('\n'.join(report[:2] + report[-5:]))
+    print('\n'.join(report[:2] + report[-6:]))
 
 
 if __name__ == '__main__':
