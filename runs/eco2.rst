@@ -2,10 +2,50 @@ eco2
 ====
 
 ECO 2 (release 1.2) fixes the partition fault on the short-slice drop path
-(``drop_hazard``) and the top's window handling by ECOs at both levels. This
-record covers the partition's part, made with ``make eco2-sector`` on the
-routed partition of release 1.0 and signed off with
-``signoff/scg_sector_eco2.toml``.
+(``drop_hazard``) and the top's window handling by ECOs at both levels. The
+partition's part is made with ``make eco2-sector`` on the routed partition of
+release 1.0 and signed off with ``signoff/scg_sector_eco2.toml``. The chip's
+part is made with ``make eco2`` on the routed ECO 1 chip and is not signed
+off yet: its last build misses mode A setup and clock slew (Chip, Closure
+after the first builds). No release run of release 1.2 has been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 partition
+     - Partition ECO 2
+     - ECO 1 chip (release 1.1)
+     - Chip ECO 2, last build
+   * - Setup, mode A, slow (sign-off)
+     - +0.354 ns
+     - +0.271 ns
+     - +0.517 ns
+     - -1.072 ns (12 endpoints)
+   * - Hold, fast (sign-off)
+     - +0.058 ns
+     - +0.056 ns
+     - +0.102 ns
+     - +0.032 ns
+   * - Cells added, removed
+     - none
+     - 8,484, 4,880
+     - 690, 119
+     - not counted on the last build
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+     - clean, clean
+     - not run
+   * - Static IR drop (VDD)
+     - 0.031%
+     - passes (runs ``eco2-sector-whole``)
+     - 0.253%
+     - not run
+
+The partition figures are from run ``eco2-sector-whole`` and the release
+runs; the chip ECO 2 figures from the sign-off groups of run
+``lead-eco2-timing`` below.
 
 Partition
 ---------
@@ -575,3 +615,64 @@ What is open
   placement of the new logic that the ECO does not make.
 - The whole sign-off, and with it DRC, LVS, IR drop, power and the
   equivalence of the layout with the patched synthesis.
+
+Closure after the first builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes followed the builds above, each judged by sign-off's slack,
+clocks, electrical and parasitics groups on a new stage build (folders
+``build/sig_lead_timing*``):
+
+- The top patch keeps the merge's generate block name, so the FIFO
+  registers keep their names without renaming the patched netlist.
+- The framer's slot guard is formed from registers (the tick count plus one
+  held as a register, the shortest latency registered). Its adder and
+  comparators from ``LATENCY`` had put the worst path at -2.18 ns.
+- New registers go to the median place of their own scope's registers
+  (``eco_place_by_scope``), which took the merge's window registers off the
+  clock leaves 720 um away. The slew miss fell from 735 ps to about 200 ps,
+  and cleared on one build only.
+- The spread is timing-driven, and every cone is copied whole
+  (``ECO2_REUSE`` empty). With nets of the ECO 1 chip reused, the framer's
+  slot choice ran through release logic placed across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, mode A, slow
+     - Clock slew (150 ps)
+     - Worst endpoint
+   * - patch of 1fd23c1, data-source placement, reuse (above)
+     - -0.514 ns, 8 endpoints
+     - 735 ps, 11 pins
+     - ``u_framer.send_next_q``
+   * - the same patch, scope placement (run ``lead-eco2-timing-1``)
+     - -2.181 ns, 16 endpoints
+     - passes
+     - ``u_framer.send_next_q`` from ``u_regs.latency_half_q``
+   * - slot guard from registers (``lead-eco2-timing-2``)
+     - -1.301 ns, 33 endpoints
+     - 188 ps, 5 pins
+     - ``u_framer.due_tick_q`` from ``enabled_q``
+   * - timing-driven spread (``lead-eco2-timing-3``)
+     - -0.875 ns, 24 endpoints, TNS -7.2 ns
+     - 255 ps, 7 pins
+     - ``u_framer.send_next_q`` from ``read_q``
+   * - every cone whole (``lead-eco2-timing``, committed)
+     - -1.072 ns, 12 endpoints, TNS -2.0 ns
+     - 216 ps, 5 pins
+     - ``u_regs.response_data_q`` from a FIFO's ``stored_q``
+
+The last build's worst path is the ``FIFO_PEAK`` read of a FIFO occupancy,
+whose logic the ECO now copies whole and places by the FIFO. The next misses
+are ``enabled_q`` to the FIFO heads (-0.19 ns) and the framer's tick count to
+its slot choice (-0.14 ns). The clock slew miss is on a new leaf buffer of
+sector 3's window pipeline. Electrical and parasitics pass on every build.
+The goals were set again from the register comparison by the partition's
+rule (``signoff/mariner_scg_eco2.toml``), since the first ones came from an
+estimate made before the patch existed. The frozen, goals, DRC, LVS, IR,
+power, equivalence and the other groups have not run on the last build.
+
+The chip's part of release 1.2 stays open on these misses
+(``signoff/pending``).

@@ -145,14 +145,20 @@ module = "scg_sector"
 reason = "the hardened partition; its mutants are drawn in the partition ECO's configuration"
 
 # ECO TARGETS
-# Derived in runs/eco2.rst.
+# From the register comparison, as for the partition: the patch brings 6,515
+# cone gates, 155 registers and up to 20 leaf buffers, and the repair may add
+# as many again, so at most 13,400 cells are added. The sweep can take only
+# gates of the released cones of the changed and removed endpoints (5,964 in
+# the synthesized netlist, 1.46 cells in the routed top for each synthesized
+# one) and the 60 removed registers, so at most 8,800. Two nets for each cell
+# that may be added gives 26,800 rerouted nets. Derived in runs/eco2.rst.
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 13400
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 8800
 
 [[goal]]
 figure = "cells_moved"
@@ -164,4 +170,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 26800

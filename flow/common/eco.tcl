@@ -632,9 +632,13 @@ proc eco_refine_places {rounds} {
 # 24,000 violations after detailed routing in one corner of the queue. The
 # global placer then spreads the new cells, with every old cell locked, and
 # changes no cell of the netlist.
-proc eco_spread {density} {
+proc eco_spread {density {timing_driven 0}} {
   lock_old_cells LOCKED
-  global_placement -incremental -density $density -keep_resize_below_overflow 0
+  if {$timing_driven} {
+    global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
+  } else {
+    global_placement -incremental -density $density -keep_resize_below_overflow 0
+  }
   lock_old_cells RESTORE
   count_moved spreading
 }

@@ -60,13 +60,14 @@ $(ECO2_RESULTS)/1_synth.v: $(ECO2_SOURCE)/../rtl.md5 $(CHIP_SDC) $(CHIP_SDC_SOUR
 eco2-synth: $(ECO2_RESULTS)/1_synth.v
 
 # CHANGED ENDPOINTS
-# Compared with the synthesis of ECO 1, whose routed chip is the start. Where
-# a net of the new cones computes what a net of the routed ECO 1 chip
-# computes, the cone takes that net instead of a copy, and registers that
-# the patch removes are taken out.
+# Compared with the synthesis of ECO 1, whose routed chip is the start.
+# Registers that the patch removes are taken out.
 ECO2_LIBS = $(CHIP_LIBS) $(ECO2_PARTITION_LIB_slow)
-# Without a routed ECO 1 chip (in CI), ECO2_REUSE= copies every cone whole.
-ECO2_REUSE ?= --reuse $(ECO2_BASE)/6_final.v
+# Every cone is copied whole. Taking nets of the routed ECO 1 chip
+# (ECO2_REUSE=--reuse $(ECO2_BASE)/6_final.v) saves about 650 gates, but the
+# nets it takes lie where the release placed them, and the framer's paths
+# through them crossed the die twice (runs/eco2.rst).
+ECO2_REUSE ?=
 
 $(ECO2_RESULTS)/differences/report.json: $(ECO2_BASE)/1_synth.v $(ECO2_RESULTS)/1_synth.v tools/chip.mk
 	$(call chip_differences,$(ECO2_RESULTS)/differences,$(ECO2_BASE)/1_synth.v,$(ECO2_RESULTS)/1_synth.v,$(ECO2_PARTITION_NETLIST))

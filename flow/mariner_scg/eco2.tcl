@@ -40,11 +40,13 @@ eco_sweep
 # logic that reads them. Each new gate is then pulled to the middle of its
 # own nets. The change reaches every row, tag and head of the four record
 # FIFOs, too many cells to legalize beside their endpoints, so the placer
-# then spreads the new gates with the old cells and those registers locked.
+# then spreads the new gates with the old cells and those registers locked,
+# timing-driven, since the window logic between the demux in the west and
+# the framer in the east otherwise spread over three long wires.
 eco_first_places
 set scoped_registers [eco_place_by_scope 4]
 eco_refine_places 3
-eco_spread $place_density
+eco_spread $place_density 1
 foreach inst $scoped_registers {
   $inst setPlacementStatus PLACED
 }
