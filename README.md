@@ -18,6 +18,34 @@ The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/i
 
 ## Status
 
+Release 1.2 is in progress. It fixes the short-slice error path, where a
+partition could send a record with another slice's data (`drop_hazard`, and
+a 2-bit tag that wraps after four slices) and the framer could skip windows
+silently, send a record in another slice's window or lose a slot's second
+word. The rules were written into the specification first (Short slices,
+Merge and framer, the register map with `SKIPS` at 0x10 and `ID` 0x5C63, and
+doc/interface.rst's tables) and reviewed before the RTL was written (design
+review E2-1 to E2-11). The change is made as ECO 2 at both levels, from
+patches in `eco/eco2/` applied to copies, so releases 1.0 and 1.1 still build
+and sign off from this checkout.
+
+- The partition's part (`make eco2-sector`, `signoff/scg_sector_eco2.toml`)
+  passes every check of its configuration in a whole run with the release
+  bars except the record check, whose three missing figures were recorded
+  afterwards (run `eco2-sector-whole`): setup +0.271 ns in mode A, hold
+  +0.056 ns, 8,484 cells added and 4,880 removed against goals of 15,800 and
+  7,815, no start cell moved, DRC, LVS and IR drop clean, mutants 27 of 30.
+- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) routes
+  clean, passes the chip bench, the netlist checks (with the transmit divider
+  flop now shifting its own bit) and the electrical checks, but misses mode A
+  setup by 1.072 ns on 12 endpoints and clock slew on 5 pins (216 ps against
+  150 ps) on its last build. It is not signed off.
+- No release run of release 1.2 has been made. It needs the chip's part
+  closed first.
+
+The record of ECO 2 is `runs/eco2.rst`, with `runs/chip-bench-eco2.rst`,
+`runs/chip-test-gaps.rst` and `runs/eco2-sector-mutants.rst` for the tests.
+
 Release 1.1 is release 1.0 with ECO 1, at commit dc4eb84. The ECO adds
 the `FIFO_PEAK` register at core address 0x07 (the largest sector FIFO
 occupancy since the last read, and the sector that reached it) and moves `ID`
@@ -88,7 +116,48 @@ another. The ECO's own figures follow them.
 | DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.253% (VDD) | `release-1.1` |
 | Power, workload in mode A | none | 93.3 mW (typical corner) | `release-1.1` |
 
+### ECO 2 figures (release 1.2, in progress)
+
+| Target | Goal or limit | Partition ECO 2 | Chip ECO 2, last build | Run |
+| --- | --- | --- | --- | --- |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -1.072 ns, 12 endpoints | `eco2-sector-whole`, `lead-eco2-timing` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.032 ns | `eco2-sector-whole`, `lead-eco2-timing` |
+| Clock slew | 150 ps | passes | 216 ps on 5 pins | `eco2-sector-whole`, `lead-eco2-timing` |
+| Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | not counted on the last build | `eco2-sector-whole` |
+| Start cells moved, resized | 0, at most 10 | 0, 0 | 0 moved by the stage | `eco2-sector-whole` |
+| Nets rerouted | partition 23,600, chip 26,800 | 15,489 | not counted | `eco2-sector-whole` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | not run | `eco2-sector-mutants` |
+| Chip bench on the ECO 2 copy | 12 runs | | 12 pass | `sig_eco2_bench3` (`runs/chip-bench-eco2.rst`) |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | not run | `eco2-sector-whole` |
+
 ### What was closed in this round
+
+- Specification of release 1.2 for short slices at both levels, reviewed
+  before the RTL (E2-1 to E2-10), and a fault that the partition bench found
+  in the first ECO 2 RTL (E2-11). The partition drops every candidate of
+  slice n still inside it when slice n + 2 starts, flags each once on
+  `stat_drop` and abandons an unsent slice end; the merge tags each record
+  with its own slice's window from a per-sector map of partition halves; the
+  framer holds two waiting windows, counts skipped starts in `SKIPS`, starts
+  no slot that would end after the next window is due, and drops dead heads
+  at every edge.
+- The partition's part of ECO 2 is signed off as above. The partition
+  bench's `drop_hazard` passes on the patched copy and `drop_stress` drops
+  candidates in every stage (queued, loaded, reading, adder tree, record
+  register and record buffer), each checked against the model.
+- The chip bench's `overflow` run covers skipped windows, late records
+  across slice n + 2 in every sector, slices shorter than four words, a
+  window due in the middle of a slot and recovery to full slices, with
+  `DROPS`, `SKIPS`, `LATE` and the window count read over SPI.
+- The test gaps of release 1.1 (design review G-1 to G-6): the `FIFO_PEAK`
+  tie, the reads around a rising enable, the first access after each reset,
+  four of ECO 1's seven mutant survivors caught, and the reasons for those
+  that stay.
+- The falling-edge `tx_clk` divider flop leads chain 14 in ECO 2, and the
+  ECO 2 scan check counts one shift cycle for each scan flop (it fails on the
+  ECO 1 order).
+
+### What was closed in release 1.1
 
 - ECO 1 (`FIFO_PEAK`, `ID` 0x5C62) as a scripted stage on the routed release
   database, with its own sign-off configuration, targets, netlist checks, flat
@@ -125,33 +194,40 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   The partition synthesizes to 26,312 cells (30,245 routed), and the routed
   chip holds about 140,700 cells with its four partitions, against the
   planned 78,000.
-- Mutants that survive without a better test: at the partition a queue
-  constant, the bank's `A_MEN` hold under `scan_en` (not observable after the
-  reset that a scan netlist needs), the queue's `next_entry` and two gather
-  engine mutants; at the chip the five of design review R-3, which the new
-  chip tests do not reach either.
-- `drop_hazard` (partition bench, listed in `signoff/pending`): a candidate
+- Mutants that survive, each with the reason that the ports cannot show it
+  (design review G-5 and G-6): at the partition two mutants at queue
+  position 19 (no specified input queues more than 18 words), the bank's
+  `A_MEN` hold under `scan_en`, an engine clock gate term and
+  `second_pending`; in the partition ECO's draw queue positions 19 and 25, a
+  masked `capture_enable` and `second_pending`; at the chip the five of R-3.
+- In releases 1.0 and 1.1 (`signoff/pending`): `drop_hazard` (a candidate
   loaded just before slice n + 2 starts reads the half that slice has
-  restarted, so its record is wrong or lost without `stat_drop`. This is a
-  partition fault against the specification, and the partition is unchanged
-  in release 1.1.
-- The framer holds at most four windows waiting to open and skips a slice
-  start beyond that (seen with short slices at `LATENCY` 200). The
-  specification opens a window for every slice and does not bound `LATENCY`
-  against slice spacing. A record of slice n written into its FIFO after
-  slice n + 2 has started takes slice n + 2's tag. Neither case has a failing
-  test; the chip's drop test stays clear of both.
+  restarted) and `tag_wrap` (a queued entry four slices old is gathered with
+  the newer slice's data). Their framer skips a fifth waiting window without
+  a count, and tags a record by the chip's slice number, which is wrong for a
+  record that leaves between the chip's and the partition's start of slice
+  n + 2 and after any slice shorter than four words. Release 1.2 fixes all of
+  these.
+- Release 1.2: the chip's part of ECO 2 misses mode A setup (-1.072 ns, worst
+  on the `FIFO_PEAK` read of a FIFO occupancy) and clock slew on 5 pins of
+  the merge's new window pipeline; flat timing was last run on an earlier
+  build (setup -0.876 ns, skew 0.986 ns). Its whole sign-off and the release
+  run of release 1.2 have not been made.
+- The ECO 2 partition holds 33,904 placed cells at 54.6% utilization, over
+  the plan's 32,000 cells and 52%, and its new registers are not scanned.
+- `PROCESSED` under short slices only shows that slices are ending
+  (interface, open row).
 - A `FIFO_PEAK` read exactly at the edge at which a rising enable empties the
   FIFOs cannot return its value at the pins, because the core samples a
   read's request no earlier than an enable written before its frame. The
   chip bench reads one to three edges after that edge, and the two-sector tie
   is tested (`runs/chip-test-gaps.rst`). The specification gives no core edge
   for the enable's effect.
-- Mutant survivors of the ECO configuration: `scg_merge` `half_q[1]` in the
-  slice-end mask and two `cfg_addr_q` conditions of `scg_regs`, which move a
-  `PROCESSED` count by a few edges inside a slice end or change `cfg_addr`
-  while no partition holds a request. The other four of release 1.1's seven
-  now fail a chip run.
+- Mutant survivors of the ECO 1 configuration: `scg_merge` `half_q[1]` in
+  the slice-end mask and two `cfg_addr_q` conditions of `scg_regs`, which
+  move a `PROCESSED` count by a few edges inside a slice end or change
+  `cfg_addr` while no partition holds a request (design review G-4). The
+  other four of release 1.1's seven now fail a chip run.
 - Short slices are outside the contention bound (D = 2 holds for full
   slices).
 - The bond pad join keeps 1,234 Pad.fR markers of a recommended rule, from
@@ -162,15 +238,6 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   rising-edge flop in its scan chain, so after a shift it holds its
   predecessor's bit. ECO 2 puts it at the head of chain 14, and its scan check
   requires one shift cycle for every scan flop (`runs/eco2.rst`).
-- The chip's part of ECO 2 (release 1.2, `make eco2`) routes with no
-  violation, passes the netlist checks and the chip bench, and its
-  electrical, frozen and structure checks pass. It misses mode A setup
-  (-0.514 ns at sign-off on 8 framer endpoints, -0.876 ns flat), clock slew
-  and core skew (0.986 ns) on the merge's new registers, and its size goals
-  (7,164 cells added and 6,168 removed, against 1,500 and 600), since the top
-  patch changes the control of every record FIFO and the cone method copies
-  those cones whole. It is not signed off (`runs/eco2.rst`,
-  `signoff/pending`).
 - The netlist checks are zero-delay runs, and the hand-off SPEF is nominal
   (the kit's extraction rules have no RC corners).
 - The partitions' own GDS carries no metal fill; the chip's fill covers them
@@ -189,10 +256,14 @@ placement with its checks and an equivalence proof of the placed netlist, the
 partition's final layout and abstract, the chip floorplan and placement with
 `scripts/check_floorplan.py`, the chip's equivalence proof, early sign-off of
 both levels, and the netlist checks of `doc/checks.rst`. It also builds the
-ECO's patched copy and runs its bench (`--only lock,design,bench`), and the
-ECO's synthesis, register comparison and cone edits on the chip synthesis of
-the run. The chip's function checks run at 9 cores beside the ECO's bench at 2,
-and the other steps run in order in a second lane at 4. A clean clone took 21 min 5 s at commit 8902c24, with the release run starting beside it.
+ECO 2 chip copy (release, ECO 1 and ECO 2 patches) and runs its chip bench
+(`--only lock,design,bench`), runs the ECO 1 synthesis, register comparison
+and cone edits on the chip synthesis of the run, makes the partition ECO's
+edits, and runs the partition ECO's bench on its patched copy. The chip's
+function checks run at 9 cores beside the ECO 2 chip bench at 2, and the
+other steps run in order in a second lane at 4. A trial on a loaded machine
+(commit 3658a62 with the edits step of e2c7066) took 37 minutes; the chip's
+function checks took 23 minutes and the ECO 2 chip bench 37.
 
 | Target | Result |
 | --- | --- |
