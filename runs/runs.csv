@@ -79,3 +79,4 @@ lead-eco2-timing-1,2026-12-22,mariner_scg_eco2,final,-2.181,-18.43,0.067,,,,,unc
 lead-eco2-timing-2,2026-12-22,mariner_scg_eco2,final,-1.301,-28.12,,,,,,c5e7595,slot guard from registers; 33 endpoints miss from enabled_q; clock slew 188 ps on 5 pins
 lead-eco2-timing-3,2026-12-22,mariner_scg_eco2,final,-0.875,-7.23,,,,,,uncommitted,timing-driven spread with reused nets of the ECO 1 chip; 24 endpoints miss; clock slew 255 ps on 7 pins
 lead-eco2-timing,2026-12-22,mariner_scg_eco2,final,-1.072,-2.00,0.032,,,,,this commit,timing-driven spread and whole cones; 12 endpoints miss (FIFO_PEAK read path worst); clock slew 216 ps on 5 pins
+ci-628871a,2026-12-22,both,CI (.ci/run on a clean clone),,,,,,,,628871a,11 of 11 steps pass in 1932 s; chip function 1329 s at 9 cores; ECO 2 chip bench 1932 s at 2 cores; lane 19 min

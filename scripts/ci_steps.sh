@@ -10,11 +10,11 @@ steps=(sector_function chip_function eco2_function sector_flow chip_flow sector_
 
 # CORES
 # The chip's function checks are the longest step, so they hold most of the machine for the whole run. The
-# chip bench of ECO 2 on its patched copy runs beside them on two cores; it holds ECO 1's change too, so
+# chip bench of ECO 2 on its patched copy runs beside them on three cores; it holds ECO 1's change too, so
 # ECO 1's own bench is left to its sign-off. The other lane runs the flows, the early sign-off, the ECOs'
 # edits and the netlist checks, then the partition's function checks and the partition ECO's bench.
-chip_cores=9
-eco_cores=2
+chip_cores=8
+eco_cores=3
 lane_cores=4
 half_cores=$((lane_cores / 2))
 

@@ -260,10 +260,12 @@ ECO 2 chip copy (release, ECO 1 and ECO 2 patches) and runs its chip bench
 (`--only lock,design,bench`), runs the ECO 1 synthesis, register comparison
 and cone edits on the chip synthesis of the run, makes the partition ECO's
 edits, and runs the partition ECO's bench on its patched copy. The chip's
-function checks run at 9 cores beside the ECO 2 chip bench at 2, and the
-other steps run in order in a second lane at 4. A trial on a loaded machine
-(commit 3658a62 with the edits step of e2c7066) took 37 minutes; the chip's
-function checks took 23 minutes and the ECO 2 chip bench 37.
+function checks run at 8 cores beside the ECO 2 chip bench at 3, and the
+other steps run in order in a second lane at 4. A clean clone of commit
+628871a passed all 11 steps in 32 min 12 s with the split at 9 and 2: the
+chip's function checks took 22 min and the ECO 2 chip bench 32, while the
+lane ended after 19. The split was moved to 8 and 3 after that run to
+shorten the ECO 2 bench, and has not been timed.
 
 | Target | Result |
 | --- | --- |
