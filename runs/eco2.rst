@@ -45,7 +45,7 @@ after the first builds). No release run of release 1.2 has been made.
 
 The partition figures are from run ``eco2-sector-whole`` and the release
 runs; the chip ECO 2 figures from the sign-off groups of run
-``lead-eco2-timing`` below.
+``eco2-chip-closure`` below.
 
 Partition
 ---------
@@ -621,7 +621,7 @@ Closure after the first builds
 
 Four changes followed the builds above, each judged by sign-off's slack,
 clocks, electrical and parasitics groups on a new stage build (folders
-``build/sig_lead_timing*``):
+``build/sig_eco2_closure*``):
 
 - The top patch keeps the merge's generate block name, so the FIFO
   registers keep their names without renaming the patched netlist.
@@ -647,19 +647,19 @@ clocks, electrical and parasitics groups on a new stage build (folders
      - -0.514 ns, 8 endpoints
      - 735 ps, 11 pins
      - ``u_framer.send_next_q``
-   * - the same patch, scope placement (run ``lead-eco2-timing-1``)
+   * - the same patch, scope placement (run ``eco2-chip-closure-1``)
      - -2.181 ns, 16 endpoints
      - passes
      - ``u_framer.send_next_q`` from ``u_regs.latency_half_q``
-   * - slot guard from registers (``lead-eco2-timing-2``)
+   * - slot guard from registers (``eco2-chip-closure-2``)
      - -1.301 ns, 33 endpoints
      - 188 ps, 5 pins
      - ``u_framer.due_tick_q`` from ``enabled_q``
-   * - timing-driven spread (``lead-eco2-timing-3``)
+   * - timing-driven spread (``eco2-chip-closure-3``)
      - -0.875 ns, 24 endpoints, TNS -7.2 ns
      - 255 ps, 7 pins
      - ``u_framer.send_next_q`` from ``read_q``
-   * - every cone whole (``lead-eco2-timing``, committed)
+   * - every cone whole (``eco2-chip-closure``, committed)
      - -1.072 ns, 12 endpoints, TNS -2.0 ns
      - 216 ps, 5 pins
      - ``u_regs.response_data_q`` from a FIFO's ``stored_q``

@@ -75,8 +75,8 @@ eco2-chip-trial,2026-12-21,mariner_scg_eco2,ECO stage on a trial top patch with 
 eco2-chip-no-spread,2026-12-21,mariner_scg_eco2,ECO stage on the top patch of 6f6673a,,,,,183263,,,uncommitted,5866 cells from the patch 3193 repair 6332 swept 60 registers removed; new cells legalized beside their endpoints; the router stopped with 183263 violations
 eco2-chip-6f6673a,2026-12-21,mariner_scg_eco2,final,-2.18,-450.96,0.06,,0,,,2f743dc,new cells spread with old ones locked; the record FIFO heads miss through the slot guard; ID read 0x5C62 since the comparison listed 16 of 83 differences
 eco2-chip,2026-12-21,mariner_scg_eco2,final,-0.25,-0.89,0.01,,0,,7164,2a7b8da,top patch 1fd23c1 and partition ECO views; 5998 from the patch 1151 repair 14 leaf buffers; 6108 swept 60 removed; 0 moved 1 resized; sign-off setup -0.514 (8 endpoints) and clock slew 735 ps fail; electrical parasitics frozen structure pass; flat setup -0.876 skew 0.986; netlist checks pass
-lead-eco2-timing-1,2026-12-22,mariner_scg_eco2,final,-2.181,-18.43,0.067,,,,,uncommitted,sign-off slack/clocks/electrical groups; slot guard with an adder from LATENCY; scope placement of new registers; clock slew passes
-lead-eco2-timing-2,2026-12-22,mariner_scg_eco2,final,-1.301,-28.12,,,,,,c5e7595,slot guard from registers; 33 endpoints miss from enabled_q; clock slew 188 ps on 5 pins
-lead-eco2-timing-3,2026-12-22,mariner_scg_eco2,final,-0.875,-7.23,,,,,,uncommitted,timing-driven spread with reused nets of the ECO 1 chip; 24 endpoints miss; clock slew 255 ps on 7 pins
-lead-eco2-timing,2026-12-22,mariner_scg_eco2,final,-1.072,-2.00,0.032,,,,,this commit,timing-driven spread and whole cones; 12 endpoints miss (FIFO_PEAK read path worst); clock slew 216 ps on 5 pins
+eco2-chip-closure-1,2026-12-22,mariner_scg_eco2,final,-2.181,-18.43,0.067,,,,,uncommitted,sign-off slack/clocks/electrical groups; slot guard with an adder from LATENCY; scope placement of new registers; clock slew passes
+eco2-chip-closure-2,2026-12-22,mariner_scg_eco2,final,-1.301,-28.12,,,,,,c5e7595,slot guard from registers; 33 endpoints miss from enabled_q; clock slew 188 ps on 5 pins
+eco2-chip-closure-3,2026-12-22,mariner_scg_eco2,final,-0.875,-7.23,,,,,,uncommitted,timing-driven spread with reused nets of the ECO 1 chip; 24 endpoints miss; clock slew 255 ps on 7 pins
+eco2-chip-closure,2026-12-22,mariner_scg_eco2,final,-1.072,-2.00,0.032,,,,,this commit,timing-driven spread and whole cones; 12 endpoints miss (FIFO_PEAK read path worst); clock slew 216 ps on 5 pins
 ci-628871a,2026-12-22,both,CI (.ci/run on a clean clone),,,,,,,,628871a,11 of 11 steps pass in 1932 s; chip function 1329 s at 9 cores; ECO 2 chip bench 1932 s at 2 cores; lane 19 min

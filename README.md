@@ -120,9 +120,9 @@ another. The ECO's own figures follow them.
 
 | Target | Goal or limit | Partition ECO 2 | Chip ECO 2, last build | Run |
 | --- | --- | --- | --- | --- |
-| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -1.072 ns, 12 endpoints | `eco2-sector-whole`, `lead-eco2-timing` |
-| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.032 ns | `eco2-sector-whole`, `lead-eco2-timing` |
-| Clock slew | 150 ps | passes | 216 ps on 5 pins | `eco2-sector-whole`, `lead-eco2-timing` |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -1.072 ns, 12 endpoints | `eco2-sector-whole`, `eco2-chip-closure` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.032 ns | `eco2-sector-whole`, `eco2-chip-closure` |
+| Clock slew | 150 ps | passes | 216 ps on 5 pins | `eco2-sector-whole`, `eco2-chip-closure` |
 | Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | not counted on the last build | `eco2-sector-whole` |
 | Start cells moved, resized | 0, at most 10 | 0, 0 | 0 moved by the stage | `eco2-sector-whole` |
 | Nets rerouted | partition 23,600, chip 26,800 | 15,489 | not counted | `eco2-sector-whole` |
