@@ -621,10 +621,169 @@ proc eco_refine_places {rounds} {
       }
       if {[llength $neighbors] > 0} {
         lassign [median_place $neighbors] x y
+        lassign [side_place $inst $x $y] x y
         $inst setLocation $x $y
       }
     }
   }
+}
+
+# SIDES OF THE PARTITIONS
+# At the chip the four partitions fill the middle of the core from its south
+# channel to its north one, so that a wire between the west and the east strip
+# runs 2.2 mm or more round them. A new gate pulled to the middle of its nets
+# lands on a partition and was legalized to either strip: the FIFO_PEAK read
+# path of the chip's ECO 2 crossed between the strips five times. Once the
+# partitions are given here, each new gate gets the strip of the median of its
+# endpoints (partitions left out, since their centre is in neither strip), and
+# every later place of the gate is kept to that strip. With unanimous, only a
+# gate whose endpoints all lie in one strip gets it, and the placer keeps the
+# others free: given a strip, the gates that read the enable in the west for
+# the record FIFOs in the east made it cross once for each of them, and the
+# channels between the partitions ran out of tracks. Without this call,
+# places are as before.
+proc eco_set_sides {partition_master gap {unanimous 0}} {
+  global block eco_cells eco_band eco_side eco_band_gap
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "ECO: no instance of $partition_master to keep new gates beside"
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set eco_band [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+  set eco_band_gap $gap
+  set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  array unset eco_side
+  array set eco_side {}
+  set counts [dict create west 0 east 0 free 0]
+  foreach inst $eco_cells {
+    if {[is_register $inst]} {
+      continue
+    }
+    set xs {}
+    foreach endpoint [endpoints_of $inst] {
+      if {[[$endpoint getMaster] getName] ne $partition_master} {
+        lappend xs [lindex [center_of $endpoint] 0]
+      }
+    }
+    if {[llength $xs] == 0} {
+      dict incr counts free
+      continue
+    }
+    set xs [lsort -integer $xs]
+    if {$unanimous && ([lindex $xs 0] < $middle) != ([lindex $xs end] < $middle)} {
+      dict incr counts free
+      continue
+    }
+    set side [expr {[median $xs] < $middle ? "west" : "east"}]
+    set eco_side([$inst getName]) $side
+    dict incr counts $side
+  }
+  puts "ECO: new gates by their endpoints: west strip [dict get $counts west], east strip [dict get $counts east], free [dict get $counts free]"
+}
+
+# A place of a gate that has a strip, moved out of the partitions' band to
+# that strip's inner edge; the channels north and south of the band are free.
+proc side_place {inst x y} {
+  global eco_band eco_side eco_band_gap
+  if {![info exists eco_band] || ![info exists eco_side([$inst getName])]} {
+    return [list $x $y]
+  }
+  lassign $eco_band xl yl xh yh
+  if {$y <= $yl || $y >= $yh} {
+    return [list $x $y]
+  }
+  if {$eco_side([$inst getName]) eq "west"} {
+    if {$x > $xl - $eco_band_gap} {
+      set x [expr {$xl - $eco_band_gap}]
+    }
+  } elseif {$x < $xh + $eco_band_gap} {
+    set x [expr {$xh + $eco_band_gap}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+# After the spread, a gate that the placer took across or onto the band goes
+# back to its strip: to the median place of its neighbours in that strip, or
+# to the strip's inner edge if it has none there. Moved all to the edge, 328
+# gates made a pile that the router took 33 minutes to clear. Returns how many
+# moved.
+proc eco_keep_sides {} {
+  global eco_cells eco_band eco_side
+  if {![info exists eco_band]} {
+    return 0
+  }
+  lassign $eco_band xl yl xh yh
+  set moved 0
+  foreach inst $eco_cells {
+    lassign [center_of $inst] cx cy
+    lassign [side_place $inst $cx $cy] x y
+    if {$x == $cx} {
+      continue
+    }
+    set side $eco_side([$inst getName])
+    set near {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbor [$other getInst]
+        if {$neighbor eq $inst || [[$neighbor getMaster] isBlock]} {
+          continue
+        }
+        lassign [center_of $neighbor] nx ny
+        if {($side eq "west" && $nx < $xl) || ($side eq "east" && $nx > $xh)} {
+          lappend near $neighbor
+        }
+      }
+    }
+    if {[llength $near] > 0} {
+      lassign [median_place $near] x y
+    }
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $x - $cx}] [expr {$ly + $y - $cy}]
+    incr moved
+  }
+  puts "ECO: new gates moved back to their strip after spreading: $moved"
+  return $moved
+}
+
+# JUDGING AT GLOBAL ROUTE
+# For trials of the placement: the touched nets are routed globally, timing
+# is estimated from those routes, and the worst paths, the congestion and the
+# database are written. The stage then ends without detailed routing.
+proc eco_judge {} {
+  global block touched_nets eco_results
+  dict for {name unused} $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  # The estimate reads a whole global route of this session.
+  global_route -allow_congestion -congestion_report_file $eco_results/judge_congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3 \
+    > $eco_results/judge_setup.rpt
+  write_db $eco_results/judge.odb
 }
 
 # A large change does not fit beside its endpoints: the first places of
@@ -738,9 +897,11 @@ proc distance_to {net x y} {
   return [expr {abs($dx - $x) + abs($dy - $y)}]
 }
 
-proc eco_attach_pins {max_fanout near_leaf} {
+proc eco_attach_pins {max_fanout near_leaf {new_leaf_first 0} {own_reset_leaves 0}} {
   global block attachments report eco_prefix eco_cells new_cell
   set clock_buffers 0
+  set reset_buffers 0
+  array set own_leaf {}
   foreach attachment $attachments {
     lassign $attachment inst_name pin siblings
     set inst [find_instance $inst_name]
@@ -765,10 +926,19 @@ proc eco_attach_pins {max_fanout near_leaf} {
       }
     }
     set leaves [lsort -integer -index 1 $leaves]
+    # With own_reset_leaves, a reset pin joins only leaf nets that this ECO
+    # made, so that no old reset net gains loads: a new register on an old
+    # reset leaf had the repair split it behind a sg13g2_buf_1, and the reset
+    # path of the transmit divider flop missed recovery in shift mode by
+    # 0.52 ns, a mode that the stage does not time.
+    set own_only [expr {$own_reset_leaves && $pin eq "RESET_B"}]
     set best NULL
     set distance 0
     foreach leaf $leaves {
       lassign $leaf net leaf_distance
+      if {$own_only && ![info exists own_leaf([$net getName])]} {
+        continue
+      }
       if {[sink_count $net] < $max_fanout} {
         set best $net
         set distance $leaf_distance
@@ -776,7 +946,7 @@ proc eco_attach_pins {max_fanout near_leaf} {
       }
     }
     set feed NULL
-    if {$pin eq "CLK" && ($best eq "NULL" || $distance > $near_leaf)} {
+    if {($pin eq "CLK" || $own_only) && ($best eq "NULL" || $distance > $near_leaf)} {
       foreach leaf $leaves {
         set model [[driver_of [lindex $leaf 0]] getInst]
         set parent [input_net_of $model]
@@ -789,16 +959,31 @@ proc eco_attach_pins {max_fanout near_leaf} {
         }
       }
     }
-    if {$feed ne "NULL" && ($best eq "NULL" || [lindex $feed 2] < $distance)} {
+    # With new_leaf_first, a register farther than near_leaf from every leaf
+    # with room gets a new leaf buffer from the nearest parent with room,
+    # however far that parent's driver is: eleven new registers of the chip's
+    # merge otherwise joined a leaf 1,367 um away, and their clock slew was
+    # 216 ps against 150, while a long parent wire ahead of a new leaf buffer
+    # kept within the limit.
+    if {$feed ne "NULL" && ($best eq "NULL" || [lindex $feed 2] < $distance || $new_leaf_first || $own_only)} {
       lassign $feed model parent feed_distance leaf_distance
       set master [$model getMaster]
-      set buffer [odb::dbInst_create $block $master "${eco_prefix}_clock_buffer_$clock_buffers"]
+      if {$own_only} {
+        set buffer [odb::dbInst_create $block $master "${eco_prefix}_reset_buffer_$reset_buffers"]
+      } else {
+        set buffer [odb::dbInst_create $block $master "${eco_prefix}_clock_buffer_$clock_buffers"]
+      }
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
       $buffer setPlacementStatus PLACED
       lappend eco_cells $buffer
       set new_cell([$buffer getName]) 1
-      set best [odb::dbNet_create $block "${eco_prefix}_clock_leaf_$clock_buffers"]
-      $best setSigType CLOCK
+      if {$own_only} {
+        set best [odb::dbNet_create $block "${eco_prefix}_reset_leaf_$reset_buffers"]
+        set own_leaf([$best getName]) 1
+      } else {
+        set best [odb::dbNet_create $block "${eco_prefix}_clock_leaf_$clock_buffers"]
+        $best setSigType CLOCK
+      }
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $parent
@@ -807,8 +992,12 @@ proc eco_attach_pins {max_fanout near_leaf} {
         }
       }
       note_net $parent
-      incr clock_buffers
-      puts $report "clock_buffer [$buffer getName]"
+      if {$own_only} {
+        incr reset_buffers
+      } else {
+        incr clock_buffers
+        puts $report "clock_buffer [$buffer getName]"
+      }
       puts "ECO: new leaf buffer [$buffer getName] ([$master getName]) on [$parent getName], [expr {$feed_distance / 1000.0}] um from its driver"
       set distance 0
     } elseif {$best eq "NULL"} {
@@ -937,7 +1126,7 @@ proc eco_route {} {
 # its limit gets the next size of its cell in place, which fits where the
 # sites to its right are free while the fill is out, and its nets are routed
 # again.
-proc capacitance_violators {spef} {
+proc capacitance_violators {spef {with_slew 0}} {
   global block
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -945,6 +1134,20 @@ proc capacitance_violators {spef} {
   set in [open $spef]
   set text [read $in]
   close $in
+  # With eco_fast_parasitics set, the fast corner reads the same extraction
+  # at 0.88 times the capacitance, as sign-off's does, so that the hold repair
+  # after routing sees the routed wires: without it the fast corner kept the
+  # placement's estimate, and two new window registers missed hold by 65 ps
+  # at sign-off after that repair.
+  if {[info exists ::eco_fast_parasitics] && $::eco_fast_parasitics} {
+    set fast_text $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $fast_text {*C_UNIT 0.88 PF} fast_text] != 1} {
+      error "ECO: no capacitance unit line of 1 PF in $spef"
+    }
+    set out [open $spef.fast w]
+    puts -nonewline $out $fast_text
+    close $out
+  }
   if {[regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 1.12 PF} text] != 1} {
     error "ECO: no capacitance unit line of 1 PF in $spef"
   }
@@ -952,6 +1155,9 @@ proc capacitance_violators {spef} {
   puts -nonewline $out $text
   close $out
   read_spef -corner slow $spef
+  if {[info exists ::eco_fast_parasitics] && $::eco_fast_parasitics} {
+    read_spef -corner fast $spef.fast
+  }
   report_check_types -max_capacitance -violators -corner slow > $spef.violators
   set violators {}
   set in [open $spef.violators]
@@ -965,6 +1171,88 @@ proc capacitance_violators {spef} {
     }
   }
   close $in
+  if {$with_slew} {
+    foreach violator [slew_violators $spef] {
+      if {[lsearch -exact [lmap v $violators {lindex $v 0}] [lindex $violator 0]] < 0} {
+        lappend violators $violator
+      }
+    }
+  }
+  return $violators
+}
+
+# Drivers of nets with a pin over its slew limit at the slow corner, pads'
+# outputs into the core among them; a pad's pin on the board side is left
+# out, since sign-off does not judge it. Each comes as {inst limit slew slew}:
+# a driver over its slew limit gets a buffer, not a larger size. New wires
+# beside a long net of the start layout slowed the test_mode pad's output to
+# 1.60 ns against 1.2 at sign-off.
+proc slew_violators {spef} {
+  global block
+  report_check_types -max_slew -violators -corner slow > $spef.slew_violators
+  set violators {}
+  set in [open $spef.slew_violators]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+)/(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> inst_name pin limit slew slack]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ([string match *IOPad* [[$inst getMaster] getName]] && $pin eq "pad")} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_* [[$driver_inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact [lmap v $violators {lindex $v 0}] $driver_inst] < 0} {
+      lappend violators [list $driver_inst $limit $slew slew]
+    }
+  }
+  close $in
+  # A pad's output net held constant by case analysis has no slew in the
+  # stage's timing, but sign-off judges it: the test_mode pad's 1.7 mm output
+  # net read 1.60 ns against 1.2 there. With eco_pad_span set (in mm), an
+  # input pad whose output net spans farther and feeds no clock pin gets a
+  # buffer too. Not set by any stage: at 2 mm (the test_mode net alone; the
+  # receive pads' reach 1.4 mm) the router could not reach the pad's pin
+  # again once the net's wires were taken up (16 shorts inside the pad in run
+  # eco2-chip-closure-13), as the release's pad feeds needed routing of
+  # their own.
+  if {![info exists ::eco_pad_span]} {
+    return $violators
+  }
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPadIn* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm p2c]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set clocked 0
+    foreach iterm [[$output getNet] getITerms] {
+      lassign [center_of [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isClocked]} {
+        set clocked 1
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {!$clocked && $span > $::eco_pad_span * 1000000 && [lsearch -exact [lmap v $violators {lindex $v 0}] $inst] < 0} {
+      lappend violators [list $inst 1.2 [expr {$span / 1000000.0}] slew]
+    }
+  }
   return $violators
 }
 
@@ -1001,9 +1289,10 @@ proc next_size {inst} {
   return NULL
 }
 
-proc eco_fix_capacitance {buffer_master} {
+proc eco_fix_capacitance {buffer_master {with_slew 0}} {
   global db block eco_cells eco_prefix eco_results touched_nets rerouted
-  set violators [capacitance_violators $eco_results/eco_routed_slow.spef]
+  set ::eco_check_slew $with_slew
+  set violators [capacitance_violators $eco_results/eco_routed_slow.spef $with_slew]
   puts "ECO: drivers over their capacitance limit after routing: [llength $violators]"
   if {[llength $violators] == 0} {
     return
@@ -1012,8 +1301,8 @@ proc eco_fix_capacitance {buffer_master} {
   set buffered 0
   global_route -start_incremental
   foreach violator $violators {
-    lassign $violator inst limit load
-    set larger [next_size $inst]
+    lassign $violator inst limit load kind
+    set larger [expr {$kind eq "slew" ? "NULL" : [next_size $inst]}]
     if {$larger ne "NULL"} {
       puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, resized from [[$inst getMaster] getName] to [$larger getName]"
       # A mirrored cell keeps its origin on the right edge when its master
@@ -1035,7 +1324,11 @@ proc eco_fix_capacitance {buffer_master} {
       set long_net [$output getNet]
       set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "${eco_prefix}_capacitance_buffer_$capacitance_buffers"]
       set short_net [odb::dbNet_create $block "${eco_prefix}_capacitance_net_$capacitance_buffers"]
+      # A pad's buffer starts at the nearest place inside the core.
       lassign [$inst getLocation] x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       lappend eco_cells $buffer
@@ -1052,7 +1345,11 @@ proc eco_fix_capacitance {buffer_master} {
       incr rerouted
       incr capacitance_buffers
       set buffered 1
-      puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, buffered by [$buffer getName] ($buffer_master)"
+      if {$kind eq "slew"} {
+        puts "ECO: [$inst getName] drives a slew over its limit of $limit ns or a pad's net of $load mm, buffered by [$buffer getName] ($buffer_master)"
+      } else {
+        puts "ECO: [$inst getName] drives [expr {$load * 1000}] fF over its [expr {$limit * 1000}] fF, buffered by [$buffer getName] ($buffer_master)"
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -1076,9 +1373,9 @@ proc eco_fix_capacitance {buffer_master} {
   detailed_route -output_drc $eco_results/eco_route_2_drc.rpt \
     -bottom_routing_layer Metal2 -top_routing_layer Metal5
   check_antennas -report_file $eco_results/eco_antenna_2.rpt
-  set violators [capacitance_violators $eco_results/eco_routed_slow_2.spef]
+  set violators [capacitance_violators $eco_results/eco_routed_slow_2.spef $with_slew]
   if {[llength $violators] > 0} {
-    error "ECO: [llength $violators] drivers still over their capacitance limit after resizing, such as [[lindex $violators 0 0] getName]"
+    error "ECO: [llength $violators] drivers still over their capacitance or slew limit after resizing, such as [[lindex $violators 0 0] getName]"
   }
   count_moved "resizing for capacitance"
 }
@@ -1099,11 +1396,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc eco_repair_routed {setup_margin} {
+proc eco_repair_routed {setup_margin {hold_margin ""}} {
   global block eco_cells start_places touched_nets rerouted eco_results
   report_worst_slack -max
-  if {[sta::worst_slack -max] >= $setup_margin} {
-    puts "ECO: setup after routing meets the margin of $setup_margin ns, no repair"
+  report_worst_slack -min
+  if {[sta::worst_slack -max] >= $setup_margin && ($hold_margin eq "" || [sta::worst_slack -min] >= $hold_margin)} {
+    puts "ECO: setup and hold after routing meet their margins, no repair"
     return
   }
   set before [dict create]
@@ -1129,7 +1427,14 @@ proc eco_repair_routed {setup_margin} {
   set_dont_touch [get_nets $held_nets]
   lock_old_cells LOCKED
   set count [llength [$block getInsts]]
-  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+  # With a hold margin, new paths that the routed clock tree leaves short of
+  # hold are mended too: two new window registers of the merge missed hold by
+  # 139 ps at sign-off, on leaf buffers of their own.
+  if {$hold_margin eq ""} {
+    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+  } else {
+    repair_timing -setup -hold -skip_last_gasp -setup_margin $setup_margin -hold_margin $hold_margin
+  }
   lock_old_cells RESTORE
   unset_dont_touch [get_cells $held_cells]
   unset_dont_touch [get_nets $held_nets]
@@ -1165,9 +1470,10 @@ proc eco_repair_routed {setup_margin} {
   detailed_route -output_drc $eco_results/eco_route_3_drc.rpt \
     -bottom_routing_layer Metal2 -top_routing_layer Metal5
   check_antennas -report_file $eco_results/eco_antenna_3.rpt
-  set violators [capacitance_violators $eco_results/eco_routed_slow_3.spef]
+  set violators [capacitance_violators $eco_results/eco_routed_slow_3.spef $::eco_check_slew]
   if {[llength $violators] > 0} {
-    error "ECO: [llength $violators] drivers over their capacitance limit after the repair after routing, such as [[lindex $violators 0 0] getName]"
+    write_db $eco_results/6_final_failed.odb
+    error "ECO: [llength $violators] drivers over their capacitance limit after the repair after routing, such as [[lindex $violators 0 0] getName], database in 6_final_failed.odb"
   }
   report_worst_slack -max
   count_moved "the repair after routing"

@@ -33,6 +33,15 @@ global_route -start_incremental
 eco_apply_edits $::env(ECO_EDITS)
 eco_sweep
 
+# REPAIR SETTINGS
+# The flow's constraints leave the reset input's path from rst_n 2.2 ns short
+# (sign-off's, with the pads' board delays, 1.3 ns to spare); the repair goes
+# by the worst end, so without this it stopped at that path and left the
+# reachable ends missed. New registers get 50 ps of hold margin: at none, one
+# missed by 16 ps at sign-off.
+set_opt_config -close_reachable 1
+set eco_hold_margin 0.05
+
 # FIRST PLACES
 # The new registers of the merge, the framer and the register file go to
 # the registers of their own scope in the east strip, since placed by their
@@ -43,10 +52,18 @@ eco_sweep
 # then spreads the new gates with the old cells and those registers locked,
 # timing-driven, since the window logic between the demux in the west and
 # the framer in the east otherwise spread over three long wires.
+# A new gate whose endpoints all lie in one strip keeps to that strip, 10 um
+# off the partitions: free to land on either side, the gates of the FIFO_PEAK
+# read path crossed between the strips five times (run eco2-chip-closure).
+# Gates with endpoints in both strips stay free; kept to one strip, they
+# crowded the channels between the partitions (runs/eco2.rst, Closure, second
+# round).
 eco_first_places
+eco_set_sides scg_sector 10000 1
 set scoped_registers [eco_place_by_scope 4]
 eco_refine_places 3
 eco_spread $place_density 1
+eco_keep_sides
 foreach inst $scoped_registers {
   $inst setPlacementStatus PLACED
 }
@@ -54,14 +71,14 @@ foreach inst $scoped_registers {
 # CLOCK AND RESET
 set max_fanout 8                 ;# the Liberty limit, which sign-off holds
 set near_leaf 80000              ;# database units, 80 um
-eco_attach_pins $max_fanout $near_leaf
+eco_attach_pins $max_fanout $near_leaf 1 1
 global_connect
 
 # LEGALIZE
 eco_legalize legalizing
 
 # REPAIR
-eco_repair $setup_margin -0.001
+eco_repair $setup_margin $eco_hold_margin
 
 # SCAN ORDER
 # After the repair, so that the rewired scan nets get no buffers: the new
@@ -102,14 +119,24 @@ set channel [open $::env(CHIP_RESULTS)/scan_chains.txt w]
 puts $channel [join [concat $lines $top_lines] \n]
 close $channel
 
+# JUDGING
+# With ECO_JUDGE set, the stage ends at global route (trials of placement).
+if {[info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE) ne "" && $::env(ECO_JUDGE) ne "0"} {
+  eco_judge
+  exit
+}
+
 # INCREMENTAL ROUTE
 eco_route
 
 # COUPLING
-eco_fix_capacitance sg13g2_buf_4
+# Slew too. The test_mode pad's long output net, which new wires beside it took
+# over the pad's limit at sign-off (1.55 ns against 1.2), is not seen here:
+# case analysis holds it constant in the stage's timing (runs/eco2.rst).
+eco_fix_capacitance sg13g2_buf_4 1
 
 # REPAIR AFTER ROUTING
-eco_repair_routed 0.1
+eco_repair_routed 0.1 $eco_hold_margin
 
 # FILL BACK
 eco_fill_back $fill_cells
