@@ -676,3 +676,155 @@ power, equivalence and the other groups have not run on the last build.
 
 The chip's part of release 1.2 stays open on these misses
 (``signoff/pending``).
+
+Closure, second round
+~~~~~~~~~~~~~~~~~~~~~
+
+The paths of the last build above were read cell by cell with their places
+(sign-off's ``setup.rpt`` and the stage database). The ``FIFO_PEAK`` read
+path ran from a FIFO in the east strip to the register file in the west
+strip and crossed between the strips five times: its gates (and the gates
+that the repair rebuilt from them) had been pulled to the middle of their
+nets, which lies on the partitions, and were legalized to either strip. The
+partitions fill the middle of the core from its south channel to its north
+one, so each crossing is a wire of 2.2 mm or more through a channel. The
+clock slew miss was a leaf net that had taken eleven registers of sector 3's
+window pipeline 1,367 um from its new leaf buffer, because no parent net
+near them had room under the fanout limit and the rule then preferred the
+far leaf.
+
+Changes, each in ``flow/common/eco.tcl`` and called only from the chip's
+ECO 2 stage, so that ECO 1 and the partition ECO build as before:
+
+- ``eco_attach_pins`` takes ``new_leaf_first``: a register farther than
+  80 um from every leaf with room gets a new leaf buffer from the nearest
+  parent with room, however far. Clock slew then passed on every build below.
+- ``eco_set_sides``, ``side_place`` and ``eco_keep_sides`` keep a new gate
+  out of the partitions' band, in the strip of its endpoints, through the
+  refinement and after the spread (a gate the spread took across goes back
+  to the median place of its neighbours in its strip; moved to the strip's
+  edge instead, 328 gates made a pile that the router took 33 minutes to
+  clear).
+- ``eco_judge`` ends a trial at global route with the worst paths and the
+  congestion (``ECO_JUDGE=1``). Its estimate re-routes the old nets too, and
+  read the release path from ``enabled_q`` to the receive FIFO 1.3 ns worse
+  than sign-off does on the routed layout, so trials were finally judged by
+  whole stage builds and sign-off's groups.
+- The repair after routing closes the ends within reach
+  (``set_opt_config -close_reachable 1``): the flow's constraints leave the
+  path from ``rst_n`` 2.2 ns short, which sign-off's do not (+1.3 ns), and
+  the repair had stopped at that end.
+
+Builds of this round (stage at 6 threads, sign-off's slack, clocks,
+electrical and parasitics groups where named; the stage's own timing with
+the flow's constraints otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement of new gates
+     - Result
+   * - ``eco2-chip-closure-4``
+     - every gate in the strip of its endpoints, then a vote of its nets
+     - sign-off: setup -0.532 ns on 157 endpoints (TNS -33.8 ns), nearly
+       all from ``enabled_q`` to the record FIFOs and the framer in the
+       east and the release path to the receive FIFO; hold -0.016 ns;
+       recovery in shift mode -0.391 ns; slew of the ``test_mode`` pad's
+       output 1.533 ns (limit 1.2); clocks pass
+   * - ``eco2-chip-closure-5``
+     - no strips (the new clock rule only)
+     - stage: the ``FIFO_PEAK`` path still crosses five times (-0.36 ns
+       by the stage's timing)
+   * - ``eco2-chip-closure-6``
+     - the strip of all of a gate's sources, else of its endpoints
+     - judged at global route: the framer's open count to the merge's late
+       count -3.38 ns; stopped
+   * - ``eco2-chip-closure-7``
+     - no strips, with the repairs' settings above
+     - the stage stopped at its capacitance check after the repair after
+       routing; the ``FIFO_PEAK`` path -1.29 ns by the stage's timing: the
+       same placement as run 5 routed 0.9 ns worse
+   * - ``eco2-chip-closure-8``
+     - every gate in the strip of its endpoints, repairs' settings
+     - detailed routing left 96 violations at the channels' mouths (more
+       nets than tracks); extraction refused the layout
+   * - ``eco2-chip-closure-9``
+     - unanimous endpoints, then the sources' strip
+     - 58,390 violations in detailed routing; stopped
+   * - ``eco2-chip-closure-10``
+     - only gates whose endpoints all lie in one strip get it, the rest
+       free
+     - sign-off: setup -0.324 ns on 7 endpoints (TNS -1.56 ns),
+       ``enabled_q`` to the framer's due tick; hold -0.139 ns between two
+       new window registers of sector 3 on different new leaf buffers;
+       recovery in shift mode -0.518 ns (``rst_n`` to the transmit divider
+       flop, now behind a new fanout buffer of the reset net); slew of the
+       ``test_mode`` pad's output 1.604 ns; clocks and parasitics pass
+
+What this round showed: with strips, the ``FIFO_PEAK`` path is gone from the
+misses, and setup misses fell from 12 endpoints (-1.072 ns) to 7
+(-0.324 ns). Giving every gate a strip makes the enable in the west cross for
+each gate that reads it in the east and crowds the channels; leaving free
+the gates whose endpoints lie in both strips keeps the routing clean. The
+two builds with strips also miss on old nets of the north channel that the
+stage did not touch: the ``test_mode`` pad's long output net (coupling from
+new wires beside it) and the reset path to the transmit divider flop in
+shift mode, whose reset net the repair split behind a ``sg13g2_buf_1``. The
+stage sees neither: it times mode A only, and its own extraction of run 10
+keeps the pad's output under its limit.
+
+Three more changes then went at what run 10 missed, each opt-in in
+``flow/common/eco.tcl`` and set by the chip's ECO 2 stage only (ECO 1's stage,
+run again with the changed file, wrote a DEF byte for byte the committed
+one's, md5 e854aa54):
+
+- The repair after routing mends hold as well as setup, with the stage's
+  50 ps hold margin, and the fast corner reads the routed extraction at 0.88
+  times its capacitance (sign-off's factor); until then it kept the
+  placement's estimate after routing.
+- After routing, a driver over its slew limit gets a buffer, and so does an
+  input pad whose output net spans over 2 mm and feeds no clock pin. The
+  ``test_mode`` pad's net (2.3 mm, the only one of the chip's) is held
+  constant by case analysis in every mode, so the stage's timing gives it no
+  slew, while sign-off judges it.
+- A new register's reset pin joins only reset leaves that the ECO made
+  (``own_reset_leaves``): on an old leaf, the repair split the net behind a
+  ``sg13g2_buf_1``, and the transmit divider flop's reset path in shift mode,
+  which the stage does not time, missed recovery by 0.52 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off groups
+   * - ``eco2-chip-closure-11``
+     - run 10 with hold repaired after routing (255 hold buffers) and the
+       slew check after routing
+     - setup -0.373 ns on 10 endpoints, hold -0.065 ns (fast corner),
+       recovery in shift mode -0.522 ns, pad output slew 1.613 ns
+   * - ``eco2-chip-closure-12``
+     - run 11 with the new reset leaves
+     - setup -0.049 ns on 3 endpoints (TNS -0.137 ns), ``enabled_q`` to a
+       FIFO head; recovery in shift mode -0.023 ns; hold -0.090 ns between
+       sector 3's window registers ``pipe_q[5]`` and ``pipe_q[8]`` (fast
+       corner); the ``test_mode`` net: 1.553 ns at the pad and 2.706 ns
+       (limit 2.507) at a mux select
+   * - ``eco2-chip-closure-13``
+     - run 12 with the fast corner's routed parasitics and a buffer after
+       input pads whose output net spans over 2 mm (the ``test_mode`` pad)
+     - not reached: with the pad's net taken up for the buffer, the router
+       left 16 shorts at the pad's pin (the release routed its pad feeds in
+       a step of its own), and extraction refused the layout
+
+Run 12 is the best build so far and the one that the committed scripts make
+(the pad rule stays in the code, off; the fast corner's parasitics are
+off). Its misses are small but four: setup on three FIFO heads fed by the
+enable from the west strip (-0.049 ns), recovery of the transmit divider
+flop in shift mode (-0.023 ns), hold between two of sector 3's new window
+registers on different new leaf buffers (-0.090 ns at the fast corner, which
+the stage repaired on the placement's estimate), and the ``test_mode`` pad's
+output net. Each run of the stage takes 35 to 40 minutes at 6 threads, most
+of it in the first detailed route, and the same placement routed up to
+0.9 ns apart on the paths that cross between the strips (runs 5 and 7).

@@ -80,3 +80,12 @@ eco2-chip-closure-2,2026-12-22,mariner_scg_eco2,final,-1.301,-28.12,,,,,,c5e7595
 eco2-chip-closure-3,2026-12-22,mariner_scg_eco2,final,-0.875,-7.23,,,,,,uncommitted,timing-driven spread with reused nets of the ECO 1 chip; 24 endpoints miss; clock slew 255 ps on 7 pins
 eco2-chip-closure,2026-12-22,mariner_scg_eco2,final,-1.072,-2.00,0.032,,,,,this commit,timing-driven spread and whole cones; 12 endpoints miss (FIFO_PEAK read path worst); clock slew 216 ps on 5 pins
 ci-628871a,2026-12-22,both,CI (.ci/run on a clean clone),,,,,,,,628871a,11 of 11 steps pass in 1932 s; chip function 1329 s at 9 cores; ECO 2 chip bench 1932 s at 2 cores; lane 19 min
+eco2-chip-closure-4,2026-12-22,mariner_scg_eco2,final,-0.532,-33.82,-0.016,,,,,uncommitted,sign-off slack/clocks/electrical groups; new gates in the strip of their endpoints then a vote of their nets; new leaf buffers from the nearest parent with room; 157 endpoints miss from enabled_q; recovery shift -0.391; test_mode pad output slew 1.533 ns; clocks pass
+eco2-chip-closure-5,2026-12-22,mariner_scg_eco2,final,,,,,,,,uncommitted,stage only (stage timing); no strips with the new clock rule; FIFO_PEAK path still crosses five times (-0.363 by the stage's timing)
+eco2-chip-closure-6,2026-12-22,mariner_scg_eco2,global route,-3.38,,,,,,,uncommitted,judged at global route; strip of all a gate's sources else of its endpoints; framer open count to merge late count; stopped
+eco2-chip-closure-7,2026-12-22,mariner_scg_eco2,final,,,,,,,,uncommitted,stage stopped at its capacitance check after the routed repair; no strips with close_reachable and 50 ps hold margin; FIFO_PEAK path -1.29 by the stage's timing
+eco2-chip-closure-8,2026-12-22,mariner_scg_eco2,detailed route,,,,,96,,,uncommitted,every gate in the strip of its endpoints; 96 routing violations left at the channels' mouths; extraction refused the layout
+eco2-chip-closure-9,2026-12-22,mariner_scg_eco2,detailed route,,,,,58390,,,uncommitted,unanimous endpoints then the sources' strip; stopped in detailed routing
+eco2-chip-closure-10,2026-12-22,mariner_scg_eco2,final,-0.324,-1.56,-0.139,,,,,uncommitted,sign-off slack/clocks/electrical groups; only gates with all endpoints in one strip kept to it; 7 endpoints miss (enabled_q to the framer's due tick); hold between two new window registers; recovery shift -0.518; test_mode pad output slew 1.604 ns; clocks pass
+eco2-chip-closure-11,2026-12-22,mariner_scg_eco2,final,-0.373,-1.84,-0.065,,,,,uncommitted,sign-off slack/clocks/electrical groups; run 10 with hold repaired after routing (255 hold buffers) and the slew check after routing; 10 endpoints miss setup from enabled_q; recovery shift -0.522; test_mode pad output slew 1.613 ns
+eco2-chip-closure-12,2026-12-22,mariner_scg_eco2,final,-0.049,-0.14,-0.090,,,,,uncommitted,sign-off slack/clocks/electrical groups; run 11 with new registers' reset pins on new reset leaf buffers; 3 endpoints miss setup; recovery shift -0.023; hold between two new window registers; test_mode pad output net slew 1.553 ns and 2.706 ns at a mux select

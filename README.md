@@ -35,13 +35,20 @@ and sign off from this checkout.
   afterwards (run `eco2-sector-whole`): setup +0.271 ns in mode A, hold
   +0.056 ns, 8,484 cells added and 4,880 removed against goals of 15,800 and
   7,815, no start cell moved, DRC, LVS and IR drop clean, mutants 27 of 30.
-- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) routes
-  clean, passes the chip bench, the netlist checks (with the transmit divider
-  flop now shifting its own bit) and the electrical checks, but misses mode A
-  setup by 1.072 ns on 12 endpoints and clock slew on 5 pins (216 ps against
-  150 ps) on its last build. It is not signed off.
+- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) passes the
+  chip bench and the netlist checks (with the transmit divider flop now
+  shifting its own bit). On the build that the committed scripts make (run
+  `eco2-chip-closure-12`), sign-off's parasitics and clock groups pass
+  (clock slew 85 ps), and four small misses remain: mode A setup -0.049 ns on
+  3 endpoints, recovery of the transmit divider flop in shift mode
+  -0.023 ns, hold -0.090 ns between two new window registers, and the slew
+  of the `test_mode` pad's long output net (1.553 ns against 1.2), an old net
+  slowed by new wires beside it. It is not signed off; its whole sign-off
+  run has not been made.
 - No release run of release 1.2 has been made. It needs the chip's part
-  closed first.
+  closed first. `make signoff` now starts each sign-off as soon as its
+  layout exists (the three chips' side by side), since chained as in release
+  1.1 the two new runs would have taken it past four hours.
 
 The record of ECO 2 is `runs/eco2.rst`, with `runs/chip-bench-eco2.rst`,
 `runs/chip-test-gaps.rst` and `runs/eco2-sector-mutants.rst` for the tests.
@@ -120,9 +127,11 @@ another. The ECO's own figures follow them.
 
 | Target | Goal or limit | Partition ECO 2 | Chip ECO 2, last build | Run |
 | --- | --- | --- | --- | --- |
-| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -1.072 ns, 12 endpoints | `eco2-sector-whole`, `eco2-chip-closure` |
-| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.032 ns | `eco2-sector-whole`, `eco2-chip-closure` |
-| Clock slew | 150 ps | passes | 216 ps on 5 pins | `eco2-sector-whole`, `eco2-chip-closure` |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -0.049 ns, 3 endpoints | `eco2-sector-whole`, `eco2-chip-closure-12` |
+| Recovery, shift mode, slow | 0 ns | passes | -0.023 ns, 1 endpoint | `eco2-sector-whole`, `eco2-chip-closure-12` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | -0.090 ns (fast), 1 endpoint | `eco2-sector-whole`, `eco2-chip-closure-12` |
+| Clock slew | 150 ps | passes | 85 ps | `eco2-sector-whole`, `eco2-chip-closure-12` |
+| Slew, every pin | Liberty limits | passes | `test_mode` pad output 1.553 ns (1.2) | `eco2-sector-whole`, `eco2-chip-closure-12` |
 | Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | not counted on the last build | `eco2-sector-whole` |
 | Start cells moved, resized | 0, at most 10 | 0, 0 | 0 moved by the stage | `eco2-sector-whole` |
 | Nets rerouted | partition 23,600, chip 26,800 | 15,489 | not counted | `eco2-sector-whole` |
@@ -156,6 +165,14 @@ another. The ECO's own figures follow them.
 - The falling-edge `tx_clk` divider flop leads chain 14 in ECO 2, and the
   ECO 2 scan check counts one shift cycle for each scan flop (it fails on the
   ECO 1 order).
+- Chip ECO 2 closure, second round (`runs/eco2.rst`): new gates whose
+  endpoints all lie in one strip keep to it, which took the `FIFO_PEAK` read
+  path (five crossings between the strips) off the misses; new registers
+  far from a clock leaf with room get a leaf buffer of their own (clock slew
+  216 ps to 85 ps); hold is repaired after routing; new reset pins get reset
+  leaves of their own (recovery in shift mode -0.52 ns to -0.023 ns). Setup
+  went from -1.072 ns on 12 endpoints to -0.049 ns on 3. ECO 1's stage,
+  run again with the changed shared procedures, wrote its DEF byte for byte.
 
 ### What was closed in release 1.1
 
@@ -208,11 +225,15 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   record that leaves between the chip's and the partition's start of slice
   n + 2 and after any slice shorter than four words. Release 1.2 fixes all of
   these.
-- Release 1.2: the chip's part of ECO 2 misses mode A setup (-1.072 ns, worst
-  on the `FIFO_PEAK` read of a FIFO occupancy) and clock slew on 5 pins of
-  the merge's new window pipeline; flat timing was last run on an earlier
+- Release 1.2: the chip's part of ECO 2 misses mode A setup (-0.049 ns on
+  3 FIFO heads fed by the enable from the west strip), recovery of the
+  transmit divider flop in shift mode (-0.023 ns), hold between two new
+  window registers (-0.090 ns) and the slew of the `test_mode` pad's output
+  net (run `eco2-chip-closure-12`); flat timing was last run on an earlier
   build (setup -0.876 ns, skew 0.986 ns). Its whole sign-off and the release
-  run of release 1.2 have not been made.
+  run of release 1.2 have not been made. The stage's first detailed route
+  takes most of its 35 to 40 minutes, and the same placement routed up to
+  0.9 ns apart on the paths that cross between the strips.
 - The ECO 2 partition holds 33,904 placed cells at 54.6% utilization, over
   the plan's 32,000 cells and 52%, and its new registers are not scanned.
 - `PROCESSED` under short slices only shows that slices are ending
@@ -265,7 +286,8 @@ other steps run in order in a second lane at 4. A clean clone of commit
 628871a passed all 11 steps in 32 min 12 s with the split at 9 and 2: the
 chip's function checks took 22 min and the ECO 2 chip bench 32, while the
 lane ended after 19. The split was moved to 8 and 3 after that run to
-shorten the ECO 2 bench, and has not been timed.
+shorten the ECO 2 bench; the continuous integration run on commit 1247c4d,
+with that split, passed in 34 min 43 s. CI stays above the 20-minute aim.
 
 | Target | Result |
 | --- | --- |
