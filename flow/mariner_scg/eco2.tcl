@@ -38,9 +38,12 @@ eco_sweep
 # (sign-off's, with the pads' board delays, 1.3 ns to spare); the repair goes
 # by the worst end, so without this it stopped at that path and left the
 # reachable ends missed. New registers get 50 ps of hold margin: at none, one
-# missed by 16 ps at sign-off.
+# missed by 16 ps at sign-off. After routing, the fast corner reads the routed
+# extraction for the hold repair: on the placement's estimate, two new window
+# registers still missed hold by 90 ps at sign-off (run eco2-chip-closure-12).
 set_opt_config -close_reachable 1
 set eco_hold_margin 0.05
+set ::eco_fast_parasitics 1
 
 # FIRST PLACES
 # The new registers of the merge, the framer and the register file go to
