@@ -818,13 +818,37 @@ one's, md5 e854aa54):
        left 16 shorts at the pad's pin (the release routed its pad feeds in
        a step of its own), and extraction refused the layout
 
-Run 12 is the best build so far and the one that the committed scripts make
-(the pad rule stays in the code, off; the fast corner's parasitics are
-off). Its misses are small but four: setup on three FIFO heads fed by the
-enable from the west strip (-0.049 ns), recovery of the transmit divider
-flop in shift mode (-0.023 ns), hold between two of sector 3's new window
-registers on different new leaf buffers (-0.090 ns at the fast corner, which
-the stage repaired on the placement's estimate), and the ``test_mode`` pad's
-output net. Each run of the stage takes 35 to 40 minutes at 6 threads, most
-of it in the first detailed route, and the same placement routed up to
-0.9 ns apart on the paths that cross between the strips (runs 5 and 7).
+   * - ``eco2-chip-closure-14``
+     - run 12 with the fast corner reading the routed extraction (the pad
+       rule off) (committed)
+     - hold passes (+0.058 ns) and clocks pass (clock slew 84 ps); setup
+       -0.045 ns on 4 endpoints (TNS -0.138 ns), the ``FIFO_PEAK`` read of
+       sector 0's FIFO occupancy; recovery in shift mode -0.037 ns; the
+       ``test_mode`` net: 1.559 ns at the pad and 2.58 ns at the mux select
+
+Run 14 is the best build so far and the one that the committed scripts make
+(the pad rule stays in the code, off). A second stage run with the committed
+scripts of run 12 wrote its DEF byte for byte (md5 3a3a9a3b), so the stage
+repeats at 6 threads. Its misses are small but three: setup on the
+``FIFO_PEAK`` read (-0.045 ns), recovery of the transmit divider flop in
+shift mode (-0.037 ns), which the stage does not time, and the ``test_mode``
+pad's output net, which the stage can neither see nor, so far, buffer. Each
+run of the stage takes 35 to 40 minutes at 6 threads, most of it in the
+first detailed route, and the same placement routed up to 0.9 ns apart on
+the paths that cross between the strips (runs 5 and 7).
+
+Flat timing of run 14 (``make eco2-flat`` with that build's sign-off
+parasitics) misses more than the chip's own run: mode A setup -0.320 ns at
+the slow corner (TNS -6.47 ns), shift mode -0.116 ns, and core skew 1.046 ns
+against 0.7 ns (1.401 ns with variation). The 23 latest sinks (5.65 ns
+against 4.61 ns for the earliest) are the merge's new window registers of
+sector 3: every parent net near them was at the fanout limit, so their new
+leaf buffers hang on parents 2.6 to 3.0 mm away. The rule that cured their
+clock slew thus costs insertion delay; a new branch buffer near them, fed
+from the tree's level above, is the next thing to try.
+
+The picture of run 14 (``doc/images/mariner_scg_eco2.png``) shows where the
+wires between the strips went: the north channel and the channels between
+partitions 1 and 2 and partitions 2 and 3 are full, and the south channel is
+nearly empty. The ``test_mode`` pad's output net runs along the north
+channel.

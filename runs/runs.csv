@@ -88,4 +88,6 @@ eco2-chip-closure-8,2026-12-22,mariner_scg_eco2,detailed route,,,,,96,,,uncommit
 eco2-chip-closure-9,2026-12-22,mariner_scg_eco2,detailed route,,,,,58390,,,uncommitted,unanimous endpoints then the sources' strip; stopped in detailed routing
 eco2-chip-closure-10,2026-12-22,mariner_scg_eco2,final,-0.324,-1.56,-0.139,,,,,uncommitted,sign-off slack/clocks/electrical groups; only gates with all endpoints in one strip kept to it; 7 endpoints miss (enabled_q to the framer's due tick); hold between two new window registers; recovery shift -0.518; test_mode pad output slew 1.604 ns; clocks pass
 eco2-chip-closure-11,2026-12-22,mariner_scg_eco2,final,-0.373,-1.84,-0.065,,,,,uncommitted,sign-off slack/clocks/electrical groups; run 10 with hold repaired after routing (255 hold buffers) and the slew check after routing; 10 endpoints miss setup from enabled_q; recovery shift -0.522; test_mode pad output slew 1.613 ns
-eco2-chip-closure-12,2026-12-22,mariner_scg_eco2,final,-0.049,-0.14,-0.090,,,,,uncommitted,sign-off slack/clocks/electrical groups; run 11 with new registers' reset pins on new reset leaf buffers; 3 endpoints miss setup; recovery shift -0.023; hold between two new window registers; test_mode pad output net slew 1.553 ns and 2.706 ns at a mux select
+eco2-chip-closure-12,2026-12-22,mariner_scg_eco2,final,-0.049,-0.14,-0.090,,,,,2209221,sign-off slack/clocks/electrical groups; run 11 with new registers' reset pins on new reset leaf buffers; 3 endpoints miss setup; recovery shift -0.023; hold between two new window registers; test_mode pad output net slew 1.553 ns and 2.706 ns at a mux select
+eco2-chip-closure-13,2026-12-22,mariner_scg_eco2,detailed route,,,,,16,,,uncommitted,run 12 with a buffer after the test_mode pad and the fast corner's routed parasitics; 16 shorts at the pad's pin after its net was taken up; extraction refused the layout
+eco2-chip-closure-14,2026-12-22,mariner_scg_eco2,final,-0.045,-0.14,0.058,,,,,this commit,sign-off slack/clocks/electrical groups; run 12 with the fast corner reading the routed extraction for the hold repair; hold and clocks pass (clock slew 84 ps); 4 endpoints miss setup (FIFO_PEAK read of sector 0); recovery shift -0.037; test_mode pad output net slew 1.559 ns

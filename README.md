@@ -15,6 +15,11 @@ are in [doc/interface.rst](doc/interface.rst).
 ![Routed chip, the layout of release 1.1 (ECO 1 on release 1.0, commit dc4eb84)](doc/images/mariner_scg_eco1.png)
 
 The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png).
+The chip ECO 2 build of run `eco2-chip-closure-14` (not signed off; picture
+written by `make eco2`) is [doc/images/mariner_scg_eco2.png](doc/images/mariner_scg_eco2.png):
+the wires between the west and east strips fill the north channel and the
+channels between partitions 1 and 2 and partitions 2 and 3, and leave the
+south channel nearly empty.
 
 ## Status
 
@@ -38,13 +43,13 @@ and sign off from this checkout.
 - The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) passes the
   chip bench and the netlist checks (with the transmit divider flop now
   shifting its own bit). On the build that the committed scripts make (run
-  `eco2-chip-closure-12`), sign-off's parasitics and clock groups pass
-  (clock slew 85 ps), and four small misses remain: mode A setup -0.049 ns on
-  3 endpoints, recovery of the transmit divider flop in shift mode
-  -0.023 ns, hold -0.090 ns between two new window registers, and the slew
-  of the `test_mode` pad's long output net (1.553 ns against 1.2), an old net
-  slowed by new wires beside it. It is not signed off; its whole sign-off
-  run has not been made.
+  `eco2-chip-closure-14`), sign-off's parasitics and clock groups pass
+  (clock slew 84 ps), hold passes (+0.058 ns), and three small misses
+  remain: mode A setup -0.045 ns on 4 endpoints (the `FIFO_PEAK` read),
+  recovery of the transmit divider flop in shift mode -0.037 ns, and the
+  slew of the `test_mode` pad's long output net (1.559 ns against 1.2), an
+  old net slowed by new wires beside it. It is not signed off; its whole
+  sign-off run has not been made.
 - No release run of release 1.2 has been made. It needs the chip's part
   closed first. `make signoff` now starts each sign-off as soon as its
   layout exists (the three chips' side by side), since chained as in release
@@ -127,11 +132,11 @@ another. The ECO's own figures follow them.
 
 | Target | Goal or limit | Partition ECO 2 | Chip ECO 2, last build | Run |
 | --- | --- | --- | --- | --- |
-| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -0.049 ns, 3 endpoints | `eco2-sector-whole`, `eco2-chip-closure-12` |
-| Recovery, shift mode, slow | 0 ns | passes | -0.023 ns, 1 endpoint | `eco2-sector-whole`, `eco2-chip-closure-12` |
-| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | -0.090 ns (fast), 1 endpoint | `eco2-sector-whole`, `eco2-chip-closure-12` |
-| Clock slew | 150 ps | passes | 85 ps | `eco2-sector-whole`, `eco2-chip-closure-12` |
-| Slew, every pin | Liberty limits | passes | `test_mode` pad output 1.553 ns (1.2) | `eco2-sector-whole`, `eco2-chip-closure-12` |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -0.045 ns, 4 endpoints | `eco2-sector-whole`, `eco2-chip-closure-14` |
+| Recovery, shift mode, slow | 0 ns | passes | -0.037 ns, 1 endpoint | `eco2-sector-whole`, `eco2-chip-closure-14` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.058 ns | `eco2-sector-whole`, `eco2-chip-closure-14` |
+| Clock slew | 150 ps | passes | 84 ps | `eco2-sector-whole`, `eco2-chip-closure-14` |
+| Slew, every pin | Liberty limits | passes | `test_mode` pad output 1.559 ns (1.2) | `eco2-sector-whole`, `eco2-chip-closure-14` |
 | Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | not counted on the last build | `eco2-sector-whole` |
 | Start cells moved, resized | 0, at most 10 | 0, 0 | 0 moved by the stage | `eco2-sector-whole` |
 | Nets rerouted | partition 23,600, chip 26,800 | 15,489 | not counted | `eco2-sector-whole` |
@@ -169,10 +174,11 @@ another. The ECO's own figures follow them.
   endpoints all lie in one strip keep to it, which took the `FIFO_PEAK` read
   path (five crossings between the strips) off the misses; new registers
   far from a clock leaf with room get a leaf buffer of their own (clock slew
-  216 ps to 85 ps); hold is repaired after routing; new reset pins get reset
-  leaves of their own (recovery in shift mode -0.52 ns to -0.023 ns). Setup
-  went from -1.072 ns on 12 endpoints to -0.049 ns on 3. ECO 1's stage,
-  run again with the changed shared procedures, wrote its DEF byte for byte.
+  216 ps to 84 ps); hold is repaired after routing on the routed extraction
+  of both corners (hold passes); new reset pins get reset leaves of their
+  own (recovery in shift mode -0.52 ns to -0.037 ns). Setup went from
+  -1.072 ns on 12 endpoints to -0.045 ns on 4. ECO 1's stage, run again
+  with the changed shared procedures, wrote its DEF byte for byte.
 
 ### What was closed in release 1.1
 
@@ -225,12 +231,12 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   record that leaves between the chip's and the partition's start of slice
   n + 2 and after any slice shorter than four words. Release 1.2 fixes all of
   these.
-- Release 1.2: the chip's part of ECO 2 misses mode A setup (-0.049 ns on
-  3 FIFO heads fed by the enable from the west strip), recovery of the
-  transmit divider flop in shift mode (-0.023 ns), hold between two new
-  window registers (-0.090 ns) and the slew of the `test_mode` pad's output
-  net (run `eco2-chip-closure-12`); flat timing was last run on an earlier
-  build (setup -0.876 ns, skew 0.986 ns). Its whole sign-off and the release
+- Release 1.2: the chip's part of ECO 2 misses mode A setup (-0.045 ns on
+  4 endpoints of the `FIFO_PEAK` read), recovery of the transmit divider
+  flop in shift mode (-0.037 ns) and the slew of the `test_mode` pad's
+  output net (run `eco2-chip-closure-14`); flat timing of that build misses
+  setup (-0.320 ns) and core skew (1.046 ns against 0.7 ns, from new leaf
+  buffers fed from parents up to 3 mm away). Its whole sign-off and the release
   run of release 1.2 have not been made. The stage's first detailed route
   takes most of its 35 to 40 minutes, and the same placement routed up to
   0.9 ns apart on the paths that cross between the strips.
