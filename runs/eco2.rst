@@ -6,8 +6,10 @@ ECO 2 (release 1.2) fixes the partition fault on the short-slice drop path
 partition's part is made with ``make eco2-sector`` on the routed partition of
 release 1.0 and signed off with ``signoff/scg_sector_eco2.toml``. The chip's
 part is made with ``make eco2`` on the routed ECO 1 chip and is not signed
-off yet: its last build misses mode A setup and clock slew (Chip, Closure
-after the first builds). No release run of release 1.2 has been made.
+off yet: its last build (run ``eco2-chip-closure-14``) misses mode A setup
+by 0.045 ns, recovery in shift mode by 0.037 ns and the slew limit on the
+``test_mode`` pad's output net (Chip, Closure, second round). No release run
+of release 1.2 has been made.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +23,12 @@ after the first builds). No release run of release 1.2 has been made.
      - +0.354 ns
      - +0.271 ns
      - +0.517 ns
-     - -1.072 ns (12 endpoints)
+     - -0.045 ns (4 endpoints)
    * - Hold, fast (sign-off)
      - +0.058 ns
      - +0.056 ns
      - +0.102 ns
-     - +0.032 ns
+     - +0.058 ns
    * - Cells added, removed
      - none
      - 8,484, 4,880
@@ -45,7 +47,7 @@ after the first builds). No release run of release 1.2 has been made.
 
 The partition figures are from run ``eco2-sector-whole`` and the release
 runs; the chip ECO 2 figures from the sign-off groups of run
-``eco2-chip-closure`` below.
+``eco2-chip-closure-14`` below.
 
 Partition
 ---------
@@ -775,9 +777,9 @@ stage sees neither: it times mode A only, and its own extraction of run 10
 keeps the pad's output under its limit.
 
 Three more changes then went at what run 10 missed, each opt-in in
-``flow/common/eco.tcl`` and set by the chip's ECO 2 stage only (ECO 1's stage,
-run again with the changed file, wrote a DEF byte for byte the committed
-one's, md5 e854aa54):
+``flow/common/eco.tcl`` and set by the chip's ECO 2 stage only (ECO 1's stage
+and the partition ECO's stage, run again with the final file, wrote their
+DEFs byte for byte as before, md5 e854aa54 and 38b12119):
 
 - The repair after routing mends hold as well as setup, with the stage's
   50 ps hold margin, and the fast corner reads the routed extraction at 0.88
