@@ -897,7 +897,7 @@ proc distance_to {net x y} {
   return [expr {abs($dx - $x) + abs($dy - $y)}]
 }
 
-proc eco_attach_pins {max_fanout near_leaf {new_leaf_first 0} {own_reset_leaves 0}} {
+proc eco_attach_pins {max_fanout near_leaf {new_leaf_first 0} {own_reset_leaves 0} {far_parent 0}} {
   global block attachments report eco_prefix eco_cells new_cell
   set clock_buffers 0
   set reset_buffers 0
@@ -965,6 +965,18 @@ proc eco_attach_pins {max_fanout near_leaf {new_leaf_first 0} {own_reset_leaves 
     # merge otherwise joined a leaf 1,367 um away, and their clock slew was
     # 216 ps against 150, while a long parent wire ahead of a new leaf buffer
     # kept within the limit.
+    # A parent farther than far_parent while a leaf with room lies within it:
+    # the new leaf buffer hangs on that leaf instead, one buffer deeper. Fed
+    # from parents 2.6 to 3.0 mm away, the merge's new window registers of
+    # sector 3 were the latest sinks by 0.8 ns in flat timing.
+    set cascade 0
+    if {$feed ne "NULL" && $far_parent > 0 && [lindex $feed 2] > $far_parent && $best ne "NULL" && $distance <= $far_parent} {
+      set model [[driver_of $best] getInst]
+      if {![inverting $model]} {
+        set feed [list $model $best $distance $distance]
+        set cascade 1
+      }
+    }
     if {$feed ne "NULL" && ($best eq "NULL" || [lindex $feed 2] < $distance || $new_leaf_first || $own_only)} {
       lassign $feed model parent feed_distance leaf_distance
       set master [$model getMaster]

@@ -74,7 +74,11 @@ foreach inst $scoped_registers {
 # CLOCK AND RESET
 set max_fanout 8                 ;# the Liberty limit, which sign-off holds
 set near_leaf 80000              ;# database units, 80 um
-eco_attach_pins $max_fanout $near_leaf 1 1
+# A register that would hang on a parent more than 400 um away while a leaf
+# with room lies nearer takes a new leaf buffer on that leaf, one buffer
+# deeper (run eco2-chip-closure-15: flat core skew 1.046 ns to 0.381 ns).
+set far_parent 400000            ;# database units, 400 um
+eco_attach_pins $max_fanout $near_leaf 1 1 $far_parent
 global_connect
 
 # LEGALIZE
