@@ -6,9 +6,9 @@ ECO 2 (release 1.2) fixes the partition fault on the short-slice drop path
 partition's part is made with ``make eco2-sector`` on the routed partition of
 release 1.0 and signed off with ``signoff/scg_sector_eco2.toml``. The chip's
 part is made with ``make eco2`` on the routed ECO 1 chip and is not signed
-off yet: its last build (run ``eco2-chip-closure-14``) misses mode A setup
-by 0.045 ns, recovery in shift mode by 0.037 ns and the slew limit on the
-``test_mode`` pad's output net (Chip, Closure, second round). No release run
+off yet: its last build (run ``eco2-chip-closure-15``) misses mode A setup
+by 0.212 ns on 10 endpoints and the slew limit on the ``test_mode`` pad's
+output net (Chip, Closure, second round). No release run
 of release 1.2 has been made.
 
 .. list-table::
@@ -23,12 +23,12 @@ of release 1.2 has been made.
      - +0.354 ns
      - +0.271 ns
      - +0.517 ns
-     - -0.045 ns (4 endpoints)
+     - -0.212 ns (10 endpoints)
    * - Hold, fast (sign-off)
      - +0.058 ns
      - +0.056 ns
      - +0.102 ns
-     - +0.058 ns
+     - +0.109 ns
    * - Cells added, removed
      - none
      - 8,484, 4,880
@@ -47,7 +47,7 @@ of release 1.2 has been made.
 
 The partition figures are from run ``eco2-sector-whole`` and the release
 runs; the chip ECO 2 figures from the sign-off groups of run
-``eco2-chip-closure-14`` below.
+``eco2-chip-closure-15`` below.
 
 Partition
 ---------
@@ -822,22 +822,21 @@ DEFs byte for byte as before, md5 e854aa54 and 38b12119):
 
    * - ``eco2-chip-closure-14``
      - run 12 with the fast corner reading the routed extraction (the pad
-       rule off) (committed)
+       rule off)
      - hold passes (+0.058 ns) and clocks pass (clock slew 84 ps); setup
        -0.045 ns on 4 endpoints (TNS -0.138 ns), the ``FIFO_PEAK`` read of
        sector 0's FIFO occupancy; recovery in shift mode -0.037 ns; the
        ``test_mode`` net: 1.559 ns at the pad and 2.58 ns at the mux select
 
-Run 14 is the best build so far and the one that the committed scripts make
-(the pad rule stays in the code, off). A second stage run with the committed
-scripts of run 12 wrote its DEF byte for byte (md5 3a3a9a3b), so the stage
-repeats at 6 threads. Its misses are small but three: setup on the
-``FIFO_PEAK`` read (-0.045 ns), recovery of the transmit divider flop in
-shift mode (-0.037 ns), which the stage does not time, and the ``test_mode``
-pad's output net, which the stage can neither see nor, so far, buffer. Each
-run of the stage takes 35 to 40 minutes at 6 threads, most of it in the
-first detailed route, and the same placement routed up to 0.9 ns apart on
-the paths that cross between the strips (runs 5 and 7).
+Run 14's misses were small but three: setup on the ``FIFO_PEAK`` read
+(-0.045 ns), recovery of the transmit divider flop in shift mode
+(-0.037 ns), which the stage does not time, and the ``test_mode`` pad's
+output net, which the stage can neither see nor, so far, buffer. A second
+stage run with the committed scripts of run 12 wrote its DEF byte for byte
+(md5 3a3a9a3b), so the stage repeats at 6 threads. Each run of the stage
+takes 35 to 40 minutes at 6 threads, most of it in the first detailed route,
+and the same placement routed up to 0.9 ns apart on the paths that cross
+between the strips (runs 5 and 7).
 
 Flat timing of run 14 (``make eco2-flat`` with that build's sign-off
 parasitics) misses more than the chip's own run: mode A setup -0.320 ns at
@@ -846,10 +845,46 @@ against 0.7 ns (1.401 ns with variation). The 23 latest sinks (5.65 ns
 against 4.61 ns for the earliest) are the merge's new window registers of
 sector 3: every parent net near them was at the fanout limit, so their new
 leaf buffers hang on parents 2.6 to 3.0 mm away. The rule that cured their
-clock slew thus costs insertion delay; a new branch buffer near them, fed
-from the tree's level above, is the next thing to try.
+clock slew thus costs insertion delay.
 
-The picture of run 14 (``doc/images/mariner_scg_eco2.png``) shows where the
+Run 15 (``eco2-chip-closure-15``, committed) hangs such a register's new leaf buffer on a leaf net
+with room within 400 um when the nearest parent with room is farther
+(``far_parent`` of ``eco_attach_pins``, one buffer deeper; four of the 21
+new leaf buffers), and no new leaf buffer now hangs on a parent more than
+466 um away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15
+   * - Setup, mode A, slow (sign-off)
+     - -0.045 ns, 4 endpoints
+     - -0.212 ns, 10 endpoints
+   * - Recovery, shift mode, slow
+     - -0.037 ns
+     - passes
+   * - Hold, every mode and corner
+     - +0.058 ns
+     - +0.109 ns
+   * - ``test_mode`` net slew (slow)
+     - 1.559 ns at the pad, 2.58 ns at a mux select
+     - 1.504 ns at the pad
+   * - Flat setup, mode A, slow
+     - -0.320 ns
+     - -0.601 ns
+   * - Flat core skew (limit 0.7 ns)
+     - 1.046 ns, 1.401 ns with variation
+     - 0.381 ns, 0.622 ns with variation
+
+Run 15 is kept for its clock tree: skew, hold and recovery pass, flat and at
+the chip. Its setup misses are ``enabled_q`` to the framer's due tick
+(-0.212 ns), sector 0's and 1's new window pipelines, whose registers now
+sit one buffer deeper (-0.203 ns), the framer's ``due_seen_q`` (-0.134 ns)
+and one ``FIFO_PEAK`` read (-0.064 ns).
+
+The picture of run 15 (``doc/images/mariner_scg_eco2.png``) shows where the
 wires between the strips went: the north channel and the channels between
 partitions 1 and 2 and partitions 2 and 3 are full, and the south channel is
 nearly empty. The ``test_mode`` pad's output net runs along the north

@@ -91,3 +91,4 @@ eco2-chip-closure-11,2026-12-22,mariner_scg_eco2,final,-0.373,-1.84,-0.065,,,,,u
 eco2-chip-closure-12,2026-12-22,mariner_scg_eco2,final,-0.049,-0.14,-0.090,,,,,2209221,sign-off slack/clocks/electrical groups; run 11 with new registers' reset pins on new reset leaf buffers; 3 endpoints miss setup; recovery shift -0.023; hold between two new window registers; test_mode pad output net slew 1.553 ns and 2.706 ns at a mux select
 eco2-chip-closure-13,2026-12-22,mariner_scg_eco2,detailed route,,,,,16,,,uncommitted,run 12 with a buffer after the test_mode pad and the fast corner's routed parasitics; 16 shorts at the pad's pin after its net was taken up; extraction refused the layout
 eco2-chip-closure-14,2026-12-22,mariner_scg_eco2,final,-0.045,-0.14,0.058,,,,,this commit,sign-off slack/clocks/electrical groups; run 12 with the fast corner reading the routed extraction for the hold repair; hold and clocks pass (clock slew 84 ps); 4 endpoints miss setup (FIFO_PEAK read of sector 0); recovery shift -0.037; test_mode pad output net slew 1.559 ns
+eco2-chip-closure-15,2026-12-22,mariner_scg_eco2,final,-0.212,-0.98,0.109,,,,,this commit,sign-off slack/clocks/electrical groups; run 14 with a new leaf buffer hung on a leaf with room within 400 um instead of a parent farther away; hold recovery and clocks pass; 10 endpoints miss setup (enabled_q to the framer's due tick; new window pipelines); test_mode pad output slew 1.504 ns; flat setup -0.601 skew 0.381 (passes)

@@ -15,7 +15,7 @@ are in [doc/interface.rst](doc/interface.rst).
 ![Routed chip, the layout of release 1.1 (ECO 1 on release 1.0, commit dc4eb84)](doc/images/mariner_scg_eco1.png)
 
 The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png).
-The chip ECO 2 build of run `eco2-chip-closure-14` (not signed off; picture
+The chip ECO 2 build of run `eco2-chip-closure-15` (not signed off; picture
 written by `make eco2`) is [doc/images/mariner_scg_eco2.png](doc/images/mariner_scg_eco2.png):
 the wires between the west and east strips fill the north channel and the
 channels between partitions 1 and 2 and partitions 2 and 3, and leave the
@@ -43,13 +43,13 @@ and sign off from this checkout.
 - The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) passes the
   chip bench and the netlist checks (with the transmit divider flop now
   shifting its own bit). On the build that the committed scripts make (run
-  `eco2-chip-closure-14`), sign-off's parasitics and clock groups pass
-  (clock slew 84 ps), hold passes (+0.058 ns), and three small misses
-  remain: mode A setup -0.045 ns on 4 endpoints (the `FIFO_PEAK` read),
-  recovery of the transmit divider flop in shift mode -0.037 ns, and the
-  slew of the `test_mode` pad's long output net (1.559 ns against 1.2), an
-  old net slowed by new wires beside it. It is not signed off; its whole
-  sign-off run has not been made.
+  `eco2-chip-closure-15`), sign-off's parasitics and clock groups pass
+  (clock slew 86 ps), hold (+0.109 ns) and recovery pass, and flat core
+  skew passes (0.381 ns). Two misses remain: mode A setup -0.212 ns on 10
+  endpoints (the enable from the west strip to the framer, the new window
+  pipelines), and the slew of the `test_mode` pad's long output net
+  (1.504 ns against 1.2), an old net slowed by new wires beside it. It is not
+  signed off; its whole sign-off run has not been made.
 - No release run of release 1.2 has been made. It needs the chip's part
   closed first. `make signoff` now starts each sign-off as soon as its
   layout exists (the three chips' side by side), since chained as in release
@@ -132,11 +132,12 @@ another. The ECO's own figures follow them.
 
 | Target | Goal or limit | Partition ECO 2 | Chip ECO 2, last build | Run |
 | --- | --- | --- | --- | --- |
-| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -0.045 ns, 4 endpoints | `eco2-sector-whole`, `eco2-chip-closure-14` |
-| Recovery, shift mode, slow | 0 ns | passes | -0.037 ns, 1 endpoint | `eco2-sector-whole`, `eco2-chip-closure-14` |
-| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.058 ns | `eco2-sector-whole`, `eco2-chip-closure-14` |
-| Clock slew | 150 ps | passes | 84 ps | `eco2-sector-whole`, `eco2-chip-closure-14` |
-| Slew, every pin | Liberty limits | passes | `test_mode` pad output 1.559 ns (1.2) | `eco2-sector-whole`, `eco2-chip-closure-14` |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -0.212 ns, 10 endpoints | `eco2-sector-whole`, `eco2-chip-closure-15` |
+| Recovery, shift mode, slow | 0 ns | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-15` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.109 ns | `eco2-sector-whole`, `eco2-chip-closure-15` |
+| Clock slew | 150 ps | passes | 86 ps | `eco2-sector-whole`, `eco2-chip-closure-15` |
+| Slew, every pin | Liberty limits | passes | `test_mode` pad output 1.504 ns (1.2) | `eco2-sector-whole`, `eco2-chip-closure-15` |
+| Flat timing: setup, core skew | 0 ns, 0.7 ns | | -0.601 ns, 0.381 ns | `eco2-chip-closure-15` |
 | Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | not counted on the last build | `eco2-sector-whole` |
 | Start cells moved, resized | 0, at most 10 | 0, 0 | 0 moved by the stage | `eco2-sector-whole` |
 | Nets rerouted | partition 23,600, chip 26,800 | 15,489 | not counted | `eco2-sector-whole` |
@@ -174,11 +175,14 @@ another. The ECO's own figures follow them.
   endpoints all lie in one strip keep to it, which took the `FIFO_PEAK` read
   path (five crossings between the strips) off the misses; new registers
   far from a clock leaf with room get a leaf buffer of their own (clock slew
-  216 ps to 84 ps); hold is repaired after routing on the routed extraction
-  of both corners (hold passes); new reset pins get reset leaves of their
-  own (recovery in shift mode -0.52 ns to -0.037 ns). Setup went from
-  -1.072 ns on 12 endpoints to -0.045 ns on 4. ECO 1's stage, run again
-  with the changed shared procedures, wrote its DEF byte for byte.
+  216 ps to 86 ps), on a nearby leaf one buffer deeper where the nearest
+  parent with room is over 400 um away (flat core skew 1.046 ns to
+  0.381 ns); hold is repaired after routing on the routed extraction of both
+  corners (hold passes); new reset pins get reset leaves of their own
+  (recovery in shift mode -0.52 ns to passing). Setup went from -1.072 ns on
+  12 endpoints to -0.212 ns on 10 (-0.045 ns on 4 in run 14, before the
+  leaf rule). ECO 1's and the partition ECO's stages, run again with the
+  changed shared procedures, wrote their DEFs byte for byte.
 
 ### What was closed in release 1.1
 
@@ -231,12 +235,9 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   record that leaves between the chip's and the partition's start of slice
   n + 2 and after any slice shorter than four words. Release 1.2 fixes all of
   these.
-- Release 1.2: the chip's part of ECO 2 misses mode A setup (-0.045 ns on
-  4 endpoints of the `FIFO_PEAK` read), recovery of the transmit divider
-  flop in shift mode (-0.037 ns) and the slew of the `test_mode` pad's
-  output net (run `eco2-chip-closure-14`); flat timing of that build misses
-  setup (-0.320 ns) and core skew (1.046 ns against 0.7 ns, from new leaf
-  buffers fed from parents up to 3 mm away). Its whole sign-off and the release
+- Release 1.2: the chip's part of ECO 2 misses mode A setup (-0.212 ns on
+  10 endpoints, flat -0.601 ns) and the slew of the `test_mode` pad's
+  output net (run `eco2-chip-closure-15`). Its whole sign-off and the release
   run of release 1.2 have not been made. The stage's first detailed route
   takes most of its 35 to 40 minutes, and the same placement routed up to
   0.9 ns apart on the paths that cross between the strips.
