@@ -5,6 +5,9 @@ CHIP_ROUTER ?= laypnr -threads $(CHIP_THREADS) -no_init -no_splash -exit
 CHIP_SYNTHESIS ?= gatesyn
 CHIP_EQUIVALENCE ?= eqcheck
 CHIP_SYNTH_SCRIPT = tools/gatesyn/chip_synth.tcl
+# Settings of the place-and-route tool's repair that the chip's ECO 2 stage
+# sources (ECO_SETTINGS in its environment).
+CHIP_ECO_SETTINGS ?= $(abspath tools/laypnr/eco_settings.tcl)
 CHIP_PAD_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
 # CHIP SYNTHESIS
