@@ -712,10 +712,10 @@ ECO 2 stage, so that ECO 1 and the partition ECO build as before:
   read the release path from ``enabled_q`` to the receive FIFO 1.3 ns worse
   than sign-off does on the routed layout, so trials were finally judged by
   whole stage builds and sign-off's groups.
-- The repair after routing closes the ends within reach
-  (``set_opt_config -close_reachable 1``): the flow's constraints leave the
-  path from ``rst_n`` 2.2 ns short, which sign-off's do not (+1.3 ns), and
-  the repair had stopped at that end.
+- The repairs close the ends within reach (a setting of the tool's repair,
+  kept in ``tools/laypnr/eco_settings.tcl``): the flow's constraints leave
+  the path from ``rst_n`` 2.2 ns short, which sign-off's do not (+1.3 ns),
+  and the repair had stopped at that end.
 
 Builds of this round (stage at 6 threads, sign-off's slack, clocks,
 electrical and parasitics groups where named; the stage's own timing with

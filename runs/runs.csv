@@ -83,7 +83,7 @@ ci-628871a,2026-12-22,both,CI (.ci/run on a clean clone),,,,,,,,628871a,11 of 11
 eco2-chip-closure-4,2026-12-22,mariner_scg_eco2,final,-0.532,-33.82,-0.016,,,,,uncommitted,sign-off slack/clocks/electrical groups; new gates in the strip of their endpoints then a vote of their nets; new leaf buffers from the nearest parent with room; 157 endpoints miss from enabled_q; recovery shift -0.391; test_mode pad output slew 1.533 ns; clocks pass
 eco2-chip-closure-5,2026-12-22,mariner_scg_eco2,final,,,,,,,,uncommitted,stage only (stage timing); no strips with the new clock rule; FIFO_PEAK path still crosses five times (-0.363 by the stage's timing)
 eco2-chip-closure-6,2026-12-22,mariner_scg_eco2,global route,-3.38,,,,,,,uncommitted,judged at global route; strip of all a gate's sources else of its endpoints; framer open count to merge late count; stopped
-eco2-chip-closure-7,2026-12-22,mariner_scg_eco2,final,,,,,,,,uncommitted,stage stopped at its capacitance check after the routed repair; no strips with close_reachable and 50 ps hold margin; FIFO_PEAK path -1.29 by the stage's timing
+eco2-chip-closure-7,2026-12-22,mariner_scg_eco2,final,,,,,,,,uncommitted,stage stopped at its capacitance check after the routed repair; no strips with the repairs closing the reachable ends and a 50 ps hold margin; FIFO_PEAK path -1.29 by the stage's timing
 eco2-chip-closure-8,2026-12-22,mariner_scg_eco2,detailed route,,,,,96,,,uncommitted,every gate in the strip of its endpoints; 96 routing violations left at the channels' mouths; extraction refused the layout
 eco2-chip-closure-9,2026-12-22,mariner_scg_eco2,detailed route,,,,,58390,,,uncommitted,unanimous endpoints then the sources' strip; stopped in detailed routing
 eco2-chip-closure-10,2026-12-22,mariner_scg_eco2,final,-0.324,-1.56,-0.139,,,,,uncommitted,sign-off slack/clocks/electrical groups; only gates with all endpoints in one strip kept to it; 7 endpoints miss (enabled_q to the framer's due tick); hold between two new window registers; recovery shift -0.518; test_mode pad output slew 1.604 ns; clocks pass

@@ -85,7 +85,7 @@ eco2-edits: $(ECO2_RESULTS)/eco_edits.tcl
 # the partitions are the new abstract. The stage writes the chip's chain list
 # for the new scan order.
 ECO2_STAGE_INPUTS = $(CHIP_FLOW_DIR)/eco2.tcl $(CHIP_FLOW_DIR)/scan_order.tcl $(wildcard flow/common/eco.tcl) \
-  $(CHIP_FLOW_DIR)/load.tcl $(CHIP_FLOW_DIR)/settings.tcl $(ECO2_SDC_FILES) $(CHIP_SDC_SOURCES) \
+  $(CHIP_FLOW_DIR)/load.tcl $(CHIP_FLOW_DIR)/settings.tcl $(CHIP_ECO_SETTINGS) $(ECO2_SDC_FILES) $(CHIP_SDC_SOURCES) \
   $(ECO2_PARTITION_LEF) $(ECO2_PARTITION_LIB_slow) $(ECO2_PARTITION_LIB_fast) $(ECO2_PARTITION_BUILD)/scan_chains.txt
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/eco_edits.tcl $(ECO2_STAGE_INPUTS) $(ECO2_BASE)/6_final.def \
@@ -93,6 +93,7 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/eco_edits.tcl $(ECO2_STAGE_INPUTS) 
 	$(CHIP_ENV) CHIP_RESULTS=$(ECO2_RESULTS) CHIP_SDC=$(abspath $(ECO2_SDC)) PARTITION_LEF=$(ECO2_PARTITION_LEF) \
 	  CHIP_PARTITION_LIB=$(ECO2_PARTITION_LIB_slow) CHIP_PARTITION_FAST_LIB=$(ECO2_PARTITION_LIB_fast) \
 	  PARTITION_BUILD=$(ECO2_PARTITION_BUILD) ECO_START=$(ECO2_BASE)/6_final.def ECO_EDITS=$(ECO2_RESULTS)/eco_edits.tcl \
+	  ECO_SETTINGS=$(CHIP_ECO_SETTINGS) \
 	  $(CHIP_ROUTER) $(CHIP_FLOW_DIR)/eco2.tcl > $(ECO2_RESULTS)/6_final.log 2>&1 \
 	  || { tail -20 $(ECO2_RESULTS)/6_final.log; exit 1; }
 	grep -h "^ECO:" $(ECO2_RESULTS)/6_final.log

@@ -34,14 +34,17 @@ eco_apply_edits $::env(ECO_EDITS)
 eco_sweep
 
 # REPAIR SETTINGS
-# The flow's constraints leave the reset input's path from rst_n 2.2 ns short
-# (sign-off's, with the pads' board delays, 1.3 ns to spare); the repair goes
-# by the worst end, so without this it stopped at that path and left the
-# reachable ends missed. New registers get 50 ps of hold margin: at none, one
-# missed by 16 ps at sign-off. After routing, the fast corner reads the routed
-# extraction for the hold repair: on the placement's estimate, two new window
-# registers still missed hold by 90 ps at sign-off (run eco2-chip-closure-12).
-set_opt_config -close_reachable 1
+# ECO_SETTINGS names the tool's settings of the repair (the flow's constraints
+# leave the path from rst_n 2.2 ns short, sign-off's do not, and the repair
+# must close the reachable ends rather than stop at that one). New registers
+# get 50 ps of hold margin: at none, one missed by 16 ps at sign-off. After
+# routing, the fast corner reads the routed extraction for the hold repair:
+# on the placement's estimate, two new window registers still missed hold by
+# 90 ps at sign-off (run eco2-chip-closure-12).
+if {![info exists ::env(ECO_SETTINGS)] || ![file exists $::env(ECO_SETTINGS)]} {
+  error "ECO: ECO_SETTINGS names no file of the repair's settings"
+}
+source $::env(ECO_SETTINGS)
 set eco_hold_margin 0.05
 set ::eco_fast_parasitics 1
 
