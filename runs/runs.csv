@@ -92,3 +92,7 @@ eco2-chip-closure-12,2026-12-22,mariner_scg_eco2,final,-0.049,-0.14,-0.090,,,,,2
 eco2-chip-closure-13,2026-12-22,mariner_scg_eco2,detailed route,,,,,16,,,uncommitted,run 12 with a buffer after the test_mode pad and the fast corner's routed parasitics; 16 shorts at the pad's pin after its net was taken up; extraction refused the layout
 eco2-chip-closure-14,2026-12-22,mariner_scg_eco2,final,-0.045,-0.14,0.058,,,,,this commit,sign-off slack/clocks/electrical groups; run 12 with the fast corner reading the routed extraction for the hold repair; hold and clocks pass (clock slew 84 ps); 4 endpoints miss setup (FIFO_PEAK read of sector 0); recovery shift -0.037; test_mode pad output net slew 1.559 ns
 eco2-chip-closure-15,2026-12-22,mariner_scg_eco2,final,-0.212,-0.98,0.109,,,,,this commit,sign-off slack/clocks/electrical groups; run 14 with a new leaf buffer hung on a leaf with room within 400 um instead of a parent farther away; hold recovery and clocks pass; 10 endpoints miss setup (enabled_q to the framer's due tick; new window pipelines); test_mode pad output slew 1.504 ns; flat setup -0.601 skew 0.381 (passes)
+release-1.2-attempt,2026-12-22,scg_sector,make signoff --release from a clean clone,,,,,,,,4b6c35d,SIGNOFF PASS 30 checks
+release-1.2-attempt,2026-12-22,scg_sector_eco2,make signoff --release from a clean clone,,,,,,,,4b6c35d,SIGNOFF PASS 31 checks
+release-1.2-attempt,2026-12-22,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,,,4b6c35d,SIGNOFF PASS 31 checks; record 25 of 25; flat passes
+release-1.2-attempt,2026-12-22,mariner_scg_eco2,make signoff --release from a clean clone,,,,,,,,4b6c35d,not built: the register comparison of the ECO 1 and ECO 2 top syntheses found 927 failing points and listed 473; rerun on the same netlists it found 1864 253 and 733; the cone script refuses an incomplete list (runs/release-1.2-attempt.rst)

@@ -50,10 +50,16 @@ and sign off from this checkout.
   pipelines), and the slew of the `test_mode` pad's long output net
   (1.504 ns against 1.2), an old net slowed by new wires beside it. It is not
   signed off; its whole sign-off run has not been made.
-- No release run of release 1.2 has been made. It needs the chip's part
-  closed first. `make signoff` now starts each sign-off as soon as its
-  layout exists (the three chips' side by side), since chained as in release
-  1.1 the two new runs would have taken it past four hours.
+- The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
+  `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
+  `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
+  ECO and ECO 1 layouts came out byte for byte as before. The ECO 2 chip was
+  not built: the register comparison of the ECO 1 and ECO 2 top syntheses,
+  which the cone script needs complete, found 927 failing points and listed
+  473, and on the same two netlists it found 1,864, 253 and 733 in three
+  more runs. Until the cone list is made independent of that comparison, the
+  chip ECO 2 layout cannot be rebuilt from a clean clone. The ECO 1 chip's
+  sign-off had not ended when this was written.
 
 The record of ECO 2 is `runs/eco2.rst`, with `runs/chip-bench-eco2.rst`,
 `runs/chip-test-gaps.rst` and `runs/eco2-sector-mutants.rst` for the tests.
