@@ -6,6 +6,7 @@ mkdir -p "$out"
 rm -f "$out"/*.status
 
 steps=(sector_function chip_function eco2_function sector_flow chip_flow sector_early chip_early eco_edits eco2_edits
+    eco_cones_test
     netlist_checks eco2_sector_function)
 
 # CORES
@@ -68,6 +69,7 @@ step eco2_function bash -c "make --no-print-directory eco2-source && signoff run
     # ECO 2 stage: here the ECO 1 synthesis has no partition view, and the two syntheses then differ in
     # more points than the comparison settles.
     step eco2_edits make --no-print-directory THREADS="$half_cores" eco2-sector-edits
+    step eco_cones_test make --no-print-directory eco-cones-test
     step netlist_checks make --no-print-directory NETSIM_THREADS="$half_cores" checks
     wait
 

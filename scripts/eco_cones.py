@@ -4,7 +4,10 @@ import argparse
 import hashlib
 import json
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 WORDS = 8
@@ -277,6 +280,185 @@ def proved_differences(path, complete_by_simulation=False):
     return keys, diagnosis.get('failing_found', 0), len(failing_points)
 
 
+# PROOF OF EQUAL ENDPOINTS
+# Registers, macros, pads and ports of both netlists are paired by name, and
+# every endpoint that both netlists have and that no random pattern tells
+# apart is compared over its combinational cone, with the paired outputs as
+# free inputs. Cones that are the same gate for gate (buffers and double
+# inversions taken out) are equal; the rest go to the SMT solver z3, one
+# query each, and only unsat (equal) or sat (differs) is accepted. The result
+# depends on the two netlists alone, not on a run.
+PROOF_TIMEOUT_MS = 120000
+
+
+def truth_table(cell, pin, functions):
+    """The output's truth table over the cell's input pins in name order, as an integer."""
+    inputs = sorted(name for name, (direction, _) in cell['pins'].items() if direction != 'output')
+    if len(inputs) > 6:
+        raise ValueError('a cell with more than six inputs')
+    key = (id(cell), pin)
+    if key not in functions:
+        functions[key] = compile_function(cell['pins'][pin][1], cell['pins'])
+    size = 1 << len(inputs)
+    v = {}
+    for index, name in enumerate(inputs):
+        v[name] = sum(1 << row for row in range(size) if (row >> index) & 1)
+    return inputs, eval(functions[key], {'MASK': (1 << size) - 1, 'v': v}) & ((1 << size) - 1)
+
+
+class Nodes:
+    """Both designs' cones as one shared graph of hashed nodes: a leaf by its name, or a truth table on nodes."""
+
+    def __init__(self):
+        self.index = {}
+        self.nodes = []
+        self.false = self.make(('const', 0))
+        self.true = self.make(('const', 1))
+
+    def make(self, key):
+        if key not in self.index:
+            self.index[key] = len(self.nodes)
+            self.nodes.append(key)
+        return self.index[key]
+
+    def gate(self, table, children):
+        # Constant inputs are folded and inputs that the table ignores dropped, so that a buffer is its input.
+        children = list(children)
+        index = 0
+        while index < len(children):
+            child = children[index]
+            width = len(children)
+            low = high = 0
+            for row in range(1 << (width - 1)):
+                below = row & ((1 << index) - 1)
+                above = (row >> index) << (index + 1)
+                low |= ((table >> (above | below)) & 1) << row
+                high |= ((table >> (above | below | (1 << index))) & 1) << row
+            if child in (self.false, self.true) or low == high:
+                table = high if child == self.true else low
+                children.pop(index)
+            else:
+                index += 1
+        if not children:
+            return self.true if table & 1 else self.false
+        if len(children) == 1 and table == 2:
+            return children[0]
+        if len(children) == 1 and table == 1:
+            inner = self.nodes[children[0]]
+            if inner[0] == 'gate' and inner[1] == 1 and len(inner[2]) == 1:
+                return inner[2][0]
+        return self.make(('gate', table, tuple(children)))
+
+
+def hash_design(design, nodes):
+    """The node of every net of a design, with leaves named as the random patterns name them."""
+    functions = {}
+    tables = {}
+    node_of = {}
+    sys.setrecursionlimit(100000)
+
+    def visit(net):
+        if net in node_of:
+            return node_of[net]
+        if net not in design.driver:
+            node_of[net] = nodes.false
+            return nodes.false
+        instance, pin = design.driver[net]
+        if instance == '' or not design.combinational(instance):
+            node_of[net] = nodes.make(('leaf', design.leaf_key(net)))
+            return node_of[net]
+        master, pins = design.instances[instance]
+        if (master, pin) not in tables:
+            tables[(master, pin)] = truth_table(design.cells[master], pin, functions)
+        inputs, table = tables[(master, pin)]
+        node_of[net] = None
+        children = [visit(pins[name]) if name in pins else nodes.false for name in inputs]
+        if None in children:
+            raise ValueError('combinational loop at ' + net)
+        node_of[net] = nodes.gate(table, children)
+        return node_of[net]
+
+    for net in list(design.driver):
+        visit(net)
+    return node_of
+
+
+def smt_table(table, children):
+    if not children:
+        return 'true' if table & 1 else 'false'
+    half = 1 << (len(children) - 1)
+    low = table & ((1 << half) - 1)
+    high = table >> half
+    rest = children[:-1]
+    if low == high:
+        return smt_table(low, rest)
+    return '(ite n%d %s %s)' % (children[-1], smt_table(high, rest), smt_table(low, rest))
+
+
+def proved_by_solver(nodes, queries, solver):
+    """Run the queries (pairs of nodes) in one solver session; True where the two nodes can differ."""
+    needed = set()
+    stack = [node for pair in queries for node in pair]
+    while stack:
+        node = stack.pop()
+        if node in needed:
+            continue
+        needed.add(node)
+        if nodes.nodes[node][0] == 'gate':
+            stack.extend(nodes.nodes[node][2])
+    lines = ['(set-option :timeout %d)' % PROOF_TIMEOUT_MS]
+    for node in sorted(needed):
+        kind = nodes.nodes[node]
+        if kind[0] == 'leaf':
+            lines.append('(declare-const n%d Bool)' % node)
+        elif kind[0] == 'const':
+            lines.append('(define-fun n%d () Bool %s)' % (node, 'true' if kind[1] else 'false'))
+        else:
+            lines.append('(define-fun n%d () Bool %s)' % (node, smt_table(kind[1], list(kind[2]))))
+    for first, second in queries:
+        lines.append('(push 1)\n(assert (distinct n%d n%d))\n(check-sat)\n(pop 1)' % (first, second))
+    with tempfile.NamedTemporaryFile('w', suffix='.smt2', delete=False) as script:
+        script.write('\n'.join(lines) + '\n')
+    result = subprocess.run([solver, '-smt2', script.name], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if result.returncode != 0 or len(answers) != len(queries) or any(a not in ('sat', 'unsat') for a in answers):
+        sys.exit('the solver did not settle every endpoint (exit %d, %d answers for %d queries, script %s): %s'
+                 % (result.returncode, len(answers), len(queries), script.name,
+                    (result.stdout + result.stderr)[-400:]))
+    subprocess.run(['rm', '-f', script.name])
+    return [answer == 'sat' for answer in answers]
+
+
+def proved_changes(old, new, solver):
+    """Endpoints of both netlists whose functions differ, found by the cone proof; and a count for the report."""
+    solver_path = shutil.which(solver)
+    if solver_path is None:
+        sys.exit('the SMT solver %s is not installed' % solver)
+    nodes = Nodes()
+    old_nodes = hash_design(old, nodes)
+    new_nodes = hash_design(new, nodes)
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    same = 0
+    queries = []
+    keys = []
+    for key, net in sorted(new_points.items()):
+        if key not in old_points:
+            continue
+        first = old_nodes.get(old_points[key], nodes.false)
+        second = new_nodes.get(net, nodes.false)
+        if first == second:
+            same += 1
+        else:
+            queries.append((first, second))
+            keys.append(key)
+    differs = proved_by_solver(nodes, queries, solver_path) if queries else []
+    found = {key for key, answer in zip(keys, differs) if answer}
+    counts = {'endpoints paired': same + len(queries), 'equal gate for gate': same,
+              'proved equal by the solver': len(queries) - len(found), 'proved different': len(found)}
+    return found, counts
+
+
 # CONES
 def changed_endpoints(old, new, differences):
     old_values = old.values()
@@ -404,7 +586,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--old', required=True, help='netlist of the released synthesis')
     parser.add_argument('--new', required=True, help='netlist of the patched synthesis')
-    parser.add_argument('--differences', required=True, help='report of the register-by-register comparison')
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument('--differences', help='report of the register-by-register comparison')
+    source.add_argument('--prove', action='store_true',
+                        help='compare every paired endpoint by its cone with the SMT solver instead of a report')
+    parser.add_argument('--solver', default='z3', help='SMT solver for --prove')
     parser.add_argument('--lib', action='append', required=True)
     parser.add_argument('--prefix', default='eco1_')
     parser.add_argument('--edits', required=True, help='Tcl edit list for the database stage')
@@ -417,7 +603,12 @@ def main():
     cells = read_liberty(args.lib)
     old = Design(args.old, cells)
     new = Design(args.new, cells)
-    differences, found, listed = proved_differences(args.differences, args.complete_by_simulation)
+    proof = None
+    if args.prove:
+        differences, proof = proved_changes(old, new, args.solver)
+        found = listed = len(differences)
+    else:
+        differences, found, listed = proved_differences(args.differences, args.complete_by_simulation)
     changed, removed = changed_endpoints(old, new, differences)
 
     # Every point that differs on a random pattern differs in truth, so once
@@ -444,6 +635,8 @@ def main():
     new_instances = sorted({key[1] for key, kind in changed if key[0] == 'pin' and key[1] not in old.instances})
     lines = []
     report = ['endpoints changed %d' % len(changed), 'endpoints removed %d' % len(removed)]
+    if proof:
+        report += ['proof: %s %d' % item for item in proof.items()]
 
     # The sweep can take only gates of the released cones of the changed and
     # removed endpoints, which bounds the cells that an ECO removes.

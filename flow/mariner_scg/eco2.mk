@@ -61,7 +61,12 @@ eco2-synth: $(ECO2_RESULTS)/1_synth.v
 
 # CHANGED ENDPOINTS
 # Compared with the synthesis of ECO 1, whose routed chip is the start.
-# Registers that the patch removes are taken out.
+# Registers that the patch removes are taken out. The cone script pairs
+# registers, pads, partition pins and ports by name and compares every
+# paired endpoint by its cone with an SMT solver (--prove), so that the list
+# depends on the two netlists alone. The register comparison that ECO 1 and
+# the partition ECO read gave a different list of failing points on each run
+# for this pair (runs/release-1.2-attempt.rst).
 ECO2_LIBS = $(CHIP_LIBS) $(ECO2_PARTITION_LIB_slow)
 # Every cone is copied whole. Taking nets of the routed ECO 1 chip
 # (ECO2_REUSE=--reuse $(ECO2_BASE)/6_final.v) saves about 650 gates, but the
@@ -69,16 +74,21 @@ ECO2_LIBS = $(CHIP_LIBS) $(ECO2_PARTITION_LIB_slow)
 # through them crossed the die twice (runs/eco2.rst).
 ECO2_REUSE ?=
 
-$(ECO2_RESULTS)/differences/report.json: $(ECO2_BASE)/1_synth.v $(ECO2_RESULTS)/1_synth.v tools/chip.mk
-	$(call chip_differences,$(ECO2_RESULTS)/differences,$(ECO2_BASE)/1_synth.v,$(ECO2_RESULTS)/1_synth.v,$(ECO2_PARTITION_NETLIST))
-
-$(ECO2_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO2_RESULTS)/differences/report.json $(ECO2_LIBS) \
+$(ECO2_RESULTS)/eco_edits.tcl: scripts/eco_cones.py $(ECO2_BASE)/1_synth.v $(ECO2_RESULTS)/1_synth.v $(ECO2_LIBS) \
     $(if $(ECO2_REUSE),$(ECO2_BASE)/6_final.v)
 	python3 $< --old $(ECO2_BASE)/1_synth.v --new $(ECO2_RESULTS)/1_synth.v \
-	  --differences $(ECO2_RESULTS)/differences/report.json $(foreach lib,$(ECO2_LIBS),--lib $(lib)) \
+	  --prove $(foreach lib,$(ECO2_LIBS),--lib $(lib)) \
 	  $(ECO2_REUSE) --prefix eco2_ --edits $@ --report $(ECO2_RESULTS)/eco_endpoints.txt
 
 eco2-edits: $(ECO2_RESULTS)/eco_edits.tcl
+
+# The cone proof on two small netlists: it must list a difference that the
+# random patterns miss, pass an equal cone of another structure, and fail
+# without a solver or on an answer that is neither sat nor unsat.
+.PHONY: eco-cones-test
+eco-cones-test:
+	python3 scripts/eco_cones_test.py --lib $(CHIP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --out $(BUILD)/eco_cones_test
 
 # ECO STAGE
 # The ECO 1 chip is read from its DEF with the partition ECO's LEF, so that
