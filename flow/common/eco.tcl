@@ -1131,6 +1131,100 @@ proc eco_route {} {
   count_moved routing
 }
 
+# TRACKS BESIDE LONG PAD NETS
+# An input pad drives its net into the core from its own pin, with no buffer
+# that an ECO may size. New wires on the tracks next to such a net's long
+# runs add coupling that its pad cannot drive: on the chip ECO 2, new nets on
+# both neighbouring Metal5 tracks of the test_mode pad's net along the north
+# edge took its coupling from 0.13 to 0.39 pF and its slew at sign-off from
+# within the limit to 1.504 ns against 1.2 (run eco2-chip-closure-15). Every
+# run of such a net on the layer longer than min_length (um) gets routing
+# obstructions over the two tracks on each side while the ECO routes, and the
+# stage takes them out before it saves. Taking the global router's capacity
+# away over those runs instead left 47,511 violations in the first detailed
+# route (run eco2-chip-closure-16).
+proc pad_net_runs {layer_name min_length} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set runs {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPadIn* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm p2c]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [[$iterm getNet] getWire]
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set previous {}
+      } elseif {$op == $odb::dbWireDecoder_POINT} {
+        set layer [[$decoder getLayer] getName]
+        set point [$decoder getPoint]
+        if {[llength $previous] > 0 && [lindex $previous 0] eq $layer && $layer eq $layer_name} {
+          lassign [lindex $previous 1] x0 y0
+          lassign $point x1 y1
+          if {max(abs($x1 - $x0), abs($y1 - $y0)) >= $min_length * $dbu} {
+            lappend runs [list [[$iterm getNet] getName] [expr {min($x0, $x1) / double($dbu)}] \
+              [expr {min($y0, $y1) / double($dbu)}] [expr {max($x0, $x1) / double($dbu)}] \
+              [expr {max($y0, $y1) / double($dbu)}]]
+          }
+        }
+        set previous [list $layer $point]
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set previous {}
+      }
+    }
+  }
+  return $runs
+}
+
+proc eco_guard_pad_nets {layer_name min_length} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[$block getTech] findLayer $layer_name]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set spacing [$layer getSpacing]
+  set pitch [$layer getPitch]
+  set guards {}
+  foreach run [pad_net_runs $layer_name $min_length] {
+    lassign $run net x0 y0 x1 y1
+    set x0 [expr {round($x0 * $dbu)}]
+    set y0 [expr {round($y0 * $dbu)}]
+    set x1 [expr {round($x1 * $dbu)}]
+    set y1 [expr {round($y1 * $dbu)}]
+    # The two tracks on each side of the run, from one spacing off its edge.
+    set near [expr {$half_width + $spacing}]
+    set far [expr {2 * $pitch + $half_width}]
+    if {$y0 == $y1} {
+      set boxes [list [list $x0 [expr {$y0 + $near}] $x1 [expr {$y0 + $far}]] \
+                      [list $x0 [expr {$y0 - $far}] $x1 [expr {$y0 - $near}]]]
+    } else {
+      set boxes [list [list [expr {$x0 + $near}] $y0 [expr {$x0 + $far}] $y1] \
+                      [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1]]
+    }
+    foreach box $boxes {
+      lappend guards [odb::dbObstruction_create $block $layer {*}$box]
+    }
+    puts "ECO: new $layer_name wires keep two tracks off pad net $net from [format {%.1f %.1f to %.1f %.1f} \
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]"
+  }
+  return $guards
+}
+
+proc eco_remove_guards {guards} {
+  foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+  }
+}
+
 # COUPLING
 # New wires that run beside long nets of the start layout add coupling to
 # them. Sign-off's slow corner reads the extracted capacitance 1.12 times, so
@@ -1138,8 +1232,48 @@ proc eco_route {} {
 # its limit gets the next size of its cell in place, which fits where the
 # sites to its right are free while the fill is out, and its nets are routed
 # again.
+# With eco_lef_vias set, the cut layers take the technology LEF's resistance
+# (20 ohm a via from Via1 to Via4) for the extraction, as sign-off's
+# extraction does, in place of the 2 ohm that the platform's RC settings give
+# them for placement: with those, a new 2.4 mm net of the chip ECO 2 read 1.0
+# kohm here and 4.0 kohm at sign-off, and the stage's repair saw paths 1.1 ns
+# better than sign-off did (run eco2-chip-closure-16).
+proc lef_cut_resistances {lef} {
+  set in [open $lef]
+  set found {}
+  set layer ""
+  set cut 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $in
+  if {[dict size $found] == 0} {
+    error "ECO: no cut layer resistance in $lef"
+  }
+  return $found
+}
+
 proc capacitance_violators {spef {with_slew 0}} {
   global block
+  if {[info exists ::eco_lef_vias] && $::eco_lef_vias} {
+    set tech [ord::get_db_tech]
+    dict for {name ohms} [lef_cut_resistances $::tech_lef] {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "ECO: cut layer $name of the technology LEF is not in the database"
+      }
+      $layer setResistance $ohms
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef

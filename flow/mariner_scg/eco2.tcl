@@ -47,6 +47,7 @@ if {![info exists ::env(ECO_SETTINGS)] || ![file exists $::env(ECO_SETTINGS)]} {
 source $::env(ECO_SETTINGS)
 set eco_hold_margin 0.05
 set ::eco_fast_parasitics 1
+set ::eco_lef_vias 1
 
 # FIRST PLACES
 # The new registers of the merge, the framer and the register file go to
@@ -64,9 +65,14 @@ set ::eco_fast_parasitics 1
 # Gates with endpoints in both strips stay free; kept to one strip, they
 # crowded the channels between the partitions (runs/eco2.rst, Closure, second
 # round).
+# Each gate's strip is judged once the new registers stand in their scope's
+# strip: judged before, from the registers' first places by their data
+# sources, the window pipeline's AND gate of sector 0 kept to the west strip
+# while both its registers sat in the east, and its path crossed the die
+# twice (-0.047 ns at sign-off, run eco2-chip-closure-16).
 eco_first_places
-eco_set_sides scg_sector 10000 1
 set scoped_registers [eco_place_by_scope 4]
+eco_set_sides scg_sector 10000 1
 eco_refine_places 3
 eco_spread $place_density 1
 eco_keep_sides
@@ -137,6 +143,13 @@ if {[info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE) ne "" && $::env(ECO_JUDG
 }
 
 # INCREMENTAL ROUTE
+# New Metal5 wires keep two tracks off the long runs of the input pads' nets,
+# which the pads drive unbuffered (the test_mode pad's along the north edge),
+# until the last route.
+set pad_guards [eco_guard_pad_nets Metal5 300]
+if {[llength $pad_guards] == 0} {
+  error "ECO: no long Metal5 run of an input pad's net found in the start layout"
+}
 eco_route
 
 # COUPLING
@@ -147,6 +160,8 @@ eco_fix_capacitance sg13g2_buf_4 1
 
 # REPAIR AFTER ROUTING
 eco_repair_routed 0.1 $eco_hold_margin
+
+eco_remove_guards $pad_guards
 
 # FILL BACK
 eco_fill_back $fill_cells
