@@ -889,3 +889,135 @@ wires between the strips went: the north channel and the channels between
 partitions 1 and 2 and partitions 2 and 3 are full, and the south channel is
 nearly empty. The ``test_mode`` pad's output net runs along the north
 channel.
+
+Closure, third round
+~~~~~~~~~~~~~~~~~~~~
+
+This round ran on a new machine, from the committed files alone: the
+partition, the partition ECO, the chip and the ECO 1 chip were built again
+(the partition ECO's and ECO 1's DEFs byte for byte as before, md5 38b12119
+and e854aa54), and the ECO 2 chip from them.
+
+**A cone list that repeats.** The register comparison of the two top
+syntheses gave a different list of failing points on each run
+(``runs/release-1.2-attempt.rst``), so the ECO 2 stage could not be rebuilt
+from a clean clone. The cone script now proves the list itself
+(``--prove``): registers, pads, partition pins and ports are paired by name,
+and every endpoint of both netlists is compared by its combinational cone
+with those outputs as free inputs. Cones that are the same gate for gate
+(buffers and double inversions taken out) are equal; the rest go one query
+each to the SMT solver z3, which must answer sat or unsat. On the ECO 1 and
+ECO 2 top syntheses (md5 13de39fb, 23a8f891), in 10 s::
+
+  endpoints changed 1141
+  endpoints removed 180
+  proof: endpoints paired 17144
+  proof: equal gate for gate 15991
+  proof: proved equal by the solver 477
+  proof: proved different 676
+
+On the partition ECO's pair the proof gives byte for byte the edits that the
+comparison gave. ``make eco-cones-test`` (in CI) builds two small netlists
+where a register's input differs only when 20 inputs are all 1, which the
+script's 512 random patterns miss: the proof lists it and passes a cone of
+another structure that is equal, and the script fails without a solver or on
+an answer that is neither sat nor unsat.
+
+The ECO 2 chip built from that list (run ``eco2-chip-closure-16a``) wrote
+the committed frozen list unchanged and gave sign-off's figures of run 15
+exactly: setup -0.212 ns on 10 endpoints, the ``test_mode`` pad slew
+1.504 ns.
+
+**Why the stage's repair did not close setup.** We timed the failing
+endpoints of run 16a with the stage's extraction and with sign-off's
+(``build/sig_e2a/parasitics``). The window pipeline's path ``pipe_q[1]`` to
+``pipe_q[4]`` read +0.905 ns with the stage's and -0.242 ns with sign-off's.
+The capacitance of its long net (``eco2_n10574``) was the same (0.310 and
+0.316 pF), but its resistance was 1.03 kohm against 3.98: the platform's RC
+settings, which the stage sources for placement, give the vias 2 ohm, and
+sign-off's extraction takes the technology LEF's 20 ohm (Via1 to Via4). The
+stage's extraction after routing now sets the cut layers to the LEF's values
+first (``eco_lef_vias``, chip ECO 2 only), so its repair after routing sees
+the long nets as sign-off does.
+
+**The ``test_mode`` net.** Its coupling rose from 0.128 pF on the ECO 1
+chip to 0.394 pF, from new nets on both neighbouring Metal5 tracks along
+the north edge (``net22867`` at y 3318.0 and ``net17442`` at 3318.84 beside
+its run at 3318.42, and three more along its run at 3305.82). While the ECO
+routes, routing obstructions now cover the two tracks on each side of every
+Metal5 run over 300 um of a net that an input pad drives (only the
+``test_mode`` net has one); the stage takes them out before it saves. A
+first try took the global router's Metal5 capacity away over those runs
+instead (run ``eco2-chip-closure-16b``, stopped): its first detailed route
+left 47,511 violations, about a third more than usual (35,974 on run 16a),
+and we did not wait for it.
+
+**The strip of a gate.** Each new gate is kept to the strip of its
+endpoints. The strips were judged before the new registers moved to their
+scope's registers, from their first places by their data sources, so the
+window pipeline's AND gate of sector 0 (``eco2_g5326``) kept to the west
+strip (x 520 um) while both its registers stood in the east (x 2,830 um),
+and its path crossed the die twice. The strips are now judged after the
+registers are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, mode A, slow (sign-off)
+     - ``test_mode`` slew
+     - Hold
+   * - ``eco2-chip-closure-16a``
+     - run 15's scripts with the proved cone list
+     - -0.212 ns, 10 endpoints
+     - 1.504 ns (limit 1.2)
+     - +0.109 ns
+   * - ``eco2-chip-closure-16``
+     - LEF via resistance in the stage's extraction, obstructions beside
+       the pad net
+     - -0.047 ns, 1 endpoint (``pipe_q[1]`` to ``pipe_q[4]``)
+     - passes
+     - +0.127 ns
+   * - ``eco2-chip-closure-17``
+     - strips judged after the registers' places
+     - -0.0065 ns, 1 endpoint (``enabled_q`` to ``u_rx_fifo.read_word_q[10]``)
+     - passes
+     - +0.101 ns
+
+   * - ``eco2-chip-closure-18``
+     - start cells grown on late register-to-register paths
+     - not reached: two of the six grown inverters ended past their row's
+       end, and the stage's placement check stopped it
+     -
+     -
+   * - ``eco2-chip-closure-19``
+     - a cell grows only inside its row
+     - +0.124 ns
+     - passes
+     - +0.101 ns
+
+Every run passes sign-off's parasitics and clock groups. Run 17's miss lies
+on a path of start cells only (the release's receive FIFO read, with five
+hold delay cells), which the repair after routing holds. The stage now grows
+start cells in place on such register-to-register paths while their
+endpoint is below 0.05 ns, at most 8 of them (the goal allows 10 resized),
+each time the one that gains most, and only where every path through it
+keeps 0.05 ns of hold (``eco_grow_on_late_paths``).
+
+In run 19 four release inverters of the receive FIFO's read path
+(``rebuffer3452``, ``3453``, ``3454``, ``3456``) grew from ``inv_8`` to
+``inv_16`` in place, which took the stage's slack at
+``u_rx_fifo.read_word_q[10]`` from -0.084 ns to -0.001 ns; the stage's
+timing reads that path about 0.15 ns worse than sign-off, which read the
+chip's worst setup +0.124 ns after it. The stage reports 4 cells resized
+(goal at most 10), none moved, 14,580 nets rerouted. The frozen list that it
+writes is the committed one. The sign-off groups of run 19
+(``build/sig_e2r19``)::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  clocks       30 of 30 items passed
+  figures: period_ns=8.333 setup_slack_ns=0.12385 hold_slack_ns=0.10129
+
+and slack and electrical passed every item but the pending rows for their
+old misses, which are removed.

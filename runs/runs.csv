@@ -96,3 +96,9 @@ release-1.2-attempt,2026-12-22,scg_sector,make signoff --release from a clean cl
 release-1.2-attempt,2026-12-22,scg_sector_eco2,make signoff --release from a clean clone,,,,,,,,4b6c35d,SIGNOFF PASS 31 checks
 release-1.2-attempt,2026-12-22,mariner_scg,make signoff --release from a clean clone,0.604,0.000,0.097,0,0,,,4b6c35d,SIGNOFF PASS 31 checks; record 25 of 25; flat passes
 release-1.2-attempt,2026-12-22,mariner_scg_eco2,make signoff --release from a clean clone,,,,,,,,4b6c35d,not built: the register comparison of the ECO 1 and ECO 2 top syntheses found 927 failing points and listed 473; rerun on the same netlists it found 1864 253 and 733; the cone script refuses an incomplete list (runs/release-1.2-attempt.rst)
+eco2-chip-closure-16a,2026-12-22,mariner_scg_eco2,final,-0.212,-0.98,0.109,,,,,fe7ff1c,sign-off slack/clocks/electrical/parasitics groups; new machine; whole chain rebuilt from committed files; cone list proved by the SMT solver (1141 endpoints changed); frozen list and sign-off figures as run 15; test_mode pad slew 1.504 ns
+eco2-chip-closure-16b,2026-12-22,mariner_scg_eco2,detailed route (stopped),,,,,47511,,,uncommitted,global-route capacity on Metal5 taken away over the long runs of input pads' nets; first detailed route left 47511 violations against 35974 on run 16a; stopped
+eco2-chip-closure-16,2026-12-22,mariner_scg_eco2,final,-0.047,-0.05,0.127,,0,,,44d6787,sign-off groups; stage extraction with the technology LEF's via resistance; routing obstructions on the two Metal5 tracks each side of the test_mode pad net's runs while the ECO routes; electrical passes; 1 endpoint misses (pipe_q[1] to pipe_q[4] through a gate kept to the west strip)
+eco2-chip-closure-17,2026-12-22,mariner_scg_eco2,final,-0.0065,-0.0065,0.101,,0,,,44d6787,sign-off groups; gate strips judged after the new registers are placed by scope; 1 endpoint misses by 6.5 ps (enabled_q to u_rx_fifo.read_word_q[10]; start cells only)
+eco2-chip-closure-18,2026-12-22,mariner_scg_eco2,stage (stopped),,,,,,,,uncommitted,start cells grown in place on late register-to-register paths; two grown inverters ended past their row and the stage's placement check stopped it
+eco2-chip-closure-19,2026-12-22,mariner_scg_eco2,final,0.124,0.000,0.101,,0,,,this commit,sign-off groups; grown cells kept inside their rows; 4 release inverters of the receive FIFO read path grown; slack electrical clocks parasitics pass but for the pending rows of the old misses (removed); 4 cells resized 0 moved 14580 nets rerouted

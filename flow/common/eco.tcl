@@ -1418,6 +1418,19 @@ proc next_size {inst} {
       continue
     }
     set x1 [expr {[$box xMin] + [$candidate getWidth]}]
+    # The larger cell must end inside its row: two inverters grown at a
+    # row's end failed the placement check (run eco2-chip-closure-18).
+    set in_row 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= $x1} {
+        set in_row 1
+        break
+      }
+    }
+    if {!$in_row} {
+      return NULL
+    }
     set free 1
     foreach other [$block getInsts] {
       if {$other eq $inst || ![$other isPlaced]} {
@@ -1623,6 +1636,121 @@ proc eco_repair_routed {setup_margin {hold_margin ""}} {
   }
   report_worst_slack -max
   count_moved "the repair after routing"
+}
+
+# LATE PATHS THROUGH START CELLS
+# The repair after routing holds every start cell, so a register-to-register
+# path made only of start cells that the ECO's new wires and loads slowed
+# stays as it is: enabled_q to the receive FIFO's read word missed by 7 ps at
+# sign-off (run eco2-chip-closure-17). Such a path gets its start cells grown
+# in place, one at a time, each time the one whose next size gains the
+# endpoint most, while the endpoint is below the margin and at most max_cells
+# cells in all; a cell grows only into free sites on its right, and keeps its
+# lower left corner, as in eco_fix_capacitance. Delay cells, registers, clock
+# gates and pads are left alone. Paths from ports are left to the
+# constraints: the flow's leave the rst_n input 2.2 ns short, sign-off's do
+# not. A cell grows only if every path through it keeps
+# eco_grow_hold_margin (ns) of hold. The grown cells' nets are routed again.
+set ::eco_grow_hold_margin 0.05
+
+proc pin_slack {pin} {
+  return [get_property $pin slack_max]
+}
+
+proc eco_grow_on_late_paths {margin max_cells} {
+  global block start_places eco_results touched_nets rerouted
+  set grown {}
+  set refused {}
+  while {[llength $grown] < $max_cells} {
+    set target ""
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      set start [get_property $path_end startpoint]
+      set end [get_property $path_end endpoint]
+      if {[$start is_top_level_port] || [$end is_top_level_port] || [lsearch -exact $refused [get_full_name $end]] >= 0} {
+        continue
+      }
+      set target $path_end
+      break
+    }
+    if {$target eq ""} {
+      break
+    }
+    set end [get_property $target endpoint]
+    set before [pin_slack $end]
+    set best ""
+    set best_slack $before
+    foreach point [get_property $target points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {![dict exists $start_places $name] || [lsearch -exact $grown $name] >= 0
+          || [regexp {^sg13g2_(dlygate|sdf|df|dl|lgcp|slgcp|IOPad)} [$master getName]]} {
+        continue
+      }
+      set larger [next_size $inst]
+      if {$larger eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst swapMaster $larger
+      $inst setLocation $x $y
+      set slack [pin_slack $end]
+      set hold [get_property $pin slack_min]
+      $inst swapMaster $master
+      $inst setLocation $x $y
+      if {$slack > $best_slack + 0.001 && $hold >= $::eco_grow_hold_margin} {
+        set best $inst
+        set best_master $larger
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO: no start cell on the path to [get_full_name $end] ([format %.3f $before] ns) gains by growing"
+      lappend refused [get_full_name $end]
+      continue
+    }
+    set old_master [[$best getMaster] getName]
+    lassign [$best getLocation] x y
+    $best swapMaster $best_master
+    $best setLocation $x $y
+    lappend grown [$best getName]
+    puts "ECO: [$best getName] grown from $old_master to [$best_master getName] for [get_full_name $end]:\
+      [format %.3f $before] ns to [format %.3f $best_slack] ns"
+  }
+  if {[llength $grown] == 0} {
+    puts "ECO: no register-to-register path of start cells below $margin ns"
+    return
+  }
+  global_route -start_incremental
+  foreach name $grown {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {![dict exists $touched_nets [$net getName]]} {
+          incr rerouted
+        }
+        note_net $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_results/eco_route_4_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  check_antennas -report_file $eco_results/eco_antenna_4.rpt
+  set violators [capacitance_violators $eco_results/eco_routed_slow_4.spef $::eco_check_slew]
+  if {[llength $violators] > 0} {
+    error "ECO: [llength $violators] drivers over their capacitance or slew limit after growing start cells, such as [[lindex $violators 0 0] getName]"
+  }
+  report_worst_slack -max
+  count_moved "growing start cells"
 }
 
 # FILL BACK

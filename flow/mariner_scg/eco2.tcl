@@ -161,6 +161,10 @@ eco_fix_capacitance sg13g2_buf_4 1
 # REPAIR AFTER ROUTING
 eco_repair_routed 0.1 $eco_hold_margin
 
+# LATE PATHS THROUGH START CELLS
+# At most 8 start cells grow, within the configuration's goal of 10 resized.
+eco_grow_on_late_paths 0.05 8
+
 eco_remove_guards $pad_guards
 
 # FILL BACK
