@@ -5,18 +5,19 @@ out=build/ci
 mkdir -p "$out"
 rm -f "$out"/*.status
 
-steps=(sector_function chip_function eco2_function sector_flow chip_flow sector_early chip_early eco_edits eco2_edits
+steps=(sector_function chip_function sector_flow chip_flow sector_early chip_early eco_edits eco2_edits
     eco_cones_test
     netlist_checks eco2_sector_function)
 
 # CORES
-# The chip's function checks are the longest step, so they hold most of the machine for the whole run. The
-# chip bench of ECO 2 on its patched copy runs beside them on three cores; it holds ECO 1's change too, so
-# ECO 1's own bench is left to its sign-off. The other lane runs the flows, the early sign-off, the ECOs'
-# edits and the netlist checks, then the partition's function checks and the partition ECO's bench.
-chip_cores=8
-eco_cores=3
-lane_cores=4
+# The chip's bench is the longest step: its build compiles the chip testbench as one C++ file of 11 MB, which
+# takes most of 20 minutes on one core whatever the core count. It runs beside the other lane, without its
+# coverage and mutants, which every sign-off run draws. The chip bench of ECO 2 is left to the ECO 2
+# sign-off for the same reason (its build alone took 35 minutes on a clean build folder, run ci-e2bench); CI
+# runs the partition ECO's bench. The other lane runs the flows, the early sign-off, the ECOs' edits and the
+# netlist checks, then the partition's function checks and the partition ECO's bench.
+chip_cores=6
+lane_cores=8
 half_cores=$((lane_cores / 2))
 
 # A step leaves its exit status and seconds in a status file, so that the summary can be written once every
@@ -41,13 +42,8 @@ step() {
 start=$(date +%s)
 
 # CHIP FUNCTION
-step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench,coverage,mutants \
+step chip_function signoff run signoff/mariner_scg.toml --only lock,design,bench \
     -j "$chip_cores" --out "$out/chip_function" &
-
-# ECO 2 FUNCTION
-# The chip bench on the ECO 2 copy, without its coverage and mutants, which its own sign-off runs.
-step eco2_function bash -c "make --no-print-directory eco2-source && signoff run signoff/mariner_scg_eco2.toml \
-    --only lock,design,bench -j $eco_cores --out $out/eco2_function" &
 
 # FLOWS, EARLY SIGN-OFF, ECO EDITS, NETLIST CHECKS AND PARTITION FUNCTION
 # The chip reads the partition's abstract when make starts, so its make begins only after the partition's has
