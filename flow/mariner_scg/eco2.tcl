@@ -170,6 +170,15 @@ eco_remove_guards $pad_guards
 # FILL BACK
 eco_fill_back $fill_cells
 
+# SUPPLIES
+# The chip's supply rules, applied once the last cell stands, tie every cell
+# to its supplies. Without them the DEF came out with the start's supply
+# pins listed one by one and the fill and new cells left off: sign-off's grid
+# check found 201,416 supply pins on no net (run eco2-chip-closure-19).
+# Applied at the stage's start instead, they changed its sweep and repair
+# (run eco2-chip-closure-20).
+source $::env(CHIP_FLOW_DIR)/supply_nets.tcl
+
 # CHANGES
 eco_unique_names
 eco_write_changes
