@@ -5,11 +5,11 @@ ECO 2 (release 1.2) fixes the partition fault on the short-slice drop path
 (``drop_hazard``) and the top's window handling by ECOs at both levels. The
 partition's part is made with ``make eco2-sector`` on the routed partition of
 release 1.0 and signed off with ``signoff/scg_sector_eco2.toml``. The chip's
-part is made with ``make eco2`` on the routed ECO 1 chip and is not signed
-off yet: its last build (run ``eco2-chip-closure-15``) misses mode A setup
-by 0.212 ns on 10 endpoints and the slew limit on the ``test_mode`` pad's
-output net (Chip, Closure, second round). No release run
-of release 1.2 has been made.
+part is made with ``make eco2`` on the routed ECO 1 chip; its last build (run
+``eco2-chip-closure-21``, the layout of run 19 with every cell tied to its
+supplies) passes sign-off's timing, electrical and clock groups, and its
+flat timing misses mode A setup by 0.039 ns (Chip, Closure, third round).
+No release run of release 1.2 has been made with these scripts.
 
 .. list-table::
    :header-rows: 1
@@ -23,31 +23,36 @@ of release 1.2 has been made.
      - +0.354 ns
      - +0.271 ns
      - +0.517 ns
-     - -0.212 ns (10 endpoints)
+     - +0.124 ns
    * - Hold, fast (sign-off)
      - +0.058 ns
      - +0.056 ns
      - +0.102 ns
-     - +0.109 ns
+     - +0.101 ns
    * - Cells added, removed
      - none
      - 8,484, 4,880
      - 690, 119
-     - not counted on the last build
+     - 24,036 with fill by the stage's count (sign-off's goals not reported)
+   * - Start cells moved, resized
+     - none
+     - 0, 0
+     - 0, 0
+     - 0, 4
    * - DRC, LVS
      - clean, clean
      - clean, clean
      - clean, clean
-     - not run
+     - LVS stopped at the unsigned partition; DRC not reported
    * - Static IR drop (VDD)
      - 0.031%
      - passes (runs ``eco2-sector-whole``)
      - 0.253%
-     - not run
+     - not reported
 
 The partition figures are from run ``eco2-sector-whole`` and the release
 runs; the chip ECO 2 figures from the sign-off groups of run
-``eco2-chip-closure-15`` below.
+``eco2-chip-closure-19`` and the whole sign-off of run 21 below.
 
 Partition
 ---------
@@ -1021,3 +1026,77 @@ writes is the committed one. The sign-off groups of run 19
 
 and slack and electrical passed every item but the pending rows for their
 old misses, which are removed.
+
+**Own scripts on run 19.** ``make eco2-checks`` passes (reset: 5 control
+outputs known in all 400 cycles; clock switch with seeds 7 and 23 at
+``rx_clk`` phases 0 and 0.5: shortest core clock pulse 4.1665 ns, 298 of
+298 and 308 of 308 records, ``ID`` 0x5C63; scan shift: 16 chains, each at
+its flop count, chain 14 at 1,377). ``make eco2-scan-old-order`` rejects the
+ECO 1 order both ways. ``make handoff-eco2`` wrote the third view set (23 files, 305.2 MB, with its
+manifest).
+Flat timing (``make eco2-flat ECO2_SIGNOFF=build/sig_e2r19``) fails::
+
+  FLAT RESULT func_a slow setup WNS -0.039 TNS -0.097 hold WNS 0.221 TNS 0.000
+  FLAT RESULT func_a fast setup WNS 3.126 TNS 0.000 hold WNS 0.064 TNS 0.000
+  FLAT RESULT func_b slow setup WNS 1.225 TNS 0.000 hold WNS 0.221 TNS 0.000
+  FLAT RESULT shift slow setup WNS 0.623 TNS 0.000 hold WNS 0.301 TNS 0.000
+  FLAT RESULT shift fast setup WNS 2.737 TNS 0.000 hold WNS 0.091 TNS 0.000
+  FLAT RESULT skew func_a slow sinks 19789 (SRAM 36) skew 0.351 variation 0.590 insertion from the pad 4.550 latest late 4.777 (from the source 4.833, 5.075)
+
+The four misses are ``enabled_q`` to ``u_rx_fifo.read_word_q[10]``,
+``[0]`` and ``[5]`` (-0.04 to -0.01 ns) and the framer's ``choice_q[1]``
+(-0.03 ns); the stage's own timing had read the first at -0.001 ns and the
+last at -0.068 ns, close to flat, while the chip's sign-off with the
+partition views reads +0.124 ns. We timed ``enabled_q`` to
+``read_word_q[10]`` on the ECO 1 and the ECO 2 chip with the flow's own
+extraction: +0.568 ns and +0.171 ns. The ECO 2 chip loses it in three
+places: the launch clock arrives 0.164 ns later (new registers on
+``enabled_q``'s clock leaf), a buffer that the repair put between
+``enabled_q`` and its release load adds 0.123 ns (the new cones' loads
+stay on the register's output), and the release net ``_08222_`` carries
+0.320 pF against 0.257 pF (new wires beside it), which slows the buffer
+after it by 0.088 ns. The capture clock arrives 0.183 ns later, which
+gives some back. The next step is to keep new loads off the output and the
+clock leaf of start registers that launch paths with little slack, or to
+hang the new cones' loads on a buffer of their own, rather than to grow
+more start cells. This stays open (``signoff/pending``, ``eco2-flat``).
+
+**Supplies.** The whole sign-off of run 19's build failed the grid check::
+
+  FAIL  grid         10 of 11 items passed
+        fail pins: 201416 supply pins are on no net of their kind (global_connect ties cells that were added late): ECO1_FILL_101_287/VDD, ...
+
+The stage reads the ECO 1 chip's DEF, whose supply nets connect every cell by
+a wildcard, but it held no supply rules, so the DEF it wrote listed the
+start's supply pins one by one and left the fill and new cells off. The
+stage now applies the chip's supply rules (``supply_nets.tcl``) once the last
+cell stands. Applied at its start instead (run ``eco2-chip-closure-20``),
+the rules changed the stage's sweep and repair (8,577 cells from the patch
+against 9,135, the receive FIFO path at -0.141 ns by the stage's timing), so
+that build was not used. Applied at the end (run ``eco2-chip-closure-21``),
+the DEF's components and routed nets are those of run 19 unchanged (their
+sections compared by md5), and the supply nets connect every cell again.
+The sign-off group figures of run 19 therefore stand for run 21's layout.
+
+**Whole sign-off of run 21.** ``signoff run signoff/mariner_scg_eco2.toml
+-j 14`` on the build of run 21 (folder ``build/signoff/mariner_scg_eco2``,
+started 22:24), read at 23:40 while it was still running::
+
+  PASS  lock, size, design, structure, placement, antenna, crossings, frozen,
+        equiv, rtl, parasitics, electrical, slack (72 of 72), corners, grid,
+        constrained, exceptions, clocks, sdc, bench (18 of 18), macros,
+        coverage, routing, gatesim (24 of 24)
+  ERROR lvs          24 of 25 items passed
+        error inside/scg_sector: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+  FAIL  mutants      16 of 17 items passed
+        fail keep/scg_clock_gate: the design has 0 instances of this module
+
+The LVS error comes from the order of our runs on this machine: the
+partition ECO's own sign-off had not been run in this build folder, and
+``make signoff`` runs it before the ECO 2 chip's for this reason (it was
+started at 23:29 beside this one). The mutant check refuses the generated
+keep list, which names ``scg_clock_gate``; the ECO 1 configuration names it
+too and passes, and we have not found why the ECO 2 chip's draw holds no
+instance of it (``signoff/pending``). DRC, power, IR drop, goals, faults and
+the levels check had not reported when this was written. The chip's part of
+release 1.2 is not signed off.

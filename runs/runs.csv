@@ -102,3 +102,7 @@ eco2-chip-closure-16,2026-12-22,mariner_scg_eco2,final,-0.047,-0.05,0.127,,0,,,4
 eco2-chip-closure-17,2026-12-22,mariner_scg_eco2,final,-0.0065,-0.0065,0.101,,0,,,44d6787,sign-off groups; gate strips judged after the new registers are placed by scope; 1 endpoint misses by 6.5 ps (enabled_q to u_rx_fifo.read_word_q[10]; start cells only)
 eco2-chip-closure-18,2026-12-22,mariner_scg_eco2,stage (stopped),,,,,,,,uncommitted,start cells grown in place on late register-to-register paths; two grown inverters ended past their row and the stage's placement check stopped it
 eco2-chip-closure-19,2026-12-22,mariner_scg_eco2,final,0.124,0.000,0.101,,0,,,this commit,sign-off groups; grown cells kept inside their rows; 4 release inverters of the receive FIFO read path grown; slack electrical clocks parasitics pass but for the pending rows of the old misses (removed); 4 cells resized 0 moved 14580 nets rerouted
+ci-43e6371,2026-12-22,both,CI (.ci/run on a clean clone),,,,,,,,43e6371,11 of 11 steps pass in 896 s; chip bench without coverage and mutants 896 s at 6 cores; lane of 8 cores; the ECO 2 chip's whole sign-off ran beside it on 9 cores
+eco2-chip-closure-20,2026-12-22,mariner_scg_eco2,final (not used),,,,,,,,uncommitted,chip supply rules applied at the stage's start; sweep and repair changed (8577 cells from the patch); receive FIFO path -0.141 ns by the stage's timing
+eco2-chip-closure-21,2026-12-22,mariner_scg_eco2,final,0.124,0.000,0.101,,0,,,ac4335d,chip supply rules applied once the last cell stands; components and routed nets identical to run 19 (md5 of the DEF sections); every cell tied to its supplies
+eco2-chip-closure-21-whole,2026-12-22,mariner_scg_eco2,whole sign-off (read while running),0.124,0.000,0.101,,,,,ac4335d,26 groups pass incl. equiv frozen grid slack electrical clocks bench coverage gatesim routing; lvs ERROR (partition ECO not signed off in this build folder); mutants FAIL (keep list names scg_clock_gate; 0 instances in the draw's design); drc ir power goals faults levels not reported at 23:40

@@ -15,11 +15,10 @@ are in [doc/interface.rst](doc/interface.rst).
 ![Routed chip, the layout of release 1.1 (ECO 1 on release 1.0, commit dc4eb84)](doc/images/mariner_scg_eco1.png)
 
 The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png).
-The chip ECO 2 build of run `eco2-chip-closure-15` (not signed off; picture
-written by `make eco2`) is [doc/images/mariner_scg_eco2.png](doc/images/mariner_scg_eco2.png):
+The chip ECO 2 build of run `eco2-chip-closure-19` (picture written by
+`make eco2`) is [doc/images/mariner_scg_eco2.png](doc/images/mariner_scg_eco2.png):
 the wires between the west and east strips fill the north channel and the
-channels between partitions 1 and 2 and partitions 2 and 3, and leave the
-south channel nearly empty.
+channel between partitions 1 and 2, and leave the south channel nearly empty.
 
 ## Status
 
@@ -40,16 +39,22 @@ and sign off from this checkout.
   afterwards (run `eco2-sector-whole`): setup +0.271 ns in mode A, hold
   +0.056 ns, 8,484 cells added and 4,880 removed against goals of 15,800 and
   7,815, no start cell moved, DRC, LVS and IR drop clean, mutants 27 of 30.
-- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) passes the
-  chip bench and the netlist checks (with the transmit divider flop now
-  shifting its own bit). On the build that the committed scripts make (run
-  `eco2-chip-closure-15`), sign-off's parasitics and clock groups pass
-  (clock slew 86 ps), hold (+0.109 ns) and recovery pass, and flat core
-  skew passes (0.381 ns). Two misses remain: mode A setup -0.212 ns on 10
-  endpoints (the enable from the west strip to the framer, the new window
-  pipelines), and the slew of the `test_mode` pad's long output net
-  (1.504 ns against 1.2), an old net slowed by new wires beside it. It is not
-  signed off; its whole sign-off run has not been made.
+- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) now rebuilds
+  the same way from a clean checkout: the cone script proves its list of
+  changed endpoints with an SMT solver instead of reading the register
+  comparison, which gave a different list on each run. On the build of run
+  `eco2-chip-closure-19` sign-off's slack, electrical, clock and parasitics
+  groups pass: setup +0.124 ns in mode A, hold +0.101 ns, the `test_mode`
+  pad's slew within its limit. Flat timing of both levels misses mode A setup
+  by 0.039 ns on 4 endpoints (`signoff/pending`, `eco2-flat`). A whole sign-off run
+  of the build of run `eco2-chip-closure-21` (run 19's layout with every
+  cell tied to its supplies) passed 26 groups, among them equivalence,
+  frozen, grid, slack, electrical, clocks, bench, coverage and gate-level
+  simulation; `mutants` failed on its keep list (`signoff/pending`), and
+  `lvs` stopped on the partition, whose own sign-off had not been run in
+  that build folder (`make signoff` signs the partition ECO off first). DRC,
+  IR drop, power, goals and the levels check had not reported when this was
+  written. It is not signed off.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
   `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
@@ -57,9 +62,9 @@ and sign off from this checkout.
   not built: the register comparison of the ECO 1 and ECO 2 top syntheses,
   which the cone script needs complete, found 927 failing points and listed
   473, and on the same two netlists it found 1,864, 253 and 733 in three
-  more runs. Until the cone list is made independent of that comparison, the
-  chip ECO 2 layout cannot be rebuilt from a clean clone. The ECO 1 chip's
-  sign-off had not ended when this was written.
+  more runs. The cone list is now proved instead (`runs/eco2.rst`, Closure,
+  third round). The ECO 1 chip's sign-off had not ended when that run was
+  written up.
 
 The record of ECO 2 is `runs/eco2.rst`, with `runs/chip-bench-eco2.rst`,
 `runs/chip-test-gaps.rst` and `runs/eco2-sector-mutants.rst` for the tests.
@@ -136,20 +141,20 @@ another. The ECO's own figures follow them.
 
 ### ECO 2 figures (release 1.2, in progress)
 
-| Target | Goal or limit | Partition ECO 2 | Chip ECO 2, last build | Run |
+| Target | Goal or limit | Partition ECO 2 | Chip ECO 2 (run `eco2-chip-closure-19`) | Run |
 | --- | --- | --- | --- | --- |
-| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | -0.212 ns, 10 endpoints | `eco2-sector-whole`, `eco2-chip-closure-15` |
-| Recovery, shift mode, slow | 0 ns | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-15` |
-| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.109 ns | `eco2-sector-whole`, `eco2-chip-closure-15` |
-| Clock slew | 150 ps | passes | 86 ps | `eco2-sector-whole`, `eco2-chip-closure-15` |
-| Slew, every pin | Liberty limits | passes | `test_mode` pad output 1.504 ns (1.2) | `eco2-sector-whole`, `eco2-chip-closure-15` |
-| Flat timing: setup, core skew | 0 ns, 0.7 ns | | -0.601 ns, 0.381 ns | `eco2-chip-closure-15` |
-| Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | not counted on the last build | `eco2-sector-whole` |
-| Start cells moved, resized | 0, at most 10 | 0, 0 | 0 moved by the stage | `eco2-sector-whole` |
-| Nets rerouted | partition 23,600, chip 26,800 | 15,489 | not counted | `eco2-sector-whole` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | not run | `eco2-sector-mutants` |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | +0.124 ns | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Recovery, shift mode, slow | 0 ns | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.101 ns | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Clock slew | 150 ps | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Slew, every pin | Liberty limits | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Flat timing: setup, core skew | 0 ns, 0.7 ns | | -0.039 ns (4 endpoints), 0.351 ns | `eco2-chip-closure-19` |
+| Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | 24,036 added by the stage's count with fill; sign-off's goals not reported yet | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Start cells moved, resized | 0, at most 10 | 0, 0 | 0, 4 | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Nets rerouted | partition 23,600, chip 26,800 | 15,489 | 14,580 by the stage's count | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | check failed on its keep list (`signoff/pending`) | `eco2-sector-mutants`, `eco2-chip-closure-19` |
 | Chip bench on the ECO 2 copy | 12 runs | | 12 pass | `sig_eco2_bench3` (`runs/chip-bench-eco2.rst`) |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | not run | `eco2-sector-whole` |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | LVS stopped at the unsigned partition; DRC and IR drop not reported yet | `eco2-sector-whole`, `eco2-chip-closure-19` |
 
 ### What was closed in this round
 
@@ -189,6 +194,17 @@ another. The ECO's own figures follow them.
   12 endpoints to -0.212 ns on 10 (-0.045 ns on 4 in run 14, before the
   leaf rule). ECO 1's and the partition ECO's stages, run again with the
   changed shared procedures, wrote their DEFs byte for byte.
+
+- Chip ECO 2 closure, third round (`runs/eco2.rst`): the changed endpoints
+  are proved by cone with the SMT solver z3, so the ECO 2 chip rebuilds the
+  same from a clean checkout; the stage's extraction after routing takes the
+  technology LEF's via resistance, as sign-off's does (its repair had read a
+  long new net at a quarter of sign-off's resistance); new Metal5 wires keep
+  two tracks off the `test_mode` pad's net while the ECO routes; a new
+  gate's strip is judged after the new registers are placed; and start cells
+  on late register-to-register paths grow in place (4 cells). Setup went
+  from -0.212 ns on 10 endpoints to +0.124 ns, and the pad slew miss
+  (1.504 ns against 1.2) is gone.
 
 ### What was closed in release 1.1
 
@@ -241,12 +257,14 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   record that leaves between the chip's and the partition's start of slice
   n + 2 and after any slice shorter than four words. Release 1.2 fixes all of
   these.
-- Release 1.2: the chip's part of ECO 2 misses mode A setup (-0.212 ns on
-  10 endpoints, flat -0.601 ns) and the slew of the `test_mode` pad's
-  output net (run `eco2-chip-closure-15`). Its whole sign-off and the release
-  run of release 1.2 have not been made. The stage's first detailed route
-  takes most of its 35 to 40 minutes, and the same placement routed up to
-  0.9 ns apart on the paths that cross between the strips.
+- Release 1.2: flat timing of the ECO 2 chip misses mode A setup by
+  0.039 ns on 4 endpoints (the receive FIFO's read word from `enabled_q`,
+  a path of release cells with five hold delay cells, and the framer's
+  `choice_q[1]`), where the chip's sign-off reads +0.124 ns (run
+  `eco2-chip-closure-19`). The release run of release 1.2 has not been made
+  with the proved cone list. The ECO 2 chip's mutant keep list names
+  `scg_clock_gate`, of which the draw's design holds no instance, and its
+  whole sign-off has no pass yet (above).
 - The ECO 2 partition holds 33,904 placed cells at 54.6% utilization, over
   the plan's 32,000 cells and 52%, and its new registers are not scanned.
 - `PROCESSED` under short slices only shows that slices are ending
@@ -284,23 +302,24 @@ The test command is
     make test
 
 which `.ci/run` calls after checking that the tools and the process kit are
-present. It runs the benches of both levels with the sign-off command
-(`--only lock,design,bench,coverage,mutants`), the partition flow through
-placement with its checks and an equivalence proof of the placed netlist, the
-partition's final layout and abstract, the chip floorplan and placement with
-`scripts/check_floorplan.py`, the chip's equivalence proof, early sign-off of
-both levels, and the netlist checks of `doc/checks.rst`. It also builds the
-ECO 2 chip copy (release, ECO 1 and ECO 2 patches) and runs its chip bench
-(`--only lock,design,bench`), runs the ECO 1 synthesis, register comparison
-and cone edits on the chip synthesis of the run, makes the partition ECO's
-edits, and runs the partition ECO's bench on its patched copy. The chip's
-function checks run at 8 cores beside the ECO 2 chip bench at 3, and the
-other steps run in order in a second lane at 4. A clean clone of commit
-628871a passed all 11 steps in 32 min 12 s with the split at 9 and 2: the
-chip's function checks took 22 min and the ECO 2 chip bench 32, while the
-lane ended after 19. The split was moved to 8 and 3 after that run to
-shorten the ECO 2 bench; the continuous integration run on commit 1247c4d,
-with that split, passed in 34 min 43 s. CI stays above the 20-minute aim.
+present (it installs the SMT solver z3 from Debian's packages if it is
+missing). It runs the chip bench with the sign-off command
+(`--only lock,design,bench`) and the partition's bench with its coverage and
+mutants, the partition flow through placement with its checks and an
+equivalence proof of the placed netlist, the partition's final layout and
+abstract, the chip floorplan and placement with `scripts/check_floorplan.py`,
+the chip's equivalence proof, early sign-off of both levels, and the netlist
+checks of `doc/checks.rst`. It also runs the ECO 1 synthesis, register
+comparison and cone edits on the chip synthesis of the run, makes the
+partition ECO's edits, runs the cone proof's own test
+(`make eco-cones-test`), and runs the partition ECO's bench on its patched
+copy. The chip's coverage and mutants, and the ECO 2 chip bench, are left to
+the sign-off runs: the chip bench's build compiles the testbench as one C++
+file of 11 MB, which took 35 minutes for the ECO 2 copy on a clean build
+folder. The chip bench runs at 6 cores beside a lane of 8. A clean clone of
+commit 43e6371 passed all 11 steps in 14 min 56 s (the chip bench was the
+longest step, and the lane's steps add up to about 14 minutes), with the ECO 2 chip's
+whole sign-off running on 9 cores beside it (run `ci-43e6371`).
 
 | Target | Result |
 | --- | --- |
@@ -334,6 +353,7 @@ DEF, and runs again only when the content of its inputs changes.
 | `tools/` | the tool layer: versions, synthesis script and tool recipes ([tools/README.rst](tools/README.rst)) |
 
 The project needs the IHP SG13G2 kit, OpenROAD-flow-scripts' IHP platform,
-Verilator, KLayout and the `signoff` command, which is the project's sign-off.
+Verilator, KLayout, the SMT solver z3 (for the ECO cone proof) and the
+`signoff` command, which is the project's sign-off.
 The synthesis, place-and-route, simulation and equivalence tools and their
 versions are listed in [tools/README.rst](tools/README.rst).
