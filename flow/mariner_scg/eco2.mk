@@ -184,7 +184,7 @@ eco2_frozen = python3 scripts/eco_frozen.py --changes $(ECO2_RESULTS)/eco_change
 ECO2_MUTANTS = signoff/mariner_scg_eco2_mutants.toml
 ECO2_TOP_PATCHES = $(foreach patch_file,$(sort $(wildcard eco/eco2/*.patch)),$(if $(findstring sector,$(notdir $(patch_file))),,$(patch_file)))
 eco2_mutants = grep -v '^rtl/sector/' $(ECO2_SOURCE)/rtl/top/files.f > $(ECO2_SOURCE)/chip_modules.f && \
-  python3 scripts/eco_mutants.py --source $(ECO2_SOURCE) --files chip_modules.f --top mariner_scg \
+  python3 scripts/eco_mutants.py --source $(ECO2_SOURCE) --files chip_modules.f --top mariner_scg --visible-only \
   $(foreach patch_file,$(ECO2_TOP_PATCHES),--patch $(patch_file)) --output $(1) \
   --reason "unchanged by the ECO 2 top patch; its mutants are drawn in the release or ECO 1 configuration"
 

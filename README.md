@@ -262,8 +262,9 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   a path of release cells with five hold delay cells, and the framer's
   `choice_q[1]`), where the chip's sign-off reads +0.124 ns (run
   `eco2-chip-closure-19`). The release run of release 1.2 has not been made
-  with the proved cone list. The ECO 2 chip's mutant keep list names
-  `scg_clock_gate`, of which the draw's design holds no instance, and its
+  with the proved cone list. The ECO 2 chip's mutant keep list named
+  `scg_clock_gate`, which only kept (boxed) modules instantiate; it is now
+  written without it, and the mutant check has not passed on it yet. The
   whole sign-off has no pass yet (above).
 - The ECO 2 partition holds 33,904 placed cells at 54.6% utilization, over
   the plan's 32,000 cells and 52%, and its new registers are not scanned.
