@@ -52,9 +52,9 @@ and sign off from this checkout.
   frozen, grid, slack, electrical, clocks, bench, coverage and gate-level
   simulation; `mutants` failed on its keep list (`signoff/pending`), and
   `lvs` stopped on the partition, whose own sign-off had not been run in
-  that build folder (`make signoff` signs the partition ECO off first). DRC,
-  IR drop, power, goals and the levels check had not reported when this was
-  written. It is not signed off.
+  that build folder (`make signoff` signs the partition ECO off first). Power
+  and static IR drop passed later in that run; DRC, goals and the levels
+  check had not reported at 00:10. It is not signed off.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
   `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
@@ -154,7 +154,7 @@ another. The ECO's own figures follow them.
 | Nets rerouted | partition 23,600, chip 26,800 | 15,489 | 14,580 by the stage's count | `eco2-sector-whole`, `eco2-chip-closure-19` |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | check failed on its keep list (`signoff/pending`) | `eco2-sector-mutants`, `eco2-chip-closure-19` |
 | Chip bench on the ECO 2 copy | 12 runs | | 12 pass | `sig_eco2_bench3` (`runs/chip-bench-eco2.rst`) |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | LVS stopped at the unsigned partition; DRC and IR drop not reported yet | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | LVS stopped at the unsigned partition; DRC not reported; IR drop passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
 
 ### What was closed in this round
 
