@@ -1059,6 +1059,94 @@ proc eco_legalize {step} {
   count_moved $step
 }
 
+# NEW LOADS OF START REGISTERS
+# New cone gates that read a start register hang on its output net beside the
+# release's loads, and the repair then buffers the whole net: on the chip
+# ECO 2 a fanout buffer came between enabled_q and its release load, and the
+# receive FIFO's read path, which already had five hold delay cells, lost
+# 0.12 ns (flat timing of run eco2-chip-closure-19: -0.039 ns). Where a start
+# register's release loads end on paths with less than slack_limit (ns) by the
+# placement's estimate, one new buffer beside the register takes its new loads,
+# and the register's net, which then holds the release loads and that buffer,
+# is kept out of both repairs (::eco_isolated_nets), so that no buffer comes
+# between the register and its release loads. The buffer's own net is new
+# logic and is repaired as such.
+set ::eco_isolated_nets {}
+
+proc eco_isolate_new_loads {buffer_master slack_limit} {
+  global block start_places eco_cells eco_prefix
+  estimate_parasitics -placement
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] || ![is_register $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set old {}
+      set new {}
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} {
+          continue
+        }
+        if {[dict exists $start_places [[$load getInst] getName]]} {
+          lappend old $load
+        } else {
+          lappend new $load
+        }
+      }
+      if {[llength $old] == 0 || [llength $new] == 0} {
+        continue
+      }
+      set worst 1e30
+      foreach load $old {
+        set slack [get_property [sta::db_to_sta_pin $load] slack_max]
+        if {$slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst < $slack_limit} {
+        lappend candidates [list $iterm $new $worst]
+      }
+    }
+  }
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate iterm new worst
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {[$box xMax] / 1000.0}]
+    set y [expr {[$box yMin] / 1000.0}]
+    set pins {}
+    foreach load $new {
+      lappend pins [sta::db_to_sta_pin $load]
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $pins -location [list $x $y] \
+      -buffer_name ${eco_prefix}_isolate_$count -net_name ${eco_prefix}_isolated_$count]
+    lappend ::eco_isolated_nets [$net getName]
+    note_net $net
+    foreach buffer_iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      note_net [$buffer_iterm getNet]
+    }
+    puts "ECO: [llength $new] new loads of [$inst getName] ([format %.3f $worst] ns on its release loads) moved behind [get_full_name $buffer]"
+    incr count
+  }
+  set eco_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} {
+      lappend eco_cells $inst
+    }
+  }
+  puts "ECO: start registers whose new loads went behind a buffer of their own: $count"
+}
+
 # REPAIR
 # Old cells and the nets that the ECO did not touch are held as they are, so
 # that the repair mends only the new logic.
@@ -1075,6 +1163,9 @@ proc eco_repair {setup_margin hold_margin} {
     if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
       lappend held_nets [$net getName]
     }
+  }
+  foreach name $::eco_isolated_nets {
+    lappend held_nets $name
   }
   set_dont_touch [get_cells $held_cells]
   set_dont_touch [get_nets $held_nets]
@@ -1581,6 +1672,9 @@ proc eco_repair_routed {setup_margin {hold_margin ""}} {
       lappend held_nets [$net getName]
     }
   }
+  foreach name $::eco_isolated_nets {
+    lappend held_nets $name
+  }
   global_route -start_incremental
   set_dont_touch [get_cells $held_cells]
   set_dont_touch [get_nets $held_nets]
@@ -1651,17 +1745,25 @@ proc eco_repair_routed {setup_margin {hold_margin ""}} {
 # constraints: the flow's leave the rst_n input 2.2 ns short, sign-off's do
 # not. A cell grows only if every path through it keeps
 # eco_grow_hold_margin (ns) of hold. The grown cells' nets are routed again.
+# With max_new above 0, new cells on such paths may grow too, at most max_new
+# of them, and paths through new cells are taken as well; a new cell's size
+# is the ECO's own, so it counts in no goal of resized cells. The framer's
+# choice_q[1] stayed at -0.068 ns by the stage's timing behind a string of
+# the repair's inv_4 cells on long wires (run eco2-chip-closure-19), which the
+# repair after routing had left as they were.
 set ::eco_grow_hold_margin 0.05
 
 proc pin_slack {pin} {
   return [get_property $pin slack_max]
 }
 
-proc eco_grow_on_late_paths {margin max_cells} {
+proc eco_grow_on_late_paths {margin max_cells {max_new 0}} {
   global block start_places eco_results touched_nets rerouted
   set grown {}
+  set grown_start 0
+  set grown_new 0
   set refused {}
-  while {[llength $grown] < $max_cells} {
+  while {$grown_start < $max_cells || $grown_new < $max_new} {
     set target ""
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $margin -sort_by_slack] {
@@ -1688,7 +1790,9 @@ proc eco_grow_on_late_paths {margin max_cells} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set name [$inst getName]
       set master [$inst getMaster]
-      if {![dict exists $start_places $name] || [lsearch -exact $grown $name] >= 0
+      set is_start [dict exists $start_places $name]
+      if {($is_start && $grown_start >= $max_cells) || (!$is_start && $grown_new >= $max_new)
+          || [lsearch -exact $grown $name] >= 0
           || [regexp {^sg13g2_(dlygate|sdf|df|dl|lgcp|slgcp|IOPad)} [$master getName]]} {
         continue
       }
@@ -1710,7 +1814,7 @@ proc eco_grow_on_late_paths {margin max_cells} {
       }
     }
     if {$best eq ""} {
-      puts "ECO: no start cell on the path to [get_full_name $end] ([format %.3f $before] ns) gains by growing"
+      puts "ECO: no [expr {$max_new > 0 ? {} : {start }}]cell on the path to [get_full_name $end] ([format %.3f $before] ns) gains by growing"
       lappend refused [get_full_name $end]
       continue
     }
@@ -1719,13 +1823,20 @@ proc eco_grow_on_late_paths {margin max_cells} {
     $best swapMaster $best_master
     $best setLocation $x $y
     lappend grown [$best getName]
+    if {[dict exists $start_places [$best getName]]} {
+      incr grown_start
+    } else {
+      incr grown_new
+    }
     puts "ECO: [$best getName] grown from $old_master to [$best_master getName] for [get_full_name $end]:\
       [format %.3f $before] ns to [format %.3f $best_slack] ns"
   }
   if {[llength $grown] == 0} {
-    puts "ECO: no register-to-register path of start cells below $margin ns"
+    puts "ECO: no register-to-register path [expr {$max_new > 0 ? {} : {of start cells }}]below $margin ns"
     return
   }
+  puts "ECO: start cells grown: $grown_start, new cells grown: $grown_new"
+
   global_route -start_incremental
   foreach name $grown {
     foreach iterm [[$block findInst $name] getITerms] {

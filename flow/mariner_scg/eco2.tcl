@@ -93,6 +93,15 @@ global_connect
 # LEGALIZE
 eco_legalize legalizing
 
+# NEW LOADS OF START REGISTERS
+# A start register whose release loads end on paths with less than 1 ns of
+# slack gives its new loads to a buffer of their own, so that the repair puts
+# nothing between it and its release loads (flat timing of run
+# eco2-chip-closure-19: a repair buffer after enabled_q cost the receive
+# FIFO's read path 0.12 ns).
+eco_isolate_new_loads sg13g2_buf_2 1.0
+eco_legalize "legalizing the buffers of new loads"
+
 # REPAIR
 eco_repair $setup_margin $eco_hold_margin
 
@@ -161,9 +170,12 @@ eco_fix_capacitance sg13g2_buf_4 1
 # REPAIR AFTER ROUTING
 eco_repair_routed 0.1 $eco_hold_margin
 
-# LATE PATHS THROUGH START CELLS
-# At most 8 start cells grow, within the configuration's goal of 10 resized.
-eco_grow_on_late_paths 0.05 8
+# LATE PATHS
+# At most 8 start cells grow, within the configuration's goal of 10 resized,
+# and at most 40 new cells. The margin is 0.1 ns, since flat timing read the
+# receive FIFO's read path 0.04 ns worse than the stage (run
+# eco2-chip-closure-19).
+eco_grow_on_late_paths 0.1 8 40
 
 eco_remove_guards $pad_guards
 
