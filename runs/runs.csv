@@ -106,3 +106,5 @@ ci-43e6371,2026-12-22,both,CI (.ci/run on a clean clone),,,,,,,,43e6371,11 of 11
 eco2-chip-closure-20,2026-12-22,mariner_scg_eco2,final (not used),,,,,,,,uncommitted,chip supply rules applied at the stage's start; sweep and repair changed (8577 cells from the patch); receive FIFO path -0.141 ns by the stage's timing
 eco2-chip-closure-21,2026-12-22,mariner_scg_eco2,final,0.124,0.000,0.101,,0,,,ac4335d,chip supply rules applied once the last cell stands; components and routed nets identical to run 19 (md5 of the DEF sections); every cell tied to its supplies
 eco2-chip-closure-21-whole,2026-12-22,mariner_scg_eco2,whole sign-off (read while running),0.124,0.000,0.101,,,,,ac4335d,26 groups pass incl. equiv frozen grid slack electrical clocks bench coverage gatesim routing; lvs ERROR (partition ECO not signed off in this build folder); mutants FAIL (keep list names scg_clock_gate; 0 instances in the draw's design); drc ir power goals faults levels not reported at 23:40
+eco2-chip-closure-22,2026-12-23,mariner_scg_eco2,final,0.237,0.000,0.096,,0,,,16048cc,new loads of 3 start registers (enabled_q among them) behind a buffer of their own before the repair; new cells may grow on late paths; flat mode A setup +0.021 ns (was -0.039) and every flat run passes; slack electrical clocks parasitics pass; 2 cells resized 0 moved 14040 nets rerouted; frozen list unchanged
+eco2-chip-mutants-visible,2026-12-23,mariner_scg_eco2,signoff --only mutants,,,,,,,,9a58498,16 of 17 items; the only failure is the pending row that commit d446918 removes; 6 survivors

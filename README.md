@@ -15,7 +15,7 @@ are in [doc/interface.rst](doc/interface.rst).
 ![Routed chip, the layout of release 1.1 (ECO 1 on release 1.0, commit dc4eb84)](doc/images/mariner_scg_eco1.png)
 
 The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png).
-The chip ECO 2 build of run `eco2-chip-closure-19` (picture written by
+The chip ECO 2 build of run `eco2-chip-closure-22` (picture written by
 `make eco2`) is [doc/images/mariner_scg_eco2.png](doc/images/mariner_scg_eco2.png):
 the wires between the west and east strips fill the north channel and the
 channel between partitions 1 and 2, and leave the south channel nearly empty.
