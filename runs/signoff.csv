@@ -45,6 +45,29 @@ mariner_scg_eco1,setup_slack_ns,0.517219
 mariner_scg_eco1,synth_cells,13613
 mariner_scg_eco1,timed_endpoints,37434
 mariner_scg_eco1,wire_length_um,1.75398e+06
+mariner_scg_eco2,bench_late_records_below_smallest,1
+mariner_scg_eco2,bench_latency_cycles_a,312
+mariner_scg_eco2,bench_latency_cycles_b,312
+mariner_scg_eco2,bench_mcells_per_s,120
+mariner_scg_eco2,bench_overflow_records_at_1022,248
+mariner_scg_eco2,bench_overflow_records_at_530,1
+mariner_scg_eco2,bench_transmit_hold_room_cycles,0.5
+mariner_scg_eco2,bench_transmit_setup_room_cycles,1.5
+mariner_scg_eco2,bench_tx_clk_shortest_phase_ns,8.333
+mariner_scg_eco2,cell_area_um2,559006
+mariner_scg_eco2,core_area_um2,7.69134e+06
+mariner_scg_eco2,die_area_um2,1.2646e+07
+mariner_scg_eco2,excepted_endpoints,1012
+mariner_scg_eco2,exceptions,17
+mariner_scg_eco2,hold_slack_ns,0.096245
+mariner_scg_eco2,max_delays_ns,62.5
+mariner_scg_eco2,multicycles,3
+mariner_scg_eco2,period_ns,8.333
+mariner_scg_eco2,power_mw,97.2836
+mariner_scg_eco2,setup_slack_ns,0.237167
+mariner_scg_eco2,synth_cells,14263
+mariner_scg_eco2,timed_endpoints,37816
+mariner_scg_eco2,wire_length_um,2.33908e+06
 scg_sector,bench_cluster_path_cycles,12
 scg_sector,bench_cycles,24583
 scg_sector,cell_area_um2,463822

@@ -39,22 +39,20 @@ and sign off from this checkout.
   afterwards (run `eco2-sector-whole`): setup +0.271 ns in mode A, hold
   +0.056 ns, 8,484 cells added and 4,880 removed against goals of 15,800 and
   7,815, no start cell moved, DRC, LVS and IR drop clean, mutants 27 of 30.
-- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) now rebuilds
+- The chip's part (`make eco2`, `signoff/mariner_scg_eco2.toml`) rebuilds
   the same way from a clean checkout: the cone script proves its list of
-  changed endpoints with an SMT solver instead of reading the register
-  comparison, which gave a different list on each run. On the build of run
-  `eco2-chip-closure-19` sign-off's slack, electrical, clock and parasitics
-  groups pass: setup +0.124 ns in mode A, hold +0.101 ns, the `test_mode`
-  pad's slew within its limit. Flat timing of both levels misses mode A setup
-  by 0.039 ns on 4 endpoints (`signoff/pending`, `eco2-flat`). A whole sign-off run
-  of the build of run `eco2-chip-closure-21` (run 19's layout with every
-  cell tied to its supplies) passed 26 groups, among them equivalence,
-  frozen, grid, slack, electrical, clocks, bench, coverage and gate-level
-  simulation; `mutants` failed on its keep list (`signoff/pending`), and
-  `lvs` stopped on the partition, whose own sign-off had not been run in
-  that build folder (`make signoff` signs the partition ECO off first). Power
-  and static IR drop passed later in that run; DRC, goals and the levels
-  check had not reported at 00:10. It is not signed off.
+  changed endpoints with an SMT solver. On the build of run
+  `eco2-chip-closure-22` (commit 16048cc) sign-off's slack, electrical,
+  clock and parasitics groups pass (setup +0.237 ns in mode A, hold
+  +0.096 ns), and flat timing of both levels passes every mode and corner
+  (mode A setup +0.021 ns, core skew 0.348 ns). The mutant check on the
+  regenerated keep list passed every item of its draw, with six survivors
+  (`runs/eco2.rst`, Closure, fourth round). The whole sign-off of run
+  `eco2-chip-closure-21` (the layout before the fourth round) passed 26
+  groups with power and static IR drop; LVS stopped on the partition, whose
+  own sign-off had not been run in that build folder, and DRC, goals and the
+  levels check had not reported when that session ended. The chip's part is
+  signed off only by the release run below.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
   `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
@@ -141,18 +139,18 @@ another. The ECO's own figures follow them.
 
 ### ECO 2 figures (release 1.2, in progress)
 
-| Target | Goal or limit | Partition ECO 2 | Chip ECO 2 (run `eco2-chip-closure-19`) | Run |
+| Target | Goal or limit | Partition ECO 2 | Chip ECO 2 (run `eco2-chip-closure-22`) | Run |
 | --- | --- | --- | --- | --- |
-| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | +0.124 ns | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Recovery, shift mode, slow | 0 ns | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.101 ns | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Clock slew | 150 ps | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Slew, every pin | Liberty limits | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Flat timing: setup, core skew | 0 ns, 0.7 ns | | -0.039 ns (4 endpoints), 0.351 ns | `eco2-chip-closure-19` |
+| Setup, mode A, slow | 0 ns | +0.271 ns (release: +0.354 ns) | +0.237 ns | `eco2-sector-whole`, `eco2-chip-closure-22` |
+| Recovery, shift mode, slow | 0 ns | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-22` |
+| Hold, every mode and corner | 0 ns | +0.056 ns (release: +0.058 ns) | +0.096 ns | `eco2-sector-whole`, `eco2-chip-closure-22` |
+| Clock slew | 150 ps | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-22` |
+| Slew, every pin | Liberty limits | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-22` |
+| Flat timing: setup, core skew | 0 ns, 0.7 ns | | +0.021 ns, 0.348 ns | `eco2-chip-closure-22` |
 | Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | 24,036 added by the stage's count with fill; sign-off's goals not reported yet | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Start cells moved, resized | 0, at most 10 | 0, 0 | 0, 4 | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Start cells moved, resized | 0, at most 10 | 0, 0 | 0, 2 | `eco2-sector-whole`, `eco2-chip-closure-22` |
 | Nets rerouted | partition 23,600, chip 26,800 | 15,489 | 14,580 by the stage's count | `eco2-sector-whole`, `eco2-chip-closure-19` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | check failed on its keep list (`signoff/pending`) | `eco2-sector-mutants`, `eco2-chip-closure-19` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | every draw item passes, 6 survivors | `eco2-sector-mutants`, `eco2-chip-mutants-visible` |
 | Chip bench on the ECO 2 copy | 12 runs | | 12 pass | `sig_eco2_bench3` (`runs/chip-bench-eco2.rst`) |
 | DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | LVS stopped at the unsigned partition; DRC not reported; IR drop passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
 
@@ -257,15 +255,13 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   record that leaves between the chip's and the partition's start of slice
   n + 2 and after any slice shorter than four words. Release 1.2 fixes all of
   these.
-- Release 1.2: flat timing of the ECO 2 chip misses mode A setup by
-  0.039 ns on 4 endpoints (the receive FIFO's read word from `enabled_q`,
-  a path of release cells with five hold delay cells, and the framer's
-  `choice_q[1]`), where the chip's sign-off reads +0.124 ns (run
-  `eco2-chip-closure-19`). The release run of release 1.2 has not been made
-  with the proved cone list. The ECO 2 chip's mutant keep list named
-  `scg_clock_gate`, which only kept (boxed) modules instantiate; it is now
-  written without it, and the mutant check has not passed on it yet. The
-  whole sign-off has no pass yet (above).
+- Release 1.2: the ECO 2 chip's flat mode A setup passes by only
+  0.021 ns; its worst path has a new `nand4_1` at a 1.15 ns slew that the
+  stage's own timing read above its margin (`runs/eco2.rst`, Closure,
+  fourth round). Six mutants of the ECO 2 chip's draw survive and have no
+  better test yet: `due_seen_q` clearing in the framer, `half_q[1]` in the
+  slice-end mask, the window close count compare in sectors 0 and 1,
+  `counter_q[15]` and the `THR_FILL` read condition.
 - The ECO 2 partition holds 33,904 placed cells at 54.6% utilization, over
   the plan's 32,000 cells and 52%, and its new registers are not scanned.
 - `PROCESSED` under short slices only shows that slices are ending
