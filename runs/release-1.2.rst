@@ -1,0 +1,74 @@
+release-1.2
+===========
+
+The release run of commit 40533e7. We cloned the commit into an empty folder
+beside the locked limits, with ``build/`` a link to an empty scratch folder,
+and ran, from 03:01::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It rebuilds the partition and the chip of release 1.0 from the RTL to GDS,
+ECO 1 on the routed chip, the partition ECO on the routed partition and the
+chip ECO 2 on the ECO 1 chip, runs the sign-off command with the release
+bars on the five configurations, our own scripts and the three hand-off view
+sets. Logs are in ``build/signoff_logs``.
+
+Layouts
+-------
+
+All five layouts were built. The partition ECO's, the ECO 1 chip's and the
+ECO 2 chip's ``6_final.def`` are byte for byte those of the working builds
+(md5 38b12119, e854aa54 and af493d29, the last that of run
+``eco2-chip-closure-22``, on which the ECO 2 chip's record was written).
+
+Partition and partition ECO
+---------------------------
+
+::
+
+  PASS  slack        63 of 63 items passed, 992 s
+  PASS  lvs          11 of 11 items passed, 1301 s
+  PASS  drc          3 of 3 items passed, 1585 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS scg_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  lvs          11 of 11 items passed, 1828 s
+  PASS  slack        63 of 63 items passed, 1841 s
+  PASS  drc          3 of 3 items passed, 2013 s
+  PASS  mutants      8 of 8 items passed, 2141 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS scg_sector_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+The partition's figures equal release 1.0's (setup +0.354 ns, hold
++0.058 ns, 16.80 mW). The partition ECO's: setup +0.271 ns, hold
++0.056 ns, 17.43 mW; 8,484 cells added, 4,880 removed, none moved or
+resized, 15,489 nets rerouted.
+
+Chip, release 1.0 rebuilt
+-------------------------
+
+::
+
+  PASS  slack        72 of 72 items passed, 4266 s
+  PASS  lvs          24 of 24 items passed, 5378 s
+  PASS  ir           2 of 2 items passed, 5747 s
+  PASS  mutants      2 of 2 items passed, 6357 s
+  PASS  drc          3 of 3 items passed, 6819 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS mariner_scg: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.604 ns, hold +0.097 ns, 93.59 mW, as in release 1.0. Flat timing
+(``flat``) passes: mode A setup +0.245 ns, hold +0.067 ns at the fast
+corner, core skew 0.240 ns. The netlist checks of the release chip and of
+ECO 1 pass, and those of ECO 2 (reset, clock switch, scan shift at the flop
+counts) pass, with the ECO 1 order rejected by the stricter scan check.
+
+ECO 1 and ECO 2 chips
+---------------------
+
+At 06:20 the sign-offs of ``mariner_scg_eco1`` and ``mariner_scg_eco2`` were
+still running (18 and 9 groups passed, none failed); the ECO 2 chip's flat
+timing and the hand-off view sets follow them. Release 1.2 is not signed off
+until they end.
