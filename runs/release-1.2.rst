@@ -65,10 +65,32 @@ corner, core skew 0.240 ns. The netlist checks of the release chip and of
 ECO 1 pass, and those of ECO 2 (reset, clock switch, scan shift at the flop
 counts) pass, with the ECO 1 order rejected by the stricter scan check.
 
-ECO 1 and ECO 2 chips
----------------------
+ECO 1
+-----
 
-At 06:20 the sign-offs of ``mariner_scg_eco1`` and ``mariner_scg_eco2`` were
-still running (18 and 9 groups passed, none failed); the ECO 2 chip's flat
-timing and the hand-off view sets follow them. Release 1.2 is not signed off
-until they end.
+::
+
+  PASS  frozen       7 of 7 items passed, 204 s
+  PASS  lvs          24 of 24 items passed, 3725 s
+  PASS  equiv        6 of 6 items passed, 5406 s
+  PASS  slack        72 of 72 items passed, 6191 s
+  PASS  drc          3 of 3 items passed, 8104 s
+  PASS  ir           2 of 2 items passed, 9817 s
+  PASS  mutants      16 of 16 items passed, 10890 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS mariner_scg_eco1: 32 passed; not applicable: rebuilt, faults
+
+As in release 1.1: setup +0.517 ns, hold +0.102 ns, 93.33 mW; 690 cells
+added, 119 removed, none moved or resized, 1,296 nets rerouted. Its flat
+timing (``eco1_flat``) passes (mode A setup +0.245 ns).
+
+ECO 2 chip
+----------
+
+At 06:50 the sign-off of ``mariner_scg_eco2`` was still running: lock, size,
+design, structure, antenna, crossings, frozen, placement, drc (9,105 s),
+routing, equiv (10,822 s) and grid had passed, none had failed, and its
+bench, LVS and the timing groups were running. Its flat timing and the
+hand-off view sets follow it. Release 1.2 is not signed off until it ends;
+the session that ran it ended first if no later section follows.

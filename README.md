@@ -55,10 +55,12 @@ and sign off from this checkout.
   signed off only by the release run below.
 - The release run of release 1.2 on commit 40533e7 (`runs/release-1.2.rst`,
   from a clean clone, started 03:01) had given **SIGNOFF PASS** for
-  `scg_sector`, `scg_sector_eco2` and `mariner_scg` by 06:20, with flat
-  timing of the release chip and the netlist checks of all three chips
-  passing; the ECO 1 and ECO 2 chips' sign-offs were still running, and
-  the five layouts came out byte for byte as in the working builds.
+  `scg_sector`, `scg_sector_eco2`, `mariner_scg` and `mariner_scg_eco1` by
+  06:50, with flat timing of the release and ECO 1 chips and the netlist
+  checks of all three chips passing, and the five layouts byte for byte as
+  in the working builds. The ECO 2 chip's sign-off was still running (12
+  groups passed, DRC and equivalence among them, none failed), so release
+  1.2 is not yet signed off.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
   `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
