@@ -88,9 +88,22 @@ timing (``eco1_flat``) passes (mode A setup +0.245 ns).
 ECO 2 chip
 ----------
 
-At 06:50 the sign-off of ``mariner_scg_eco2`` was still running: lock, size,
-design, structure, antenna, crossings, frozen, placement, drc (9,105 s),
-routing, equiv (10,822 s) and grid had passed, none had failed, and its
-bench, LVS and the timing groups were running. Its flat timing and the
-hand-off view sets follow it. Release 1.2 is not signed off until it ends;
-the session that ran it ended first if no later section follows.
+At 07:36 the sign-off of ``mariner_scg_eco2`` was still running, with 16
+groups passed and none failed::
+
+  PASS  frozen       7 of 7 items passed, 1370 s
+  PASS  drc          3 of 3 items passed, 9105 s
+  PASS  equiv        6 of 6 items passed, 10822 s
+  PASS  grid         ... passed, 10823 s
+  PASS  lvs          ... passed, 11511 s
+  PASS  parasitics, electrical, slack, corners   12779 to 12781 s
+
+(lock, size, design, structure, antenna, crossings, placement, routing and
+macros passed too). Its bench runs had ended at 07:12; coverage, mutants,
+gate simulation, power, IR drop, clocks, the constraint groups, levels,
+goals and record had not reported, and its flat timing and the hand-off view
+sets come after it. The session that ran it ended before it did, so the
+ECO 2 chip, and with it release 1.2, is not signed off by this run: the
+next step is that configuration's sign-off again (the other four need not
+be repeated for it, since their layouts are byte for byte those signed off
+here).

@@ -58,9 +58,9 @@ and sign off from this checkout.
   `scg_sector`, `scg_sector_eco2`, `mariner_scg` and `mariner_scg_eco1` by
   06:50, with flat timing of the release and ECO 1 chips and the netlist
   checks of all three chips passing, and the five layouts byte for byte as
-  in the working builds. The ECO 2 chip's sign-off was still running (12
-  groups passed, DRC and equivalence among them, none failed), so release
-  1.2 is not yet signed off.
+  in the working builds. The ECO 2 chip's sign-off was still running at
+  07:36 (16 groups passed, DRC, LVS, equivalence and slack among them, none
+  failed) when the session ended, so release 1.2 is not signed off.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
   `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
@@ -244,6 +244,11 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 
 ### Open
 
+- Release 1.2 is not signed off: in its release run (commit 40533e7,
+  `runs/release-1.2.rst`) four of the five configurations gave SIGNOFF
+  PASS, and the ECO 2 chip's sign-off had passed 16 groups with none failed
+  when the session ended; it, its flat timing and the third hand-off view
+  set are still to be run to the end.
 - `ENGINES` is 4, not the 3 nearest to the planned 16,000 cells, because 3
   engines take 13 cycles for the six-candidate release at the end of row 31.
   The partition synthesizes to 26,312 cells (30,245 routed), and the routed
