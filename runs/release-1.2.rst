@@ -88,7 +88,7 @@ timing (``eco1_flat``) passes (mode A setup +0.245 ns).
 ECO 2 chip
 ----------
 
-At 07:36 the sign-off of ``mariner_scg_eco2`` was still running, with 16
+At 07:36 the sign-off of ``mariner_scg_eco2`` was still running, with 18
 groups passed and none failed::
 
   PASS  frozen       7 of 7 items passed, 1370 s

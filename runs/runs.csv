@@ -108,4 +108,4 @@ eco2-chip-closure-21,2026-12-22,mariner_scg_eco2,final,0.124,0.000,0.101,,0,,,ac
 eco2-chip-closure-21-whole,2026-12-22,mariner_scg_eco2,whole sign-off (read while running),0.124,0.000,0.101,,,,,ac4335d,26 groups pass incl. equiv frozen grid slack electrical clocks bench coverage gatesim routing; lvs ERROR (partition ECO not signed off in this build folder); mutants FAIL (keep list names scg_clock_gate; 0 instances in the draw's design); drc ir power goals faults levels not reported at 23:40
 eco2-chip-closure-22,2026-12-23,mariner_scg_eco2,final,0.237,0.000,0.096,,0,,,16048cc,new loads of 3 start registers (enabled_q among them) behind a buffer of their own before the repair; new cells may grow on late paths; flat mode A setup +0.021 ns (was -0.039) and every flat run passes; slack electrical clocks parasitics pass; 2 cells resized 0 moved 14040 nets rerouted; frozen list unchanged
 eco2-chip-mutants-visible,2026-12-23,mariner_scg_eco2,signoff --only mutants,,,,,,,,9a58498,16 of 17 items; the only failure is the pending row that commit d446918 removes; 6 survivors
-release-1.2,2026-12-23,all,make signoff --release from a clean clone,,,,,,,,40533e7,started 03:01; scg_sector scg_sector_eco2 mariner_scg mariner_scg_eco1 SIGNOFF PASS; flat (release and ECO 1) and the three netlist checks pass; layouts byte for byte as the working builds; ECO 2 chip sign-off still running at 07:36 (16 groups passed incl. drc lvs equiv slack; none failed) when the session ended
+release-1.2,2026-12-23,all,make signoff --release from a clean clone,,,,,,,,40533e7,started 03:01; scg_sector scg_sector_eco2 mariner_scg mariner_scg_eco1 SIGNOFF PASS; flat (release and ECO 1) and the three netlist checks pass; layouts byte for byte as the working builds; ECO 2 chip sign-off still running at 07:36 (18 groups passed incl. drc lvs equiv slack; none failed) when the session ended

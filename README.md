@@ -59,7 +59,7 @@ and sign off from this checkout.
   06:50, with flat timing of the release and ECO 1 chips and the netlist
   checks of all three chips passing, and the five layouts byte for byte as
   in the working builds. The ECO 2 chip's sign-off was still running at
-  07:36 (16 groups passed, DRC, LVS, equivalence and slack among them, none
+  07:36 (18 groups passed, DRC, LVS, equivalence and slack among them, none
   failed) when the session ended, so release 1.2 is not signed off.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
@@ -246,7 +246,7 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 
 - Release 1.2 is not signed off: in its release run (commit 40533e7,
   `runs/release-1.2.rst`) four of the five configurations gave SIGNOFF
-  PASS, and the ECO 2 chip's sign-off had passed 16 groups with none failed
+  PASS, and the ECO 2 chip's sign-off had passed 18 groups with none failed
   when the session ended; it, its flat timing and the third hand-off view
   set are still to be run to the end.
 - `ENGINES` is 4, not the 3 nearest to the planned 16,000 cells, because 3
