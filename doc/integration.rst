@@ -76,7 +76,7 @@ Board timing
      - not used
      - 0.25 ns
    * - ``clk_b``
-     - may stop once deselected
+     - may be idle from power-up, and may stop once deselected
      - 80 MHz
      - 25 MHz
      - 0.375 ns (1.2 ns in shift)

@@ -166,7 +166,8 @@ table below give.
   that slot carries a record.
 - While ``CONTROL.enable`` is low, or the core is in reset, ``tx_valid`` and
   ``tx_slice_start`` are low. When enable falls, the framer finishes the slot
-  in flight and then stops.
+  in flight and then stops. It starts no slot more than 16 core cycles after
+  the 24th ``spi_sclk`` edge of the write that clears enable.
 
 Each slot takes the head record of the next sector FIFO, in round-robin order
 after the sector served last, whose record belongs to the open window. Sectors
@@ -210,13 +211,15 @@ A record can take a slot whose first word is loaded at least 2 edges after the
 record was written into its FIFO.
 
 The pin-to-pin latency from ``rx_slice_start`` to ``tx_slice_start`` is L + C
-core cycles. C holds the capture, the synchronizers, the receive FIFO delay and
-the output register. It is fixed at each start of the receive read side, within
-one tick depending on the phase of ``rx_clk``, so it is the same for every
-slice until the next start, and the same in modes A and B for the same phase
-relation. The safe range of L is in the specification's Latency section. The
-framer takes L at each slice start, and software should write ``LATENCY`` only
-while the chip is disabled.
+core cycles, counted from the rising ``rx_clk`` edge that captures the start
+word to the rising ``tx_clk`` edge at which ``tx_slice_start`` is sampled. C
+holds the capture, the synchronizers, the receive FIFO delay and the output
+register. It is fixed at each start of the receive read side, within one tick
+depending on the phase of ``rx_clk``, so it is the same for every slice until
+the next start, and the same in modes A and B for the same phase of ``rx_clk``
+against the transmit ticks. The safe range of L is in the specification's
+Latency section. The framer takes L at each slice start, and software should
+write ``LATENCY`` only while the chip is disabled.
 
 Partition ports
 ---------------
@@ -359,18 +362,19 @@ Cell words
 
 Each sector receives word j (0 to 511) of its slice, with ``cell_first`` on
 word 0. Words of one slice arrive at least 8 core cycles apart. A ``cell_first``
-word that ends a short slice may follow the previous word more closely, down to
-the spacing in the specification's Write timing section. The partition reads
+word can follow the previous word of any slice by 2 cycles, word 511 included.
+The cluster-path and slice-end bounds of the releases that then meet the next
+slice's first write are open, as they are for short slices. The partition reads
 the thresholds of the word's own index at E + 1, and writes, compares and
 queues the word at E + 3. The slice half toggles at every ``cell_first``, and
 the first ``cell_first`` after reset selects half 0.
 
 - Words that arrive after reset and before the first ``cell_first`` are ignored
   and not flagged.
-- A ``cell_first`` before word 511 pulses ``stat_short`` at its E + 3 and
+- A ``cell_first`` before word 511 pulses ``stat_short`` at its E + 1 and
   releases every queued candidate of the old slice at once. Bins of that slice
   that were not written read as zero.
-- The first word after word 511 pulses ``stat_long`` at its E + 3. It and every
+- The first word after word 511 pulses ``stat_long`` at its E + 1. It and every
   later word of the slice are neither written nor compared.
 - A candidate of slice n still inside the partition when slice n + 2 writes
   its word 0 is dropped (in releases 1.0 and 1.1 only a queued one), and each
@@ -624,7 +628,11 @@ After each reset, the first access is taken at once.
 - A partition takes ``cell_valid`` and ``cfg_req`` in the first cycle after
   ``core_rst_n`` rises.
 - The receive read side starts when enable rises, or when the core reset ends
-  with enable high. The first whole slice after enable is processed.
+  with enable high. The first whole slice after enable is processed. A start
+  word captured 16 or more core cycles after the 24th ``spi_sclk`` edge of the
+  write that sets enable, or that clears ``core_reset`` with enable set, is
+  processed, and one captured 8 or more core cycles before that edge is
+  discarded.
 
 Where requests meet
 -------------------
@@ -922,7 +930,8 @@ two sources, and the first whole slice after enable is processed.
    * - select written while ``CONTROL.enable`` is high
      - only the shortest-pulse guarantee holds, and the receive slips the
        switch causes count in ``RX_SLIPS``. No slice in flight is promised to
-       be processed whole
+       be processed whole. C, and with it the latency, is fixed again only
+       from the next rising enable
    * - ``LATENCY`` written while enabled
      - the framer takes L at each slice start, so the new value applies from a
        later slice, and the window rules above decide what is late. Software

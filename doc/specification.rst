@@ -230,8 +230,10 @@ register, because the bank's clock-to-output is 5.14 ns and the threshold
 RAM's 6.31 ns at the slow corner.
 
 Words of one slice arrive at least 8 core cycles apart. A ``cell_first`` word
-that ends a short slice can follow the previous word by 2 cycles, because the
-chip restarts its word count at every start word. Each word takes the
+can follow the previous word of any slice by 2 cycles, word 511 included,
+because the chip restarts its word count at every start word. The cluster-path
+and slice-end bounds of the releases that then meet the next slice's first
+write are left open, as they are for short slices. Each word takes the
 threshold RAM for one cycle (E+1), so two close words need no extra rule.
 
 Last neighbor
@@ -396,7 +398,7 @@ Status outputs
    * - ``rec_slice_end``
      - every record of the slice half on ``rec_slice`` has been sent
 
-``stat_short`` and ``stat_long`` pulse at E+3 of the word that caused them.
+``stat_short`` and ``stat_long`` pulse at E + 1 of the word that caused them.
 ``rec_slice_end`` has a cycle of its own after the slice's last record, also
 for a slice without records. In full slices it comes at most 13 edges after
 the slice's last write when no candidate waits for contention. Under short
@@ -513,7 +515,8 @@ synchronized fill level reaches 4, and from then on reads one entry on every
 tick without testing the fill level. Because ``rx_clk`` is frequency-locked to
 the tick rate, the level stays at 4 and the FIFO delay is the same for every
 slice until the next start. A synchronized level below 1 or above 7 at a tick
-restarts the read side and counts one RX slip.
+restarts the read side and counts one RX slip. ``rx_clk`` may also start after
+the enable. The read side waits for the fill level and counts no slip.
 
 A read entry with ``valid`` low is discarded. An entry with ``start`` high
 starts a slice. Let R be the tick at which the start word is loaded into the
@@ -556,8 +559,9 @@ Windows
   each). The open window starts a slot only if the slot's second word comes
   before the due tick of the first waiting window. A word of the window that
   belongs to no slot carries nothing.
-- The open window closes after its last slot, or at the due tick of the first
-  waiting window, whichever comes first.
+- The open window closes at the edge after the one that loads its last slot's
+  second word (R + L + 4,095), or at the due tick of the first waiting window,
+  whichever comes first.
 - The first waiting window opens at its due tick, unless at the edge before
   that tick a record FIFO holds at its head a record of the window before the
   last one opened. It then opens at the first tick before which none does,
@@ -859,12 +863,14 @@ as unsafe. The ``LATENCY`` register does not limit its value, so a value above
    * - field
      - ``LATENCY[9:1]``, bit 0 reads 0
 
-The latency from the ``rx_slice_start`` pin to the ``tx_slice_start`` pin, in
-core cycles, is L + C. C holds the capture, the synchronizers, the FIFO delay
-and the output register. It is fixed at each start of the receive read side,
-within one tick depending on the phase of ``rx_clk``, so it is equal for every
-slice until the next start. For the same phase relation it is equal in modes A
-and B.
+The latency from the ``rx_slice_start`` pin to the ``tx_slice_start`` pin is
+L + C core cycles, counted from the rising ``rx_clk`` edge that captures the
+start word to the rising ``tx_clk`` edge at which ``tx_slice_start`` is
+sampled. C holds the capture, the synchronizers, the FIFO delay and the output
+register. It is fixed at each start of the receive read side, within one tick
+depending on the phase of ``rx_clk``, so it is equal for every slice until the
+next start. For the same phase of ``rx_clk`` against the transmit ticks it is
+equal in modes A and B.
 
 The framer takes L at each slice start. Software should write ``LATENCY`` only
 while the chip is disabled.
@@ -953,7 +959,8 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - ``CONTROL``
      - read, write
      - SPI
-     - bit 0 enable, bit 1 clock select (0 ``clk_a``, 1 ``clk_b``), bit 2 core reset
+     - bit 0 enable, bit 1 clock select (0 ``clk_a``, 1 ``clk_b``), bit 2 core
+       reset, bits 15:3 read 0
      - 0
      - kept
    * - 0x02
@@ -961,8 +968,9 @@ rises at least 25 ns after the last one and stays high for at least 50 ns.
      - read
      - SPI
      - bit 0 ``clk_a`` selected, bit 1 ``clk_b`` selected, bit 2 core in
-       reset, bit 3 busy, bit 4 refused (cleared by this read); bit 0 sets
-       once the mux has selected ``clk_a`` after ``rst_n``
+       reset, bit 3 busy (a core request or fill pending), bit 4 refused
+       (cleared by this read); bit 0 sets once the mux has selected ``clk_a``
+       after ``rst_n``
      - 0
      - bit 2 set
    * - 0x03
@@ -1144,7 +1152,8 @@ enable rises in the core domain, the chip pulses the partitions'
 and restarts the receive read side. Records of a slice that was interrupted
 therefore never reach a later window. Records emptied at enable are not
 counted as late. When enable falls, the framer finishes the slot in flight and
-then stops.
+then stops. It starts no slot more than 16 core cycles after the 24th
+``spi_sclk`` edge of the write that clears enable.
 
 Resets
 ~~~~~~
@@ -1170,7 +1179,9 @@ Resets
 While a domain is in reset its ports accept nothing: the receive side drops
 words, threshold requests are refused with ``STATUS.refused``, and
 ``tx_valid`` is low. ``tx_clk`` runs whenever the core clock runs and the core
-is out of reset. Chip outputs that carry no transfer are 0. Inside the chip, ``rec_data``
+is out of reset. A reset forces ``tx_clk`` and the transmit outputs low at
+once, so it can cut a ``tx_clk`` high phase and the word on the pins short.
+Chip outputs that carry no transfer are 0. Inside the chip, ``rec_data``
 and ``rec_slice`` carry no meaning while ``rec_valid`` is low.
 
 Test mode
