@@ -182,7 +182,7 @@ From ``rx_slice_start`` at the pins to ``tx_slice_start`` at the pins, a slice
 takes ``LATENCY`` plus a fixed number of core cycles for capture, the
 synchronizers, the FIFO and the output register. It is the same for every
 slice until the receive read side restarts, and the same in both modes for the
-same ``rx_clk`` phase. The chip testbench's ``mode_b`` run measured 312 core
+same phase of ``rx_clk`` against the transmit ticks. The chip testbench's ``mode_b`` run measured 312 core
 cycles in both modes at the reset value (``chip-signoff-whole``, second run).
 
 ``CONTROL.core_reset`` resets the core and receive domains and the partitions,
