@@ -2,7 +2,7 @@
 include tools/tools.mk
 include flow/scg_sector/config.mk
 include flow/common/flow.mk flow/scg_sector/eco.mk
-include tools/chip.mk flow/mariner_scg/chip.mk flow/mariner_scg/eco.mk flow/mariner_scg/eco2.mk
+include tools/chip.mk flow/mariner_scg/chip.mk flow/mariner_scg/eco.mk flow/mariner_scg/eco2.mk flow/mariner_scg/eco3.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/signoff.mk

@@ -10,6 +10,7 @@ HANDOFF_SECTOR_BUILD ?= $(BUILD)/scg_sector
 HANDOFF_CHIP_BUILD ?= $(BUILD)/mariner_scg
 HANDOFF_ECO1_BUILD ?= $(BUILD)/mariner_scg_eco1
 HANDOFF_ECO2_BUILD ?= $(BUILD)/mariner_scg_eco2
+HANDOFF_ECO3_BUILD ?= $(BUILD)/mariner_scg_eco3
 HANDOFF_ECO2_PARTITION_BUILD ?= $(ECO2_PARTITION_BUILD)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_ROUTER = $(ROUTER) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
@@ -24,35 +25,42 @@ HANDOFF_RC_NOTE_nom ?= nominal RC (the kit has no reference RC corners)
 
 # SETS
 # The release's partition and chip, the chip of ECO 1, which reuses the release's partition, and
-# the chip of ECO 2 with the partition ECO's views. Each set takes its modes from its sign-off
+# the chips of ECO 2 and ECO 3 with the partition ECO's views. Each set takes its modes from its sign-off
 # configuration.
 handoff_top_scg_sector = scg_sector
 handoff_top_mariner_scg = mariner_scg
 handoff_top_mariner_scg_eco1 = mariner_scg
 handoff_top_mariner_scg_eco2 = mariner_scg
+handoff_top_mariner_scg_eco3 = mariner_scg
 handoff_db_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.odb
 handoff_db_mariner_scg = $(HANDOFF_CHIP_BUILD)/6_final.odb
 handoff_db_mariner_scg_eco1 = $(HANDOFF_ECO1_BUILD)/6_final.odb
 handoff_db_mariner_scg_eco2 = $(HANDOFF_ECO2_BUILD)/6_final.odb
+handoff_db_mariner_scg_eco3 = $(HANDOFF_ECO3_BUILD)/6_final.odb
 handoff_netlist_scg_sector = $(HANDOFF_SECTOR_BUILD)/6_final.v
 handoff_netlist_mariner_scg = $(HANDOFF_WORK)/mariner_scg/netlist/6_final.v
 handoff_netlist_mariner_scg_eco1 = $(HANDOFF_WORK)/mariner_scg_eco1/netlist/6_final.v
 handoff_netlist_mariner_scg_eco2 = $(HANDOFF_WORK)/mariner_scg_eco2/netlist/6_final.v
+handoff_netlist_mariner_scg_eco3 = $(HANDOFF_WORK)/mariner_scg_eco3/netlist/6_final.v
 handoff_stage_scg_sector = 6_final
 handoff_stage_mariner_scg = 6_final
 handoff_stage_mariner_scg_eco1 = ECO 1 6_final
 handoff_stage_mariner_scg_eco2 = ECO 2 6_final
+handoff_stage_mariner_scg_eco3 = ECO 3 6_final
 handoff_config_scg_sector = signoff/scg_sector.toml
 handoff_config_mariner_scg = signoff/mariner_scg.toml
 handoff_config_mariner_scg_eco1 = signoff/mariner_scg_eco1.toml
 handoff_config_mariner_scg_eco2 = signoff/mariner_scg_eco2.toml
+handoff_config_mariner_scg_eco3 = signoff/mariner_scg_eco3.toml
 # Cells that the chip netlist leaves out, taken off their nets wherever the database is timed or
 # extracted.
 handoff_detach_mariner_scg = bondpad_*
 handoff_detach_mariner_scg_eco1 = bondpad_*
 handoff_detach_mariner_scg_eco2 = bondpad_*
-# The ECO 2 mode files source the release's, which go into its set beside them.
+handoff_detach_mariner_scg_eco3 = bondpad_*
+# The ECO 2 mode files source the release's, which go into its set beside them. ECO 3 uses them too.
 handoff_sourced_mariner_scg_eco2 = $(foreach mode,func_a func_b shift,constraints/mariner_scg_$(mode).sdc)
+handoff_sourced_mariner_scg_eco3 = $(handoff_sourced_mariner_scg_eco2)
 
 handoff_sector_typ = $(HANDOFF_SECTOR_BUILD)/scg_sector_typ.lib
 handoff_missing_typ = $(if $(wildcard $(handoff_sector_typ)),,$(filter $(BUILD)/scg_sector/scg_sector_typ.lib,$(handoff_sector_typ)))
@@ -84,6 +92,9 @@ HANDOFF_LIBS_mariner_scg_eco2_typ = $(filter-out %/scg_sector_typ.lib,$(HANDOFF_
   $(HANDOFF_ECO2_PARTITION_BUILD)/scg_sector_typ.lib
 HANDOFF_LIBS_mariner_scg_eco2_fast = $(filter-out %/scg_sector_fast.lib,$(HANDOFF_LIBS_mariner_scg_fast)) \
   $(HANDOFF_ECO2_PARTITION_BUILD)/scg_sector_fast.lib
+HANDOFF_LIBS_mariner_scg_eco3_slow = $(HANDOFF_LIBS_mariner_scg_eco2_slow)
+HANDOFF_LIBS_mariner_scg_eco3_typ = $(HANDOFF_LIBS_mariner_scg_eco2_typ)
+HANDOFF_LIBS_mariner_scg_eco3_fast = $(HANDOFF_LIBS_mariner_scg_eco2_fast)
 # $(1) set, $(2) corner
 handoff_libs = $(or $(HANDOFF_LIBS_$(1)_$(2)),$(HANDOFF_LIBS_$(handoff_top_$(1))_$(2)))
 
@@ -161,7 +172,7 @@ handoff_sdc = $(foreach sdc,$(call handoff_mode_sdcs,$(1)) $(handoff_sourced_$(1
     --file $(1) resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc "$(handoff_stage_$(1)) constraints $(mode) $(corner), port budgets resolved" \
     $(HANDOFF_WORK)/$(1)/resolved/$(handoff_top_$(1))_$(mode)_$(corner).sdc $(handoff_db_$(1)) $(call handoff_mode_files,$(1),$(mode))))
 
-.PHONY: handoff handoff-release handoff-eco1 handoff-eco2
+.PHONY: handoff handoff-release handoff-eco1 handoff-eco2 handoff-eco3
 
 # Each set has its own target and manifest, so that a set that fails leaves the others built and
 # reported.
@@ -170,6 +181,7 @@ handoff:
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-release || status=1; \
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-eco3 || status=1; \
 	exit $$status
 
 handoff-release: THREADS = $(HANDOFF_THREADS)
@@ -228,6 +240,22 @@ handoff-eco2: $(handoff_missing_typ)
 	  $(call handoff_spef,mariner_scg_eco2,$(handoff_db_mariner_scg_eco2)) \
 	  $(call handoff_sdc,mariner_scg_eco2) \
 	  --file mariner_scg_eco2 scan_chains.txt "ECO 2 scan chains, one shift cycle a scan flop" $(HANDOFF_ECO2_BUILD)/scan_chains.txt
+
+# The ECO 3 chip's set, as ECO 2's.
+handoff-eco3: THREADS = $(HANDOFF_THREADS)
+handoff-eco3: $(handoff_missing_typ)
+	@test -s $(handoff_db_mariner_scg_eco3) \
+	  || echo "HANDOFF FAIL mariner_scg_eco3: no routed ECO database $(handoff_db_mariner_scg_eco3) (make eco3 makes it)"
+	@mkdir -p $(HANDOFF_WORK)/mariner_scg_eco3/netlist
+	$(call handoff_extraction,mariner_scg_eco3)
+	$(call handoff_chip_netlist,mariner_scg_eco3)
+	$(call handoff_resolve,mariner_scg_eco3)
+	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) --manifest $(HANDOFF_DIR)/mariner_scg_eco3/MANIFEST.tsv \
+	  $(call handoff_gds,mariner_scg_eco3,$(handoff_db_mariner_scg_eco3) $(HANDOFF_ECO2_PARTITION_BUILD)/6_final.gds,$(handoff_stage_mariner_scg_eco3) gds with seal ring and fill,$(HANDOFF_ECO3_BUILD)) \
+	  --file mariner_scg_eco3 mariner_scg.v "$(handoff_stage_mariner_scg_eco3) netlist" $(handoff_netlist_mariner_scg_eco3) $(handoff_db_mariner_scg_eco3) \
+	  $(call handoff_spef,mariner_scg_eco3,$(handoff_db_mariner_scg_eco3)) \
+	  $(call handoff_sdc,mariner_scg_eco3) \
+	  --file mariner_scg_eco3 scan_chains.txt "ECO 3 scan chains (those of ECO 2), one shift cycle a scan flop" $(HANDOFF_ECO3_BUILD)/scan_chains.txt
 
 # BAD INPUTS
 # Each run must fail with the line given. The constraints check starts from the partition's

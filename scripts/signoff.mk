@@ -1,13 +1,14 @@
 # SIGN-OFF
 # Both levels from the RTL to GDS, ECO 1 on the routed chip, the partition's
-# part of ECO 2 on the routed partition and the chip's part on the ECO 1 chip,
-# the sign-off command on each, then our own scripts and the hand-off views.
+# part of ECO 2 on the routed partition, the chip's part on the ECO 1 chip and
+# ECO 3 on the ECO 2 chip, the sign-off command on each, then our own scripts
+# and the hand-off views.
 # The chip reads the partition's abstract and views when make starts, so
 # every level builds in a make of its own. Each sign-off starts as soon as its
 # layout is built: the partition's and the partition ECO's while the chip's
 # layouts are built, then the three chips' side by side with the netlist
-# checks. The ECO 2 chip is signed off after the ECO 2 partition, whose
-# passing run its levels check reads. A failing step does not stop the later
+# checks. The ECO 2 and ECO 3 chips are signed off after the ECO 2 partition,
+# whose passing run their levels checks read. A failing step does not stop the later
 # ones, and the target fails if any step failed. Release 1.1's run made the
 # two chips' sign-offs one after the other beside the release chip's (110
 # minutes); with release 1.2's two more runs in that order it would take over
@@ -37,10 +38,12 @@ signoff:
 	$(call signoff_step,chip_layout,$(MAKE) --no-print-directory chip-final chip-timing chip-gds chip-check); \
 	$(call signoff_step,eco1_layout,$(MAKE) --no-print-directory eco1); \
 	$(call signoff_step,eco2_layout,$(MAKE) --no-print-directory eco2); \
+	$(call signoff_step,eco3_layout,$(MAKE) --no-print-directory eco3); \
 	wait $$sector_signoff || status=1; \
 	{ $(call signoff_step,netlist_checks,$(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS)); \
 	  $(call signoff_step,eco1_netlist_checks,$(MAKE) --no-print-directory eco1-checks); \
 	  $(call signoff_step,eco2_netlist_checks,$(MAKE) --no-print-directory eco2-checks eco2-scan-old-order); \
+	  $(call signoff_step,eco3_netlist_checks,$(MAKE) --no-print-directory eco3-checks); \
 	  exit $$status; } & netlist_checks=$$!; \
 	{ $(call signoff_step,eco1_signoff,signoff run signoff/mariner_scg_eco1.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
 	  $(call signoff_step,eco1_flat,$(MAKE) --no-print-directory eco1-flat); \
@@ -49,10 +52,14 @@ signoff:
 	{ $(call signoff_step,eco2_signoff,signoff run signoff/mariner_scg_eco2.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
 	  $(call signoff_step,eco2_flat,$(MAKE) --no-print-directory eco2-flat); \
 	  exit $$status; } & eco2_signoff=$$!; \
+	{ $(call signoff_step,eco3_signoff,signoff run signoff/mariner_scg_eco3.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
+	  $(call signoff_step,eco3_flat,$(MAKE) --no-print-directory eco3-flat); \
+	  exit $$status; } & eco3_signoff=$$!; \
 	$(call signoff_step,chip_signoff,signoff run signoff/mariner_scg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); \
 	$(call signoff_step,flat,$(MAKE) --no-print-directory flat); \
 	wait $$netlist_checks || status=1; \
 	wait $$eco1_signoff || status=1; \
 	wait $$eco2_signoff || status=1; \
+	wait $$eco3_signoff || status=1; \
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff); \
 	exit $$status
