@@ -109,3 +109,6 @@ eco2-chip-closure-21-whole,2026-12-22,mariner_scg_eco2,whole sign-off (read whil
 eco2-chip-closure-22,2026-12-23,mariner_scg_eco2,final,0.237,0.000,0.096,,0,,,16048cc,new loads of 3 start registers (enabled_q among them) behind a buffer of their own before the repair; new cells may grow on late paths; flat mode A setup +0.021 ns (was -0.039) and every flat run passes; slack electrical clocks parasitics pass; 2 cells resized 0 moved 14040 nets rerouted; frozen list unchanged
 eco2-chip-mutants-visible,2026-12-23,mariner_scg_eco2,signoff --only mutants,,,,,,,,9a58498,16 of 17 items; the only failure is the pending row that commit d446918 removes; 6 survivors
 release-1.2,2026-12-23,all,make signoff --release from a clean clone,,,,,,,,40533e7,started 03:01; scg_sector scg_sector_eco2 mariner_scg mariner_scg_eco1 SIGNOFF PASS; flat (release and ECO 1) and the three netlist checks pass; layouts byte for byte as the working builds; ECO 2 chip sign-off still running at 07:36 (18 groups passed incl. drc lvs equiv slack; none failed) when the session ended
+eco3-chip-1,2026-12-23,mariner_scg_eco3,final and sign-off groups,0.288,0.000,0.096,,0,,,e9bf166,ECO 3 stage on the ECO 2 DEF: 1224 cells from the patch; 1589 swept; 280 repair cells; slack clocks electrical parasitics frozen pass; goals 1541 added 1589 removed 2 resized 0 moved 4067 nets rerouted; flat mode A setup +0.062 ns hold +0.064 ns skew 0.361 ns; eco3-checks pass
+eco3-bench,2026-12-23,mariner_scg_eco3,signoff --only lock design bench,,,,,,,,e9bf166,12 runs 18 of 18 items pass with the new flag byte and cut-fill tests
+eco3-bench-old,2026-12-23,mariner_scg_eco3 (release 1.2 RTL with the ECO 3 bench),signoff --only lock design bench,,,,,,,,e9bf166,spi_frames and stopped_clock fail on flag byte 03; resets (16 cut fills) passes in zero delay

@@ -12,15 +12,32 @@ FIFOs and framer in an east strip. The specification is
 [doc/specification.rst](doc/specification.rst), and the ports and registers
 are in [doc/interface.rst](doc/interface.rst).
 
-![Routed chip, the layout of release 1.1 (ECO 1 on release 1.0, commit dc4eb84)](doc/images/mariner_scg_eco1.png)
+![Routed chip, ECO 3 on the release 1.2 chip (run eco3-chip-1, commit e9bf166)](doc/images/mariner_scg_eco3.png)
 
-The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png).
+The layout of release 1.0 (commit 1bcf4d2) is [doc/images/mariner_scg.png](doc/images/mariner_scg.png),
+and that of release 1.1 (commit dc4eb84) [doc/images/mariner_scg_eco1.png](doc/images/mariner_scg_eco1.png).
 The chip ECO 2 build of run `eco2-chip-closure-22` (picture written by
 `make eco2`) is [doc/images/mariner_scg_eco2.png](doc/images/mariner_scg_eco2.png):
 the wires between the west and east strips fill the north channel and the
 channel between partitions 1 and 2, and leave the south channel nearly empty.
 
 ## Status
+
+ECO 3 mends two faults of the release 1.2 top on its routed chip
+(`runs/eco3.rst`, `make eco3`, `signoff/mariner_scg_eco3.toml`). The
+register block, which only `rst_n` resets, now takes each signal that a core
+reset clears asynchronously (the partitions' reset state, `cfg_ack`, the
+core reset itself for counter and `FIFO_PEAK` reads) through one register of
+its own, and its counters are in the core reset domain, so a core reset at
+any point of the core cycle ends a threshold access refused. Reads that the
+SPI port answers itself (`ID`, `CONTROL`, `STATUS`, 0x11 to 0x7F) flag busy
+0 during a fill. `ID` stays 0x5C63. On run `eco3-chip-1` (commit e9bf166):
+sign-off's slack, clocks, electrical, parasitics and frozen groups and the
+ECO goals pass (setup +0.288 ns in mode A, hold +0.096 ns; 1,541 cells
+added, 1,589 removed, 2 resized, none moved, 4,067 nets rerouted), flat
+timing passes (mode A setup +0.062 ns, core skew 0.361 ns), the netlist
+checks pass, and the chip bench passes its 12 runs. Its whole sign-off is
+in `runs/eco3.rst`.
 
 Release 1.2 is in progress. It fixes the short-slice error path, where a
 partition could send a record with another slice's data (`drop_hazard`, and
