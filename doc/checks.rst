@@ -113,6 +113,29 @@ partitions as their stitched netlist. The kit has no simulation model of the
 bond pad cell, so ``scripts/netsim/cover_models.py`` writes an empty model for
 every cover cell of the LEFs it is given, with each pin an inout.
 
+Core reset cut
+--------------
+
+A core reset clears the partitions and the core domain at any point of the
+core cycle, and the registers that only ``rst_n`` resets must never see it
+reach them at different times. A zero-delay run cannot show that, so this
+check gives the reset's branches delays of their own. Starting from the
+output of the core reset synchronizer, the script follows buffers, inverters,
+delay cells and test multiplexers, and adds the outputs of every cell and
+partition whose reset pin lies on those nets. Every data pin of a top cell on
+one of these nets is then cut off in a copy of the netlist and driven from a
+copy of its net delayed by up to 1.0 ns, from a hash of the pin's name and a
+seed. Clock, reset and pad pins keep zero delay.
+
+For each of four seeds the testbench starts 128 threshold fills and sets
+``CONTROL.core_reset`` in each, with its 24th ``spi_sclk`` edge at a point of
+the core cycle (120 points in the last 1.5 ns before a core edge, 8 over the
+rest). Each cut must end refused with ``STATUS.busy`` clear, leave
+``THR_ADDR`` unchanged, and leave ``LATENCY``, ``THR_ADDR`` and ``THR_DATA``
+reachable once the reset is cleared. ``make eco3-checks`` runs it on the
+ECO 3 chip, with the partitions as the patched copy's RTL, and
+``make eco3-reset-cut-old`` requires it to fail on the ECO 2 chip.
+
 Running the checks
 ------------------
 
@@ -253,11 +276,13 @@ Results
 What is not covered
 -------------------
 
-- Every run has zero delay. The shortest pulse is the shorter half period of
+- Every run but the core reset cut has zero delay. The shortest pulse is the shorter half period of
   the two sources, and clock tree and cell delays are not part of it.
 - The reset checks use idle inputs and only ``rst_n`` and ``core_rst_n``.
-  ``CONTROL.core_reset``, the reset pulse at a rising enable and data outputs
-  such as ``rec_data`` and ``cfg_rdata`` are left to the testbenches.
+  The reset pulse at a rising enable and data outputs such as ``rec_data``
+  and ``cfg_rdata`` are left to the testbenches, and ``CONTROL.core_reset``
+  is cut into threshold fills only, with delays on the core reset's branches
+  alone.
 - The clock switch follows the specified procedure with both clocks running,
   with two seeds (7 and 23) and two ``rx_clk`` phases (0 and half a period).
   A quarter period would make no difference in a zero-delay run, because the

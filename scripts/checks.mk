@@ -73,8 +73,8 @@ define need_file
 	@test -f $(2) || { echo "no $(1): $(2)"; exit 1; }
 endef
 
-.PHONY: checks check-reset check-reset-sector check-reset-chip check-clock-switch check-scan check-scan-sector \
-  check-scan-chip check-chip-netlist checks-test
+.PHONY: checks check-reset check-reset-sector check-reset-chip check-reset-cut check-clock-switch check-scan \
+  check-scan-sector check-scan-chip check-chip-netlist checks-test
 
 checks: check-reset check-clock-switch check-scan
 check-reset: check-reset-sector check-reset-chip
@@ -145,6 +145,44 @@ check-clock-switch-%: $(CLOCK_SWITCH_INPUTS)
 	  model/scg_model_pkg.sv $(NETSIM_DIR)/clock_switch_tb.sv $(CHECK_CHIP_NETLIST) $(CHIP_SECTOR_FILES) \
 	  $(CELL_MODELS) $(COVER_MODELS) $(SRAM_MODELS))
 	$(call check_result,$(CHECK_OUT)/clock_switch/$*/sim.log,clock_switch)
+
+# RESET CUT
+# A core reset is set at points over one core cycle while a threshold fill runs. Each data pin on a
+# net that the core reset clears is detached in a copy of the netlist and driven after a delay of
+# its own, up to RESET_CUT_DELAY_NS, so that the reset reaches the registers behind it at different
+# times. The delays come from a hash of the pin name and a seed, and every one of RESET_CUT_SETS
+# seeds from RESET_CUT_SEED on runs all cut points. RESET_CUT_DENSE of the points lie in the last
+# 1.5 ns before a core edge and RESET_CUT_SPREAD over the rest of the cycle.
+RESET_ROOT_INSTANCE ?= (^|[./])u_reset_sync_core[./]stage2_q(\W|$$)
+RESET_CUT_SEED ?= 1
+RESET_CUT_SETS ?= 4
+RESET_CUT_DELAY_NS ?= 1.0
+RESET_CUT_DENSE ?= 120
+RESET_CUT_SPREAD ?= 8
+RESET_CUT_OUT = $(CHECK_OUT)/reset_cut
+
+check-reset-cut: $(filter $(CHIP_STANDIN),$(CHECK_CHIP_NETLIST)) $(call layout_netlist,$(CHECK_CHIP_NETLIST)) \
+    $(COVER_MODELS)
+	$(call need_file,chip netlist,$(CHECK_CHIP_NETLIST))
+	@for file in $(CHIP_SECTOR_FILES); do test -f $$file || { echo "no partition model: $$file"; exit 1; }; done
+	@echo "chip netlist $(CHECK_CHIP_NETLIST), partitions from $(CHIP_SECTOR_MODEL)"
+	@mkdir -p $(RESET_CUT_OUT)
+	@rm -f $(RESET_CUT_OUT)/sim.log
+	python3 $(NETSIM_DIR)/reset_branches.py --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg \
+	  --cells $(CELL_MODELS) --root-instance '$(RESET_ROOT_INSTANCE)' --root-pin Q --test-mode-port test_mode \
+	  --macro-reset scg_sector:core_rst_n --scope reset_cut_tb.dut --seed $(RESET_CUT_SEED) \
+	  --sets $(RESET_CUT_SETS) --max-delay-ns $(RESET_CUT_DELAY_NS) --netlist-out $(RESET_CUT_OUT)/chip.v \
+	  --include-out $(RESET_CUT_OUT)/reset_branches.svh --list-out $(RESET_CUT_OUT)/reset_branches.txt
+	python3 $(NETSIM_DIR)/netlist_pin.py probe --netlist $(CHECK_CHIP_NETLIST) --module mariner_scg \
+	  --scope reset_cut_tb.dut --label CORE --instance '$(CLOCK_TREE_INSTANCE)' --pin X \
+	  -o $(RESET_CUT_OUT)/clock_probe.svh
+	printf '`define RESET_CUT_DENSE %s\n`define RESET_CUT_SPREAD %s\n' '$(RESET_CUT_DENSE)' '$(RESET_CUT_SPREAD)' \
+	  > $(RESET_CUT_OUT)/reset_cut_variant.svh
+	$(call run_netsim,reset_cut_tb,$(RESET_CUT_OUT)/sim.log,$(RESET_CUT_OUT),\
+	  $(NETSIM_DIR)/reset_cut_tb.sv $(RESET_CUT_OUT)/chip.v $(CHIP_SECTOR_FILES) $(CELL_MODELS) $(COVER_MODELS) \
+	  $(SRAM_MODELS))
+	@grep "^CUT " $(RESET_CUT_OUT)/sim.log || true
+	$(call check_result,$(RESET_CUT_OUT)/sim.log,reset_cut)
 
 # SCAN SHIFT
 # The layout writes one line per chain beside the stitched netlist: name, scan input, scan output

@@ -43,7 +43,7 @@ signoff:
 	{ $(call signoff_step,netlist_checks,$(MAKE) --no-print-directory checks $(SIGNOFF_CHECKS)); \
 	  $(call signoff_step,eco1_netlist_checks,$(MAKE) --no-print-directory eco1-checks); \
 	  $(call signoff_step,eco2_netlist_checks,$(MAKE) --no-print-directory eco2-checks eco2-scan-old-order); \
-	  $(call signoff_step,eco3_netlist_checks,$(MAKE) --no-print-directory eco3-checks); \
+	  $(call signoff_step,eco3_netlist_checks,$(MAKE) --no-print-directory eco3-checks eco3-reset-cut-old); \
 	  exit $$status; } & netlist_checks=$$!; \
 	{ $(call signoff_step,eco1_signoff,signoff run signoff/mariner_scg_eco1.toml -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_FLAGS)); \
 	  $(call signoff_step,eco1_flat,$(MAKE) --no-print-directory eco1-flat); \

@@ -96,9 +96,24 @@ ECO3_CHECKS = CHECKS_DIR=$(BUILD)/checks_eco3 CHECK_CHIP_NETLIST=$(ECO3_RESULTS)
   SECTOR_SCAN_NETLIST=$(ECO2_PARTITION_NETLIST) SECTOR_SCAN_CHAINS=$(ECO2_PARTITION_BUILD)/scan_chains.txt \
   CHIP_SCAN_COUNT_FLOPS=1
 
-.PHONY: eco3-checks eco3-flat
-eco3-checks:
+# The cut fills run with the partitions as the patched copy's RTL. The same
+# check must fail on the ECO 2 chip, whose register block read the core reset
+# directly (runs/eco3.rst).
+ECO3_CUT_SECTOR = CHIP_SECTOR_MODEL=rtl CHIP_SECTOR_FILES="$(addprefix $(ECO3_SOURCE)/,$(shell cat rtl/sector/files.f))"
+
+.PHONY: eco3-checks eco3-reset-cut-old eco3-flat
+eco3-checks: $(ECO3_SOURCE)/applied.txt
 	$(MAKE) --no-print-directory $(ECO3_CHECKS) check-reset-chip check-clock-switch check-scan-chip
+	$(MAKE) --no-print-directory $(ECO3_CHECKS) $(ECO3_CUT_SECTOR) check-reset-cut
+
+ECO3_CUT_OLD = $(BUILD)/checks_eco3/reset_cut_old
+eco3-reset-cut-old: $(ECO3_SOURCE)/applied.txt
+	@mkdir -p $(ECO3_CUT_OLD)
+	@if $(MAKE) --no-print-directory CHECKS_DIR=$(ECO3_CUT_OLD) CHECK_CHIP_NETLIST=$(ECO3_BASE)/6_final.v \
+	    $(ECO3_CUT_SECTOR) check-reset-cut > $(ECO3_CUT_OLD).log 2>&1; then \
+	  echo "the reset cut check passed the ECO 2 chip"; exit 1; fi
+	@grep -h "^CHECK FAIL reset_cut" $(ECO3_CUT_OLD).log $(ECO3_CUT_OLD)/reset_cut/sim.log | head -n 1
+	@echo "the reset cut check rejects the ECO 2 chip"
 
 ECO3_SIGNOFF ?= $(BUILD)/signoff/mariner_scg_eco3
 ECO3_FLAT = FLAT_DIR=$(BUILD)/flat_eco3 FLAT_CHIP_DB=$(ECO3_RESULTS)/6_final.odb \
