@@ -71,8 +71,35 @@ lock,design,bench`` on a copy of the ECO 3 configuration, run
 
 ``resets`` passes there, as it must in a zero-delay simulation. The cut fills
 are therefore also run on the chip's gate netlist with delays on the core
-reset's branches (``make check-reset-cut``, below). On the ECO 3 RTL the
-bench passes all 12 runs (run ``eco3-bench``, 18 of 18 items).
+reset's branches (``make check-reset-cut``, ``doc/checks.rst``). On the
+ECO 3 RTL the bench passes all 12 runs (run ``eco3-bench``, 18 of 18 items).
+
+Core reset cut on the netlist, 4 seeds of pin delays up to 1.0 ns, 128 cut
+points each, partitions as the ECO 2 RTL (runs ``reset-cut-*``, 4 threads):
+
+======================== ============= ==================== ======
+netlist                  delayed pins  result               time
+======================== ============= ==================== ======
+ECO 2 routed             7,204         68 of 512 cuts fail  725 s
+ECO 2 synthesized        6,527         68 of 512 cuts fail  375 s
+ECO 3 synthesized        6,956         512 pass             399 s
+ECO 3 routed             7,850         512 pass             745 s
+ECO 2 routed, delays 0   7,204         128 pass             130 s
+ECO 3 routed, delays 0   7,850         128 pass             179 s
+======================== ============= ==================== ======
+
+Every failing cut on ECO 2 ended refused with ``STATUS.busy`` clear, but the
+next ``THR_DATA`` read came back ``valid`` 0 and ``busy`` 1. In both ECO 2
+netlists ``sector_reset_n_q`` reaches ``state_q``, ``acknowledge_q`` and
+``response_refused_q`` through one branch and ``cfg_req_q`` through
+another, so when the reset fell between their arrivals the fill ended
+refused with ``cfg_req_q`` still high. The partitions restarted the fill as
+they left reset and then waited for the request to drop, and the next
+threshold access hung until ``rst_n``. No cut gave the hang in ``DONE`` or
+the fill reported complete, because ``state_q`` and ``acknowledge_q`` share
+their branch in these netlists. The failing leads lay from 0.107 to
+0.982 ns before the core edge on the routed netlist, over three of the four
+seeds (seed 1 alone failed 2 cuts in an 18 ps window).
 
 Stage
 -----

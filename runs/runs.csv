@@ -112,3 +112,5 @@ release-1.2,2026-12-23,all,make signoff --release from a clean clone,,,,,,,,4053
 eco3-chip-1,2026-12-23,mariner_scg_eco3,final and sign-off groups,0.288,0.000,0.096,,0,,,e9bf166,ECO 3 stage on the ECO 2 DEF: 1224 cells from the patch; 1589 swept; 280 repair cells; slack clocks electrical parasitics frozen pass; goals 1541 added 1589 removed 2 resized 0 moved 4067 nets rerouted; flat mode A setup +0.062 ns hold +0.064 ns skew 0.361 ns; eco3-checks pass
 eco3-bench,2026-12-23,mariner_scg_eco3,signoff --only lock design bench,,,,,,,,e9bf166,12 runs 18 of 18 items pass with the new flag byte and cut-fill tests
 eco3-bench-old,2026-12-23,mariner_scg_eco3 (release 1.2 RTL with the ECO 3 bench),signoff --only lock design bench,,,,,,,,e9bf166,spi_frames and stopped_clock fail on flag byte 03; resets (16 cut fills) passes in zero delay
+reset-cut-eco3,2026-12-23,mariner_scg_eco3,make eco3-checks (check-reset-cut),,,,,,,,98da906,512 of 512 cuts refused; 7850 pins delayed up to 1.0 ns; seeds 1 to 4; partitions as ECO 2 RTL; 745 s
+reset-cut-eco2,2026-12-23,mariner_scg_eco2,make eco3-reset-cut-old,,,,,,,,98da906,must fail and does: 68 of 512 cuts refused with a later access failing (cfg_req_q left high); seeds 2 and 4 and two cuts of seed 1
