@@ -36,8 +36,13 @@ sign-off's slack, clocks, electrical, parasitics and frozen groups and the
 ECO goals pass (setup +0.288 ns in mode A, hold +0.096 ns; 1,541 cells
 added, 1,589 removed, 2 resized, none moved, 4,067 nets rerouted), flat
 timing passes (mode A setup +0.062 ns, core skew 0.361 ns), the netlist
-checks pass, and the chip bench passes its 12 runs. Its whole sign-off is
-in `runs/eco3.rst`.
+checks pass, and the chip bench passes its 12 runs. A check on the chip's
+gate netlist with delays of up to 1.0 ns on every branch of the core reset
+(`make check-reset-cut`, `doc/checks.rst`) cuts 512 fills at points over the
+core cycle: all end refused on ECO 3, while on the ECO 2 chip 68 leave the
+partition request high and the next threshold access hangs
+(`make eco3-reset-cut-old` requires that failure). Its whole sign-off is in
+`runs/eco3.rst`.
 
 Release 1.2 is in progress. It fixes the short-slice error path, where a
 partition could send a record with another slice's data (`drop_hazard`, and
@@ -317,7 +322,8 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
   rising-edge flop in its scan chain, so after a shift it holds its
   predecessor's bit. ECO 2 puts it at the head of chain 14, and its scan check
   requires one shift cycle for every scan flop (`runs/eco2.rst`).
-- The netlist checks are zero-delay runs, and the hand-off SPEF is nominal
+- The netlist checks are zero-delay runs, but for the core reset cut, whose
+  delays sit on the core reset's branches only. The hand-off SPEF is nominal
   (the kit's extraction rules have no RC corners).
 - The partitions' own GDS carries no metal fill; the chip's fill covers them
   from the top cell.
@@ -350,11 +356,12 @@ whole sign-off running on 9 cores beside it (run `ci-43e6371`).
 
 | Target | Result |
 | --- | --- |
-| `make signoff` | both levels from the RTL to GDS, ECO 1 on the routed chip and ECO 2 on the routed partition and the ECO 1 chip, the sign-off command on each of the five configurations, flat timing, the netlist checks on the routed netlists and both hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | both levels from the RTL to GDS, ECO 1 on the routed chip, ECO 2 on the routed partition and the ECO 1 chip and ECO 3 on the ECO 2 chip, the sign-off command on each of the six configurations, flat timing, the netlist checks on the routed netlists and the hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chips' sets into `build/handoff/mariner_scg_eco1/` and `build/handoff/mariner_scg_eco2/`, each with a manifest |
 | `make eco1` | ECO 1 on the routed release chip into `build/mariner_scg_eco1/`, with its GDS, timing and picture; `eco1-checks` and `eco1-flat` run the netlist checks and flat timing on it |
 | `make eco2-sector` | the partition's part of ECO 2 on the routed release partition into `build/scg_sector_eco2/`, with its GDS, abstract, timing views and checks of its pins, frozen exceptions and mutant draw ([flow/scg_sector/README.rst](flow/scg_sector/README.rst)) |
 | `make eco2` | the chip's part of ECO 2 on the routed ECO 1 chip into `build/mariner_scg_eco2/`, with the partition ECO's views; `eco2-checks`, `eco2-scan-old-order` and `eco2-flat` run the netlist checks and flat timing on it |
+| `make eco3` | ECO 3 on the routed ECO 2 chip into `build/mariner_scg_eco3/`; `eco3-checks` (with the core reset cut), `eco3-reset-cut-old` and `eco3-flat` run the netlist checks and flat timing on it |
 | `make place`, `make route`, `make final`, `make views` | partition stages into `build/scg_sector/` |
 | `make chip-place`, `make chip-route`, `make chip-gds` | chip stages into `build/mariner_scg/` |
 | `make checks` | four-state reset, clock switch and scan shift simulations |
