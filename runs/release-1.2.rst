@@ -107,3 +107,44 @@ ECO 2 chip, and with it release 1.2, is not signed off by this run: the
 next step is that configuration's sign-off again (the other four need not
 be repeated for it, since their layouts are byte for byte those signed off
 here).
+
+ECO 2 chip, finished
+--------------------
+
+The ECO 2 chip's sign-off was run again to its end in a later session, on
+another machine, from main at commit 58c0b6c, whose RTL, patches, scripts,
+constraints and configurations for that chip are those of commit 40533e7
+(``git diff 40533e7 58c0b6c`` touches documents and run records only). The
+chain was rebuilt first (``make final-scg_sector views-scg_sector``,
+``make eco2-sector``, the release chip, ``make eco1``, ``make eco2``), and the
+five DEFs came out byte for byte as in the release run (38b12119, e854aa54,
+af493d29 among them). The partition ECO's release sign-off ran first in the
+same build folder (``signoff run signoff/scg_sector_eco2.toml --release``,
+SIGNOFF PASS, 31 checks), then, from 18:45::
+
+  signoff run signoff/mariner_scg_eco2.toml --release -j 5
+
+  PASS  equiv        6 of 6 items passed, 3168 s
+  PASS  lvs          24 of 24 items passed, 4891 s
+  PASS  drc          3 of 3 items passed, 8723 s
+  PASS  slack        72 of 72 items passed, 9699 s
+  PASS  power        6 of 6 items passed, 9844 s
+  PASS  ir           2 of 2 items passed, 10752 s
+  PASS  mutants      16 of 16 items passed, 11872 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS mariner_scg_eco2: 32 passed; not applicable: rebuilt, faults
+
+Setup +0.237 ns in mode A, hold +0.096 ns, static IR drop 0.26% (VDD),
+power 97.28 mW (the recorded 97.2836 mW, within the record check's 2%);
+8,596 cells added, 6,577 removed, 2 resized, none moved, 22,383 nets
+rerouted. Its flat timing (``make eco2-flat``) passes: mode A setup
++0.021 ns, hold +0.064 ns, core skew 0.348 ns. ``make handoff-eco2`` wrote
+the third view set.
+
+With this run every configuration of release 1.2 has given SIGNOFF PASS with
+the release bars on the same layouts, and release 1.2 is signed off. The
+release was not signed off by one ``make signoff``: the ECO 2 chip's
+configuration was finished by the run above, on layouts rebuilt from a
+commit with the same inputs.
+

@@ -44,7 +44,9 @@ partition request high and the next threshold access hangs
 (`make eco3-reset-cut-old` requires that failure). Its whole sign-off is in
 `runs/eco3.rst`.
 
-Release 1.2 is in progress. It fixes the short-slice error path, where a
+Release 1.2 is signed off: every one of its five configurations gave
+**SIGNOFF PASS** with the release bars on the same layouts (see the last
+item of this list for how). It fixes the short-slice error path, where a
 partition could send a record with another slice's data (`drop_hazard`, and
 a 2-bit tag that wraps after four slices) and the framer could skip windows
 silently, send a record in another slice's window or lose a slot's second
@@ -76,13 +78,18 @@ and sign off from this checkout.
   levels check had not reported when that session ended. The chip's part is
   signed off only by the release run below.
 - The release run of release 1.2 on commit 40533e7 (`runs/release-1.2.rst`,
-  from a clean clone, started 03:01) had given **SIGNOFF PASS** for
-  `scg_sector`, `scg_sector_eco2`, `mariner_scg` and `mariner_scg_eco1` by
-  06:50, with flat timing of the release and ECO 1 chips and the netlist
-  checks of all three chips passing, and the five layouts byte for byte as
-  in the working builds. The ECO 2 chip's sign-off was still running at
-  07:36 (18 groups passed, DRC, LVS, equivalence and slack among them, none
-  failed) when the session ended, so release 1.2 is not signed off.
+  from a clean clone, started 03:01) gave **SIGNOFF PASS** for
+  `scg_sector`, `scg_sector_eco2`, `mariner_scg` and `mariner_scg_eco1`,
+  with flat timing of the release and ECO 1 chips and the netlist checks of
+  all three chips passing, and the five layouts byte for byte as in the
+  working builds. The ECO 2 chip's sign-off had not ended when that session
+  did. It was run again to its end from commit 58c0b6c, which has the same
+  inputs as 40533e7, on the five layouts rebuilt byte for byte, after the
+  partition ECO's release sign-off in the same build folder:
+  **SIGNOFF PASS** `mariner_scg_eco2` (32 checks), setup +0.237 ns, hold
+  +0.096 ns, DRC and LVS clean, IR drop 0.26%, 97.28 mW, 8,596 cells added
+  and 6,577 removed; its flat timing and hand-off set pass. So release 1.2
+  is signed off by these runs together, not by one `make signoff`.
 - The first release run of release 1.2 (commit 4b6c35d, from a clean clone,
   `runs/release-1.2-attempt.rst`) did not pass. `scg_sector`,
   `scg_sector_eco2` and `mariner_scg` gave SIGNOFF PASS, and the partition
@@ -167,7 +174,7 @@ another. The ECO's own figures follow them.
 | DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.253% (VDD) | `release-1.1` |
 | Power, workload in mode A | none | 93.3 mW (typical corner) | `release-1.1` |
 
-### ECO 2 figures (release 1.2, in progress)
+### ECO 2 figures (release 1.2)
 
 | Target | Goal or limit | Partition ECO 2 | Chip ECO 2 (run `eco2-chip-closure-22`) | Run |
 | --- | --- | --- | --- | --- |
@@ -177,12 +184,13 @@ another. The ECO's own figures follow them.
 | Clock slew | 150 ps | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-22` |
 | Slew, every pin | Liberty limits | passes | passes | `eco2-sector-whole`, `eco2-chip-closure-22` |
 | Flat timing: setup, core skew | 0 ns, 0.7 ns | | +0.021 ns, 0.348 ns | `eco2-chip-closure-22` |
-| Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | 24,036 added by the stage's count with fill; sign-off's goals not reported yet | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Cells added, removed (fill left out) | partition 15,800 and 7,815, chip 13,400 and 8,800 | 8,484, 4,880 | 8,596, 6,577 | `release-1.2` |
 | Start cells moved, resized | 0, at most 10 | 0, 0 | 0, 2 | `eco2-sector-whole`, `eco2-chip-closure-22` |
-| Nets rerouted | partition 23,600, chip 26,800 | 15,489 | 14,580 by the stage's count | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| Nets rerouted | partition 23,600, chip 26,800 | 15,489 | 22,383 | `release-1.2` |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 and 19 | every draw item passes, 6 survivors | `eco2-sector-mutants`, `eco2-chip-mutants-visible` |
 | Chip bench on the ECO 2 copy | 12 runs | | 12 pass | `sig_eco2_bench3` (`runs/chip-bench-eco2.rst`) |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | LVS stopped at the unsigned partition; DRC not reported; IR drop passes | `eco2-sector-whole`, `eco2-chip-closure-19` |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, pass | clean, clean, 0.26% (VDD) | `eco2-sector-whole`, `release-1.2` |
+| Power, workload in mode A | none | 17.43 mW | 97.28 mW (typical corner) | `release-1.2` |
 
 ### What was closed in this round
 
@@ -266,11 +274,6 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 
 ### Open
 
-- Release 1.2 is not signed off: in its release run (commit 40533e7,
-  `runs/release-1.2.rst`) four of the five configurations gave SIGNOFF
-  PASS, and the ECO 2 chip's sign-off had passed 18 groups with none failed
-  when the session ended; it, its flat timing and the third hand-off view
-  set are still to be run to the end.
 - `ENGINES` is 4, not the 3 nearest to the planned 16,000 cells, because 3
   engines take 13 cycles for the six-candidate release at the end of row 31.
   The partition synthesizes to 26,312 cells (30,245 routed), and the routed
