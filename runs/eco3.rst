@@ -133,3 +133,19 @@ The goals check failed only on the two figures that come from the bench and
 size checks, which that run left out. The netlist checks (``make
 eco3-checks``: reset, clock switch at ID 0x5C63, the stricter scan check)
 pass on the routed netlist.
+
+Mutants
+-------
+
+``signoff run signoff/mariner_scg_eco3.toml --only mutants`` (run
+``eco3-mutants``, 3,217 s): 17 of 17 items pass. Four mutants survive:
+
+- ``test_mode_in`` stuck at 0 at ``u_test_mux_frame_reset`` and inverted at
+  ``u_sector3``. No bench run enters test mode; the scan shift is the
+  netlist check's.
+- In ``scg_regs``, the ``DECODE`` case match and the ``THR_FILL`` read
+  condition stuck at 1 in the logic of ``cfg_addr_q``. They change
+  ``cfg_addr`` while no partition holds a request, which no port shows, as in
+  ECO 1's draw.
+
+None has a better test yet.

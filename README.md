@@ -274,6 +274,16 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 
 ### Open
 
+- ECO 3 is not signed off yet: its whole sign-off
+  (`signoff run signoff/mariner_scg_eco3.toml --record`, `runs/eco3.rst`)
+  had passed every group that had reported when this was written, and the
+  rest had not. Its mutant draw passes 17 of 17 items with four survivors:
+  `test_mode` stuck at 0 on the SPI frame reset mux and inverted at
+  partition 3 (no bench run enters test mode), and two `cfg_addr_q`
+  conditions of `scg_regs` (`DECODE` and the `THR_FILL` read), which change
+  `cfg_addr` while no partition holds a request, as in ECO 1's draw.
+- No ECO script or patch is retired by ECO 3: it is made on the ECO 2 chip,
+  so ECO 1 and both parts of ECO 2 stay in the build.
 - `ENGINES` is 4, not the 3 nearest to the planned 16,000 cells, because 3
   engines take 13 cycles for the six-candidate release at the end of row 31.
   The partition synthesizes to 26,312 cells (30,245 routed), and the routed
