@@ -149,3 +149,23 @@ Mutants
   ECO 1's draw.
 
 None has a better test yet.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/mariner_scg_eco3.toml --record -j 6`` on the build of
+run ``eco3-chip-1``, after the partition ECO's release sign-off in the same
+build folder, from 19:04 (run ``eco3-whole``)::
+
+  PASS  equiv        6 of 6 items passed, 5627 s
+  PASS  lvs          24 of 24 items passed, 9807 s
+  PASS  slack        72 of 72 items passed, 9914 s
+  PASS  power        6 of 6 items passed, 13066 s
+  PASS  mutants      17 of 17 items passed, 13168 s
+  PASS  drc          3 of 3 items passed, 13340 s
+  PASS  ir           2 of 2 items passed, 13556 s
+  SIGNOFF PASS mariner_scg_eco3: 31 passed; not applicable: rebuilt, faults, record
+
+Setup +0.288 ns, hold +0.096 ns, 97.32 mW, IR drop 0.25% (VDD). The run
+recorded its figures in ``runs/signoff.csv``. It was not a release run
+(``--release``), and not part of one ``make signoff``.

@@ -115,3 +115,4 @@ eco3-bench-old,2026-12-23,mariner_scg_eco3 (release 1.2 RTL with the ECO 3 bench
 reset-cut-eco3,2026-12-23,mariner_scg_eco3,make eco3-checks (check-reset-cut),,,,,,,,98da906,512 of 512 cuts refused; 7850 pins delayed up to 1.0 ns; seeds 1 to 4; partitions as ECO 2 RTL; 745 s
 reset-cut-eco2,2026-12-23,mariner_scg_eco2,make eco3-reset-cut-old,,,,,,,,98da906,must fail and does: 68 of 512 cuts refused with a later access failing (cfg_req_q left high); seeds 2 and 4 and two cuts of seed 1
 release-1.2-eco2,2026-12-23,mariner_scg_eco2,signoff --release after the partition ECO's release sign-off,0.237,0.000,0.096,,0,,,58c0b6c,SIGNOFF PASS 32 checks on layouts rebuilt byte for byte (af493d29); flat pass (+0.021 ns); handoff-eco2 written; 97.28 mW; 8596 added 6577 removed 22383 nets rerouted
+eco3-whole,2026-12-23,mariner_scg_eco3,whole sign-off --record,0.288,0.000,0.096,,0,,,e9bf166,SIGNOFF PASS 31 checks; drc lvs clean; IR 0.25%; 97.32 mW; figures recorded

@@ -68,6 +68,29 @@ mariner_scg_eco2,setup_slack_ns,0.237167
 mariner_scg_eco2,synth_cells,14263
 mariner_scg_eco2,timed_endpoints,37816
 mariner_scg_eco2,wire_length_um,2.33908e+06
+mariner_scg_eco3,bench_late_records_below_smallest,1
+mariner_scg_eco3,bench_latency_cycles_a,312
+mariner_scg_eco3,bench_latency_cycles_b,312
+mariner_scg_eco3,bench_mcells_per_s,120
+mariner_scg_eco3,bench_overflow_records_at_1022,248
+mariner_scg_eco3,bench_overflow_records_at_530,1
+mariner_scg_eco3,bench_transmit_hold_room_cycles,0.5
+mariner_scg_eco3,bench_transmit_setup_room_cycles,1.5
+mariner_scg_eco3,bench_tx_clk_shortest_phase_ns,8.333
+mariner_scg_eco3,cell_area_um2,558195
+mariner_scg_eco3,core_area_um2,7.69134e+06
+mariner_scg_eco3,die_area_um2,1.2646e+07
+mariner_scg_eco3,excepted_endpoints,1016
+mariner_scg_eco3,exceptions,17
+mariner_scg_eco3,hold_slack_ns,0.096199
+mariner_scg_eco3,max_delays_ns,62.5
+mariner_scg_eco3,multicycles,3
+mariner_scg_eco3,period_ns,8.333
+mariner_scg_eco3,power_mw,97.3187
+mariner_scg_eco3,setup_slack_ns,0.28799
+mariner_scg_eco3,synth_cells,14206
+mariner_scg_eco3,timed_endpoints,37866
+mariner_scg_eco3,wire_length_um,2.33636e+06
 scg_sector,bench_cluster_path_cycles,12
 scg_sector,bench_cycles,24583
 scg_sector,cell_area_um2,463822

@@ -42,7 +42,12 @@ gate netlist with delays of up to 1.0 ns on every branch of the core reset
 core cycle: all end refused on ECO 3, while on the ECO 2 chip 68 leave the
 partition request high and the next threshold access hangs
 (`make eco3-reset-cut-old` requires that failure). Its whole sign-off is in
-`runs/eco3.rst`.
+`runs/eco3.rst`. Its whole sign-off on that build
+(`signoff run signoff/mariner_scg_eco3.toml --record`, after the partition
+ECO's release sign-off in the same folder) gives **SIGNOFF PASS**
+`mariner_scg_eco3` (31 checks): DRC and LVS clean, IR drop 0.25%,
+97.32 mW, figures recorded in `runs/signoff.csv`. It was not run with the
+release bars.
 
 Release 1.2 is signed off: every one of its five configurations gave
 **SIGNOFF PASS** with the release bars on the same layouts (see the last
@@ -274,10 +279,7 @@ against the plan's 78,000, because `ENGINES` is 4 (see below).
 
 ### Open
 
-- ECO 3 is not signed off yet: its whole sign-off
-  (`signoff run signoff/mariner_scg_eco3.toml --record`, `runs/eco3.rst`)
-  had passed every group that had reported when this was written, and the
-  rest had not. Its mutant draw passes 17 of 17 items with four survivors:
+- ECO 3's mutant draw passes 17 of 17 items with four survivors:
   `test_mode` stuck at 0 on the SPI frame reset mux and inverted at
   partition 3 (no bench run enters test mode), and two `cfg_addr_q`
   conditions of `scg_regs` (`DECODE` and the `THR_FILL` read), which change
