@@ -433,7 +433,8 @@ of the ``rec_`` output register.
 - Every record reaches the port within 12 edges without bank contention.
   Two maxima ready in the same cycle leave one edge apart.
 - In a full slice the bound also holds with contention, because no bank read
-  waits there (the specification's Latency section, Bank contention). For a
+  waits there (the specification's Latency section, Bank contention), except
+  for the releases that meet the next slice's first write (Cell words). For a
   short slice, whose bulk release contends for the banks, it is open.
 - Every record of slice n, and its ``rec_slice_end``, leave before any record of
   slice n + 1.
@@ -659,15 +660,16 @@ Bank ports
    * - engine read of a bin that the slice did not write (short slice)
      - reads zero
    * - order of records within one slice at ``rec_``
-     - free, since only the order between slices is fixed. In short slices
-       bank contention can also delay a record past the cluster path bounds
+     - free, since only the order between slices is fixed. In short slices,
+       and after a ``cell_first`` that follows a full slice closely, bank
+       contention can also delay a record past the cluster path bounds
 
 Threshold RAM
 ~~~~~~~~~~~~~
 
 The stream reads the RAM once per word, at E + 1, and has priority over every
-configuration access. Two close words, as at the end of a short slice, each
-take the RAM in their own cycle. A configuration access never shares an edge
+configuration access. Two close words, as a close ``cell_first`` and the word
+before it, each take the RAM in their own cycle. A configuration access never shares an edge
 with a stream read, so each stream read sees a whole word, old or new.
 
 .. list-table::
@@ -678,8 +680,7 @@ with a stream read, so each stream read sees a whole word, old or new.
    * - stream read and configuration access in the same cycle
      - the stream read goes first and the access waits. Its ack still comes
        within the single-access bound while words arrive 8 cycles apart. The
-       bound when the close ``cell_first`` word of a short slice falls inside
-       the access is open
+       bound when a close ``cell_first`` word falls inside the access is open
    * - stream read of a word that a configuration write changes
      - a stream read sampled at a later edge than the write sees the new
        value, an earlier one the old value
@@ -931,7 +932,7 @@ two sources, and the first whole slice after enable is processed.
      - only the shortest-pulse guarantee holds, and the receive slips the
        switch causes count in ``RX_SLIPS``. No slice in flight is promised to
        be processed whole. C, and with it the latency, is fixed again only
-       from the next rising enable
+       from the next rising enable or the end of a core reset
    * - ``LATENCY`` written while enabled
      - the framer takes L at each slice start, so the new value applies from a
        later slice, and the window rules above decide what is late. Software

@@ -372,7 +372,7 @@ whole sign-off running on 9 cores beside it (run `ci-43e6371`).
 | Target | Result |
 | --- | --- |
 | `make signoff` | both levels from the RTL to GDS, ECO 1 on the routed chip, ECO 2 on the routed partition and the ECO 1 chip and ECO 3 on the ECO 2 chip, the sign-off command on each of the six configurations, flat timing, the netlist checks on the routed netlists and the hand-off view sets (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chips' sets into `build/handoff/mariner_scg_eco1/` and `build/handoff/mariner_scg_eco2/`, each with a manifest |
+| `make handoff` | GDS, LEF, Liberty, routed netlists, SPEF, SDC and scan chains of both levels into `build/handoff/`, and the ECO chips' sets into `build/handoff/mariner_scg_eco1/`, `build/handoff/mariner_scg_eco2/` and `build/handoff/mariner_scg_eco3/`, each with a manifest |
 | `make eco1` | ECO 1 on the routed release chip into `build/mariner_scg_eco1/`, with its GDS, timing and picture; `eco1-checks` and `eco1-flat` run the netlist checks and flat timing on it |
 | `make eco2-sector` | the partition's part of ECO 2 on the routed release partition into `build/scg_sector_eco2/`, with its GDS, abstract, timing views and checks of its pins, frozen exceptions and mutant draw ([flow/scg_sector/README.rst](flow/scg_sector/README.rst)) |
 | `make eco2` | the chip's part of ECO 2 on the routed ECO 1 chip into `build/mariner_scg_eco2/`, with the partition ECO's views; `eco2-checks`, `eco2-scan-old-order` and `eco2-flat` run the netlist checks and flat timing on it |
