@@ -820,7 +820,8 @@ sector (E + 3).
      - columns 29 to 31 of row 31
 
 The argument does not cover a short slice, whose bulk release does contend
-for the banks, nor another number of engines. With three engines, every row
+for the banks, the releases that meet the first write of a close ``cell_first``
+(Write timing), nor another number of engines. With three engines, every row
 31 word from 497 on would need a fourth engine at W + 2.
 
 ``scripts/latency_bound.py`` first checks steps 1 to 5 for every word of a
